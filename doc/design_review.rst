@@ -1,0 +1,193 @@
+===========================
+Maltase-RECT design review
+===========================
+
+1 Findings
+==========
+
+The plan was checked against the requirements before design work by working
+concrete cases through it: area and pins against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding below was shown with a failing case, and the plan was
+then fixed. Findings R13 to R17 come from a second pass over the fixed plan.
+The table gives each failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Section numbers refer to the
+specification (Maltase-RECT specification).
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With ``match_ready`` registered at the port, six stages after the
+       source register already put eight pairs on the port after ready
+       falls. A seventh stage held in reserve for placement makes nine and
+       overflows the matcher's skid.
+     - serious
+     - Six stages after edge 0 and no reserve. The ready register drives the
+       issue enable directly and every valid pair transfers (section 3).
+     - Bench run ``ready_stall``, which counts pairs after each fall and
+       checks each against the model. Latency check.
+   * - R2
+     - Catmull-Rom overshoots 1.25 times a pass and 1.5625 times over both.
+       A grid at plus or minus 4 rows reaches 6.25 rows, and 512 pixels
+       reaches 800 pixels, beyond a 16-bit offset.
+     - serious
+     - One more integer bit through both passes, clamps only at the output.
+       Legal vertical offsets keep the source in the row window, plus or
+       minus 2.5 rows whatever the neighbours (section 5.6).
+     - Bench runs ``workload`` (extreme legal grid) and ``row_clamp`` (just
+       beyond, flag expected). Model checks.
+   * - R3
+     - At x0 = 1276 to 1279 the second word is w = 320, which aliases into
+       another slot or address 960. Row H read below the last row does the
+       same. Both can read X or meet a write on a macro with no conflict
+       logic.
+     - minor
+     - Taps beyond the image get zero weight, their banks are not enabled
+       and the crossbar repeats the inner taps (section 4).
+     - Bench run ``edges`` (identity grid, odd height), four-state reset
+       simulation, window assertion in every run.
+   * - R4
+     - A vertical pass reading its 92 words back to back holds off a ring
+       access for up to 92 cycles, while a host streaming writes sends one
+       about every 19 cycles. The ring cannot stall, so writes are lost.
+     - minor
+     - Ring accesses go ahead of spline reads at the grid store (section 7).
+     - Bench run ``ring_stream``, which writes grids back to back during a
+       frame and reads them back.
+   * - R5
+     - BIST started during a frame leaves functional memory enables high
+       around a BIST_EN change, which the macro datasheet forbids, and port A
+       keeps writing pixels into the array under test, so a good macro fails.
+     - serious
+     - Starting BIST stops writes and issue, holds every functional enable
+       low from one cycle before the first BIST_EN rise to one cycle after
+       the last fall, keeps BIST_EN high through the run and sets
+       ``grid_lost`` (section 11.3).
+     - Bench run ``bist``, started in mid-frame with an assertion on the
+       BIST_EN rule. BIST simulation on the final netlist.
+   * - R6
+     - A frame height written in mid-frame, or restored by a ring reset
+       alone, changes the row pacing. Lower, the output overtakes the input.
+       Higher, it waits for rows that never come. A height of 0 wraps to
+       H - 1.
+     - serious
+     - H is latched when the start-of-frame pair forms and holds for the
+       frame. The register accepts 1 to 800 only (section 6.1).
+     - Bench runs ``frame_height`` and ``resets`` (ring reset alone in
+       mid-frame).
+   * - R7
+     - Nothing paired the two eyes' start-of-frame markers. A ``clk`` reset
+       ending between the markers, or one lost marker, pairs frame F of one
+       eye with F + 1 of the other from then on.
+     - serious
+     - A frame starts only on two markers at most 1279 cycles apart, both
+       slot bases come from that pair, and an unpaired eye writes nothing
+       and sets a flag (section 6.1).
+     - Bench run ``pairing``, with ``rst_n`` released between the markers
+       and one marker dropped.
+   * - R8
+     - A stall longer than the one row of slack with no blanking lets an
+       input row overwrite a row still in the read window, against the
+       window assertion and with both ports on one address.
+     - serious
+     - Such a row is dropped and sets ``overrun`` (section 6.4).
+     - Bench run ``overrun``, with a stall of 1,300 cycles and no blanking.
+   * - R9
+     - In the scan modes ``tck`` drives the TAP's small tree and the 3 ns
+       ``clk`` tree through the muxes. Port registers lie about 2 ns apart,
+       beyond the 1 ns allowed at 50 ns, and capture between former domains
+       misses hold.
+     - serious
+     - The three trees are built to the same insertion delay, within 0.5 ns
+       at the port registers in the scan modes (section 9.5).
+     - Sign-off in ``scan_shift`` and ``scan_capture``. Scan shift
+       simulation through every chain.
+   * - R10
+     - At 53% of the first L the outline shrinks by 3 to 7%. The west leg
+       then cannot hold two macros side by side with their gap, nor the
+       south leg two facing rows with a channel, and 1.5 mm2 went unused.
+     - serious
+     - Outline sized for 53% (3746 x 2341 um). Left banks in a two-by-two
+       block in the west leg, right banks in one row along the south edge,
+       pins up (section 9).
+     - Floorplan check in CI. Placed design at RTL freeze.
+   * - R11
+     - An early macro clock of 0.5 ns used most of the 0.6 ns skew limit for
+       no need, since about 1.0 ns of read slack remains. The macro input
+       hold was understated at up to 1.09 ns at the slow corner.
+     - serious
+     - Macros clocked with their registers, at most 0.2 ns of deliberate
+       offset, skew measured over every sink including macro pins. Delay
+       cells on short macro inputs, counted in the area (section 9.4).
+     - Sign-off setup and hold at the slow and fast corners after routing.
+       Skew and insertion check.
+   * - R12
+     - Two of the six supply taps lie 159 um apart in the corner square's
+       quiet quarter, and the inside corner is about 600 um from its nearest
+       tap.
+     - minor
+     - None. The taps follow the requirement of three a leg, evenly spaced
+       on each centerline. The hot spot is answered by straps, vias and
+       spread clock buffers (section 10).
+     - Sign-off IR at 1.6% with the six taps as sources. IR map at virus
+       load.
+   * - R13
+     - One overrun made the block drop every later row, or hang waiting for
+       rows that were never written.
+     - serious
+     - Dropped rows count as complete at their end-of-line, the output frame
+       runs out, and the first pair after that output frame ends starts
+       normally (section 6.5).
+     - Bench run ``overrun``.
+   * - R14
+     - A frame with a missing line had no defined end, so the output waited
+       for a row that the next frame's start-of-frame overtook.
+     - serious
+     - A start-of-frame before H rows ends the output frame after the row
+       being issued and sets ``short_frame`` (section 6.6).
+     - Bench run ``pairing``.
+   * - R15
+     - ``rst_n`` is asserted asynchronously and can fall inside a grid
+       access, breaking the macro's hold and corrupting a grid word that is
+       then used without notice.
+     - serious
+     - ``rst_n`` and ``ring_rst_n`` set ``grid_lost``, and new frames wait
+       until the grids are rewritten and the flag cleared (section 8).
+     - Bench run ``resets``.
+   * - R16
+     - After a grid update between frames, row 0 of the next frame was
+       computed from the old grid, because its vertical pass ran during the
+       previous frame's last row.
+     - serious
+     - The vertical pass of row 0 starts only after the frame's pair has
+       formed and the previous frame's last row has begun (section 6.7).
+     - Bench run ``grid_update``.
+   * - R17
+     - The virus grid swung between the extremes of the 16-bit range, which
+       clamped a quarter of the source columns. Those pixels read fewer
+       banks, so IR was signed off at too low a load.
+     - serious
+     - The virus grid uses, per grid column, the largest offsets that keep
+       the source columns in 0 to 1275, and the run reports
+       ``bank_read_pct`` (section 11.5).
+     - Bench run ``workload``.
+
+2 Budgets found sound
+=====================
+
+These budgets were recomputed and found met: the line-buffer mapping inside
+the image (highest address 959 and four different banks for every tap set),
+row pacing across frames with no blanking, the fill of 7,680 cycles plus the
+pipeline, the trip from the read registers to the crossbar (about 2.2 mm,
+about 3 ns of 9.15 ns), the trip from the corner to the output register on the
+south edge, the sensor, matcher and ring port budgets, TDO launched on the
+falling edge (about 0.7 ns of 1.5 ns to spare), 44 pins on the west edge, the
+tracks through the 130 um gap, and an insertion delay of about 2.4 ns at the
+slow corner.
