@@ -9,8 +9,9 @@ package rect_pkg;
     // ------------------------------------------------------------------------
 
     // Fractional bits of the source position and of the bilinear weights,
-    // legal from 5 to 7.
-    parameter int WEIGHT_BITS = 6;
+    // legal from 5 to 7. Trial synthesis gave 32,869 instances at 5, 34,299
+    // at 6 and 36,133 at 7, so 5 is the value nearest the planned 31,000.
+    parameter int WEIGHT_BITS = 5;
 
     // ------------------------------------------------------------------------
     // Image and buffers
