@@ -85,9 +85,11 @@ synchronizers sit behind wrappers of their own.
 
 ``WEIGHT_BITS`` is the one sizing parameter. It sets the fractional bits of the
 source position and of the bilinear weights, and the spline's internal widths
-follow it. The planned value is 6, and 5 to 7 are accepted after trial
-synthesis. Throughput and latency do not depend on it. The widths that depend
-on it are listed below.
+follow it. The plan started from 6 and accepted 5 to 7 after trial synthesis.
+The full design synthesized to 32,869 instances at 5, 34,299 at 6 and 36,133
+at 7 (Yosys, slow Liberty, macros counted, before scan), so ``WEIGHT_BITS`` is
+set to 5, the value nearest the planned 31,000. Throughput and latency do not
+depend on it. The widths that depend on it are listed below.
 
 .. list-table:: Widths that follow WEIGHT_BITS
    :header-rows: 1
@@ -95,22 +97,22 @@ on it are listed below.
 
    * - Quantity
      - Bits
-     - WB = 6
+     - WB = 5
    * - Spline column value C, signed, WB fractional bits
      - 11 + WB
-     - 17
+     - 16
    * - Spline offset S, signed, WB fractional bits
      - 11 + WB
-     - 17
+     - 16
    * - Source column after clamping, unsigned (``src_x``)
      - 11 + WB
-     - 17
+     - 16
    * - Row fraction ``src_fy``, horizontal fraction ax
      - WB
-     - 6
+     - 5
    * - Bilinear weight, product of two 1-D weights
      - 2 WB + 1
-     - 13
+     - 11
 
 3 Pipeline and latency
 ======================

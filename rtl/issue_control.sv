@@ -214,7 +214,7 @@ module issue_control (
     assign push             = pair_start & ~queue_full & ~left_overrun & ~right_overrun;
     assign overrun          = left_overrun | right_overrun | (pair_start & queue_full);
     assign push_position    = count - 3'(discard) - 3'(pop);
-    assign pushed           = '{height: frame_height, left_base: pair_left_base, right_base: pair_right_base};
+    assign pushed           = {frame_height, pair_left_base, pair_right_base};
     assign start_allowed    = frames_allowed & ~skip & ~bist_active;
 
     always_ff @(posedge clk or negedge rst_n) begin

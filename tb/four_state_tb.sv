@@ -97,6 +97,7 @@ module four_state_tb;
   // --------------------------------------------------------------------------
 
   integer errors      = 0;
+  integer pairs       = 0;
   reg     clk_armed   = 1'b0;
   reg     ring_armed  = 1'b0;
   reg     tap_armed   = 1'b0;
@@ -104,6 +105,10 @@ module four_state_tb;
   always @(negedge rst_n)      clk_armed  <= 1'b1;
   always @(negedge ring_rst_n) ring_armed <= 1'b1;
   always @(negedge trst_n)     tap_armed  <= 1'b1;
+
+  always @(negedge clk)
+    if (match_valid === 1'b1)
+      pairs = pairs + 1;
 
   always @(negedge clk)
     if (clk_armed && (^{match_valid, match_sof, match_eol} === 1'bx)) begin
@@ -237,6 +242,7 @@ module four_state_tb;
     rst_n      = 1'b1;
     ring_rst_n = 1'b1;
     trst_n     = 1'b1;
+    #200.0;
 
     // One-row frames over a zero grid
     ring_packet(8'h01, 16'h0004, 32'd1, 8);
@@ -262,7 +268,9 @@ module four_state_tb;
     trst_n = 1'b1;
     traffic;
 
-    if (!clk_armed || !ring_armed || !tap_armed)
+    // The first one-row frame must have reached the link
+    $display("four_state_tb: %0d pairs on the link", pairs);
+    if (!clk_armed || !ring_armed || !tap_armed || pairs < 1280)
       errors = errors + 1;
     if (errors == 0)
       $display("FOUR STATE PASS");

@@ -78,9 +78,11 @@ module maltase_rect_tb;
   // Device under test
   // --------------------------------------------------------------------------
 
-  logic        rst_n      = 1'b0;
-  logic        ring_rst_n = 1'b0;
-  logic        trst_n     = 1'b0;
+  // Resets start high and fall just after time 0, so that every
+  // asynchronous reset sees an edge before the first clock
+  logic        rst_n      = 1'b1;
+  logic        ring_rst_n = 1'b1;
+  logic        trst_n     = 1'b1;
 
   logic [7:0]  sensor_pixel [2];
   logic        sensor_valid [2];
@@ -201,6 +203,7 @@ module maltase_rect_tb;
   bit         eye_command_sof   [2];
   int         eye_command_gap   [2];
   int         eye_command_end   [2];
+  int         eye_long_row      [2] = '{-1, -1};
   bit         eye_busy          [2] = '{1'b0, 1'b0};
 
   task automatic run_eye(int eye);
@@ -208,13 +211,15 @@ module maltase_rect_tb;
     frame = eye_command_frame[eye];
     eye_frame[eye] = frame;
     for (int y = 0; y < eye_command_rows[eye]; y++) begin
+      int beats;
       eye_row[eye] = y;
-      for (int x = 0; x < IMAGE_WIDTH; x++) begin
+      beats = (y == eye_long_row[eye]) ? IMAGE_WIDTH + 1 : IMAGE_WIDTH;
+      for (int x = 0; x < beats; x++) begin
         @(negedge clk);
         sensor_valid[eye] = 1'b1;
-        sensor_pixel[eye] = frame.pixel[eye][y][x];
+        sensor_pixel[eye] = (x < IMAGE_WIDTH) ? frame.pixel[eye][y][x] : 8'(rand_data());
         sensor_sof[eye]   = eye_command_sof[eye] && y == 0 && x == 0;
-        sensor_eol[eye]   = (x == IMAGE_WIDTH - 1);
+        sensor_eol[eye]   = (x == beats - 1);
         if (sensor_sof[eye] && frame.sof_time == 0)
           frame.sof_time = $realtime;
       end
@@ -971,6 +976,7 @@ module maltase_rect_tb;
       eye_row[eye]      = 0;
       eye_frame[eye]    = null;
     end
+    #0.2;
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
     trst_n     = 1'b0;
@@ -1137,7 +1143,13 @@ module maltase_rect_tb;
           if (identity.expected[eye][y][x] != identity.pixel[eye][y][x])
             fail("identity grid does not reproduce the input in the model");
     expect_frame(identity);
-    drive_pair(identity, 3, 0);
+    fork
+      drive_pair(identity, 3, 0);
+      begin
+        wait_output_row(identity, 2, 0);
+        ring_expect(ADDRESS_STATUS, 32'h1 << 11, "frame_active during a frame", 32'h1 << 11);
+      end
+    join
     wait_frames();
 
     // Left eye beyond the right and bottom edges, right eye beyond the others
@@ -1263,6 +1275,24 @@ module maltase_rect_tb;
     status_expect(32'h1 << UNPAIRED_RIGHT, STATUS_BITS, "STATUS after clearing unpaired_left");
     ring_write(ADDRESS_STATUS, 32'h1 << UNPAIRED_RIGHT);
     status_expect(32'h0, ALL_BITS, "STATUS after clearing unpaired_right");
+
+    // A row beyond H on the left and a row of 1281 beats on the right are
+    // dropped without harm to the frame
+    frame = new_frame(HEIGHT);
+    expect_frame(frame);
+    eye_long_row[1] = 3;
+    fork
+      drive_eye(0, frame, HEIGHT + 1, 1'b1, 0, 1);
+      begin
+        eye_idle(1, 150);
+        drive_eye(1, frame, HEIGHT, 1'b1, 0, 1);
+      end
+    join
+    eye_long_row[1] = -1;
+    wait_frames();
+    status_expect((32'h1 << FORMAT_LEFT) | (32'h1 << FORMAT_RIGHT), ALL_BITS,
+                  "format bits after malformed rows");
+    ring_expect(ADDRESS_COUNT, 32'd2, "FRAME_COUNT after two frames");
   endtask
 
   // --------------------------------------------------------------------------
