@@ -1,0 +1,175 @@
+# ============================================================================
+# Makefile    Synthesis, layout, views and sign-off of maltase_rect
+# ============================================================================
+
+DESIGN   := maltase_rect
+BUILD    ?= build/$(DESIGN)
+THREADS  ?= 8
+NETLIST  ?= $(BUILD)/synth.v
+FLOW_SDC ?= constraints/func.sdc
+SCAN     ?= 1
+
+OPENROAD ?= openroad
+YOSYS    ?= yosys
+KLAYOUT  ?= klayout
+SIGNOFF  ?= signoff
+
+export BUILD THREADS NETLIST FLOW_SDC SCAN
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW     := flow/$(DESIGN)
+STAMP    := $(BUILD)/stamp
+LOG      := $(BUILD)/logs
+LIB      := $(sort $(wildcard flow/lib/*.tcl))
+SDC      := $(sort $(wildcard constraints/*.sdc))
+COMMON   := $(FLOW)/setup.tcl $(LIB) $(sort $(SDC) $(FLOW_SDC))
+RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SETTINGS := THREADS=$(THREADS) SCAN=$(SCAN) FLOW_SDC=$(FLOW_SDC) WEIGHT_BITS=$(WEIGHT_BITS)
+
+.PHONY: all synth floorplan place cts route eco finish views signoff early ci-flow \
+        check-floorplan picture clean-layout FORCE
+
+all: finish
+
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of its stage's input files and settings, and is
+# rewritten only when that hash changes, so a stage reruns on new content and
+# never on a new date alone.
+define stamp
+$(STAMP)/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(SETTINGS)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# run_openroad STAGE SCRIPT [ENVIRONMENT]
+define run_openroad
+	@mkdir -p $(LOG)
+	@echo "[$(1)] $(2)"
+	@$(3) /usr/bin/time -f "%e s, %M kB" -o $(LOG)/$(1).time \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) $(2) > $(LOG)/$(1).log 2>&1 \
+	  || { tail -n 25 $(LOG)/$(1).log; echo "[$(1)] failed, see $(LOG)/$(1).log"; exit 1; }
+	@echo "[$(1)] done in $$(cat $(LOG)/$(1).time)"
+endef
+
+$(eval $(call stamp,synth,design.json flow/synth.tcl $(RTL)))
+$(eval $(call stamp,floorplan,$(NETLIST) $(COMMON) $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl))
+$(eval $(call stamp,pdn,$(BUILD)/2_1_floorplan.odb $(COMMON) $(FLOW)/pdn.tcl))
+$(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(COMMON) $(FLOW)/place.tcl $(FLOW)/scan.tcl))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(COMMON) $(FLOW)/clock.tcl))
+$(eval $(call stamp,route,$(BUILD)/4_cts.odb $(COMMON) $(FLOW)/route.tcl))
+$(eval $(call stamp,eco,$(BUILD)/5_route.odb $(COMMON) $(FLOW)/eco.tcl))
+$(eval $(call stamp,finish,$(BUILD)/6_eco.odb $(COMMON) $(FLOW)/finish.tcl scripts/stream_gds.py))
+$(eval $(call stamp,views,$(BUILD)/final.odb $(COMMON) $(FLOW)/views.tcl))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(STAMP)/synth
+	@mkdir -p $(LOG)
+	@echo "[synth] flow/synth.tcl"
+	@SYNTH_DIR=$(BUILD) /usr/bin/time -f "%e s, %M kB" -o $(LOG)/synth.time \
+	  $(YOSYS) -c flow/synth.tcl -l $(LOG)/synth.log > /dev/null \
+	  || { tail -n 25 $(LOG)/synth.log; exit 1; }
+	@echo "[synth] done in $$(cat $(LOG)/synth.time)"
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+floorplan: $(BUILD)/2_floorplan.odb
+place:     $(BUILD)/3_place.odb
+cts:       $(BUILD)/4_cts.odb
+route:     $(BUILD)/5_route.odb
+eco:       $(BUILD)/6_eco.odb
+finish:    $(BUILD)/final.gds
+
+$(BUILD)/2_1_floorplan.odb: $(STAMP)/floorplan
+	$(call run_openroad,2_1_floorplan,$(FLOW)/floorplan.tcl)
+
+$(BUILD)/2_floorplan.odb: $(STAMP)/pdn
+	$(call run_openroad,2_2_pdn,$(FLOW)/pdn.tcl)
+
+$(BUILD)/3_place.odb: $(STAMP)/place
+	$(call run_openroad,3_place,$(FLOW)/place.tcl)
+
+$(BUILD)/4_cts.odb: $(STAMP)/cts
+	$(call run_openroad,4_cts,$(FLOW)/clock.tcl)
+
+$(BUILD)/5_route.odb: $(STAMP)/route
+	$(call run_openroad,5_route,$(FLOW)/route.tcl)
+
+$(BUILD)/6_eco.odb: $(STAMP)/eco
+	$(call run_openroad,6_eco,$(FLOW)/eco.tcl)
+
+# finish.tcl writes final.odb, final.def, final.v and final.sdc, and KLayout
+# streams the GDS from the DEF
+$(BUILD)/final.gds: $(STAMP)/finish
+	$(call run_openroad,7_finish,$(FLOW)/finish.tcl)
+	@echo "[gds] scripts/stream_gds.py"
+	@$(KLAYOUT) -zz -rd def_file=$(BUILD)/final.def -rd gds_file=$@.tmp.gds \
+	  -r scripts/stream_gds.py > $(LOG)/7_gds.log 2>&1 \
+	  || { tail -n 25 $(LOG)/7_gds.log; exit 1; }
+	@mv $@.tmp.gds $@
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEW_CORNERS := slow typ fast
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) $(BUILD)/final.gds
+
+# Each corner's timing model comes from a session of its own; the slow one
+# also writes the abstract, the parasitics, the SDC and the netlist
+$(BUILD)/views/$(DESIGN)_%.lib: $(STAMP)/views
+	$(call run_openroad,8_views_$*,$(FLOW)/views.tcl,VIEW_CORNER=$*)
+
+# ----------------------------------------------------------------------------
+# Checks and sign-off
+# ----------------------------------------------------------------------------
+
+# The flow through placement and the floorplan check, as CI runs them
+ci-flow: $(BUILD)/3_place.odb check-floorplan
+
+check-floorplan: $(BUILD)/3_place.odb
+	$(call run_openroad,check_floorplan,scripts/check_floorplan.tcl)
+	@tail -n 3 $(LOG)/check_floorplan.log
+
+early: $(BUILD)/3_place.odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff_early
+
+# The project's own checks that sign-off leaves to it
+OWN_CHECKS ?= check-floorplan
+
+signoff: $(BUILD)/final.gds views
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff_full
+	$(MAKE) $(OWN_CHECKS)
+
+# ----------------------------------------------------------------------------
+# Picture and cleaning
+# ----------------------------------------------------------------------------
+
+PICTURE_STAGE ?= 3_place
+
+picture: $(BUILD)/$(PICTURE_STAGE).odb
+	@mkdir -p $(LOG)
+	DATABASE=$< PICTURE=$(BUILD)/$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(LOG)/picture.log 2>&1
+
+clean-layout:
+	rm -rf $(BUILD)/stamp $(BUILD)/*.odb $(BUILD)/final.* $(BUILD)/views $(LOG) $(BUILD)/reports
+
+FORCE:

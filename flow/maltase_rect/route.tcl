@@ -1,0 +1,67 @@
+# ============================================================================
+# route.tcl    Global route, antenna repair, fill and detailed route
+# ============================================================================
+
+source flow/maltase_rect/setup.tcl
+foreach file [glob flow/lib/*.tcl] {
+  source $file
+}
+
+open_stage 4_cts
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Capacity held back on the lower layers keeps Metal2 uncrowded, which cuts
+# the detailed router's time by half
+foreach layer [array names route_adjustment] {
+  set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+}
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $report_dir/5_1_congestion.rpt
+
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement
+check_placement -verbose
+
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+save_stage 5_1_global_route
+report_stage 5_1_global_route global_routing
+
+# ----------------------------------------------------------------------------
+# Fill and detailed route
+# ----------------------------------------------------------------------------
+
+# Fill goes in before detailed routing, so the router sees the final rows
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+
+# Routed wires differ from the global route, so diodes go in again where a
+# net still breaks the ratio, and the router mends the touched nets
+for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+  remove_fillers
+  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+}
+check_antennas -report_file $report_dir/5_route_antenna.rpt
+
+save_stage 5_route
