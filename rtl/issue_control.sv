@@ -287,7 +287,7 @@ module issue_control (
     logic [3:0] row_offset;
     logic       ending;
     logic [9:0] rows_remaining;
-    logic [9:0] rows_needed;
+    logic [9:0] rows_ahead;
     logic       head_newest;
     logic       left_complete;
     logic       right_complete;
@@ -302,12 +302,13 @@ module issue_control (
     logic [2:0] row_low;
     logic [2:0] row_high;
 
-    // Output row r waits for input row min(r+5, H-1) in both eyes.
+    // Output row r waits for input row min(r+5, H-1) in both eyes. The two
+    // bounds are compared apart, so that no subtraction precedes the compare.
     assign rows_remaining = head.height - rows_begun;
-    assign rows_needed    = (rows_remaining <= 10'd6) ? head.height : rows_begun + 10'd6;
+    assign rows_ahead     = rows_begun + 10'd6;
     assign head_newest    = count == 3'd1;
-    assign left_complete  = ~(head_newest & left_in_frame) | (left_rows_done >= rows_needed);
-    assign right_complete = ~(head_newest & right_in_frame) | (right_rows_done >= rows_needed);
+    assign left_complete  = ~(head_newest & left_in_frame) | (left_rows_done >= rows_ahead) | (left_rows_done >= head.height);
+    assign right_complete = ~(head_newest & right_in_frame) | (right_rows_done >= rows_ahead) | (right_rows_done >= head.height);
     assign head_done      = ending | (rows_begun == head.height);
     assign pop            = (count != 3'd0) & ~issue_valid & head_done & ~bist_active;
 
@@ -376,19 +377,25 @@ module issue_control (
         end
     end
 
+    // While the stage holds no row, or passes on its last pixel, the column
+    // and the row parameters follow the row counters. A row taken by
+    // load_row finds them loaded, so the row admission logic stays off
+    // their enables.
+    logic row_open;
+
+    assign row_open = ~issue_valid | (issue_eol & advance);
+
     always_ff @(posedge clk) begin
-        if (advance) begin
-            if (issue_valid & ~issue_eol) begin
-                issue_x <= issue_x + 11'd1;
-            end else if (load_row) begin
-                issue_x          <= 11'd0;
-                issue_row_low    <= row_low;
-                issue_row_high   <= row_high;
-                issue_left_slot  <= row_left_slot;
-                issue_right_slot <= row_right_slot;
-                issue_left_tail  <= row_left_tail;
-                issue_right_tail <= row_right_tail;
-            end
+        if (row_open) begin
+            issue_x          <= 11'd0;
+            issue_row_low    <= row_low;
+            issue_row_high   <= row_high;
+            issue_left_slot  <= row_left_slot;
+            issue_right_slot <= row_right_slot;
+            issue_left_tail  <= row_left_tail;
+            issue_right_tail <= row_right_tail;
+        end else if (advance) begin
+            issue_x <= issue_x + 11'd1;
         end
     end
 

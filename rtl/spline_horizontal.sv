@@ -50,6 +50,7 @@ module spline_horizontal #(
     localparam int SHIFT_BITS  = 12 + WB;
     localparam int X_SUM_BITS  = 13 + WB;
     localparam int DY_BITS     = 4 + WB;
+    localparam int LOW_BITS    = 18;
 
     // ------------------------------------------------------------------------
     // Segment loader
@@ -57,36 +58,44 @@ module spline_horizontal #(
 
     // Each 64-pixel segment takes its four columns from the head of the read
     // bank, which then shifts by one. The 20th load of a row frees the bank.
+    // A load takes two cycles, the second one with segment_loading high.
     logic [4:0] load_count;
     logic       load_go;
     logic       consume;
+    logic       segment_loading;
     logic       segment_valid;
     logic       segment_first;
+    logic       segment_start;
 
-    assign consume      = advance & issue_valid & (issue_x[5:0] == 6'd0);
-    assign load_go      = bank_ready & ~segment_valid & ~flush;
+    assign consume      = advance & issue_valid & segment_start;
+    assign load_go      = bank_ready & ~segment_valid & ~segment_loading & ~flush;
     assign bank_shift   = load_go;
     assign bank_release = load_go & (load_count == 5'd19);
     assign row_ready    = segment_valid & segment_first;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            load_count    <= 5'd0;
-            segment_valid <= 1'b0;
-            segment_first <= 1'b0;
+            load_count      <= 5'd0;
+            segment_loading <= 1'b0;
+            segment_valid   <= 1'b0;
+            segment_first   <= 1'b0;
         end else if (flush) begin
-            load_count    <= 5'd0;
-            segment_valid <= 1'b0;
-            segment_first <= 1'b0;
+            load_count      <= 5'd0;
+            segment_loading <= 1'b0;
+            segment_valid   <= 1'b0;
+            segment_first   <= 1'b0;
         end else begin
+            segment_loading <= load_go;
             if (load_go) begin
-                segment_valid <= 1'b1;
                 segment_first <= load_count == 5'd0;
                 if (bank_release) begin
                     load_count <= 5'd0;
                 end else begin
                     load_count <= load_count + 5'd1;
                 end
+            end
+            if (segment_loading) begin
+                segment_valid <= 1'b1;
             end else if (consume) begin
                 segment_valid <= 1'b0;
             end
@@ -98,6 +107,21 @@ module spline_horizontal #(
         end
     end
 
+    // The issue stage holds a segment start (issue_x[5:0] zero) whenever a
+    // row begins or its column passes 63. The flag is kept here so that the
+    // stage F selects start from a local register, not the column compare.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            segment_start <= 1'b1;
+        end else begin
+            if (advance) begin
+                segment_start <= ~issue_valid | (issue_x[5:0] == 6'd63);
+            end
+            if (issue_valid) begin
+                assert (segment_start == (issue_x[5:0] == 6'd0));
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Segment coefficients and forward differences, per component
@@ -109,15 +133,32 @@ module spline_horizontal #(
     // stage F. The rounding constant 2^18 rides in P.
     logic [1:0][SHIFT_BITS-1:0] shift;
 
+    // The 36-bit position sum is added in carry-select form, since it must
+    // resolve in one pixel. The high part with carry is formed from operands
+    // widened by a set bit, so that synthesis does not build it from the
+    // plain high part.
+    function automatic logic [P_BITS-1:0] select_add(
+        input logic [P_BITS-1:0] a,
+        input logic [P_BITS-1:0] b
+    );
+        logic [LOW_BITS:0]            low;
+        logic [P_BITS-LOW_BITS-1:0]   high_plain;
+        logic [P_BITS-LOW_BITS:0]     high_carry;
+        low        = {1'b0, a[LOW_BITS-1:0]} + {1'b0, b[LOW_BITS-1:0]};
+        high_plain = a[P_BITS-1:LOW_BITS] + b[P_BITS-1:LOW_BITS];
+        high_carry = {a[P_BITS-1:LOW_BITS], 1'b1} + {b[P_BITS-1:LOW_BITS], 1'b1};
+        return {low[LOW_BITS] ? high_carry[P_BITS-LOW_BITS:1] : high_plain, low[LOW_BITS-1:0]};
+    endfunction
+
     for (genvar c = 0; c < 2; c++) begin : g_component
         logic signed [COLUMN_BITS-1:0] c0;
         logic signed [COLUMN_BITS-1:0] c1;
         logic signed [COLUMN_BITS-1:0] c2;
         logic signed [COLUMN_BITS-1:0] c3;
-        logic signed [QUAD_BITS-1:0]   e0;
-        logic signed [QUAD_BITS-1:0]   e1;
-        logic signed [QUAD_BITS-1:0]   e2;
-        logic signed [QUAD_BITS-1:0]   e3;
+        logic signed [QUAD_BITS-1:0]   held0;
+        logic signed [QUAD_BITS-1:0]   held1;
+        logic signed [QUAD_BITS-1:0]   held2;
+        logic signed [QUAD_BITS-1:0]   held3;
         logic signed [CUBIC_BITS-1:0]  segment_cubic;
         logic signed [QUAD_BITS-1:0]   segment_quadratic;
         logic signed [LINEAR_BITS-1:0] segment_linear;
@@ -139,17 +180,26 @@ module spline_horizontal #(
         assign c1 = head[1][c*COLUMN_BITS +: COLUMN_BITS];
         assign c2 = head[2][c*COLUMN_BITS +: COLUMN_BITS];
         assign c3 = head[3][c*COLUMN_BITS +: COLUMN_BITS];
-        assign e0 = QUAD_BITS'(c0);
-        assign e1 = QUAD_BITS'(c1);
-        assign e2 = QUAD_BITS'(c2);
-        assign e3 = QUAD_BITS'(c3);
+
+        // The first cycle of a load only copies the four columns into the
+        // segment registers (c0 in quadratic, c1 in centre, c2 in linear, c3
+        // in cubic), and the second forms the coefficients from them. This
+        // keeps the widely spread bank select away from the adders.
+        assign held0 = segment_quadratic;
+        assign held1 = QUAD_BITS'(segment_centre);
+        assign held2 = QUAD_BITS'(segment_linear);
+        assign held3 = QUAD_BITS'(segment_cubic);
 
         always_ff @(posedge clk) begin
             if (load_go) begin
-                segment_cubic     <= CUBIC_BITS'(e3 - e0 + (e1 - e2) + ((e1 - e2) <<< 1));
-                segment_quadratic <= (e0 <<< 1) - (e1 <<< 2) - e1 + (e2 <<< 2) - e3;
-                segment_linear    <= LINEAR_BITS'(e2 - e0);
+                segment_cubic     <= CUBIC_BITS'(c3);
+                segment_quadratic <= QUAD_BITS'(c0);
+                segment_linear    <= LINEAR_BITS'(c2);
                 segment_centre    <= c1;
+            end else if (segment_loading) begin
+                segment_cubic     <= CUBIC_BITS'(held3 - held0 + (held1 - held2) + ((held1 - held2) <<< 1));
+                segment_quadratic <= (held0 <<< 1) - (held1 <<< 2) - held1 + (held2 <<< 2) - held3;
+                segment_linear    <= LINEAR_BITS'(held2 - held0);
             end
         end
 
@@ -165,13 +215,13 @@ module spline_horizontal #(
         // Stage F
         always_ff @(posedge clk) begin
             if (advance & issue_valid) begin
-                if (issue_x[5:0] == 6'd0) begin
+                if (segment_start) begin
                     sum    <= start_sum;
                     delta1 <= start_delta1;
                     delta2 <= start_delta2;
                     delta3 <= start_delta3;
                 end else begin
-                    sum    <= sum + P_BITS'(delta1);
+                    sum    <= select_add(sum, P_BITS'(delta1));
                     delta1 <= delta1 + D1_BITS'(delta2);
                     delta2 <= delta2 + D2_BITS'(delta3);
                 end
@@ -292,8 +342,12 @@ module spline_horizontal #(
     // ------------------------------------------------------------------------
 
     logic pixel_out;
+    logic pixel_load;
 
-    assign pixel_out = advance & f_valid & ~stop;
+    // The position registers load without stop, which is a late, widely
+    // spread signal. Their contents matter only with src_valid high.
+    assign pixel_out  = advance & f_valid & ~stop;
+    assign pixel_load = advance & f_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -310,7 +364,7 @@ module spline_horizontal #(
     end
 
     always_ff @(posedge clk) begin
-        if (pixel_out) begin
+        if (pixel_load) begin
             src_x      <= clamped_x;
             src_fy     <= clamped_y[WB-1:0];
             src_slot0  <= slot0;

@@ -30,6 +30,7 @@ module spline_vertical #(
     localparam int COLUMN_BITS = 11 + WEIGHT_BITS;
     localparam int SUM_BITS    = 36;
     localparam int ROUND_SHIFT = 25 - WEIGHT_BITS;
+    localparam int HALF_BITS   = SUM_BITS / 2;
 
     typedef enum logic [1:0] {
         IDLE,
@@ -47,7 +48,7 @@ module spline_vertical #(
     logic [4:0]  column;
     logic [2:0]  request_count;
     logic [2:0]  return_count;
-    logic [3:0]  step;
+    logic [5:0]  step;
     logic [1:0]  in_flight;
     logic        last_column;
     logic [8:0]  first_row_address;
@@ -65,7 +66,7 @@ module spline_vertical #(
             column         <= 5'd0;
             request_count  <= 3'd0;
             return_count   <= 3'd0;
-            step           <= 4'd0;
+            step           <= 6'd0;
             in_flight      <= 2'b00;
             read_address   <= 9'd0;
             pass_done      <= 1'b0;
@@ -97,12 +98,16 @@ module spline_vertical #(
                         end
                         if (return_count == 3'd4) begin
                             state <= COMPUTE;
-                            step  <= 4'd0;
+                            step  <= 6'd0;
                         end
                     end
                     COMPUTE: begin
-                        step <= step + 4'd1;
-                        if (step == 4'd9) begin
+                        if (step[1:0] == 2'd2) begin
+                            step <= {step[5:2] + 4'd1, 2'd0};
+                        end else begin
+                            step <= step + 6'd1;
+                        end
+                        if (step[5]) begin
                             if (last_column) begin
                                 state     <= IDLE;
                                 pass_done <= 1'b1;
@@ -125,14 +130,44 @@ module spline_vertical #(
     end
 
     // ------------------------------------------------------------------------
+    // Compute steps
+    // ------------------------------------------------------------------------
+
+    // The step counter holds the component (step[4]), the Horner term
+    // (step[3:2]) and a phase (step[1:0]). Phase 0 reduces the product and
+    // the coefficient to carry-save form, and phases 1 and 2 resolve the low
+    // and high halves of the sum. Step 32 writes the column.
+    logic       compute;
+    logic [1:0] term;
+    logic       multiply;
+    logic       resolve_low;
+    logic       resolve_high;
+    logic       words_ready;
+    logic       swap_component;
+
+    assign compute        = (state == COMPUTE) & ~step[5];
+    assign term           = step[3:2];
+    assign multiply       = compute & (step[1:0] == 2'd0);
+    assign resolve_low    = compute & (step[1:0] == 2'd1);
+    assign resolve_high   = compute & (step[1:0] == 2'd2);
+    assign words_ready    = (state == READ) & (return_count == 3'd4);
+    assign swap_component = (state == COMPUTE) & (step == 6'b001100);
+
+    // ------------------------------------------------------------------------
     // Grid words of one column
     // ------------------------------------------------------------------------
 
+    // The y offsets move into the low halves once the last x term is loaded,
+    // so the term adders need no component select.
     logic [3:0][31:0] word;
 
     always_ff @(posedge clk) begin
         if ((state == READ) & read_valid) begin
             word[return_count[1:0]] <= read_data;
+        end else if (swap_component) begin
+            for (int k = 0; k < 4; k++) begin
+                word[k][15:0] <= word[k][31:16];
+            end
         end
     end
 
@@ -140,77 +175,126 @@ module spline_vertical #(
     // Cubic coefficients
     // ------------------------------------------------------------------------
 
-    // The column sum is evaluated in Horner form on the row fraction, so the
-    // only multiplier is 36 by 6 bits. All sums are kept modulo 2^36, which
-    // is exact because the final sum is below 1.25 * 2^34 in magnitude.
-    logic                       component;
-    logic [1:0]                 term;
-    logic signed [15:0]         g0;
-    logic signed [15:0]         g1;
-    logic signed [15:0]         g2;
-    logic signed [15:0]         g3;
-    logic signed [SUM_BITS-1:0] w0;
-    logic signed [SUM_BITS-1:0] w1;
-    logic signed [SUM_BITS-1:0] w2;
-    logic signed [SUM_BITS-1:0] w3;
-    logic signed [SUM_BITS-1:0] cubic;
-    logic signed [SUM_BITS-1:0] quadratic;
-    logic signed [SUM_BITS-1:0] linear;
-    logic signed [SUM_BITS-1:0] constant;
-    logic [SUM_BITS-1:0]        coefficient_next;
+    // The column sum is evaluated in Horner form on the row fraction. All
+    // sums are kept modulo 2^36, which is exact because the final sum is
+    // below 1.25 * 2^34 in magnitude. Each coefficient is held narrow and
+    // takes its scale as it enters the sum.
+    logic signed [15:0] g0;
+    logic signed [15:0] g1;
+    logic signed [15:0] g2;
+    logic signed [15:0] g3;
+    logic signed [19:0] cubic;
+    logic signed [19:0] quadratic;
+    logic signed [19:0] linear;
+    logic signed [19:0] constant;
+    logic [1:0]         next_term;
+    logic signed [19:0] term_value;
+    logic [SUM_BITS-1:0] coefficient;
 
-    assign component = step[2];
-    assign term      = step[1:0];
-    assign g0        = component ? word[0][31:16] : word[0][15:0];
-    assign g1        = component ? word[1][31:16] : word[1][15:0];
-    assign g2        = component ? word[2][31:16] : word[2][15:0];
-    assign g3        = component ? word[3][31:16] : word[3][15:0];
-    assign w0        = SUM_BITS'(g0);
-    assign w1        = SUM_BITS'(g1);
-    assign w2        = SUM_BITS'(g2);
-    assign w3        = SUM_BITS'(g3);
+    assign g0        = word[0][15:0];
+    assign g1        = word[1][15:0];
+    assign g2        = word[2][15:0];
+    assign g3        = word[3][15:0];
+    assign cubic     = 20'(g3) - 20'(g0) + 3 * (20'(g1) - 20'(g2));
+    assign quadratic = 2 * 20'(g0) - 5 * 20'(g1) + 4 * 20'(g2) - 20'(g3);
+    assign linear    = 20'(g2) - 20'(g0);
 
-    // Rounding of the column value rides on the constant term.
-    assign cubic     = w3 - w0 + 3 * (w1 - w2);
-    assign quadratic = (2 * w0 - 5 * w1 + 4 * w2 - w3) <<< 6;
-    assign linear    = (w2 - w0) <<< 12;
-    assign constant  = (w1 <<< 19) + (SUM_BITS'(1) <<< (24 - WEIGHT_BITS));
+    // The constant term is g1 * 2^19 plus the rounding of the column value,
+    // 2^(24-WEIGHT_BITS), written here without its low zeros.
+    assign constant  = (20'(g1) <<< (WEIGHT_BITS - 5)) + 20'sd1;
+
+    // Loaded one term ahead of its multiply step
+    assign next_term = words_ready ? 2'd0 : term + 2'd1;
+
+    always_ff @(posedge clk) begin
+        if (words_ready | resolve_high) begin
+            case (next_term)
+                2'd0:    term_value <= cubic;
+                2'd1:    term_value <= quadratic;
+                2'd2:    term_value <= linear;
+                default: term_value <= constant;
+            endcase
+        end
+    end
 
     always_comb begin
         case (term)
-            2'd0:    coefficient_next = cubic;
-            2'd1:    coefficient_next = quadratic;
-            2'd2:    coefficient_next = linear;
-            default: coefficient_next = constant;
+            2'd0:    coefficient = SUM_BITS'(term_value);
+            2'd1:    coefficient = SUM_BITS'(term_value) <<< 6;
+            2'd2:    coefficient = SUM_BITS'(term_value) <<< 12;
+            default: coefficient = SUM_BITS'(term_value) <<< (24 - WEIGHT_BITS);
         endcase
     end
 
     // ------------------------------------------------------------------------
-    // Horner accumulator
+    // Horner step, carry-save product
     // ------------------------------------------------------------------------
 
-    logic [SUM_BITS-1:0]    coefficient;
-    logic                   first_term;
-    logic [SUM_BITS-1:0]    accumulator;
-    logic [SUM_BITS-1:0]    product;
-    logic [COLUMN_BITS-1:0] column_x;
+    // The first term of each component multiplies zero, which leaves the
+    // cubic coefficient alone in the accumulator.
+    logic [SUM_BITS-1:0]      accumulator;
+    logic [SUM_BITS-1:0]      multiplicand;
+    logic [5:0][SUM_BITS-1:0] partial;
+    logic [SUM_BITS-1:0]      level1_sum_low;
+    logic [SUM_BITS-1:0]      level1_carry_low;
+    logic [SUM_BITS-1:0]      level1_sum_high;
+    logic [SUM_BITS-1:0]      level1_carry_high;
+    logic [SUM_BITS-1:0]      level2_sum;
+    logic [SUM_BITS-1:0]      level2_carry;
+    logic [SUM_BITS-1:0]      level3_sum;
+    logic [SUM_BITS-1:0]      level3_carry;
+    logic [SUM_BITS-1:0]      level4_sum;
+    logic [SUM_BITS-1:0]      level4_carry;
+    logic [SUM_BITS-1:0]      save_sum;
+    logic [SUM_BITS-1:0]      save_carry;
+    logic [HALF_BITS:0]       low_half;
+    logic [COLUMN_BITS-1:0]   column_x;
 
-    assign product = accumulator * SUM_BITS'(row_fraction);
+    function automatic logic [SUM_BITS-1:0] carries(
+        input logic [SUM_BITS-1:0] a,
+        input logic [SUM_BITS-1:0] b,
+        input logic [SUM_BITS-1:0] c
+    );
+        return ((a & b) | (a & c) | (b & c)) << 1;
+    endfunction
 
+    assign multiplicand = (term == 2'd0) ? '0 : accumulator;
+
+    for (genvar i = 0; i < 6; i++) begin : g_partial
+        assign partial[i] = row_fraction[i] ? multiplicand << i : '0;
+    end
+
+    // Compressor tree
+    assign level1_sum_low    = partial[0] ^ partial[1] ^ partial[2];
+    assign level1_carry_low  = carries(partial[0], partial[1], partial[2]);
+    assign level1_sum_high   = partial[3] ^ partial[4] ^ partial[5];
+    assign level1_carry_high = carries(partial[3], partial[4], partial[5]);
+    assign level2_sum        = level1_sum_low ^ level1_carry_low ^ level1_sum_high;
+    assign level2_carry      = carries(level1_sum_low, level1_carry_low, level1_sum_high);
+    assign level3_sum        = level2_sum ^ level2_carry ^ level1_carry_high;
+    assign level3_carry      = carries(level2_sum, level2_carry, level1_carry_high);
+    assign level4_sum        = level3_sum ^ level3_carry ^ coefficient;
+    assign level4_carry      = carries(level3_sum, level3_carry, coefficient);
+
+    // Sum in two halves, the low carry passing through low_half
     always_ff @(posedge clk) begin
-        if (state == COMPUTE) begin
-            coefficient <= coefficient_next;
-            first_term  <= term == 2'd0;
-            if (step != 4'd0) begin
-                accumulator <= (first_term ? '0 : product) + coefficient;
-            end
-            if (step == 4'd5) begin
-                column_x <= accumulator[SUM_BITS-1:ROUND_SHIFT];
-            end
+        if (multiply) begin
+            save_sum   <= level4_sum;
+            save_carry <= level4_carry;
+        end
+        if (resolve_low) begin
+            low_half <= (HALF_BITS+1)'(save_sum[HALF_BITS-1:0]) + (HALF_BITS+1)'(save_carry[HALF_BITS-1:0]);
+        end
+        if (resolve_high) begin
+            accumulator[HALF_BITS-1:0]        <= low_half[HALF_BITS-1:0];
+            accumulator[SUM_BITS-1:HALF_BITS] <= save_sum[SUM_BITS-1:HALF_BITS] + save_carry[SUM_BITS-1:HALF_BITS] + HALF_BITS'(low_half[HALF_BITS]);
+        end
+        if ((state == COMPUTE) & (step == 6'b010000)) begin
+            column_x <= accumulator[SUM_BITS-1:ROUND_SHIFT];
         end
     end
 
-    assign column_write = (state == COMPUTE) & (step == 4'd9) & ~flush;
+    assign column_write = (state == COMPUTE) & step[5] & ~flush;
     assign column_value = {accumulator[SUM_BITS-1:ROUND_SHIFT], column_x};
 
 endmodule

@@ -1318,6 +1318,7 @@ module maltase_rect_tb;
 
   task automatic test_bist();
     localparam int HEIGHT = 6;
+    localparam int BIST_GRID_WORDS [8] = '{0, 1, 2, 91, 92, 367, 510, 511};
     frame_model  interrupted;
     frame_model  restarted;
     logic [31:0] captured;
@@ -1382,6 +1383,15 @@ module maltase_rect_tb;
     if (captured[0] !== 1'b0 || captured[1] !== 1'b1)
       fail("MBIST flags changed after the run");
 
+    // The grid stores join only the port A passes, the last of which is the
+    // checkerboard pass ending in up(r0), so every grid word is left holding
+    // the checkerboard 0 (55555555 at even and AAAAAAAA at odd addresses).
+    foreach (BIST_GRID_WORDS[n])
+      for (int eye = 0; eye < 2; eye++)
+        ring_expect(grid_address(eye, BIST_GRID_WORDS[n]),
+                    BIST_GRID_WORDS[n] % 2 == 0 ? 32'h55555555 : 32'hAAAAAAAA,
+                    "grid word left by the BIST run");
+
     grid_random(6 * 64, 80);
     write_grids();
     ring_write(ADDRESS_STATUS, STICKY_BITS);
@@ -1395,16 +1405,20 @@ module maltase_rect_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Run 7: frame height changes and ring reset in mid-frame
+  // Run 7: frame height changes, ring reset in mid-frame, one-row frames
   // --------------------------------------------------------------------------
 
   task automatic test_height();
+    localparam int SINGLE_FRAMES = 24;
     frame_model first;
     frame_model second;
     frame_model third;
     frame_model blocked;
     frame_model last;
     frame_model frames [$];
+    frame_model singles [$];
+    real        cycles;
+    real        worst;
 
     power_on();
     grid_random(6 * 64, 80);
@@ -1448,6 +1462,34 @@ module maltase_rect_tb;
     // The ring reset clears the count while the second and third frames are
     // still on the link, so those two and the last one count
     ring_expect(ADDRESS_COUNT, 32'd3, "FRAME_COUNT after the ring reset");
+
+    // One-row frames back to back. Each pair forms while the frame before it
+    // is still issued, so every frame waits in the queue and must follow the
+    // one before it without losing time, or the queue overruns. The height
+    // is written twice in a row, and only the second value may be taken.
+    ring_write(ADDRESS_HEIGHT, 32'd5);
+    ring_write(ADDRESS_HEIGHT, 32'd1);
+    ring_wait(12);
+    for (int n = 0; n < SINGLE_FRAMES; n++) begin
+      singles.push_back(new_frame(1));
+      expect_frame(singles[n]);
+    end
+    fork
+      drive_frames(0, singles, 0, 0);
+      drive_frames(1, singles, 37, 0);
+    join
+    wait_frames();
+    worst = 0;
+    foreach (singles[n]) begin
+      cycles = (singles[n].last_pair_time - singles[n].sof_time) / clk_period;
+      if (cycles > worst)
+        worst = cycles;
+    end
+    $display("FIGURE single_row_frame_cycles %0d", longint'(worst + 0.5));
+    if (worst - 1280.0 > 12800.0)
+      fail($sformatf("one-row frame took %0.0f cycles, fill beyond 12800", worst));
+    status_expect(32'h0, ALL_BITS, "status after the one-row frames");
+    ring_expect(ADDRESS_COUNT, 32'(3 + SINGLE_FRAMES), "FRAME_COUNT after the one-row frames");
   endtask
 
   // --------------------------------------------------------------------------

@@ -47,6 +47,11 @@ if {$::env(SCAN)} {
 
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# Repair of slew and fanout alone leaves chains of small buffers on the wide
+# selects of the spline column store, so setup is repaired here too, ahead of
+# the clock tree
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
 global_connect
