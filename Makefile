@@ -30,7 +30,7 @@ COMMON   := $(FLOW)/setup.tcl $(LIB) $(sort $(SDC) $(FLOW_SDC))
 RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SETTINGS := THREADS=$(THREADS) SCAN=$(SCAN) FLOW_SDC=$(FLOW_SDC) WEIGHT_BITS=$(WEIGHT_BITS)
 
-.PHONY: all synth floorplan place cts route eco finish views signoff early ci-flow \
+.PHONY: all ci synth floorplan place cts route eco finish views signoff early ci-flow \
         check-floorplan picture clean-layout FORCE
 
 all: finish
@@ -140,6 +140,11 @@ $(BUILD)/views/$(DESIGN)_%.lib: $(STAMP)/views
 # ----------------------------------------------------------------------------
 # Checks and sign-off
 # ----------------------------------------------------------------------------
+
+# Every check run on a landing: function, own simulations, flow through
+# placement, floorplan check and early sign-off
+ci:
+	THREADS=$(THREADS) scripts/run_ci.sh
 
 # The flow through placement and the floorplan check, as CI runs them
 ci-flow: $(BUILD)/3_place.odb check-floorplan

@@ -5,10 +5,14 @@
 include = "signoff/maltase_rect.limits.toml"
 design  = "design.json"
 
+# The build folder of the layout under judgement (-D build=...)
+[vars]
+build = "build/maltase_rect"
+
 [files]
-synth = "build/maltase_rect/synth.v"
-odb   = "build/maltase_rect/final.odb"
-gds   = "build/maltase_rect/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
