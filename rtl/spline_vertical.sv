@@ -165,9 +165,10 @@ module spline_vertical #(
         if ((state == READ) & read_valid) begin
             word[return_count[1:0]] <= read_data;
         end else if (swap_component) begin
-            for (int k = 0; k < 4; k++) begin
-                word[k][15:0] <= word[k][31:16];
-            end
+            word[0][15:0] <= word[0][31:16];
+            word[1][15:0] <= word[1][31:16];
+            word[2][15:0] <= word[2][31:16];
+            word[3][15:0] <= word[3][31:16];
         end
     end
 
