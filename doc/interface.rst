@@ -530,10 +530,12 @@ a testbench must accept either.
        window.
    * - Pair while the previous output frame is still issued
      - The new frame's input rows are written, and its output starts after the
-       previous output frame has been issued in full.
+       previous output frame has been issued in full. Up to four paired frames
+       wait. A pair that finds four waiting is ignored and sets ``overrun``.
    * - Pair while ``grid_lost`` is set or a BIST run is active
      - Ignored, without a flag. Neither eye writes.
-   * - Input row whose slot is in the read window at its first pixel
+   * - Input row whose slot would be the oldest protected slot (the
+       specification, section 6.4) at its first pixel
      - Dropped, ``overrun`` set. The frame writes no more rows in either eye,
        but its rows still count as complete at their ``eol``, so the output
        frame runs to its end with all its rows, ``sof`` and ``eol``. Pixel

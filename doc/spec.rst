@@ -363,14 +363,18 @@ while the last six rows of frame F are still being issued.
 6.4 Read window
 ---------------
 
-From the cycle in which the first pixel of output row r is issued until the
-first pixel of the next row is issued (or the frame ends), the slots of input
-rows max(0, r - 4) to min(H - 1, r + 5) are the read window. An input row whose
-slot lies inside the read window when its first pixel arrives is dropped, not
-written, and sets ``overrun``. While output row r is issued, input rows r + 6
-and r + 7 can be written, and row r + 8 would take the slot of row r - 4. The
-block therefore tolerates one row (1,280 cycles, plus any blanking) of matcher
-stalls and skew between the eyes.
+Each eye's written rows take consecutive slots. The slots from the oldest row
+that the output can still read up to the newest written row are protected.
+The oldest readable row is max(0, r - 4) of the output row r whose first pixel
+has left the issue stage most recently, and it moves on only when the next
+row's first pixel leaves it, so reads still held in front of edge 0 by a stall
+stay covered. An input row whose slot would be that oldest slot is dropped,
+not written, and sets ``overrun``. While output row r is issued, input rows
+r + 6 and r + 7 can be written, and row r + 8 would take the slot of row r - 4.
+The block therefore tolerates one row (1,280 cycles, plus any blanking) of
+matcher stalls and skew between the eyes. Frames of a few rows can pair faster
+than they are issued, so up to four paired frames wait with their own slot
+bases and heights. A pair that finds four waiting is treated as an overrun.
 
 6.5 Overrun
 -----------

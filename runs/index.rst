@@ -1,0 +1,62 @@
+==========
+Run table
+==========
+
+Each run of the flow that decided something is listed below with its record.
+Timing is at the slow corner (1.08 V, 125 C) for setup and the worse of slow
+and fast for hold, on clk, with the flow's own parasitics (placement estimate
+or global-route estimate). No run has yet been judged by the full sign-off.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Utilization over the L
+     - Record
+   * - R01
+     - 191b085
+     - synthesis at WEIGHT_BITS 5, 6, 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r01_trial_synthesis.rst
+   * - R02
+     - 7f10f8a
+     - detailed placement
+     - -4.971
+     - -336.7
+     - -0.380 (ideal clocks)
+     - 0 (trial)
+     - not run
+     - 52.8%
+     - r02_first_placement.rst
+   * - R02, continued
+     - 7f10f8a
+     - GDS
+     - -1.258
+     - -13.2
+     - -0.056
+     - 0
+     - 0 router markers, 0 antennas
+     - 54.3%
+     - r02_first_placement.rst
+   * - R03
+     - b7204bd
+     - global route (detailed route running)
+     - +0.004
+     - 0
+     - +0.052
+     - 0
+     - not run
+     - 53.2% placed, 54.5% after the tree
+     - r03_timing_fix.rst
