@@ -31,7 +31,8 @@ RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 SETTINGS := THREADS=$(THREADS) SCAN=$(SCAN) FLOW_SDC=$(FLOW_SDC) WEIGHT_BITS=$(WEIGHT_BITS)
 
 .PHONY: all ci synth floorplan place cts route eco finish views signoff early ci-flow \
-        check-floorplan picture clean-layout FORCE
+        check-floorplan check-scan-shift check-clock-tree check-four-state \
+        check-latency picture clean-layout FORCE
 
 all: finish
 
@@ -157,11 +158,25 @@ early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff_early
 
 # The project's own checks that sign-off leaves to it
-OWN_CHECKS ?= check-floorplan
+OWN_CHECKS ?= check-floorplan check-scan-shift check-clock-tree check-four-state check-latency
 
+check-scan-shift: $(BUILD)/final.gds
+	SCAN_SHIFT_DIR=$(BUILD)/scan_shift scripts/check_scan_shift.sh $(BUILD)/final.v
+
+check-clock-tree: $(BUILD)/final.gds
+	$(call run_openroad,check_clock_tree,scripts/check_clock_tree.tcl,DATABASE=$(BUILD)/final.odb)
+	@tail -n 4 $(LOG)/check_clock_tree.log
+
+check-four-state:
+	scripts/check_four_state.sh
+
+check-latency:
+	scripts/check_latency.sh
+
+# Every own check runs even after one fails, so the run lists all misses
 signoff: $(BUILD)/final.gds views
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff_full
-	$(MAKE) $(OWN_CHECKS)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --out build/signoff_full
+	$(MAKE) -k $(OWN_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Picture and cleaning

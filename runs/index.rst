@@ -5,7 +5,7 @@ Run table
 Each run of the flow that decided something is listed below with its record.
 Timing is at the slow corner (1.08 V, 125 C) for setup and the worse of slow
 and fast for hold, on clk, with the flow's own parasitics (placement estimate
-or global-route estimate). No run has yet been judged by the full sign-off.
+or global-route estimate). Run R04 is the first judged by the sign-off command.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -52,7 +52,7 @@ or global-route estimate). No run has yet been judged by the full sign-off.
      - r02_first_placement.rst
    * - R03
      - b7204bd
-     - global route (detailed route running)
+     - global route (detailed route stopped in favour of R04)
      - +0.004
      - 0
      - +0.052
@@ -60,3 +60,13 @@ or global-route estimate). No run has yet been judged by the full sign-off.
      - not run
      - 53.2% placed, 54.5% after the tree
      - r03_timing_fix.rst
+   * - R04
+     - 9d1ab7f
+     - GDS, sign-off timing, layout and logic
+     - -1.947 (sign-off)
+     - -15.6 (sign-off)
+     - -1.914 (sign-off, scan modes)
+     - 0
+     - 0 router markers, 0 antennas
+     - 52.9% placed, 54.2% final
+     - r04_first_full_pass.rst

@@ -1,6 +1,6 @@
-===============================
+================================
 R01 Trial synthesis, WEIGHT_BITS
-===============================
+================================
 
 The full RTL at commit 191b085 was synthesized with ``flow/synth.tcl`` (Yosys,
 slow Liberty, ABC mapped for delay at 9.434 ns, ABC buffers removed) at each

@@ -5,8 +5,9 @@ R03 Long paths fixed in the RTL
 Run R02 missed setup by 4.97 ns after placement, almost all of it in the
 spline units. The RTL of commit b7204bd answers each failing group, and the
 flow of that commit adds setup repair to the placement stage. The design then
-went through placement, clock tree, global route and detailed route on 8
-threads (build folder ``build/p3``).
+went through placement, clock tree and global route on 8 threads (build
+folder ``build/p3``). Detailed routing was stopped once the outline was reset
+(R04), since that run supersedes this one.
 
 Changes
 -------
