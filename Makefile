@@ -31,7 +31,7 @@ RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 SETTINGS := THREADS=$(THREADS) SCAN=$(SCAN) FLOW_SDC=$(FLOW_SDC) WEIGHT_BITS=$(WEIGHT_BITS)
 
 .PHONY: all ci synth floorplan place cts route eco finish views signoff early ci-flow \
-        check-floorplan check-scan-shift check-clock-tree check-four-state \
+        check-floorplan check-scan-shift check-bist check-clock-tree check-four-state \
         check-latency picture clean-layout FORCE
 
 all: finish
@@ -64,7 +64,7 @@ $(eval $(call stamp,synth,design.json flow/synth.tcl $(RTL)))
 $(eval $(call stamp,floorplan,$(NETLIST) $(COMMON) $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl))
 $(eval $(call stamp,pdn,$(BUILD)/2_1_floorplan.odb $(COMMON) $(FLOW)/pdn.tcl))
 $(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(COMMON) $(FLOW)/place.tcl $(FLOW)/scan.tcl))
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(COMMON) $(FLOW)/clock.tcl))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(COMMON) $(FLOW)/clock.tcl $(FLOW)/balance.tcl $(FLOW)/clock_repair.tcl))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(COMMON) $(FLOW)/route.tcl))
 $(eval $(call stamp,eco,$(BUILD)/5_route.odb $(COMMON) $(FLOW)/eco.tcl))
 $(eval $(call stamp,finish,$(BUILD)/6_eco.odb $(COMMON) $(FLOW)/finish.tcl scripts/stream_gds.py))
@@ -104,8 +104,12 @@ $(BUILD)/2_floorplan.odb: $(STAMP)/pdn
 $(BUILD)/3_place.odb: $(STAMP)/place
 	$(call run_openroad,3_place,$(FLOW)/place.tcl)
 
+# The trees are balanced for the scan modes, under their constraints, and
+# repaired under the functional ones
 $(BUILD)/4_cts.odb: $(STAMP)/cts
-	$(call run_openroad,4_cts,$(FLOW)/clock.tcl)
+	$(call run_openroad,4_1_tree,$(FLOW)/clock.tcl)
+	$(call run_openroad,4_2_balance,$(FLOW)/balance.tcl,FLOW_SDC=constraints/scan_shift.sdc)
+	$(call run_openroad,4_3_repair,$(FLOW)/clock_repair.tcl)
 
 $(BUILD)/5_route.odb: $(STAMP)/route
 	$(call run_openroad,5_route,$(FLOW)/route.tcl)
@@ -158,10 +162,13 @@ early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff_early
 
 # The project's own checks that sign-off leaves to it
-OWN_CHECKS ?= check-floorplan check-scan-shift check-clock-tree check-four-state check-latency
+OWN_CHECKS ?= check-floorplan check-scan-shift check-bist check-clock-tree check-four-state check-latency
 
 check-scan-shift: $(BUILD)/final.gds
 	SCAN_SHIFT_DIR=$(BUILD)/scan_shift scripts/check_scan_shift.sh $(BUILD)/final.v
+
+check-bist: $(BUILD)/final.gds
+	BIST_DIR=$(BUILD)/bist scripts/check_bist.sh $(BUILD)/final.v
 
 check-clock-tree: $(BUILD)/final.gds
 	$(call run_openroad,check_clock_tree,scripts/check_clock_tree.tcl,DATABASE=$(BUILD)/final.odb)

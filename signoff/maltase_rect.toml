@@ -52,15 +52,25 @@ reason = "in the scan modes the tester drives every reset pin directly and chang
 # Register ring and clk
 # ----------------------------------------------------------------------------
 
+# Flattening names each sync_cell's source register after the cell's input,
+# so the toggles and levels go by u_ring.g_*_sync[*].u_sync.d_reg.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.write_request*", "u_ring.read_request*", "u_ring.height_request*", "u_ring.grid_lost*"]
+from   = ["u_ring.g_write_request_sync[*].u_sync.d_reg", "u_ring.read_request*", "u_ring.height_request*", "u_ring.grid_lost*"]
 reason = "request toggles and the grid_lost level from ring_clk to clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.write_ack*", "u_ring.read_ack*", "u_ring.height_ack*", "u_ring.event_level*", "u_ring.level_core*", "rst_n_core"]
-reason = "acknowledge toggles, status event toggles, status levels and the clk domain's reset from clk to ring_clk"
+from   = ["u_ring.g_write_ack_sync[*].u_sync.d_reg", "u_ring.read_ack*", "u_ring.height_ack*", "u_ring.g_event_sync[*].u_sync.d_reg", "u_ring.g_level_sync[*].u_sync.d_reg"]
+reason = "acknowledge toggles, status event levels and status levels from clk to ring_clk"
+
+# core_up is set one clk cycle after the clk domain leaves reset and only
+# falls with that reset, so it is the clk domain's reset level seen by the
+# ring side, which holds grid writes until it arrives
+[[crossing]]
+scheme = "reset"
+from   = ["u_ring.core_up_reg"]
+reason = "the clk domain's reset level to ring_clk through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -76,15 +86,17 @@ reason = "grid read data held in clk registers until ring_clk has seen the ackno
 # TAP and memory BIST
 # ----------------------------------------------------------------------------
 
+# The handshake registers sit at the top level once flattened, named after
+# the nets between u_tap and u_mbist; bist_busy is merged into bist_active.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tap.bist_request*"]
+from   = ["bist_request_reg"]
 reason = "BIST start request from tck to clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_mbist.bist_acknowledge*", "u_mbist.bist_busy*", "u_mbist.bist_macro_done*", "u_mbist.bist_macro_fail*"]
-reason = "BIST acknowledge, busy and per-macro results from clk to tck, each a level that is stable while the TAP reads it"
+from   = ["bist_acknowledge_reg", "bist_active_reg", "bist_done_reg", "u_mbist.g_line_compare[*].u_compare.fail_reg", "u_mbist.g_grid_compare[*].u_compare.fail_reg"]
+reason = "BIST acknowledge, busy, done and per-macro fail levels from clk to tck, each stable while the TAP reads it"
 
 # ----------------------------------------------------------------------------
 # Scan

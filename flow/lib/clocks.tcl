@@ -95,3 +95,166 @@ proc net_driver {net} {
   }
   return ""
 }
+
+# ----------------------------------------------------------------------------
+# Tree fanout and balance
+# ----------------------------------------------------------------------------
+
+# Split the loads of one clock net into groups of at most limit, in order
+# along the wider side of their spread, each group behind a copy of the
+# net's driver placed at the group's centre
+proc split_clock_net {net limit} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    flow_fail "clock net [$net getName] has no driver to copy"
+  }
+  set master [[$driver getMaster] getName]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [iterm_centre $iterm] x y
+      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+  set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+  set base [string map {\[ _ \] _ . _} [$net getName]]
+  for {set k 0} {$k < $groups} {incr k} {
+    set group [lrange $loads [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    insert_buffer -buffer_cell $master -net [$net getName] \
+      -load_pins [get_pins [lmap load $group {lindex $load 2}]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${base}_split_$k -net_name ${base}_split_$k
+  }
+  puts "clock: [$net getName] split into $groups groups behind $master"
+}
+
+# Mean arrival of each clock over its registers at one corner, in ns
+proc clock_means {corner} {
+  set means {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set values {}
+    dict for {pin corners} $pins {
+      if {[dict exists $corners $corner]} {
+        lappend values [dict get $corners $corner]
+      }
+    }
+    if {[llength $values] > 0} {
+      dict set means $clock [expr {1e9 * [tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  return $means
+}
+
+proc report_tree_means {clocks corner} {
+  set means [clock_means $corner]
+  foreach clock $clocks {
+    if {![dict exists $means $clock]} {
+      flow_fail "clock $clock has no register arrivals"
+    }
+    puts [format "clock: %-20s mean arrival %.3f ns at %s" $clock [dict get $means $clock] $corner]
+  }
+}
+
+# Add buffers at the root net of one tree, one after another, until its
+# mean arrival is within half a stage of the reference tree's
+proc balance_clock_root {clock root_net reference corner buffer} {
+  set block [ord::get_db_block]
+  set net [$block findNet $root_net]
+  if {$net eq "NULL"} {
+    flow_fail "clock root net $root_net not found"
+  }
+  set means [clock_means $corner]
+  set target [dict get $means $reference]
+  set arrival [dict get $means $clock]
+  set stage 0.0
+  set count 0
+  set base [string map {\[ _ \] _ . _} $root_net]
+  while {$target - $arrival > 0.5 * $stage} {
+    if {$count >= 60} {
+      flow_fail "$clock still [format %.3f [expr {$target - $arrival}]] ns early after $count buffers"
+    }
+    # insert_buffer stops on a single load before detailed placement has
+    # run, so the buffer is made in the database and routed incrementally
+    global_route -start_incremental
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    lassign [iterm_centre [lindex $loads 0]] x y
+    set buffer_inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] ${base}_balance_$count]
+    set buffer_net  [odb::dbNet_create $block ${base}_balance_$count]
+    $buffer_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    [$buffer_inst findITerm A] connect $net
+    [$buffer_inst findITerm X] connect $buffer_net
+    $buffer_inst setLocation $x $y
+    $buffer_inst setPlacementStatus PLACED
+    global_connect
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    incr count
+    set previous $arrival
+    set arrival [dict get [clock_means $corner] $clock]
+    set stage [expr {$arrival - $previous}]
+    if {$stage <= 0.0} {
+      flow_fail "a buffer on $root_net did not delay $clock"
+    }
+  }
+  puts [format "clock: %s %d buffers on %s, mean %.3f ns against %.3f ns" $clock $count $root_net $arrival $target]
+}
+
+# Move each clock buffer that drives only sinks to the centre of its sinks.
+# The tree builder keeps buffers off the macros by pushing them to the
+# nearest free edge, which left leaf buffers of the registers between the
+# west leg's banks up to 650 um from their sinks.
+proc centre_leaf_buffers {limit_um} {
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ([string match sg13g2_buf_* [$master getName]] && ![clock_dummy_load [$iterm getInst]])} {
+        set leaf 0
+        break
+      }
+      lassign [iterm_centre $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {!$leaf || $count == 0} continue
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu $limit_um]} {
+      $driver setLocation $x $y
+      incr moved
+    }
+  }
+  puts "clock: $moved leaf buffers moved to the centre of their sinks"
+}
+
+# The tree builder's dummy loads are buffers and inverters with a floating output
+proc clock_dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [net_load_count [$iterm getNet]] > 0} {
+      return 0
+    }
+  }
+  return 1
+}

@@ -13,7 +13,9 @@ proc corner_slack {corner kind} {
 
 proc report_stage {name {parasitics placement}} {
   global report_dir corners
-  estimate_parasitics -$parasitics
+  if {$parasitics ne "none"} {
+    estimate_parasitics -$parasitics
+  }
   set lines {}
   lappend lines [format "%-22s %s" stage $name]
   lappend lines [format "%-22s %d" instances [llength [[ord::get_db_block] getInsts]]]

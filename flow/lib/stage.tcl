@@ -65,3 +65,82 @@ proc stage_clock {} {
 }
 
 set ::stage_start [clock seconds]
+
+# Parasitics of the routed wires from the kit's extraction rules, read for
+# every corner from one SPEF
+proc extract_routed {name} {
+  global build_dir rcx_rules corners
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build_dir/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
+}
+
+# Name, master and place of every instance, to find what an ECO touched
+proc instance_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+# Nets of every instance that is new, resized or moved since the snapshot,
+# and the remaining nets of removed instances
+proc touched_nets {snapshot {nets_before {}}} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name nets} $nets_before {
+    if {[$block findInst $name] ne "NULL"} continue
+    foreach net_name $nets {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        dict set touched $net_name $net
+      }
+    }
+  }
+  return [dict values $touched]
+}
+
+# Signal nets of every instance, for touched_nets
+proc instance_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set names {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend names [$net getName]
+      }
+    }
+    dict set nets [$inst getName] $names
+  }
+  return $nets
+}
+
+# Lock every instance that is unchanged since the snapshot, and return them
+proc hold_unchanged_cells {snapshot} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  return $held
+}

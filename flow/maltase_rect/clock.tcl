@@ -53,6 +53,8 @@ foreach {inst pins} [macro_clock_groups $macro_clocks] {
   hang_macro_clock $inst $pins $register_clocks
 }
 
+centre_leaf_buffers 40
+
 # Port delays count from the mean arrival once the tree exists
 set ::clock_tree_built 1
 read_constraints
@@ -62,21 +64,3 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_tree 4_1_tree
 save_stage 4_1_tree
-
-# ----------------------------------------------------------------------------
-# Timing repair
-# ----------------------------------------------------------------------------
-
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-
-check_macros
-check_constraints
-report_clock_tree 4_cts
-save_stage 4_cts
-report_stage 4_cts

@@ -30,4 +30,5 @@ save_stage final
 write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v
 write_sdc -no_timestamp $build_dir/final.sdc
-report_stage final
+extract_routed final
+report_stage final none

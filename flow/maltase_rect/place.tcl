@@ -46,7 +46,7 @@ if {$::env(SCAN)} {
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
 
 # Repair of slew and fanout alone leaves chains of small buffers on the wide
 # selects of the spline column store, so setup is repaired here too, ahead of

@@ -22,7 +22,7 @@ global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $report_dir/5_1_congestion.rpt
 
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement

@@ -55,7 +55,8 @@ proc scan_swap_flops {} {
 
 # Eight chains from scan_in[k] to scan_out[k]. Registers are taken domain by
 # domain, each domain in Hilbert order over the die, and the sequence is cut
-# into eight nearly equal parts. A register whose only load is the D pin of
+# into eight nearly equal parts. Falling-edge registers lead chain 0, since
+# one behind a rising-edge register would take its bit in the same cycle. A register whose only load is the D pin of
 # another register of its domain (a synchronizer's first stage, a shift
 # register) stays directly ahead of it, so that no chain ends on or leaves
 # from a synchronizer's first stage.
@@ -161,7 +162,9 @@ proc scan_stitch_chains {report_file {chain_count 8}} {
     foreach name $chain {
       set inst [$block findInst $name]
       set domain $domain_of($name)
-      if {$previous ne "" && $domain_of($previous) ne $domain} {
+      # A falling-edge register hands its bit over half a cycle ahead of the
+      # next rising edge, so it needs no lockup latch behind it.
+      if {$previous ne "" && $domain_of($previous) ne $domain && ![string match *_fall $domain_of($previous)]} {
         # Lockup latch, open while the launching clock is low, so the next
         # domain's register sees the data change only on a falling edge.
         set latch_name scan_lockup_${k}_$chain_lockups
@@ -236,10 +239,11 @@ proc scan_port_net {block port_name} {
 # the functional clock on its A0 input, and its output is the root.
 proc scan_clock_root {net} {
   set root $net
+  set inverted 0
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach port [$net getBTerms] {
       if {[$port getIoType] eq "INPUT"} {
-        return [list [$port getName] $root]
+        return [list [scan_domain_name [$port getName] $inverted] $root]
       }
     }
     set driver ""
@@ -249,22 +253,31 @@ proc scan_clock_root {net} {
       }
     }
     if {$driver eq ""} {
-      return [list [$net getName] $root]
+      return [list [scan_domain_name [$net getName] $inverted] $root]
     }
     set inst [$driver getInst]
     set master_name [[$inst getMaster] getName]
     switch -glob $master_name {
-      sg13g2_buf_* -
-      sg13g2_inv_* { set net [[$inst findITerm A] getNet] }
+      sg13g2_buf_* { set net [[$inst findITerm A] getNet] }
+      sg13g2_inv_* {
+        set inverted [expr {!$inverted}]
+        set net [[$inst findITerm A] getNet]
+      }
       sg13g2_*gcp_* { set net [[$inst findITerm CLK] getNet] }
       sg13g2_mux2_* {
         set root $net
         set net [[$inst findITerm A0] getNet]
       }
-      default { return [list [$inst getName] $root] }
+      default { return [list [scan_domain_name [$inst getName] $inverted] $root] }
     }
   }
   error "scan: clock of [$root getName] not traced"
+}
+
+# Registers behind an odd number of inverters take data on the falling edge
+# and form a domain of their own
+proc scan_domain_name {clock inverted} {
+  return [expr {$inverted ? "${clock}_fall" : $clock}]
 }
 
 # The register whose D pin is the only load of this register's outputs,
@@ -312,6 +325,10 @@ proc scan_unit_members {head successor placed_var} {
 }
 
 proc scan_compare_size {sizes first second} {
+  set falling [expr {[string match *_fall $second] - [string match *_fall $first]}]
+  if {$falling != 0} {
+    return $falling
+  }
   set difference [expr {[dict get $sizes $second] - [dict get $sizes $first]}]
   return [expr {$difference != 0 ? $difference : [string compare $first $second]}]
 }

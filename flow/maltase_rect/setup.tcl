@@ -172,5 +172,10 @@ set cts_cluster_size    8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set cts_fanout_limit    8
+set balance_buffer      sg13g2_buf_4
+# Scan hops across the die and detours around the macros routed at up to
+# three times the estimated capacitance, so long wires are buffered anyway
+set max_wire_length     600
 set hold_margin         0.05
 set setup_margin        0.0
+set eco_setup_margin    0.05
