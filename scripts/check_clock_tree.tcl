@@ -122,8 +122,11 @@ if {[info exists ::env($spef_key)] || [info exists ::env(SPEF)]} {
     }
   }
   if {$routed} {
-    extract_parasitics -ext_model_file $rcx_rules
-    puts "parasitics: extracted from the routed wires"
+    # extract_parasitics alone left the clock nets without wires in the
+    # timer (2.245 ns where the SPEF gave 3.554 ns), so the extraction goes
+    # through a SPEF as in the flow
+    extract_routed clock_tree_$corner
+    puts "parasitics: extracted from the routed wires, capacitance with the sign-off margin"
   } else {
     foreach layer [array names route_adjustment] {
       set_global_routing_layer_adjustment $layer $route_adjustment($layer)

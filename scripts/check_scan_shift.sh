@@ -29,15 +29,21 @@ mkdir -p "$work"
 
 # A lockup latch is open while the clock of the register ahead of it is low,
 # so it passes each bit half a cycle later and adds no cycle to the shift.
-# Every chain must therefore shift in exactly as many cycles as it has
-# registers. A falling-edge register behind a rising-edge one also takes the
-# bit half a cycle later, so such a chain comes out one cycle short and fails.
+# A group of falling-edge registers takes its bit half a cycle early and hands
+# it on half a cycle early, so a chain shifts in one cycle fewer than it has
+# registers for each such group. The flow puts them only at the head of a
+# chain, where the tester's shift count allows for them.
 lengths=()
-while read -r chain length lockups _; do
+while read -r chain length lockups first last domains; do
   [[ $chain =~ ^[0-9]+$ && $length =~ ^[0-9]+$ ]] || continue
   [ "$chain" -eq "${#lengths[@]}" ] || fail "chain $chain out of order in $chains"
-  lengths+=("$length")
-  echo "chain $chain: $length registers, $lockups lockup latches"
+  falling=$(grep -o '[A-Za-z0-9_]*_fall' <<< "$domains" | wc -l)
+  if [ "$falling" -gt 0 ] && ! [[ $domains =~ ^[A-Za-z0-9_]+_fall ]]; then
+    fail "chain $chain has falling-edge registers behind rising-edge ones ($domains)"
+  fi
+  shift_cycles=$((length - falling))
+  lengths+=("$shift_cycles")
+  echo "chain $chain: $length registers, $lockups lockup latches, $shift_cycles shift cycles"
 done < "$chains"
 [ "${#lengths[@]}" -eq 8 ] || fail "$chains lists ${#lengths[@]} chains, not 8"
 

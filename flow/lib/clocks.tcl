@@ -258,3 +258,130 @@ proc clock_dummy_load {inst} {
   }
   return 1
 }
+
+# ----------------------------------------------------------------------------
+# Skew
+# ----------------------------------------------------------------------------
+
+# Latest slow-corner arrival of the registers below each net of one clock
+# tree, in ns, filled into the array named by below_var
+proc tree_latest {net arrivals below_var} {
+  upvar $below_var below
+  set latest ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set name [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
+    set value ""
+    if {[dict exists $arrivals $name]} {
+      set value [dict get $arrivals $name]
+    } else {
+      set output [clock_cell_output $inst]
+      if {$output ne ""} {
+        set value [tree_latest $output $arrivals below]
+      }
+    }
+    if {$value ne "" && ($latest eq "" || $value > $latest)} {
+      set latest $value
+    }
+  }
+  set below([$net getName]) $latest
+  return $latest
+}
+
+# Output net of a buffer, inverter or clock gate in a clock tree
+proc clock_cell_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master] &&
+      ![string match sg13g2_*gcp_* $master]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# Put count buffers in front of one input pin of a clock tree cell
+proc delay_clock_pin {iterm count buffer prefix} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  lassign [iterm_centre $iterm] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set name ${prefix}_$k
+    set buffer_inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+    set buffer_net  [odb::dbNet_create $block $name]
+    $buffer_net setSigType CLOCK
+    [$buffer_inst findITerm A] connect $net
+    [$buffer_inst findITerm X] connect $buffer_net
+    $iterm disconnect
+    $iterm connect $buffer_net
+    $buffer_inst setLocation $x $y
+    $buffer_inst setPlacementStatus PLACED
+    set net $buffer_net
+  }
+}
+
+# Delay the early branches of one tree so that the latest register below
+# every branch comes within skew_ns of the tree's latest. Buffers go in at the
+# highest branch that is early as a whole, stage_ns each.
+proc balance_tree_skew {clock root_net skew_ns stage_ns buffer pass} {
+  set block [ord::get_db_block]
+  set root [$block findNet $root_net]
+  if {$root eq "NULL"} {
+    flow_fail "clock root net $root_net not found"
+  }
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    if {[dict exists $corners slow]} {
+      dict set arrivals [get_full_name $pin] [expr {1e9 * [dict get $corners slow]}]
+    }
+  }
+  array set below {}
+  set latest [tree_latest $root $arrivals below]
+  set target [expr {$latest - $skew_ns}]
+
+  global_route -start_incremental
+  set pending [list [list $root 0.0]]
+  set added 0
+  set branches 0
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inherited
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set output [clock_cell_output $inst]
+      set pin [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
+      if {$output eq ""} {
+        # A register that the tree builder hung on a branch net
+        if {[dict exists $arrivals $pin]} {
+          set count [expr {int(floor(($target - [dict get $arrivals $pin] - $inherited) / $stage_ns))}]
+          if {$count > 0} {
+            delay_clock_pin $iterm $count $buffer [string map {\[ _ \] _ . _ / _} [$inst getName]]_skew$pass
+            incr added $count
+            incr branches
+          }
+        }
+        continue
+      }
+      if {![info exists below([$output getName])] || $below([$output getName]) eq ""} continue
+      set need [expr {$target - $below([$output getName]) - $inherited}]
+      set count [expr {int(floor($need / $stage_ns))}]
+      if {$count > 0} {
+        set prefix [string map {\[ _ \] _ . _ / _} [$inst getName]]_skew$pass
+        delay_clock_pin $iterm $count $buffer $prefix
+        incr added $count
+        incr branches
+      }
+      lappend pending [list $output [expr {$inherited + max(0, $count) * $stage_ns}]]
+    }
+  }
+  global_connect
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts [format "clock: %s skew %d buffers on %d branches, latest %.3f ns, target earliest %.3f ns" \
+    $clock $added $branches $latest $target]
+}

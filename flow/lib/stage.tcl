@@ -67,12 +67,29 @@ proc stage_clock {} {
 set ::stage_start [clock seconds]
 
 # Parasitics of the routed wires from the kit's extraction rules, read for
-# every corner from one SPEF
+# every corner from one SPEF. Capacitance carries the sign-off extraction's
+# margin of 12%, given as the SPEF's capacitance unit.
 proc extract_routed {name} {
   global build_dir rcx_rules corners
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build_dir/$name.spef
+  write_spef $build_dir/$name.raw.spef
+  set input  [open $build_dir/$name.raw.spef]
+  set output [open $build_dir/$name.spef w]
+  set scaled 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+      set line "*C_UNIT 1.12 PF"
+      set scaled 1
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  file delete $build_dir/$name.raw.spef
+  if {!$scaled} {
+    flow_fail "no capacitance unit of 1 PF in the SPEF of $name"
+  }
   foreach corner $corners {
     read_spef -corner $corner $build_dir/$name.spef
   }
@@ -143,4 +160,33 @@ proc hold_unchanged_cells {snapshot} {
     lappend held $inst
   }
   return $held
+}
+
+# Detailed route of a routed database after an edit. The router can't read
+# back some of its own short jogs at macro and port pins (DRT-1010, a
+# non-orthogonal wire), so those nets lose their wires and it starts again.
+proc eco_detailed_route {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {tee -variable route_log [list detailed_route -output_drc $report -verbose 1]} message]} {
+      return
+    }
+    set nets {}
+    foreach {match name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $route_log] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend nets $net
+      }
+    }
+    if {[llength $nets] == 0} {
+      flow_fail "detailed route stopped: $message"
+    }
+    global_route -start_incremental
+    foreach net [lsort -unique $nets] {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    puts "eco: [llength $nets] nets with unreadable jogs routed again"
+  }
+  flow_fail "detailed route still stopped after $attempt attempts"
 }

@@ -59,7 +59,7 @@ global_route -end_incremental -congestion_report_file $report_dir/6_eco_congesti
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+eco_detailed_route $report_dir/6_eco_drc.rpt
 
 for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   remove_fillers
@@ -67,7 +67,7 @@ for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
-  detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+  eco_detailed_route $report_dir/6_eco_drc.rpt
 }
 check_antennas -report_file $report_dir/6_eco_antenna.rpt
 
