@@ -31,9 +31,25 @@ proc read_constraints {} {
   }
 }
 
+# The platform's layer values, with every capacitance scaled by
+# estimate_cap_scale
 proc set_parasitics {} {
-  global platform_dir route_bottom_layer signal_top_layer
-  source $platform_dir/setRC.tcl
+  global platform_dir route_bottom_layer signal_top_layer estimate_cap_scale
+  set channel [open $platform_dir/setRC.tcl]
+  set lines [split [read $channel] \n]
+  close $channel
+  set scaled 0
+  foreach line $lines {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[regexp {^(.*-capacitance\s+)(\S+)(.*)$} $line -> head value tail]} {
+      set line "$head[expr {$value * $estimate_cap_scale}]$tail"
+      incr scaled
+    }
+    eval $line
+  }
+  if {$scaled == 0} {
+    flow_fail "no capacitance found in $platform_dir/setRC.tcl"
+  }
   set_routing_layers -signal $route_bottom_layer-$signal_top_layer \
                      -clock $route_bottom_layer-$signal_top_layer
 }

@@ -35,6 +35,10 @@ foreach master $macro_masters {
   lappend corner_libs(typ)  $sram_dir/lib/${master}_typ_1p20V_25C.lib
   lappend corner_libs(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
+# Sign-off extracts with 12% more capacitance than the kit's rules give, and
+# the platform's estimate matches those rules on average (run R05), so the
+# estimate carries the same margin
+set estimate_cap_scale 1.12
 set rcx_rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
