@@ -123,7 +123,7 @@ proc split_clock_net {net limit} {
   set loads [lsort -integer -index $axis $loads]
   set groups [expr {([llength $loads] + $limit - 1) / $limit}]
   set size   [expr {([llength $loads] + $groups - 1) / $groups}]
-  set base [string map {\[ _ \] _ . _} [$net getName]]
+  set base [string map {\\ "" \[ _ \] _ . _} [$net getName]]
   for {set k 0} {$k < $groups} {incr k} {
     set group [lrange $loads [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
@@ -176,7 +176,7 @@ proc balance_clock_root {clock root_net reference corner buffer} {
   set arrival [dict get $means $clock]
   set stage 0.0
   set count 0
-  set base [string map {\[ _ \] _ . _} $root_net]
+  set base [string map {\\ "" \[ _ \] _ . _} $root_net]
   while {$target - $arrival > 0.5 * $stage} {
     if {$count >= 60} {
       flow_fail "$clock still [format %.3f [expr {$target - $arrival}]] ns early after $count buffers"
@@ -360,7 +360,7 @@ proc balance_tree_skew {clock root_net skew_ns stage_ns buffer pass} {
         if {[dict exists $arrivals $pin]} {
           set count [expr {int(floor(($target - [dict get $arrivals $pin] - $inherited) / $stage_ns))}]
           if {$count > 0} {
-            delay_clock_pin $iterm $count $buffer [string map {\[ _ \] _ . _ / _} [$inst getName]]_skew$pass
+            delay_clock_pin $iterm $count $buffer [string map {\\ "" \[ _ \] _ . _ / _} [$inst getName]]_skew$pass
             incr added $count
             incr branches
           }
@@ -371,7 +371,7 @@ proc balance_tree_skew {clock root_net skew_ns stage_ns buffer pass} {
       set need [expr {$target - $below([$output getName]) - $inherited}]
       set count [expr {int(floor($need / $stage_ns))}]
       if {$count > 0} {
-        set prefix [string map {\[ _ \] _ . _ / _} [$inst getName]]_skew$pass
+        set prefix [string map {\\ "" \[ _ \] _ . _ / _} [$inst getName]]_skew$pass
         delay_clock_pin $iterm $count $buffer $prefix
         incr added $count
         incr branches

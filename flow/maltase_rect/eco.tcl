@@ -59,7 +59,9 @@ global_route -end_incremental -congestion_report_file $report_dir/6_eco_congesti
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-eco_detailed_route $report_dir/6_eco_drc.rpt
+if {[llength $touched] > 0} {
+  eco_detailed_route $report_dir/6_eco_drc.rpt
+}
 
 for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   remove_fillers
