@@ -180,10 +180,13 @@ check-four-state:
 check-latency:
 	scripts/check_latency.sh
 
-# Every own check runs even after one fails, so the run lists all misses
+# Every own check runs even after one fails, so the run lists all misses.
+# The run records its figures in runs/signoff.csv, which is committed.
 signoff: $(BUILD)/final.gds views
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --out build/signoff_full
-	$(MAKE) -k $(OWN_CHECKS)
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --record --out build/signoff_full || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Picture and cleaning

@@ -30,7 +30,7 @@ set nets_before [instance_nets]
 remove_fillers
 global_route -start_incremental
 
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 # Only new and resized cells move in legalization

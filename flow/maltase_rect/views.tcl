@@ -19,11 +19,9 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# The kit's extraction rules hold one nominal model, so one SPEF serves
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $view_dir/${design_name}_$corner.spef
-read_spef $view_dir/${design_name}_$corner.spef
+# The kit's extraction rules hold one nominal model, so one SPEF serves, with
+# the sign-off extraction's capacitance margin
+extract_routed views/${design_name}_$corner
 if {$corner eq "slow"} {
   file copy -force $view_dir/${design_name}_$corner.spef $view_dir/$design_name.spef
 }
