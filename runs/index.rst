@@ -70,3 +70,23 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - 0 router markers, 0 antennas
      - 52.9% placed, 54.2% final
      - r04_first_full_pass.rst
+   * - R04, rebuilt
+     - 37fa720
+     - full sign-off, every check
+     - -1.947 (sign-off)
+     - -15.6 (sign-off)
+     - -1.914 (sign-off, scan modes)
+     - 0
+     - DRC and LVS clean
+     - 54.2% final
+     - r05_tree_balance.rst
+   * - R05
+     - 8e9221e
+     - detailed route; ECO route stopped at 798 violations
+     - -1.462 (extracted, 12% margin)
+     - -6.2
+     - -0.187 (fast)
+     - 0
+     - not judged
+     - 54.6%
+     - r05_tree_balance.rst

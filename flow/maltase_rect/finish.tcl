@@ -26,6 +26,18 @@ check_macros
 # Outputs
 # ----------------------------------------------------------------------------
 
+# Verilator rejects a net named like an instance, which the inserted clock
+# buffers and their nets are
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from their instances"
+
 save_stage final
 write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v

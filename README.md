@@ -105,11 +105,21 @@ to fail once on a bad input.
 
 | Check | Script | Seen to fail on |
 |---|---|---|
-| Scan shift through every chain, on the final netlist | `scripts/check_scan_shift.sh` | a chain rewired to the wrong scan input; it also fails on chain 7 of R04 |
+| Scan shift through every chain, on the final netlist | `scripts/check_scan_shift.sh` | a chain rewired to the wrong scan input, and chain 7 of R04, whose falling-edge TAP registers sat behind rising-edge ones |
+| Memory BIST through the TAP, on the final netlist | `scripts/check_bist.sh` | netlist copies with an SRAM data output bit cut, a BIST data input bit tied low, or a `B_DLY` pin tied low (`BIST_BREAK=dout`, `din`, `dly`) |
 | Four-state reset check (Icarus) | `scripts/check_four_state.sh` | a copy of the RTL with `tdo_enable` left unconnected |
 | Latency, edge 0 to the port | `scripts/check_latency.sh` | a copy of the RTL with one more filter stage (8 cycles) |
 | Floorplan and scan targets on the placed database | `scripts/check_floorplan.tcl` | a database with one bank moved 50 um, and the first outline at 53.2% |
-| clk skew and insertion over every sink, per corner | `scripts/check_clock_tree.tcl` | a missing database |
+| clk skew and insertion over every sink, per corner | `scripts/check_clock_tree.tcl` | a missing database, and the R04 layout rebuilt at 37fa720 (skew 1.099 ns, insertion 3.554 ns at the slow corner) |
 | Model self-check | `model/test_rect_model.py` | a wrong weight table (`--bad-weights`) |
 
-The BIST simulation on the final netlist is not written yet.
+The BIST check reads the kit's SRAM models, which ignore `A_DLY` and
+`B_DLY`, so a monitor on every macro checks that both are tied high and counts
+the BIST accesses of each port. It cannot see a stuck comparator of a macro
+whose data is correct, nor faults on the functional SRAM pins, which the
+BIST bypasses.
+
+Until commit 02ed0fa the clock tree check extracted the routed wires without
+writing a SPEF, which left the clock nets without parasitics in the timer.
+It then read 2.245 ns of insertion for R04 where the same layout gives
+3.554 ns, so the R04 clock tree figures in earlier records do not stand.
