@@ -89,10 +89,13 @@ set_output_delay {*}[at_mean_arrival tck] -min  0.0 $jtag_outputs
 if {[info exists ::scan_enable_free] && $::scan_enable_free} {
     # In the flow's variant, scan_in and scan_enable are timed against clk
     # with no outside delay. The tester's 22 ns of 50 leave more than a clk
-    # period, and the flow needs these paths only for hold repair.
+    # period, and the flow needs these paths only for hold repair. The scan
+    # modes time scan_in against the TAP tree, whose routed mean arrival can
+    # lie a little after the clk tree's, so hold is repaired with 0.3 ns to
+    # spare (0.094 ns missed in run R07 without it).
     set scan_inputs [get_ports {scan_in[*] scan_enable}]
     set_input_delay {*}[at_mean_arrival clk_core] -max 0.0 $scan_inputs
-    set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $scan_inputs
+    set_input_delay {*}[at_mean_arrival clk_core] -min -0.3 $scan_inputs
 } else {
     # scan_in reaches only the flops' scan inputs, which scan_enable low
     # deselects. The timer does not see that selection, so the pin is held.

@@ -43,11 +43,6 @@ estimate_parasitics -global_routing
 
 set reference tck_clk_core
 
-# The tree builder leaves the far ends of the west leg up to 0.7 ns late, so
-# the early branches of the clk tree are delayed first, in two passes
-for {set pass 1} {$pass <= 2} {incr pass} {
-  balance_tree_skew $reference clk_core $tree_skew_target $balance_stage $balance_buffer $pass
-}
 set chains {
   tck               tck_regs
   tck_ring_clk_core ring_clk_core

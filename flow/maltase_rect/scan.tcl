@@ -150,6 +150,7 @@ proc scan_stitch_chains {report_file {chain_count 8}} {
   set tie_master    [$db findMaster sg13g2_tiehi]
   set latch_master  [$db findMaster sg13g2_dllrq_1]
   set gate_master   [$db findMaster sg13g2_and2_1]
+  set buffer_master [$db findMaster sg13g2_buf_4]
   set lines {}
   lappend lines [format "%-6s %7s %8s  %-40s %-40s %s" chain length lockups first last domains]
   set lockup_count 0
@@ -194,11 +195,19 @@ proc scan_stitch_chains {report_file {chain_count 8}} {
     # that it stays low in functional mode.
     set out_net [scan_port_net $block "scan_out\[$k\]"]
     scan_release_driver $block $out_net
+    # The gate and a port buffer sit at the pin. The gate's output is
+    # constant in the flow's functional constraints, so repair would never
+    # see a long wire behind it.
     set gate [odb::dbInst_create $block $gate_master scan_out_gate_$k]
+    set gated_net [odb::dbNet_create $block scan_out_gated_$k]
+    set port_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$k]
     [$gate findITerm A] connect $source_net
     [$gate findITerm B] connect $test_mode_net
-    [$gate findITerm X] connect $out_net
-    scan_place_beside $gate [$block findInst $previous]
+    [$gate findITerm X] connect $gated_net
+    [$port_buffer findITerm A] connect $gated_net
+    [$port_buffer findITerm X] connect $out_net
+    scan_place_at_port $gate "scan_out\[$k\]"
+    scan_place_at_port $port_buffer "scan_out\[$k\]"
 
     incr lockup_count $chain_lockups
     lappend lines [format "%-6d %7d %8d  %-40s %-40s %s" $k [llength $chain] $chain_lockups \
@@ -397,6 +406,17 @@ proc scan_release_driver {block net} {
 
 proc scan_place_beside {inst neighbour} {
   lassign [$neighbour getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Inside the core, level with a port's pin
+proc scan_place_at_port {inst port_name} {
+  set block [ord::get_db_block]
+  set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - 10000, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 10000, ([$box yMin] + [$box yMax]) / 2))}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }

@@ -178,7 +178,7 @@ set cts_buffer_distance 500
 set cts_fanout_limit    8
 set balance_buffer      sg13g2_buf_4
 set balance_stage       0.10
-set tree_skew_target    0.35
+set tree_skew_target    0.30
 # Scan hops across the die and detours around the macros routed at up to
 # three times the estimated capacitance, so long wires are buffered anyway
 set max_wire_length     600
