@@ -90,3 +90,23 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - not judged
      - 54.6%
      - r05_tree_balance.rst
+   * - R06
+     - 02ed0fa
+     - detailed route; ECO stopped at the first SPEF (escaped names)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not judged
+     - 54.6%
+     - r07_full_signoff.rst
+   * - R07
+     - d4c2646
+     - GDS, full sign-off (SIGNOFF OPEN)
+     - -0.045 (sign-off)
+     - -0.045 (sign-off)
+     - -0.094 (sign-off, scan modes)
+     - 0
+     - DRC and LVS clean
+     - 53.1% placed, 54.8% final
+     - r07_full_signoff.rst

@@ -93,33 +93,73 @@ the pin near the tree's centre.
 Sign-off
 --------
 
-The full run is ``make signoff BUILD=build/r07`` at commit d4c2646. The
-figures below are from ``signoff run --only
-timing,crossings,structure,clocks,routing,equiv`` on the same database.
+``make signoff BUILD=build/r07`` at commit d4c2646 ran every check in the
+three modes at the three corners and ended with SIGNOFF OPEN: 26 checks
+pass, and slack, clocks and electrical stay open. DRC took 2,486 s with the
+kit's extra rules and LVS 711 s. The table gives the verdicts, and
+``runs/signoff.csv`` holds the recorded figures.
 
-.. list-table:: Sign-off of R07, timing and logic
+.. list-table:: Sign-off of R07
    :header-rows: 1
 
    * - Check
      - Verdict
      - Figure or cause
+   * - drc, lvs, routing, antenna
+     - pass
+     - no marker, every pin matches, 0 router violations
+   * - bench, gatesim, coverage, mutants, goals
+     - pass
+     - fill 7,697 cycles; 97.5% lines, 95.5% branches
+   * - equiv, rtl, structure, size, crossings
+     - pass
+     - 33,668 cells; 1,137 crossings matched
+   * - power, ir, grid, placement, macros, parasitics, corners
+     - pass
+     - 140.3 mW; drop 1.021% (12.25 mV) on VSS, 0.852% on VDD
+   * - sdc, constrained, exceptions
+     - pass
+     - 20 exceptions
    * - slack
      - open
      - setup -0.045 ns func slow (``ready_q`` to ``left_src_x[3]``, one
-       endpoint); hold -0.094 ns scan modes (``scan_in[4]`` to the head of
-       chain 4, up to four endpoints); func hold met
+       endpoint); hold -0.094 ns scan modes, typical (``scan_in[4]`` to
+       the head of chain 4, up to four endpoints); func hold met
    * - clocks
      - open
-     - clock-pin slew 657 ps typical on 2 of 6,597 pins; port skew met
+     - clock-pin slew 657 ps typical on 2 of 6,597 pins; port skew met;
+       clk skew 0.883 ns by the command's own figure
    * - electrical
      - open
      - up to 341 fF on the scan_out gates in the scan modes; the eight
        ``scan_out`` ports have no port buffer
-   * - crossings, structure, equiv, routing, parasitics, sdc
-     - pass
-     -
 
-The project's own checks on the final netlist: scan shift passes on all eight
-chains (chain 0 leads with the two falling-edge TAP registers and shifts in
-one cycle fewer than it has registers), and the BIST simulation passes on
-all ten macros.
+In the scan modes the mean arrivals at the port registers are 2.813 ns (TAP
+tree), 3.138 ns (clk tree) and 3.048 ns (ring tree) at the slow corner, so
+the three trees lie within 0.325 ns of each other.
+
+Own checks on the final netlist and database:
+
+.. list-table:: Own checks of R07
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, eight chains
+     - pass; chain 0 leads with the two falling-edge TAP registers and
+       shifts in one cycle fewer than it has registers
+   * - Memory BIST through the TAP
+     - pass on all ten macros
+   * - clk skew and insertion
+     - fail, 1.162 and 3.408 ns slow, 0.709 and 1.768 ns fast
+   * - Utilization over the L
+     - fail, 53.1% against 53% in the flow's placement report and in CI on
+       the same scripts, from the extra repair at the 12% margin
+   * - Four-state reset, latency
+     - pass (RTL, unchanged)
+
+After the sign-off, ``make signoff`` started the own checks, whose targets
+saw the changed flow constraints of commit 8a4d1b2 and began to rebuild
+``build/r07`` from the floorplan. It was stopped at the tree stage. The
+final database, netlist and GDS of R07 were not touched, and the own check
+figures above were taken on them before.

@@ -24,6 +24,6 @@ foreach control $hidden {
 # drawn at four times its width and then scaled down
 set large [file rootname $picture]_large.png
 save_image -width [expr {4 * $width}] {*}$options $large
-exec convert $large -resize ${width}x $picture
+exec convert $large -resize ${width}x -colors 64 PNG8:$picture
 file delete $large
 puts "picture: $picture"
