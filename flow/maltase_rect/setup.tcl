@@ -94,13 +94,14 @@ set route_adjustment(Metal5) 0.15
 # The legs' widths are set by the macros: two banks side by side with their
 # 130 um gap in the west leg, one bank row and the logic band in the south leg.
 # The outline's length follows the standard-cell area at the target utilization
-# over the L, with a 1.6:1 bounding box. The plan's first estimate of 747,000
-# um2 gave 3746 x 2341 um and 53.2% once placed (run R03), so the area is set
-# to the measured 765,000 um2 of placed cells with ties, scan and repair.
+# over the L, with a 1.6:1 bounding box. The area is the placed cell area with
+# ties, scan and repair: 765,000 um2 from run R03, and 773,000 um2 once repair
+# worked to the sign-off capacitance margin (53.1% over the old outline in
+# run R07).
 set west_leg_width      1521
 set south_leg_height    961
 set outline_aspect      1.6
-set outline_cell_um2    765000
+set outline_cell_um2    773000
 set target_util         0.53
 set core_margin_x       4.80
 set core_margin_y       3.78
