@@ -95,13 +95,13 @@ set route_adjustment(Metal5) 0.15
 # 130 um gap in the west leg, one bank row and the logic band in the south leg.
 # The outline's length follows the standard-cell area at the target utilization
 # over the L, with a 1.6:1 bounding box. The area is the placed cell area with
-# ties, scan and repair: 765,000 um2 from run R03, and 773,000 um2 once repair
+# ties, scan and repair: 765,000 um2 from run R03, and 783,000 um2 once repair
 # worked to the sign-off capacitance margin (53.1% over the old outline in
 # run R07).
 set west_leg_width      1521
 set south_leg_height    961
 set outline_aspect      1.6
-set outline_cell_um2    773000
+set outline_cell_um2    783000
 set target_util         0.53
 set core_margin_x       4.80
 set core_margin_y       3.78
