@@ -110,3 +110,13 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - DRC and LVS clean
      - 53.1% placed, 54.8% final
      - r07_full_signoff.rst
+   * - R08
+     - 8a4d1b2
+     - GDS, full sign-off
+     - +0.011 (sign-off)
+     - 0
+     - -0.077 (sign-off, func fast)
+     - 0
+     - see r08_routed_skew.rst
+     - 53.2% placed, 54.7% final
+     - r08_routed_skew.rst

@@ -134,6 +134,10 @@ kit's extra rules and LVS 711 s. The table gives the verdicts, and
      - up to 341 fF on the scan_out gates in the scan modes; the eight
        ``scan_out`` ports have no port buffer
 
+The IR maps of this run are ``r07_ir_vss.png`` and ``r07_ir_vdd.png`` (worst
+drop in each 10 um square, blue to red), and the layout picture is
+``r07_layout.png``.
+
 In the scan modes the mean arrivals at the port registers are 2.813 ns (TAP
 tree), 3.138 ns (clk tree) and 3.048 ns (ring tree) at the slow corner, so
 the three trees lie within 0.325 ns of each other.

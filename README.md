@@ -9,73 +9,76 @@ matcher, one pair a cycle at 106 MHz. It is one flat hardened level,
 single-port SRAMs, an L-shaped outline, a byte-wide register ring, memory BIST
 and an IEEE 1149.1 test access port.
 
-![Routed layout](runs/r07_layout.png)
+![Routed layout](runs/r08_layout.png)
 
-The picture is the routed design of run R07 (cells and macros, wires hidden):
+The picture is the routed design of run R08 (cells and macros, wires hidden):
 the left eye's banks in the west leg, the right eye's along the south edge,
 the grid stores and the logic in the corner square, and the notch (dark red)
 left to the D-PHY receivers.
 
 ## Status
 
-The design is **not signed off**. Run R07 (commit d4c2646) took the full-size
-design to GDS, and the whole sign-off ran on it in every mode and at every
-corner, DRC and LVS included, with the verdict SIGNOFF OPEN: 26 checks pass,
-and slack, clocks and electrical stay open with small misses. The clk tree
-misses its skew and insertion limits in the project's own check. Every miss
-stands in `signoff/pending` with its figure. RTL freeze is declared below.
+The design is **not signed off**. Run R08 (commit 8a4d1b2) took the
+full-size design to GDS, and the whole sign-off ran on it in every mode and
+at every corner, DRC and LVS included, with the verdict SIGNOFF OPEN: 26 checks pass, and slack, clocks and
+electrical stay open. Setup
+is met. One hold endpoint in the functional mode and one in the scan modes,
+four clock pins over the slew limit, two pins over the slew limit and the
+clk skew at the slow corner (0.793 ns against 0.6 ns, the project's own
+check) remain. Every miss stands in `signoff/pending` with its figure. RTL
+freeze is declared below.
 
 ## RTL freeze
 
 The RTL is frozen at commit 1e3e3c0: nothing under `rtl/` has changed
 since, and none of the runs since called for an RTL change. A later RTL change
-needs a reason from a report, a review or a failing test. The outline that
-gives 53% utilization over the L is 3763 x 2352 um with the notch from
-(1521, 961) for 765,000 um2 of placed cells (runs R04 and R07, 53.1% in R07);
-commit 2 after d4c2646 sizes it for 773,000 um2, the cell area once repair
-works to the sign-off capacitance margin. The supply taps are the plan's six
-a rail, at (760, 390), (760, 1170), (760, 1951), (624, 480), (1873, 480) and
+needs a reason from a report, a review or a failing test. The outline at the freeze
+is 3781 x 2363 um with the notch from (1521, 961), sized by commit ea07c00 for
+783,000 um2 of placed cells, which CI places at 52.8% over the L. Runs R04 to
+R08 used the earlier 3763 x 2352 um, which R07 and R08 filled to 53.1% and
+53.2%. The supply taps are the plan's six a
+rail, at (760, 390), (760, 1170), (760, 1951), (624, 480), (1873, 480) and
 (3122, 480) um, each taken on the nearest TopMetal1 strap of its net.
 
 ## Targets and results
 
 Each figure names the commit and the run it comes from. Runs are recorded in
 `runs/` (table in `runs/index.rst`). "Sign-off" means the `signoff` command's
-own figure, from `make signoff BUILD=build/r07`, recorded in
-`runs/signoff.csv`.
+own figure, from `signoff run signoff/maltase_rect.toml -D build=build/r08
+--record` at commit ea07c00 on the R08 layout, recorded in `runs/signoff.csv`.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Function, all bench runs | pass | 11 of 11 pass | d4c2646, R07 sign-off (bench) |
-| Gate-level simulation | pass | pass | d4c2646, R07 sign-off (gatesim) |
-| Mutants | 26 of 30, 14 of 20 control | 96.7% caught, 95% control (2 survivors) | d4c2646, R07 sign-off |
-| Coverage, lines and branches | 90% | 97.5%, 95.5% | d4c2646, R07 sign-off and CI |
-| Fill of a frame pair (cycles) | 12,800 | 7,697 (H = 12) | d4c2646, R07 sign-off (goals) |
-| Latency, edge 0 to port (cycles) | 7 | 7 | d4c2646, `scripts/check_latency.sh` |
-| Pairs after a fall of `match_ready` | 8 | 8 | d4c2646, R07 sign-off (bench) |
-| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 33,668 | d4c2646, R07 sign-off (size) |
-| Utilization over the L after placement | 53% | 53.1% (open, outline reset after R07) | ed18e1e, R07 flow |
-| Setup, slow corner, 5% OCV | 0 ns | -0.045 ns, one endpoint (open) | d4c2646, R07 sign-off |
-| Hold, every mode and corner | 0 ns | func met (+0.009 ns fast); -0.094 ns scan modes (open) | d4c2646, R07 sign-off |
-| Port skew at the port registers | sign-off bars | met in every mode and corner | d4c2646, R07 sign-off |
-| Test-mode tree arrivals at the port registers (R9) | within 0.5 ns | 2.813 / 3.138 / 3.048 ns (tck / clk / ring_clk trees), 0.325 ns apart, slow | d4c2646, R07 sign-off figures |
-| clk skew, every sink | 0.6 ns | 1.162 ns slow, 0.709 ns fast (open) | d4c2646, R07 `scripts/check_clock_tree.tcl` |
-| clk insertion delay | 3.0 ns | 3.408 ns slow, 1.768 ns fast (open) | d4c2646, R07 `scripts/check_clock_tree.tcl` |
-| Clock-pin slew, typical | 150 ps | 657 ps on 2 of 6,597 pins (open) | d4c2646, R07 sign-off |
-| Slew, capacitance, fanout | Liberty limits | 341 fF on the scan_out gates, no scan_out port buffers (open) | d4c2646, R07 sign-off |
-| Static IR drop at the virus run's power | 1.6% | 1.021% (12.25 mV) | d4c2646, R07 sign-off |
-| Power at the virus load | | 140.3 mW | d4c2646, R07 sign-off |
-| Routing violations, antennas | 0 | 0, 0 | d4c2646, R07 sign-off |
-| Global-route overflow | 0 | 0 | ed18e1e, R07 flow |
-| DRC, LVS | clean | clean | d4c2646, R07 sign-off |
-| Crossings | every one listed | 1,137 crossings, all matched | d4c2646, R07 sign-off |
-| Scan shift through every chain | pass | 8 of 8 chains | d4c2646, R07 `scripts/check_scan_shift.sh` |
-| Memory BIST on the final netlist | every macro passes | 10 of 10 | d4c2646, R07 `scripts/check_bist.sh` |
+| Function, all bench runs | pass | 11 of 11 pass | ea07c00, R08 sign-off (bench) and CI |
+| Gate-level simulation | pass | pass | 8a4d1b2, R08 sign-off (gatesim) |
+| Mutants | 26 of 30, 14 of 20 control | 96.7% caught, 95% control (2 survivors) | ea07c00, R08 sign-off and CI |
+| Coverage, lines and branches | 90% | 97.5%, 95.5% | ea07c00, R08 sign-off and CI |
+| Fill of a frame pair (cycles) | 12,800 | 7,697 (H = 12) | ea07c00, R08 sign-off (goals) |
+| Latency, edge 0 to port (cycles) | 7 | 7 | ea07c00, `scripts/check_latency.sh` in CI |
+| Pairs after a fall of `match_ready` | 8 | 8 | ea07c00, R08 sign-off (bench) |
+| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 33,668 | 8a4d1b2, R08 sign-off (size) |
+| Utilization over the L after placement | 53% | 52.8%; 53.2% in R08 on the earlier outline | ea07c00, CI; 8a4d1b2, R08 |
+| Setup, slow corner, 5% OCV | 0 ns | +0.011 ns | 8a4d1b2, R08 sign-off |
+| Hold, every mode and corner | 0 ns | -0.077 ns func fast, -0.064 ns scan modes, one endpoint each (open) | 8a4d1b2, R08 sign-off |
+| Port skew at the port registers | sign-off bars | met in every mode and corner | 8a4d1b2, R08 sign-off |
+| Test-mode tree arrivals at the port registers (R9) | within 0.5 ns | 2.341 / 2.792 / 2.556 ns (tck / clk / ring_clk trees), 0.452 ns apart, slow | 8a4d1b2, R08 sign-off figures |
+| clk skew, every sink | 0.6 ns | 0.793 ns slow (open), 0.563 ns fast | 8a4d1b2, R08 `scripts/check_clock_tree.tcl` |
+| clk insertion delay | 3.0 ns | 2.983 ns slow, 1.569 ns fast | 8a4d1b2, R08 `scripts/check_clock_tree.tcl` |
+| Clock-pin slew, typical | 150 ps | 167 ps on 4 of 6,597 pins (open) | 8a4d1b2, R08 sign-off |
+| Slew, capacitance, fanout | Liberty limits | slew 2.895 ns against 2.507 ns on 2 pins (open) | 8a4d1b2, R08 sign-off |
+| Static IR drop at the virus run's power | 1.6% | 1.038% (12.45 mV) | 8a4d1b2, R08 sign-off |
+| Power at the virus load | | 139.7 mW | 8a4d1b2, R08 sign-off |
+| Routing violations, antennas | 0 | 0, 0 | 8a4d1b2, R08 sign-off |
+| Global-route overflow | 0 | 0 | 8a4d1b2, R08 flow |
+| DRC, LVS | clean | clean (DRC with the kit's extra rules) | 8a4d1b2, R08 sign-off |
+| Crossings | every one listed | all matched | 8a4d1b2, R08 sign-off |
+| Scan shift through every chain | pass | 8 of 8 chains | 8a4d1b2, R08 `scripts/check_scan_shift.sh` |
+| Memory BIST on the final netlist | every macro passes | 10 of 10 | 8a4d1b2, R08 `scripts/check_bist.sh` |
 
 The IR figure rests on the kit's single-value SRAM power and the write power
 added for a write in every cycle of each line-buffer bank, so it is an
 estimate in that part. The IR maps of the virus run are
-`runs/r07_ir_vss.png` and `runs/r07_ir_vdd.png`, drawn by `scripts/ir_map.py`
+`runs/r08_ir_vss.png` and `runs/r08_ir_vdd.png`, drawn by `scripts/ir_map.py`
 from the sign-off voltages.
 
 ## Tools
