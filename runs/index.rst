@@ -117,6 +117,6 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - 0
      - -0.077 (sign-off, func fast)
      - 0
-     - see r08_routed_skew.rst
+     - DRC and LVS clean
      - 53.2% placed, 54.7% final
      - r08_routed_skew.rst
