@@ -326,9 +326,9 @@ proc delay_clock_pin {iterm count buffer prefix} {
 
 # Delay the early branches of one tree so that the latest register below
 # every branch comes within skew_ns of the tree's latest. Buffers go in at the
-# highest branch that is early as a whole, stage_ns each. Without route_now
-# the new nets are left to the caller's incremental route.
-proc balance_tree_skew {clock root_net skew_ns stage_ns buffer pass {route_now 1}} {
+# highest branch that is early as a whole, stage_ns each. The new nets are
+# left to the caller's incremental route.
+proc balance_tree_skew {clock root_net skew_ns stage_ns buffer pass} {
   set block [ord::get_db_block]
   set root [$block findNet $root_net]
   if {$root eq "NULL"} {
@@ -344,9 +344,6 @@ proc balance_tree_skew {clock root_net skew_ns stage_ns buffer pass {route_now 1
   set latest [tree_latest $root $arrivals below]
   set target [expr {$latest - $skew_ns}]
 
-  if {$route_now} {
-    global_route -start_incremental
-  }
   set pending [list [list $root 0.0]]
   set added 0
   set branches 0
@@ -383,10 +380,6 @@ proc balance_tree_skew {clock root_net skew_ns stage_ns buffer pass {route_now 1
     }
   }
   global_connect
-  if {$route_now} {
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-  }
   puts [format "clock: %s skew %d buffers on %d branches, latest %.3f ns, target earliest %.3f ns" \
     $clock $added $branches $latest $target]
 }

@@ -33,7 +33,7 @@ global_route -start_incremental
 # Clock skew from the extracted tree. Balanced on a global route, the tree
 # came out 0.88 ns wide once routed (run R07), with the estimate's late
 # branches early and its early ones late.
-balance_tree_skew clk_core clk_core $tree_skew_target $balance_stage $balance_buffer eco 0
+balance_tree_skew clk_core clk_core $tree_skew_target $balance_stage $balance_buffer eco
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
