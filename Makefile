@@ -30,8 +30,8 @@ COMMON   := $(FLOW)/setup.tcl $(LIB) $(sort $(SDC) $(FLOW_SDC))
 RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SETTINGS := THREADS=$(THREADS) SCAN=$(SCAN) FLOW_SDC=$(FLOW_SDC) WEIGHT_BITS=$(WEIGHT_BITS)
 
-.PHONY: all ci synth floorplan place cts route eco finish views views-check signoff early ci-flow \
-        grid-eco check-clock-tree-grid signoff-grid \
+.PHONY: all ci synth floorplan place cts route eco finish views views-check signoff signoff-frozen early ci-flow \
+        grid-eco check-clock-tree-grid signoff-grid check-ir-rails-grid check-scan-shift-grid check-bist-grid \
         check-floorplan check-scan-shift check-bist check-clock-tree check-clock-stage check-four-state \
         check-latency picture clean-layout FORCE
 
@@ -69,8 +69,8 @@ $(eval $(call stamp,cts,$(BUILD)/3_place.odb $(COMMON) $(FLOW)/clock.tcl $(FLOW)
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(COMMON) $(FLOW)/route.tcl))
 $(eval $(call stamp,eco,$(BUILD)/5_route.odb $(COMMON) $(FLOW)/eco.tcl))
 $(eval $(call stamp,eco_final,$(BUILD)/6_eco.odb $(COMMON) $(FLOW)/names.tcl $(FLOW)/eco.tcl $(FLOW)/slew.tcl))
-$(eval $(call stamp,finish,$(BUILD)/6_7_eco_last.odb $(COMMON) $(FLOW)/finish.tcl scripts/stream_gds.py))
-$(eval $(call stamp,views,$(BUILD)/final.odb $(COMMON) $(FLOW)/views.tcl constraints/views.sdc))
+$(eval $(call stamp,sinks,$(BUILD)/6_7_eco_last.odb $(COMMON) $(FLOW)/sinks.tcl $(FLOW)/eco_route.tcl))
+$(eval $(call stamp,finish,$(BUILD)/6_8_sinks.odb $(COMMON) $(FLOW)/finish.tcl scripts/stream_gds.py))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -94,7 +94,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 place:     $(BUILD)/3_place.odb
 cts:       $(BUILD)/4_cts.odb
 route:     $(BUILD)/5_route.odb
-eco:       $(BUILD)/6_7_eco_last.odb
+eco:       $(BUILD)/6_8_sinks.odb
 finish:    $(BUILD)/final.gds
 
 $(BUILD)/2_1_floorplan.odb: $(STAMP)/floorplan
@@ -134,6 +134,12 @@ $(BUILD)/6_7_eco_last.odb: $(STAMP)/eco_final
 	$(call run_openroad,6_5_eco_final,$(FLOW)/eco.tcl,ECO_MODE=repair ECO_IN=6_4_names ECO_OUT=6_5_eco_final)
 	$(call run_openroad,6_6_slew,$(FLOW)/slew.tcl,SLEW_IN=6_5_eco_final SLEW_OUT=6_6_slew)
 	$(call run_openroad,6_7_eco_last,$(FLOW)/eco.tcl,ECO_MODE=repair ECO_IN=6_6_slew ECO_OUT=6_7_eco_last)
+
+# A register clock pin that the last routing left over the antenna ratio
+# moves to the nearest leaf of the same clock with room, and the antenna
+# rounds take the rest
+$(BUILD)/6_8_sinks.odb: $(STAMP)/sinks
+	$(call run_openroad,6_8_sinks,$(FLOW)/sinks.tcl,SINKS_IN=6_7_eco_last SINKS_OUT=6_8_sinks)
 
 # finish.tcl writes final.odb, final.def, final.v and final.sdc, and KLayout
 # streams the GDS from the DEF
@@ -178,50 +184,69 @@ check-clock-tree-grid: $(GRID_BUILD)/final.gds
 	$(call run_openroad,check_clock_tree_grid,scripts/check_clock_tree.tcl,BUILD=$(GRID_BUILD) DATABASE=$(GRID_BUILD)/final.odb)
 	@tail -n 4 $(LOG)/check_clock_tree_grid.log
 
+# The grid ECO's goal is three quarters of the frozen database's worst
+# static drop (ir_drop_mv of the frozen run's sign-off, on the worse rail).
 # The sign-off command names only the worse rail's drop, so each rail is
-# read from its voltages too
-GRID_IR_MV ?= 9.34
+# read from its voltages and held to the same bar.
+GRID_IR_MV ?= 8.69
+
+# The grid ECO's own checks: each rail's drop, the clk tree at both corners,
+# and the scan shift and BIST simulations on its final netlist
+GRID_CHECKS := check-ir-rails-grid check-clock-tree-grid check-scan-shift-grid check-bist-grid
+
+check-ir-rails-grid:
+	scripts/ir_rails.py build/signoff_grid/ir --max-mv VDD=$(GRID_IR_MV) --max-mv VSS=$(GRID_IR_MV)
+
+check-scan-shift-grid: $(GRID_BUILD)/final.gds
+	SCAN_SHIFT_DIR=$(GRID_BUILD)/scan_shift scripts/check_scan_shift.sh $(GRID_BUILD)/final.v
+
+check-bist-grid: $(GRID_BUILD)/final.gds
+	BIST_DIR=$(GRID_BUILD)/bist scripts/check_bist.sh $(GRID_BUILD)/final.v
 
 signoff-grid: $(GRID_BUILD)/final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN)_grid.toml -D build=$(GRID_BUILD) -D frozen=$(BUILD) --out build/signoff_grid || status=1; \
-	scripts/ir_rails.py build/signoff_grid/ir --max-mv VDD=$(GRID_IR_MV) --max-mv VSS=$(GRID_IR_MV) || status=1; \
-	$(MAKE) -k check-clock-tree-grid || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_grid.toml -D build=$(GRID_BUILD) -D frozen=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff_grid || status=1; \
+	$(MAKE) -k $(GRID_CHECKS) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEWS        := $(BUILD)/views
+# The views are those of the grid ECO's final database, the one handed on
+VIEW_BUILD   ?= $(GRID_BUILD)
+VIEWS        := $(VIEW_BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func scan_shift scan_capture
+VIEW_RUN      = BUILD=$(VIEW_BUILD) NETLIST=$(BUILD)/synth.v
+
+$(eval $(call stamp,views,$(VIEW_BUILD)/final.odb $(COMMON) $(FLOW)/views.tcl constraints/views.sdc))
 
 views: $(VIEWS)/$(DESIGN).lef \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
        $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
-       $(BUILD)/final.gds
+       $(VIEW_BUILD)/final.gds
 
 # One session writes the netlist, the parasitics and the abstract
 $(VIEWS)/$(DESIGN).spef: $(STAMP)/views
-	$(call run_openroad,8_1_abstract,$(FLOW)/views.tcl,VIEW=abstract)
+	$(call run_openroad,8_1_abstract,$(FLOW)/views.tcl,$(VIEW_RUN) VIEW=abstract)
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN).spef
 
 # Each corner's timing model and each mode's SDC come from a session of
 # their own, on those parasitics
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
-	$(call run_openroad,8_2_model_$*,$(FLOW)/views.tcl,VIEW=model VIEW_CORNER=$*)
+	$(call run_openroad,8_2_model_$*,$(FLOW)/views.tcl,$(VIEW_RUN) VIEW=model VIEW_CORNER=$*)
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef
-	$(call run_openroad,8_3_sdc_$*,$(FLOW)/views.tcl,VIEW=sdc VIEW_MODE=$*)
+	$(call run_openroad,8_3_sdc_$*,$(FLOW)/views.tcl,$(VIEW_RUN) VIEW=sdc VIEW_MODE=$*)
 
-# Every view read back once, outside CI: the abstract, the models, the
-# netlist and the SPEF with the func SDC, then each scan mode's SDC
+# Every view read back once: the abstract, the models, the netlist and the
+# SPEF with the func SDC, then each scan mode's SDC
 views-check: views
-	$(call run_openroad,9_views_check_func,scripts/check_views.tcl,VIEW_MODE=func)
-	$(call run_openroad,9_views_check_scan_shift,scripts/check_views.tcl,VIEW_MODE=scan_shift)
-	$(call run_openroad,9_views_check_scan_capture,scripts/check_views.tcl,VIEW_MODE=scan_capture)
+	$(call run_openroad,9_views_check_func,scripts/check_views.tcl,$(VIEW_RUN) VIEW_MODE=func)
+	$(call run_openroad,9_views_check_scan_shift,scripts/check_views.tcl,$(VIEW_RUN) VIEW_MODE=scan_shift)
+	$(call run_openroad,9_views_check_scan_capture,scripts/check_views.tcl,$(VIEW_RUN) VIEW_MODE=scan_capture)
 	@grep -h "VIEWS CHECK" $(LOG)/9_views_check_*.log
 
 # ----------------------------------------------------------------------------
@@ -269,13 +294,22 @@ check-four-state:
 check-latency:
 	scripts/check_latency.sh
 
-# Every own check runs even after one fails, so the run lists all misses.
-# The run records its figures in runs/signoff.csv, which is committed.
-signoff: $(BUILD)/final.gds views
+# Both configurations: the frozen database and the grid ECO's, each judged
+# by the command and by its own checks, then the views of the grid ECO's
+# database read back. Every part runs even after one fails, so the run lists
+# all misses; with make -j2 the two configurations run side by side. Each
+# run records its figures in runs/signoff.csv, which is committed.
+# SIGNOFF_FLAGS="--record --release" applies the release bars.
+SIGNOFF_FLAGS ?= --record
+
+signoff-frozen: $(BUILD)/final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --record --out build/signoff_full || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+signoff: $(BUILD)/final.gds
+	$(MAKE) -k signoff-frozen signoff-grid views-check
 
 # ----------------------------------------------------------------------------
 # Picture and cleaning

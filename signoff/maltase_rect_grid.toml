@@ -38,12 +38,13 @@ reason = "the grid stage moves the clock buffers in the hot spot up to 25 um fro
 # ----------------------------------------------------------------------------
 
 # The ECO takes the worst static drop to three quarters of the frozen
-# database's ir_drop_mv, which was 12.45 mV (VSS) in run R08's sign-off. Set
-# it again from the start database's own run. The figure names only the
-# worse rail, so scripts/ir_rails.py holds each rail to the same bar.
+# database's ir_drop_mv, which was 11.59 mV (VSS) in run R12's sign-off, at
+# the same virus power and taps: 0.75 x 11.59 = 8.69 mV. Set it again from
+# the start database's own run. The figure names only the worse rail, so
+# scripts/ir_rails.py holds each rail to the same bar.
 [[goal]]
 figure = "ir_drop_mv"
-max    = 9.34
+max    = 8.69
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -8,7 +8,7 @@ foreach file [glob flow/lib/*.tcl] {
 }
 
 # The grid ECO finishes its own chain's last stage
-open_stage [expr {[info exists ::env(FINISH_IN)] ? $::env(FINISH_IN) : "6_7_eco_last"}]
+open_stage [expr {[info exists ::env(FINISH_IN)] ? $::env(FINISH_IN) : "6_8_sinks"}]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -525,9 +525,19 @@ step_done clock_buffers
 # Global route
 # ----------------------------------------------------------------------------
 
+# The trunk's nets on the double-width rule are routed again whole, since
+# the router wrote some segments of partly mended trunk nets back as points
+# and left them open (run R13, first attempt)
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk_nets $net
+  }
+}
+
 set touched [touched_nets $snapshot $nets_before]
 set rerouted [dict create]
-foreach net [concat $touched $blocked_nets] {
+foreach net [concat $touched $blocked_nets $trunk_nets] {
   dict set rerouted [$net getName] $net
 }
 dict for {net_name net} $rerouted {

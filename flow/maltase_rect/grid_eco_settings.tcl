@@ -32,10 +32,14 @@ set grid_eco_m5_shifts  {15.12}
 # Clock buffers
 # ----------------------------------------------------------------------------
 
-# Hot spots with their worst point. Clock buffers made up 7 to 8% of the
-# cells in this one in run R08, against 2 to 5% elsewhere in the bands.
+# Hot spots with their worst point, from scripts/ir_hotspots.py on run R12's
+# sign-off IR files (R13 differs from R12 by one clock pin and two diodes).
+# Both rails peak in the west leg's logic band above the lower left banks,
+# VSS at 11.59 mV at (1261, 1501) and VDD at 9.98 mV at (1228, 1482), where
+# clock buffers are 4.7 to 6.8% of the cells in the 100 um tiles, against
+# 3.3 to 4.3% over the whole of each hot area.
 set grid_eco_hot_spots {
-  corner     { 1100  860 1600  961 }  { 1285  957 }
+  west_band  { 1100 1400 1400 1600 }  { 1261 1501 }
 }
 
 # Clock buffers inside a hot spot move this far from its worst point,
