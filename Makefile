@@ -180,6 +180,8 @@ $(GRID_BUILD)/final.gds: $(STAMP)/grid_eco
 	  || { tail -n 25 $(LOG)/9_9_grid_gds.log; exit 1; }
 	@mv $@.tmp.gds $@
 
+$(GRID_BUILD)/final.odb $(GRID_BUILD)/final.def $(GRID_BUILD)/final.v: $(GRID_BUILD)/final.gds
+
 check-clock-tree-grid: $(GRID_BUILD)/final.gds
 	$(call run_openroad,check_clock_tree_grid,scripts/check_clock_tree.tcl,BUILD=$(GRID_BUILD) DATABASE=$(GRID_BUILD)/final.odb)
 	@tail -n 4 $(LOG)/check_clock_tree_grid.log

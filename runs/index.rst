@@ -160,3 +160,23 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - DRC and LVS clean; 1 antenna net
      - 54.5% final
      - r10_last_repairs.rst
+   * - R13
+     - (uncommitted stage, first form of sinks.tcl)
+     - clock sink ECO on R12, GDS, full sign-off
+     - +0.152 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - 0
+     - 0 antenna nets; 10 clk trunk nets open (DRC, LVS, routing fail)
+     - 54.5% final
+     - r13_clock_sink_eco.rst
+   * - R13b
+     - c23d10f
+     - clock sink ECO on R12 with the trunk nets routed whole, GDS, full sign-off
+     - +0.103 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     - 0
+     - LVS clean, 0 antenna nets, 0 opens; DRC not finished at landing
+     - 54.5% final
+     - r13_clock_sink_eco.rst

@@ -18,23 +18,22 @@ left to the D-PHY receivers. `runs/r12_clock.png` shows the routed clock nets.
 
 ## Status
 
-The design is **not signed off**. Run R12 (commit 2daba48; R09's flow to the
-ECO at d64e3b4, then the stages that follow it) took the full-size design to
-GDS on the freeze outline, and the whole sign-off ran on it in every mode and
-at every corner. Every timing, clock, electrical, layout and logic check
-passes, with setup at +0.102 ns and hold at +0.034 ns against the
-specification's margins of +0.05 and +0.02 ns, except one: a `clk` tree net
-at the foot of the 130 um gap between the lower left banks breaks the antenna
-ratio (326 against 200) at sign-off while the flow's own antenna check passes
-it. DRC with the kit's extra rules and LVS are clean. The run was judged
-while `signoff/pending` still held R08's rows, so its verdict, SIGNOFF FAIL,
-also names slack, clocks and electrical for those stale rows, whose own items
-all passed; the file now holds only the antenna miss, with its figure and
-cause. The project's own checks pass:
-clk skew 0.422 ns and insertion 2.423 ns at the slow corner, scan shift on all
-eight chains and BIST on all ten macros on the final netlist, utilization
-52.8% over the L. The grid ECO and release 1.0 are not done yet (section Grid
-ECO).
+The design is **not signed off yet**. Run R13b (commit c23d10f: R12's
+database, commit 2daba48's chain, continued by the clock sink stage
+`6_8_sinks`) took the full-size design to GDS on the freeze outline, and the
+whole sign-off ran on it in every mode and at every corner. R12's one miss,
+a `clk` leaf net breaking the antenna ratio (326 against 200) at a register
+416 um from its leaf buffer, is gone: the stage moved that register's clock
+pin to a leaf of the same clock 17 um away (record
+`runs/r13_clock_sink_eco.rst`). Setup is +0.103 ns and hold +0.034 ns
+against the specification's margins of +0.05 and +0.02 ns. R13b's verdict
+names only the antenna check, for the row that `signoff/pending` still held
+for R12's miss ("nothing fails under the pending row"); the row is removed
+now, and a sign-off run without it has not finished yet. LVS is clean on R13b; its DRC (the kit's extra rules) had not finished when this was written, and R12's, on the same layout but for the stage's 33 rerouted nets, was clean.
+The project's own checks on R13b pass: clk skew 0.425 ns and insertion
+2.426 ns at the slow corner, 0.191 / 1.110 ns fast, scan shift on all eight
+chains and BIST on all ten macros on the final netlist. The grid ECO and
+release 1.0 are not done yet (section Grid ECO).
 
 ## RTL freeze
 
@@ -66,38 +65,38 @@ after routing. The specification's clock tree section defines the measures
 
 Each figure names the commit and the run it comes from. Runs are recorded in
 `runs/` (table in `runs/index.rst`). "Sign-off" means the `signoff` command's
-own figure, from `signoff run signoff/maltase_rect.toml -D build=build/r12
---record` at commit 2daba48 on the R12 layout, recorded in `runs/signoff.csv`.
+own figure, from `signoff run signoff/maltase_rect.toml -D build=build/r13b
+--record` at commit c23d10f on the R13b layout, recorded in `runs/signoff.csv`.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Function, all bench runs | pass | 11 of 11 pass | 2daba48, R12 sign-off (bench) and CI |
-| Gate-level simulation | pass | pass | 2daba48, R12 sign-off (gatesim) |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control (2 survivors) | 2daba48, R12 sign-off and CI |
-| Coverage, lines and branches | 90% | 97.5%, 95.5% | 2daba48, R12 sign-off and CI |
-| Fill of a frame pair (cycles) | 12,800 | 7,697 (H = 12) | 2daba48, R12 sign-off (goals) |
+| Function, all bench runs | pass | 11 of 11 pass | c23d10f, R13b sign-off (bench) and CI |
+| Gate-level simulation | pass | pass | c23d10f, R13b sign-off (gatesim) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control (2 survivors) | c23d10f, R13b sign-off and CI |
+| Coverage, lines and branches | 90% | 97.5%, 95.5% | c23d10f, R13b sign-off and CI |
+| Fill of a frame pair (cycles) | 12,800 | 7,697 (H = 12) | c23d10f, R13b sign-off (goals) |
 | Latency, edge 0 to port (cycles) | 7 | 7 | 2daba48, `scripts/check_latency.sh` in CI |
-| Pairs after a fall of `match_ready` | 8 | 8 | 2daba48, R12 sign-off (bench) |
-| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 33,668 | 2daba48, R12 sign-off (size) |
-| Outline, bounding box | 8,935,000 um2 | 8,934,503 um2 | 2daba48, R12 sign-off (goals) |
+| Pairs after a fall of `match_ready` | 8 | 8 | c23d10f, R13b sign-off (bench) |
+| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 33,668 | c23d10f, R13b sign-off (size) |
+| Outline, bounding box | 8,935,000 um2 | 8,934,503 um2 | c23d10f, R13b sign-off (goals) |
 | Utilization over the L after placement | 53% | 52.8% | d64e3b4, R09 `scripts/check_floorplan.tcl`, and CI |
-| Setup, every mode and corner, 5% OCV | +0.05 ns | +0.102 ns (func slow) | 2daba48, R12 sign-off |
-| Hold, every mode and corner | +0.02 ns | +0.034 ns (func and scan capture fast) | 2daba48, R12 sign-off |
-| Port skew at the port registers | sign-off bars | met in every mode and corner (0.268 ns) | 2daba48, R12 sign-off |
-| clk skew, every sink (nominal) | 0.6 ns (0.5 ns aimed) | 0.422 ns slow, 0.186 ns fast | 2daba48, R12 `scripts/check_clock_tree.tcl` |
-| clk insertion delay (late derate) | 3.0 ns (2.8 ns aimed) | 2.423 ns slow, 1.107 ns fast | 2daba48, R12 `scripts/check_clock_tree.tcl` |
+| Setup, every mode and corner, 5% OCV | +0.05 ns | +0.103 ns (func slow) | c23d10f, R13b sign-off |
+| Hold, every mode and corner | +0.02 ns | +0.034 ns (func and scan capture fast) | c23d10f, R13b sign-off |
+| Port skew at the port registers | sign-off bars | met in every mode and corner (0.268 ns) | c23d10f, R13b sign-off |
+| clk skew, every sink (nominal) | 0.6 ns (0.5 ns aimed) | 0.425 ns slow, 0.191 ns fast | c23d10f, R13b `scripts/check_clock_tree.tcl` |
+| clk insertion delay (late derate) | 3.0 ns (2.8 ns aimed) | 2.426 ns slow, 1.110 ns fast | c23d10f, R13b `scripts/check_clock_tree.tcl` |
 | clk tree before routing (tree stage, global route) | 0.6 ns, 3.0 ns | skew 0.355 ns, insertion 2.653 ns slow | d64e3b4, R09 `make check-clock-stage` |
-| Clock-pin slew, typical | 150 ps | 104 ps | 2daba48, R12 sign-off |
-| Slew, capacitance, fanout | Liberty limits | met | 2daba48, R12 sign-off |
-| Static IR drop at the virus run's power | 1.6% | 0.966% (11.59 mV) on VSS, 0.832% (9.98 mV) on VDD | 2daba48, R12 sign-off and `scripts/ir_rails.py` |
+| Clock-pin slew, typical | 150 ps | 104 ps | c23d10f, R13b sign-off |
+| Slew, capacitance, fanout | Liberty limits | met | c23d10f, R13b sign-off |
+| Static IR drop at the virus run's power | 1.6% | 0.966% (11.59 mV) on VSS, 0.832% (9.98 mV) on VDD | c23d10f, R13b sign-off and `scripts/ir_rails.py` |
 | Hand-off views read back | pass | pass in all three modes | 2daba48, R12 `scripts/check_views.tcl` |
-| Power at the virus load | | 139.0 mW | 2daba48, R12 sign-off |
-| Routing violations, antennas | 0 | 0 routing violations; 1 net over the antenna ratio (326 against 200, open) | 2daba48, R12 sign-off |
+| Power at the virus load | | 139.0 mW | c23d10f, R13b sign-off |
+| Routing violations, antennas | 0 | 0 routing violations, 0 nets over the antenna ratio | c23d10f, R13b sign-off |
 | Global-route overflow | 0 | 0 | d64e3b4, R09 flow |
-| DRC, LVS | clean | clean (DRC with the kit's extra rules) | 2daba48, R12 sign-off |
-| Crossings | every one listed | all matched | 2daba48, R12 sign-off |
-| Scan shift through every chain | pass | 8 of 8 chains | 2daba48, R12 `scripts/check_scan_shift.sh` |
-| Memory BIST on the final netlist | every macro passes | 10 of 10 | 2daba48, R12 `scripts/check_bist.sh` |
+| DRC, LVS | clean | LVS clean (R13b); DRC clean on R12 (2daba48), not finished on R13b | c23d10f, R13b sign-off; 2daba48, R12 sign-off |
+| Crossings | every one listed | all matched | c23d10f, R13b sign-off |
+| Scan shift through every chain | pass | 8 of 8 chains | c23d10f, R13b `scripts/check_scan_shift.sh` |
+| Memory BIST on the final netlist | every macro passes | 10 of 10 | c23d10f, R13b `scripts/check_bist.sh` |
 
 The IR figure rests on the kit's single-value SRAM power and the write power
 added for a write in every cycle of each line-buffer bank, so it is an
@@ -109,14 +108,19 @@ from the sign-off voltages.
 
 The requirements' grid work (straps, vias and spread clock buffers at the
 virus hot spots, then timing, skew and insertion closed again on the same
-database) is prepared as `make grid-eco` and `make signoff-grid`, with
-`signoff/maltase_rect_grid.toml` and `scripts/ir_rails.py`. It has been tried
-only on a copy of R08's database, where it took the worst drop from 12.45 to
-8.89 mV on VSS and from 10.19 to 7.60 mV on VDD, with 392 Metal5 tracks taken
-by 49 straps, while clk skew (0.605 ns) and setup (-0.896 ns) were not closed
-again there. It has not been run on R12's database, and the strap boxes, the
-IR goal and the frozen configuration's exception list still follow the R08
-trial. `make signoff` does not run it yet.
+database) is the scripted stage `make grid-eco`, judged by
+`make signoff-grid` with `signoff/maltase_rect_grid.toml`, its own checks
+(each rail's drop by `scripts/ir_rails.py`, the clk tree, scan shift and BIST
+on its netlist) and the views of its database; `make signoff` now runs both
+configurations. Its hot spot and its goal (8.69 mV, three quarters of R12's
+11.59 mV) follow R12's IR maps. It has not been run to the end on a closed
+database: on R08's database it took the worst drop from 12.45 to 8.89 mV on
+VSS and from 10.19 to 7.60 mV on VDD (392 Metal5 tracks taken by 49 straps)
+without closing skew and setup again; its first stage on R13's first
+database placed 102 straps and moved 60 clock buffers, then stopped in
+detailed routing on a trunk net that database had left open (record
+`runs/r13_clock_sink_eco.rst`). The exception list of the grid
+configuration still names R08's trial. Release 1.0 is not made.
 
 ## Tools
 
