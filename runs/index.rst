@@ -177,6 +177,6 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - 0
      - +0.034 (sign-off)
      - 0
-     - LVS clean, 0 antenna nets, 0 opens; DRC not finished at landing
+     - DRC and LVS clean, 0 antenna nets, 0 opens
      - 54.5% final
      - r13_clock_sink_eco.rst

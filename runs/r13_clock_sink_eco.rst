@@ -107,8 +107,8 @@ Every check passed but one: antenna, whose one item failed because
 ``signoff/pending`` still held R12's row while nothing failed under it
 ("nothing fails under the pending row maltase_rect:antenna: remove the
 row"). The row is removed. Routing (no opens, no rule markers), LVS,
-parasitics, electrical, clocks, slack, power and IR passed. DRC with the kit's extra rules had not
-finished when this record was written.
+parasitics, electrical, clocks, slack, power and IR passed. DRC with the kit's extra rules passed
+(2795 s). Power at the virus load 139.05 mW.
 IR at the virus load, from ``scripts/ir_rails.py build/signoff_r13b/ir``:
 VSS 11.59 mV (0.966%) at (1261, 1501), VDD 9.98 mV (0.832%) at (1235, 1482),
 as in R12.

@@ -15,11 +15,11 @@ maltase_rect,die_area_um2,8.9345e+06
 maltase_rect,excepted_endpoints,4116
 maltase_rect,exceptions,20
 maltase_rect,fill_cycles,7697
-maltase_rect,hold_slack_ns,0.034003
+maltase_rect,hold_slack_ns,0.034012
 maltase_rect,max_delays_ns,9.4
 maltase_rect,period_ns,9.434
 maltase_rect,power_mw,139.048
-maltase_rect,setup_slack_ns,0.10197
+maltase_rect,setup_slack_ns,0.103158
 maltase_rect,synth_cells,33668
 maltase_rect,timed_endpoints,45247
 maltase_rect,wire_length_um,2.78798e+06

@@ -29,7 +29,7 @@ pin to a leaf of the same clock 17 um away (record
 against the specification's margins of +0.05 and +0.02 ns. R13b's verdict
 names only the antenna check, for the row that `signoff/pending` still held
 for R12's miss ("nothing fails under the pending row"); the row is removed
-now, and a sign-off run without it has not finished yet. LVS is clean on R13b; its DRC (the kit's extra rules) had not finished when this was written, and R12's, on the same layout but for the stage's 33 rerouted nets, was clean.
+now, and a sign-off run without it has not finished yet. DRC with the kit's extra rules and LVS are clean on R13b.
 The project's own checks on R13b pass: clk skew 0.425 ns and insertion
 2.426 ns at the slow corner, 0.191 / 1.110 ns fast, scan shift on all eight
 chains and BIST on all ten macros on the final netlist. The grid ECO and
@@ -93,7 +93,7 @@ own figure, from `signoff run signoff/maltase_rect.toml -D build=build/r13b
 | Power at the virus load | | 139.0 mW | c23d10f, R13b sign-off |
 | Routing violations, antennas | 0 | 0 routing violations, 0 nets over the antenna ratio | c23d10f, R13b sign-off |
 | Global-route overflow | 0 | 0 | d64e3b4, R09 flow |
-| DRC, LVS | clean | LVS clean (R13b); DRC clean on R12 (2daba48), not finished on R13b | c23d10f, R13b sign-off; 2daba48, R12 sign-off |
+| DRC, LVS | clean | clean (DRC with the kit's extra rules) | c23d10f, R13b sign-off |
 | Crossings | every one listed | all matched | c23d10f, R13b sign-off |
 | Scan shift through every chain | pass | 8 of 8 chains | c23d10f, R13b `scripts/check_scan_shift.sh` |
 | Memory BIST on the final netlist | every macro passes | 10 of 10 | c23d10f, R13b `scripts/check_bist.sh` |
