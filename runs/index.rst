@@ -172,7 +172,7 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - r13_clock_sink_eco.rst
    * - R13b
      - c23d10f
-     - clock sink ECO on R12 with the trunk nets routed whole, GDS, full sign-off
+     - clock sink ECO on R12 with the trunk nets routed whole, GDS, full sign-off (SIGNOFF PASS at 8c01090)
      - +0.103 (sign-off)
      - 0
      - +0.034 (sign-off)
@@ -180,3 +180,13 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - DRC and LVS clean, 0 antenna nets, 0 opens
      - 54.5% final
      - r13_clock_sink_eco.rst
+   * - R14
+     - c23d10f
+     - grid ECO's first stage on R13b (trial, IR only)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not judged; IR 8.38 mV VSS, 7.76 mV VDD
+     - 54.5% final
+     - r14_grid_stage_trial.rst

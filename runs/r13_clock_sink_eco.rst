@@ -118,5 +118,12 @@ Own checks on R13b's final database and netlist: ``scripts/check_clock_tree.tcl`
 ``scripts/check_scan_shift.sh`` (8 chains over 893 cycles, pass) and
 ``scripts/check_bist.sh`` (10 of 10 macros, pass).
 
-Not done: a sign-off run without the stale pending row, which is the run
-that can give SIGNOFF PASS; the grid ECO on R13b's database.
+With the row removed (commit 250e997; 8c01090 adds only records), the
+whole sign-off ran again on the same layout (``--out build/signoff_r13b2``,
+``-j 10``) and gave the verdict::
+
+   SIGNOFF PASS maltase_rect: 29 passed; not applicable: frozen, rebuilt,
+   levels, faults, record
+
+with the same figures as the first run (``runs/signoff.csv`` unchanged) and
+DRC passing in 2759 s.

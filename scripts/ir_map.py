@@ -54,6 +54,8 @@ def main():
     parser.add_argument("--supply", type=float, default=1.2)
     parser.add_argument("--ground", action="store_true", help="the file holds a ground net")
     parser.add_argument("--pixel", type=float, default=10.0, help="um per pixel")
+    parser.add_argument("--red-mv", type=float, help="drop drawn red, so that maps share one scale "
+                        "(default: the map's own worst drop)")
     arguments = parser.parse_args()
 
     points = read_drop(arguments.voltages, arguments.supply, arguments.ground)
@@ -68,7 +70,9 @@ def main():
     order = numpy.argsort(drop)
     worst[rows[order], columns[order]] = drop[order]
 
-    scale = numpy.nanmax(worst)
+    scale = numpy.nanmax(worst) if arguments.red_mv is None else arguments.red_mv / 1000.0
+    if scale <= 0:
+        sys.exit(f"ir_map: scale {scale} V is not positive")
     image = numpy.full((height, width, 3), 40, dtype=numpy.uint8)
     filled = ~numpy.isnan(worst)
     image[filled] = colour(worst[filled] / scale)

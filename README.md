@@ -18,22 +18,22 @@ left to the D-PHY receivers. `runs/r12_clock.png` shows the routed clock nets.
 
 ## Status
 
-The design is **not signed off yet**. Run R13b (commit c23d10f: R12's
-database, commit 2daba48's chain, continued by the clock sink stage
-`6_8_sinks`) took the full-size design to GDS on the freeze outline, and the
-whole sign-off ran on it in every mode and at every corner. R12's one miss,
-a `clk` leaf net breaking the antenna ratio (326 against 200) at a register
-416 um from its leaf buffer, is gone: the stage moved that register's clock
-pin to a leaf of the same clock 17 um away (record
+The frozen design is **signed off**: `signoff run signoff/maltase_rect.toml
+-D build=build/r13b --record` gave **SIGNOFF PASS** for `maltase_rect` (29
+checks passed, none open) at commit 8c01090 on run R13b's layout. R13b is
+R12's database (commit 2daba48's chain, R09's flow to the ECO at d64e3b4)
+continued by the clock sink stage `6_8_sinks` of commit c23d10f, which
+cleared R12's one miss, a `clk` leaf net over the antenna ratio (326 against
+200) at a register 416 um from its leaf buffer, by moving that register's
+clock pin to a leaf of the same clock 17 um away (record
 `runs/r13_clock_sink_eco.rst`). Setup is +0.103 ns and hold +0.034 ns
-against the specification's margins of +0.05 and +0.02 ns. R13b's verdict
-names only the antenna check, for the row that `signoff/pending` still held
-for R12's miss ("nothing fails under the pending row"); the row is removed
-now, and a sign-off run without it has not finished yet. DRC with the kit's extra rules and LVS are clean on R13b.
-The project's own checks on R13b pass: clk skew 0.425 ns and insertion
-2.426 ns at the slow corner, 0.191 / 1.110 ns fast, scan shift on all eight
-chains and BIST on all ten macros on the final netlist. The grid ECO and
-release 1.0 are not done yet (section Grid ECO).
+against the specification's margins of +0.05 and +0.02 ns; DRC with the
+kit's extra rules and LVS are clean. The project's own checks on R13b pass:
+clk skew 0.425 ns and insertion 2.426 ns at the slow corner, 0.191 / 1.110 ns
+fast, scan shift on all eight chains and BIST on all ten macros on the final
+netlist. A clean-checkout `make` has not rebuilt this database yet; every
+stage of it is in the flow at HEAD, run at the flow's settings. The grid
+ECO is not closed and release 1.0 is not made (section Grid ECO).
 
 ## RTL freeze
 
@@ -66,7 +66,8 @@ after routing. The specification's clock tree section defines the measures
 Each figure names the commit and the run it comes from. Runs are recorded in
 `runs/` (table in `runs/index.rst`). "Sign-off" means the `signoff` command's
 own figure, from `signoff run signoff/maltase_rect.toml -D build=build/r13b
---record` at commit c23d10f on the R13b layout, recorded in `runs/signoff.csv`.
+--record` at commit 8c01090 on the R13b layout (SIGNOFF PASS), recorded in
+`runs/signoff.csv`; the stage that made R13b is commit c23d10f's.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -112,15 +113,18 @@ database) is the scripted stage `make grid-eco`, judged by
 `make signoff-grid` with `signoff/maltase_rect_grid.toml`, its own checks
 (each rail's drop by `scripts/ir_rails.py`, the clk tree, scan shift and BIST
 on its netlist) and the views of its database; `make signoff` now runs both
-configurations. Its hot spot and its goal (8.69 mV, three quarters of R12's
-11.59 mV) follow R12's IR maps. It has not been run to the end on a closed
-database: on R08's database it took the worst drop from 12.45 to 8.89 mV on
-VSS and from 10.19 to 7.60 mV on VDD (392 Metal5 tracks taken by 49 straps)
-without closing skew and setup again; its first stage on R13's first
-database placed 102 straps and moved 60 clock buffers, then stopped in
-detailed routing on a trunk net that database had left open (record
-`runs/r13_clock_sink_eco.rst`). The exception list of the grid
-configuration still names R08's trial. Release 1.0 is not made.
+configurations. Its hot spot and its goal (8.69 mV, three quarters of
+R13b's 11.59 mV) follow R12's IR maps, which R13b repeats. Its first stage,
+run on R13b's database as trial R14 (commit c23d10f, record
+`runs/r14_grid_stage_trial.rst`), placed 102 straps with 24,349 vias, took
+392 Metal5 tracks, moved 60 clock buffers out of the west band's hot spot,
+and took the worst drop from 11.59 to 8.38 mV on VSS and from 9.98 to
+7.76 mV on VDD (`scripts/ir_rails.py` on a sign-off run of the IR check
+alone), both under the goal; the maps on one scale are
+`runs/r13b_ir_*.png` (before) and `runs/r13b_grid_ir_*.png` (after). The
+repair rounds that close timing, skew and insertion again on that database,
+the grid configuration's exception list (still from R08's trial) and its
+full sign-off are not done, and release 1.0 is not made.
 
 ## Tools
 
