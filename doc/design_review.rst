@@ -10,7 +10,7 @@ concrete cases through it: area and pins against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below was shown with a failing case, and the plan was
 then fixed. Findings R13 to R17 come from a second pass over the fixed plan,
-and R18 to R22 from a reading of the first full sign-off runs.
+and R18 to R24 from a reading of the first full sign-off runs.
 The table gives each failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification (Maltase-RECT specification).
@@ -225,6 +225,26 @@ specification (Maltase-RECT specification).
      - moderate
      - Closed with R18 and R19, without a hold-only constraint.
      - Sign-off slack at the fast corner (runs R09 to R12).
+   * - R23
+     - The tap grouping counts registers by part of the L, so two registers
+       at the foot of the gap between the lower left banks hung on a leaf
+       416 um away, on a Metal2 run that broke the antenna ratio (326
+       against 200) and that no legal diode could protect.
+     - moderate
+     - The clock sink stage moves a register clock pin over the ratio to a
+       near leaf of the same clock. Grouping the gap's registers with the
+       corner in the tree stage is not done: it would rebuild every stage
+       from the tree.
+     - Sign-off antenna check (runs R12, R13b).
+   * - R24
+     - A routing ECO that mends part of a trunk net on the double-width rule
+       can write Metal4 segments back as points, leaving the net open while
+       the router's own check passes it.
+     - serious
+     - The clock sink stage and the grid ECO route the trunk nets whole.
+       The earlier ECO stages (eco.tcl, slew.tcl) do not, and their runs
+       (R09 to R12) came out whole.
+     - Sign-off routing, LVS and parasitics checks (runs R13, R13b).
 
 2 Budgets found sound
 =====================
