@@ -45,5 +45,36 @@ the strap box (x = 560 to 1920 um), between the taps at x = 1865 / 1905 and
 that all four share one scale, are ``r13b_ir_vss.png``, ``r13b_ir_vdd.png``
 (before) and ``r13b_grid_ir_vss.png``, ``r13b_grid_ir_vdd.png`` (after).
 
-Open: the repair rounds, the grid configuration's frozen exception list
-(still R08's trial), and its full sign-off.
+The first repair round (``eco.tcl``, ECO_MODE=repair, 9_2_grid_repair,
+5 threads, 26.7 minutes) then ran on the stage's database. Its extraction
+before the repair read setup +0.030 ns at the slow corner (func, one
+endpoint under the +0.08 ns aim); after it, in the flow's own extraction:
+
+.. list-table:: After the grid stage and one repair round (func)
+   :header-rows: 1
+
+   * - Figure
+     - R13b (sign-off)
+     - R14, 9_2_grid_repair (flow)
+   * - Setup, slow
+     - +0.103 ns
+     - +0.089 ns
+   * - Hold, fast
+     - +0.034 ns
+     - +0.053 ns
+   * - clk skew, slow / fast (``check_clock_tree.tcl``)
+     - 0.425 / 0.191 ns
+     - 0.433 / 0.196 ns
+   * - clk insertion, slow / fast
+     - 2.426 / 1.110 ns
+     - 2.432 / 1.115 ns
+
+Moving the hot spot's 60 clock buffers cost 8 ps of skew and 6 ps of
+insertion at the slow corner. The scan modes' hold rounds, the slew stage,
+the last repair, the GDS and the sign-off of the grid configuration were
+not run.
+
+Open: the remaining rounds (9_3 to 9_7), the grid configuration's frozen
+exception list (still R08's trial; it must list the 60 moved buffers of
+``reports/9_1_grid_moved.txt`` and the cells that the rounds resize), and
+its full sign-off.
