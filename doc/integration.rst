@@ -277,8 +277,11 @@ mode ``scan_out`` is 0.
 7 Hand-off views
 ================
 
-The Makefile builds every view from the routed database with the installed
-tools and the PDK (``make views``). Each timing model and each mode's
+The Makefile builds every view from the grid ECO's final database
+(``build/maltase_rect_grid``, the database handed on) with the installed
+tools and the PDK (``make views``; ``VIEW_BUILD`` names another build). The
+views checked so far (``make views-check``) were those of run R12's
+database, before the grid ECO existed in the flow. Each timing model and each mode's
 constraints are written in an OpenROAD session of their own, so that no
 corner or mode reaches another. The views are listed below.
 
