@@ -69,7 +69,7 @@ $(eval $(call stamp,cts,$(BUILD)/3_place.odb $(COMMON) $(FLOW)/clock.tcl $(FLOW)
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(COMMON) $(FLOW)/route.tcl))
 $(eval $(call stamp,eco,$(BUILD)/5_route.odb $(COMMON) $(FLOW)/eco.tcl))
 $(eval $(call stamp,eco_final,$(BUILD)/6_eco.odb $(COMMON) $(FLOW)/names.tcl $(FLOW)/eco.tcl $(FLOW)/slew.tcl))
-$(eval $(call stamp,sinks,$(BUILD)/6_7_eco_last.odb $(COMMON) $(FLOW)/sinks.tcl $(FLOW)/eco_route.tcl))
+$(eval $(call stamp,sinks,$(BUILD)/6_7_eco_last.odb $(COMMON) $(FLOW)/sinks.tcl))
 $(eval $(call stamp,finish,$(BUILD)/6_8_sinks.odb $(COMMON) $(FLOW)/finish.tcl scripts/stream_gds.py))
 
 # ----------------------------------------------------------------------------

@@ -44,48 +44,9 @@ if {$eco_mode eq "repair"} {
 }
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
-# Only new and resized cells move in legalization
-set held [hold_unchanged_cells $snapshot]
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# New, resized and moved cells lose the wires of their nets
-set touched [touched_nets $snapshot $nets_before]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/${eco_out}_congestion.rpt
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-if {[llength $touched] > 0} {
-  eco_detailed_route $report_dir/${eco_out}_drc.rpt
-}
-
-for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
-  remove_fillers
-  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
-  eco_detailed_route $report_dir/${eco_out}_drc.rpt
-}
-check_antennas -report_file $report_dir/${eco_out}_antenna.rpt
-
-check_placement -verbose
-check_macros
+# Only new and resized cells move in legalization; new, resized and moved
+# cells lose the wires of their nets, which are routed again
+eco_route $snapshot $nets_before {} $report_dir/$eco_out
 save_stage $eco_out
 
 extract_routed $eco_out

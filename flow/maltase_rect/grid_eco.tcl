@@ -559,16 +559,9 @@ check_placement -verbose
 eco_detailed_route $report_dir/${grid_out}_drc.rpt
 step_done detailed_route
 
-for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
-  remove_fillers
-  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
-  eco_detailed_route $report_dir/${grid_out}_drc.rpt
-  step_done "antenna round $round"
-}
-check_antennas -report_file $report_dir/${grid_out}_antenna.rpt
+antenna_rounds [list eco_detailed_route $report_dir/${grid_out}_drc.rpt] \
+  $report_dir/${grid_out}_antenna.rpt
+step_done antenna_rounds
 
 check_placement -verbose
 check_macros

@@ -54,14 +54,7 @@ detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
 
 # Routed wires differ from the global route, so diodes go in again where a
 # net still breaks the ratio, and the router mends the touched nets
-for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
-  remove_fillers
-  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
-  detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
-}
-check_antennas -report_file $report_dir/5_route_antenna.rpt
+antenna_rounds [list detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1] \
+  $report_dir/5_route_antenna.rpt
 
 save_stage 5_route

@@ -17,7 +17,6 @@ source flow/maltase_rect/setup.tcl
 foreach file [glob flow/lib/*.tcl] {
   source $file
 }
-source flow/maltase_rect/eco_route.tcl
 
 set sinks_in  $::env(SINKS_IN)
 set sinks_out $::env(SINKS_OUT)

@@ -60,45 +60,7 @@ dict for {name net} $nets {
   incr count
 }
 
-set held [hold_unchanged_cells $snapshot]
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-set touched [touched_nets $snapshot $nets_before]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "slew: [llength $touched] nets to route again"
-global_route -end_incremental
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-if {[llength $touched] > 0} {
-  eco_detailed_route $report_dir/$::env(SLEW_OUT)_drc.rpt
-}
-for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
-  remove_fillers
-  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
-  eco_detailed_route $report_dir/$::env(SLEW_OUT)_drc.rpt
-}
-check_antennas -report_file $report_dir/$::env(SLEW_OUT)_antenna.rpt
-
-check_placement -verbose
-check_macros
+eco_route $snapshot $nets_before {} $report_dir/$::env(SLEW_OUT)
 save_stage $::env(SLEW_OUT)
 
 extract_routed $::env(SLEW_OUT)

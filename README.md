@@ -9,9 +9,9 @@ matcher, one pair a cycle at 106 MHz. It is one flat hardened level,
 single-port SRAMs, an L-shaped outline, a byte-wide register ring, memory BIST
 and an IEEE 1149.1 test access port.
 
-![Routed layout](runs/r12_layout.png)
+![Routed layout](runs/r13b_layout.png)
 
-The picture is the routed design of run R12 (cells and macros, wires hidden):
+The picture is the routed design of run R13b, the signed-off layout (cells and macros, wires hidden):
 the left eye's banks in the west leg, the right eye's along the south edge,
 the grid stores and the logic in the corner square, and the notch (dark red)
 left to the D-PHY receivers. `runs/r12_clock.png` shows the routed clock nets.
