@@ -31,8 +31,11 @@ against the specification's margins of +0.05 and +0.02 ns; DRC with the
 kit's extra rules and LVS are clean. The project's own checks on R13b pass:
 clk skew 0.425 ns and insertion 2.426 ns at the slow corner, 0.191 / 1.110 ns
 fast, scan shift on all eight chains and BIST on all ten macros on the final
-netlist. A clean-checkout `make` has not rebuilt this database yet; every
-stage of it is in the flow at HEAD, run at the flow's settings. The grid
+netlist. A clean-checkout `make` has not rebuilt this database yet. Every
+stage of it is in the flow at HEAD, run at the flow's settings; after the
+run, the ECO stages' shared routing tail moved into `flow/lib/eco_route.tcl`
+(commit 94078d7), unchanged, and so far only a run of the slew stage has
+been through the moved code. The grid
 ECO is not closed and release 1.0 is not made (section Grid ECO).
 
 ## RTL freeze
