@@ -19,6 +19,21 @@ proc antenna_rounds {route report} {
   check_antennas -report_file $report
 }
 
+# Nets on a non-default rule: the clk trunk. An ECO routes them again whole.
+# When the router mended only part of such a net near a pin, it wrote some
+# of the net's Metal4 segments back as points, and ten trunk nets were left
+# open at sign-off while its own check passed them (run R13, first
+# attempt); nets that it routes from scratch come out whole.
+proc trunk_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # The end of an ECO stage, after remove_fillers, global_route
 # -start_incremental and the edits: legalize with unchanged cells held, take
 # the wires off every net whose cells are new, resized or moved (and any

@@ -522,49 +522,15 @@ puts "grid_eco: $moved_count clock buffers moved, listed in $report_dir/${grid_o
 step_done clock_buffers
 
 # ----------------------------------------------------------------------------
-# Global route
+# Route
 # ----------------------------------------------------------------------------
 
-# The trunk's nets on the double-width rule are routed again whole, since
-# the router wrote some segments of partly mended trunk nets back as points
-# and left them open (run R13, first attempt)
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend trunk_nets $net
-  }
-}
+# The moved buffers are legal already, so the routing tail's legalization
+# holds every cell. The nets in the way of the new shapes and the trunk's
+# nets go with the moved buffers' nets.
+eco_route $snapshot $nets_before [concat $blocked_nets [trunk_nets]] $report_dir/$grid_out
+step_done route
 
-set touched [touched_nets $snapshot $nets_before]
-set rerouted [dict create]
-foreach net [concat $touched $blocked_nets $trunk_nets] {
-  dict set rerouted [$net getName] $net
-}
-dict for {net_name net} $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "grid_eco: [dict size $rerouted] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/${grid_out}_congestion.rpt
-step_done global_route
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-eco_detailed_route $report_dir/${grid_out}_drc.rpt
-step_done detailed_route
-
-antenna_rounds [list eco_detailed_route $report_dir/${grid_out}_drc.rpt] \
-  $report_dir/${grid_out}_antenna.rpt
-step_done antenna_rounds
-
-check_placement -verbose
-check_macros
 check_supplies
 save_stage $grid_out
 step_done save

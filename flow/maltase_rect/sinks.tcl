@@ -189,19 +189,10 @@ foreach pin $pins {
 }
 puts "sinks: $moved register clock pins moved"
 
-# The trunk's nets on the double-width rule are routed again whole. When the
-# router mended only part of such a net near a pin, it wrote some of the
-# net's Metal4 segments back as points, and ten trunk nets were left open at
-# sign-off (run R13, first attempt); nets that it routes from scratch come
-# out whole, as in the flow's routing stage.
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend trunk_nets $net
-  }
-}
-puts "sinks: [llength $trunk_nets] trunk nets on the non-default rule routed again"
-lappend extra {*}$trunk_nets
+# The trunk's nets go too (trunk_nets)
+set trunk [trunk_nets]
+puts "sinks: [llength $trunk] trunk nets on the non-default rule routed again"
+lappend extra {*}$trunk
 
 # ----------------------------------------------------------------------------
 # Routing
