@@ -10,6 +10,9 @@
 # current on to the next stacks, so there it overstates the tile's own draw.
 # Current into macro pins is left out, since their Metal4 pins carry current
 # past the macro as well as into it.
+# With --power (sign-off's power/instances.tsv of the same run), each hot box
+# also gets the power of its cells at the virus load and the clock buffers'
+# share of that power, which is their share of the box's current.
 
 import argparse
 import csv
@@ -142,6 +145,26 @@ def read_def(path):
     return [value / units for value in die], instances, clock_instances
 
 
+def read_power(path, instances):
+    columns = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
+    handle, reader = open_table(path, columns, delimiter="\t")
+    power = {}
+    unknown = 0
+    with handle:
+        for row in reader:
+            if len(row) != len(columns):
+                raise InputError(f"{path}:{reader.line_num}: {len(row)} fields, expected {len(columns)}")
+            name = row[0].replace("\\", "")
+            watts = read_number(path, reader, row[5])
+            if name in instances:
+                power[name] = watts
+            else:
+                unknown += 1
+    if not power:
+        raise InputError(f"{path}: no instance of the DEF")
+    return power, unknown
+
+
 def is_clock_buffer(name, master, clock_instances):
     if not master.startswith("sg13g2_buf_"):
         return False
@@ -176,7 +199,7 @@ def hot_clusters(worst, threshold):
     return sorted(clusters, key=lambda members: -max(worst[key][0] for key in members))
 
 
-def report_rail(rail, points, stacks, die, instances, clock_instances, arguments):
+def report_rail(rail, points, stacks, die, instances, clock_instances, power, arguments):
     tile = arguments.tile
     worst = {}
     for x, y, drop, name in points:
@@ -235,6 +258,20 @@ def report_rail(rail, points, stacks, die, instances, clock_instances, arguments
         share = 100.0 * buffers / count if count else 0.0
         print(f"  box {x0:.0f} {y0:.0f} {x1:.0f} {y1:.0f}  {len(members)} tiles, peak {1000 * peak:.2f} mV, "
               f"{1000 * amperes:.2f} mA, {buffers} clock buffers of {count} cells ({share:.1f}%)")
+        if power is not None:
+            keys = set(members)
+            box_w = 0.0
+            clock_w = 0.0
+            for name, watts in power.items():
+                master, x, y = instances[name]
+                if tile_of(x, y, die, tile) not in keys:
+                    continue
+                box_w += watts
+                if is_clock_buffer(name, master, clock_instances):
+                    clock_w += watts
+            part = 100.0 * clock_w / box_w if box_w else 0.0
+            print(f"    power {1000 * box_w:.2f} mW ({1000 * box_w / arguments.supply:.2f} mA), "
+                  f"clock buffers {1000 * clock_w:.2f} mW ({part:.1f}%)")
     print()
 
 
@@ -247,14 +284,20 @@ def main():
     parser.add_argument("--hot-fraction", type=float, default=0.85,
                         help="share of the rail's worst drop from which a tile is hot")
     parser.add_argument("--supply", type=float, default=1.2)
+    parser.add_argument("--power", help="sign-off's power/instances.tsv of the same run")
     arguments = parser.parse_args()
 
     try:
         die, instances, clock_instances = read_def(arguments.def_file)
+        power = None
+        if arguments.power:
+            power, unknown = read_power(arguments.power, instances)
+            print(f"power: {len(power)} instances, {1000 * sum(power.values()):.2f} mW, "
+                  f"{unknown} names not in the DEF")
         for rail in RAILS:
             points = read_drops(os.path.join(arguments.ir_folder, f"{rail}.voltage.csv"), rail, arguments.supply)
             stacks = read_stack_currents(os.path.join(arguments.ir_folder, f"{rail}.current.csv"))
-            report_rail(rail, points, stacks, die, instances, clock_instances, arguments)
+            report_rail(rail, points, stacks, die, instances, clock_instances, power, arguments)
     except (InputError, OSError, csv.Error) as error:
         print(f"ir_hotspots: ERROR {error}")
         return 2

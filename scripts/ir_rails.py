@@ -23,7 +23,7 @@ class InputError(Exception):
     pass
 
 
-def open_table(path, columns):
+def open_table(path, columns, delimiter=","):
     if not os.path.isfile(path):
         raise InputError(f"{path} not found")
     with open(path, "rb") as handle:
@@ -33,7 +33,7 @@ def open_table(path, columns):
             if handle.read(1) != b"\n":
                 raise InputError(f"{path} ends inside a line")
     handle = open(path, newline="")
-    reader = csv.reader(handle)
+    reader = csv.reader(handle, delimiter=delimiter)
     header = next(reader, None)
     if header is None:
         raise InputError(f"{path} is empty")
