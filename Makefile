@@ -199,8 +199,10 @@ GRID_CHECKS := check-ir-rails-grid check-clock-tree-grid check-scan-shift-grid c
 check-ir-rails-grid:
 	scripts/ir_rails.py build/signoff_grid/ir --max-mv VDD=$(GRID_IR_MV) --max-mv VSS=$(GRID_IR_MV)
 
+# The grid ECO changes no logic and no chain: the frozen build's chain report
 check-scan-shift-grid: $(GRID_BUILD)/final.gds
-	SCAN_SHIFT_DIR=$(GRID_BUILD)/scan_shift scripts/check_scan_shift.sh $(GRID_BUILD)/final.v
+	SCAN_SHIFT_DIR=$(GRID_BUILD)/scan_shift SCAN_CHAINS=$(BUILD)/scan_chains.txt \
+	  scripts/check_scan_shift.sh $(GRID_BUILD)/final.v
 
 check-bist-grid: $(GRID_BUILD)/final.gds
 	BIST_DIR=$(GRID_BUILD)/bist scripts/check_bist.sh $(GRID_BUILD)/final.v
