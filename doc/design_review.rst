@@ -245,6 +245,44 @@ specification (Maltase-RECT specification).
        The earlier ECO stages (eco.tcl, slew.tcl) do not, and their runs
        (R09 to R12) came out whole.
      - Sign-off routing, LVS and parasitics checks (runs R13, R13b).
+   * - R25
+     - OpenRCX's extract_parasitics reorders each routed net's wire in the
+       database that it reads: the reordered wires lose the router's
+       minimum-area patches (the total wire data of the block halved) and
+       gain jogs that the router cannot read. The ECO rounds extract in
+       their working session and then save it. A round that routed
+       something left the router to mend the whole block; a round that
+       routed nothing saved the damage.
+     - serious
+     - Fixed in the routing tail: after an extraction in the session, the
+       router runs even with no net to route. Extraction in a session of
+       its own on the saved database (trial R16) stopped the router in the
+       next round with DRT-0206 on a clk tap net, so it was not kept. Runs
+       R09 to R15 passed because every ECO round of the frozen chain routed
+       something after its extraction.
+     - Sign-off routing and DRC on run R14b (16,265 Metal2 and 2,492 Metal3
+       minimum-area violations, 35,659 M2.d in the kit's deck) against the
+       same chain's previous round, which was clean; trial R14d.
+   * - R26
+     - The ECO's list of nets to route again held the nets of new, resized
+       and moved instances only, so the inputs that repair_timing swapped
+       on an unchanged gate kept wires to their old pins.
+     - serious
+     - Fixed: the list also holds every net that joined or left a pin of an
+       unchanged instance, from each pin's net before and after the edit.
+     - Sign-off routing, LVS and parasitics on run R14b (two opens at
+       _33412_); trials R14c and R14d routed both nets again.
+   * - R27
+     - With both fixes, the grid ECO's last repair round stopped in
+       repair_timing with RSZ-0074 (no complete global route for a fanout
+       net near the swapped gate) while rebuffering a -0.035 ns setup path
+       that the routed swap had left.
+     - serious
+     - Open. Tried: that round without buffering moves (trial R14c, not in
+       the flow); the old flow on R14b's clean round 9_4 with pin swaps
+       off stops on the same net, so the incomplete global route is in the
+       grid database already. Its cause is not found.
+     - Grid ECO round 9_7 of trial R14c.
 
 2 Budgets found sound
 =====================

@@ -64,7 +64,10 @@ proc eco_route {snapshot nets_before extra_nets report_prefix} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  if {[dict size $touched] > 0} {
+  # After an extraction in this session the router runs even with no net
+  # to route, to mend the reordered wires (run R14b: a repair round that
+  # routed nothing saved 16,265 Metal2 minimum-area violations)
+  if {[dict size $touched] > 0 || $::wires_reordered} {
     eco_detailed_route ${report_prefix}_drc.rpt
   }
   antenna_rounds [list eco_detailed_route ${report_prefix}_drc.rpt] ${report_prefix}_antenna.rpt

@@ -85,10 +85,17 @@ set ::stage_start [clock seconds]
 # Parasitics of the routed wires from the kit's extraction rules, read for
 # every corner from one SPEF. Capacitance carries the sign-off extraction's
 # margin of 12%, given as the SPEF's capacitance unit.
+# OpenRCX reorders each routed net's wire in the session's database before it
+# extracts: the reordered wires lose the router's minimum-area patches and
+# gain jogs that the router cannot read. A stage that saves the database
+# after an extraction must run the router first, which mends them; the flag
+# tells eco_route so. Extraction in a session of its own (trial R16) left
+# the router unable to connect a clk tap net (DRT-0206), so it stays here.
 proc extract_routed {name} {
   global build_dir rcx_rules corners
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
+  set ::wires_reordered 1
   write_spef $build_dir/$name.raw.spef
   set input  [open $build_dir/$name.raw.spef]
   set output [open $build_dir/$name.spef w]
@@ -110,6 +117,7 @@ proc extract_routed {name} {
     read_spef -corner $corner $build_dir/$name.spef
   }
 }
+set ::wires_reordered 0
 
 # Name, master and place of every instance, to find what an ECO touched
 proc instance_snapshot {} {
@@ -121,14 +129,30 @@ proc instance_snapshot {} {
 }
 
 # Nets of every instance that is new, resized or moved since the snapshot,
-# and the remaining nets of removed instances
+# the nets that an unchanged instance's pins left or joined (repair_timing's
+# pin swaps change no master and no place: run R14b's repair round swapped
+# the inputs of one gate, and the two nets were saved with wires to the old
+# pins), and the remaining nets of removed instances
 proc touched_nets {snapshot {nets_before {}}} {
   set block [ord::get_db_block]
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq $now} continue
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq $now} {
+      if {![dict exists $nets_before $name]} continue
+      set before [dict get $nets_before $name]
+      set after  [instance_pin_nets $inst]
+      if {$before eq $after} continue
+      foreach pair [concat $before $after] {
+        if {$pair in $before && $pair in $after} continue
+        set net [$block findNet [lindex $pair 1]]
+        if {$net ne "NULL"} {
+          dict set touched [$net getName] $net
+        }
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -136,31 +160,36 @@ proc touched_nets {snapshot {nets_before {}}} {
       }
     }
   }
-  dict for {name nets} $nets_before {
+  dict for {name pairs} $nets_before {
     if {[$block findInst $name] ne "NULL"} continue
-    foreach net_name $nets {
-      set net [$block findNet $net_name]
+    foreach pair $pairs {
+      set net [$block findNet [lindex $pair 1]]
       if {$net ne "NULL"} {
-        dict set touched $net_name $net
+        dict set touched [$net getName] $net
       }
     }
   }
   return [dict values $touched]
 }
 
-# Signal nets of every instance, for touched_nets
+# Pin and signal net of each connected pin of an instance
+proc instance_pin_nets {inst} {
+  set pairs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pairs [list [[$iterm getMTerm] getName] [$net getName]]
+    }
+  }
+  return $pairs
+}
+
+# Pins and signal nets of every instance, for touched_nets
 proc instance_nets {} {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    set names {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend names [$net getName]
-      }
-    }
-    dict set nets [$inst getName] $names
+    dict set nets [$inst getName] [instance_pin_nets $inst]
   }
   return $nets
 }
