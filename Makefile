@@ -30,7 +30,7 @@ COMMON   := $(FLOW)/setup.tcl $(LIB) $(sort $(SDC) $(FLOW_SDC))
 RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SETTINGS := THREADS=$(THREADS) SCAN=$(SCAN) FLOW_SDC=$(FLOW_SDC) WEIGHT_BITS=$(WEIGHT_BITS)
 
-.PHONY: all ci synth floorplan place cts route eco finish views views-check signoff signoff-frozen early ci-flow \
+.PHONY: all ci synth floorplan place cts route eco finish views views-check signoff signoff-frozen release early ci-flow \
         grid-eco check-clock-tree-grid signoff-grid check-ir-rails-grid check-scan-shift-grid check-bist-grid \
         check-floorplan check-scan-shift check-bist check-clock-tree check-clock-stage check-four-state \
         check-latency picture clean-layout FORCE
@@ -303,7 +303,6 @@ check-latency:
 # database read back. Every part runs even after one fails, so the run lists
 # all misses; with make -j2 the two configurations run side by side. Each
 # run records its figures in runs/signoff.csv, which is committed.
-# SIGNOFF_FLAGS="--record --release" applies the release bars.
 SIGNOFF_FLAGS ?= --record
 
 signoff-frozen: $(BUILD)/final.gds
@@ -314,6 +313,15 @@ signoff-frozen: $(BUILD)/final.gds
 
 signoff: $(BUILD)/final.gds
 	$(MAKE) -k signoff-frozen signoff-grid views-check
+
+# The release bars, in runs of their own after make signoff has recorded
+# both configurations: nothing may be open, and the command compares each
+# figure with the record (it refuses --release and --record in one run)
+release: $(GRID_BUILD)/final.gds
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --release --out build/release_full || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_grid.toml -D build=$(GRID_BUILD) -D frozen=$(BUILD) --release --out build/release_grid || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Picture and cleaning
