@@ -125,10 +125,11 @@ static and may change only while all three resets are asserted.
 The ``clk`` tree's root buffer stands at the ``clk`` pin, and its insertion
 delay and skew, measured as the specification defines them over every
 register and macro clock pin, are given below for the final database of run
-R12. The ``ring_clk`` and ``tck`` trees' insertion delays are in the timing
+R15 (the frozen database, built by make from a clean checkout of commit
+c3c418a). The ``ring_clk`` and ``tck`` trees' insertion delays are in the timing
 models (section 7.2).
 
-.. list-table:: clk tree of run R12
+.. list-table:: clk tree of run R15
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -137,13 +138,13 @@ models (section 7.2).
      - Insertion delay (ns)
      - Skew (ns)
    * - Slow (1.08 V, 125 C)
-     - 1.886
-     - 2.423
-     - 0.422
+     - 1.885
+     - 2.426
+     - 0.425
    * - Fast (1.32 V, -40 C)
-     - 0.867
-     - 1.107
-     - 0.186
+     - 0.866
+     - 1.110
+     - 0.191
 
 After ``rst_n`` or ``ring_rst_n`` the grids count as lost. Software must write
 both grids and clear STATUS.grid_lost before frames start (interface document,
@@ -202,7 +203,8 @@ analysis feeds the grid only at these points.
      - East end
 
 Each tap carries the current below at the virus run's power (139 mW, run
-R09's sign-off IR analysis, on the grid and taps that R12 keeps). The chip's trunk to
+R15's sign-off IR analysis, summed by ``scripts/ir_taps.py`` over the grid
+segments that leave each tap's pin). The chip's trunk to
 each tap must carry 1.25 times that, at most 39 mA. TopMetal2 allows 16 mA
 per um of width and a TopVia2 cut about 8 mA, so each trunk must be at least
 3 um wide where it lands and join the strap through at least 5 cuts. Trunks
@@ -219,7 +221,7 @@ as wide as the 8 um straps, with 4 x 4 cuts at each point, are recommended.
      - 15.3
      - 15.2
    * - West, y = 1170
-     - 14.0
+     - 14.1
      - 11.3
    * - West, y = 1951
      - 15.9
@@ -242,8 +244,10 @@ The block holds its static drop from the taps to every cell and SRAM pin within
 the taps adds to this and must be budgeted at chip level. At the virus
 run's power the worst drop is 11.59 mV (0.966%) on VSS and 9.98 mV (0.832%)
 on VDD, both in the west leg's channel at about (1260, 1500) um, north-west
-of the inside corner (run R12). The IR maps come with the hand-off
-(``runs/r12_ir_vss.png`` and ``runs/r12_ir_vdd.png`` in the repository).
+of the inside corner (run R15, the same as R13b). The IR maps come with the
+hand-off (``runs/r13b_ir_vss.png`` and ``runs/r13b_ir_vdd.png`` in the
+repository). The grid ECO, which is to take both rails under 8.69 mV, is not
+closed, so these are the figures of the database on offer.
 
 5 Register ring
 ===============

@@ -190,3 +190,43 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - not judged; IR 8.38 mV VSS, 7.76 mV VDD
      - 54.5% final
      - r14_grid_stage_trial.rst
+   * - R14b
+     - c3c418a
+     - whole grid ECO chain on R13b (trial outside make, make's stages), GDS, sign-off of the grid configuration at 0a8f572
+     - +0.186 (sign-off, on damaged wires)
+     - 0
+     - +0.035 (sign-off)
+     - 0
+     - FAIL: 2 opens, 16,265 Metal2 minimum-area violations (IR 8.38 / 7.76 mV met)
+     - 54.5% final
+     - r14b_grid_chain.rst
+   * - R14c
+     - working tree after 0a8f572
+     - grid rounds 9_5 to 9_7 on R14b's 9_4 with extraction in its own session and the pin-swap net fix
+     - -0.035 (flow)
+     - -0.035
+     - +0.041 (flow)
+     - 0
+     - stopped in 9_7 (RSZ-0074)
+     - 54.5% final
+     - r14b_grid_chain.rst
+   * - R15
+     - c3c418a
+     - clean checkout, make to GDS, frozen sign-off (SIGNOFF PASS), own checks
+     - +0.103 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     - 0
+     - DRC and LVS clean; same layout as R13b
+     - 54.5% final
+     - r15_clean_checkout.rst
+   * - R16
+     - working tree after 0a8f572
+     - frozen ECO chain from R15's 5_route with extraction in its own session (trial)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - stopped in 6_2: DRT-0206 on clk_tap_south_0
+     - n/a
+     - r14b_grid_chain.rst

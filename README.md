@@ -11,32 +11,35 @@ and an IEEE 1149.1 test access port.
 
 ![Routed layout](runs/r13b_layout.png)
 
-The picture is the routed design of run R13b, the signed-off layout (cells and macros, wires hidden):
+The picture is the routed design of run R13b, which R15 rebuilt bit for bit from a clean checkout (cells and macros, wires hidden):
 the left eye's banks in the west leg, the right eye's along the south edge,
 the grid stores and the logic in the corner square, and the notch (dark red)
 left to the D-PHY receivers. `runs/r12_clock.png` shows the routed clock nets.
 
 ## Status
 
-The frozen design is **signed off**: `signoff run signoff/maltase_rect.toml
--D build=build/r13b --record` gave **SIGNOFF PASS** for `maltase_rect` (29
-checks passed, none open) at commit 8c01090 on run R13b's layout. R13b is
-R12's database (commit 2daba48's chain, R09's flow to the ECO at d64e3b4)
-continued by the clock sink stage `6_8_sinks` of commit c23d10f, which
-cleared R12's one miss, a `clk` leaf net over the antenna ratio (326 against
-200) at a register 416 um from its leaf buffer, by moving that register's
-clock pin to a leaf of the same clock 17 um away (record
-`runs/r13_clock_sink_eco.rst`). Setup is +0.103 ns and hold +0.034 ns
-against the specification's margins of +0.05 and +0.02 ns; DRC with the
-kit's extra rules and LVS are clean. The project's own checks on R13b pass:
-clk skew 0.425 ns and insertion 2.426 ns at the slow corner, 0.191 / 1.110 ns
-fast, scan shift on all eight chains and BIST on all ten macros on the final
-netlist. A clean-checkout `make` has not rebuilt this database yet. Every
-stage of it is in the flow at HEAD, run at the flow's settings; after the
-run, the ECO stages' shared routing tail moved into `flow/lib/eco_route.tcl`
-(commit 94078d7), unchanged, and so far only a run of the slew stage has
-been through the moved code. The grid
-ECO is not closed and release 1.0 is not made (section Grid ECO).
+The frozen design is **signed off and rebuilt from a clean checkout**. Run
+R15 cloned commit c3c418a into an empty build folder and ran make at 8
+threads: the stages rebuilt R13b's layout bit for bit (same `final.def`) in
+2 h 40 min, and `make signoff-frozen` (`signoff run
+signoff/maltase_rect.toml -D build=build/maltase_rect --record` and every own
+check) gave **SIGNOFF PASS** for `maltase_rect` (28 checks passed; the lock,
+which the clone cannot see, was compared in the release run below). Setup is
++0.103 ns and hold +0.034 ns against the specification's margins of +0.05 and
++0.02 ns; DRC with the kit's extra rules and LVS are clean; clk skew 0.425 ns
+and insertion 2.426 ns at the slow corner, 0.191 / 1.110 ns fast; scan shift
+on all eight chains and BIST on all ten macros pass on the final netlist
+(record `runs/r15_clean_checkout.rst`).
+
+The grid ECO is **not closed**, so release 1.0 is not made. Its whole chain
+on the frozen database (trial R14b) met the IR goal (VSS 8.38 mV, VDD
+7.76 mV against 8.69 mV) but failed sign-off on routing, DRC and LVS: the
+ECO rounds extract in their working session, OpenRCX reorders the routed
+wires there and drops the router's minimum-area patches, and a round that
+routed nothing saved them so; a repair round's pin swap also left two nets
+with wires to the old pins. Both are fixed in the flow library since R15
+(review R25, R26); with them the chain stops in its last repair round on an
+incomplete global route (RSZ-0074, review R27, open). Section Grid ECO.
 
 ## RTL freeze
 
@@ -68,45 +71,45 @@ after routing. The specification's clock tree section defines the measures
 
 Each figure names the commit and the run it comes from. Runs are recorded in
 `runs/` (table in `runs/index.rst`). "Sign-off" means the `signoff` command's
-own figure, from `signoff run signoff/maltase_rect.toml -D build=build/r13b
---record` at commit 8c01090 on the R13b layout (SIGNOFF PASS), recorded in
-`runs/signoff.csv`; the stage that made R13b is commit c23d10f's.
+own figure, from `make signoff-frozen` in a clean clone of commit c3c418a
+(run R15, SIGNOFF PASS), whose recorded figures equal those in
+`runs/signoff.csv`; the own checks ran in the same make run.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Function, all bench runs | pass | 11 of 11 pass | c23d10f, R13b sign-off (bench) and CI |
-| Gate-level simulation | pass | pass | c23d10f, R13b sign-off (gatesim) |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control (2 survivors) | c23d10f, R13b sign-off and CI |
-| Coverage, lines and branches | 90% | 97.5%, 95.5% | c23d10f, R13b sign-off and CI |
-| Fill of a frame pair (cycles) | 12,800 | 7,697 (H = 12) | c23d10f, R13b sign-off (goals) |
+| Function, all bench runs | pass | 11 of 11 pass | c3c418a, R15 sign-off (bench) and CI |
+| Gate-level simulation | pass | pass | c3c418a, R15 sign-off (gatesim) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control (2 survivors) | c3c418a, R15 sign-off and CI |
+| Coverage, lines and branches | 90% | 97.5%, 95.5% | c3c418a, R15 sign-off and CI |
+| Fill of a frame pair (cycles) | 12,800 | 7,697 (H = 12) | c3c418a, R15 sign-off (goals) |
 | Latency, edge 0 to port (cycles) | 7 | 7 | 2daba48, `scripts/check_latency.sh` in CI |
-| Pairs after a fall of `match_ready` | 8 | 8 | c23d10f, R13b sign-off (bench) |
-| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 33,668 | c23d10f, R13b sign-off (size) |
-| Outline, bounding box | 8,935,000 um2 | 8,934,503 um2 | c23d10f, R13b sign-off (goals) |
+| Pairs after a fall of `match_ready` | 8 | 8 | c3c418a, R15 sign-off (bench) |
+| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 33,668 | c3c418a, R15 sign-off (size) |
+| Outline, bounding box | 8,935,000 um2 | 8,934,503 um2 | c3c418a, R15 sign-off (goals) |
 | Utilization over the L after placement | 53% | 52.8% | d64e3b4, R09 `scripts/check_floorplan.tcl`, and CI |
-| Setup, every mode and corner, 5% OCV | +0.05 ns | +0.103 ns (func slow) | c23d10f, R13b sign-off |
-| Hold, every mode and corner | +0.02 ns | +0.034 ns (func and scan capture fast) | c23d10f, R13b sign-off |
-| Port skew at the port registers | sign-off bars | met in every mode and corner (0.268 ns) | c23d10f, R13b sign-off |
-| clk skew, every sink (nominal) | 0.6 ns (0.5 ns aimed) | 0.425 ns slow, 0.191 ns fast | c23d10f, R13b `scripts/check_clock_tree.tcl` |
-| clk insertion delay (late derate) | 3.0 ns (2.8 ns aimed) | 2.426 ns slow, 1.110 ns fast | c23d10f, R13b `scripts/check_clock_tree.tcl` |
+| Setup, every mode and corner, 5% OCV | +0.05 ns | +0.103 ns (func slow) | c3c418a, R15 sign-off |
+| Hold, every mode and corner | +0.02 ns | +0.034 ns (func and scan capture fast) | c3c418a, R15 sign-off |
+| Port skew at the port registers | sign-off bars | met in every mode and corner (0.268 ns) | c3c418a, R15 sign-off |
+| clk skew, every sink (nominal) | 0.6 ns (0.5 ns aimed) | 0.425 ns slow, 0.191 ns fast | c3c418a, R15 `scripts/check_clock_tree.tcl` |
+| clk insertion delay (late derate) | 3.0 ns (2.8 ns aimed) | 2.426 ns slow, 1.110 ns fast | c3c418a, R15 `scripts/check_clock_tree.tcl` |
 | clk tree before routing (tree stage, global route) | 0.6 ns, 3.0 ns | skew 0.355 ns, insertion 2.653 ns slow | d64e3b4, R09 `make check-clock-stage` |
-| Clock-pin slew, typical | 150 ps | 104 ps | c23d10f, R13b sign-off |
-| Slew, capacitance, fanout | Liberty limits | met | c23d10f, R13b sign-off |
-| Static IR drop at the virus run's power | 1.6% | 0.966% (11.59 mV) on VSS, 0.832% (9.98 mV) on VDD | c23d10f, R13b sign-off and `scripts/ir_rails.py` |
-| Hand-off views read back | pass | pass in all three modes | 2daba48, R12 `scripts/check_views.tcl` |
-| Power at the virus load | | 139.0 mW | c23d10f, R13b sign-off |
-| Routing violations, antennas | 0 | 0 routing violations, 0 nets over the antenna ratio | c23d10f, R13b sign-off |
+| Clock-pin slew, typical | 150 ps | 104 ps | c3c418a, R15 sign-off |
+| Slew, capacitance, fanout | Liberty limits | met | c3c418a, R15 sign-off |
+| Static IR drop at the virus run's power | 1.6% | 0.966% (11.59 mV) on VSS, 0.832% (9.98 mV) on VDD | c3c418a, R15 sign-off and `scripts/ir_rails.py` |
+| Hand-off views read back | pass | pass in all three modes on R12's views; not yet on R15's | 2daba48, R12 `scripts/check_views.tcl` |
+| Power at the virus load | | 139.0 mW | c3c418a, R15 sign-off |
+| Routing violations, antennas | 0 | 0 routing violations, 0 nets over the antenna ratio | c3c418a, R15 sign-off |
 | Global-route overflow | 0 | 0 | d64e3b4, R09 flow |
-| DRC, LVS | clean | clean (DRC with the kit's extra rules) | c23d10f, R13b sign-off |
-| Crossings | every one listed | all matched | c23d10f, R13b sign-off |
-| Scan shift through every chain | pass | 8 of 8 chains | c23d10f, R13b `scripts/check_scan_shift.sh` |
-| Memory BIST on the final netlist | every macro passes | 10 of 10 | c23d10f, R13b `scripts/check_bist.sh` |
+| DRC, LVS | clean | clean (DRC with the kit's extra rules) | c3c418a, R15 sign-off |
+| Crossings | every one listed | all matched | c3c418a, R15 sign-off |
+| Scan shift through every chain | pass | 8 of 8 chains | c3c418a, R15 `scripts/check_scan_shift.sh` |
+| Memory BIST on the final netlist | every macro passes | 10 of 10 | c3c418a, R15 `scripts/check_bist.sh` |
 
 The IR figure rests on the kit's single-value SRAM power and the write power
 added for a write in every cycle of each line-buffer bank, so it is an
 estimate in that part. The IR maps of the virus run are
-`runs/r12_ir_vss.png` and `runs/r12_ir_vdd.png`, drawn by `scripts/ir_map.py`
-from the sign-off voltages.
+`runs/r13b_ir_vss.png` and `runs/r13b_ir_vdd.png`, drawn by `scripts/ir_map.py`
+from R13b's sign-off voltages, which R15 repeats.
 
 ## Grid ECO
 
@@ -115,19 +118,27 @@ virus hot spots, then timing, skew and insertion closed again on the same
 database) is the scripted stage `make grid-eco`, judged by
 `make signoff-grid` with `signoff/maltase_rect_grid.toml`, its own checks
 (each rail's drop by `scripts/ir_rails.py`, the clk tree, scan shift and BIST
-on its netlist) and the views of its database; `make signoff` now runs both
-configurations. Its hot spot and its goal (8.69 mV, three quarters of
-R13b's 11.59 mV) follow R12's IR maps, which R13b repeats. Its first stage,
-run on R13b's database as trial R14 (commit c23d10f, record
-`runs/r14_grid_stage_trial.rst`), placed 102 straps with 24,349 vias, took
-392 Metal5 tracks, moved 60 clock buffers out of the west band's hot spot,
-and took the worst drop from 11.59 to 8.38 mV on VSS and from 9.98 to
-7.76 mV on VDD (`scripts/ir_rails.py` on a sign-off run of the IR check
-alone), both under the goal; the maps on one scale are
-`runs/r13b_ir_*.png` (before) and `runs/r13b_grid_ir_*.png` (after). The
-repair rounds that close timing, skew and insertion again on that database,
-the grid configuration's exception list (still from R08's trial) and its
-full sign-off are not done, and release 1.0 is not made.
+on its netlist) and the views of its database; `make signoff` runs both
+configurations. The hot spots (`scripts/ir_hotspots.py --power` on R15) are
+the west band north-west of the inside corner (VSS 11.59 mV, 5.16 mW of
+cells, 34% of it in clock buffers) and the west half of the south leg
+(11.28 mV, 10.82 mW, 50% clock buffers). The goal is 8.69 mV on each rail,
+three quarters of R15's 11.59 mV.
+
+Trial R14b ran make's whole grid chain at c3c418a on R13b's database
+(record `runs/r14b_grid_chain.rst`): 102 straps with 24,349 vias, 392
+Metal5 tracks, 60 clock buffers moved, IR 8.38 mV on VSS and 7.76 mV on VDD
+(goal met; maps on one scale `runs/r13b_ir_*.png` before and
+`runs/r13b_grid_ir_*.png` after), clk skew 0.437 ns and insertion 2.437 ns
+slow, BIST 10 of 10 and scan shift 8 of 8 on its netlist. Its sign-off
+failed on routing, DRC, LVS and parasitics, for the two causes above; the
+sign-off's routing check alone, run on each round's database, found the
+round that did it. The fixes are in `flow/lib` (review R25, R26). Trials
+R14c and R14d on R14b's clean round 9_4 route the swapped nets again and
+stop in round 9_7 with RSZ-0074 on `net1581`, whose global route is
+incomplete in the grid database (review R27, open). Not done: closing
+RSZ-0074, the grid configuration's sign-off, its views, and release 1.0
+(`make signoff` then `make release` from a clean checkout).
 
 ## Tools
 
@@ -154,11 +165,15 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
 netlist), `views-check` (reads every view back), `check-clock-stage
 TREE_STAGE=4_cts` (the clk tree before routing, on a global route),
 `picture`, `grid-eco` and `signoff-grid`, and `make signoff`, which rebuilds
-the level to GDS and runs the full sign-off and the project's own checks.
+the level to GDS and runs the full sign-off of both configurations with
+`--record` and the project's own checks; `make release` then applies the
+release bars to both in runs of their own (the command refuses `--record`
+and `--release` in one run).
 Each stage saves a database in `build/maltase_rect/` and reruns only when the
 content of its inputs changes. `THREADS` pins the thread count (default 8),
 so runs repeat exactly; it is part of every stage's inputs, so a make run at
-another thread count rebuilds the level.
+another thread count rebuilds the level, and so does any target, even a
+check, that make reaches through the stages at another count.
 
 ## Repository
 
