@@ -284,8 +284,9 @@ mode ``scan_out`` is 0.
 The Makefile builds every view from the grid ECO's final database
 (``build/maltase_rect_grid``, the database handed on) with the installed
 tools and the PDK (``make views``; ``VIEW_BUILD`` names another build). The
-views checked so far (``make views-check``) were those of run R12's
-database, before the grid ECO existed in the flow. Each timing model and each mode's
+grid ECO is not closed, so the views checked so far are those of the frozen
+database: run R15's, built from a clean checkout of commit c3c418a, pass
+``make views-check VIEW_BUILD=build/maltase_rect`` in all three modes. Each timing model and each mode's
 constraints are written in an OpenROAD session of their own, so that no
 corner or mode reaches another. The views are listed below.
 

@@ -26,8 +26,15 @@ What ran, and what did not
   ran the frozen sign-off and all own checks; every stage was up to date by
   content.
 * ``signoff run signoff/maltase_rect.toml -D build=<R15 build> --release``
-  ran from the repository (where the lock is compared) on the same build;
-  its result is below.
+  ran from the repository (where the lock is compared) on the same build:
+  SIGNOFF PASS with the release bars, 30 checks passed (lock, and record
+  with all 26 figures equal to runs/signoff.csv, among them).
+* ``make views-check VIEW_BUILD=build/maltase_rect THREADS=8`` in the clone
+  built the views of R15's database and read each back: VIEWS CHECK PASS in
+  func, scan_shift and scan_capture. (A first try at THREADS=4 began to
+  rebuild the level, since the thread count is part of every stage's
+  inputs; it was stopped during synthesis, whose output came out identical,
+  and the synthesis stamp was set back.)
 
 The Makefile now records in ``make signoff`` and applies the release bars in
 a target of its own, ``make release``.

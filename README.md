@@ -23,8 +23,12 @@ R15 cloned commit c3c418a into an empty build folder and ran make at 8
 threads: the stages rebuilt R13b's layout bit for bit (same `final.def`) in
 2 h 40 min, and `make signoff-frozen` (`signoff run
 signoff/maltase_rect.toml -D build=build/maltase_rect --record` and every own
-check) gave **SIGNOFF PASS** for `maltase_rect` (28 checks passed; the lock,
-which the clone cannot see, was compared in the release run below). Setup is
+check) gave **SIGNOFF PASS** for `maltase_rect` (28 checks passed; the lock
+is not beside the clone). `signoff run signoff/maltase_rect.toml
+--release` on the same build, run from the repository, gave **SIGNOFF PASS**
+with the release bars: 30 checks passed, the lock and the record (all 26
+figures equal) among them. The views of R15's database pass `make
+views-check VIEW_BUILD=build/maltase_rect` in all three modes. Setup is
 +0.103 ns and hold +0.034 ns against the specification's margins of +0.05 and
 +0.02 ns; DRC with the kit's extra rules and LVS are clean; clk skew 0.425 ns
 and insertion 2.426 ns at the slow corner, 0.191 / 1.110 ns fast; scan shift
@@ -96,7 +100,7 @@ own figure, from `make signoff-frozen` in a clean clone of commit c3c418a
 | Clock-pin slew, typical | 150 ps | 104 ps | c3c418a, R15 sign-off |
 | Slew, capacitance, fanout | Liberty limits | met | c3c418a, R15 sign-off |
 | Static IR drop at the virus run's power | 1.6% | 0.966% (11.59 mV) on VSS, 0.832% (9.98 mV) on VDD | c3c418a, R15 sign-off and `scripts/ir_rails.py` |
-| Hand-off views read back | pass | pass in all three modes on R12's views; not yet on R15's | 2daba48, R12 `scripts/check_views.tcl` |
+| Hand-off views read back | pass | pass in all three modes (frozen database) | c3c418a, R15 `make views-check VIEW_BUILD=build/maltase_rect` |
 | Power at the virus load | | 139.0 mW | c3c418a, R15 sign-off |
 | Routing violations, antennas | 0 | 0 routing violations, 0 nets over the antenna ratio | c3c418a, R15 sign-off |
 | Global-route overflow | 0 | 0 | d64e3b4, R09 flow |
