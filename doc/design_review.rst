@@ -281,8 +281,10 @@ specification (Maltase-RECT specification).
      - Open. Tried: that round without buffering moves (trial R14c, not in
        the flow); the old flow on R14b's clean round 9_4 with pin swaps
        off stops on the same net, so the incomplete global route is in the
-       grid database already. Its cause is not found.
-     - Grid ECO round 9_7 of trial R14c.
+       grid database already. Its cause is not found. In trial R14d,
+       whose extraction stays in the session, the routed swap left setup
+       at +0.092 ns, round 9_7 repaired nothing and the stop was not met.
+     - Grid ECO round 9_7 of trial R14c; not met in R14d.
 
 2 Budgets found sound
 =====================

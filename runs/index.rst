@@ -230,3 +230,13 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - stopped in 6_2: DRT-0206 on clk_tap_south_0
      - n/a
      - r14b_grid_chain.rst
+   * - R14d
+     - 0ad0b44 (rounds 9_5 to 9_8)
+     - grid rounds 9_5 to 9_8 on R14b's 9_4 with the kept fixes, GDS, grid sign-off (SIGNOFF PASS)
+     - +0.092 (sign-off)
+     - 0
+     - +0.024 (sign-off)
+     - 0
+     - DRC and LVS clean; IR 8.38 mV VSS, 7.76 mV VDD
+     - 54.5% final
+     - r14b_grid_chain.rst

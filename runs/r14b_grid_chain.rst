@@ -1,6 +1,6 @@
-====================================================
-R14b and R14c The whole grid ECO chain on R13b
-====================================================
+=================================================================
+R14b, R14c and R14d The whole grid ECO chain on R13b
+=================================================================
 
 Run R14b is the grid ECO's whole chain, stages 9_1 to 9_8 and the GDS, run
 on R13b's final database with the scripts of commit c3c418a at 8 threads,
@@ -162,3 +162,106 @@ dropped. The flow keeps the in-session extraction and instead runs the
 router after it even when no net is to be routed again, which leaves every
 round of the frozen chain as it was (each routed some nets: R15's logs), and
 mends the rounds of the grid chain that route none.
+
+Run R14d: the kept fixes, to sign-off
+=====================================
+
+R14d ran rounds 9_5 to 9_8 and the GDS on a copy of R14b's clean 9_4
+database (``build/r14d``, 8 threads, outside make) with the flow library of
+commit 0ad0b44: extraction stays in the session, the router runs after it
+even with no net to route, and nets that changed pins on an unchanged
+instance are routed again. Rounds 9_1 to 9_4 are R14b's, which that library
+leaves as they were (each routed nets, and none swapped pins), so R14d is
+the chain that make's grid recipe gives at 0ad0b44 on R13b's database, the
+one R15 rebuilt.
+
+* 9_5 (16 minutes): the swap at ``_33412_`` was seen and both nets routed
+  again with the 36 nets with unreadable jogs; setup +0.092 ns, hold
+  +0.052 ns (flow).
+* 9_6 and 9_7 (16 minutes each): no net to route; the router ran to mend
+  the reordered wires. 9_7 found setup above its +0.08 ns aim and repaired
+  nothing, so RSZ-0074 (review R27) was not met here.
+* 9_8 finish and GDS: 3 minutes.
+
+``signoff run signoff/maltase_rect_grid.toml -D build=build/r14d
+-D frozen=build/r13b --record`` (configuration of commit 0a8f572):
+**SIGNOFF PASS maltase_rect_grid**, 30 checks passed (rebuilt, levels,
+faults not applicable; record written to runs/signoff.csv, first row set of
+this configuration).
+
+.. list-table:: R14d against the frozen database (R15 = R13b)
+   :header-rows: 1
+
+   * - Figure
+     - Frozen (R15)
+     - Grid ECO (R14d)
+     - Goal or limit
+   * - Worst static drop, VSS (``scripts/ir_rails.py``)
+     - 11.59 mV at (1261, 1501)
+     - 8.38 mV at (2689, 427)
+     - 8.69 mV
+   * - Worst static drop, VDD
+     - 9.98 mV at (1235, 1482)
+     - 7.76 mV at (2569, 809)
+     - 8.69 mV
+   * - West band hot spot, VSS / VDD peak
+     - 11.59 / 9.98 mV
+     - under 7.3 mV (VDD box peak 7.23 mV)
+     -
+   * - Setup, worst (func, slow)
+     - +0.103 ns
+     - +0.092 ns
+     - +0.05 ns
+   * - Setup, scan modes (slow)
+     - +0.447 ns
+     - +0.452 ns
+     - +0.05 ns
+   * - Hold, worst (fast)
+     - +0.034 ns
+     - +0.024 ns
+     - +0.02 ns
+   * - Hold, scan shift (fast)
+     - +0.068 ns
+     - +0.068 ns
+     - +0.02 ns
+   * - clk skew / insertion, slow (``check_clock_tree.tcl``)
+     - 0.425 / 2.426 ns
+     - 0.437 / 2.433 ns
+     - 0.6 / 3.0 ns
+   * - clk skew / insertion, fast
+     - 0.191 / 1.110 ns
+     - 0.202 / 1.117 ns
+     -
+   * - Clock-pin slew (typical)
+     - 104 ps
+     - 101 ps
+     - 150 ps
+   * - Power at the virus load
+     - 139.05 mW
+     - 139.13 mW
+     -
+   * - Cells added, resized, moved (sign-off)
+     -
+     - 8, 2, 61 (the 61 listed under except)
+     -
+   * - Metal5 tracks taken by straps
+     -
+     - 392
+     -
+
+Own checks on R14d: clock tree PASS (above), scan shift 8 of 8 chains
+(``SCAN_CHAINS`` = the frozen build's report) PASS, BIST 10 of 10 PASS, and
+the views of its database (``make views-check BUILD=build/r13b
+VIEW_BUILD=build/r14d THREADS=4``) PASS in all three modes. The IR maps
+``runs/r14d_ir_vss.png`` and ``runs/r14d_ir_vdd.png`` share the scale of
+``runs/r13b_ir_*.png`` (red at 11.59 mV). ``scripts/ir_hotspots.py --power``
+puts the new worst VDD box at 2200 to 3000 x 300 to 1000 um in the south
+leg (7.76 mV, 6.83 mW of cells, 36% in clock buffers), east of the strap
+box, and the west band at 7.23 mV.
+
+Limits of this result: R14d is a trial outside make. Its first four rounds
+ran with the library of c3c418a and its last four with that of 0ad0b44;
+the argument that the library change leaves the first four as they were
+rests on their logs, not on a rerun. RSZ-0074 (R27) is not fixed, only not
+met. Release 1.0 needs ``make signoff`` and ``make release`` from a clean
+checkout.

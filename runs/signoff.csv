@@ -23,3 +23,27 @@ maltase_rect,setup_slack_ns,0.103158
 maltase_rect,synth_cells,33668
 maltase_rect,timed_endpoints,45247
 maltase_rect,wire_length_um,2.78798e+06
+maltase_rect_grid,bench_bank_read_pct,91.7
+maltase_rect_grid,bench_bist_end_us,553
+maltase_rect_grid,bench_frame_cycles,23057
+maltase_rect_grid,bench_frame_rows,12
+maltase_rect_grid,bench_frames_checked,2
+maltase_rect_grid,bench_max_pairs_after_fall,8
+maltase_rect_grid,bench_ready_falls,958
+maltase_rect_grid,bench_single_row_frame_cycles,2652
+maltase_rect_grid,bench_virus_end_ns,324361
+maltase_rect_grid,bench_virus_start_ns,107106
+maltase_rect_grid,cell_area_um2,868205
+maltase_rect_grid,core_area_um2,8.88133e+06
+maltase_rect_grid,die_area_um2,8.9345e+06
+maltase_rect_grid,excepted_endpoints,4116
+maltase_rect_grid,exceptions,20
+maltase_rect_grid,fill_cycles,7697
+maltase_rect_grid,hold_slack_ns,0.02393
+maltase_rect_grid,max_delays_ns,9.4
+maltase_rect_grid,period_ns,9.434
+maltase_rect_grid,power_mw,139.135
+maltase_rect_grid,setup_slack_ns,0.092123
+maltase_rect_grid,synth_cells,33668
+maltase_rect_grid,timed_endpoints,45247
+maltase_rect_grid,wire_length_um,2.79253e+06

@@ -35,15 +35,20 @@ and insertion 2.426 ns at the slow corner, 0.191 / 1.110 ns fast; scan shift
 on all eight chains and BIST on all ten macros pass on the final netlist
 (record `runs/r15_clean_checkout.rst`).
 
-The grid ECO is **not closed**, so release 1.0 is not made. Its whole chain
-on the frozen database (trial R14b) met the IR goal (VSS 8.38 mV, VDD
-7.76 mV against 8.69 mV) but failed sign-off on routing, DRC and LVS: the
-ECO rounds extract in their working session, OpenRCX reorders the routed
-wires there and drops the router's minimum-area patches, and a round that
-routed nothing saved them so; a repair round's pin swap also left two nets
-with wires to the old pins. Both are fixed in the flow library since R15
-(review R25, R26); with them the chain stops in its last repair round on an
-incomplete global route (RSZ-0074, review R27, open). Section Grid ECO.
+The grid ECO has **reached SIGNOFF PASS in a trial, not yet by make**, so
+release 1.0 is not made. Its whole chain on the frozen database (trial R14b,
+make's stages at c3c418a) met the IR goal but failed sign-off on routing,
+DRC and LVS: the ECO rounds extract in their working session, OpenRCX
+reorders the routed wires there and drops the router's minimum-area
+patches, and a round that routed nothing saved them so; a repair round's
+pin swap also left two nets with wires to the old pins. Both are fixed in
+the flow library at commit 0ad0b44 (review R25, R26). Trial R14d ran the
+chain's last four rounds again with that library on R14b's clean fourth
+round: `signoff run signoff/maltase_rect_grid.toml --record` gave
+**SIGNOFF PASS** for `maltase_rect_grid` (30 checks), with the worst drop at
+8.38 mV on VSS and 7.76 mV on VDD against the goal of 8.69 mV, setup
++0.092 ns, hold +0.024 ns, clk skew 0.437 ns and insertion 2.433 ns slow,
+and BIST, scan shift and views-check passing (section Grid ECO).
 
 ## RTL freeze
 
@@ -131,18 +136,36 @@ three quarters of R15's 11.59 mV.
 
 Trial R14b ran make's whole grid chain at c3c418a on R13b's database
 (record `runs/r14b_grid_chain.rst`): 102 straps with 24,349 vias, 392
-Metal5 tracks, 60 clock buffers moved, IR 8.38 mV on VSS and 7.76 mV on VDD
-(goal met; maps on one scale `runs/r13b_ir_*.png` before and
-`runs/r13b_grid_ir_*.png` after), clk skew 0.437 ns and insertion 2.437 ns
-slow, BIST 10 of 10 and scan shift 8 of 8 on its netlist. Its sign-off
-failed on routing, DRC, LVS and parasitics, for the two causes above; the
-sign-off's routing check alone, run on each round's database, found the
-round that did it. The fixes are in `flow/lib` (review R25, R26). Trials
-R14c and R14d on R14b's clean round 9_4 route the swapped nets again and
-stop in round 9_7 with RSZ-0074 on `net1581`, whose global route is
-incomplete in the grid database (review R27, open). Not done: closing
-RSZ-0074, the grid configuration's sign-off, its views, and release 1.0
-(`make signoff` then `make release` from a clean checkout).
+Metal5 tracks, 60 clock buffers moved 14 to 42 um out of the west band,
+IR 8.38 mV on VSS and 7.76 mV on VDD. Its sign-off failed on routing, DRC,
+LVS and parasitics for the two causes above; the sign-off's routing check
+alone, run on each round's database, found the round that did it. A first
+form of the extraction fix, in a session of its own, stopped the frozen
+chain's second round (trial R16, DRT-0206) and one grid round (trial R14c,
+RSZ-0074 on an incomplete global route, review R27, still open) and was
+dropped.
+
+Trial R14d, rounds 9_5 to 9_8 with the library of commit 0ad0b44 on R14b's
+clean round 9_4, is the grid database on offer:
+
+| Figure | Frozen (R15) | Grid ECO (R14d) | Goal or limit |
+|---|---|---|---|
+| Worst static drop, VSS | 11.59 mV at (1261, 1501) | 8.38 mV at (2689, 427) | 8.69 mV |
+| Worst static drop, VDD | 9.98 mV at (1235, 1482) | 7.76 mV at (2569, 809) | 8.69 mV |
+| Setup, worst (func slow) | +0.103 ns | +0.092 ns | +0.05 ns |
+| Hold, worst (func and scan capture fast) | +0.034 ns | +0.024 ns | +0.02 ns |
+| clk skew / insertion, slow | 0.425 / 2.426 ns | 0.437 / 2.433 ns | 0.6 / 3.0 ns |
+| clk skew / insertion, fast | 0.191 / 1.110 ns | 0.202 / 1.117 ns | |
+| Clock-pin slew, typical | 104 ps | 101 ps | 150 ps |
+| Power at the virus load | 139.05 mW | 139.13 mW | |
+| Sign-off | SIGNOFF PASS (R15, make) | SIGNOFF PASS (R14d, trial) | |
+
+IR maps on one scale: `runs/r13b_ir_*.png` (frozen) and
+`runs/r14d_ir_*.png` (grid ECO). Not done: the grid chain by make from a
+clean checkout, `make release` on both configurations, and release 1.0.
+R14d's first four rounds ran with the library of c3c418a; that the new
+library leaves them as they were rests on their logs (each routed nets and
+none swapped pins), not on a rerun.
 
 ## Tools
 
