@@ -246,8 +246,12 @@ run's power the worst drop is 11.59 mV (0.966%) on VSS and 9.98 mV (0.832%)
 on VDD, both in the west leg's channel at about (1260, 1500) um, north-west
 of the inside corner (run R15, the same as R13b). The IR maps come with the
 hand-off (``runs/r13b_ir_vss.png`` and ``runs/r13b_ir_vdd.png`` in the
-repository). The grid ECO, which is to take both rails under 8.69 mV, is not
-closed, so these are the figures of the database on offer.
+repository). The grid ECO takes both rails under 8.69 mV: in its trial run
+R14d (SIGNOFF PASS for the grid configuration, not yet built by make from a
+clean checkout) the worst drop is 8.38 mV on VSS at (2689, 427) um and
+7.76 mV on VDD at (2569, 809) um, in the south leg east of the added straps,
+with the same tap currents within 0.1 mA (``runs/r14d_ir_vss.png`` and
+``runs/r14d_ir_vdd.png``). R14d's views also pass ``make views-check``.
 
 5 Register ring
 ===============
