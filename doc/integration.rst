@@ -250,7 +250,10 @@ repository). The grid ECO takes both rails under 8.69 mV: in its trial run
 R14d (SIGNOFF PASS for the grid configuration, not yet built by make from a
 clean checkout) the worst drop is 8.38 mV on VSS at (2689, 427) um and
 7.76 mV on VDD at (2569, 809) um, in the south leg east of the added straps,
-with the same tap currents within 0.1 mA (``runs/r14d_ir_vss.png`` and
+with the same rail totals (115.9 mA VDD, 116.0 mA VSS); the added straps
+move 2 to 3 mA to the west leg's lower taps (VDD 17.4 mA, VSS 18.0 mA at
+y = 390 um), and no tap exceeds the largest of the table above
+(``runs/r14d_ir_vss.png`` and
 ``runs/r14d_ir_vdd.png``). R14d's views also pass ``make views-check``.
 
 5 Register ring
