@@ -33,7 +33,10 @@ views-check VIEW_BUILD=build/maltase_rect` in all three modes. Setup is
 +0.02 ns; DRC with the kit's extra rules and LVS are clean; clk skew 0.425 ns
 and insertion 2.426 ns at the slow corner, 0.191 / 1.110 ns fast; scan shift
 on all eight chains and BIST on all ten macros pass on the final netlist
-(record `runs/r15_clean_checkout.rst`).
+(record `runs/r15_clean_checkout.rst`). Since c3c418a the flow library's
+ECO routing tail has changed (commit 0ad0b44, below); every ECO round of
+R15's frozen chain routed nets and none swapped pins, so by its logs the
+change leaves that chain as it was, but make has not rebuilt it at HEAD.
 
 The grid ECO has **reached SIGNOFF PASS in a trial, not yet by make**, so
 release 1.0 is not made. Its whole chain on the frozen database (trial R14b,
