@@ -259,6 +259,15 @@ puts the new worst VDD box at 2200 to 3000 x 300 to 1000 um in the south
 leg (7.76 mV, 6.83 mW of cells, 36% in clock buffers), east of the strap
 box, and the west band at 7.23 mV.
 
+The layout picture of R14d's database is ``runs/r14d_layout.png`` (drawn
+by ``scripts/layout_picture.tcl``; cells and macros, wires hidden).
+
+After R14d, ``touched_nets`` was restructured to read every instance's pins
+through ``instance_pin_nets`` once. On a copy of R14b's 9_4 database with a
+pin swap at ``_33412_``, ``fanout2554`` moved one site and ``hold13362``
+removed, the old and the new procedure returned the same six nets
+(a test session outside the flow).
+
 Limits of this result: R14d is a trial outside make. Its first four rounds
 ran with the library of c3c418a and its last four with that of 0ad0b44;
 the argument that the library change leaves the first four as they were

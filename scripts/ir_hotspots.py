@@ -21,7 +21,7 @@ import os
 import re
 import sys
 
-from ir_rails import InputError, open_table
+from ir_rails import InputError, guarded, open_table
 
 RAILS = ("VDD", "VSS")
 CLOCK_NAMES = ("clkbuf_*", "clk_trunk_*", "clk_tap_*", "*_pad*")
@@ -287,7 +287,7 @@ def main():
     parser.add_argument("--power", help="sign-off's power/instances.tsv of the same run")
     arguments = parser.parse_args()
 
-    try:
+    def body():
         die, instances, clock_instances = read_def(arguments.def_file)
         power = None
         if arguments.power:
@@ -298,10 +298,9 @@ def main():
             points = read_drops(os.path.join(arguments.ir_folder, f"{rail}.voltage.csv"), rail, arguments.supply)
             stacks = read_stack_currents(os.path.join(arguments.ir_folder, f"{rail}.current.csv"))
             report_rail(rail, points, stacks, die, instances, clock_instances, power, arguments)
-    except (InputError, OSError, csv.Error) as error:
-        print(f"ir_hotspots: ERROR {error}")
-        return 2
-    return 0
+        return 0
+
+    return guarded("ir_hotspots", body)
 
 
 if __name__ == "__main__":

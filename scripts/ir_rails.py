@@ -83,6 +83,16 @@ def parse_limits(entries):
     return limits
 
 
+# The IR scripts' common exit: body() returns the status; an unreadable or
+# missing input prints NAME: ERROR and gives status 2.
+def guarded(name, body, errors=()):
+    try:
+        return body()
+    except (InputError, OSError, csv.Error, *errors) as error:
+        print(f"{name}: ERROR {error}")
+        return 2
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("ir_folder", help="signoff's ir folder with VDD.voltage.csv and VSS.voltage.csv")

@@ -18,7 +18,7 @@ import os
 import sys
 import tomllib
 
-from ir_rails import InputError, open_table
+from ir_rails import InputError, guarded, open_table
 
 RAILS = ("VDD", "VSS")
 HALF_BOX = 4.0
@@ -70,7 +70,8 @@ def main():
     parser.add_argument("ir_folder", help="signoff's ir folder with VDD.current.csv and VSS.current.csv")
     parser.add_argument("--limits", default="signoff/maltase_rect.limits.toml", help="locked limits with the sources")
     arguments = parser.parse_args()
-    try:
+
+    def body():
         sources = read_sources(arguments.limits)
         for rail in RAILS:
             taps = sources[rail]
@@ -81,10 +82,9 @@ def main():
                     raise InputError(f"{rail} tap at ({tap[1]}, {tap[2]}) on {tap[0]}: no grid segment leaves it")
                 print(f"{rail}: ({tap[1]:7.1f}, {tap[2]:7.1f}) {tap[0]:<10} {count:>5} {1000 * amperes:>10.1f}")
             print(f"{rail}: total {1000 * sum(sums):.1f} mA")
-    except (InputError, OSError, tomllib.TOMLDecodeError) as error:
-        print(f"ir_taps: ERROR {error}")
-        return 2
-    return 0
+        return 0
+
+    return guarded("ir_taps", body, (tomllib.TOMLDecodeError,))
 
 
 if __name__ == "__main__":

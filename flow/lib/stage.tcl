@@ -135,38 +135,35 @@ proc instance_snapshot {} {
 # pins), and the remaining nets of removed instances
 proc touched_nets {snapshot {nets_before {}}} {
   set block [ord::get_db_block]
-  set touched [dict create]
+  set names {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq $now} {
-      if {![dict exists $nets_before $name]} continue
-      set before [dict get $nets_before $name]
-      set after  [instance_pin_nets $inst]
-      if {$before eq $after} continue
-      foreach pair [concat $before $after] {
-        if {$pair in $before && $pair in $after} continue
-        set net [$block findNet [lindex $pair 1]]
-        if {$net ne "NULL"} {
-          dict set touched [$net getName] $net
-        }
+    set name  [$inst getName]
+    set now   [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set pairs [instance_pin_nets $inst]
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne $now} {
+      foreach pair $pairs {
+        lappend names [lindex $pair 1]
       }
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
+    } elseif {[dict exists $nets_before $name]} {
+      set before [dict get $nets_before $name]
+      foreach pair [concat $before $pairs] {
+        if {$pair ni $before || $pair ni $pairs} {
+          lappend names [lindex $pair 1]
+        }
       }
     }
   }
   dict for {name pairs} $nets_before {
     if {[$block findInst $name] ne "NULL"} continue
     foreach pair $pairs {
-      set net [$block findNet [lindex $pair 1]]
-      if {$net ne "NULL"} {
-        dict set touched [$net getName] $net
-      }
+      lappend names [lindex $pair 1]
+    }
+  }
+  set touched [dict create]
+  foreach net_name $names {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      dict set touched [$net getName] $net
     }
   }
   return [dict values $touched]

@@ -164,7 +164,8 @@ clean round 9_4, is the grid database on offer:
 | Sign-off | SIGNOFF PASS (R15, make) | SIGNOFF PASS (R14d, trial) | |
 
 IR maps on one scale: `runs/r13b_ir_*.png` (frozen) and
-`runs/r14d_ir_*.png` (grid ECO). Not done: the grid chain by make from a
+`runs/r14d_ir_*.png` (grid ECO); the grid database's layout picture is
+`runs/r14d_layout.png`. Not done: the grid chain by make from a
 clean checkout, `make release` on both configurations, and release 1.0.
 R14d's first four rounds ran with the library of c3c418a; that the new
 library leaves them as they were rests on their logs (each routed nets and
