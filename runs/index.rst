@@ -240,3 +240,13 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - DRC and LVS clean; IR 8.38 mV VSS, 7.76 mV VDD
      - 54.5% final
      - r14b_grid_chain.rst
+   * - R17
+     - 5da2513
+     - release 1.0: clean checkout, make to GDS for both configurations, sign-off with --record and --release on each (SIGNOFF PASS), own checks, views
+     - +0.092 grid, +0.103 frozen (sign-off)
+     - 0
+     - +0.024 grid, +0.034 frozen (sign-off)
+     - 0
+     - DRC and LVS clean on both; IR 8.38 mV VSS, 7.76 mV VDD (grid)
+     - 54.5% final
+     - r17_release.rst
