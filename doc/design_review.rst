@@ -280,8 +280,13 @@ specification (Maltase-RECT specification).
      - serious
      - Open. Tried: that round without buffering moves (trial R14c, not in
        the flow); the old flow on R14b's clean round 9_4 with pin swaps
-       off stops on the same net, so the incomplete global route is in the
-       grid database already. Its cause is not found. In trial R14d,
+       off stops on the same net, so the stop does not need the new
+       fixes. Loaded from that round's database with
+       global_route -start_incremental, net1581's guides reach all seven
+       of its pins (estimate_parasitics -global_routing reports no
+       missing route for it; 129 other nets there, and 126 in the frozen
+       chain's 5_route, lack a route to one pin), so the route breaks
+       inside the repair session. Its cause is not found. In trial R14d,
        whose extraction stays in the session, the routed swap left setup
        at +0.092 ns, round 9_7 repaired nothing and the stop was not met.
      - Grid ECO round 9_7 of trial R14c; not met in R14d.

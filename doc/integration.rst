@@ -124,12 +124,12 @@ static and may change only while all three resets are asserted.
 
 The ``clk`` tree's root buffer stands at the ``clk`` pin, and its insertion
 delay and skew, measured as the specification defines them over every
-register and macro clock pin, are given below for the final database of run
-R15 (the frozen database, built by make from a clean checkout of commit
-c3c418a). The ``ring_clk`` and ``tck`` trees' insertion delays are in the timing
-models (section 7.2).
+register and macro clock pin, are given below for the database handed on,
+the grid ECO's final database of release 1.0 (run R17, built by make from a
+clean checkout of commit 5da2513). The ``ring_clk`` and ``tck`` trees'
+insertion delays are in the timing models (section 7.2).
 
-.. list-table:: clk tree of run R15
+.. list-table:: clk tree of release 1.0
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -138,13 +138,13 @@ models (section 7.2).
      - Insertion delay (ns)
      - Skew (ns)
    * - Slow (1.08 V, 125 C)
-     - 1.885
-     - 2.426
-     - 0.425
+     - 1.880
+     - 2.433
+     - 0.437
    * - Fast (1.32 V, -40 C)
-     - 0.866
-     - 1.110
-     - 0.191
+     - 0.862
+     - 1.117
+     - 0.202
 
 After ``rst_n`` or ``ring_rst_n`` the grids count as lost. Software must write
 both grids and clear STATUS.grid_lost before frames start (interface document,
@@ -202,10 +202,12 @@ analysis feeds the grid only at these points.
      - 480.0
      - East end
 
-Each tap carries the current below at the virus run's power (139 mW, run
-R15's sign-off IR analysis, summed by ``scripts/ir_taps.py`` over the grid
-segments that leave each tap's pin). The chip's trunk to
-each tap must carry 1.25 times that, at most 39 mA. TopMetal2 allows 16 mA
+Each tap carries the current below at the virus run's power (139 mW,
+release 1.0's sign-off IR analysis of the grid ECO's database in run R17,
+summed by ``scripts/ir_taps.py`` over the grid segments that leave each
+tap's pin). The frozen database's figures differ by at most 3 mA a tap, and
+its largest is 31.4 mA (VSS, south middle). The chip's trunk to each tap
+must carry 1.25 times the larger, at most 39 mA. TopMetal2 allows 16 mA
 per um of width and a TopVia2 cut about 8 mA, so each trunk must be at least
 3 um wide where it lands and join the strap through at least 5 cuts. Trunks
 as wide as the 8 um straps, with 4 x 4 cuts at each point, are recommended.
@@ -218,43 +220,39 @@ as wide as the 8 um straps, with 4 x 4 cuts at each point, are recommended.
      - VDD (mA)
      - VSS (mA)
    * - West, y = 390
-     - 15.3
-     - 15.2
+     - 17.4
+     - 18.0
    * - West, y = 1170
-     - 14.1
-     - 11.3
+     - 13.4
+     - 11.5
    * - West, y = 1951
+     - 15.7
      - 15.9
-     - 16.8
    * - South, west end
      - 20.6
-     - 19.2
+     - 18.7
    * - South, middle
-     - 28.3
-     - 31.4
+     - 27.8
+     - 31.0
    * - South, east end
-     - 21.7
-     - 21.9
+     - 21.1
+     - 20.8
    * - Total
      - 115.9
-     - 115.9
+     - 116.0
 
 The block holds its static drop from the taps to every cell and SRAM pin within
 2% (24 mV) at 1.25 times its power-virus load. The chip's drop from its pads to
 the taps adds to this and must be budgeted at chip level. At the virus
-run's power the worst drop is 11.59 mV (0.966%) on VSS and 9.98 mV (0.832%)
-on VDD, both in the west leg's channel at about (1260, 1500) um, north-west
-of the inside corner (run R15, the same as R13b). The IR maps come with the
-hand-off (``runs/r13b_ir_vss.png`` and ``runs/r13b_ir_vdd.png`` in the
-repository). The grid ECO takes both rails under 8.69 mV: in its trial run
-R14d (SIGNOFF PASS for the grid configuration, not yet built by make from a
-clean checkout) the worst drop is 8.38 mV on VSS at (2689, 427) um and
-7.76 mV on VDD at (2569, 809) um, in the south leg east of the added straps,
-with the same rail totals (115.9 mA VDD, 116.0 mA VSS); the added straps
-move 2 to 3 mA to the west leg's lower taps (VDD 17.4 mA, VSS 18.0 mA at
-y = 390 um), and no tap exceeds the largest of the table above
-(``runs/r14d_ir_vss.png`` and
-``runs/r14d_ir_vdd.png``). R14d's views also pass ``make views-check``.
+run's power the worst drop of the database handed on is 8.38 mV (0.698%) on
+VSS at (2689, 427) um and 7.76 mV (0.646%) on VDD at (2569, 809) um, both in
+the south leg east of the straps that the grid ECO added (release 1.0, run
+R17). The frozen database, before the grid ECO, dropped 11.59 mV (0.966%) on
+VSS and 9.98 mV (0.832%) on VDD in the west leg's channel at about (1260,
+1500) um, north-west of the inside corner. The IR maps of both, on one
+colour scale, come with the hand-off (``runs/r17_ir_vss.png`` and
+``runs/r17_ir_vdd.png`` for the grid ECO, ``runs/r13b_ir_vss.png`` and
+``runs/r13b_ir_vdd.png`` for the frozen database, in the repository).
 
 5 Register ring
 ===============
@@ -291,9 +289,9 @@ mode ``scan_out`` is 0.
 The Makefile builds every view from the grid ECO's final database
 (``build/maltase_rect_grid``, the database handed on) with the installed
 tools and the PDK (``make views``; ``VIEW_BUILD`` names another build). The
-grid ECO is not closed, so the views checked so far are those of the frozen
-database: run R15's, built from a clean checkout of commit c3c418a, pass
-``make views-check VIEW_BUILD=build/maltase_rect`` in all three modes. Each timing model and each mode's
+views of release 1.0 (run R17, a clean checkout of commit 5da2513) pass
+``make views-check`` in all three modes, and so did the frozen database's
+views of run R15. Each timing model and each mode's
 constraints are written in an OpenROAD session of their own, so that no
 corner or mode reaches another. The views are listed below.
 

@@ -9,49 +9,51 @@ matcher, one pair a cycle at 106 MHz. It is one flat hardened level,
 single-port SRAMs, an L-shaped outline, a byte-wide register ring, memory BIST
 and an IEEE 1149.1 test access port.
 
-![Routed layout](runs/r13b_layout.png)
+![Routed layout of release 1.0](runs/r17_layout.png)
 
-The picture is the routed design of run R13b, which R15 rebuilt bit for bit from a clean checkout (cells and macros, wires hidden):
-the left eye's banks in the west leg, the right eye's along the south edge,
-the grid stores and the logic in the corner square, and the notch (dark red)
-left to the D-PHY receivers. `runs/r12_clock.png` shows the routed clock nets.
+The picture is the database handed on, the grid ECO's final database of
+release 1.0 (run R17; cells and macros, wires hidden): the left eye's banks
+in the west leg, the right eye's along the south edge, the grid stores and
+the logic in the corner square, and the notch (dark red) left to the D-PHY
+receivers. `runs/r12_clock.png` shows the routed clock nets, and
+`runs/r17_ir_vss.png` and `runs/r17_ir_vdd.png` the static drop at the
+virus load.
 
-## Status
+## Release 1.0
 
-The frozen design is **signed off and rebuilt from a clean checkout**. Run
-R15 cloned commit c3c418a into an empty build folder and ran make at 8
-threads: the stages rebuilt R13b's layout bit for bit (same `final.def`) in
-2 h 40 min, and `make signoff-frozen` (`signoff run
-signoff/maltase_rect.toml -D build=build/maltase_rect --record` and every own
-check) gave **SIGNOFF PASS** for `maltase_rect` (28 checks passed; the lock
-is not beside the clone). `signoff run signoff/maltase_rect.toml
---release` on the same build, run from the repository, gave **SIGNOFF PASS**
-with the release bars: 30 checks passed, the lock and the record (all 26
-figures equal) among them. The views of R15's database pass `make
-views-check VIEW_BUILD=build/maltase_rect` in all three modes. Setup is
-+0.103 ns and hold +0.034 ns against the specification's margins of +0.05 and
-+0.02 ns; DRC with the kit's extra rules and LVS are clean; clk skew 0.425 ns
-and insertion 2.426 ns at the slow corner, 0.191 / 1.110 ns fast; scan shift
-on all eight chains and BIST on all ten macros pass on the final netlist
-(record `runs/r15_clean_checkout.rst`). Since c3c418a the flow library's
-ECO routing tail has changed (commit 0ad0b44, below); every ECO round of
-R15's frozen chain routed nets and none swapped pins, so by its logs the
-change leaves that chain as it was, but make has not rebuilt it at HEAD.
+Release 1.0 is the tag `release-1.0`. Its RTL, constraints, flow, sign-off
+configurations and own checks are those of commit 5da2513; the commits after
+it change only this README, the run records and pictures, the integration
+notes and the design review.
 
-The grid ECO has **reached SIGNOFF PASS in a trial, not yet by make**, so
-release 1.0 is not made. Its whole chain on the frozen database (trial R14b,
-make's stages at c3c418a) met the IR goal but failed sign-off on routing,
-DRC and LVS: the ECO rounds extract in their working session, OpenRCX
-reorders the routed wires there and drops the router's minimum-area
-patches, and a round that routed nothing saved them so; a repair round's
-pin swap also left two nets with wires to the old pins. Both are fixed in
-the flow library at commit 0ad0b44 (review R25, R26). Trial R14d ran the
-chain's last four rounds again with that library on R14b's clean fourth
-round: `signoff run signoff/maltase_rect_grid.toml --record` gave
-**SIGNOFF PASS** for `maltase_rect_grid` (30 checks), with the worst drop at
-8.38 mV on VSS and 7.76 mV on VDD against the goal of 8.69 mV, setup
-+0.092 ns, hold +0.024 ns, clk skew 0.437 ns and insertion 2.433 ns slow,
-and BIST, scan shift and views-check passing (section Grid ECO).
+Run R17 built it from a clean checkout: a clone of commit 5da2513 with an
+empty build folder, where `make -j2 signoff THREADS=8` rebuilt both
+configurations to GDS, the grid ECO included, ran `signoff run --record` on
+each and every own check, and built the hand-off views of the grid ECO's
+database and read each back (`make views-check`). `signoff run --release`
+then ran on each configuration in the same clone, as `make release` does.
+Record: `runs/r17_release.rst`.
+
+| Configuration | `--record` | `--release` |
+|---|---|---|
+| `maltase_rect` (frozen database) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (record: 26 of 26 figures equal) |
+| `maltase_rect_grid` (grid ECO, handed on) | SIGNOFF PASS, 30 checks (the `[frozen]` table included) | SIGNOFF PASS, 31 checks (record: 26 of 26 figures equal) |
+
+Every own check of both configurations passed in that make run: scan shift
+through all eight chains and memory BIST through the TAP on all ten macros,
+each on the final netlist, the clk tree at both corners, each rail's drop
+against the grid ECO's goal, the floorplan, four-state and latency checks,
+and the grid database's views read back in all three modes.
+`signoff/pending` is empty. The stages rebuilt the frozen database as runs R13b
+and R15 made it (same `final.def`), and the grid ECO's rounds 9_1 and 9_4 as
+trial R14b made them (same DEF; the rounds between were not compared) and
+its final database as trial R14d (same `final.def` and `final.v`).
+
+Closed: every target of the specification on both configurations, the grid
+ECO's IR goal (each rail's worst drop at most three quarters of the frozen
+database's), the hand-off views and integration notes. What stays open is
+listed under Open items and weaknesses below; none of it is a miss against
+a target.
 
 ## RTL freeze
 
@@ -81,77 +83,71 @@ after routing. The specification's clock tree section defines the measures
 
 ## Targets and results
 
-Each figure names the commit and the run it comes from. Runs are recorded in
-`runs/` (table in `runs/index.rst`). "Sign-off" means the `signoff` command's
-own figure, from `make signoff-frozen` in a clean clone of commit c3c418a
-(run R15, SIGNOFF PASS), whose recorded figures equal those in
-`runs/signoff.csv`; the own checks ran in the same make run.
+Every figure below comes from run R17, the clean-checkout build of commit
+5da2513 (release 1.0), unless the row names another run. "Sign-off" is the
+`signoff` command's own figure from that run's `--record` runs, which its
+`--release` runs repeated; the own checks ran in the same make run.
+Records: `runs/r17_release.rst`, run table `runs/index.rst`, recorded
+figures `runs/signoff.csv`.
 
-| Target (specification) | Limit | Measured | Commit, run |
-|---|---|---|---|
-| Function, all bench runs | pass | 11 of 11 pass | c3c418a, R15 sign-off (bench) and CI |
-| Gate-level simulation | pass | pass | c3c418a, R15 sign-off (gatesim) |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control (2 survivors) | c3c418a, R15 sign-off and CI |
-| Coverage, lines and branches | 90% | 97.5%, 95.5% | c3c418a, R15 sign-off and CI |
-| Fill of a frame pair (cycles) | 12,800 | 7,697 (H = 12) | c3c418a, R15 sign-off (goals) |
-| Latency, edge 0 to port (cycles) | 7 | 7 | 2daba48, `scripts/check_latency.sh` in CI |
-| Pairs after a fall of `match_ready` | 8 | 8 | c3c418a, R15 sign-off (bench) |
-| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 33,668 | c3c418a, R15 sign-off (size) |
-| Outline, bounding box | 8,935,000 um2 | 8,934,503 um2 | c3c418a, R15 sign-off (goals) |
-| Utilization over the L after placement | 53% | 52.8% | d64e3b4, R09 `scripts/check_floorplan.tcl`, and CI |
-| Setup, every mode and corner, 5% OCV | +0.05 ns | +0.103 ns (func slow) | c3c418a, R15 sign-off |
-| Hold, every mode and corner | +0.02 ns | +0.034 ns (func and scan capture fast) | c3c418a, R15 sign-off |
-| Port skew at the port registers | sign-off bars | met in every mode and corner (0.268 ns) | c3c418a, R15 sign-off |
-| clk skew, every sink (nominal) | 0.6 ns (0.5 ns aimed) | 0.425 ns slow, 0.191 ns fast | c3c418a, R15 `scripts/check_clock_tree.tcl` |
-| clk insertion delay (late derate) | 3.0 ns (2.8 ns aimed) | 2.426 ns slow, 1.110 ns fast | c3c418a, R15 `scripts/check_clock_tree.tcl` |
-| clk tree before routing (tree stage, global route) | 0.6 ns, 3.0 ns | skew 0.355 ns, insertion 2.653 ns slow | d64e3b4, R09 `make check-clock-stage` |
-| Clock-pin slew, typical | 150 ps | 104 ps | c3c418a, R15 sign-off |
-| Slew, capacitance, fanout | Liberty limits | met | c3c418a, R15 sign-off |
-| Static IR drop at the virus run's power | 1.6% | 0.966% (11.59 mV) on VSS, 0.832% (9.98 mV) on VDD | c3c418a, R15 sign-off and `scripts/ir_rails.py` |
-| Hand-off views read back | pass | pass in all three modes (frozen database) | c3c418a, R15 `make views-check VIEW_BUILD=build/maltase_rect` |
-| Power at the virus load | | 139.0 mW | c3c418a, R15 sign-off |
-| Routing violations, antennas | 0 | 0 routing violations, 0 nets over the antenna ratio | c3c418a, R15 sign-off |
-| Global-route overflow | 0 | 0 | d64e3b4, R09 flow |
-| DRC, LVS | clean | clean (DRC with the kit's extra rules) | c3c418a, R15 sign-off |
-| Crossings | every one listed | all matched | c3c418a, R15 sign-off |
-| Scan shift through every chain | pass | 8 of 8 chains | c3c418a, R15 `scripts/check_scan_shift.sh` |
-| Memory BIST on the final netlist | every macro passes | 10 of 10 | c3c418a, R15 `scripts/check_bist.sh` |
+| Target (specification) | Limit | Grid ECO, handed on | Frozen database | Commit, run |
+|---|---|---|---|---|
+| Function, all bench runs | pass | 11 of 11 pass | 11 of 11 pass | 5da2513, R17 sign-off (bench) and CI |
+| Gate-level simulation | pass | pass | pass | 5da2513, R17 sign-off (gatesim) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control (2 survivors) | same | 5da2513, R17 sign-off and CI |
+| Coverage, lines and branches | 90% | 97.5%, 95.5% | same | 5da2513, R17 sign-off and CI |
+| Fill of a frame pair (cycles) | 12,800 | 7,697 (H = 12) | same | 5da2513, R17 sign-off (goals) |
+| Latency, edge 0 to port (cycles) | 7 | 7 | same | 5da2513, R17 `scripts/check_latency.sh` and CI |
+| Pairs after a fall of `match_ready` | 8 | 8 | 8 | 5da2513, R17 sign-off (bench) |
+| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 33,668 | 33,668 | 5da2513, R17 sign-off (size) |
+| Outline, bounding box | 8,935,000 um2 | 8,934,503 um2 | same | 5da2513, R17 sign-off (goals) |
+| Utilization over the L after placement | 53% | 52.8% (the placement is the frozen one) | 52.8% | 5da2513, R17 `scripts/check_floorplan.tcl`, and CI |
+| Setup, every mode and corner, 5% OCV | +0.05 ns | +0.092 ns (func slow) | +0.103 ns (func slow) | 5da2513, R17 sign-off |
+| Hold, every mode and corner | +0.02 ns | +0.024 ns (func and scan capture fast) | +0.034 ns (func and scan capture fast) | 5da2513, R17 sign-off |
+| Port skew at the port registers | sign-off bars (clk 0.5 ns) | 0.272 ns, clk, slow | 0.269 ns, clk, slow | 5da2513, R17 sign-off |
+| clk skew, every sink (nominal) | 0.6 ns (0.5 ns aimed) | 0.437 ns slow, 0.202 ns fast | 0.425 ns slow, 0.191 ns fast | 5da2513, R17 `scripts/check_clock_tree.tcl` |
+| clk insertion delay (late derate) | 3.0 ns (2.8 ns aimed) | 2.433 ns slow, 1.117 ns fast | 2.426 ns slow, 1.110 ns fast | 5da2513, R17 `scripts/check_clock_tree.tcl` |
+| clk tree before routing (tree stage, global route) | 0.6 ns, 3.0 ns | the tree is the frozen one | skew 0.355 ns, insertion 2.653 ns slow | d64e3b4, R09 `make check-clock-stage` (not run in R17) |
+| Clock-pin slew, typical | 150 ps | 101 ps | 104 ps | 5da2513, R17 sign-off |
+| Slew, capacitance, fanout | Liberty limits | met | met | 5da2513, R17 sign-off |
+| Static IR drop at the virus run's power | 1.6% | 0.698% (8.38 mV) on VSS, 0.646% (7.76 mV) on VDD | 0.966% (11.59 mV) on VSS, 0.832% (9.98 mV) on VDD | 5da2513, R17 sign-off and `scripts/ir_rails.py` |
+| Grid ECO goal: each rail's worst drop at most 3/4 of the frozen figure | 8.69 mV | VSS 8.38 mV, VDD 7.76 mV | (reference) | 5da2513, R17 `scripts/ir_rails.py` (`make check-ir-rails-grid`) |
+| Hand-off views read back | pass | pass in all three modes | not built in R17 (R15: pass) | 5da2513, R17 `make views-check` |
+| Power at the virus load | | 139.13 mW | 139.05 mW | 5da2513, R17 sign-off |
+| Routing violations, antennas | 0 | 0, 0 | 0, 0 | 5da2513, R17 sign-off |
+| Global-route overflow | 0 | the routes are the frozen ones, mended by ECO | 0 | 5da2513, R17 flow (5_route) |
+| DRC, LVS | clean | clean (DRC with the kit's extra rules) | clean | 5da2513, R17 sign-off |
+| Crossings | every one listed | all matched | all matched | 5da2513, R17 sign-off |
+| Scan shift through every chain | pass | 8 of 8 chains | 8 of 8 chains | 5da2513, R17 `scripts/check_scan_shift.sh` |
+| Memory BIST on the final netlist | every macro passes | 10 of 10 | 10 of 10 | 5da2513, R17 `scripts/check_bist.sh` |
 
-The IR figure rests on the kit's single-value SRAM power and the write power
-added for a write in every cycle of each line-buffer bank, so it is an
-estimate in that part. The IR maps of the virus run are
-`runs/r13b_ir_vss.png` and `runs/r13b_ir_vdd.png`, drawn by `scripts/ir_map.py`
-from R13b's sign-off voltages, which R15 repeats.
+The IR figures rest on the kit's single-value SRAM power and the write power
+added for a write in every cycle of each line-buffer bank, so they are
+estimates in that part. The IR maps of the virus run, on one colour scale,
+are `runs/r17_ir_vss.png` and `runs/r17_ir_vdd.png` (grid ECO) and
+`runs/r13b_ir_vss.png` and `runs/r13b_ir_vdd.png` (frozen database, which
+R17 rebuilt), drawn by `scripts/ir_map.py` from the sign-off voltages.
 
 ## Grid ECO
 
 The requirements' grid work (straps, vias and spread clock buffers at the
 virus hot spots, then timing, skew and insertion closed again on the same
-database) is the scripted stage `make grid-eco`, judged by
-`make signoff-grid` with `signoff/maltase_rect_grid.toml`, its own checks
-(each rail's drop by `scripts/ir_rails.py`, the clk tree, scan shift and BIST
-on its netlist) and the views of its database; `make signoff` runs both
-configurations. The hot spots (`scripts/ir_hotspots.py --power` on R15) are
-the west band north-west of the inside corner (VSS 11.59 mV, 5.16 mW of
-cells, 34% of it in clock buffers) and the west half of the south leg
-(11.28 mV, 10.82 mW, 50% clock buffers). The goal is 8.69 mV on each rail,
-three quarters of R15's 11.59 mV.
+database) is the scripted stage `make grid-eco` on the frozen final
+database, judged by `make signoff-grid` with `signoff/maltase_rect_grid.toml`
+(the same locked limits, and a `[frozen]` table on the start database whose
+`except` list names the 61 moved cells), its own checks (each rail's drop by
+`scripts/ir_rails.py`, the clk tree, scan shift and BIST on its netlist) and
+the views of its database; `make signoff` runs both configurations. The hot
+spots (`scripts/ir_hotspots.py --power` on the frozen database) are the west
+band north-west of the inside corner (VSS 11.59 mV, 5.16 mW of cells, 34% of
+it in clock buffers) and the west half of the south leg (11.28 mV,
+10.82 mW, 50% clock buffers). The goal is 8.69 mV on each rail, three
+quarters of the frozen database's 11.59 mV. The stage adds 102 TopMetal1
+and Metal5 straps with 24,349 vias, which take 392 Metal5 tracks, moves 60
+clock buffers 14 to 42 um out of the west band, and closes timing again in
+six ECO rounds (record `runs/r14b_grid_chain.rst`).
 
-Trial R14b ran make's whole grid chain at c3c418a on R13b's database
-(record `runs/r14b_grid_chain.rst`): 102 straps with 24,349 vias, 392
-Metal5 tracks, 60 clock buffers moved 14 to 42 um out of the west band,
-IR 8.38 mV on VSS and 7.76 mV on VDD. Its sign-off failed on routing, DRC,
-LVS and parasitics for the two causes above; the sign-off's routing check
-alone, run on each round's database, found the round that did it. A first
-form of the extraction fix, in a session of its own, stopped the frozen
-chain's second round (trial R16, DRT-0206) and one grid round (trial R14c,
-RSZ-0074 on an incomplete global route, review R27, still open) and was
-dropped.
-
-Trial R14d, rounds 9_5 to 9_8 with the library of commit 0ad0b44 on R14b's
-clean round 9_4, is the grid database on offer:
-
-| Figure | Frozen (R15) | Grid ECO (R14d) | Goal or limit |
+| Figure | Frozen (R17) | Grid ECO (R17) | Goal or limit |
 |---|---|---|---|
 | Worst static drop, VSS | 11.59 mV at (1261, 1501) | 8.38 mV at (2689, 427) | 8.69 mV |
 | Worst static drop, VDD | 9.98 mV at (1235, 1482) | 7.76 mV at (2569, 809) | 8.69 mV |
@@ -161,15 +157,63 @@ clean round 9_4, is the grid database on offer:
 | clk skew / insertion, fast | 0.191 / 1.110 ns | 0.202 / 1.117 ns | |
 | Clock-pin slew, typical | 104 ps | 101 ps | 150 ps |
 | Power at the virus load | 139.05 mW | 139.13 mW | |
-| Sign-off | SIGNOFF PASS (R15, make) | SIGNOFF PASS (R14d, trial) | |
+| Sign-off, `--record` and `--release` | SIGNOFF PASS | SIGNOFF PASS | |
 
-IR maps on one scale: `runs/r13b_ir_*.png` (frozen) and
-`runs/r14d_ir_*.png` (grid ECO); the grid database's layout picture is
-`runs/r14d_layout.png`. Not done: the grid chain by make from a
-clean checkout, `make release` on both configurations, and release 1.0.
-R14d's first four rounds ran with the library of c3c418a; that the new
-library leaves them as they were rests on their logs (each routed nets and
-none swapped pins), not on a rerun.
+The grid ECO's first make runs failed sign-off: trial R14b (make's chain at
+commit c3c418a) met the IR goal but left 2 opens and 16,265 Metal2
+minimum-area violations. The ECO rounds extracted in their working session,
+where OpenRCX reorders the routed wires and drops the router's minimum-area
+patches, and a round that routed nothing saved them so; a pin swap by
+repair also left two nets with wires to the old pins. The flow library
+routes after every in-session extraction and routes again every net whose
+pins changed (commit 0ad0b44, design review R25 and R26); trial R14d showed
+the fix on R14b's fourth round, and R17 is the same chain by make from a
+clean checkout.
+
+## Open items and weaknesses
+
+None of these is a miss against a target of the specification; each is
+written down with its reason.
+
+- The grid ECO's hold slack, +0.024 ns against +0.02 ns, leaves little margin
+  for the chip's own clocking.
+- A repair round on the grid database can stop with RSZ-0074 (no complete
+  global route for one fanout net near a swapped gate) when it must rebuffer
+  that path (design review R27). R17's rounds had no violation there and did
+  not meet it; its cause is not found. Loaded for an ECO, 126 nets of the
+  frozen database and 129 of the grid's lack a global route to one pin,
+  so their estimates in a repair round are short; their routed wires are
+  whole (sign-off routing and LVS).
+- Every ECO round reroutes the same 36 nets whose short jogs at macro and
+  port pins the router can not read back (DRT-1010), and incremental global
+  routing writes congestion files with binary names into the working folder
+  (`git clean` removes them).
+- Two registers at the foot of the gap between the lower left banks hang on
+  a leaf 416 um away; the clock sink stage moves their clock pins to a near
+  leaf (design review R23).
+- The earlier ECO stages (`eco.tcl`, `slew.tcl`) do not route the trunk nets
+  whole, which a partial mend can leave open (design review R24); the clock
+  sink stage and the grid ECO do, and sign-off's routing, LVS and parasitics
+  checks pass on both databases.
+- One of thirty mutants and one of twenty control mutants survive the
+  bench, above the bars, and no test is written for them. Bench traces of
+  every output port on copies of the RTL with each mutant made by hand,
+  against the clean RTL, showed why. With `bist_read_pending` of the right
+  grid store stuck at 1, the read data register loads in every cycle, but
+  the kit's SRAM model changes its output only on a read, and every read
+  already loads that register, so no port changes (11 bench runs and a
+  probe of ring reads during frames, BIST and resets). With the frame
+  height's request inverted in the clk copy, a new height takes effect about
+  two cycles sooner, inside the 9 ring cycles after byte 7 that the
+  interface document leaves order free (section 8.2), and a pair can differ only when it
+  forms while `ring_rst_n` is asserted and the grids count as lost, where
+  the specification requires neither outcome. That last case is a gap in
+  the specification: it does not say how soon after a reset the lost grids
+  stop new frames.
+- The testbenches share one file of clock, reset and TAP drivers, but each
+  still carries its own port map of the block.
+- The clock tree before routing was last measured in run R09; R17 did not
+  run `make check-clock-stage`.
 
 ## Tools
 
