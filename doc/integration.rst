@@ -207,7 +207,7 @@ release 1.0's sign-off IR analysis of the grid ECO's database in run R17,
 summed by ``scripts/ir_taps.py`` over the grid segments that leave each
 tap's pin). The frozen database's figures differ by at most 3 mA a tap, and
 its largest is 31.4 mA (VSS, south middle). The chip's trunk to each tap
-must carry 1.25 times the larger, at most 39 mA. TopMetal2 allows 16 mA
+must carry 1.25 times the larger, at most 39.3 mA. TopMetal2 allows 16 mA
 per um of width and a TopVia2 cut about 8 mA, so each trunk must be at least
 3 um wide where it lands and join the strap through at least 5 cuts. Trunks
 as wide as the 8 um straps, with 4 x 4 cuts at each point, are recommended.

@@ -6,16 +6,17 @@ Run R17 is release 1.0: a clone of commit 5da2513 with an empty build
 folder, ``make -j2 signoff THREADS=8``, then ``signoff run --release`` on
 each configuration, all in that clone. Make started at 22:35 and rebuilt
 the frozen database to GDS in 2 h 39 min, then ran the frozen sign-off and
-own checks beside the grid ECO's chain (1 h 47 min for rounds 9_1 to 9_8 and the GDS), the grid
-sign-off, its own checks, and the views of the grid database with
-``make views-check``.
+own checks beside the grid ECO's chain (1 h 47 min for rounds 9_1 to 9_8
+and the GDS), the grid sign-off, its own checks, and the views of the grid
+database with ``make views-check``.
 
 What ran, and what did not
 ==========================
 
 * ``make -j2 signoff THREADS=8``: every stage, both ``signoff run
   --record`` runs and every own check of both configurations, and the
-  views and ``views-check``. Make ended without an error at 03:46, 5 h 11 min after it started.
+  views and ``views-check``. Make ended without an error at 03:46, 5 h
+  11 min after it started.
 * ``signoff run signoff/maltase_rect.toml -D build=build/maltase_rect
   --release --out build/release_full``, started once the frozen record run
   had ended, and ``signoff run signoff/maltase_rect_grid.toml -D
@@ -35,11 +36,12 @@ Rebuilt layouts
 
 The frozen chain gave R15's layout: ``4_cts.odb`` and ``5_route.odb`` are
 byte for byte R15's, and the DEF of round 6_1, ``final.def`` and
-``final.v`` are identical to R15's, although the databases of the ECO
-rounds differ in their bytes (the other rounds were not compared). So the flow library's change since R15
-(commit 0ad0b44) left the frozen chain as its logs had indicated. The
-grid chain gave R14b's rounds 9_1 and 9_4 (same DEF) and its final database as trial R14d made it (same ``final.def`` and
-``final.v``); rounds 9_2, 9_3 and 9_5 to 9_7 were not compared one by one.
+``final.v`` are identical to R15's, although the 6_1 database differs from
+R15's in its bytes (the other rounds were not compared). So the flow
+library's change since R15 (commit 0ad0b44) left the frozen chain as its
+logs had indicated. The grid chain gave R14b's rounds 9_1 and 9_4 (same
+DEF) and R14d's final database (same ``final.def`` and ``final.v``); rounds
+9_2, 9_3 and 9_5 to 9_7 were not compared one by one.
 
 Sign-off
 ========
@@ -167,5 +169,5 @@ Left over
 =========
 
 Incremental global routing left eight congestion files with binary names
-in the clone's working folder (design review R25 and the README's open
+in the clone's working folder (listed among the README's open
 items).
