@@ -198,7 +198,7 @@ proc balance_clock_root {clock root_net reference corner buffer} {
     $buffer_inst setLocation $x $y
     $buffer_inst setPlacementStatus PLACED
     global_connect
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $::report_dir/clock_balance_root_congestion.rpt
     estimate_parasitics -global_routing
     incr count
     set previous $arrival
@@ -661,7 +661,7 @@ proc balance_clock_groups {clock corner buffer} {
       }
     }
     global_connect
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $::report_dir/clock_balance_groups_congestion.rpt
     estimate_parasitics -global_routing
     if {[llength $added] == 0} {
       puts [format "clock: groups balanced to %.3f ns" $target]

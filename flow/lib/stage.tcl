@@ -227,7 +227,9 @@ proc eco_detailed_route {report} {
     foreach net [lsort -unique $nets] {
       odb::dbWire_destroy [$net getWire]
     }
-    global_route -end_incremental
+    # Named here, since without a name the incremental route writes its
+    # congestion report to a binary-named file in the working folder
+    global_route -end_incremental -congestion_report_file [file rootname $report]_jogs_congestion.rpt
     puts "eco: [llength $nets] nets with unreadable jogs routed again"
   }
   flow_fail "detailed route still stopped after $attempt attempts"
