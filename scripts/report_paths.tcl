@@ -1,0 +1,508 @@
+# ============================================================================
+# report_paths.tcl    Worst timing paths for the hand-off record
+# ============================================================================
+
+# Exit status 1 on any error or empty section, so that a report that could
+# not be written never reads as done
+proc paths_fail {message} {
+  puts "report_paths: $message"
+  puts "PATH REPORTS FAIL"
+  exit 1
+}
+
+set script [file normalize [info script]]
+
+if {[catch {
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/maltase_rect/final.odb"}]
+set out      [expr {[info exists ::env(OUT)] ? $::env(OUT) : "[file dirname $database]/paths"}]
+set ::env(DATABASE) $database
+set ::env(OUT)      $out
+if {![info exists ::env(BUILD)]} {
+  set ::env(BUILD) [file dirname $database]
+}
+if {![info exists ::env(THREADS)]} {
+  set ::env(THREADS) 4
+}
+
+set modes {func scan_shift scan_capture}
+set corner_checks(slow) {setup hold}
+set corner_checks(fast) {hold}
+
+# Reports by mode, check and corner
+set path_reports {
+  {func         setup slow}
+  {func         hold  fast}
+  {scan_shift   hold  fast}
+  {scan_capture hold  fast}
+}
+set endpoint_reports {}
+foreach mode $modes {
+  lappend endpoint_reports [list $mode setup slow] [list $mode hold fast]
+}
+
+proc path_file {mode check corner} {
+  return $::out/${check}_${mode}_$corner.rpt
+}
+
+proc endpoint_file {mode check corner} {
+  return $::out/endpoints_${mode}_${check}_$corner.rpt
+}
+
+proc read_text {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+set expected {}
+foreach entry $path_reports {
+  lappend expected [path_file {*}$entry]
+}
+foreach entry $endpoint_reports {
+  lappend expected [endpoint_file {*}$entry]
+}
+
+# Reports of an earlier run go first, so that none of them outlives a
+# failed one
+if {![info exists ::env(REPORT_PATHS_MODE)]} {
+  foreach file [concat $expected [list $out/summary.rpt]] {
+    file delete $file
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+if {![file exists $database]} {
+  paths_fail "database $database not found"
+}
+
+# PARASITICS=estimate times a database that has no SPEF yet from its
+# placement. It is for trying the script and never stands in the record.
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "spef"}]
+if {$parasitics ni {spef estimate}} {
+  paths_fail "PARASITICS is spef or estimate, not $parasitics"
+}
+if {$parasitics eq "spef"} {
+  set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $database].spef"}]
+  if {![file exists $spef]} {
+    paths_fail "SPEF $spef not found"
+  }
+  set ::env(SPEF) $spef
+  set parasitics_note "parasitics  $spef"
+} else {
+  set parasitics_note "parasitics  estimated from the placement, not for sign-off"
+}
+
+set ::env(FLOW_SDC) constraints/func.sdc
+source flow/maltase_rect/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+
+# The constraints hold scan_enable as sign-off reads them, and port delays
+# count from the mean arrival of the built trees
+set ::scan_enable_free 0
+set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# One session a mode and corner
+# ----------------------------------------------------------------------------
+
+# With both corners loaded, fast-corner figures were seen mixed into the
+# slow ones, so each mode and corner is timed in a session of its own and
+# this one only collects the results.
+if {![info exists ::env(REPORT_PATHS_MODE)]} {
+  file mkdir $out
+  puts "timing paths of $database"
+  puts $parasitics_note
+  set misses {}
+  set results {}
+  foreach mode $modes {
+    foreach corner $corners {
+      set log $report_dir/paths_${mode}_$corner.log
+      set ::env(REPORT_PATHS_MODE)   $mode
+      set ::env(REPORT_PATHS_CORNER) $corner
+      set status [catch {exec [info nameofexecutable] -no_init -exit -threads $::env(THREADS) $script >& $log}]
+      set lines [split [read_text $log] \n]
+      set found [lsearch -all -inline -regexp $lines "^result $mode \\S+ $corner "]
+      if {$status || [llength $found] != [llength $corner_checks($corner)]} {
+        set reasons [lsearch -all -inline -regexp $lines {^report_paths: |^FLOW FAIL|^\[ERROR|^Error|^Signal \d+ received}]
+        set reasons [lmap reason $reasons {string map {"report_paths: " ""} $reason}]
+        lappend misses "$mode at the $corner corner failed ([join $reasons {; }]), see $log"
+        continue
+      }
+      lappend results {*}$found
+      puts "$mode $corner: done"
+    }
+  }
+
+  # Every expected report, with its sections
+  foreach file $expected {
+    if {![file exists $file] || [file size $file] == 0} {
+      lappend misses "[file tail $file] is missing or empty"
+      continue
+    }
+    set text [read_text $file]
+    if {[string match */endpoints_* $file]} {
+      if {![regexp -line {^\s*1\s+-?\d+\.\d+\s} $text]} {
+        lappend misses "[file tail $file] lists no endpoint"
+      }
+    } elseif {![regexp {Startpoint: } $text] || ![regexp {slack \((VIOLATED|MET)\)} $text] || ![regexp -line {^largest delays\s+\S} $text]} {
+      lappend misses "[file tail $file] lacks the path or its summary"
+    }
+  }
+
+  # Summary
+  set lines {}
+  lappend lines "Timing paths of $database"
+  lappend lines $parasitics_note
+  lappend lines "constraints constraints/MODE.sdc, each mode and corner timed in a session of its own"
+  lappend lines "Times in ns, with the constraints' derates as timed."
+  lappend lines ""
+  lappend lines [format "%-13s %-6s %-6s %9s %10s %8s   %s" Mode Check Corner Worst TNS Failing "Worst endpoint"]
+  foreach mode $modes {
+    foreach corner $corners {
+      foreach check $corner_checks($corner) {
+        set line [lsearch -inline -regexp $results "^result $mode $check $corner "]
+        if {$line eq ""} {
+          lappend lines [format "%-13s %-6s %-6s %9s" $mode $check $corner "no result"]
+          continue
+        }
+        lassign $line - - - - worst tns failing endpoint
+        lappend lines [format "%-13s %-6s %-6s %9.3f %10.3f %8d   %s" $mode $check $corner $worst $tns $failing $endpoint]
+      }
+    }
+  }
+  foreach entry $path_reports {
+    set file [path_file {*}$entry]
+    if {![file exists $file]} continue
+    set text [split [read_text $file] \n]
+    set start [lsearch -regexp $text {^Summary}]
+    if {$start < 0} continue
+    lassign $entry mode check corner
+    set block [lrange $text $start+2 end]
+    while {[lindex $block end] eq ""} {
+      set block [lrange $block 0 end-1]
+    }
+    lappend lines "" "Worst $check path, $mode, $corner corner ([file tail $file])"
+    lappend lines {*}$block
+  }
+  lappend lines ""
+  if {[llength $misses] > 0} {
+    lappend lines {*}$misses "PATH REPORTS FAIL"
+  } else {
+    if {$parasitics eq "estimate"} {
+      lappend lines "Parasitics estimated from the placement: not for sign-off."
+    }
+    lappend lines "PATH REPORTS DONE"
+  }
+  set channel [open $out/summary.rpt w]
+  puts $channel [join $lines \n]
+  close $channel
+
+  puts [join [lrange $lines 5 end] \n]
+  exit [expr {[llength $misses] > 0}]
+}
+
+set mode    $::env(REPORT_PATHS_MODE)
+set corner  $::env(REPORT_PATHS_CORNER)
+set corners [list $corner]
+set ::env(FLOW_SDC) constraints/$mode.sdc
+
+# ----------------------------------------------------------------------------
+# Database, parasitics and constraints
+# ----------------------------------------------------------------------------
+
+read_views
+read_db $database
+
+# The SPEF is read before the constraints, so that the port delays' mean
+# arrivals come from the routed tree, and again after them: once the SDC has
+# asked for an arrival, the timer keeps each net's reduced model, which the
+# SDC's set_load does not reach.
+if {$parasitics eq "spef"} {
+  if {[catch {tee -quiet -variable spef_log [list read_spef $spef]} message]} {
+    paths_fail "read_spef stopped on $spef: [string trim $spef_log] ($message)"
+  }
+  set misses [regexp -all -inline -line {^.*not found.*$} $spef_log]
+  if {[llength $misses] > 0} {
+    set count [expr {[regexp {message limit} $spef_log] ? "[llength $misses] or more" : [llength $misses]}]
+    paths_fail "$count names of $spef not found in $database, first: [lindex $misses 0]"
+  }
+}
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Checks as sign-off times them
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# Parasitics of every driver with a load, or the estimate. The tree's dummy
+# loads (clkload*) leave their outputs open, and the SPEF has no net for them.
+if {$parasitics eq "spef"} {
+  read_spef $spef
+  tee -quiet -variable annotation_log {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found \d+ unannotated drivers} $annotation_log]
+      || ![regexp {Found \d+ partially unannotated drivers} $annotation_log]} {
+    paths_fail "no parasitic annotation count after reading $spef:\n$annotation_log"
+  }
+  set block [ord::get_db_block]
+  set missing {}
+  foreach {- name} [regexp -all -inline -line {^\s+(\S+)\s*$} $annotation_log] {
+    set terminal [$block findITerm $name]
+    if {$terminal eq "NULL"} {
+      set terminal [$block findBTerm $name]
+    }
+    set net [expr {$terminal eq "NULL" ? "NULL" : [$terminal getNet]}]
+    if {$terminal eq "NULL" || ($net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing] > 0} {
+    paths_fail "$spef leaves [llength $missing] loaded drivers without parasitics or with part of them, first [lindex $missing 0]"
+  }
+} else {
+  set_parasitics
+  estimate_parasitics -placement
+  puts "parasitics estimated from the placement: these reports are not for sign-off"
+}
+
+# ----------------------------------------------------------------------------
+# Path summary
+# ----------------------------------------------------------------------------
+
+# Delay and time columns and the pin of each pin line of a report
+proc pin_lines {lines} {
+  set found {}
+  foreach line $lines {
+    if {[regexp {(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[v^]\s+(\S+)\s+\(} $line -> delay time pin]} {
+      lappend found [list $pin $time $delay]
+    }
+  }
+  return $found
+}
+
+# Time and clock of the edge that opens a section of a report, empty if the
+# section shows no clock
+proc clock_edge {lines} {
+  foreach line $lines {
+    if {[regexp {(-?\d+\.\d+)\s+clock (\S+) \((?:rise|fall) edge\)} $line -> time clock]} {
+      return [list $time $clock]
+    }
+  }
+  return {}
+}
+
+proc instance_of {pin_name} {
+  return [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+}
+
+# Clock arrivals at both ends, logic depth and the largest cell delays of
+# one reported path. The pins and arrivals come from the timer; the clock
+# pins and their times from the report text, so that both agree.
+proc path_summary {path_end text} {
+  set lines   [split $text \n]
+  set split   [lsearch -regexp $lines {data arrival time\s*$}]
+  set launch  [lrange $lines 0 [expr {$split - 1}]]
+  set capture [lrange $lines [expr {$split + 1}] end]
+
+  set points {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    lappend points [list [get_full_name $pin] [get_property $point arrival] $pin]
+  }
+  lassign [lindex $points 0] first_name first_arrival first_pin
+  lassign [lindex $points end] last_name last_arrival
+
+  # Launch clock pin, the line before the startpoint's output. A latch that
+  # is given time shows its data pin there instead.
+  set launch_pin  ""
+  set launch_time ""
+  set launch_pins [pin_lines $launch]
+  set index [lsearch -exact -index 0 $launch_pins $first_name]
+  if {$index > 0 && ![$first_pin is_top_level_port]} {
+    lassign [lindex $launch_pins [expr {$index - 1}]] pin_name pin_time
+    set pin [[$first_pin instance] find_pin [string range $pin_name [expr {[string last / $pin_name] + 1}] end]]
+    if {[instance_of $pin_name] eq [instance_of $first_name] && $pin ne "NULL" && [sta::is_clock $pin]} {
+      set launch_pin   $pin_name
+      set launch_time  $pin_time
+      set launch_delay [lindex $launch_pins $index 2]
+    }
+  }
+  lassign [clock_edge $launch] launch_edge launch_clock
+  if {[$first_pin is_top_level_port]} {
+    set launch_text [format "none, input port %s with data at %.3f" $first_name $first_arrival]
+  } elseif {$launch_pin eq ""} {
+    set launch_text "no clock pin before the startpoint in the report"
+  } elseif {$launch_edge eq ""} {
+    set launch_text "at $launch_pin, latency ignored by the path's bound"
+  } else {
+    set launch_text [format "%s %.3f at %s" $launch_clock [expr {$launch_time - $launch_edge}] $launch_pin]
+  }
+
+  # Capture clock pin, the last pin of the required time's section
+  lassign [clock_edge $capture] capture_edge capture_clock
+  set capture_pins [pin_lines $capture]
+  if {$capture_edge eq "" || [llength $capture_pins] == 0} {
+    set capture_text "none, bounded by set_max_delay"
+  } else {
+    lassign [lindex $capture_pins end] pin_name pin_time
+    set capture_text [format "%s %.3f at %s" $capture_clock [expr {$pin_time - $capture_edge}] $pin_name]
+    if {[$path_end is_output_delay]} {
+      append capture_text ", the output delay's reference"
+    }
+  }
+
+  # Cell arcs of the data path
+  set arcs {}
+  set cell_total 0.0
+  set buffers 0
+  if {$launch_time ne ""} {
+    set instance [$first_pin instance]
+    lappend arcs [list $launch_delay [get_full_name $instance] [get_name [$instance cell]] "clock to output"]
+    set cell_total $launch_delay
+  }
+  set depth 0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] from_name from_arrival
+    lassign [lindex $points $i] to_name to_arrival to_pin
+    if {[$to_pin is_top_level_port] || ![$to_pin is_driver] || [instance_of $from_name] ne [instance_of $to_name]} {
+      continue
+    }
+    set delay [expr {$to_arrival - $from_arrival}]
+    set instance [$to_pin instance]
+    set cell [$instance liberty_cell]
+    lappend arcs [list $delay [get_full_name $instance] [get_name [$instance cell]] ""]
+    set cell_total [expr {$cell_total + $delay}]
+    incr depth
+    if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+      incr buffers
+    }
+  }
+  set path_start [expr {$launch_time ne "" ? $launch_time : $first_arrival}]
+  set data_total [expr {$last_arrival - $path_start}]
+
+  set role [$path_end check_role]
+  if {[$path_end is_path_delay]} {
+    append role " under set_max_delay or set_min_delay"
+  }
+  set summary {}
+  lappend summary "Summary, times in ns"
+  lappend summary "--------------------"
+  lappend summary [format "%-16s %s, slack %.3f" check $role [get_property $path_end slack]]
+  lappend summary [format "%-16s %s" startpoint $first_name]
+  lappend summary [format "%-16s %s" endpoint $last_name]
+  lappend summary [format "%-16s %s" "launch clock" $launch_text]
+  lappend summary [format "%-16s %s" "capture clock" $capture_text]
+  set arcs_text [expr {$depth == 1 ? "cell arc" : "cell arcs"}]
+  lappend summary [format "%-16s %d %s after the launch, %d of them buffers, delay cells or inverters" "logic depth" $depth $arcs_text $buffers]
+  set wire_total [expr {max(0.0, $data_total - $cell_total)}]
+  lappend summary [format "%-16s %.3f, %.3f in cells and %.3f in wires" "data path" $data_total $cell_total $wire_total]
+  set rank 0
+  foreach arc [lrange [lsort -real -decreasing -index 0 $arcs] 0 2] {
+    lassign $arc delay instance master note
+    set label [expr {$rank == 0 ? "largest delays" : ""}]
+    set line [format "%-16s %d. %.3f  %s (%s)" $label [incr rank] $delay $instance $master]
+    if {$note ne ""} {
+      append line ", $note"
+    }
+    lappend summary $line
+  }
+  if {$rank == 0} {
+    lappend summary [format "%-16s none, the path has no cell arc" "largest delays"]
+  }
+  return [join $summary \n]
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# The worst path end of each endpoint, worst first. Ten per path group
+# cover the ten worst overall.
+proc worst_ends {min_max} {
+  set ends {}
+  set seen {}
+  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    if {$endpoint in $seen} continue
+    lappend seen $endpoint
+    lappend ends $path_end
+  }
+  return $ends
+}
+
+proc report_header {channel title} {
+  global database parasitics_note mode corner
+  puts $channel "$title, mode $mode, $corner corner"
+  puts $channel "database    $database"
+  puts $channel $parasitics_note
+  puts $channel "constraints constraints/$mode.sdc"
+  puts $channel ""
+}
+
+foreach check $corner_checks($corner) {
+  set min_max [expr {$check eq "setup" ? "max" : "min"}]
+
+  # A later search frees the path ends found before it, so the slack totals
+  # come first
+  lassign [corner_slack $corner $check] worst tns
+  set failing [sta::endpoint_violation_count $min_max]
+  set ends [worst_ends $min_max]
+  if {[llength $ends] == 0} {
+    paths_fail "no $check paths in $mode at the $corner corner"
+  }
+  set worst_end [lindex $ends 0]
+  if {abs([get_property $worst_end slack] - $worst) > 0.0005} {
+    paths_fail [format "the worst %s path found (%.3f) is not the worst slack (%.3f) in %s at the %s corner" \
+      $check [get_property $worst_end slack] $worst $mode $corner]
+  }
+
+  if {[list $mode $check $corner] in [lmap entry $path_reports {list {*}$entry}]} {
+    set options {-format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3}
+    sta::parse_report_path_options report_paths options full 0
+    tee -quiet -variable path_text [list sta::report_path_ends [list $worst_end]]
+    if {![regexp {slack \((VIOLATED|MET)\)} $path_text]} {
+      paths_fail "the worst $check path in $mode at the $corner corner gave no report"
+    }
+    set channel [open [path_file $mode $check $corner] w]
+    report_header $channel "Worst $check path"
+    puts $channel [string trim $path_text \n]
+    puts $channel ""
+    puts $channel [path_summary $worst_end $path_text]
+    close $channel
+  }
+
+  if {[list $mode $check $corner] in [lmap entry $endpoint_reports {list {*}$entry}]} {
+    set channel [open [endpoint_file $mode $check $corner] w]
+    report_header $channel "Ten worst $check endpoints"
+    puts $channel [format "%4s %9s %9s %9s  %-10s %-18s %s" Rank Slack Arrival Required Check Clock Endpoint]
+    set rank 0
+    foreach path_end [lrange $ends 0 9] {
+      set clock [get_property $path_end endpoint_clock]
+      puts $channel [format "%4d %9.3f %9.3f %9.3f  %-10s %-18s %s" [incr rank] \
+        [get_property $path_end slack] \
+        [sta::time_sta_ui [$path_end data_arrival_time]] \
+        [sta::time_sta_ui [$path_end data_required_time]] \
+        [$path_end check_role] \
+        [expr {$clock eq "" || $clock eq "NULL" ? "-" : [get_name $clock]}] \
+        [get_full_name [get_property $path_end endpoint]]]
+    }
+    close $channel
+  }
+
+  puts [format "result %s %s %s %.3f %.3f %d %s" $mode $check $corner $worst $tns $failing \
+    [get_full_name [get_property $worst_end endpoint]]]
+}
+
+} message]} {
+  paths_fail "error: $message"
+}
