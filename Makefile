@@ -32,6 +32,8 @@ SETTINGS := THREADS=$(THREADS) SCAN=$(SCAN) FLOW_SDC=$(FLOW_SDC) WEIGHT_BITS=$(W
 
 .PHONY: all ci synth floorplan place cts route eco finish views views-check signoff signoff-frozen release early ci-flow \
         grid-eco check-clock-tree-grid signoff-grid check-ir-rails-grid check-scan-shift-grid check-bist-grid \
+        spares signoff-spare check-ir-rails-spare check-clock-tree-spare check-scan-shift-spare check-bist-spare \
+        report-paths metal-eco \
         check-floorplan check-scan-shift check-bist check-clock-tree check-clock-stage check-four-state \
         check-latency picture clean-layout FORCE
 
@@ -214,11 +216,91 @@ signoff-grid: $(GRID_BUILD)/final.gds
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Spare cells and decap
+# ----------------------------------------------------------------------------
+
+# Spare groups and decap in the free sites of the grid ECO's final database,
+# in a build folder of its own; no cell of that database moves
+SPARE_BUILD := $(BUILD)_spare
+SPARE_RUN    = BUILD=$(SPARE_BUILD) NETLIST=$(BUILD)/synth.v
+
+$(eval $(call stamp,spares,$(GRID_BUILD)/final.odb $(COMMON) $(FLOW)/spares.tcl $(FLOW)/spares_settings.tcl $(FLOW)/finish.tcl scripts/stream_gds.py))
+
+spares: $(SPARE_BUILD)/final.gds
+
+$(SPARE_BUILD)/final.gds: $(STAMP)/spares
+	$(call run_openroad,10_1_spares,$(FLOW)/spares.tcl,$(SPARE_RUN) SPARE_IN=$(GRID_BUILD)/final.odb SPARE_OUT=10_1_spares)
+	$(call run_openroad,10_2_spare_finish,$(FLOW)/finish.tcl,$(SPARE_RUN) FINISH_IN=10_1_spares)
+	@$(KLAYOUT) -zz -rd def_file=$(SPARE_BUILD)/final.def -rd gds_file=$@.tmp.gds \
+	  -r scripts/stream_gds.py > $(LOG)/10_3_spare_gds.log 2>&1 \
+	  || { tail -n 25 $(LOG)/10_3_spare_gds.log; exit 1; }
+	@mv $@.tmp.gds $@
+
+$(SPARE_BUILD)/final.odb $(SPARE_BUILD)/final.def $(SPARE_BUILD)/final.v: $(SPARE_BUILD)/final.gds
+
+# The spare stage's own checks: each rail's drop against the grid ECO's
+# goal, the clk tree at both corners, the scan shift and BIST simulations on
+# its netlist, and the path excerpts of the record
+SPARE_CHECKS := check-ir-rails-spare check-clock-tree-spare check-scan-shift-spare check-bist-spare report-paths
+
+check-ir-rails-spare:
+	scripts/ir_rails.py build/signoff_spare/ir --max-mv VDD=$(GRID_IR_MV) --max-mv VSS=$(GRID_IR_MV)
+
+check-clock-tree-spare: $(SPARE_BUILD)/final.gds
+	$(call run_openroad,check_clock_tree_spare,scripts/check_clock_tree.tcl,BUILD=$(SPARE_BUILD) DATABASE=$(SPARE_BUILD)/final.odb)
+	@tail -n 4 $(LOG)/check_clock_tree_spare.log
+
+# The spare flops stand outside the chains, so the frozen build's chain
+# report still describes every chain
+check-scan-shift-spare: $(SPARE_BUILD)/final.gds
+	SCAN_SHIFT_DIR=$(SPARE_BUILD)/scan_shift SCAN_CHAINS=$(BUILD)/scan_chains.txt \
+	  scripts/check_scan_shift.sh $(SPARE_BUILD)/final.v
+
+check-bist-spare: $(SPARE_BUILD)/final.gds
+	BIST_DIR=$(SPARE_BUILD)/bist scripts/check_bist.sh $(SPARE_BUILD)/final.v
+
+# Worst paths and endpoints of the database handed on, for the record
+report-paths: $(SPARE_BUILD)/final.gds
+	$(call run_openroad,report_paths,scripts/report_paths.tcl,BUILD=$(SPARE_BUILD) DATABASE=$(SPARE_BUILD)/final.odb SPEF=$(SPARE_BUILD)/final.spef OUT=$(SPARE_BUILD)/paths)
+	@tail -n 1 $(LOG)/report_paths.log
+
+signoff-spare: $(SPARE_BUILD)/final.gds
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN)_spare.toml -D build=$(SPARE_BUILD) -D grid=$(GRID_BUILD) -D frozen=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff_spare || status=1; \
+	$(MAKE) -k $(SPARE_CHECKS) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO rehearsal
+# ----------------------------------------------------------------------------
+
+# One buffer replaced by a spare inverter pair on a copy of the spare
+# stage's database, in metal alone; not handed on and not part of CI
+METAL_BUILD := $(BUILD)_metal_eco
+METAL_RUN    = BUILD=$(METAL_BUILD) NETLIST=$(BUILD)/synth.v
+
+$(eval $(call stamp,metal_eco,$(SPARE_BUILD)/final.odb $(COMMON) $(FLOW)/metal_eco.tcl scripts/splice_def.py scripts/stream_gds.py))
+
+$(METAL_BUILD)/final.gds: $(STAMP)/metal_eco
+	$(call run_openroad,11_1_metal_edit,$(FLOW)/metal_eco.tcl,$(METAL_RUN) METAL_STEP=edit METAL_IN=$(SPARE_BUILD)/final.odb)
+	$(call run_openroad,11_2_metal_route,$(FLOW)/metal_eco.tcl,$(METAL_RUN) METAL_STEP=route)
+	@scripts/splice_def.py $(METAL_BUILD)/11_1_edit.def $(METAL_BUILD)/11_2_route.def \
+	  $(METAL_BUILD)/11_changed_nets.txt $(METAL_BUILD)/final.def
+	$(call run_openroad,11_3_metal_finish,$(FLOW)/metal_eco.tcl,$(METAL_RUN) METAL_STEP=finish)
+	@$(KLAYOUT) -zz -rd def_file=$(METAL_BUILD)/final.def -rd gds_file=$@.tmp.gds \
+	  -r scripts/stream_gds.py > $(LOG)/11_4_metal_gds.log 2>&1 \
+	  || { tail -n 25 $(LOG)/11_4_metal_gds.log; exit 1; }
+	@mv $@.tmp.gds $@
+
+metal-eco: $(METAL_BUILD)/final.gds
+	$(SIGNOFF) run signoff/$(DESIGN)_metal_eco.toml -D build=$(METAL_BUILD) -D spare=$(SPARE_BUILD) -D frozen=$(BUILD) --out build/signoff_metal_eco
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The views are those of the grid ECO's final database, the one handed on
-VIEW_BUILD   ?= $(GRID_BUILD)
+# The views are those of the spare stage's final database, the one handed on
+VIEW_BUILD   ?= $(SPARE_BUILD)
 VIEWS        := $(VIEW_BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func scan_shift scan_capture
@@ -273,7 +355,7 @@ early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff_early
 
 # The project's own checks that sign-off leaves to it
-OWN_CHECKS ?= check-floorplan check-scan-shift check-bist check-clock-tree check-four-state check-latency
+OWN_CHECKS ?= check-floorplan check-scan-shift check-bist check-clock-tree check-clock-stage check-four-state check-latency
 
 check-scan-shift: $(BUILD)/final.gds
 	SCAN_SHIFT_DIR=$(BUILD)/scan_shift scripts/check_scan_shift.sh $(BUILD)/final.v
@@ -288,7 +370,7 @@ check-clock-tree: $(BUILD)/final.gds
 # The clk tree at a stage before routing, on a global route
 TREE_STAGE ?= 4_cts
 
-check-clock-stage:
+check-clock-stage: $(BUILD)/$(TREE_STAGE).odb
 	$(call run_openroad,check_clock_$(TREE_STAGE),scripts/check_clock_tree.tcl,DATABASE=$(BUILD)/$(TREE_STAGE).odb)
 	@tail -n 4 $(LOG)/check_clock_$(TREE_STAGE).log
 
@@ -298,9 +380,9 @@ check-four-state:
 check-latency:
 	scripts/check_latency.sh
 
-# Both configurations: the frozen database and the grid ECO's, each judged
-# by the command and by its own checks, then the views of the grid ECO's
-# database read back. Every part runs even after one fails, so the run lists
+# Every configuration: the frozen database, the grid ECO's and the spare
+# stage's, each judged by the command and by its own checks, then the views
+# of the spare stage's database read back. Every part runs even after one fails, so the run lists
 # all misses; with make -j2 the two configurations run side by side. Each
 # run records its figures in runs/signoff.csv, which is committed.
 SIGNOFF_FLAGS ?= --record
@@ -312,15 +394,16 @@ signoff-frozen: $(BUILD)/final.gds
 	exit $$status
 
 signoff: $(BUILD)/final.gds
-	$(MAKE) -k signoff-frozen signoff-grid views-check
+	$(MAKE) -k signoff-frozen signoff-grid signoff-spare views-check
 
 # The release bars, in runs of their own after make signoff has recorded
 # both configurations: nothing may be open, and the command compares each
 # figure with the record (it refuses --release and --record in one run)
-release: $(GRID_BUILD)/final.gds
+release: $(SPARE_BUILD)/final.gds
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --release --out build/release_full || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_grid.toml -D build=$(GRID_BUILD) -D frozen=$(BUILD) --release --out build/release_grid || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_spare.toml -D build=$(SPARE_BUILD) -D grid=$(GRID_BUILD) -D frozen=$(BUILD) --release --out build/release_spare || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -21,7 +21,7 @@ the source position. Both eyes run in lockstep on one output raster, so one
 issue controller serves both and one output aligner drives the matcher link.
 A byte-wide register ring on its own clock sets the frame height, loads the
 grids and reads status. Memory BIST and an IEEE 1149.1 test access port run the
-SRAM tests, and every register is on a scan chain.
+SRAM tests, and every functional register is on a scan chain.
 
 A full frame pair of 800 rows takes 1,024,000 cycles plus at most 12,800
 cycles of fill, which supports 90 frames/s. Ports, protocols and registers are
@@ -757,6 +757,70 @@ between the former domains holds and every port register lies near the mean
 arrival to which the port budgets are referred. The ``tck`` and ``ring_clk``
 trees are delayed at their roots to the mean arrival of the ``clk`` tree.
 
+9.6 Spare cells and decap
+-------------------------
+
+The block carries spare groups for fixes in metal alone. Each group contains
+the 14 cells below, enough for at least a two-flop synchronizer and a
+four-input function with an enable.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Count
+     - Inputs tied to
+   * - ``sg13g2_dfrbp_1`` (flip-flop, asynchronous reset)
+     - 2
+     - Low tie (data, clock, reset)
+   * - ``sg13g2_inv_1``
+     - 2
+     - Low tie
+   * - ``sg13g2_buf_2``
+     - 1
+     - Low tie
+   * - ``sg13g2_mux2_1``
+     - 1
+     - Low tie
+   * - ``sg13g2_nand2_1``
+     - 2
+     - High tie
+   * - ``sg13g2_nor2_1``
+     - 2
+     - High tie
+   * - ``sg13g2_a21o_1`` (AND-OR)
+     - 1
+     - High tie
+   * - ``sg13g2_xor2_1``
+     - 1
+     - High tie
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - None
+
+Every input is tied to one of the group's own tie cells and every output is
+open. The flip-flops sit in reset on a stopped clock, so they join no clock
+tree, and they are on no scan chain. The cells and tie nets are named
+``spare_gNNN_*``, fixed in place and marked dont_touch.
+
+The group centres lie on a square lattice of 250 um over both legs and the
+corner square, offset by half a pitch from the die's south-west corner. A
+centre closer than 30 um to a macro, 20 um to the die edge or the notch, or
+25 um to a wire or buffer of the ``clk`` trunk, or inside the mouths of the
+130 um gap between the lower left banks, moves by up to 37.5 um or is left
+out. Each cell takes the free site nearest its centre, within 30 um. At this
+pitch the spares come to about 2% of the instances, where a 150 um lattice
+would need some 6%.
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill the free sites
+within 10 um of every buffer and tap of the ``clk`` trunk, of every clock gate
+and of every clock buffer in the hot areas of the virus IR maps, in the cell's
+own row and the rows above and below. They go in before the stage's detailed
+routing. A site that lies within Metal1 spacing of a routed signal wire or via
+keeps its filler, because that wire is not routed again. The decap cells are
+named ``decap_NNNNN``, fixed in place and marked dont_touch.
+
 10 Power grid and IR drop
 =========================
 
@@ -838,13 +902,14 @@ Metal5 tracks.
 11.1 Scan
 ---------
 
-Every register is a scan flop on one of eight chains (``scan_in[7:0]`` to
+Every functional register is a scan flop on one of eight chains (``scan_in[7:0]`` to
 ``scan_out[7:0]``), shifted by ``tck`` at 20 MHz. The chains are balanced in
 length. A lockup latch is placed wherever a chain passes from one former clock
 domain to another, because the three trees are only balanced to 0.5 ns. The
 scan outputs are gated with ``test_mode`` so that they are constant in
 ``func``. The SRAMs are not scanned, and every functional and BIST memory
-enable is held low while ``scan_enable`` is high.
+enable is held low while ``scan_enable`` is high. The spare flip-flops of
+section 9.6 are on no chain.
 
 11.2 Clock gates
 ----------------

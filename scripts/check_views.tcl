@@ -125,9 +125,37 @@ if {$mode eq "func"} {
 
 read_view "$mode sdc" [list read_sdc $view_dir/${design_name}_$mode.sdc]
 read_view "$mode setup" {
-  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \
-              -loops -generated_clocks
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
 }
+
+# The spare flip-flops' clock pins are tied low by design; every other
+# unclocked register pin is a miss
+tee -variable unclocked_log {check_setup -verbose -no_clock}
+set spare_pins 0
+foreach line [split $unclocked_log \n] {
+  if {[regexp -nocase {^\s*\[?(warning|error)} $line] || ![regexp {^\s+(\S+)/(\S+)$} $line match inst_name pin_name]} {
+    continue
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set tied 0
+  if {$inst ne "NULL" && [string match spare_g*_dfrbp_* $inst_name] && $pin_name eq "CLK"} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+        set tied 1
+      }
+    }
+  }
+  if {$tied} {
+    incr spare_pins
+  } else {
+    miss "$mode setup: unclocked $inst_name/$pin_name"
+  }
+}
+if {[regexp {There (?:is|are) (\d+) unclocked} $unclocked_log match count] && $count != $spare_pins} {
+  miss "$mode setup: $count unclocked register pins, $spare_pins of them spare clock pins tied low"
+}
+puts "$mode setup: $spare_pins spare flip-flop clock pins tied low"
 puts "$mode sdc: [llength [all_clocks]] clocks"
 
 # Slack with the views' parasitics at the slow corner, for the log only
