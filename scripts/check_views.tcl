@@ -88,6 +88,44 @@ set ports [lsort [lmap bterm [[ord::get_db_block] getBTerms] {
 }]]
 puts "netlist: [llength [[ord::get_db_block] getInsts]] instances, [llength $ports] signal ports"
 
+# Spare groups, where the build placed them: every cell of the stage's group
+# report, each input on its own group's tie net
+set groups_report $build_dir/reports/10_1_spares_groups.txt
+if {[file exists $groups_report]} {
+  set channel [open $groups_report]
+  gets $channel
+  set expected 0
+  set groups 0
+  while {[gets $channel line] >= 0} {
+    set group [lindex $line 0]
+    incr groups
+    foreach master [lrange $line 8 end] {
+      incr expected
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match ${group}_* [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ni [list ${group}_low ${group}_high]} {
+          miss "netlist: spare input [$inst getName]/[[$iterm getMTerm] getName] not on ${group}'s tie nets"
+        }
+      }
+    }
+  }
+  close $channel
+  set found [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] spare_g*]]
+  if {$found != $expected || $groups == 0} {
+    miss "netlist: $found spare cells, the group report lists $expected in $groups groups"
+  } else {
+    puts "netlist: $found spare cells in $groups groups, inputs on their own tie nets"
+  }
+} elseif {[llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] spare_g*]] > 0} {
+  miss "netlist: spare cells but no group report in $build_dir"
+} else {
+  puts "netlist: no spare group report in $build_dir and no spare cell"
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
