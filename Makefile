@@ -33,7 +33,7 @@ SETTINGS := THREADS=$(THREADS) SCAN=$(SCAN) FLOW_SDC=$(FLOW_SDC) WEIGHT_BITS=$(W
 .PHONY: all ci synth floorplan place cts route eco finish views views-check signoff signoff-frozen release early ci-flow \
         grid-eco check-clock-tree-grid signoff-grid check-ir-rails-grid check-scan-shift-grid check-bist-grid \
         spares signoff-spare check-ir-rails-spare check-clock-tree-spare check-scan-shift-spare check-bist-spare \
-        report-paths metal-eco \
+        report-paths metal-eco check-worktree \
         check-floorplan check-scan-shift check-bist check-clock-tree check-clock-stage check-four-state \
         check-latency picture clean-layout FORCE
 
@@ -57,9 +57,11 @@ endef
 define run_openroad
 	@mkdir -p $(LOG)
 	@echo "[$(1)] $(2)"
+	@touch $(LOG)/$(1).start
 	@$(3) /usr/bin/time -f "%e s, %M kB" -o $(LOG)/$(1).time \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) $(2) > $(LOG)/$(1).log 2>&1 \
 	  || { tail -n 25 $(LOG)/$(1).log; echo "[$(1)] failed, see $(LOG)/$(1).log"; exit 1; }
+	@scripts/move_strays.sh $(LOG)/$(1).start $(LOG)/$(1).stray
 	@echo "[$(1)] done in $$(cat $(LOG)/$(1).time)"
 endef
 
@@ -394,7 +396,16 @@ signoff-frozen: $(BUILD)/final.gds
 	exit $$status
 
 signoff: $(BUILD)/final.gds
-	$(MAKE) -k signoff-frozen signoff-grid signoff-spare views-check
+	status=0; \
+	$(MAKE) -k signoff-frozen signoff-grid signoff-spare views-check || status=1; \
+	$(MAKE) check-worktree || status=1; \
+	exit $$status
+
+# No file that the runs wrote may stand untracked in the working tree
+check-worktree:
+	@untracked=$$(git status --porcelain --untracked-files=all | grep '^??' || true); \
+	if [ -n "$$untracked" ]; then echo "check-worktree: untracked files:"; echo "$$untracked" | head -20; exit 1; fi; \
+	echo "check-worktree: no untracked file"
 
 # The release bars, in runs of their own after make signoff has recorded
 # both configurations: nothing may be open, and the command compares each
