@@ -28,8 +28,8 @@ gds   = "$build/final.gds"
 [frozen]
 start  = "$grid/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
-except = ["spare_*", "decap_*"]
-reason = "the spare groups (inputs tied, outputs open) and the decap cells are new cells that no function reaches"
+except = ["spare_*"]
+reason = "the spare groups are new cells with tied inputs and open outputs that no function reaches, and the clock tree check counts their flip-flops as added registers"
 
 # ----------------------------------------------------------------------------
 # Goals
