@@ -304,14 +304,16 @@ foreach net [$block getNets] {
   }
 }
 set metal1_by_row [dict create]
-foreach box [net_shapes $signal_nets {Metal1}] {
-  lassign $box x0 y0 x1 y1
-  set first [expr {($y0 - $spacing - $row_base) / $row_height - 1}]
-  set last  [expr {($y1 + $spacing - $row_base) / $row_height + 1}]
-  for {set index $first} {$index <= $last} {incr index} {
-    set y [expr {$row_base + $index * $row_height}]
-    if {$y + $row_height + $spacing > $y0 && $y - $spacing < $y1} {
-      dict lappend metal1_by_row $y [list [expr {$x0 - $spacing}] [expr {$x1 + $spacing}]]
+foreach net $signal_nets {
+  foreach box [net_shapes [list $net] {Metal1}] {
+    lassign $box x0 y0 x1 y1
+    set first [expr {($y0 - $spacing - $row_base) / $row_height - 1}]
+    set last  [expr {($y1 + $spacing - $row_base) / $row_height + 1}]
+    for {set index $first} {$index <= $last} {incr index} {
+      set y [expr {$row_base + $index * $row_height}]
+      if {$y + $row_height + $spacing > $y0 && $y - $spacing < $y1} {
+        dict lappend metal1_by_row $y [list [expr {$x0 - $spacing}] [expr {$x1 + $spacing}] [$net getName]]
+      }
     }
   }
 }
@@ -327,7 +329,7 @@ set clear $free
 dict for {y intervals} $metal1_by_row {
   if {![dict exists $clear $y]} continue
   foreach interval $intervals {
-    take_span clear $y {*}$interval
+    take_span clear $y {*}[lrange $interval 0 1]
   }
 }
 set pitch [um $spare_pitch]
@@ -470,7 +472,7 @@ foreach inst [$block getInsts] {
 set decap_reach_dbu [um $decap_reach]
 set decap_masters [lmap name $decap_cells {[ord::get_db] findMaster $name}]
 set decap_lines {}
-set skipped_lines {}
+set skipped [dict create]
 set decap_count 0
 foreach target $targets {
   lassign $target inst kind
@@ -485,23 +487,22 @@ foreach target $targets {
       set end [expr {min($span_x1, $window_x1)}]
       while {$x < $end} {
         set fitted 0
+        set clash ""
         foreach master $decap_masters {
           set width [$master getWidth]
           if {$x + $width > $end} continue
-          set cell_box [list [expr {$x - $spacing}] [expr {$x + $width + $spacing}]]
+          set cell_x0 [expr {$x - $spacing}]
+          set cell_x1 [expr {$x + $width + $spacing}]
           set clash ""
           if {[dict exists $metal1_by_row $y]} {
             foreach metal [dict get $metal1_by_row $y] {
-              if {[lindex $metal 0] < [lindex $cell_box 1] && [lindex $metal 1] > [lindex $cell_box 0]} {
-                set clash $metal
+              if {[lindex $metal 0] < $cell_x1 && [lindex $metal 1] > $cell_x0} {
+                set clash [lindex $metal 2]
                 break
               }
             }
           }
-          if {$clash ne ""} {
-            lappend skipped_lines [format "%9.2f %9.2f %-14s %-6s %s" [to_um $x] [to_um $y] [$master getName] $kind [$inst getName]]
-            continue
-          }
+          if {$clash ne ""} continue
           set decap [odb::dbInst_create $block $master [format "%s_%05d" $decap_prefix $decap_count]]
           place_in_row $decap free $y $x $orient
           lappend decap_lines [format "%-20s %-14s %9.2f %9.2f %-6s %s" [$decap getName] [$master getName] [to_um $x] [to_um $y] $kind [$inst getName]]
@@ -511,15 +512,40 @@ foreach target $targets {
           break
         }
         if {!$fitted} {
+          if {$clash ne "" && ![dict exists $skipped "$y $x"]} {
+            dict set skipped "$y $x" [list $site $kind [$inst getName] $clash]
+          }
           set x [expr {$x + $site}]
         }
       }
     }
   }
 }
+
+# Sites left to filler, merged into stretches along each row
+set skipped_lines {}
+set stretch {}
+foreach key [lsort -command {apply {{a b} {
+  set order [expr {[lindex $a 0] - [lindex $b 0]}]
+  expr {$order != 0 ? $order : [lindex $a 1] - [lindex $b 1]}
+}}} [dict keys $skipped]] {
+  lassign $key y x
+  lassign [dict get $skipped $key] site kind target net
+  if {$stretch ne "" && [lindex $stretch 0] == $y && [lindex $stretch 2] == $x} {
+    lset stretch 2 [expr {$x + $site}]
+    continue
+  }
+  if {$stretch ne ""} {
+    lappend skipped_lines [format "%9.2f %9.2f %9.2f %-6s %-48s %s" [to_um [lindex $stretch 1]] [to_um [lindex $stretch 2]] [to_um [lindex $stretch 0]] {*}[lrange $stretch 3 end]]
+  }
+  set stretch [list $y $x [expr {$x + $site}] $kind $target $net]
+}
+if {$stretch ne ""} {
+  lappend skipped_lines [format "%9.2f %9.2f %9.2f %-6s %-48s %s" [to_um [lindex $stretch 1]] [to_um [lindex $stretch 2]] [to_um [lindex $stretch 0]] {*}[lrange $stretch 3 end]]
+}
 write_table $report_dir/${spare_out}_decap.txt [format "%-20s %-14s %9s %9s %-6s %s" instance master x_um y_um kind beside] $decap_lines
-write_table $report_dir/${spare_out}_decap_skipped.txt [format "%9s %9s %-14s %-6s %s" x_um y_um master kind beside] $skipped_lines
-puts "spares: $decap_count decap cells beside [llength $targets] targets, [llength $skipped_lines] sites left to filler for routed Metal1"
+write_table $report_dir/${spare_out}_decap_skipped.txt [format "%9s %9s %9s %-6s %-48s %s" x0_um x1_um y_um kind beside metal1_of] $skipped_lines
+puts "spares: $decap_count decap cells beside [llength $targets] targets; [dict size $skipped] sites in [llength $skipped_lines] stretches left to filler for routed Metal1"
 
 # ----------------------------------------------------------------------------
 # Route
