@@ -1,12 +1,19 @@
 #!/usr/bin/env python3
 # ============================================================================
-# spare_table.py    Table of spare groups for the integration notes
+# spare_table.py    Spare group and decap tables for the integration notes
 # ============================================================================
 
+import os
+import re
+import subprocess
 import sys
+from collections import Counter
 from pathlib import Path
 
-COLUMNS = ["group", "x_um", "y_um", "x0_um", "y0_um", "x1_um", "y1_um", "cells", "masters"]
+GROUP_HEADER = ["group", "x_um", "y_um", "x0_um", "y0_um", "x1_um", "y1_um", "cells", "masters"]
+DECAP_HEADER = ["instance", "master", "x_um", "y_um", "kind", "beside"]
+SKIPPED_HEADER = ["x0_um", "x1_um", "y_um", "kind", "beside", "metal1_of"]
+KINDS = {"trunk": "Buffers and taps of the clk trunk", "gate": "Clock gates", "hot": "Clock buffers in the hot areas"}
 
 
 def fail(message):
@@ -14,52 +21,99 @@ def fail(message):
     sys.exit(2)
 
 
-def read_groups(path):
+def read_table(path, header, minimum_fields):
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
-    if not lines or lines[0].split()[:8] != COLUMNS[:8] or lines[0].split()[-1] != "masters":
-        fail(f"{path} has no group table header")
-    groups = []
+    if not lines or lines[0].split() != header:
+        fail(f"{path} has no table header {' '.join(header)}")
+    rows = []
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split()
-        try:
-            name = fields[0]
-            numbers = [float(value) for value in fields[1:7]]
-            count = int(fields[7])
-            masters = fields[8:]
-        except (IndexError, ValueError):
+        if len(fields) < minimum_fields:
             fail(f"{path} line {number} unreadable: {line!r}")
-        if count != len(masters) or not name.startswith("spare_g"):
-            fail(f"{path} line {number} unreadable: {line!r}")
-        groups.append((name, numbers, count, masters))
-    if not groups:
-        fail(f"{path} lists no group")
-    return groups
+        rows.append(fields)
+    return rows
+
+
+def liberty_figures(path, cells):
+    """Area (um2) and leakage (pW) of each cell in a Liberty file."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    if not re.search(r"leakage_power_unit\s*:\s*\"?1pW", text):
+        fail(f"{path} does not give leakage in pW")
+    figures = {}
+    for cell in cells:
+        match = re.search(r"cell\s*\(\s*\"?%s\"?\s*\)\s*\{(.*?)(?=\n\s*cell\s*\(|\Z)" % re.escape(cell), text, re.S)
+        if not match:
+            fail(f"{path} has no cell {cell}")
+        area = re.search(r"\barea\s*:\s*([0-9.]+)", match.group(1))
+        leakage = re.search(r"cell_leakage_power\s*:\s*([0-9.]+)", match.group(1))
+        if not area or not leakage:
+            fail(f"{path} gives no area or leakage for {cell}")
+        figures[cell] = (float(area.group(1)), float(leakage.group(1)))
+    return figures
+
+
+def decap_capacitance():
+    """Capacitance in fF of each decap cell, from scripts/decap_cap.sh."""
+    script = Path(__file__).with_name("decap_cap.sh")
+    result = subprocess.run([str(script)], capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"decap_cap.sh failed: {result.stderr.strip() or result.stdout.strip()}")
+    capacitance = {}
+    for line in result.stdout.splitlines():
+        fields = line.split()
+        if fields and fields[0].startswith("sg13g2_decap_"):
+            capacitance[fields[0]] = float(fields[2])
+    if not capacitance:
+        fail("decap_cap.sh printed no capacitance")
+    return capacitance
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: spare_table.py GROUPS_REPORT RUN OUTPUT.rst")
-    groups_path, run, output = sys.argv[1:]
-    groups = read_groups(groups_path)
-    contents = sorted({" ".join(sorted(masters)) for _, _, _, masters in groups})
-    total = sum(count for _, _, count, _ in groups)
+    if len(sys.argv) != 6:
+        fail("usage: spare_table.py GROUPS DECAP SKIPPED RUN OUTPUT.rst")
+    groups_path, decap_path, skipped_path, run, output = sys.argv[1:]
+    groups = read_table(groups_path, GROUP_HEADER, 9)
+    decaps = read_table(decap_path, DECAP_HEADER, 6)
+    skipped = read_table(skipped_path, SKIPPED_HEADER, 6)
+    if not groups or not decaps:
+        fail("no spare group or no decap cell listed")
+
+    for fields in groups:
+        if int(fields[7]) != len(fields[8:]) or not fields[0].startswith("spare_g"):
+            fail(f"group line unreadable: {' '.join(fields)}")
+    contents = {" ".join(sorted(fields[8:])) for fields in groups}
+    if len(contents) != 1:
+        fail("the groups differ in content")
+    members = Counter(sorted(groups[0][8:]))
+    spare_cells = sum(int(fields[7]) for fields in groups)
+
+    liberty = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+    decap_masters = sorted({fields[1] for fields in decaps})
+    spare_masters = sorted("sg13g2_" + name for name in members)
+    figures = liberty_figures(liberty, decap_masters + spare_masters)
+    capacitance = decap_capacitance()
+
+    spare_area = sum(count * figures["sg13g2_" + name][0] for name, count in members.items()) * len(groups)
+    spare_leakage = sum(count * figures["sg13g2_" + name][1] for name, count in members.items()) * len(groups)
+
     lines = [
-        ".. Generated by scripts/spare_table.py from the spare stage's group",
-        f".. report of run {run}; do not edit by hand.",
+        ".. Generated by scripts/spare_table.py from the spare stage's reports of",
+        f".. run {run}; do not edit by hand.",
         "",
-        f"The spare stage of run {run} placed {len(groups)} groups of "
-        f"{total // len(groups) if len(contents) == 1 else 'varying'} cells, {total} cells in all.",
-        "Each group holds the following masters: "
-        + ("; ".join(contents) if len(contents) > 1 else contents[0].replace(" ", ", ")) + ".",
-        "The centre is the lattice point that the group was placed around, and",
-        "the box encloses its cells.",
+        f"The spare stage of run {run} placed {len(groups)} spare groups of {spare_cells // len(groups)} cells,",
+        f"{spare_cells} cells and {spare_area:,.0f} um2 in all, with {spare_leakage / 1e6:.3f} uW of",
+        "leakage at the typical corner. The centre is the lattice point that the group",
+        "was placed around, and the box encloses its cells.",
         "",
         ".. list-table:: Spare groups",
         "   :header-rows: 1",
-        "   :widths: 16 12 12 30 10",
+        "   :widths: 20 14 14 40 12",
         "",
         "   * - Group",
         "     - Centre x (um)",
@@ -67,16 +121,91 @@ def main():
         "     - Cell box (um)",
         "     - Cells",
     ]
-    for name, (x, y, x0, y0, x1, y1), count, _ in groups:
+    for fields in groups:
+        x, y, x0, y0, x1, y1 = (float(value) for value in fields[1:7])
         lines += [
-            f"   * - ``{name}``",
+            f"   * - ``{fields[0]}``",
             f"     - {x:.1f}",
             f"     - {y:.1f}",
             f"     - {x0:.1f}, {y0:.1f} to {x1:.1f}, {y1:.1f}",
-            f"     - {count}",
+            f"     - {fields[7]}",
         ]
+
+    counts = Counter(fields[1] for fields in decaps)
+    by_kind = Counter((fields[4], fields[1]) for fields in decaps)
+    total_area = sum(counts[master] * figures[master][0] for master in counts)
+    total_capacitance = sum(counts[master] * capacitance[master] for master in counts)
+    total_leakage = sum(counts[master] * figures[master][1] for master in counts)
+    lines += [
+        "",
+        f"The same run placed {sum(counts.values())} decap cells, listed below by master. Area and",
+        "leakage are the kit's typical Liberty figures. The Liberty gives no",
+        "capacitance, so the capacitance is that of the kit's transistor netlist",
+        "with its typical models at 1.2 V (``scripts/decap_cap.sh``), which leaves",
+        "out the well junction and the wiring.",
+        "",
+        ".. list-table:: Decap cells",
+        "   :header-rows: 1",
+        "   :widths: 24 12 16 16 16 16",
+        "",
+        "   * - Master",
+        "     - Cells",
+        "     - Area (um2)",
+        "     - Capacitance (pF)",
+        "     - Leakage (uW)",
+        "     - Per cell (fF)",
+    ]
+    for master in sorted(counts):
+        lines += [
+            f"   * - ``{master}``",
+            f"     - {counts[master]}",
+            f"     - {counts[master] * figures[master][0]:,.1f}",
+            f"     - {counts[master] * capacitance[master] / 1000:.2f}",
+            f"     - {counts[master] * figures[master][1] / 1e6:.3f}",
+            f"     - {capacitance[master]:.2f}",
+        ]
+    lines += [
+        "   * - Total",
+        f"     - {sum(counts.values())}",
+        f"     - {total_area:,.1f}",
+        f"     - {total_capacitance / 1000:.2f}",
+        f"     - {total_leakage / 1e6:.3f}",
+        "     -",
+        "",
+        "The decap cells stand beside the targets below.",
+        "",
+        ".. list-table:: Decap by target",
+        "   :header-rows: 1",
+        "   :widths: 40 20 20 20",
+        "",
+        "   * - Beside",
+        "     - Cells",
+        "     - Sites left to filler",
+        "     - Stretches",
+    ]
+    skipped_sites = Counter()
+    skipped_stretches = Counter()
+    for fields in skipped:
+        width = float(fields[1]) - float(fields[0])
+        skipped_sites[fields[3]] += round(width / 0.48)
+        skipped_stretches[fields[3]] += 1
+    for kind, label in KINDS.items():
+        cells = sum(count for (target, _), count in by_kind.items() if target == kind)
+        lines += [
+            f"   * - {label}",
+            f"     - {cells}",
+            f"     - {skipped_sites[kind]}",
+            f"     - {skipped_stretches[kind]}",
+        ]
+    nets = len({fields[5] for fields in skipped})
+    lines += [
+        "",
+        f"A site within reach of routed Metal1 keeps its filler: {sum(skipped_sites.values())} sites of 0.48 um in",
+        f"{len(skipped)} stretches, next to the Metal1 of {nets} signal nets. The run record lists",
+        "each stretch with its row, its target and the net.",
+    ]
     Path(output).write_text("\n".join(lines) + "\n")
-    print(f"spare_table: {len(groups)} groups, {total} cells, written to {output}")
+    print(f"spare_table: {len(groups)} groups, {sum(counts.values())} decap cells, written to {output}")
 
 
 if __name__ == "__main__":
