@@ -21,10 +21,11 @@ gds   = "$build/final.gds"
 # Frozen database
 # ----------------------------------------------------------------------------
 
-# One buffer gives way to a spare inverter pair: only wires and vias change,
-# on the layers listed
+# One buffer gives way to a spare inverter pair. The check holds the masks
+# that layers names unchanged, so it lists every mask above Metal3; the
+# patch may change only Metal1 to Metal3, Via1 and Via2.
 [frozen]
 start  = "$spare/final.odb"
 keep   = ["base_layers", "logic", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a metal-only change: one buffer's output is opened and a spare inverter pair takes its place"
