@@ -10,7 +10,8 @@ concrete cases through it: area and pins against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below was shown with a failing case, and the plan was
 then fixed. Findings R13 to R17 come from a second pass over the fixed plan,
-and R18 to R24 from a reading of the first full sign-off runs.
+R18 to R24 from a reading of the first full sign-off runs, and R25 to R31
+from the grid ECO, spare stage and metal-only trials.
 The table gives each failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification (Maltase-RECT specification).
@@ -290,6 +291,43 @@ specification (Maltase-RECT specification).
        whose extraction stays in the session, the routed swap left setup
        at +0.092 ns, round 9_7 repaired nothing and the stop was not met.
      - Grid ECO round 9_7 of trial R14c; not met in R14d.
+   * - R28
+     - The spare stage's first form routed only the tie nets. Decap stands
+       beside the trunk's buffers, and 19 trunk nets came out open, with 43
+       Metal2 to Metal4 minimum-area violations on them (trial on run R18's
+       5_route), as where R24 found the router mending part of a trunk net.
+     - serious
+     - Fixed: the spare stage routes the trunk nets whole with the tie nets.
+     - Sign-off routing on the second trial (6 of 6 items pass).
+   * - R29
+     - In the metal-only rehearsal, the router routed the four changed nets
+       and also 40 others, the whole ``clk`` trunk among them, and changed
+       Metal1 to Metal5 for one buffer.
+     - serious
+     - Fixed: the routing session reads the edited DEF, holds every other
+       signal net as special wiring and routes the changed nets on Metal2
+       and Metal3; a script splices them into the DEF. A buffer is chosen
+       whose nets lie on Metal3 and below.
+     - The rehearsal's own comparison of every net's wiring and the
+       sign-off frozen check (trial on the frozen final database: 4 nets,
+       Metal1 to Metal3, Via1 and Via2).
+   * - R30
+     - The frozen check compares the layers that ``[frozen] layers`` lists,
+       so listing the masks that a patch changes fails it.
+     - moderate
+     - The metal ECO configuration lists the masks held unchanged (Via3 and
+       up); the record names the changed ones.
+     - Sign-off frozen, 14 of 14 items on the trial.
+   * - R31
+     - Naming the congestion report in every ``global_route -end_incremental``
+       did not stop binary-named files in the working folder: OpenROAD's
+       repair writes them from its own incremental routes.
+     - minor
+     - The Makefile moves every new untracked file of an OpenROAD stage
+       into that stage's log folder, and ``make signoff`` ends with
+       ``make check-worktree``. The files' source in the tool is not
+       removed.
+     - ``make check-worktree`` in the release build.
 
 2 Budgets found sound
 =====================

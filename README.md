@@ -236,14 +236,18 @@ the flow through placement with the floorplan check, and
 `N passed, N failed`.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
-`finish` (GDS), `views` (LEF abstract, Liberty per corner, SPEF, SDC per mode,
-netlist), `views-check` (reads every view back), `check-clock-stage
-TREE_STAGE=4_cts` (the clk tree before routing, on a global route),
-`picture`, `grid-eco` and `signoff-grid`, and `make signoff`, which rebuilds
-the level to GDS and runs the full sign-off of both configurations with
-`--record` and the project's own checks; `make release` then applies the
-release bars to both in runs of their own (the command refuses `--record`
-and `--release` in one run).
+`finish` (GDS), `grid-eco` and `signoff-grid`, `spares` and `signoff-spare`,
+`views` (LEF abstract, Liberty per corner, SPEF, SDC per mode, netlist, from
+the spare stage's database), `views-check` (reads every view back),
+`check-clock-stage TREE_STAGE=4_cts` (the clk tree before routing, on a
+global route), `report-paths` (path excerpts of the database handed on),
+`picture`, and `metal-eco` (the metal-only rehearsal and its sign-off,
+outside CI). `make signoff` rebuilds every configuration to GDS, runs the
+full sign-off of each with `--record` and the project's own checks, builds
+and reads back the views, and ends by checking that no untracked file
+stands in the working tree (`make check-worktree`); `make release` then
+applies the release bars to each in runs of their own (the command refuses
+`--record` and `--release` in one run).
 Each stage saves a database in `build/maltase_rect/` and reruns only when the
 content of its inputs changes. `THREADS` pins the thread count (default 8),
 so runs repeat exactly; it is part of every stage's inputs, so a make run at
@@ -280,6 +284,10 @@ to fail once on a bad input.
 | Every hand-off view read back | `scripts/check_views.tcl` (`make views-check`) | truncated copies of each view, and R08's views (28 misses) |
 | Static drop of each rail | `scripts/ir_rails.py` | truncated, empty and mismatched voltage files, and R08 against a 9.3 mV bar |
 | Model self-check | `model/test_rect_model.py` | a wrong weight table (`--bad-weights`) |
+| Spare cells in the hand-off netlist, each input on its group's tie nets | `scripts/check_views.tcl` | a netlist copy with one spare XOR removed (601 of 602 cells) |
+| Only the changed nets rewired, no cell changed, in the metal-only rehearsal | `flow/maltase_rect/metal_eco.tcl` (last session) | a DEF copy with one routing point of another net moved by one site |
+| Worst paths and endpoints of the database handed on | `scripts/report_paths.tcl` (`make report-paths`) | a missing database or SPEF, a SPEF with foreign names, and a SPEF cut to one net |
+| No untracked file in the working tree after `make signoff` | `make check-worktree` | an untracked file in the repository's root |
 
 The BIST check reads the kit's SRAM models, which ignore `A_DLY` and
 `B_DLY`, so a monitor on every macro checks that both are tied high and counts
