@@ -427,3 +427,41 @@ and an SDC is not compared with the mode's source constraints, so an SDC that
 lost only its last lines (derates, load limits) would pass. The timing models
 carry VDD and VSS as plain input pins, not as power pins, and no model of the
 scan modes is written.
+
+8 Spare cells and decap
+=======================
+
+The database handed on carries spare groups for fixes in metal alone and
+decap beside its busiest clock cells. Both were placed by the spare stage
+(``make spares``) in free sites of the grid ECO's final database, so that no
+cell of that database moved. The content of a group, the lattice and the
+decap rules are given in the specification's section on spare cells and
+decap. The groups are marked on the layout below (``runs/r18_spares.png``).
+
+.. image:: ../runs/r18_spares.png
+   :width: 100%
+
+Every spare input is tied to its group's own tie cells
+(``spare_gNNN_low`` and ``spare_gNNN_high``) and every output is open. The
+flip-flops sit in reset on a stopped clock and are on no scan chain. Spare
+and decap cells are fixed in place and dont_touch. A fix uses a group by
+opening the tie connection of the inputs it needs and routing the new nets.
+The metal-only procedure that the block was rehearsed with is given in
+section 8.1.
+
+.. include:: spare_groups.rst
+
+8.1 Metal-only change
+---------------------
+
+A change in metal alone is made in three OpenROAD sessions
+(``flow/maltase_rect/metal_eco.tcl``, run by ``make metal-eco`` on a copy of
+the database handed on). The first rewires the netlist on the database,
+removes the wiring of the changed nets and writes a DEF. The second reads
+that DEF, holds the wiring of every other signal net as special wiring and
+routes the changed nets alone, on Metal2 and Metal3. The third reads the DEF
+into which ``scripts/splice_def.py`` has copied the routed nets, checks that
+no other net's wiring and no cell differ from the start, and writes the
+database, the netlist and the GDS. The router moves neighbouring wires and
+the ``clk`` trunk when they are plain wiring, which is why the other nets are
+held as special wiring.

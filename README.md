@@ -19,12 +19,33 @@ receivers. `runs/r12_clock.png` shows the routed clock nets, and
 `runs/r17_ir_vss.png` and `runs/r17_ir_vdd.png` the static drop at the
 virus load.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the tag `release-1.0`. Its RTL, constraints, flow, sign-off
-configurations and own checks are those of commit 5da2513; the commits after
-it change only this README, the run records and pictures, the integration
-notes and the design review.
+Only the main branch is kept, so each release is named by its commits: the
+commit that the release run built, and the commit whose records document
+it.
+
+| Release | Database handed on | Commit built | Commit documented | Run | Record |
+|---|---|---|---|---|---|
+| 1.0 | grid ECO (`build/maltase_rect_grid`) | 5da2513 | c74cc21 | R17 | `runs/r17_release.rst` |
+| 1.1 | spare stage (`build/maltase_rect_spare`) | in progress (run R18) | | R18 | |
+
+Release 1.0 is rebuilt from its commit in a clean clone with an empty build
+folder: `git checkout 5da2513`, then `make -j2 signoff THREADS=8` and
+`make release`. At that commit `make signoff` covers the frozen and grid
+configurations, and the views come from the grid ECO's database.
+
+Release 1.1 adds the spare stage (spare groups and decap on the grid ECO's
+final database), a metal-only ECO rehearsal on a copy of it, a sign-off
+configuration for each, one included file of modes, crossings and power
+shared by every configuration, path excerpts of the database handed on and
+a check that the runs leave no untracked file. Its run, R18, is not
+complete at this commit: the frozen database has passed with `--record`
+(29 checks) and `--release` (30 checks, record 26 of 26 equal), and the
+grid ECO's, the spare stage's and the rehearsal's sign-off runs are under
+way.
+
+## Release 1.0
 
 Run R17 built it from a clean checkout: a clone of commit 5da2513 with an
 empty build folder, where `make -j2 signoff THREADS=8` rebuilt both
