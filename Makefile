@@ -295,7 +295,7 @@ $(METAL_BUILD)/final.gds: $(STAMP)/metal_eco
 	@mv $@.tmp.gds $@
 
 metal-eco: $(METAL_BUILD)/final.gds
-	$(SIGNOFF) run signoff/$(DESIGN)_metal_eco.toml -D build=$(METAL_BUILD) -D spare=$(SPARE_BUILD) -D frozen=$(BUILD) --out build/signoff_metal_eco
+	$(SIGNOFF) run signoff/$(DESIGN)_metal_eco.toml -D build=$(METAL_BUILD) -D spare=$(SPARE_BUILD) -D frozen=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff_metal_eco
 
 # ----------------------------------------------------------------------------
 # Hand-off views
