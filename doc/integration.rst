@@ -125,11 +125,10 @@ static and may change only while all three resets are asserted.
 The ``clk`` tree's root buffer stands at the ``clk`` pin, and its insertion
 delay and skew, measured as the specification defines them over every
 register and macro clock pin, are given below for the database handed on,
-the grid ECO's final database of release 1.0 (run R17, built by make from a
-clean checkout of commit 5da2513). The ``ring_clk`` and ``tck`` trees'
-insertion delays are in the timing models (section 7.2).
+the spare stage's final database of release 1.1 (run R18). The ``ring_clk``
+and ``tck`` trees' insertion delays are in the timing models (section 7.2).
 
-.. list-table:: clk tree of release 1.0
+.. list-table:: clk tree of release 1.1
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -138,13 +137,13 @@ insertion delays are in the timing models (section 7.2).
      - Insertion delay (ns)
      - Skew (ns)
    * - Slow (1.08 V, 125 C)
-     - 1.880
-     - 2.433
-     - 0.437
+     - 1.887
+     - 2.446
+     - 0.443
    * - Fast (1.32 V, -40 C)
-     - 0.862
-     - 1.117
-     - 0.202
+     - 0.869
+     - 1.130
+     - 0.207
 
 After ``rst_n`` or ``ring_rst_n`` the grids count as lost. Software must write
 both grids and clear STATUS.grid_lost before frames start (interface document,
@@ -203,9 +202,9 @@ analysis feeds the grid only at these points.
      - East end
 
 Each tap carries the current below at the virus run's power (139 mW,
-release 1.0's sign-off IR analysis of the grid ECO's database in run R17,
-summed by ``scripts/ir_taps.py`` over the grid segments that leave each
-tap's pin). The frozen database's figures differ by at most 3 mA a tap, and
+the sign-off IR analysis of the database handed on in run R18, summed by
+``scripts/ir_taps.py`` over the grid segments that leave each tap's pin;
+every figure equals that of the grid ECO's database in runs R17 and R18). The frozen database's figures differ by at most 3 mA a tap, and
 its largest is 31.4 mA (VSS, south middle). The chip's trunk to each tap
 must carry 1.25 times the larger, at most 39.3 mA. TopMetal2 allows 16 mA
 per um of width and a TopVia2 cut about 8 mA, so each trunk must be at least
@@ -244,14 +243,15 @@ as wide as the 8 um straps, with 4 x 4 cuts at each point, are recommended.
 The block holds its static drop from the taps to every cell and SRAM pin within
 2% (24 mV) at 1.25 times its power-virus load. The chip's drop from its pads to
 the taps adds to this and must be budgeted at chip level. At the virus
-run's power the worst drop of the database handed on is 8.38 mV (0.698%) on
-VSS at (2689, 427) um and 7.76 mV (0.646%) on VDD at (2569, 809) um, both in
-the south leg east of the straps that the grid ECO added (release 1.0, run
-R17). The frozen database, before the grid ECO, dropped 11.59 mV (0.966%) on
+run's power the worst drop of the database handed on is 8.37 mV (0.697%) on
+VSS at (2567, 775) um and 7.79 mV (0.649%) on VDD at (2568, 808) um, both in
+the south leg east of the straps that the grid ECO added (release 1.1, run
+R18; the grid ECO's database dropped 8.38 and 7.76 mV). The frozen database, before the grid ECO, dropped 11.59 mV (0.966%) on
 VSS and 9.98 mV (0.832%) on VDD in the west leg's channel at about (1260,
 1500) um, north-west of the inside corner. The IR maps of both, on one
-colour scale, come with the hand-off (``runs/r17_ir_vss.png`` and
-``runs/r17_ir_vdd.png`` for the grid ECO, ``runs/r13b_ir_vss.png`` and
+colour scale, come with the hand-off (``runs/r18_ir_vss.png`` and
+``runs/r18_ir_vdd.png`` for the database handed on, ``runs/r17_ir_vss.png``
+and ``runs/r17_ir_vdd.png`` for the grid ECO, ``runs/r13b_ir_vss.png`` and
 ``runs/r13b_ir_vdd.png`` for the frozen database, in the repository).
 
 5 Register ring
@@ -289,9 +289,10 @@ mode ``scan_out`` is 0.
 The Makefile builds every view from the grid ECO's final database
 (``build/maltase_rect_grid``, the database handed on) with the installed
 tools and the PDK (``make views``; ``VIEW_BUILD`` names another build). The
-views of release 1.0 (run R17, a clean checkout of commit 5da2513) pass
-``make views-check`` in all three modes, and so did the frozen database's
-views of run R15. Each timing model and each mode's
+views of release 1.1 (run R18) pass ``make views-check`` in all three modes,
+as did those of release 1.0 (run R17, the grid ECO's database) and the
+frozen database's views of run R15. The netlist holds the spare groups with
+their tie cells, and the decap cells, which have no ports. Each timing model and each mode's
 constraints are written in an OpenROAD session of their own, so that no
 corner or mode reaches another. The views are listed below.
 
@@ -465,3 +466,26 @@ no other net's wiring and no cell differ from the start, and writes the
 database, the netlist and the GDS. The router moves neighbouring wires and
 the ``clk`` trunk when they are plain wiring, which is why the other nets are
 held as special wiring.
+
+The rehearsal of release 1.1 (run R18) replaced one data buffer by a spare
+inverter pair. The figures are listed below.
+
+.. list-table:: Metal-only rehearsal
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Run R18
+   * - Buffer
+     - ``wire3064`` (``sg13g2_buf_4``), output opened, driving
+       ``u_line_left.g_bank[2]`` ``A_ADDR[5]``
+   * - Spare pair
+     - ``spare_g034_inv_1_0`` and ``spare_g034_inv_1_1``, 24.7 um away
+   * - Nets routed
+     - ``net3065``, ``net3064``, ``eco_wire3064_pair`` and ``spare_g034_low``
+   * - Masks changed
+     - Metal1, Via1, Metal2, Via2 and Metal3
+   * - Slack through the changed path (flow extraction)
+     - Setup 7.069 to 6.576 ns, hold 0.526 to 0.681 ns
+   * - Time
+     - 9.0 min in the three sessions

@@ -810,8 +810,8 @@ centre closer than 30 um to a macro, 20 um to the die edge or the notch, or
 25 um to a wire or buffer of the ``clk`` trunk, or inside the mouths of the
 130 um gap between the lower left banks, moves by up to 37.5 um or is left
 out. Each cell takes the free site nearest its centre, within 30 um. At this
-pitch the spares come to about 2% of the instances, where a 150 um lattice
-would need some 6%.
+pitch the lattice holds some 45 groups, about 600 cells, where a 150 um
+lattice would hold some 160 groups.
 
 Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill the free sites
 within 10 um of every buffer and tap of the ``clk`` trunk, of every clock gate

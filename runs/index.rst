@@ -250,3 +250,13 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - DRC and LVS clean on both; IR 8.38 mV VSS, 7.76 mV VDD (grid)
      - 54.5% final
      - r17_release.rst
+   * - R18
+     - 27abea6 (frozen and grid chains), 24c69a5 (the rest)
+     - release 1.1: clean clone, make to GDS for the frozen, grid and spare configurations and the metal-only rehearsal, sign-off with --record on each and --release on the three handed-on configurations, own checks, views
+     - +0.084 spare, +0.092 grid, +0.103 frozen (sign-off)
+     - 0
+     - +0.024 spare and grid, +0.034 frozen (sign-off)
+     - 0
+     - DRC and LVS clean on every configuration; IR 8.37 mV VSS, 7.79 mV VDD (spare)
+     - 54.6% final (spare)
+     - r18_release.rst

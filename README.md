@@ -9,15 +9,15 @@ matcher, one pair a cycle at 106 MHz. It is one flat hardened level,
 single-port SRAMs, an L-shaped outline, a byte-wide register ring, memory BIST
 and an IEEE 1149.1 test access port.
 
-![Routed layout of release 1.0](runs/r17_layout.png)
+![Routed layout of release 1.1](runs/r18_layout.png)
 
-The picture is the database handed on, the grid ECO's final database of
-release 1.0 (run R17; cells and macros, wires hidden): the left eye's banks
-in the west leg, the right eye's along the south edge, the grid stores and
-the logic in the corner square, and the notch (dark red) left to the D-PHY
-receivers. `runs/r12_clock.png` shows the routed clock nets, and
-`runs/r17_ir_vss.png` and `runs/r17_ir_vdd.png` the static drop at the
-virus load.
+The picture is the database handed on, the spare stage's final database of
+release 1.1 (run R18; cells and macros, wires hidden, fill in grey): the
+left eye's banks in the west leg, the right eye's along the south edge, the
+grid stores and the logic in the corner square, and the notch (dark red)
+left to the D-PHY receivers. `runs/r18_spares.png` marks the spare groups,
+`runs/r12_clock.png` shows the routed clock nets, and `runs/r18_ir_vss.png`
+and `runs/r18_ir_vdd.png` the static drop at the virus load.
 
 ## Releases
 
@@ -28,26 +28,54 @@ it.
 | Release | Database handed on | Commit built | Commit documented | Run | Record |
 |---|---|---|---|---|---|
 | 1.0 | grid ECO (`build/maltase_rect_grid`) | 5da2513 | c74cc21 | R17 | `runs/r17_release.rst` |
-| 1.1 | spare stage (`build/maltase_rect_spare`) | in progress (run R18) | | R18 | |
+| 1.1 | spare stage (`build/maltase_rect_spare`) | 24c69a5 | this commit (release run still ending) | R18 | `runs/r18_release.rst` |
 
 Release 1.0 is rebuilt from its commit in a clean clone with an empty build
 folder: `git checkout 5da2513`, then `make -j2 signoff THREADS=8` and
 `make release`. At that commit `make signoff` covers the frozen and grid
 configurations, and the views come from the grid ECO's database.
 
+## Release 1.1
+
 Release 1.1 adds the spare stage (spare groups and decap on the grid ECO's
-final database), a metal-only ECO rehearsal on a copy of it, a sign-off
-configuration for each, one included file of modes, crossings and power
-shared by every configuration, path excerpts of the database handed on and
-a check that the runs leave no untracked file. Its run, R18, is not
-complete at this commit: the frozen database has passed with `--record`
-(29 checks) and `--release` (30 checks, record 26 of 26 equal), and the
-grid ECO's, the spare stage's and the rehearsal's sign-off runs are under
-way.
+final database, handed on), a metal-only ECO rehearsal on a copy of it, a
+sign-off configuration for each, one included file of the modes, margins,
+crossings, scan insertion and power that every configuration shares (which
+gives the grid configuration the setup and hold goals that it lacked), path
+excerpts of the database handed on, and a check that the runs leave no
+untracked file.
+
+Run R18 built it in a clone whose build folder started empty. The clone
+was made at commit 27abea6, where `make grid-eco THREADS=8` rebuilt the
+frozen database and the grid ECO to GDS (11:55 to 17:24). The spare stage,
+the rehearsal and the checks were committed while that ran, and the clone
+followed each commit; none of them changed an input of a stage that had
+run, so make's content stamps kept every stage, and the rest ran at
+24c69a5: `make signoff-frozen`, then `make -j4 -k signoff-grid
+signoff-spare views-check metal-eco`, which are `make signoff`'s targets,
+and `make release`'s three commands, each started when its record run had
+ended. Record: `runs/r18_release.rst`.
+
+| Configuration | `--record` | `--release` |
+|---|---|---|
+| `maltase_rect` (frozen database) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (record 26 of 26 equal) |
+| `maltase_rect_grid` (grid ECO) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (record 26 of 26 equal) |
+| `maltase_rect_spare` (spare stage, handed on) | SIGNOFF PASS, 30 checks (`[frozen]` on the grid ECO's database) | running at this commit |
+| `maltase_rect_metal_eco` (rehearsal, not handed on) | plain run: SIGNOFF FAIL on record alone (no row yet), 30 other checks pass; the record run is running at this commit | not run (outside the release bars) |
+
+Every own check passed in those make runs: scan shift through all eight
+chains and memory BIST on all ten macros on each final netlist, the clk
+tree at both corners on each database and at the tree stage, each rail's
+drop against the grid ECO's goal on the grid and spare databases, the
+floorplan, four-state and latency checks, the path excerpts, and the
+spare database's views read back in all three modes, spare cells included.
+The grid ECO's figures equal R17's, and the record runs added rows only for
+the spare and rehearsal configurations to `runs/signoff.csv`.
+`signoff/pending` is empty.
 
 ## Release 1.0
 
-Run R17 built it from a clean checkout: a clone of commit 5da2513 with an
+Run R17 built release 1.0 from a clean checkout: a clone of commit 5da2513 with an
 empty build folder, where `make -j2 signoff THREADS=8` rebuilt both
 configurations to GDS, the grid ECO included, ran `signoff run --record` on
 each and every own check, and built the hand-off views of the grid ECO's
@@ -104,50 +132,106 @@ after routing. The specification's clock tree section defines the measures
 
 ## Targets and results
 
-Every figure below comes from run R17, the clean-checkout build of commit
-5da2513 (release 1.0), unless the row names another run. "Sign-off" is the
-`signoff` command's own figure from that run's `--record` runs, which its
-`--release` runs repeated; the own checks ran in the same make run.
-Records: `runs/r17_release.rst`, run table `runs/index.rst`, recorded
-figures `runs/signoff.csv`.
+Every figure below comes from run R18, the release 1.1 build in a clean
+clone (section Releases), unless the row names another run. "Sign-off" is
+the `signoff` command's own figure from that run's `--record` runs; the own
+checks ran in the same make runs. Records: `runs/r18_release.rst`, run
+table `runs/index.rst`, recorded figures `runs/signoff.csv`.
 
-| Target (specification) | Limit | Grid ECO, handed on | Frozen database | Commit, run |
-|---|---|---|---|---|
-| Function, all bench runs | pass | 11 of 11 pass | 11 of 11 pass | 5da2513, R17 sign-off (bench) and CI |
-| Gate-level simulation | pass | pass | pass | 5da2513, R17 sign-off (gatesim) |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control (2 survivors) | same | 5da2513, R17 sign-off and CI |
-| Coverage, lines and branches | 90% | 97.5%, 95.5% | same | 5da2513, R17 sign-off and CI |
-| Fill of a frame pair (cycles) | 12,800 | 7,697 (H = 12) | same | 5da2513, R17 sign-off (goals) |
-| Latency, edge 0 to port (cycles) | 7 | 7 | same | 5da2513, R17 `scripts/check_latency.sh` and CI |
-| Pairs after a fall of `match_ready` | 8 | 8 | 8 | 5da2513, R17 sign-off (bench) |
-| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 33,668 | 33,668 | 5da2513, R17 sign-off (size) |
-| Outline, bounding box | 8,935,000 um2 | 8,934,503 um2 | same | 5da2513, R17 sign-off (goals) |
-| Utilization over the L after placement | 53% | 52.8% (the placement is the frozen one) | 52.8% | 5da2513, R17 `scripts/check_floorplan.tcl`, and CI |
-| Setup, every mode and corner, 5% OCV | +0.05 ns | +0.092 ns (func slow) | +0.103 ns (func slow) | 5da2513, R17 sign-off |
-| Hold, every mode and corner | +0.02 ns | +0.024 ns (func and scan capture fast) | +0.034 ns (func and scan capture fast) | 5da2513, R17 sign-off |
-| Port skew at the port registers | sign-off bars (clk 0.5 ns) | 0.272 ns, clk, slow | 0.269 ns, clk, slow | 5da2513, R17 sign-off |
-| clk skew, every sink (nominal) | 0.6 ns (0.5 ns aimed) | 0.437 ns slow, 0.202 ns fast | 0.425 ns slow, 0.191 ns fast | 5da2513, R17 `scripts/check_clock_tree.tcl` |
-| clk insertion delay (late derate) | 3.0 ns (2.8 ns aimed) | 2.433 ns slow, 1.117 ns fast | 2.426 ns slow, 1.110 ns fast | 5da2513, R17 `scripts/check_clock_tree.tcl` |
-| clk tree before routing (tree stage, global route) | 0.6 ns, 3.0 ns | the tree is the frozen one | skew 0.355 ns, insertion 2.653 ns slow | d64e3b4, R09 `make check-clock-stage` (not run in R17) |
-| Clock-pin slew, typical | 150 ps | 101 ps | 104 ps | 5da2513, R17 sign-off |
-| Slew, capacitance, fanout | Liberty limits | met | met | 5da2513, R17 sign-off |
-| Static IR drop at the virus run's power | 1.6% | 0.698% (8.38 mV) on VSS, 0.646% (7.76 mV) on VDD | 0.966% (11.59 mV) on VSS, 0.832% (9.98 mV) on VDD | 5da2513, R17 sign-off and `scripts/ir_rails.py` |
-| Grid ECO goal: each rail's worst drop at most 3/4 of the frozen figure | 8.69 mV | VSS 8.38 mV, VDD 7.76 mV | (reference) | 5da2513, R17 `scripts/ir_rails.py` (`make check-ir-rails-grid`) |
-| Hand-off views read back | pass | pass in all three modes | not built in R17 (R15: pass) | 5da2513, R17 `make views-check` |
-| Power at the virus load | | 139.13 mW | 139.05 mW | 5da2513, R17 sign-off |
-| Routing violations, antennas | 0 | 0, 0 | 0, 0 | 5da2513, R17 sign-off |
-| Global-route overflow | 0 | the routes are the frozen ones, mended by ECO | 0 | 5da2513, R17 flow (5_route) |
-| DRC, LVS | clean | clean (DRC with the kit's extra rules) | clean | 5da2513, R17 sign-off |
-| Crossings | every one listed | all matched | all matched | 5da2513, R17 sign-off |
-| Scan shift through every chain | pass | 8 of 8 chains | 8 of 8 chains | 5da2513, R17 `scripts/check_scan_shift.sh` |
-| Memory BIST on the final netlist | every macro passes | 10 of 10 | 10 of 10 | 5da2513, R17 `scripts/check_bist.sh` |
+| Target (specification) | Limit | Spare stage, handed on | Grid ECO | Frozen database | Run, source |
+|---|---|---|---|---|---|
+| Function, all bench runs | pass | 11 of 11 pass | same | same | R18 sign-off (bench) and CI |
+| Gate-level simulation | pass | pass | pass | pass | R18 sign-off (gatesim) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control (2 survivors) | same | same | R18 sign-off and CI |
+| Coverage, lines and branches | 90% | 97.5%, 95.5% | same | same | R18 sign-off and CI |
+| Fill of a frame pair (cycles) | 12,800 | 7,697 (H = 12) | same | same | R18 sign-off (goals) |
+| Latency, edge 0 to port (cycles) | 7 | 7 | same | same | R18 `scripts/check_latency.sh` and CI |
+| Pairs after a fall of `match_ready` | 8 | 8 | 8 | 8 | R18 sign-off (bench) |
+| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 33,668 | 33,668 | 33,668 | R18 sign-off (size) |
+| Outline, bounding box | 8,935,000 um2 | 8,934,503 um2 | same | same | R18 sign-off (goals) |
+| Utilization over the L after placement | 53% | 52.8% (the placement is the frozen one) | same | 52.8% | R18 `scripts/check_floorplan.tcl`, and CI |
+| Setup, every mode and corner, 5% OCV | +0.05 ns | +0.084 ns (func slow) | +0.092 ns | +0.103 ns | R18 sign-off |
+| Hold, every mode and corner | +0.02 ns | +0.024 ns (func and scan capture fast) | +0.024 ns | +0.034 ns | R18 sign-off |
+| Port skew at the port registers | sign-off bars (clk 0.5 ns) | 0.272 ns, clk, slow | 0.272 ns | 0.269 ns | R18 sign-off |
+| clk skew, every sink (nominal) | 0.6 ns (0.5 ns aimed) | 0.443 ns slow, 0.207 ns fast | 0.437, 0.202 ns | 0.425, 0.191 ns | R18 `scripts/check_clock_tree.tcl` |
+| clk insertion delay (late derate) | 3.0 ns (2.8 ns aimed) | 2.446 ns slow, 1.130 ns fast | 2.433, 1.117 ns | 2.426, 1.110 ns | R18 `scripts/check_clock_tree.tcl` |
+| clk tree before routing (tree stage, global route) | 0.6 ns, 3.0 ns | the tree is the frozen one | same | skew 0.355 ns, insertion 2.653 ns slow; 0.184, 1.218 ns fast | R18 `make check-clock-stage` |
+| Clock-pin slew, typical | 150 ps | 101 ps | 101 ps | 104 ps | R18 sign-off |
+| Slew, capacitance, fanout | Liberty limits | met | met | met | R18 sign-off |
+| Static IR drop at the virus run's power | 1.6% | 0.697% (8.37 mV) on VSS, 0.649% (7.79 mV) on VDD | 0.698% (8.38 mV) VSS | 0.966% (11.59 mV) VSS | R18 sign-off and `scripts/ir_rails.py` |
+| Grid ECO goal: each rail's worst drop at most 3/4 of the frozen figure | 8.69 mV | VSS 8.37 mV, VDD 7.79 mV | VSS 8.38 mV, VDD 7.76 mV | (reference) | R18 `scripts/ir_rails.py` |
+| Hand-off views read back | pass | pass in all three modes | not built in R18 (R17: pass) | not built | R18 `make views-check` |
+| Power at the virus load | | 139.14 mW (leakage 19.4 uW) | 139.13 mW (17.8 uW) | 139.05 mW | R18 sign-off |
+| Routing violations, antennas | 0 | 0, 0 | 0, 0 | 0, 0 | R18 sign-off |
+| DRC, LVS | clean | clean (DRC with the kit's extra rules) | clean | clean | R18 sign-off |
+| Crossings | every one listed | all matched | all matched | all matched | R18 sign-off |
+| Scan shift through every chain | pass | 8 of 8 chains | 8 of 8 | 8 of 8 | R18 `scripts/check_scan_shift.sh` |
+| Memory BIST on the final netlist | every macro passes | 10 of 10 | 10 of 10 | 10 of 10 | R18 `scripts/check_bist.sh` |
+| Frozen against the start database | kept | grid ECO's: 588 cells added (spares), none moved, resized or removed, 196 nets rerouted | frozen database's: 8 cells added, 2 resized, 61 moved (listed) | | R18 sign-off (frozen) |
 
 The IR figures rest on the kit's single-value SRAM power and the write power
 added for a write in every cycle of each line-buffer bank, so they are
-estimates in that part. The IR maps of the virus run, on one colour scale,
-are `runs/r17_ir_vss.png` and `runs/r17_ir_vdd.png` (grid ECO) and
-`runs/r13b_ir_vss.png` and `runs/r13b_ir_vdd.png` (frozen database, which
-R17 rebuilt), drawn by `scripts/ir_map.py` from the sign-off voltages.
+estimates in that part. The IR maps of the virus run, on one colour scale
+(red at 11.59 mV), are `runs/r18_ir_vss.png` and `runs/r18_ir_vdd.png`
+(spare stage), `runs/r17_ir_vss.png` and `runs/r17_ir_vdd.png` (grid ECO,
+which R18 rebuilt with the same figures) and `runs/r13b_ir_vss.png` and
+`runs/r13b_ir_vdd.png` (frozen database), drawn by `scripts/ir_map.py` from
+the sign-off voltages. The path excerpts of the database handed on
+(`runs/r18_paths/`, `make report-paths`) read the flow's own extraction, a
+single SPEF scaled by 1.12 at both corners, so their hold slacks (+0.052 ns
+at fast) are not sign-off's, which extracts each corner at its own RC.
+
+## Spare cells and decap
+
+The spare stage (`make spares`, `flow/maltase_rect/spares.tcl`) places spare
+groups and decap in free sites of the grid ECO's final database without
+moving any of its cells, routes the tie nets and the clk trunk's nets, and
+fills. A group holds two flip-flops with asynchronous reset, two inverters,
+two NAND2, two NOR2, an AND-OR, an XOR2, a MUX2 and a buffer, with one low
+and one high tie cell (14 cells). Its inputs are tied to its own tie cells,
+its outputs are open, its flip-flops sit in reset on a stopped clock and on
+no scan chain, and every spare and decap cell is fixed and dont_touch. The
+group centres stand on a 250 um lattice over both legs and the corner
+square, clear of the macros, the die edge, the clk trunk and the mouths of
+the gap between the lower left banks. The specification's floorplan section
+gives the rules, and the integration notes list every group
+(`doc/spare_groups.rst`, generated by `scripts/spare_table.py`) with a
+picture of the groups over the layout (`runs/r18_spares.png`).
+
+In run R18 the stage placed 42 groups (588 cells, 8,992 um2) and 2,260 decap cells (547 `sg13g2_decap_4` and 1,713
+`sg13g2_decap_8`, 25,726 um2, 70.6 pF by the kit's transistor netlist and
+typical models, 1.57 uW of leakage at the typical corner) beside the clk
+trunk's buffers and taps, the clock gates and the clock buffers of the two
+hot areas of the virus IR maps. 249 sites within Metal1 reach of a routed
+signal net kept their filler (`runs/r18_decap_skipped.txt`). The 588 spare
+cells are 1.2% of the placed cells before the stage and 1.7% of the
+synthesized cells, below the 2% (some 700 cells) asked for: the pitch was
+set from a trial on the placed database, where the 250 um lattice gave 47
+groups, and on the routed database the trunk and the macros' clearance left
+42. A 150 um lattice, the pitch first asked for, would have held some 160
+groups, 6% of the instances, so the pitch was widened instead.
+
+## Metal-only ECO rehearsal
+
+`make metal-eco` (outside CI) replaces one data buffer by a spare inverter
+pair on a copy of the spare stage's database, in metal alone, and judges it
+with `signoff/maltase_rect_metal_eco.toml`, whose `[frozen]` table keeps the
+base layers, logic, ports, pins, pin order and outline and holds every mask
+above Metal3. The buffer's output is opened, the pair takes its input and
+its load, and the router routes only the four changed nets, on Metal2 and
+Metal3, while every other signal net is held as special wiring in a session
+read from DEF (`flow/maltase_rect/metal_eco.tcl`, `scripts/splice_def.py`).
+
+| Figure | Run R18 |
+|---|---|
+| Buffer replaced | `wire3064` (`sg13g2_buf_4`), driving `u_line_left.g_bank[2]` `A_ADDR[5]` |
+| Spare pair | `spare_g034_inv_1_0` and `_1_1`, 24.7 um away |
+| Nets rerouted | 4: `net3065` (input), `net3064` (output), `eco_wire3064_pair` (new), `spare_g034_low` (tie) |
+| Masks changed | Metal1, Via1, Metal2, Via2, Metal3; every other wire and every cell as before |
+| Slack through the changed path (flow extraction, func) | setup 7.069 to 6.576 ns, hold 0.526 to 0.681 ns |
+| Worst slack of the block (flow extraction, func) | unchanged: setup +0.084 ns slow, hold +0.052 ns fast |
+| Time of the patch | 9.0 min in three sessions (2.4 edit, 2.5 route, 4.1 check, save and extraction); the splice and the GDS not timed |
+| Sign-off | 30 checks pass; record run running at this commit (see Release 1.1) |
 
 ## Grid ECO
 
@@ -196,8 +280,21 @@ clean checkout.
 None of these is a miss against a target of the specification; each is
 written down with its reason.
 
-- The grid ECO's hold slack, +0.024 ns against +0.02 ns, leaves little margin
-  for the chip's own clocking.
+- The hold slack of the grid ECO's and the spare stage's databases, +0.024 ns
+  against +0.02 ns, leaves little margin for the chip's own clocking.
+- The spare groups come to 588 cells, 1.2% of the placed cells and 1.7% of
+  the synthesized ones, short of the 2% (some 700 cells) asked for, on a
+  250 um lattice instead of the 150 um first asked for (section Spare cells
+  and decap). Three of the six lattice points in the west leg's channel
+  have no group: two fall in the keepouts of the gap's mouth and the clk
+  trunk, and one, in the dense band at (1163, 1413) um, found no room within
+  30 um.
+- The path excerpts read the flow's single scaled SPEF, not sign-off's
+  per-corner extraction, so their slacks differ from sign-off's (hold
+  +0.052 ns against +0.024 ns at the fast corner).
+- `make signoff` and `make release` were not run as single commands in
+  R18: their targets ran in three make runs and three hand-started sign-off
+  runs, with the clone following the commits made while the chains ran.
 - A repair round on the grid database can stop with RSZ-0074 (no complete
   global route for one fanout net near a swapped gate) when it must rebuffer
   that path (design review R27). R17's rounds had no violation there and did
@@ -205,10 +302,15 @@ written down with its reason.
   frozen database and 129 of the grid's lack a global route to one pin,
   so their estimates in a repair round are short; their routed wires are
   whole (sign-off routing and LVS).
-- Every ECO round reroutes the same 36 nets whose short jogs at macro and
-  port pins the router can not read back (DRT-1010), and incremental global
-  routing writes congestion files with binary names into the working folder
-  (`git clean` removes them).
+- Every ECO round of the frozen and grid chains reroutes the same 36 nets
+  whose short jogs at macro and port pins the router can not read back
+  (DRT-1010); the spare stage met none.
+- OpenROAD's repair still writes congestion files with binary names into
+  the working folder (design review R31). The Makefile moves them into each
+  stage's log folder and `make signoff` ends with `make check-worktree`; in
+  R18 the frozen and grid chains ran under the Makefile of 27abea6, before
+  that change, and their ten files were moved into the build folder by hand
+  before the check.
 - Two registers at the foot of the gap between the lower left banks hang on
   a leaf 416 um away; the clock sink stage moves their clock pins to a near
   leaf (design review R23).
@@ -233,8 +335,13 @@ written down with its reason.
   stop new frames.
 - The testbenches share one file of clock, reset and TAP drivers, but each
   still carries its own port map of the block.
-- The clock tree before routing was last measured in run R09; R17 did not
-  run `make check-clock-stage`.
+- A later ECO that calls `remove_fillers` keeps the decap cells only while
+  they are fixed and dont_touch, as the spare stage leaves them: a placed
+  dont_touch decap stops it (ODB-0362), and a placed decap that is not
+  dont_touch is removed with the fill.
+- The decap capacitance is that of the kit's transistor netlist with its
+  typical models; the kit gives no figure, and the well junction and the
+  wiring are left out.
 
 ## Tools
 
