@@ -60,7 +60,7 @@ ended. Record: `runs/r18_release.rst`.
 |---|---|---|
 | `maltase_rect` (frozen database) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (record 26 of 26 equal) |
 | `maltase_rect_grid` (grid ECO) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (record 26 of 26 equal) |
-| `maltase_rect_spare` (spare stage, handed on) | SIGNOFF PASS, 30 checks (`[frozen]` on the grid ECO's database) | running at this commit |
+| `maltase_rect_spare` (spare stage, handed on) | SIGNOFF PASS, 30 checks (`[frozen]` on the grid ECO's database) | SIGNOFF PASS, 31 checks (record 26 of 26 equal) |
 | `maltase_rect_metal_eco` (rehearsal, not handed on) | plain run: SIGNOFF FAIL on record alone (no row yet), 30 other checks pass; the record run is running at this commit | not run (outside the release bars) |
 
 Every own check passed in those make runs: scan shift through all eight
