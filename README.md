@@ -339,6 +339,13 @@ written down with its reason.
   they are fixed and dont_touch, as the spare stage leaves them: a placed
   dont_touch decap stops it (ODB-0362), and a placed decap that is not
   dont_touch is removed with the fill.
+- Repeated code left by release 1.1: the walk over a net's wire shapes
+  stands in `spares.tcl` (`net_shapes`), `metal_eco.tcl` (`wire_shapes` and
+  the route step's copy to special wiring) and `grid_eco.tcl` (`nets_near`),
+  and the GDS streaming lines repeat in the grid, spare and rehearsal
+  recipes of the Makefile. They were not merged after R18, because the
+  stages that ran are those scripts as they stand, and a merge needs a
+  rerun of the spare stage and the rehearsal to show it changes nothing.
 - The decap capacitance is that of the kit's transistor netlist with its
   typical models; the kit gives no figure, and the well junction and the
   wiring are left out.
