@@ -47,6 +47,30 @@ maltase_rect_grid,setup_slack_ns,0.092123
 maltase_rect_grid,synth_cells,33668
 maltase_rect_grid,timed_endpoints,45247
 maltase_rect_grid,wire_length_um,2.79253e+06
+maltase_rect_metal_eco,bench_bank_read_pct,91.7
+maltase_rect_metal_eco,bench_bist_end_us,553
+maltase_rect_metal_eco,bench_frame_cycles,23057
+maltase_rect_metal_eco,bench_frame_rows,12
+maltase_rect_metal_eco,bench_frames_checked,2
+maltase_rect_metal_eco,bench_max_pairs_after_fall,8
+maltase_rect_metal_eco,bench_ready_falls,958
+maltase_rect_metal_eco,bench_single_row_frame_cycles,2652
+maltase_rect_metal_eco,bench_virus_end_ns,324361
+maltase_rect_metal_eco,bench_virus_start_ns,107106
+maltase_rect_metal_eco,cell_area_um2,877197
+maltase_rect_metal_eco,core_area_um2,8.88133e+06
+maltase_rect_metal_eco,die_area_um2,8.9345e+06
+maltase_rect_metal_eco,excepted_endpoints,4116
+maltase_rect_metal_eco,exceptions,20
+maltase_rect_metal_eco,fill_cycles,7697
+maltase_rect_metal_eco,hold_slack_ns,0.023941
+maltase_rect_metal_eco,max_delays_ns,9.4
+maltase_rect_metal_eco,period_ns,9.434
+maltase_rect_metal_eco,power_mw,139.137
+maltase_rect_metal_eco,setup_slack_ns,0.084055
+maltase_rect_metal_eco,synth_cells,33668
+maltase_rect_metal_eco,timed_endpoints,45247
+maltase_rect_metal_eco,wire_length_um,2.79643e+06
 maltase_rect_spare,bench_bank_read_pct,91.7
 maltase_rect_spare,bench_bist_end_us,553
 maltase_rect_spare,bench_frame_cycles,23057

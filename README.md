@@ -28,7 +28,7 @@ it.
 | Release | Database handed on | Commit built | Commit documented | Run | Record |
 |---|---|---|---|---|---|
 | 1.0 | grid ECO (`build/maltase_rect_grid`) | 5da2513 | c74cc21 | R17 | `runs/r17_release.rst` |
-| 1.1 | spare stage (`build/maltase_rect_spare`) | 24c69a5 | this commit (release run still ending) | R18 | `runs/r18_release.rst` |
+| 1.1 | spare stage (`build/maltase_rect_spare`) | 24c69a5 | the commit that adds the rehearsal's recorded rows to `runs/signoff.csv` | R18 | `runs/r18_release.rst` |
 
 Release 1.0 is rebuilt from its commit in a clean clone with an empty build
 folder: `git checkout 5da2513`, then `make -j2 signoff THREADS=8` and
@@ -61,7 +61,7 @@ ended. Record: `runs/r18_release.rst`.
 | `maltase_rect` (frozen database) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (record 26 of 26 equal) |
 | `maltase_rect_grid` (grid ECO) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (record 26 of 26 equal) |
 | `maltase_rect_spare` (spare stage, handed on) | SIGNOFF PASS, 30 checks (`[frozen]` on the grid ECO's database) | SIGNOFF PASS, 31 checks (record 26 of 26 equal) |
-| `maltase_rect_metal_eco` (rehearsal, not handed on) | plain run: SIGNOFF FAIL on record alone (no row yet), 30 other checks pass; the record run is running at this commit | not run (outside the release bars) |
+| `maltase_rect_metal_eco` (rehearsal, not handed on) | SIGNOFF PASS, 30 checks (a first plain run failed only the record check, for want of a row) | not run (outside the release bars) |
 
 Every own check passed in those make runs: scan shift through all eight
 chains and memory BIST on all ten macros on each final netlist, the clk
@@ -231,7 +231,7 @@ read from DEF (`flow/maltase_rect/metal_eco.tcl`, `scripts/splice_def.py`).
 | Slack through the changed path (flow extraction, func) | setup 7.069 to 6.576 ns, hold 0.526 to 0.681 ns |
 | Worst slack of the block (flow extraction, func) | unchanged: setup +0.084 ns slow, hold +0.052 ns fast |
 | Time of the patch | 9.0 min in three sessions (2.4 edit, 2.5 route, 4.1 check, save and extraction); the splice and the GDS not timed |
-| Sign-off | 30 checks pass; record run running at this commit (see Release 1.1) |
+| Sign-off | SIGNOFF PASS, 30 checks with `--record`; frozen table: base layers, logic, ports, pins, pin order, outline and every mask from Via3 up kept, 4 nets rerouted |
 
 ## Grid ECO
 
