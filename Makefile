@@ -33,7 +33,9 @@ SETTINGS := THREADS=$(THREADS) SCAN=$(SCAN) FLOW_SDC=$(FLOW_SDC) WEIGHT_BITS=$(W
 .PHONY: all ci synth floorplan place cts route eco finish views views-check signoff signoff-frozen release early ci-flow \
         grid-eco check-clock-tree-grid signoff-grid check-ir-rails-grid check-scan-shift-grid check-bist-grid \
         spares signoff-spare check-ir-rails-spare check-clock-tree-spare check-scan-shift-spare check-bist-spare \
-        report-paths metal-eco check-worktree \
+        report-paths metal-eco check-worktree check-build revb revb-source signoff-revb manifest \
+        compare-release-1.1 power-breakdown spare-table check-ir-rails-revb check-clock-tree-revb \
+        check-scan-shift-revb check-bist-revb picture-revb \
         check-floorplan check-scan-shift check-bist check-clock-tree check-clock-stage check-four-state \
         check-latency picture clean-layout FORCE
 
@@ -53,26 +55,49 @@ $(STAMP)/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# run_openroad STAGE SCRIPT [ENVIRONMENT]
+# run_openroad STAGE SCRIPT [ENVIRONMENT]: the start marker names the
+# target, and the done marker is written only when the session has ended
+# well, so that make check-build finds a step that a stop cut short
 define run_openroad
 	@mkdir -p $(LOG)
 	@echo "[$(1)] $(2)"
-	@touch $(LOG)/$(1).start
+	@rm -f $(LOG)/$(1).done
+	@echo "$@" > $(LOG)/$(1).start
 	@$(3) /usr/bin/time -f "%e s, %M kB" -o $(LOG)/$(1).time \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) $(2) > $(LOG)/$(1).log 2>&1 \
 	  || { tail -n 25 $(LOG)/$(1).log; echo "[$(1)] failed, see $(LOG)/$(1).log"; exit 1; }
 	@scripts/move_strays.sh $(LOG)/$(1).start $(LOG)/$(1).stray
+	@touch $(LOG)/$(1).done
 	@echo "[$(1)] done in $$(cat $(LOG)/$(1).time)"
+endef
+
+# stream_gds DEF GDS LOG: KLayout streams the layout, under a temporary
+# name until it is whole
+define stream_gds
+	@echo "[gds] $(2)"
+	@$(KLAYOUT) -zz -rd def_file=$(1) -rd gds_file=$(2).tmp.gds \
+	  -r scripts/stream_gds.py > $(LOG)/$(3).log 2>&1 \
+	  || { tail -n 25 $(LOG)/$(3).log; exit 1; }
+	@mv $(2).tmp.gds $(2)
 endef
 
 $(eval $(call stamp,synth,design.json flow/synth.tcl $(RTL)))
 $(eval $(call stamp,floorplan,$(NETLIST) $(COMMON) $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl))
 $(eval $(call stamp,pdn,$(BUILD)/2_1_floorplan.odb $(COMMON) $(FLOW)/pdn.tcl))
 $(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(COMMON) $(FLOW)/place.tcl $(FLOW)/scan.tcl))
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(COMMON) $(FLOW)/clock.tcl $(FLOW)/balance.tcl $(FLOW)/clock_repair.tcl $(FLOW)/hold.tcl))
+$(eval $(call stamp,tree,$(BUILD)/3_place.odb $(COMMON) $(FLOW)/clock.tcl))
+$(eval $(call stamp,balance,$(BUILD)/4_1_tree.odb $(COMMON) $(FLOW)/balance.tcl))
+$(eval $(call stamp,clock_repair,$(BUILD)/4_2_balance.odb $(COMMON) $(FLOW)/clock_repair.tcl))
+$(eval $(call stamp,hold_capture,$(BUILD)/4_3_repair.odb $(COMMON) $(FLOW)/hold.tcl))
+$(eval $(call stamp,hold_shift,$(BUILD)/4_4_hold_capture.odb $(COMMON) $(FLOW)/hold.tcl))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(COMMON) $(FLOW)/route.tcl))
-$(eval $(call stamp,eco,$(BUILD)/5_route.odb $(COMMON) $(FLOW)/eco.tcl))
-$(eval $(call stamp,eco_final,$(BUILD)/6_eco.odb $(COMMON) $(FLOW)/names.tcl $(FLOW)/eco.tcl $(FLOW)/slew.tcl))
+$(eval $(call stamp,eco_repair,$(BUILD)/5_route.odb $(COMMON) $(FLOW)/eco.tcl))
+$(eval $(call stamp,eco_capture,$(BUILD)/6_1_eco_repair.odb $(COMMON) $(FLOW)/eco.tcl))
+$(eval $(call stamp,eco_shift,$(BUILD)/6_2_eco_capture.odb $(COMMON) $(FLOW)/eco.tcl))
+$(eval $(call stamp,names,$(BUILD)/6_eco.odb $(COMMON) $(FLOW)/names.tcl))
+$(eval $(call stamp,eco_final,$(BUILD)/6_4_names.odb $(COMMON) $(FLOW)/eco.tcl))
+$(eval $(call stamp,slew,$(BUILD)/6_5_eco_final.odb $(COMMON) $(FLOW)/slew.tcl))
+$(eval $(call stamp,eco_last,$(BUILD)/6_6_slew.odb $(COMMON) $(FLOW)/eco.tcl))
 $(eval $(call stamp,sinks,$(BUILD)/6_7_eco_last.odb $(COMMON) $(FLOW)/sinks.tcl))
 $(eval $(call stamp,finish,$(BUILD)/6_8_sinks.odb $(COMMON) $(FLOW)/finish.tcl scripts/stream_gds.py))
 
@@ -111,12 +136,21 @@ $(BUILD)/3_place.odb: $(STAMP)/place
 	$(call run_openroad,3_place,$(FLOW)/place.tcl)
 
 # The trees are balanced for the scan modes, under their constraints, and
-# repaired under the functional ones, then hold is repaired in each scan mode
-$(BUILD)/4_cts.odb: $(STAMP)/cts
+# repaired under the functional ones, then hold is repaired in each scan
+# mode. Each session is a target of its own, so that a stop loses one.
+$(BUILD)/4_1_tree.odb: $(STAMP)/tree
 	$(call run_openroad,4_1_tree,$(FLOW)/clock.tcl)
+
+$(BUILD)/4_2_balance.odb: $(STAMP)/balance
 	$(call run_openroad,4_2_balance,$(FLOW)/balance.tcl,FLOW_SDC=constraints/scan_shift.sdc)
+
+$(BUILD)/4_3_repair.odb: $(STAMP)/clock_repair
 	$(call run_openroad,4_3_repair,$(FLOW)/clock_repair.tcl)
+
+$(BUILD)/4_4_hold_capture.odb: $(STAMP)/hold_capture
 	$(call run_openroad,4_4_hold_capture,$(FLOW)/hold.tcl,FLOW_SDC=constraints/scan_capture.sdc HOLD_IN=4_3_repair HOLD_OUT=4_4_hold_capture)
+
+$(BUILD)/4_cts.odb: $(STAMP)/hold_shift
 	$(call run_openroad,4_5_hold_shift,$(FLOW)/hold.tcl,FLOW_SDC=constraints/scan_shift.sdc HOLD_IN=4_4_hold_capture HOLD_OUT=4_cts)
 
 $(BUILD)/5_route.odb: $(STAMP)/route
@@ -124,19 +158,29 @@ $(BUILD)/5_route.odb: $(STAMP)/route
 
 # Repair from the extraction under the functional constraints, then hold
 # under each scan mode's
-$(BUILD)/6_eco.odb: $(STAMP)/eco
+$(BUILD)/6_1_eco_repair.odb: $(STAMP)/eco_repair
 	$(call run_openroad,6_1_eco_repair,$(FLOW)/eco.tcl,ECO_MODE=repair ECO_IN=5_route ECO_OUT=6_1_eco_repair)
+
+$(BUILD)/6_2_eco_capture.odb: $(STAMP)/eco_capture
 	$(call run_openroad,6_2_eco_capture,$(FLOW)/eco.tcl,FLOW_SDC=constraints/scan_capture.sdc ECO_MODE=hold ECO_IN=6_1_eco_repair ECO_OUT=6_2_eco_capture)
+
+$(BUILD)/6_eco.odb: $(STAMP)/eco_shift
 	$(call run_openroad,6_3_eco_shift,$(FLOW)/eco.tcl,FLOW_SDC=constraints/scan_shift.sdc ECO_MODE=hold ECO_IN=6_2_eco_capture ECO_OUT=6_eco)
 
 # Nets named like their instances are renamed, so that the SPEF annotates
 # the clk trunk, a functional repair works from that extraction, nets still
 # over the slew limit get a buffer at their driver, and a last functional
 # repair mends what that stage's routing moved
-$(BUILD)/6_7_eco_last.odb: $(STAMP)/eco_final
+$(BUILD)/6_4_names.odb: $(STAMP)/names
 	$(call run_openroad,6_4_names,$(FLOW)/names.tcl,NAMES_IN=6_eco NAMES_OUT=6_4_names)
+
+$(BUILD)/6_5_eco_final.odb: $(STAMP)/eco_final
 	$(call run_openroad,6_5_eco_final,$(FLOW)/eco.tcl,ECO_MODE=repair ECO_IN=6_4_names ECO_OUT=6_5_eco_final)
+
+$(BUILD)/6_6_slew.odb: $(STAMP)/slew
 	$(call run_openroad,6_6_slew,$(FLOW)/slew.tcl,SLEW_IN=6_5_eco_final SLEW_OUT=6_6_slew)
+
+$(BUILD)/6_7_eco_last.odb: $(STAMP)/eco_last
 	$(call run_openroad,6_7_eco_last,$(FLOW)/eco.tcl,ECO_MODE=repair ECO_IN=6_6_slew ECO_OUT=6_7_eco_last)
 
 # A register clock pin that the last routing left over the antenna ratio
@@ -149,11 +193,7 @@ $(BUILD)/6_8_sinks.odb: $(STAMP)/sinks
 # streams the GDS from the DEF
 $(BUILD)/final.gds: $(STAMP)/finish
 	$(call run_openroad,7_finish,$(FLOW)/finish.tcl)
-	@echo "[gds] scripts/stream_gds.py"
-	@$(KLAYOUT) -zz -rd def_file=$(BUILD)/final.def -rd gds_file=$@.tmp.gds \
-	  -r scripts/stream_gds.py > $(LOG)/7_gds.log 2>&1 \
-	  || { tail -n 25 $(LOG)/7_gds.log; exit 1; }
-	@mv $@.tmp.gds $@
+	$(call stream_gds,$(BUILD)/final.def,$@,7_gds)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds
 
@@ -166,23 +206,41 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds
 GRID_BUILD := $(BUILD)_grid
 GRID_RUN    = BUILD=$(GRID_BUILD) NETLIST=$(BUILD)/synth.v
 
-$(eval $(call stamp,grid_eco,$(BUILD)/final.odb $(COMMON) $(FLOW)/grid_eco.tcl $(FLOW)/grid_eco_settings.tcl $(FLOW)/eco.tcl $(FLOW)/slew.tcl $(FLOW)/finish.tcl scripts/stream_gds.py))
+$(eval $(call stamp,grid_1,$(BUILD)/final.odb $(COMMON) $(FLOW)/grid_eco.tcl $(FLOW)/grid_eco_settings.tcl))
+$(eval $(call stamp,grid_2,$(GRID_BUILD)/9_1_grid.odb $(COMMON) $(FLOW)/eco.tcl))
+$(eval $(call stamp,grid_3,$(GRID_BUILD)/9_2_grid_repair.odb $(COMMON) $(FLOW)/eco.tcl))
+$(eval $(call stamp,grid_4,$(GRID_BUILD)/9_3_grid_capture.odb $(COMMON) $(FLOW)/eco.tcl))
+$(eval $(call stamp,grid_5,$(GRID_BUILD)/9_4_grid_shift.odb $(COMMON) $(FLOW)/eco.tcl))
+$(eval $(call stamp,grid_6,$(GRID_BUILD)/9_5_grid_final.odb $(COMMON) $(FLOW)/slew.tcl))
+$(eval $(call stamp,grid_7,$(GRID_BUILD)/9_6_grid_slew.odb $(COMMON) $(FLOW)/eco.tcl))
+$(eval $(call stamp,grid_8,$(GRID_BUILD)/9_7_grid_last.odb $(COMMON) $(FLOW)/finish.tcl scripts/stream_gds.py))
 
 grid-eco: $(GRID_BUILD)/final.gds
 
-$(GRID_BUILD)/final.gds: $(STAMP)/grid_eco
+$(GRID_BUILD)/9_1_grid.odb: $(STAMP)/grid_1
 	$(call run_openroad,9_1_grid,$(FLOW)/grid_eco.tcl,$(GRID_RUN) GRID_IN=$(BUILD)/final.odb GRID_OUT=9_1_grid)
+
+$(GRID_BUILD)/9_2_grid_repair.odb: $(STAMP)/grid_2
 	$(call run_openroad,9_2_grid_repair,$(FLOW)/eco.tcl,$(GRID_RUN) ECO_MODE=repair ECO_IN=9_1_grid ECO_OUT=9_2_grid_repair)
+
+$(GRID_BUILD)/9_3_grid_capture.odb: $(STAMP)/grid_3
 	$(call run_openroad,9_3_grid_capture,$(FLOW)/eco.tcl,$(GRID_RUN) FLOW_SDC=constraints/scan_capture.sdc ECO_MODE=hold ECO_IN=9_2_grid_repair ECO_OUT=9_3_grid_capture)
+
+$(GRID_BUILD)/9_4_grid_shift.odb: $(STAMP)/grid_4
 	$(call run_openroad,9_4_grid_shift,$(FLOW)/eco.tcl,$(GRID_RUN) FLOW_SDC=constraints/scan_shift.sdc ECO_MODE=hold ECO_IN=9_3_grid_capture ECO_OUT=9_4_grid_shift)
+
+$(GRID_BUILD)/9_5_grid_final.odb: $(STAMP)/grid_5
 	$(call run_openroad,9_5_grid_final,$(FLOW)/eco.tcl,$(GRID_RUN) ECO_MODE=repair ECO_IN=9_4_grid_shift ECO_OUT=9_5_grid_final)
+
+$(GRID_BUILD)/9_6_grid_slew.odb: $(STAMP)/grid_6
 	$(call run_openroad,9_6_grid_slew,$(FLOW)/slew.tcl,$(GRID_RUN) SLEW_IN=9_5_grid_final SLEW_OUT=9_6_grid_slew)
+
+$(GRID_BUILD)/9_7_grid_last.odb: $(STAMP)/grid_7
 	$(call run_openroad,9_7_grid_last,$(FLOW)/eco.tcl,$(GRID_RUN) ECO_MODE=repair ECO_IN=9_6_grid_slew ECO_OUT=9_7_grid_last)
+
+$(GRID_BUILD)/final.gds: $(STAMP)/grid_8
 	$(call run_openroad,9_8_grid_finish,$(FLOW)/finish.tcl,$(GRID_RUN) FINISH_IN=9_7_grid_last)
-	@$(KLAYOUT) -zz -rd def_file=$(GRID_BUILD)/final.def -rd gds_file=$@.tmp.gds \
-	  -r scripts/stream_gds.py > $(LOG)/9_9_grid_gds.log 2>&1 \
-	  || { tail -n 25 $(LOG)/9_9_grid_gds.log; exit 1; }
-	@mv $@.tmp.gds $@
+	$(call stream_gds,$(GRID_BUILD)/final.def,$@,9_9_grid_gds)
 
 $(GRID_BUILD)/final.odb $(GRID_BUILD)/final.def $(GRID_BUILD)/final.v: $(GRID_BUILD)/final.gds
 
@@ -213,7 +271,7 @@ check-bist-grid: $(GRID_BUILD)/final.gds
 
 signoff-grid: $(GRID_BUILD)/final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN)_grid.toml -D build=$(GRID_BUILD) -D frozen=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff_grid || status=1; \
+	$(MAKE) $(STAMP)/signoff_grid.passed || status=1; \
 	$(MAKE) -k $(GRID_CHECKS) || status=1; \
 	exit $$status
 
@@ -226,24 +284,24 @@ signoff-grid: $(GRID_BUILD)/final.gds
 SPARE_BUILD := $(BUILD)_spare
 SPARE_RUN    = BUILD=$(SPARE_BUILD) NETLIST=$(BUILD)/synth.v
 
-$(eval $(call stamp,spares,$(GRID_BUILD)/final.odb $(COMMON) $(FLOW)/spares.tcl $(FLOW)/spares_settings.tcl $(FLOW)/finish.tcl scripts/stream_gds.py))
+$(eval $(call stamp,spares,$(GRID_BUILD)/final.odb $(COMMON) $(FLOW)/spares.tcl $(FLOW)/spares_settings.tcl))
+$(eval $(call stamp,spare_finish,$(SPARE_BUILD)/10_1_spares.odb $(COMMON) $(FLOW)/finish.tcl scripts/stream_gds.py))
 
 spares: $(SPARE_BUILD)/final.gds
 
-$(SPARE_BUILD)/final.gds: $(STAMP)/spares
+$(SPARE_BUILD)/10_1_spares.odb: $(STAMP)/spares
 	$(call run_openroad,10_1_spares,$(FLOW)/spares.tcl,$(SPARE_RUN) SPARE_IN=$(GRID_BUILD)/final.odb SPARE_OUT=10_1_spares)
+
+$(SPARE_BUILD)/final.gds: $(STAMP)/spare_finish
 	$(call run_openroad,10_2_spare_finish,$(FLOW)/finish.tcl,$(SPARE_RUN) FINISH_IN=10_1_spares)
-	@$(KLAYOUT) -zz -rd def_file=$(SPARE_BUILD)/final.def -rd gds_file=$@.tmp.gds \
-	  -r scripts/stream_gds.py > $(LOG)/10_3_spare_gds.log 2>&1 \
-	  || { tail -n 25 $(LOG)/10_3_spare_gds.log; exit 1; }
-	@mv $@.tmp.gds $@
+	$(call stream_gds,$(SPARE_BUILD)/final.def,$@,10_3_spare_gds)
 
 $(SPARE_BUILD)/final.odb $(SPARE_BUILD)/final.def $(SPARE_BUILD)/final.v: $(SPARE_BUILD)/final.gds
 
 # The spare stage's own checks: each rail's drop against the grid ECO's
 # goal, the clk tree at both corners, the scan shift and BIST simulations on
 # its netlist, and the path excerpts of the record
-SPARE_CHECKS := check-ir-rails-spare check-clock-tree-spare check-scan-shift-spare check-bist-spare report-paths
+SPARE_CHECKS := check-ir-rails-spare check-clock-tree-spare check-scan-shift-spare check-bist-spare
 
 check-ir-rails-spare:
 	scripts/ir_rails.py build/signoff_spare/ir --max-mv VDD=$(GRID_IR_MV) --max-mv VSS=$(GRID_IR_MV)
@@ -261,14 +319,16 @@ check-scan-shift-spare: $(SPARE_BUILD)/final.gds
 check-bist-spare: $(SPARE_BUILD)/final.gds
 	BIST_DIR=$(SPARE_BUILD)/bist scripts/check_bist.sh $(SPARE_BUILD)/final.v
 
-# Worst paths and endpoints of the database handed on, for the record
-report-paths: $(SPARE_BUILD)/final.gds
-	$(call run_openroad,report_paths,scripts/report_paths.tcl,BUILD=$(SPARE_BUILD) DATABASE=$(SPARE_BUILD)/final.odb SPEF=$(SPARE_BUILD)/final.spef OUT=$(SPARE_BUILD)/paths)
+# Worst paths and endpoints of the database handed on, timed on the
+# parasitics and constraints of its sign-off run, one corner a session
+report-paths: $(REVB_BUILD)/final.gds
+	$(call run_openroad,report_paths,scripts/report_paths.tcl,BUILD=$(REVB_BUILD) DATABASE=$(REVB_BUILD)/final.odb SIGNOFF_DIR=build/signoff_revb OUT=$(REVB_BUILD)/paths)
+	@sed -n '/^Worst slacks against/,/^$$$$/p' $(REVB_BUILD)/paths/summary.rpt
 	@tail -n 1 $(LOG)/report_paths.log
 
 signoff-spare: $(SPARE_BUILD)/final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN)_spare.toml -D build=$(SPARE_BUILD) -D grid=$(GRID_BUILD) -D frozen=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff_spare || status=1; \
+	$(MAKE) $(STAMP)/signoff_spare.passed || status=1; \
 	$(MAKE) -k $(SPARE_CHECKS) || status=1; \
 	exit $$status
 
@@ -289,24 +349,127 @@ $(METAL_BUILD)/final.gds: $(STAMP)/metal_eco
 	@scripts/splice_def.py $(METAL_BUILD)/11_1_edit.def $(METAL_BUILD)/11_2_route.def \
 	  $(METAL_BUILD)/11_changed_nets.txt $(METAL_BUILD)/final.def
 	$(call run_openroad,11_3_metal_finish,$(FLOW)/metal_eco.tcl,$(METAL_RUN) METAL_STEP=finish)
-	@$(KLAYOUT) -zz -rd def_file=$(METAL_BUILD)/final.def -rd gds_file=$@.tmp.gds \
-	  -r scripts/stream_gds.py > $(LOG)/11_4_metal_gds.log 2>&1 \
-	  || { tail -n 25 $(LOG)/11_4_metal_gds.log; exit 1; }
-	@mv $@.tmp.gds $@
+	$(call stream_gds,$(METAL_BUILD)/final.def,$@,11_4_metal_gds)
 
 metal-eco: $(METAL_BUILD)/final.gds
 	$(SIGNOFF) run signoff/$(DESIGN)_metal_eco.toml -D build=$(METAL_BUILD) -D spare=$(SPARE_BUILD) -D frozen=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff_metal_eco
 
 # ----------------------------------------------------------------------------
+# Revision B
+# ----------------------------------------------------------------------------
+
+# Revision B is revision A's spare-stage database with the identification
+# changed in metal alone. Its RTL and benches are revision A's with the
+# patches in eco/ applied, in a copy of their own; rtl/, tb/ and model/ stay
+# revision A's.
+REVB_BUILD   := $(BUILD)_revb
+REVB_SOURCE  := $(REVB_BUILD)/source
+REVB_PATCHES := eco/revision_b_rtl.patch eco/revision_b_bench.patch
+REVB_RUN      = BUILD=$(REVB_BUILD) NETLIST=$(REVB_BUILD)/synth.v
+CELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_LIBERTY = $(foreach macro,RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+
+$(eval $(call stamp,revb_source,design.json $(RTL) $(sort $(wildcard tb/*.sv)) model/rect_model.py $(REVB_PATCHES) scripts/revision_copy.sh))
+$(eval $(call stamp,revb_synth,$(REVB_SOURCE)/design.json $(RTL) $(REVB_PATCHES) flow/synth.tcl))
+$(eval $(call stamp,generic,design.json flow/generic.tcl $(RTL)))
+$(eval $(call stamp,revb_generic,$(REVB_SOURCE)/design.json $(RTL) $(REVB_PATCHES) flow/generic.tcl))
+$(eval $(call stamp,revb_patch,$(BUILD)/generic.v $(REVB_BUILD)/generic.v $(SPARE_BUILD)/final.v $(SPARE_BUILD)/final.def scripts/eco_patch.py))
+$(eval $(call stamp,revb_eco,$(REVB_BUILD)/12_patch.txt $(SPARE_BUILD)/final.odb $(COMMON) $(FLOW)/revision_eco.tcl scripts/splice_def.py scripts/stream_gds.py))
+
+revb-source: $(REVB_SOURCE)/design.json
+
+$(REVB_SOURCE)/design.json: $(STAMP)/revb_source
+	scripts/revision_copy.sh $(REVB_SOURCE) $(REVB_PATCHES)
+
+# The copy's content follows from revision A's files and the patches, which
+# the stamps hash in its place
+$(REVB_BUILD)/synth.v: $(STAMP)/revb_synth
+	@mkdir -p $(LOG)
+	@echo "[synth] revision B"
+	@DESIGN_JSON=$(REVB_SOURCE)/design.json SYNTH_DIR=$(REVB_BUILD) /usr/bin/time -f "%e s, %M kB" -o $(LOG)/12_0_synth.time \
+	  $(YOSYS) -c flow/synth.tcl -l $(LOG)/12_0_synth.log > /dev/null \
+	  || { tail -n 25 $(LOG)/12_0_synth.log; exit 1; }
+
+# Generic gate netlists of both revisions, in which each register's next
+# state is the function of its D pin
+$(BUILD)/generic.v: $(STAMP)/generic
+	@mkdir -p $(LOG)
+	@echo "[generic] revision A"
+	@GENERIC_OUT=$@ $(YOSYS) -c flow/generic.tcl -l $(LOG)/12_0_generic_a.log > /dev/null \
+	  || { tail -n 25 $(LOG)/12_0_generic_a.log; exit 1; }
+
+$(REVB_BUILD)/generic.v: $(STAMP)/revb_generic
+	@mkdir -p $(LOG)
+	@echo "[generic] revision B"
+	@DESIGN_JSON=$(REVB_SOURCE)/design.json GENERIC_OUT=$@ $(YOSYS) -c flow/generic.tcl -l $(LOG)/12_0_generic_b.log > /dev/null \
+	  || { tail -n 25 $(LOG)/12_0_generic_b.log; exit 1; }
+
+# The patch: each changed register's D net against the layout netlist, with
+# conditions on nets that the base layout wires on Metal3 and below
+$(REVB_BUILD)/12_patch.txt: $(STAMP)/revb_patch
+	@echo "[patch] scripts/eco_patch.py"
+	@scripts/eco_patch.py --old $(BUILD)/generic.v --new $(REVB_BUILD)/generic.v --layout $(SPARE_BUILD)/final.v \
+	  --def $(SPARE_BUILD)/final.def --liberty $(CELL_LIBERTY) $(addprefix --liberty ,$(MACRO_LIBERTY)) --out $@.tmp > $(LOG)/12_0_patch.log 2>&1 \
+	  || { tail -n 5 $(LOG)/12_0_patch.log; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@tail -n 1 $(LOG)/12_0_patch.log
+
+# Edit on the spare stage's database, route of the changed nets with every
+# other net held, splice, then the finish session and the stream. A held
+# net that blocks the route is freed in the next round, at most five.
+revb: $(REVB_BUILD)/final.gds
+
+$(REVB_BUILD)/final.gds: $(STAMP)/revb_eco
+	$(call run_openroad,12_1_revb_edit,$(FLOW)/revision_eco.tcl,$(REVB_RUN) ECO_STEP=edit ECO_IN=$(SPARE_BUILD)/final.odb)
+	@echo "$@" > $(LOG)/12_2_revb_route.start
+	@for round in 1 2 3 4 5; do \
+	  echo "[12_2_revb_route] round $$round"; \
+	  $(REVB_RUN) ECO_STEP=route /usr/bin/time -f "%e s, %M kB" -o $(LOG)/12_2_revb_route_$$round.time \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) $(FLOW)/revision_eco.tcl > $(LOG)/12_2_revb_route_$$round.log 2>&1 \
+	    || { tail -n 25 $(LOG)/12_2_revb_route_$$round.log; exit 1; }; \
+	  [ -e $(REVB_BUILD)/12_route_again ] || break; \
+	  [ $$round -lt 5 ] || { echo "[12_2_revb_route] violations after round 5"; exit 1; }; \
+	done
+	@scripts/move_strays.sh $(LOG)/12_2_revb_route.start $(LOG)/12_2_revb_route.stray
+	@touch $(LOG)/12_2_revb_route.done
+	@touch $(REVB_BUILD)/12_freed_nets.txt
+	@scripts/splice_def.py $(REVB_BUILD)/12_1_edit.def $(REVB_BUILD)/12_2_route.def \
+	  $(REVB_BUILD)/12_routed_nets.txt $(REVB_BUILD)/final.def $(REVB_BUILD)/12_freed_nets.txt
+	$(call run_openroad,12_3_revb_finish,$(FLOW)/revision_eco.tcl,$(REVB_RUN) ECO_STEP=finish)
+	$(call stream_gds,$(REVB_BUILD)/final.def,$@,12_4_revb_gds)
+
+$(REVB_BUILD)/final.odb $(REVB_BUILD)/final.def $(REVB_BUILD)/final.v: $(REVB_BUILD)/final.gds
+
+# Revision B's own checks: each rail's drop, the clk tree at both corners,
+# the scan shift through every chain, BIST with the identification read
+# through the TAP and the ring by revision B's bench, and the path excerpts
+REVB_CHECKS := check-ir-rails-revb check-clock-tree-revb check-scan-shift-revb check-bist-revb report-paths
+
+check-ir-rails-revb:
+	scripts/ir_rails.py build/signoff_revb/ir --max-mv VDD=$(GRID_IR_MV) --max-mv VSS=$(GRID_IR_MV)
+
+check-clock-tree-revb: $(REVB_BUILD)/final.gds
+	$(call run_openroad,check_clock_tree_revb,scripts/check_clock_tree.tcl,BUILD=$(REVB_BUILD) DATABASE=$(REVB_BUILD)/final.odb)
+	@tail -n 4 $(LOG)/check_clock_tree_revb.log
+
+# The patch joins no chain, so the frozen build's chain report stands
+check-scan-shift-revb: $(REVB_BUILD)/final.gds
+	SCAN_SHIFT_DIR=$(REVB_BUILD)/scan_shift SCAN_CHAINS=$(BUILD)/scan_chains.txt \
+	  scripts/check_scan_shift.sh $(REVB_BUILD)/final.v
+
+check-bist-revb: $(REVB_BUILD)/final.gds $(REVB_SOURCE)/design.json
+	BIST_DIR=$(REVB_BUILD)/bist BENCH_DIR=$(REVB_SOURCE)/tb scripts/check_bist.sh $(REVB_BUILD)/final.v
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The views are those of the spare stage's final database, the one handed on
-VIEW_BUILD   ?= $(SPARE_BUILD)
+# The views are those of revision B's final database, the one handed on
+VIEW_BUILD   ?= $(REVB_BUILD)
 VIEWS        := $(VIEW_BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func scan_shift scan_capture
-VIEW_RUN      = BUILD=$(VIEW_BUILD) NETLIST=$(BUILD)/synth.v
+VIEW_RUN      = BUILD=$(VIEW_BUILD) NETLIST=$(VIEW_BUILD)/synth.v SPARE_GROUPS=$(SPARE_BUILD)/reports/10_1_spares_groups.txt SPARES_USED=$(REVB_BUILD)/12_spares_used.txt
 
 $(eval $(call stamp,views,$(VIEW_BUILD)/final.odb $(COMMON) $(FLOW)/views.tcl constraints/views.sdc))
 
@@ -382,22 +545,54 @@ check-four-state:
 check-latency:
 	scripts/check_latency.sh
 
-# Every configuration: the frozen database, the grid ECO's and the spare
-# stage's, each judged by the command and by its own checks, then the views
-# of the spare stage's database read back. Every part runs even after one fails, so the run lists
-# all misses; with make -j2 the two configurations run side by side. Each
-# run records its figures in runs/signoff.csv, which is committed.
-SIGNOFF_FLAGS ?= --record
+# Every configuration: the frozen database, the grid ECO's, the spare
+# stage's and revision B's, each judged by the command and by its own
+# checks, then the views of revision B's database read back. Every part runs
+# even after one fails, so the run lists all misses. Each run records its
+# figures in runs/signoff.csv, which is committed.
+SIGNOFF_FLAGS  ?= --record
+SIGNOFF_INPUTS := design.json $(RTL) $(sort $(wildcard tb/*.sv)) model/rect_model.py $(SDC) $(sort $(wildcard signoff/*.toml))
+
+# signoff_run NAME CONFIG DEFINES FLAGS INPUTS: one run of the command into
+# build/NAME. Its marker is written only on SIGNOFF PASS, so that a later
+# make on the same inputs does not run it again.
+define signoff_run
+$(eval $(call stamp,$(1),$(SIGNOFF_INPUTS) $(5)))
+$(STAMP)/$(1).passed: $(STAMP)/$(1)
+	@rm -f $$@
+	$(SIGNOFF) run signoff/$(2).toml $(3) $(4) --out build/$(1) 2>&1 | tee build/$(1).log
+	@grep -q '^SIGNOFF PASS' build/$(1).log
+	@touch $$@
+endef
+
+FROZEN_FILES := $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/synth.v
+GRID_FILES   := $(FROZEN_FILES) $(GRID_BUILD)/final.gds $(GRID_BUILD)/final.odb
+SPARE_FILES  := $(GRID_FILES) $(SPARE_BUILD)/final.gds $(SPARE_BUILD)/final.odb
+REVB_FILES   := $(SPARE_FILES) $(REVB_BUILD)/final.gds $(REVB_BUILD)/final.odb $(REVB_BUILD)/synth.v $(REVB_SOURCE)/design.json $(REVB_PATCHES)
+GRID_DEFINES  = -D build=$(GRID_BUILD) -D frozen=$(BUILD)
+SPARE_DEFINES = -D build=$(SPARE_BUILD) -D grid=$(GRID_BUILD) -D frozen=$(BUILD)
+REVB_DEFINES  = -D build=$(REVB_BUILD) -D source=$(REVB_SOURCE) -D spare=$(SPARE_BUILD) -D frozen=$(BUILD)
+
+$(eval $(call signoff_run,signoff_full,$(DESIGN),-D build=$(BUILD),$(SIGNOFF_FLAGS),$(FROZEN_FILES)))
+$(eval $(call signoff_run,signoff_grid,$(DESIGN)_grid,$(GRID_DEFINES),$(SIGNOFF_FLAGS),$(GRID_FILES)))
+$(eval $(call signoff_run,signoff_spare,$(DESIGN)_spare,$(SPARE_DEFINES),$(SIGNOFF_FLAGS),$(SPARE_FILES)))
+$(eval $(call signoff_run,signoff_revb,$(DESIGN)_revb,$(REVB_DEFINES),$(SIGNOFF_FLAGS),$(REVB_FILES)))
 
 signoff-frozen: $(BUILD)/final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
+	$(MAKE) $(STAMP)/signoff_full.passed || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-signoff: $(BUILD)/final.gds
+signoff-revb: $(REVB_BUILD)/final.gds $(REVB_BUILD)/synth.v
 	status=0; \
-	$(MAKE) -k signoff-frozen signoff-grid signoff-spare views-check || status=1; \
+	$(MAKE) $(STAMP)/signoff_revb.passed || status=1; \
+	$(MAKE) -k $(REVB_CHECKS) || status=1; \
+	exit $$status
+
+signoff: $(REVB_BUILD)/final.gds
+	status=0; \
+	$(MAKE) -k signoff-frozen signoff-grid signoff-spare signoff-revb views-check || status=1; \
 	$(MAKE) check-worktree || status=1; \
 	exit $$status
 
@@ -407,15 +602,51 @@ check-worktree:
 	if [ -n "$$untracked" ]; then echo "check-worktree: untracked files:"; echo "$$untracked" | head -20; exit 1; fi; \
 	echo "check-worktree: no untracked file"
 
+# A step that a stop cut short: its output is removed, so that make runs it
+# again, and every finished step is listed
+check-build:
+	scripts/check_build.sh $(LOG)
+
 # The release bars, in runs of their own after make signoff has recorded
-# both configurations: nothing may be open, and the command compares each
-# figure with the record (it refuses --release and --record in one run)
-release: $(SPARE_BUILD)/final.gds
+# every configuration: nothing may be open, and the command compares each
+# figure with the record (it refuses --release and --record in one run).
+# The kit's extra DRC rules run in the sign-off runs themselves.
+$(eval $(call signoff_run,release_full,$(DESIGN),-D build=$(BUILD),--release,$(FROZEN_FILES) runs/signoff.csv))
+$(eval $(call signoff_run,release_grid,$(DESIGN)_grid,$(GRID_DEFINES),--release,$(GRID_FILES) runs/signoff.csv))
+$(eval $(call signoff_run,release_spare,$(DESIGN)_spare,$(SPARE_DEFINES),--release,$(SPARE_FILES) runs/signoff.csv))
+$(eval $(call signoff_run,release_revb,$(DESIGN)_revb,$(REVB_DEFINES),--release,$(REVB_FILES) runs/signoff.csv))
+
+RELEASES := $(foreach name,full grid spare revb,$(STAMP)/release_$(name).passed)
+
+release: $(REVB_BUILD)/final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --release --out build/release_full || status=1; \
-	$(SIGNOFF) run signoff/$(DESIGN)_grid.toml -D build=$(GRID_BUILD) -D frozen=$(BUILD) --release --out build/release_grid || status=1; \
-	$(SIGNOFF) run signoff/$(DESIGN)_spare.toml -D build=$(SPARE_BUILD) -D grid=$(GRID_BUILD) -D frozen=$(BUILD) --release --out build/release_spare || status=1; \
+	$(MAKE) -k $(RELEASES) || status=1; \
+	$(MAKE) manifest || status=1; \
 	exit $$status
+
+# SHA-256 of each configuration's synthesized netlist, final DEF, final
+# netlist and GDS (with its time stamps cleared), for a byte-level compare
+# of a later rebuild
+MANIFEST_CONFIGS = frozen=$(BUILD) grid=$(GRID_BUILD) spare=$(SPARE_BUILD) revb=$(REVB_BUILD)
+MANIFEST_SYNTH   = --synth grid=$(BUILD)/synth.v --synth spare=$(BUILD)/synth.v --synth revb=$(REVB_BUILD)/synth.v
+
+manifest: $(REVB_BUILD)/final.gds
+	scripts/manifest.py $(MANIFEST_CONFIGS) $(MANIFEST_SYNTH) --root . --output build/manifest.txt
+
+# Revision A's files against release 1.1's manifest
+compare-release-1.1: $(SPARE_BUILD)/final.gds
+	scripts/manifest.py frozen=$(BUILD) grid=$(GRID_BUILD) spare=$(SPARE_BUILD) \
+	  --synth grid=$(BUILD)/synth.v --synth spare=$(BUILD)/synth.v --root . --compare runs/r18_manifest.txt
+
+# Power at the virus load by group, from revision B's sign-off
+power-breakdown:
+	scripts/power_breakdown.py build/signoff_revb/power $(REVB_BUILD)/final.v doc/power_breakdown.rst \
+	  --def $(REVB_BUILD)/final.def --config signoff/$(DESIGN)_revb.toml
+
+# Spare groups with their used and free cells, for the integration notes
+spare-table:
+	scripts/spare_table.py $(SPARE_BUILD)/reports/10_1_spares_groups.txt $(SPARE_BUILD)/reports/10_1_spares_decap.txt \
+	  $(SPARE_BUILD)/reports/10_1_spares_decap_skipped.txt $(RUN) doc/spare_groups.rst $(REVB_BUILD)/12_spares_used.txt
 
 # ----------------------------------------------------------------------------
 # Picture and cleaning
@@ -427,6 +658,16 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb
 	@mkdir -p $(LOG)
 	DATABASE=$< PICTURE=$(BUILD)/$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(LOG)/picture.log 2>&1
+
+# Revision B's database with the spare groups ringed and the used cells
+# marked, the picture that opens the README
+picture-revb: $(REVB_BUILD)/final.gds
+	@mkdir -p $(LOG)
+	DATABASE=$(REVB_BUILD)/final.odb PICTURE=$(REVB_BUILD)/layout.png SPARE_MARKS=1 \
+	  SPARE_USED=$(REVB_BUILD)/12_spares_used.txt QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(LOG)/picture_revb.log 2>&1 \
+	  || { tail -n 5 $(LOG)/picture_revb.log; exit 1; }
+	@tail -n 3 $(LOG)/picture_revb.log
 
 clean-layout:
 	rm -rf $(BUILD)/stamp $(BUILD)/*.odb $(BUILD)/final.* $(BUILD)/views $(LOG) $(BUILD)/reports

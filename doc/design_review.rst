@@ -10,8 +10,9 @@ concrete cases through it: area and pins against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below was shown with a failing case, and the plan was
 then fixed. Findings R13 to R17 come from a second pass over the fixed plan,
-R18 to R24 from a reading of the first full sign-off runs, and R25 to R31
-from the grid ECO, spare stage and metal-only trials.
+R18 to R24 from a reading of the first full sign-off runs, R25 to R31
+from the grid ECO, spare stage and metal-only trials, and R32 to R38 from
+the plan of revision B and release 1.2.
 The table gives each failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification (Maltase-RECT specification).
@@ -328,6 +329,74 @@ specification (Maltase-RECT specification).
        ``make check-worktree``. The files' source in the tool is not
        removed.
      - ``make check-worktree`` in the release build.
+   * - R32
+     - A release run that starts from an empty build takes about 8.7 hours
+       (run R18), longer than a session, and a stop in the middle of a
+       target loses the whole target: the grid ECO's eight sessions were
+       one target, and a finished sign-off had no stamp, so it ran again.
+     - serious
+     - Every OpenROAD session is a target of its own with a content stamp,
+       and writes a done marker only when it ends well. ``make
+       check-build`` removes the output of a session that a stop cut
+       short. Each sign-off run writes a marker on SIGNOFF PASS, stamped on
+       its inputs, so that it does not run again.
+     - Release 1.2's run across two sessions.
+   * - R33
+     - Revision A must rebuild exactly as release 1.1 did, although the
+       Makefile was restructured around it.
+     - serious
+     - No input of a revision A stage changed: ``git diff ec275ad`` on
+       ``flow/synth.tcl``, ``flow/lib/``, the base stages' scripts in
+       ``flow/maltase_rect/``, ``constraints/``, ``rtl/``, ``design.json``
+       and ``scripts/stream_gds.py`` is empty, and the new flow files feed
+       revision B alone. The manifest compares revision A's synthesized netlist, final DEF, final
+       netlist and GDS with release 1.1's byte for byte.
+     - ``make compare-release-1.1`` in release 1.2's run.
+   * - R34
+     - A resynthesized cone cannot be matched cell for cell with the layout
+       netlist, and a random simulation of next states missed the ring's
+       change, whose condition holds on one input in 2^14 (trial on
+       release 1.1's netlists).
+     - serious
+     - ``scripts/eco_patch.py`` compares the generic gate netlists of both
+       revisions: a D cone built alike is unchanged, every other is
+       compared by decision diagrams. The condition is the AND of at most
+       three layout nets of the D pin's fan-in, checked exactly, and the
+       script stops where there is none (seen with at most one net).
+     - Run R19 (4 registers of 6,595 changed, 4 compared exactly) and
+       sign-off equiv on revision B.
+   * - R35
+     - Conditions on nets wired above Metal3 change those masks when the
+       nets are rerouted, and a first patch changed Metal4 and Via3
+       (``_19336_`` and ``u_tap.state[7]``).
+     - moderate
+     - The patch prefers condition nets on Metal3 and below, read from the
+       base DEF, and shares a condition cell between two changes.
+     - Run R19: Metal1 to Metal3, Via1 and Via2 only.
+   * - R36
+     - Held nets are fixed for the router, so a held reset net beside a
+       patched register's D pin left two shorts that 64 iterations did not
+       clear, and a round took over 20 minutes on them.
+     - moderate
+     - A round stops after 20 iterations. A held net named in its
+       violations is freed and routed in the next session, at most five
+       rounds, and its old shapes count in the masks changed.
+     - Run R19: 5 violations, then 2, then none in round 3.
+   * - R37
+     - The views check held every spare cell to its group's ties, which a
+       revision's patch breaks by design.
+     - moderate
+     - The check takes the patch's list of used cells and their pins: a used
+       cell must be wired exactly so, every other one tied.
+     - ``make views-check`` on revision B.
+   * - R38
+     - A revision B bench that expects revision A's values, or the reverse,
+       must fail in CI, not only at a release.
+     - moderate
+     - CI builds revision B's sources from ``eco/`` and runs its
+       configuration with ``--only lock,design,bench``.
+     - CI; revision A's RTL with revision B's benches fails the ring,
+       bist and resets runs.
 
 2 Budgets found sound
 =====================

@@ -254,6 +254,24 @@ colour scale, come with the hand-off (``runs/r18_ir_vss.png`` and
 and ``runs/r17_ir_vdd.png`` for the grid ECO, ``runs/r13b_ir_vss.png`` and
 ``runs/r13b_ir_vdd.png`` for the frozen database, in the repository).
 
+4.1 Power breakdown
+-------------------
+
+The virus run's power is split below by cell group, with the clock buffers of
+each tree and the load of the buffers that drive register clock pins. The
+figures come from the spare-stage sign-off of release 1.1 (run R18) on the
+database handed on, and are written by ``scripts/power_breakdown.py`` from
+that sign-off's per-instance power.
+
+.. include:: power_breakdown.rst
+
+These figures are the baseline of the next clock work. The clock network draws
+33.5 mW, 24.1% of the total and 38% of the 89.1 mW that the cells draw without
+the added SRAM write power, and it is the part to reduce. Leaf loading is the
+place to start, because every leaf is an ``sg13g2_buf_16`` and the leaves with
+8 sinks carry 40.1 fF on average, as a trace of one such leaf had shown
+(41 fF).
+
 5 Register ring
 ===============
 
@@ -274,7 +292,8 @@ through are lost.
 The TAP joins the chip's JTAG chain through ``tms``, ``tdi``, ``tdo`` and
 ``tdo_enable``. ``tdo_enable`` is high only in Shift-IR and Shift-DR and is
 meant for the chip's TDO multiplexer or pad enable. The instruction register
-has 4 bits. IDCODE (4'b0001) reads 32'h1B5EC0C3, BYPASS is 4'b1111 and every
+has 4 bits. IDCODE (4'b0001) reads 32'h2B5EC0C3 in revision B (32'h1B5EC0C3
+in revision A), BYPASS is 4'b1111 and every
 unused code, and MBIST (4'b1000) starts the memory test and reads its result.
 A memory test takes about 41,000 ``clk`` cycles and needs ``clk`` running.
 

@@ -285,8 +285,8 @@ ignore writes. The map is as follows.
    * - 0x0000
      - ID
      - RO
-     - 0x4D520100
-     - Block identifier
+     - 0x4D520200
+     - Block identifier, see 5.4
    * - 0x0004
      - FRAME_HEIGHT
      - RW
@@ -390,6 +390,63 @@ The normal start-up is: write FRAME_HEIGHT if a height other than 800 is
 needed, write all 368 points of both grids, write 1 to ``grid_lost``, then
 start the sensors. The next start-of-frame pair starts the first frame.
 
+5.4 Identification
+------------------
+
+The block carries its revision in two places, the ID register of the ring and
+the IDCODE register of the TAP, so that a test program and the driver software
+can tell the revisions apart. A metal revision changes both. The fields are
+given below.
+
+.. list-table:: Identification fields
+   :header-rows: 1
+   :widths: 22 14 32 16 16
+
+   * - Register
+     - Bits
+     - Field
+     - Revision A
+     - Revision B
+   * - ID (0x0000)
+     - [31:16]
+     - Block code, ASCII "MR"
+     - 0x4D52
+     - 0x4D52
+   * - ID (0x0000)
+     - [15:8]
+     - Revision
+     - 0x01
+     - 0x02
+   * - ID (0x0000)
+     - [7:0]
+     - Reserved, reads 0
+     - 0x00
+     - 0x00
+   * - IDCODE
+     - [31:28]
+     - Version, equal to the revision
+     - 4'h1
+     - 4'h2
+   * - IDCODE
+     - [27:12]
+     - Part number
+     - 16'hB5EC
+     - 16'hB5EC
+   * - IDCODE
+     - [11:1]
+     - Manufacturer identity
+     - 11'h061
+     - 11'h061
+   * - IDCODE
+     - [0]
+     - Fixed 1 of IEEE 1149.1
+     - 1
+     - 1
+
+Revision A reads 0x4D520100 and 32'h1B5EC0C3, revision B reads 0x4D520200 and
+32'h2B5EC0C3. The two revisions share every base layer and differ only in
+metal, so no other register, port or timing changes.
+
 6 Test access port
 ==================
 
@@ -407,7 +464,8 @@ The TAP follows IEEE 1149.1. TMS and TDI are sampled on the rising edge of
      - Data register
    * - 4'b0001
      - IDCODE
-     - 32 bits, 32'h1B5EC0C3. Selected after Test-Logic-Reset.
+     - 32 bits, 32'h2B5EC0C3 in revision B (see 5.4). Selected after
+       Test-Logic-Reset.
    * - 4'b1000
      - MBIST
      - 24 bits, below

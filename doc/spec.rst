@@ -976,6 +976,12 @@ IDCODE, BYPASS and the MBIST data register, which starts a run and reads the
 results. The instruction codes and register layouts are given in the interface
 document. TDO is launched on the falling edge of ``tck``.
 
+The IDCODE version field [31:28] and the revision field [15:8] of the ring's
+ID register both hold the block's revision, 1 for revision A and 2 for
+revision B. A metal revision must change both, so that a tester reading
+either port sees which mask set it holds. The interface document gives the
+fields and values.
+
 11.5 Workload
 -------------
 

@@ -47,6 +47,18 @@ for model in "${models[@]}"; do
 done
 
 # ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+
+# BENCH_DIR names another bench folder, such as the tb/ of a copy that an
+# ECO patch has been applied to.
+bench=$(realpath -ms "${BENCH_DIR:-$root/tb}")
+echo "bench: $bench"
+for source in tb_drivers.sv bist_tb.sv sram_bist_monitor.sv; do
+  [ -f "$bench/$source" ] || fail "bench file $bench/$source not found"
+done
+
+# ----------------------------------------------------------------------------
 # Broken copy of the netlist
 # ----------------------------------------------------------------------------
 
@@ -105,7 +117,7 @@ if ! timeout 1200 verilator --binary --timing -j 4 --top-module bist_tb \
      -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
      --timescale 1ns/1ps --x-assign unique --x-initial unique +define+FUNCTIONAL \
      --Mdir "$work/obj" -o bist \
-     "$root/tb/tb_drivers.sv" "$root/tb/bist_tb.sv" "$root/tb/sram_bist_monitor.sv" "$netlist" \
+     "$bench/tb_drivers.sv" "$bench/bist_tb.sv" "$bench/sram_bist_monitor.sv" "$netlist" \
      "$work/cells.v" "$work/own_cells.v" "${models[@]}" \
      > "$work/build.log" 2>&1; then
   grep -E '%Error' "$work/build.log" | head -20

@@ -88,14 +88,33 @@ set ports [lsort [lmap bterm [[ord::get_db_block] getBTerms] {
 }]]
 puts "netlist: [llength [[ord::get_db_block] getInsts]] instances, [llength $ports] signal ports"
 
-# Spare groups, where the build placed them: every cell of the stage's group
-# report, each input on its own group's tie net
-set groups_report $build_dir/reports/10_1_spares_groups.txt
+# Spare groups, where the spare stage placed them: every cell of its group
+# report, each input on its own group's tie net, except the cells that a
+# revision's patch used, which must be wired exactly as its list says
+set groups_report [expr {[info exists ::env(SPARE_GROUPS)] ? $::env(SPARE_GROUPS) : "$build_dir/reports/10_1_spares_groups.txt"}]
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  if {![file exists $::env(SPARES_USED)]} {
+    miss "netlist: no used spare list $::env(SPARES_USED)"
+  } else {
+    set channel [open $::env(SPARES_USED)]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+      set fields [regexp -all -inline {\S+} $line]
+      dict set used [lindex $fields 0] [lsort [lrange $fields 6 end]]
+    }
+    close $channel
+    if {[dict size $used] == 0} {
+      miss "netlist: the used spare list $::env(SPARES_USED) is empty"
+    }
+  }
+}
 if {[file exists $groups_report]} {
   set channel [open $groups_report]
   gets $channel
   set expected 0
   set groups 0
+  set used_found 0
   while {[gets $channel line] >= 0} {
     set group [lindex $line 0]
     incr groups
@@ -104,6 +123,19 @@ if {[file exists $groups_report]} {
     }
     foreach inst [[ord::get_db_block] getInsts] {
       if {![string match ${group}_* [$inst getName]]} continue
+      if {[dict exists $used [$inst getName]]} {
+        incr used_found
+        set pins {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend pins [[$iterm getMTerm] getName]=[[$iterm getNet] getName]
+          }
+        }
+        if {[lsort $pins] ne [dict get $used [$inst getName]]} {
+          miss "netlist: used spare [$inst getName] is wired [lsort $pins], the patch list says [dict get $used [$inst getName]]"
+        }
+        continue
+      }
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         set net [$iterm getNet]
@@ -117,13 +149,15 @@ if {[file exists $groups_report]} {
   set found [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] spare_g*]]
   if {$found != $expected || $groups == 0} {
     miss "netlist: $found spare cells, the group report lists $expected in $groups groups"
+  } elseif {$used_found != [dict size $used]} {
+    miss "netlist: $used_found of the [dict size $used] used spare cells of the patch list found"
   } else {
-    puts "netlist: $found spare cells in $groups groups, inputs on their own tie nets"
+    puts "netlist: $found spare cells in $groups groups, [expr {$found - $used_found}] free on their own tie nets, $used_found used as the patch lists them"
   }
 } elseif {[llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] spare_g*]] > 0} {
-  miss "netlist: spare cells but no group report in $build_dir"
+  miss "netlist: spare cells but no group report $groups_report"
 } else {
-  puts "netlist: no spare group report in $build_dir and no spare cell"
+  puts "netlist: no spare group report $groups_report and no spare cell"
 }
 
 # ----------------------------------------------------------------------------

@@ -54,6 +54,31 @@ if {[info exists ::env(SPARE_MARKS)] && $::env(SPARE_MARKS)} {
     lappend marks -draw "circle $x,$y [expr {$x + 7}],$y"
   }
   puts "picture: [dict size $groups] spare groups marked"
+
+  # SPARE_USED names a revision's list of used spare cells, each ringed red
+  set used_marks {}
+  if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set channel [open $::env(SPARE_USED)]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+      set inst [[ord::get_db_block] findInst [lindex [regexp -all -inline {\S+} $line] 0]]
+      if {$inst eq "NULL"} {
+        puts "picture: used spare cell of $::env(SPARE_USED) not found"
+        exit 1
+      }
+      set box [$inst getBBox]
+      set x [expr {round(([$box xMin] + [$box xMax]) / 2.0 / $die_width * $width)}]
+      set y [expr {round((1.0 - ([$box yMin] + [$box yMax]) / 2.0 / $die_height) * $height)}]
+      lappend used_marks -draw "circle $x,$y [expr {$x + 12}],$y"
+    }
+    close $channel
+    if {[llength $used_marks] == 0} {
+      puts "picture: $::env(SPARE_USED) lists no cell"
+      exit 1
+    }
+    set marks [concat $marks -stroke red -strokewidth 3 $used_marks]
+    puts "picture: [expr {[llength $used_marks] / 2}] used spare cells marked"
+  }
   lappend options -area [list 0 0 [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
 }
 

@@ -1,9 +1,9 @@
 # ============================================================================
-# report_paths.tcl    Worst timing paths for the hand-off record
+# report_paths.tcl    Worst timing paths from the sign-off's parasitics
 # ============================================================================
 
-# Exit status 1 on any error or empty section, so that a report that could
-# not be written never reads as done
+# Exit status 1 on any error, empty section or slack that departs from the
+# sign-off's, so that a report that could not be written never reads as done
 proc paths_fail {message} {
   puts "report_paths: $message"
   puts "PATH REPORTS FAIL"
@@ -14,35 +14,60 @@ set script [file normalize [info script]]
 
 if {[catch {
 
+package require json
+
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
 
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/maltase_rect/final.odb"}]
-set out      [expr {[info exists ::env(OUT)] ? $::env(OUT) : "[file dirname $database]/paths"}]
-set ::env(DATABASE) $database
-set ::env(OUT)      $out
-if {![info exists ::env(BUILD)]} {
-  set ::env(BUILD) [file dirname $database]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/maltase_rect_spare/final.odb"}]
+if {![info exists ::env(SIGNOFF_DIR)]} {
+  paths_fail "SIGNOFF_DIR names no sign-off output folder"
 }
+set signoff_dir $::env(SIGNOFF_DIR)
+set out   [expr {[info exists ::env(OUT)] ? $::env(OUT) : "[file dirname $database]/paths"}]
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : [file dirname $database]}]
+set log_dir $build/reports
+set ::env(DATABASE)    $database
+set ::env(SIGNOFF_DIR) $signoff_dir
+set ::env(OUT)         $out
+set ::env(BUILD)       $build
 if {![info exists ::env(THREADS)]} {
-  set ::env(THREADS) 4
+  set ::env(THREADS) [thread_count]
 }
 
 set modes {func scan_shift scan_capture}
 set corner_checks(slow) {setup hold}
 set corner_checks(fast) {hold}
 
+# CORNER=slow or CORNER=fast times one corner alone
+set roles {slow fast}
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+  if {$::env(CORNER) ni $roles} {
+    paths_fail "CORNER is one of $roles, not $::env(CORNER)"
+  }
+  set roles [list $::env(CORNER)]
+}
+
 # Reports by mode, check and corner
-set path_reports {
+set path_reports {}
+set endpoint_reports {}
+foreach entry {
   {func         setup slow}
   {func         hold  fast}
   {scan_shift   hold  fast}
   {scan_capture hold  fast}
+} {
+  if {[lindex $entry 2] in $roles} {
+    lappend path_reports $entry
+  }
 }
-set endpoint_reports {}
 foreach mode $modes {
-  lappend endpoint_reports [list $mode setup slow] [list $mode hold fast]
+  foreach entry [list [list $mode setup slow] [list $mode hold fast]] {
+    if {[lindex $entry 2] in $roles} {
+      lappend endpoint_reports $entry
+    }
+  }
 }
 
 proc path_file {mode check corner} {
@@ -58,6 +83,58 @@ proc read_text {file} {
   set text [read $channel]
   close $channel
   return $text
+}
+
+proc file_hash {file} {
+  return [lindex [exec sha256sum $file] 0]
+}
+
+# Path of a sign-off input as its report names it, from its project root
+proc relative_to {root path} {
+  if {[string first $root/ $path] != 0} {
+    paths_fail "$path does not lie in the sign-off's project root $root"
+  }
+  return [string range $path [string length $root/] end]
+}
+
+# The sign-off's own settings for one tool session, read back from its script
+proc signoff_settings {file {names {odb libs spef sdc vars root helper}}} {
+  if {![file exists $file]} {
+    paths_fail "$file not found"
+  }
+  set reader [interp create -safe]
+  $reader eval {namespace eval ::so {}}
+  foreach line [split [read_text $file] \n] {
+    if {[regexp {^set ::so::\w+ } $line] && [catch {$reader eval $line} message]} {
+      interp delete $reader
+      paths_fail "cannot read \"$line\" of $file: $message"
+    }
+  }
+  set settings {}
+  foreach name $names {
+    if {![$reader eval [list info exists ::so::$name]]} {
+      interp delete $reader
+      paths_fail "$file sets no ::so::$name"
+    }
+    dict set settings $name [$reader eval [list set ::so::$name]]
+  }
+  interp delete $reader
+  return $settings
+}
+
+# Sign-off session of one mode and corner role, as {corner script}
+proc signoff_session {mode role} {
+  set found {}
+  foreach file [lsort [glob -nocomplain $::signoff_dir/timing/$mode/*/sta.tcl]] {
+    set vars [dict get [signoff_settings $file] vars]
+    if {[dict exists $vars SIGNOFF_ROLE] && [dict get $vars SIGNOFF_ROLE] eq $role} {
+      lappend found [list [dict get $vars SIGNOFF_CORNER] $file]
+    }
+  }
+  if {[llength $found] != 1} {
+    paths_fail "$::signoff_dir/timing/$mode holds [llength $found] sessions of the $role corner, not one"
+  }
+  return [lindex $found 0]
 }
 
 set expected {}
@@ -83,60 +160,72 @@ if {![info exists ::env(REPORT_PATHS_MODE)]} {
 if {![file exists $database]} {
   paths_fail "database $database not found"
 }
-
-# PARASITICS=estimate times a database that has no SPEF yet from its
-# placement. It is for trying the script and never stands in the record.
-set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "spef"}]
-if {$parasitics ni {spef estimate}} {
-  paths_fail "PARASITICS is spef or estimate, not $parasitics"
+set report_file $signoff_dir/report.json
+if {![file exists $report_file]} {
+  paths_fail "$report_file not found"
 }
-if {$parasitics eq "spef"} {
-  set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $database].spef"}]
-  if {![file exists $spef]} {
-    paths_fail "SPEF $spef not found"
+set report  [json::json2dict [read_text $report_file]]
+set figures [dict get $report figures]
+set inputs  [dict get $report inputs]
+
+# The database must be the one that the sign-off exported and extracted, by
+# its hash among the sign-off's inputs
+set export [signoff_settings $signoff_dir/layout/export.tcl odb]
+set timing [signoff_settings [lindex [signoff_session func slow] 1]]
+set signoff_root [dict get $timing root]
+set signed_database [relative_to $signoff_root [dict get $export odb]]
+if {![dict exists $inputs $signed_database]} {
+  paths_fail "$report_file lists no hash of its database $signed_database"
+}
+set database_hash [file_hash $database]
+if {$database_hash ne [dict get $inputs $signed_database]} {
+  paths_fail "$signoff_dir timed $signed_database (sha256 [string range [dict get $inputs $signed_database] 0 15]),\
+    not $database (sha256 [string range $database_hash 0 15])"
+}
+
+# The constraints as sign-off read them, from this project's root
+foreach mode $modes {
+  foreach file [dict get [signoff_settings [lindex [signoff_session $mode slow] 1]] sdc] {
+    set sdc [relative_to $signoff_root $file]
+    if {![dict exists $inputs $sdc]} {
+      paths_fail "$report_file lists no hash of $sdc"
+    }
+    if {![file exists $sdc] || [file_hash $sdc] ne [dict get $inputs $sdc]} {
+      paths_fail "$sdc is missing or differs from the one $signoff_dir read"
+    }
   }
-  set ::env(SPEF) $spef
-  set parasitics_note "parasitics  $spef"
-} else {
-  set parasitics_note "parasitics  estimated from the placement, not for sign-off"
 }
 
-set ::env(FLOW_SDC) constraints/func.sdc
-source flow/maltase_rect/setup.tcl
-source flow/lib/stage.tcl
-source flow/lib/checks.tcl
-source flow/lib/reports.tcl
-
-# The constraints hold scan_enable as sign-off reads them, and port delays
-# count from the mean arrival of the built trees
-set ::scan_enable_free 0
-set ::clock_tree_built 1
+set database_note  "database    $database (sha256 [string range $database_hash 0 15], signed off as $signed_database)"
+set signoff_note   "sign-off    $signoff_dir ([dict get $report name], [dict get $report verdict])"
 
 # ----------------------------------------------------------------------------
 # One session a mode and corner
 # ----------------------------------------------------------------------------
 
-# With both corners loaded, fast-corner figures were seen mixed into the
-# slow ones, so each mode and corner is timed in a session of its own and
-# this one only collects the results.
+# Several corners in one session mix the generated clocks' latencies and give
+# hold slacks that are not sign-off's, so each mode and corner is timed in a
+# session of its own, as sign-off does, and this one only collects the results.
 if {![info exists ::env(REPORT_PATHS_MODE)]} {
-  file mkdir $out
+  file mkdir $out $log_dir
   puts "timing paths of $database"
-  puts $parasitics_note
+  puts $signoff_note
   set misses {}
   set results {}
   foreach mode $modes {
-    foreach corner $corners {
-      set log $report_dir/paths_${mode}_$corner.log
-      set ::env(REPORT_PATHS_MODE)   $mode
-      set ::env(REPORT_PATHS_CORNER) $corner
+    foreach role $roles {
+      lassign [signoff_session $mode $role] corner session
+      set log $log_dir/paths_${mode}_$role.log
+      set ::env(REPORT_PATHS_MODE)    $mode
+      set ::env(REPORT_PATHS_CORNER)  $role
+      set ::env(REPORT_PATHS_SESSION) $session
       set status [catch {exec [info nameofexecutable] -no_init -exit -threads $::env(THREADS) $script >& $log}]
       set lines [split [read_text $log] \n]
-      set found [lsearch -all -inline -regexp $lines "^result $mode \\S+ $corner "]
-      if {$status || [llength $found] != [llength $corner_checks($corner)]} {
-        set reasons [lsearch -all -inline -regexp $lines {^report_paths: |^FLOW FAIL|^\[ERROR|^Error|^Signal \d+ received}]
+      set found [lsearch -all -inline -regexp $lines "^result $mode \\S+ $role "]
+      if {$status || [llength $found] != [llength $corner_checks($role)]} {
+        set reasons [lsearch -all -inline -regexp $lines {^report_paths: |^\[ERROR|^Error|^Signal \d+ received}]
         set reasons [lmap reason $reasons {string map {"report_paths: " ""} $reason}]
-        lappend misses "$mode at the $corner corner failed ([join $reasons {; }]), see $log"
+        lappend misses "$mode at the $role corner failed ([join $reasons {; }]), see $log"
         continue
       }
       lappend results {*}$found
@@ -160,27 +249,59 @@ if {![info exists ::env(REPORT_PATHS_MODE)]} {
     }
   }
 
+  # Worst slacks against the sign-off's figures
+  set comparison {}
+  lappend comparison [format "%-13s %-6s %-16s %10s %10s %11s" Mode Check Corner Excerpt Sign-off Difference]
+  foreach mode $modes {
+    foreach role $roles {
+      foreach check $corner_checks($role) {
+        set line [lsearch -inline -regexp $results "^result $mode $check $role "]
+        if {$line eq ""} {
+          lappend comparison [format "%-13s %-6s %-16s %10s" $mode $check $role "no result"]
+          continue
+        }
+        lassign $line - - - - corner worst
+        set key ${check}_slack_${mode}_${corner}_ns
+        if {![dict exists $figures $key]} {
+          lappend misses "$report_file has no figure $key"
+          continue
+        }
+        set signed [dict get $figures $key]
+        set difference [expr {1000.0 * ($worst - $signed)}]
+        lappend comparison [format "%-13s %-6s %-16s %10.6f %10.6f %8.3f ps" $mode $check $corner $worst $signed $difference]
+        if {abs($difference) > 1.0} {
+          lappend misses [format "%s %s at %s: the excerpts' worst slack %.6f ns is %.3f ps from the sign-off's %.6f ns" \
+            $mode $check $corner $worst $difference $signed]
+        }
+      }
+    }
+  }
+
   # Summary
   set lines {}
   lappend lines "Timing paths of $database"
-  lappend lines $parasitics_note
+  lappend lines $database_note
+  lappend lines $signoff_note
+  lappend lines "parasitics  $signoff_dir/parasitics/CORNER.spef, each corner's own extraction"
   lappend lines "constraints constraints/MODE.sdc, each mode and corner timed in a session of its own"
   lappend lines "Times in ns, with the constraints' derates as timed."
   lappend lines ""
   lappend lines [format "%-13s %-6s %-6s %9s %10s %8s   %s" Mode Check Corner Worst TNS Failing "Worst endpoint"]
   foreach mode $modes {
-    foreach corner $corners {
-      foreach check $corner_checks($corner) {
-        set line [lsearch -inline -regexp $results "^result $mode $check $corner "]
+    foreach role $roles {
+      foreach check $corner_checks($role) {
+        set line [lsearch -inline -regexp $results "^result $mode $check $role "]
         if {$line eq ""} {
-          lappend lines [format "%-13s %-6s %-6s %9s" $mode $check $corner "no result"]
+          lappend lines [format "%-13s %-6s %-6s %9s" $mode $check $role "no result"]
           continue
         }
-        lassign $line - - - - worst tns failing endpoint
-        lappend lines [format "%-13s %-6s %-6s %9.3f %10.3f %8d   %s" $mode $check $corner $worst $tns $failing $endpoint]
+        lassign $line - - - - - worst tns failing endpoint
+        lappend lines [format "%-13s %-6s %-6s %9.3f %10.3f %8d   %s" $mode $check $role $worst $tns $failing $endpoint]
       }
     }
   }
+  lappend lines "" "Worst slacks against $report_file, in ns"
+  lappend lines {*}$comparison
   foreach entry $path_reports {
     set file [path_file {*}$entry]
     if {![file exists $file]} continue
@@ -199,80 +320,107 @@ if {![info exists ::env(REPORT_PATHS_MODE)]} {
   if {[llength $misses] > 0} {
     lappend lines {*}$misses "PATH REPORTS FAIL"
   } else {
-    if {$parasitics eq "estimate"} {
-      lappend lines "Parasitics estimated from the placement: not for sign-off."
-    }
     lappend lines "PATH REPORTS DONE"
   }
   set channel [open $out/summary.rpt w]
   puts $channel [join $lines \n]
   close $channel
 
-  puts [join [lrange $lines 5 end] \n]
+  foreach line $lines {
+    puts $line
+  }
   exit [expr {[llength $misses] > 0}]
 }
 
 set mode    $::env(REPORT_PATHS_MODE)
-set corner  $::env(REPORT_PATHS_CORNER)
-set corners [list $corner]
-set ::env(FLOW_SDC) constraints/$mode.sdc
+set role    $::env(REPORT_PATHS_CORNER)
+set session [signoff_settings $::env(REPORT_PATHS_SESSION)]
+set corner  [dict get $session vars SIGNOFF_CORNER]
+set spef    [dict get $session spef]
 
 # ----------------------------------------------------------------------------
-# Database, parasitics and constraints
+# Libraries, database, parasitics and constraints
 # ----------------------------------------------------------------------------
 
-read_views
+# Read in the sign-off's order: the corner's Liberty alone, the database with
+# its own technology, the SPEF, then the constraints from the project's root
+suppress_message STA 1212
+foreach lib [dict get $session libs] {
+  read_liberty $lib
+}
 read_db $database
 
 # The SPEF is read before the constraints, so that the port delays' mean
 # arrivals come from the routed tree, and again after them: once the SDC has
 # asked for an arrival, the timer keeps each net's reduced model, which the
 # SDC's set_load does not reach.
-if {$parasitics eq "spef"} {
-  if {[catch {tee -quiet -variable spef_log [list read_spef $spef]} message]} {
+proc read_signoff_spef {spef} {
+  if {![file exists $spef]} {
+    paths_fail "SPEF $spef not found"
+  }
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  set status [catch {tee -quiet -variable spef_log [list read_spef $spef]} message]
+  sta::set_path_divider /
+  if {$status} {
     paths_fail "read_spef stopped on $spef: [string trim $spef_log] ($message)"
   }
   set misses [regexp -all -inline -line {^.*not found.*$} $spef_log]
   if {[llength $misses] > 0} {
     set count [expr {[regexp {message limit} $spef_log] ? "[llength $misses] or more" : [llength $misses]}]
-    paths_fail "$count names of $spef not found in $database, first: [lindex $misses 0]"
+    paths_fail "$count names of $spef not found in $::database, first: [lindex $misses 0]"
   }
 }
-read_constraints
-set_propagated_clock [all_clocks]
+read_signoff_spef $spef
+
+source [dict get $session helper]
+set ::clock_tree_built 1
+
+dict for {name value} [dict get $session vars] {
+  set ::$name $value
+  set ::env($name) $value
+}
+foreach file [dict get $session sdc] {
+  set sdc [relative_to [dict get $session root] $file]
+  tee -quiet -variable sdc_log [list uplevel #0 [list source $sdc]]
+  set misses [regexp -all -inline -line {^.*(?:not found|not allowed|matches nothing|no .* match).*$} $sdc_log]
+  if {[llength $misses] > 0} {
+    paths_fail "$sdc names objects that do not exist:\n[join $misses \n]"
+  }
+}
 
 # Checks as sign-off times them
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# Parasitics of every driver with a load, or the estimate. The tree's dummy
-# loads (clkload*) leave their outputs open, and the SPEF has no net for them.
-if {$parasitics eq "spef"} {
-  read_spef $spef
-  tee -quiet -variable annotation_log {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found \d+ unannotated drivers} $annotation_log]
-      || ![regexp {Found \d+ partially unannotated drivers} $annotation_log]} {
-    paths_fail "no parasitic annotation count after reading $spef:\n$annotation_log"
+read_signoff_spef $spef
+
+# Parasitics of every driver with a load. The tree's dummy loads (clkload*)
+# leave their outputs open, and the SPEF has no net for them.
+tee -quiet -variable annotation_log {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found \d+ unannotated drivers} $annotation_log]
+    || ![regexp {Found \d+ partially unannotated drivers} $annotation_log]} {
+  paths_fail "no parasitic annotation count after reading $spef:\n$annotation_log"
+}
+set block [ord::get_db_block]
+set missing {}
+foreach {- name} [regexp -all -inline -line {^\s+(\S+)\s*$} $annotation_log] {
+  set terminal [$block findITerm $name]
+  if {$terminal eq "NULL"} {
+    set terminal [$block findBTerm $name]
   }
-  set block [ord::get_db_block]
-  set missing {}
-  foreach {- name} [regexp -all -inline -line {^\s+(\S+)\s*$} $annotation_log] {
-    set terminal [$block findITerm $name]
-    if {$terminal eq "NULL"} {
-      set terminal [$block findBTerm $name]
-    }
-    set net [expr {$terminal eq "NULL" ? "NULL" : [$terminal getNet]}]
-    if {$terminal eq "NULL" || ($net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)} {
-      lappend missing $name
-    }
+  set net [expr {$terminal eq "NULL" ? "NULL" : [$terminal getNet]}]
+  if {$terminal eq "NULL" || ($net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)} {
+    lappend missing $name
   }
-  if {[llength $missing] > 0} {
-    paths_fail "$spef leaves [llength $missing] loaded drivers without parasitics or with part of them, first [lindex $missing 0]"
-  }
-} else {
-  set_parasitics
-  estimate_parasitics -placement
-  puts "parasitics estimated from the placement: these reports are not for sign-off"
+}
+if {[llength $missing] > 0} {
+  paths_fail "$spef leaves [llength $missing] loaded drivers without parasitics or with part of them, first [lindex $missing 0]"
 }
 
 # ----------------------------------------------------------------------------
@@ -441,20 +589,23 @@ proc worst_ends {min_max} {
 }
 
 proc report_header {channel title} {
-  global database parasitics_note mode corner
-  puts $channel "$title, mode $mode, $corner corner"
-  puts $channel "database    $database"
-  puts $channel $parasitics_note
-  puts $channel "constraints constraints/$mode.sdc"
+  global database_note signoff_note spef session mode role corner
+  puts $channel "$title, mode $mode, $role corner ($corner)"
+  puts $channel $database_note
+  puts $channel $signoff_note
+  puts $channel "parasitics  $spef"
+  puts $channel "libraries   [join [lmap lib [dict get $session libs] {file tail $lib}] {, }]"
+  puts $channel "constraints [join [lmap file [dict get $session sdc] {relative_to [dict get $session root] $file}] {, }]"
   puts $channel ""
 }
 
-foreach check $corner_checks($corner) {
+foreach check $corner_checks($role) {
   set min_max [expr {$check eq "setup" ? "max" : "min"}]
 
-  # A later search frees the path ends found before it, so the slack totals
-  # come first
-  lassign [corner_slack $corner $check] worst tns
+  # Worst slack and its total over every path group, as sign-off takes them.
+  # A later search frees the path ends found before it, so these come first.
+  set worst [expr {1e9 * [sta::worst_slack_cmd $min_max]}]
+  set tns   [expr {1e9 * [sta::total_negative_slack_cmd $min_max]}]
   set failing [sta::endpoint_violation_count $min_max]
   set ends [worst_ends $min_max]
   if {[llength $ends] == 0} {
@@ -466,14 +617,14 @@ foreach check $corner_checks($corner) {
       $check [get_property $worst_end slack] $worst $mode $corner]
   }
 
-  if {[list $mode $check $corner] in [lmap entry $path_reports {list {*}$entry}]} {
+  if {[list $mode $check $role] in [lmap entry $path_reports {list {*}$entry}]} {
     set options {-format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3}
     sta::parse_report_path_options report_paths options full 0
     tee -quiet -variable path_text [list sta::report_path_ends [list $worst_end]]
     if {![regexp {slack \((VIOLATED|MET)\)} $path_text]} {
       paths_fail "the worst $check path in $mode at the $corner corner gave no report"
     }
-    set channel [open [path_file $mode $check $corner] w]
+    set channel [open [path_file $mode $check $role] w]
     report_header $channel "Worst $check path"
     puts $channel [string trim $path_text \n]
     puts $channel ""
@@ -481,8 +632,8 @@ foreach check $corner_checks($corner) {
     close $channel
   }
 
-  if {[list $mode $check $corner] in [lmap entry $endpoint_reports {list {*}$entry}]} {
-    set channel [open [endpoint_file $mode $check $corner] w]
+  if {[list $mode $check $role] in [lmap entry $endpoint_reports {list {*}$entry}]} {
+    set channel [open [endpoint_file $mode $check $role] w]
     report_header $channel "Ten worst $check endpoints"
     puts $channel [format "%4s %9s %9s %9s  %-10s %-18s %s" Rank Slack Arrival Required Check Clock Endpoint]
     set rank 0
@@ -499,7 +650,7 @@ foreach check $corner_checks($corner) {
     close $channel
   }
 
-  puts [format "result %s %s %s %.3f %.3f %d %s" $mode $check $corner $worst $tns $failing \
+  puts [format "result %s %s %s %s %.6f %.6f %d %s" $mode $check $role $corner $worst $tns $failing \
     [get_full_name [get_property $worst_end endpoint]]]
 }
 

@@ -34,6 +34,16 @@ signoff_function() {
         --out "$OUT/signoff_function" -j 6
 }
 
+# Revision B's sources from the patches in eco/, then its design and bench
+signoff_revb_function() {
+    make revb-source \
+        && signoff run signoff/maltase_rect_revb.toml --only lock,design,bench \
+            -D source=build/maltase_rect_revb/source --out "$OUT/signoff_revb_function" -j 4 \
+        | tee "$OUT/signoff_revb_function.verdict" \
+        && grep -q '^SIGNOFF \(PARTIAL\|PASS\)' "$OUT/signoff_revb_function.verdict" \
+        && ! grep -q '^FAIL ' "$OUT/signoff_revb_function.verdict"
+}
+
 signoff_early() {
     signoff run signoff/maltase_rect.toml --early build/maltase_rect/3_place.odb \
         --out "$OUT/signoff_early" -j 4
@@ -46,6 +56,7 @@ signoff_early() {
 run_check model python3 model/test_rect_model.py
 run_check four_state scripts/check_four_state.sh
 run_check latency scripts/check_latency.sh
+run_check revb_function signoff_revb_function
 
 signoff_function > "$OUT/signoff_function.log" 2>&1 &
 function_job=$!

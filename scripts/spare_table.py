@@ -13,6 +13,7 @@ from pathlib import Path
 GROUP_HEADER = ["group", "x_um", "y_um", "x0_um", "y0_um", "x1_um", "y1_um", "cells", "masters"]
 DECAP_HEADER = ["instance", "master", "x_um", "y_um", "kind", "beside"]
 SKIPPED_HEADER = ["x0_um", "x1_um", "y_um", "kind", "beside", "metal1_of"]
+USED_HEADER = ["spare", "group", "type", "change", "register", "reach_um", "pins"]
 KINDS = {"trunk": "Buffers and taps of the clk trunk", "gate": "Clock gates", "hot": "Clock buffers in the hot areas"}
 
 
@@ -75,9 +76,10 @@ def decap_capacitance():
 
 
 def main():
-    if len(sys.argv) != 6:
-        fail("usage: spare_table.py GROUPS DECAP SKIPPED RUN OUTPUT.rst")
-    groups_path, decap_path, skipped_path, run, output = sys.argv[1:]
+    if len(sys.argv) not in (6, 7):
+        fail("usage: spare_table.py GROUPS DECAP SKIPPED RUN OUTPUT.rst [USED]")
+    groups_path, decap_path, skipped_path, run, output = sys.argv[1:6]
+    used = read_table(sys.argv[6], USED_HEADER, 7) if len(sys.argv) == 7 else []
     groups = read_table(groups_path, GROUP_HEADER, 9)
     decaps = read_table(decap_path, DECAP_HEADER, 6)
     skipped = read_table(skipped_path, SKIPPED_HEADER, 6)
@@ -92,6 +94,12 @@ def main():
         fail("the groups differ in content")
     members = Counter(sorted(groups[0][8:]))
     spare_cells = sum(int(fields[7]) for fields in groups)
+    group_names = {fields[0] for fields in groups}
+    used_by_group = Counter()
+    for fields in used:
+        if fields[1] not in group_names or not fields[0].startswith(fields[1] + "_"):
+            fail(f"used spare {fields[0]} is in no group of the report")
+        used_by_group[fields[1]] += 1
 
     liberty = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
     decap_masters = sorted({fields[1] for fields in decaps})
@@ -113,13 +121,15 @@ def main():
         "",
         ".. list-table:: Spare groups",
         "   :header-rows: 1",
-        "   :widths: 20 14 14 40 12",
+        "   :widths: 20 14 14 36 8 8 8",
         "",
         "   * - Group",
         "     - Centre x (um)",
         "     - Centre y (um)",
         "     - Cell box (um)",
         "     - Cells",
+        "     - Used",
+        "     - Free",
     ]
     for fields in groups:
         x, y, x0, y0, x1, y1 = (float(value) for value in fields[1:7])
@@ -129,7 +139,34 @@ def main():
             f"     - {y:.1f}",
             f"     - {x0:.1f}, {y0:.1f} to {x1:.1f}, {y1:.1f}",
             f"     - {fields[7]}",
+            f"     - {used_by_group[fields[0]]}",
+            f"     - {int(fields[7]) - used_by_group[fields[0]]}",
         ]
+    if used:
+        lines += [
+            "",
+            f"Revision B uses {len(used)} spare cells of {len(used_by_group)} groups, listed below with",
+            "the register whose D net each one patches and its distance to the",
+            "furthest pin that it joins.",
+            "",
+            ".. list-table:: Spare cells used by revision B",
+            "   :header-rows: 1",
+            "   :widths: 30 16 10 30 14",
+            "",
+            "   * - Cell",
+            "     - Group",
+            "     - Master",
+            "     - Register",
+            "     - Reach (um)",
+        ]
+        for fields in used:
+            lines += [
+                f"   * - ``{fields[0]}``",
+                f"     - ``{fields[1]}``",
+                f"     - {fields[2]}",
+                f"     - ``{fields[4].replace(chr(92), '')}``",
+                f"     - {float(fields[5]):.1f}",
+            ]
 
     counts = Counter(fields[1] for fields in decaps)
     by_kind = Counter((fields[4], fields[1]) for fields in decaps)
@@ -205,7 +242,7 @@ def main():
         "each stretch with its row, its target and the net.",
     ]
     Path(output).write_text("\n".join(lines) + "\n")
-    print(f"spare_table: {len(groups)} groups, {sum(counts.values())} decap cells, written to {output}")
+    print(f"spare_table: {len(groups)} groups, {len(used)} used spare cells, {sum(counts.values())} decap cells, written to {output}")
 
 
 if __name__ == "__main__":

@@ -47,14 +47,21 @@ def net_entries(path):
     return lines, starts[0], ends[0], entries, order
 
 
-def main():
-    if len(sys.argv) != 5:
-        fail("usage: splice_def.py BASE.def ROUTED.def NETS.txt OUT.def")
-    base_path, routed_path, names_path, out_path = sys.argv[1:]
+def read_names(path):
     try:
-        names = [name for name in Path(names_path).read_text().split() if name]
+        return [name for name in Path(path).read_text().split() if name]
     except OSError as error:
-        fail(f"cannot read {names_path}: {error}")
+        fail(f"cannot read {path}: {error}")
+
+
+def main():
+    # A net listed in the optional FREED file was routed in the base DEF and
+    # rerouted because it blocked the change, so its routing is replaced
+    if len(sys.argv) not in (5, 6):
+        fail("usage: splice_def.py BASE.def ROUTED.def NETS.txt OUT.def [FREED.txt]")
+    base_path, routed_path, names_path, out_path = sys.argv[1:5]
+    names = read_names(names_path)
+    freed = set(read_names(sys.argv[5])) if len(sys.argv) == 6 else set()
     if not names:
         fail(f"{names_path} names no net")
     lines, start, end, base, order = net_entries(base_path)
@@ -66,7 +73,7 @@ def main():
             fail(f"net {name} not in {routed_path}")
         if "ROUTED" not in routed[name]:
             fail(f"net {name} has no routing in {routed_path}")
-        if "ROUTED" in base[name]:
+        if "ROUTED" in base[name] and name not in freed:
             fail(f"net {name} is already routed in {base_path}")
         base[name] = routed[name]
     body = "".join(base[name] for name in order)

@@ -1,0 +1,616 @@
+# ============================================================================
+# revision_eco.tcl    Functional metal-only revision from spare cells
+# ============================================================================
+
+source flow/maltase_rect/setup.tcl
+foreach file [glob flow/lib/*.tcl] {
+  source $file
+}
+
+# The patch of scripts/eco_patch.py is made on the database (ECO_STEP edit),
+# routed in a session read from its DEF in which every other net is held as
+# special wiring (route), and spliced into the DEF by scripts/splice_def.py
+# before the last session (finish), as in the metal-only rehearsal
+set eco_step     $::env(ECO_STEP)
+set eco_out      12_revision_eco
+set patch_file   $build_dir/12_patch.txt
+set edit_def     $build_dir/12_1_edit.def
+set route_def    $build_dir/12_2_route.def
+set changed_file $build_dir/12_changed_nets.txt
+set used_file    $build_dir/12_spares_used.txt
+set freed_file   $build_dir/12_freed_nets.txt
+set routed_file  $build_dir/12_routed_nets.txt
+set route_again  $build_dir/12_route_again
+
+# Spare cells further than this from the register they patch are out of
+# reach, because the route runs on Metal2 and Metal3 only
+set spare_reach_um 200
+set eco_layers     Metal2-Metal3
+
+# A violation against a held net cannot be cleared by more iterations, so a
+# round stops early and the next one frees that net
+set route_iterations 20
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+
+proc step_done {name} {
+  global report_dir eco_out
+  set now [clock milliseconds]
+  set line [format "%-24s %8.1f s" $name [expr {($now - $::step_start) / 1000.0}]]
+  set ::step_start $now
+  puts "revision_eco: $line"
+  set channel [open $report_dir/${eco_out}_steps.rpt a]
+  puts $channel $line
+  close $channel
+}
+
+# Every wire and via shape of a net: the layers it covers and its box
+proc wire_shapes {net} {
+  set shapes {}
+  if {[$net getWire] eq "NULL"} {
+    return $shapes
+  }
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [join [lsort -unique [lmap box [$via getBoxes] {[$box getTechLayer] getName}]] +]
+      } else {
+        set layers [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+# One line a net, its name and a digest of its wiring; the shapes are kept
+# in ::net_shapes for nets that a later round frees
+proc write_wire_digests {path} {
+  package require md5
+  set channel [open $path w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set shapes [wire_shapes $net]
+    set ::net_shapes([$net getName]) $shapes
+    puts $channel [list [$net getName] [md5::md5 -hex $shapes]]
+  }
+  close $channel
+}
+
+proc read_pairs {path} {
+  set pairs [dict create]
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    dict set pairs [lindex $line 0] [lrange $line 1 end]
+  }
+  close $channel
+  return $pairs
+}
+
+proc read_lines {path} {
+  set channel [open $path]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  return $lines
+}
+
+proc write_lines {path lines} {
+  set channel [open $path w]
+  puts $channel [join $lines \n]
+  close $channel
+}
+
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc worst_slacks {label} {
+  global corners
+  set lines {}
+  foreach corner $corners {
+    lappend lines [format "%-8s %-5s setup %8.3f ns  hold %8.3f ns" $label $corner \
+      [lindex [corner_slack $corner setup] 0] [lindex [corner_slack $corner hold] 0]]
+  }
+  return $lines
+}
+
+proc pin_slacks {label pins} {
+  set lines {}
+  foreach pin $pins {
+    lappend lines [format "%-8s %-40s setup %8.3f ns  hold %8.3f ns" $label $pin \
+      [get_property [get_pins $pin] slack_max] [get_property [get_pins $pin] slack_min]]
+  }
+  return $lines
+}
+
+proc iterm_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  if {[$iterm getAvgXY] ne "0"} {
+    return [lrange [$iterm getAvgXY] 1 2]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc inst_point {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {first second} {
+  return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+}
+
+# The driver's output pin of a net, else its first pin
+proc net_anchor {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return [lindex [$net getITerms] 0]
+}
+
+set ::step_start [clock milliseconds]
+
+# ----------------------------------------------------------------------------
+# Edit
+# ----------------------------------------------------------------------------
+
+if {$eco_step eq "edit"} {
+  set eco_in $::env(ECO_IN)
+  set spef   [file rootname $eco_in].spef
+  foreach file [list $eco_in $spef $patch_file] {
+    if {![file exists $file]} {
+      flow_fail "$file not found"
+    }
+  }
+  file delete $report_dir/${eco_out}_steps.rpt $freed_file $routed_file
+  read_views
+  read_db $eco_in
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  puts "opened $eco_in with $spef"
+  set block [ord::get_db_block]
+  step_done open
+
+  # Patch entries by change
+  set changes {}
+  # Names keep their escaped brackets, so lines are split on white space
+  # rather than read as lists
+  foreach line [read_lines $patch_file] {
+    if {[string match "#*" $line] || $line eq ""} continue
+    set fields [regexp -all -inline {\S+} $line]
+    set index [lindex $fields 1]
+    switch [lindex $fields 0] {
+      change {
+        lappend changes $index
+        set register($index) [lindex $fields 2]
+        set kind($index)     [lindex $fields 4]
+        set old_net($index)  [lindex $fields 6]
+        set recipe($index)   {}
+      }
+      condition {}
+      cell {
+        lappend recipe($index) [lrange $fields 2 end]
+      }
+      support {}
+      default {
+        flow_fail "unknown patch line: $line"
+      }
+    }
+  }
+  if {[llength $changes] == 0} {
+    flow_fail "$patch_file holds no change"
+  }
+
+  # Free spare cells by group and master: every input still on the group's
+  # tie nets
+  set free [dict create]
+  set centre [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g\d+)_(\w+?)_\d+_\d+$} [$inst getName] match group type]} continue
+    if {$type ni {inv nand2 nor2 a21o}} continue
+    set tied 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ni [list ${group}_low ${group}_high]} {
+        set tied 0
+      }
+    }
+    if {!$tied} continue
+    dict lappend free $group $type [$inst getName]
+    dict lappend centre $group [inst_point $inst]
+  }
+  dict for {group points} $centre {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    dict set centre $group [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                                 [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  }
+  if {[dict size $free] == 0} {
+    flow_fail "no spare group has a free cell"
+  }
+
+  # Before the edit: slack at each patched register's D pin
+  set before {}
+  foreach index $changes {
+    set inst [$block findInst $register($index)]
+    if {$inst eq "NULL"} {
+      flow_fail "register $register($index) not found"
+    }
+    set d_pin [$inst findITerm D]
+    if {[$d_pin getNet] eq "NULL" || [[$d_pin getNet] getName] ne $old_net($index)} {
+      flow_fail "$register($index)/D is not on $old_net($index)"
+    }
+    lappend before {*}[pin_slacks before [list [$inst getName]/D]]
+  }
+  set before [concat [worst_slacks before] $before]
+  step_done read
+
+  # Each change takes the nearest group with the cells its recipe needs. A
+  # net @I.nK is one that change I made and this change shares.
+  set shared_nets [dict create]
+  set changed_nets {}
+  set records {}
+  set edits {}
+  foreach index $changes {
+    set inst [$block findInst $register($index)]
+    set d_pin [$inst findITerm D]
+    set target [iterm_point $d_pin]
+    set needed [dict create]
+    foreach cell $recipe($index) {
+      dict incr needed [lindex $cell 0]
+    }
+    set best ""
+    set best_distance ""
+    dict for {group types} $free {
+      set fits 1
+      dict for {type count} $needed {
+        if {[llength [lsearch -all -exact $types $type]] < $count} {
+          set fits 0
+        }
+      }
+      if {!$fits} continue
+      set reach [distance [dict get $centre $group] $target]
+      if {$best_distance eq "" || $reach < $best_distance} {
+        set best $group
+        set best_distance $reach
+      }
+    }
+    if {$best eq "" || $best_distance > [ord::microns_to_dbu $spare_reach_um]} {
+      flow_fail "no spare group with [dict keys $needed] lies within $spare_reach_um um of $register($index)"
+    }
+    set group $best
+    set high [$block findNet ${group}_high]
+    set low  [$block findNet ${group}_low]
+    foreach tie [list $high $low] {
+      $tie setDoNotTouch 0
+    }
+
+    # Nets of the recipe
+    set nets [dict create @old [$block findNet $old_net($index)] @high $high]
+    set new_name eco_[regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} $register($index)] _]
+    dict set nets @new [odb::dbNet_create $block ${new_name}_d]
+    foreach cell $recipe($index) {
+      foreach entry [lrange $cell 1 end] {
+        lassign [split $entry =] pin name
+        if {[dict exists $nets $name]} continue
+        if {[string match @n* $name]} {
+          dict set nets $name [odb::dbNet_create $block ${new_name}_[string range $name 1 end]]
+          dict set shared_nets $index.[string range $name 1 end] [dict get $nets $name]
+        } elseif {[regexp {^@(\d+\.n\d+)$} $name match key]} {
+          if {![dict exists $shared_nets $key]} {
+            flow_fail "net $name of an earlier change not made"
+          }
+          dict set nets $name [dict get $shared_nets $key]
+        } else {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            flow_fail "condition net $name not found"
+          }
+          dict set nets $name $net
+        }
+      }
+    }
+
+    # Spare cells come off the ties and join the logic
+    foreach cell $recipe($index) {
+      set type [lindex $cell 0]
+      set names [dict get $free $group]
+      set position [lsearch -exact $names $type]
+      set spare [$block findInst [lindex $names [expr {$position + 1}]]]
+      dict set free $group [lreplace $names $position [expr {$position + 1}]]
+      $spare setDoNotTouch 0
+      foreach iterm [$spare getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+        }
+      }
+      set joined {}
+      foreach entry [lrange $cell 1 end] {
+        lassign [split $entry =] pin name
+        set net [dict get $nets $name]
+        [$spare findITerm $pin] connect $net
+        lappend edits "[$spare getName]/$pin -> [$net getName]"
+        if {$name ni {@high}} {
+          set anchor [net_anchor $net]
+          if {$anchor ne "" && [[$anchor getInst] getName] ne [$spare getName]} {
+            lappend joined [distance [inst_point $spare] [iterm_point $anchor]]
+          }
+        }
+      }
+      foreach iterm [$spare getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+          flow_fail "the recipe leaves [$spare getName]/[[$iterm getMTerm] getName] open"
+        }
+      }
+      $spare setDoNotTouch 1
+      set far [expr {[llength $joined] ? [tcl::mathfunc::max {*}$joined] : 0}]
+      lappend records [format "spare %-28s group %s  %-6s change %s  %6.1f um to %s" [$spare getName] $group \
+        $type $index [ord::dbu_to_microns [distance [inst_point $spare] $target]] $register($index)/D]
+      set pins {}
+      foreach iterm [$spare getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend pins [[$iterm getMTerm] getName]=[[$iterm getNet] getName]
+        }
+      }
+      dict set used [$spare getName] [list $group $type $index $register($index) [format %.1f [ord::dbu_to_microns $far]] {*}$pins]
+    }
+    foreach tie [list $high $low] {
+      $tie setDoNotTouch 1
+    }
+    $d_pin disconnect
+    $d_pin connect [dict get $nets @new]
+    lappend edits "$register($index)/D -> [[dict get $nets @new] getName] (was $old_net($index))"
+    dict for {name net} $nets {
+      if {[$net getName] ni $changed_nets} {
+        lappend changed_nets [$net getName]
+      }
+    }
+    if {[$low getName] ni $changed_nets} {
+      lappend changed_nets [$low getName]
+    }
+  }
+  step_done edit
+
+  # Wiring before, then the changed nets lose theirs
+  set channel [open $build_dir/12_changed_before.txt w]
+  foreach name $changed_nets {
+    set net [$block findNet $name]
+    puts $channel [list $name [wire_shapes $net]]
+  }
+  close $channel
+  foreach name $changed_nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  set channel [open $used_file w]
+  puts $channel "spare group type change register reach_um pins"
+  dict for {name entry} $used {
+    puts $channel [join [list $name {*}$entry] " "]
+  }
+  close $channel
+  write_lines $changed_file $changed_nets
+  write_lines $report_dir/${eco_out}_edit.rpt [concat $records {""} $edits]
+  write_lines $report_dir/${eco_out}_before.rpt $before
+  puts "revision_eco: [join $records "\nrevision_eco: "]"
+
+  set cells [open $build_dir/12_cells.txt w]
+  dict for {name place} [cell_places] {
+    puts $cells [list $name {*}$place]
+  }
+  close $cells
+  write_def $edit_def
+  step_done write
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+if {$eco_step eq "route"} {
+  read_views
+  read_def $edit_def
+  set block [ord::get_db_block]
+  set changed [read_lines $changed_file]
+  write_wire_digests $build_dir/12_wires_before.txt
+  step_done open
+
+  # Held nets that blocked an earlier round's route are freed and routed
+  # with the changed ones, and their old shapes join the record
+  set channel [open $build_dir/12_freed_before.txt w]
+  if {[file exists $freed_file]} {
+    foreach name [read_lines $freed_file] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        flow_fail "net $name blocks the route and cannot be freed"
+      }
+      puts $channel [list $name [wire_shapes $net]]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend changed $name
+    }
+  }
+  close $channel
+
+  # Every routed net but the changed ones becomes special wiring, which the
+  # router leaves as it is
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set held 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getName] in $changed || [$net getWire] eq "NULL"} continue
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set box [$via getBBox]
+          odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held
+  }
+  puts "revision_eco: $held nets held as special wiring"
+  step_done hold
+
+  # A route left with violations names the held nets in them for the next
+  # round, which starts from the edited DEF again
+  file delete $route_again
+  set_routing_layers -signal $eco_layers -clock $eco_layers
+  global_route -congestion_report_file $report_dir/${eco_out}_congestion.rpt
+  detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -verbose 1 -droute_end_iter $route_iterations
+  set channel [open $report_dir/${eco_out}_drc.rpt]
+  set drc [read $channel]
+  close $channel
+  set violations [llength [regexp -all -inline {violation type} $drc]]
+  if {$violations > 0} {
+    set blocking {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $drc] {
+      if {$name in $changed || $name in $blocking} continue
+      lappend blocking $name
+    }
+    puts "revision_eco: $violations routing violations, held nets in them: $blocking"
+    if {[llength $blocking] == 0} {
+      flow_fail "$violations routing violations among the changed nets, see $report_dir/${eco_out}_drc.rpt"
+    }
+    set channel [open $freed_file a]
+    puts $channel [join $blocking \n]
+    close $channel
+    write_lines $route_again [list $violations]
+    step_done route
+    exit
+  }
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getITermCount] > 1 && [$net getWire] eq "NULL"} {
+      flow_fail "changed net $name has no wire after routing"
+    }
+  }
+  write_lines $routed_file $changed
+  if {[check_antennas -report_file $report_dir/${eco_out}_antenna.rpt] > 0} {
+    flow_fail "antenna violations after the metal-only route; a diode would change the base layers"
+  }
+  write_def $route_def
+  step_done route
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+if {$eco_step ne "finish"} {
+  flow_fail "unknown ECO_STEP $eco_step"
+}
+read_views
+read_def $build_dir/final.def
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+step_done open
+
+# Only the changed nets may have new wiring, and no cell may differ
+write_wire_digests $build_dir/12_wires_after.txt
+set before [read_pairs $build_dir/12_wires_before.txt]
+set after  [read_pairs $build_dir/12_wires_after.txt]
+set changed [read_lines $routed_file]
+set rerouted {}
+dict for {name digest} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $digest} {
+    lappend rerouted $name
+  }
+}
+set unexpected [lmap name $rerouted {expr {$name in $changed ? [continue] : $name}}]
+if {[llength $unexpected] > 0} {
+  flow_fail "[llength $unexpected] nets outside the change have new wiring: [lrange $unexpected 0 9]"
+}
+set cells_before [read_pairs $build_dir/12_cells.txt]
+set cells_after  [cell_places]
+set moved {}
+dict for {name place} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
+    lappend moved $name
+  }
+}
+if {[llength $moved] > 0 || [dict size $cells_after] != [dict size $cells_before]} {
+  flow_fail "cells differ from the start database: [lrange $moved 0 9]"
+}
+
+# Layers whose shapes changed, from the changed nets' wiring before and after
+set masks [dict create]
+set old_shapes [dict merge [read_pairs $build_dir/12_changed_before.txt] [read_pairs $build_dir/12_freed_before.txt]]
+foreach name $changed {
+  set old [expr {[dict exists $old_shapes $name] ? [lindex [dict get $old_shapes $name] 0] : {}}]
+  set new [wire_shapes [$block findNet $name]]
+  foreach shape [concat $old $new] {
+    if {$shape ni $old || $shape ni $new} {
+      foreach layer [split [lindex $shape 0] +] {
+        dict set masks $layer 1
+      }
+    }
+  }
+}
+step_done compare
+
+save_stage final
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+write_sdc -no_timestamp $build_dir/final.sdc
+step_done save
+
+# Slack after the patch, from an extraction of the saved database
+extract_routed final
+set registers {}
+foreach line [lrange [read_lines $used_file] 1 end] {
+  set name [lindex [regexp -all -inline {\S+} $line] 4]
+  if {$name ni $registers} {
+    lappend registers $name
+  }
+}
+set lines [read_lines $report_dir/${eco_out}_edit.rpt]
+lappend lines "" "rerouted     [llength $rerouted] nets: [join $rerouted { }]"
+lappend lines "layers       [join [lsort [dict keys $masks]] { }]"
+lappend lines "" {*}[read_lines $report_dir/${eco_out}_before.rpt]
+lappend lines "" {*}[worst_slacks after] {*}[pin_slacks after [lmap name $registers {string cat $name /D}]]
+lappend lines "" {*}[read_lines $report_dir/${eco_out}_steps.rpt]
+write_lines $report_dir/${eco_out}.rpt $lines
+step_done extract
+puts "revision_eco: [llength $rerouted] nets rerouted, shapes changed on [lsort [dict keys $masks]]"

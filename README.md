@@ -107,7 +107,12 @@ a target.
 ## RTL freeze
 
 The RTL is frozen at commit 1e3e3c0: nothing under `rtl/` has changed since,
-and none of the runs since called for an RTL change. A later RTL change needs
+and none of the runs since called for an RTL change. Revision B's
+identification values are not an edit of `rtl/`: they are the patch
+`eco/revision_b_rtl.patch`, with `eco/revision_b_bench.patch` for the
+benches, which make applies to a copy (`make revb-source`, in
+`build/maltase_rect_revb/source`). `rtl/`, `tb/`, `model/` and
+`design.json` stay revision A's. A later RTL change needs
 a reason from a report, a review or a failing test. The outline at freeze is
 3781 x 2363 um with the notch from (1521, 961), sized for 783,000 um2 of
 placed cells, and the placed design fills 52.8% of the L (run R09 and CI).
