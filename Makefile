@@ -319,13 +319,6 @@ check-scan-shift-spare: $(SPARE_BUILD)/final.gds
 check-bist-spare: $(SPARE_BUILD)/final.gds
 	BIST_DIR=$(SPARE_BUILD)/bist scripts/check_bist.sh $(SPARE_BUILD)/final.v
 
-# Worst paths and endpoints of the database handed on, timed on the
-# parasitics and constraints of its sign-off run, one corner a session
-report-paths: $(REVB_BUILD)/final.gds
-	$(call run_openroad,report_paths,scripts/report_paths.tcl,BUILD=$(REVB_BUILD) DATABASE=$(REVB_BUILD)/final.odb SIGNOFF_DIR=build/signoff_revb OUT=$(REVB_BUILD)/paths)
-	@sed -n '/^Worst slacks against/,/^$$$$/p' $(REVB_BUILD)/paths/summary.rpt
-	@tail -n 1 $(LOG)/report_paths.log
-
 signoff-spare: $(SPARE_BUILD)/final.gds
 	status=0; \
 	$(MAKE) $(STAMP)/signoff_spare.passed || status=1; \
@@ -459,6 +452,13 @@ check-scan-shift-revb: $(REVB_BUILD)/final.gds
 
 check-bist-revb: $(REVB_BUILD)/final.gds $(REVB_SOURCE)/design.json
 	BIST_DIR=$(REVB_BUILD)/bist BENCH_DIR=$(REVB_SOURCE)/tb scripts/check_bist.sh $(REVB_BUILD)/final.v
+
+# Worst paths and endpoints of the database handed on, timed on the
+# parasitics and constraints of its sign-off run, one corner a session
+report-paths: $(REVB_BUILD)/final.gds
+	$(call run_openroad,report_paths,scripts/report_paths.tcl,BUILD=$(REVB_BUILD) DATABASE=$(REVB_BUILD)/final.odb SIGNOFF_DIR=build/signoff_revb OUT=$(REVB_BUILD)/paths)
+	@sed -n '/^Worst slacks against/,/^$$$$/p' $(REVB_BUILD)/paths/summary.rpt
+	@tail -n 1 $(LOG)/report_paths.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views
