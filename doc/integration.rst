@@ -305,13 +305,14 @@ mode ``scan_out`` is 0.
 7 Hand-off views
 ================
 
-The Makefile builds every view from the grid ECO's final database
-(``build/maltase_rect_grid``, the database handed on) with the installed
-tools and the PDK (``make views``; ``VIEW_BUILD`` names another build). The
-views of release 1.1 (run R18) pass ``make views-check`` in all three modes,
-as did those of release 1.0 (run R17, the grid ECO's database) and the
-frozen database's views of run R15. The netlist holds the spare groups with
-their tie cells, and the decap cells, which have no ports. Each timing model and each mode's
+The Makefile builds every view from revision B's final database
+(``build/maltase_rect_revb``, the database handed on from release 1.2) with
+the installed tools and the PDK (``make views``; ``VIEW_BUILD`` names another
+build). Release 1.1's views came from the spare stage's database (run R18)
+and release 1.0's from the grid ECO's (run R17), and both passed ``make
+views-check`` in all three modes. The netlist holds the spare groups with
+their tie cells, the spare cells that revision B wired into its logic, and
+the decap cells, which have no ports. Each timing model and each mode's
 constraints are written in an OpenROAD session of their own, so that no
 corner or mode reaches another. The views are listed below.
 
@@ -431,7 +432,10 @@ misses below.
      - Pins named as the netlist's ports, and setup, hold, clock-to-output and
        insertion arcs of ``clk``, ``ring_clk`` and ``tck`` at every corner
    * - Netlist
-     - Links with the kit's cell and SRAM views
+     - Links with the kit's cell and SRAM views. Every spare cell of the spare
+       stage's group report is present. A cell on revision B's list of used
+       spares is wired exactly as the list gives, and every other one has
+       each input on its own group's tie nets.
    * - SPEF
      - Every net with a driver is annotated. The clock tree's dummy loads
        drive no net and are left out.
@@ -508,3 +512,57 @@ inverter pair. The figures are listed below.
      - Setup 7.069 to 6.576 ns, hold 0.526 to 0.681 ns
    * - Time
      - 9.0 min in the three sessions
+
+8.2 Revision B
+--------------
+
+Revision B is revision A's spare-stage database with the identification
+changed in metal alone (interface document, section 5.4). Its RTL and
+benches are revision A's with the patches in ``eco/`` applied to a copy.
+``make revb`` makes it on a copy of the spare stage's final database in four
+steps. ``scripts/eco_patch.py`` compares the generic gate netlists of both
+revisions (``flow/generic.tcl``), finds the registers whose next state
+differs and, for each, the condition under which it differs as the AND of at
+most three nets of the layout netlist in the fan-in of its D pin, preferring
+nets wired on Metal3 and below. A bit that goes from 0 to 1 takes old D OR
+condition through an ``a21o``, and one that goes from 1 to 0 takes old D AND
+NOT condition through two NAND2 and an inverter. The edit session then wires
+the nearest free spare cells into each D net, and the route and finish
+sessions run as in section 8.1. A held net that blocks the route is freed and
+routed in the next session, in up to five rounds.
+
+The patch of revision B's trial on release 1.1's database (run R19) is
+listed below.
+
+.. list-table:: Revision B patch
+   :header-rows: 1
+   :widths: 28 10 34 28
+
+   * - Register
+     - Bit
+     - Condition (layout nets)
+     - Spare cells
+   * - ``u_ring.read_data[8]``
+     - 1 to 0
+     - ``_13146_`` and not ``net246`` and not ``u_ring.address_low[3]``
+       (a local read of address 0x0000)
+     - ``spare_g010``: NOR2, two NAND2, inverter
+   * - ``u_ring.read_data[9]``
+     - 0 to 1
+     - the same, sharing the NOR2
+     - ``spare_g010``: a21o
+   * - ``u_tap.data_shift[28]``
+     - 1 to 0
+     - ``_19620_`` and not ``net3671`` (Capture-DR with IDCODE selected)
+     - ``spare_g007``: two inverters, two NAND2
+   * - ``u_tap.data_shift[29]``
+     - 0 to 1
+     - the same, sharing an inverter
+     - ``spare_g007``: a21o
+
+Ten spare cells of two groups are used, 70 to 136 um from the register that
+each one patches. 27 nets are routed again, 4 of them held nets freed in the
+second and third rounds, on Metal1 to Metal3 with Via1 and Via2, and no other
+mask changes. The ring's paths lose about 0.8 ns of their 3.4 ns of setup
+slack and gain hold, and the worst slack of the block is unchanged. The
+spare group table above lists the used and free cells of every group.

@@ -146,8 +146,8 @@ def main():
         lines += [
             "",
             f"Revision B uses {len(used)} spare cells of {len(used_by_group)} groups, listed below with",
-            "the register whose D net each one patches and its distance to the",
-            "furthest pin that it joins.",
+            "the register whose D net each one patches and the distance from it to",
+            "the furthest driver of the nets that it reads.",
             "",
             ".. list-table:: Spare cells used by revision B",
             "   :header-rows: 1",

@@ -9,15 +9,18 @@ matcher, one pair a cycle at 106 MHz. It is one flat hardened level,
 single-port SRAMs, an L-shaped outline, a byte-wide register ring, memory BIST
 and an IEEE 1149.1 test access port.
 
-![Routed layout of release 1.1](runs/r18_layout.png)
+![Revision B, used spare cells ringed in red](runs/r19_revb_layout.png)
 
-The picture is the database handed on, the spare stage's final database of
-release 1.1 (run R18; cells and macros, wires hidden, fill in grey): the
-left eye's banks in the west leg, the right eye's along the south edge, the
-grid stores and the logic in the corner square, and the notch (dark red)
-left to the D-PHY receivers. `runs/r18_spares.png` marks the spare groups,
-`runs/r12_clock.png` shows the routed clock nets, and `runs/r18_ir_vss.png`
-and `runs/r18_ir_vdd.png` the static drop at the virus load.
+The picture is revision B (run R19: revision B made on release 1.1's
+spare-stage database, the database that release 1.2 hands on; cells and
+macros, wires hidden, fill in grey), with the 42 spare groups ringed in
+yellow and the two groups whose cells revision B wired into its logic in
+red: the left eye's banks in the west leg, the right eye's along the south
+edge, the grid stores and the logic in the corner square, and the notch
+(dark red) left to the D-PHY receivers. `runs/r18_layout.png` is release
+1.1's layout, `runs/r12_clock.png` shows the routed clock nets, and
+`runs/r18_ir_vss.png` and `runs/r18_ir_vdd.png` the static drop at the
+virus load.
 
 ## Releases
 
@@ -28,12 +31,51 @@ it.
 | Release | Database handed on | Commit built | Commit documented | Run | Record |
 |---|---|---|---|---|---|
 | 1.0 | grid ECO (`build/maltase_rect_grid`) | 5da2513 | c74cc21 | R17 | `runs/r17_release.rst` |
-| 1.1 | spare stage (`build/maltase_rect_spare`) | 24c69a5 | the commit that adds the rehearsal's recorded rows to `runs/signoff.csv` | R18 | `runs/r18_release.rst` |
+| 1.1 | spare stage (`build/maltase_rect_spare`), revision A | 24c69a5 | ec275ad | R18 | `runs/r18_release.rst` |
+| 1.2 | revision B (`build/maltase_rect_revb`) | b7a04ef | not yet: run R20 is building it | R20 | `runs/r20_release.rst` (when the run has ended) |
 
-Release 1.0 is rebuilt from its commit in a clean clone with an empty build
-folder: `git checkout 5da2513`, then `make -j2 signoff THREADS=8` and
-`make release`. At that commit `make signoff` covers the frozen and grid
-configurations, and the views come from the grid ECO's database.
+Each release is rebuilt from its commit in a clean clone with an empty build
+folder. Release 1.0: `git checkout 5da2513`, then `make -j2 signoff
+THREADS=8` and `make release`; at that commit `make signoff` covers the
+frozen and grid configurations, and the views come from the grid ECO's
+database. Release 1.1: `git checkout 24c69a5`, then `make grid-eco
+THREADS=8`, `make signoff THREADS=8` and `make release THREADS=8`; the
+views come from the spare stage's database. Release 1.2: `git checkout
+b7a04ef`, then `make spares THREADS=8`, `make -j2 signoff THREADS=8` and
+`make release THREADS=8`. Every stage and sign-off run stamps its inputs
+and settings (the thread count among them), so a make stopped part-way
+resumes after `make check-build` with the same command.
+
+## Release 1.2
+
+Release 1.2 hands on revision B, a functional metal-only revision of
+release 1.1's database that changes the block's identification (section
+Revision B), with its own sign-off configuration
+(`signoff/maltase_rect_revb.toml`). Revision A's frozen, grid and spare
+configurations are rebuilt and signed off again beside it. It also brings
+path excerpts timed on each sign-off run's own parasitics, a power
+breakdown at the virus load in the integration notes, a manifest of the
+built files for a byte-level compare, and a build that survives a stop.
+
+Run R20 builds it in one clone (`/var/cache/maltase_rect/r20`, build folder
+beside it) at commit b7a04ef, with the build folder empty at the start.
+At R18's pace the run takes about 8.7 hours, so it spans two sessions at
+make target boundaries. The first, started at 22:12, runs `make spares
+THREADS=8`, revision A's chain to the spare database, and `make
+signoff-frozen THREADS=8` once the frozen database is built. The second
+runs `make check-build` (a step cut by the stop loses its output and runs
+again), the rest of the chain, `make -j2 signoff THREADS=8`, `make release
+THREADS=8` and `make compare-release-1.1`, which compares revision A's
+synthesized netlist, final DEF, final netlist and GDS with release 1.1's
+manifest (`runs/r18_manifest.txt`). `signoff run --release` leaves out the
+kit's extra DRC rules on a block of over 10,000 cells (its note in R18), so
+they run in the `--record` runs of `make signoff`, in the same clone, and
+the release bars add nothing to DRC. Commits made between the two sessions
+change only records and documents; `git diff b7a04ef` on the stage
+inputs shows it. If the build folder is lost, the run starts again.
+
+Before the run, revision B was made and judged on release 1.1's own spare
+database (run R19, in the working build, section Revision B).
 
 ## Release 1.1
 
@@ -181,10 +223,106 @@ estimates in that part. The IR maps of the virus run, on one colour scale
 (spare stage), `runs/r17_ir_vss.png` and `runs/r17_ir_vdd.png` (grid ECO,
 which R18 rebuilt with the same figures) and `runs/r13b_ir_vss.png` and
 `runs/r13b_ir_vdd.png` (frozen database), drawn by `scripts/ir_map.py` from
-the sign-off voltages. The path excerpts of the database handed on
-(`runs/r18_paths/`, `make report-paths`) read the flow's own extraction, a
-single SPEF scaled by 1.12 at both corners, so their hold slacks (+0.052 ns
-at fast) are not sign-off's, which extracts each corner at its own RC.
+the sign-off voltages. The path excerpts (`make report-paths`, `scripts/report_paths.tcl`) time
+the database handed on with the parasitics, Liberty and constraints of its
+own sign-off run, one mode and corner a session, and compare each worst
+slack with the sign-off's figure. `runs/r18_paths_signoff/` holds them for
+release 1.1's spare database, made at commit b7a04ef from run R18's
+sign-off folder: all nine worst slacks equal sign-off's to 0.000 ps, the
+hold slack at fast +0.024 ns. R18's own excerpts (`runs/r18_paths/`) read
+the flow's single SPEF scaled by 1.12 and gave +0.052 ns there. In release
+1.2 they are made on revision B's database.
+
+## Worst setup path of release 1.1
+
+The worst setup path of release 1.1 (run R18, func mode, slow corner) runs
+from `ready_q_reg` to `left_src_x[4]_reg/D` with +0.084 ns, in sign-off's
+setup report and in the path excerpts alike (`runs/r18_paths/setup_func_slow.rpt`).
+`ready_q` is the registered `match_ready` that advances `u_issue` and both
+spline units. Synthesis merged the `f_valid` registers of the two spline units
+with that of `u_issue`, so one NAND2 and one
+inverter (`_33412_`, `_48131_`) build the position load enable of both eyes. The
+enable reaches 70 gate inputs, 27 in the west leg, 15 in the corner square and
+28 in the south leg, and its inverter is placed at (2360, 953) um, beside the
+right eye's position registers. The path starts in the corner square at
+(1285, 650) um, runs out to that inverter and back, and ends above the lower left banks at
+(1309, 1436) um. It crosses the row of those banks five times and covers about
+8,400 um from cell to cell, against 811 um in a straight line. Its 24 buffers
+are all from `repair_design` (18 long-wire, 4 fanout and 2 maximum-length
+buffers, none for hold), inserted 11 at placement, 5 at the tree stage and 8
+at routing, and they take 5.7 ns of the 8.4 ns data path.
+
+The last crossing is the register's own load mux. `_48228_`
+(`sg13g2_nand3_1`) is placed with the left spline's arithmetic below the
+banks and drives 443 um of Metal5 to the first long-wire buffer, 120 fF at
+1.634 ns of slew for 1.377 ns. The kit has no stronger NAND3, so
+`repair_timing` cannot size it up, and no cell of the path is dont_touch.
+`repair_design` works to the Liberty limits less its 10% margins (2.257 ns and
+270 fF for this cell), because the flow constraints set no transition limit of
+their own, and the net meets them. Until the grid ECO the path kept +0.32 ns
+or more, well above the setup margins of repair (0.10 ns after the tree,
+0.08 ns in the ECO rounds). The grid ECO's straps and the reroute of the
+2,631 nets that they blocked put `u_spline_left.bank_head[104]` beside the
+nand3's wire with 20 fF of coupling, which raised the load from 103 to 123 fF
+and cost the path 0.21 ns. Round 9_5 then
+found this path as its only endpoint under 0.08 ns, gained 0.045 ns by a pin
+swap on `_33412_` and stopped at +0.081 ns. Round 9_7 saw +0.092 ns and left
+it, and the spare stage, which does not repair, lost 8 ps on the clk trunk.
+The table below gives the nand3 and the path at each stage, timed again on
+the stage databases of R18 with the flow's own parasitics (its estimate at
+`3_place` and `4_cts`, its extraction from `5_route` on).
+
+| Stage | Load of `_48228_` (fF) | Slew (ns) | Delay (ns) | Path slack (ns) | Worst of the block (ns) |
+|---|---|---|---|---|---|
+| `3_place` (ideal clocks) | 95.7 | 1.306 | 1.177 | +1.521 | -0.056 |
+| `4_cts` | 95.8 | 1.307 | 1.179 | +1.134 | +0.052 |
+| `5_route` | 103.2 | 1.406 | 1.206 | +0.377 | +0.212 |
+| Frozen final | 103.0 | 1.405 | 1.199 | +0.438 | +0.103 |
+| `9_1_grid` | 123.2 | 1.672 | 1.404 | +0.225 | +0.029 |
+| `9_2_grid_repair` | 121.0 | 1.643 | 1.384 | +0.089 | +0.089 |
+| `9_4_grid_shift` | 120.4 | 1.634 | 1.379 | +0.036 | +0.036 |
+| `9_5_grid_final` | 120.3 | 1.634 | 1.377 | +0.092 | +0.092 |
+| Spare stage, handed on | 120.3 | 1.634 | 1.377 | +0.084 | +0.084 |
+
+At nominal delay the launch clock reaches `ready_q_reg` 0.103 ns after the
+capture clock reaches `left_src_x[4]_reg` (2.292 ns against 2.189 ns). The 5%
+derates widen this to 0.327 ns, and clock reconvergence pessimism removal
+returns 0.066 ns of it at `clk_trunk_hub`, where the branches part. The launch
+register hangs on tap `clk_tap_corner_3`, behind two corner repeaters, five
+balance buffers and a tree one level deeper, because the balance stage split
+the tap's root net behind an extra `sg13g2_buf_16`. The capture register hangs
+on `clk_tap_west_1`, behind three west repeaters and four balance buffers. The
+longer west trunk (0.144 ns) does not make up for the fifth balance buffer
+(0.124 ns) and the extra level (0.118 ns). The balance stage rounds each
+group's delay to whole buffers, and `clk_tap_corner_3` was rounded up from
+4.52 to 5 buffers and ended as the latest of the 24 groups, 0.142 ns above
+the 2.778 ns target (`build/maltase_rect/logs/4_2_balance.log`).
+
+What-ifs on a copy of sign-off's slow session, with no database changed, give
+these path slacks: +1.239 ns with an `sg13g2_buf_4` beside the nand3 taking
+over its wire (+1.086 ns with an `sg13g2_buf_2`), +0.695 ns with the three
+`sg13g2_buf_1` fanout buffers at `sg13g2_buf_4` (+0.535 ns at
+`sg13g2_buf_2`), +1.849 ns with both, and +0.218 ns with one balance buffer
+fewer on `clk_tap_corner_3`. With both sizing changes the worst setup of the
+block becomes +0.208 ns (`u_mbist.g_line_compare[4].u_compare.byte_mismatch[3]_reg/D`),
+and func hold stays at +0.151 ns slow in every case and at +0.024 ns fast in
+the four cases timed there. The
+scan modes and the tree's skew were not timed again.
+
+Repair left the minimum-size gate there because nothing made it act: the
+kit has no stronger NAND3, the net met the slew and capacitance limits that
+repair works to, and the path stayed above the repair margins until the grid
+ECO's reroute, whose last rounds stopped at the margin. The next base
+revision can keep each eye's `f_valid` register and load enable apart in synthesis, so
+that each enable is built beside its own registers. It can give
+`repair_design` a transition limit for data nets in the flow constraints,
+while sign-off keeps the Liberty limits (1.0 ns would flag 136 drivers of this
+database, the nand3 among them). It can raise `eco_setup_margin` above
+0.08 ns, so that the last rounds do not stop at the margin, and let the
+balance stage round down where a group would end above its target. A
+metal-only revision can resize none of these cells. It can only splice a
+spare `sg13g2_buf_2` at the nand3, and the nearest, in `spare_g024` at
+(1375, 875) um, stands about 150 um away, which was not timed.
 
 ## Spare cells and decap
 
@@ -237,6 +375,58 @@ read from DEF (`flow/maltase_rect/metal_eco.tcl`, `scripts/splice_def.py`).
 | Worst slack of the block (flow extraction, func) | unchanged: setup +0.084 ns slow, hold +0.052 ns fast |
 | Time of the patch | 9.0 min in three sessions (2.4 edit, 2.5 route, 4.1 check, save and extraction); the splice and the GDS not timed |
 | Sign-off | SIGNOFF PASS, 30 checks with `--record`; frozen table: base layers, logic, ports, pins, pin order, outline and every mask from Via3 up kept, 4 nets rerouted |
+
+## Revision B
+
+Revision B changes the block's identification and nothing else, in metal
+alone, with the spare groups: the ring's ID register (0x0000) reads
+0x4D520200 and the TAP's IDCODE 32'h2B5EC0C3, where revision A reads
+0x4D520100 and 32'h1B5EC0C3 (interface document, section 5.4). Its RTL and
+bench changes are `eco/revision_b_rtl.patch` and `eco/revision_b_bench.patch`,
+which `make revb-source` applies to a copy with its own design JSON. The
+bench patch expects the new values in the top-level testbench and adds a
+read of ID through the ring to the gate-level BIST bench, which already
+reads IDCODE through the TAP.
+
+`make revb` makes the patch by script, on a copy of the spare stage's final
+database in `build/maltase_rect_revb`. `flow/generic.tcl` writes both
+revisions' generic gate netlists, in which each register's next state is
+the function of its D pin. `scripts/eco_patch.py` takes a register whose D
+cone is built alike in both as unchanged and compares every other one
+exactly, by decision diagrams over the registers' states and the inputs.
+For each changed bit it finds the condition, the difference of the two next
+states, as the AND of at most three nets of the layout netlist in the D
+pin's fan-in, preferring nets that the base layout wires on Metal3 and
+below, and it stops with an error where there is none. A bit from 0 to 1
+takes old D OR condition through an `a21o`, one from 1 to 0 old D AND NOT
+condition through NAND2 gates and an inverter, and a cell that two changes
+would make alike is shared. `flow/maltase_rect/revision_eco.tcl` then wires
+the nearest free spare cells within 200 um into each D net (it stops where
+none is in reach), and routes only the changed nets on Metal2 and Metal3
+with every other net held, as the rehearsal does. A held net that blocks
+the route is freed and routed in the next session, in up to five rounds.
+No cell is added, moved or resized and no fill changes; the last session
+checks both.
+
+The table gives run R19, revision B made on release 1.1's spare database
+(run R18's build) in the working build at commit b7a04ef's scripts, at four
+threads. Record: `runs/r19_revision_b.rst`, with the patch and the ECO
+report.
+
+| Figure | Run R19 |
+|---|---|
+| Registers compared | 6,633 points (6,595 registers and 38 outputs), 6,629 built alike, 4 compared exactly, 4 changed |
+| `u_ring.read_data[8]`, 1 to 0 | condition `_13146_` and not `net246` and not `u_ring.address_low[3]` (a local read of 0x0000); `spare_g010` NOR2, two NAND2, inverter |
+| `u_ring.read_data[9]`, 0 to 1 | the same condition, sharing the NOR2; `spare_g010` a21o |
+| `u_tap.data_shift[28]`, 1 to 0 | condition `_19620_` and not `net3671` (Capture-DR with IDCODE selected); `spare_g007` two inverters, two NAND2 |
+| `u_tap.data_shift[29]`, 0 to 1 | the same condition, sharing an inverter; `spare_g007` a21o |
+| Spare cells used | 10 of 588, in 2 groups, 70 to 136 um from the register each one patches |
+| Nets rerouted | 27: the 4 old D nets, 10 new nets, 5 condition nets, 4 tie nets and 4 held nets freed for rounds 2 and 3 |
+| Masks changed | Metal1, Via1, Metal2, Via2, Metal3; every other mask and every cell as before |
+| Slack at the patched D pins (flow extraction, setup slow, hold fast) | `read_data[8]` 3.354 to 2.583 ns and 0.276 to 0.463 ns; `read_data[9]` 3.392 to 2.535 and 0.260 to 0.423; `data_shift[28]` 46.193 to 45.724 and 0.271 to 0.370; `data_shift[29]` 46.131 to 45.735 and 0.272 to 0.387 ns |
+| Worst slack of the block (flow extraction) | unchanged: setup +0.084 ns slow, hold +0.052 ns fast |
+| Time of the patch | about 15 min at four threads: about 1 min for the two generic netlists and the patch, 1.0 min edit, 11.0 min in three route rounds (5, then 2, then no violations), 2.0 min check, save and extraction, and seconds for the splice and the stream |
+| Sign-off, `maltase_rect_revb` | SIGNOFF_REVB_TRIAL |
 
 ## Grid ECO
 
@@ -294,12 +484,40 @@ written down with its reason.
   have no group: two fall in the keepouts of the gap's mouth and the clk
   trunk, and one, in the dense band at (1163, 1413) um, found no room within
   30 um.
-- The path excerpts read the flow's single scaled SPEF, not sign-off's
-  per-corner extraction, so their slacks differ from sign-off's (hold
-  +0.052 ns against +0.024 ns at the fast corner).
+- Release 1.2 is not complete at this commit: run R20's first session
+  builds revision A's chain and the frozen sign-off, and revision B, the
+  other sign-off runs, the release bars and the comparison with release 1.1
+  follow in the second (section Release 1.2). Revision B's figures here are
+  trial R19's, on release 1.1's database.
 - `make signoff` and `make release` were not run as single commands in
   R18: their targets ran in three make runs and three hand-started sign-off
   runs, with the clone following the commits made while the chains ran.
+  R20 runs them as make targets in one clone at one commit.
+- Revision B's patch finds each condition as the AND of at most three nets
+  of the D pin's fan-in (four registers and two conditions here); a change
+  that needs a wider condition, a new register or a combinational output
+  stops the script. The comparison of generic netlists takes a flip-flop
+  that resets to 1 as the kit's reset-to-0 flip-flop between inverters, as
+  `dfflibmap` maps it; the layout's D functions are checked against that
+  reading for every patched register, and sign-off's equiv proves the
+  whole netlist.
+- Revision B's route freed four held nets (`net1511`, `net3856`, `net673`,
+  `_19618_`) that blocked it, so their wiring changed on Metal1 to Metal3
+  although their connections did not. The reach that the spare table gives
+  is the distance to the furthest driver of the nets a cell reads; the ECO
+  report gives each cell's distance to the register it patches.
+- The views check prints its summary line of used spare cells even after a
+  used cell's wiring missed; the miss and the FAIL verdict stand.
+- The power breakdown's share of the register clock pins is an estimate from
+  the Liberty clock-pin energy at the clock's activity, fitted to
+  sign-off's figures on the registers whose only toggling pin is the clock.
+  The timer appears to add the unconditioned clock-pin table on top of the
+  conditional ones (21.6 fJ against 10.7 fJ a transition), so the 13.6 mW
+  may be twice the physical figure; the breakdown follows the sign-off's
+  convention.
+- `make check-build` covers the OpenROAD sessions and the sign-off runs;
+  a Yosys step or a stream cut by a stop is redone only if its output is
+  missing, and the synthesis writes its netlist under its own name.
 - A repair round on the grid database can stop with RSZ-0074 (no complete
   global route for one fanout net near a swapped gate) when it must rebuffer
   that path (design review R27). R17's rounds had no violation there and did
@@ -344,13 +562,14 @@ written down with its reason.
   they are fixed and dont_touch, as the spare stage leaves them: a placed
   dont_touch decap stops it (ODB-0362), and a placed decap that is not
   dont_touch is removed with the fill.
-- Repeated code left by release 1.1: the walk over a net's wire shapes
-  stands in `spares.tcl` (`net_shapes`), `metal_eco.tcl` (`wire_shapes` and
-  the route step's copy to special wiring) and `grid_eco.tcl` (`nets_near`),
-  and the GDS streaming lines repeat in the grid, spare and rehearsal
-  recipes of the Makefile. They were not merged after R18, because the
-  stages that ran are those scripts as they stand, and a merge needs a
-  rerun of the spare stage and the rehearsal to show it changes nothing.
+- Repeated code: the walk over a net's wire shapes stands in `spares.tcl`
+  (`net_shapes`), `metal_eco.tcl` and `revision_eco.tcl` (`wire_shapes`,
+  the wire digests and the route step's copy to special wiring) and
+  `grid_eco.tcl` (`nets_near`). `revision_eco.tcl` took its copy from the
+  rehearsal so that the rehearsal's script stays as release 1.1 ran it; the
+  merge waits for the next base revision, whose stages rerun anyway. The
+  GDS streaming lines of the Makefile are one macro since b7a04ef, with the
+  same command in every recipe.
 - The decap capacitance is that of the kit's transistor netlist with its
   typical models; the kit gives no figure, and the well junction and the
   wiring are left out.
@@ -370,6 +589,8 @@ The test command is
     make ci
 
 It runs the model self-check, the four-state and latency simulations,
+revision B's sources from `eco/` and `signoff run
+signoff/maltase_rect_revb.toml --only lock,design,bench` on them,
 `signoff run signoff/maltase_rect.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with the floorplan check, and
 `signoff run --early` on the placed database, and closes with a line
@@ -377,17 +598,24 @@ the flow through placement with the floorplan check, and
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
 `finish` (GDS), `grid-eco` and `signoff-grid`, `spares` and `signoff-spare`,
-`views` (LEF abstract, Liberty per corner, SPEF, SDC per mode, netlist, from
-the spare stage's database), `views-check` (reads every view back),
+`revb-source` (revision B's patched sources), `revb` (revision B's
+metal-only patch) and `signoff-revb`, `views` (LEF abstract, Liberty per
+corner, SPEF, SDC per mode, netlist, from revision B's database),
+`views-check` (reads every view back), `check-build` (after a stop),
+`manifest` and `compare-release-1.1`, `power-breakdown` and `spare-table`
+(generated tables of the integration notes), `picture-revb`,
 `check-clock-stage TREE_STAGE=4_cts` (the clk tree before routing, on a
 global route), `report-paths` (path excerpts of the database handed on),
 `picture`, and `metal-eco` (the metal-only rehearsal and its sign-off,
-outside CI). `make signoff` rebuilds every configuration to GDS, runs the
-full sign-off of each with `--record` and the project's own checks, builds
+outside CI). `make signoff` rebuilds every configuration to GDS (revision
+A's frozen, grid and spare databases and revision B), runs the full
+sign-off of each with `--record` and the project's own checks, builds
 and reads back the views, and ends by checking that no untracked file
 stands in the working tree (`make check-worktree`); `make release` then
 applies the release bars to each in runs of their own (the command refuses
-`--record` and `--release` in one run).
+`--record` and `--release` in one run) and writes the manifest. A sign-off
+run that passed writes a marker stamped on its inputs, so a later make does
+not run it again.
 Each stage saves a database in `build/maltase_rect/` and reruns only when the
 content of its inputs changes. `THREADS` pins the thread count (default 8),
 so runs repeat exactly; it is part of every stage's inputs, so a make run at
@@ -406,6 +634,7 @@ check, that make reaches through the stages at another count.
 | `flow/` | synthesis script, flow library (`flow/lib`) and the block's stage scripts |
 | `scripts/` | own checks, CI runner, pictures, IR maps and GDS streaming |
 | `signoff/` | sign-off configurations and the specification's locked limits |
+| `eco/` | revision B's patches of the RTL and the benches |
 | `runs/` | run table, run records and pictures |
 
 ## Own checks
@@ -426,8 +655,16 @@ to fail once on a bad input.
 | Model self-check | `model/test_rect_model.py` | a wrong weight table (`--bad-weights`) |
 | Spare cells in the hand-off netlist, each input on its group's tie nets | `scripts/check_views.tcl` | a netlist copy with one spare XOR removed (601 of 602 cells) |
 | Only the changed nets rewired, no cell changed, in the metal-only rehearsal | `flow/maltase_rect/metal_eco.tcl` (last session) | a DEF copy with one routing point of another net moved by one site |
-| Worst paths and endpoints of the database handed on | `scripts/report_paths.tcl` (`make report-paths`) | a missing database or SPEF, a SPEF with foreign names, and a SPEF cut to one net |
 | No untracked file in the working tree after `make signoff` | `make check-worktree` | an untracked file in the repository's root |
+| Changed registers and conditions of a revision | `scripts/eco_patch.py` | two alike revisions ("the same next states"), and conditions of at most one net (`--max-literals 1`: none for `u_ring.read_data[8]`) |
+| A free spare cell in reach for every change | `flow/maltase_rect/revision_eco.tcl` (edit) | the grid ECO's database, which has no spare cell |
+| Only the changed and freed nets rewired, no cell changed, in revision B | `flow/maltase_rect/revision_eco.tcl` (finish) | a DEF copy with one routing point of `net1000` moved by one site |
+| Used spare cells wired as the patch lists them, the others tied | `scripts/check_views.tcl` (`SPARES_USED`) | a used list with one `a21o` input named after another net |
+| Revision B's IDCODE through the TAP and ID through the ring, on the final netlist | `scripts/check_bist.sh` with revision B's benches (`BENCH_DIR`) | revision A's netlist (IDCODE 32'h1B5EC0C3 and ID 0x4D520100 read) and a missing bench folder |
+| Worst slacks of the path excerpts equal to sign-off's | `scripts/report_paths.tcl` | the grid sign-off's folder against the spare database, a sign-off report with one slack moved by 2 ps, and a SPEF cut to one net |
+| Byte-level compare of a rebuild | `scripts/manifest.py --compare` | a netlist with one cell changed, a GDS with one byte flipped, and a truncated GDS |
+| Power breakdown adds up to sign-off's total | `scripts/power_breakdown.py` | a truncated power table, a table with 1 mW added to one cell, a fill row removed, and a configuration without the write power |
+| A step cut by a stop is run again | `scripts/check_build.sh` (`make check-build`) | a log folder with a start marker and no done marker (its target removed) |
 
 The BIST check reads the kit's SRAM models, which ignore `A_DLY` and
 `B_DLY`, so a monitor on every macro checks that both are tied high and counts
