@@ -367,7 +367,7 @@ $(eval $(call stamp,revb_synth,$(REVB_SOURCE)/design.json $(RTL) $(REVB_PATCHES)
 $(eval $(call stamp,generic,design.json flow/generic.tcl $(RTL)))
 $(eval $(call stamp,revb_generic,$(REVB_SOURCE)/design.json $(RTL) $(REVB_PATCHES) flow/generic.tcl))
 $(eval $(call stamp,revb_patch,$(BUILD)/generic.v $(REVB_BUILD)/generic.v $(SPARE_BUILD)/final.v $(SPARE_BUILD)/final.def scripts/eco_patch.py))
-$(eval $(call stamp,revb_eco,$(REVB_BUILD)/12_patch.txt $(SPARE_BUILD)/final.odb $(COMMON) $(FLOW)/revision_eco.tcl scripts/splice_def.py scripts/stream_gds.py))
+$(eval $(call stamp,revb_eco,$(REVB_BUILD)/12_patch.txt $(SPARE_BUILD)/final.odb $(COMMON) $(FLOW)/revision_eco.tcl scripts/eco_patch.py scripts/splice_def.py scripts/stream_gds.py))
 
 revb-source: $(REVB_SOURCE)/design.json
 
@@ -397,38 +397,47 @@ $(REVB_BUILD)/generic.v: $(STAMP)/revb_generic
 	@DESIGN_JSON=$(REVB_SOURCE)/design.json GENERIC_OUT=$@ $(YOSYS) -c flow/generic.tcl -l $(LOG)/12_0_generic_b.log > /dev/null \
 	  || { tail -n 25 $(LOG)/12_0_generic_b.log; exit 1; }
 
+ECO_PATCH = scripts/eco_patch.py --old $(BUILD)/generic.v --new $(REVB_BUILD)/generic.v --layout $(SPARE_BUILD)/final.v \
+  --def $(SPARE_BUILD)/final.def --liberty $(CELL_LIBERTY) $(addprefix --liberty ,$(MACRO_LIBERTY))
+
 # The patch: each changed register's D net against the layout netlist, with
 # conditions on nets that the base layout wires on Metal3 and below
 $(REVB_BUILD)/12_patch.txt: $(STAMP)/revb_patch
 	@echo "[patch] scripts/eco_patch.py"
-	@scripts/eco_patch.py --old $(BUILD)/generic.v --new $(REVB_BUILD)/generic.v --layout $(SPARE_BUILD)/final.v \
-	  --def $(SPARE_BUILD)/final.def --liberty $(CELL_LIBERTY) $(addprefix --liberty ,$(MACRO_LIBERTY)) --out $@.tmp > $(LOG)/12_0_patch.log 2>&1 \
+	@$(ECO_PATCH) --out $@.tmp > $(LOG)/12_0_patch.log 2>&1 \
 	  || { tail -n 5 $(LOG)/12_0_patch.log; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
 	@tail -n 1 $(LOG)/12_0_patch.log
 
 # Edit on the spare stage's database, route of the changed nets with every
 # other net held, splice, then the finish session and the stream. A held
-# net that blocks the route is freed in the next round, at most five.
+# net that blocks the route, or that the finish session's check finds too
+# close to a changed net, is freed in the next round, at most ten.
 revb: $(REVB_BUILD)/final.gds
 
 $(REVB_BUILD)/final.gds: $(STAMP)/revb_eco
 	$(call run_openroad,12_1_revb_edit,$(FLOW)/revision_eco.tcl,$(REVB_RUN) ECO_STEP=edit ECO_IN=$(SPARE_BUILD)/final.odb)
 	@echo "$@" > $(LOG)/12_2_revb_route.start
-	@for round in 1 2 3 4 5; do \
+	@rm -f $(REVB_BUILD)/12_route_again
+	@round=0; while :; do \
+	  round=$$((round + 1)); \
+	  [ $$round -le 10 ] || { echo "[12_2_revb_route] violations after round 10"; exit 1; }; \
 	  echo "[12_2_revb_route] round $$round"; \
 	  $(REVB_RUN) ECO_STEP=route /usr/bin/time -f "%e s, %M kB" -o $(LOG)/12_2_revb_route_$$round.time \
 	    $(OPENROAD) -no_init -exit -threads $(THREADS) $(FLOW)/revision_eco.tcl > $(LOG)/12_2_revb_route_$$round.log 2>&1 \
 	    || { tail -n 25 $(LOG)/12_2_revb_route_$$round.log; exit 1; }; \
+	  [ ! -e $(REVB_BUILD)/12_route_again ] || continue; \
+	  touch $(REVB_BUILD)/12_freed_nets.txt; \
+	  scripts/splice_def.py $(REVB_BUILD)/12_1_edit.def $(REVB_BUILD)/12_2_route.def \
+	    $(REVB_BUILD)/12_routed_nets.txt $(REVB_BUILD)/final.def $(REVB_BUILD)/12_freed_nets.txt || exit 1; \
+	  echo "[12_3_revb_finish] round $$round"; \
+	  $(REVB_RUN) ECO_STEP=finish /usr/bin/time -f "%e s, %M kB" -o $(LOG)/12_3_revb_finish_$$round.time \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) $(FLOW)/revision_eco.tcl > $(LOG)/12_3_revb_finish_$$round.log 2>&1 \
+	    || { tail -n 25 $(LOG)/12_3_revb_finish_$$round.log; exit 1; }; \
 	  [ -e $(REVB_BUILD)/12_route_again ] || break; \
-	  [ $$round -lt 5 ] || { echo "[12_2_revb_route] violations after round 5"; exit 1; }; \
 	done
 	@scripts/move_strays.sh $(LOG)/12_2_revb_route.start $(LOG)/12_2_revb_route.stray
 	@touch $(LOG)/12_2_revb_route.done
-	@touch $(REVB_BUILD)/12_freed_nets.txt
-	@scripts/splice_def.py $(REVB_BUILD)/12_1_edit.def $(REVB_BUILD)/12_2_route.def \
-	  $(REVB_BUILD)/12_routed_nets.txt $(REVB_BUILD)/final.def $(REVB_BUILD)/12_freed_nets.txt
-	$(call run_openroad,12_3_revb_finish,$(FLOW)/revision_eco.tcl,$(REVB_RUN) ECO_STEP=finish)
 	$(call stream_gds,$(REVB_BUILD)/final.def,$@,12_4_revb_gds)
 
 $(REVB_BUILD)/final.odb $(REVB_BUILD)/final.def $(REVB_BUILD)/final.v: $(REVB_BUILD)/final.gds

@@ -12,7 +12,8 @@ hazards. Each finding below was shown with a failing case, and the plan was
 then fixed. Findings R13 to R17 come from a second pass over the fixed plan,
 R18 to R24 from a reading of the first full sign-off runs, R25 to R31
 from the grid ECO, spare stage and metal-only trials, and R32 to R38 from
-the plan of revision B and release 1.2.
+the plan of revision B and release 1.2, with R39 and R40 from its first
+sign-off.
 The table gives each failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification (Maltase-RECT specification).
@@ -371,16 +372,18 @@ specification (Maltase-RECT specification).
        (``_19336_`` and ``u_tap.state[7]``).
      - moderate
      - The patch prefers condition nets on Metal3 and below, read from the
-       base DEF, and shares a condition cell between two changes.
-     - Run R19: Metal1 to Metal3, Via1 and Via2 only.
+       base DEF, and shares a condition cell between two changes. A held
+       net freed for the route (R36, R40) can still be one wired higher.
+     - Run R19: Metal1 to Metal3, Via1 and Via2 only; run R19b: see its
+       record.
    * - R36
      - Held nets are fixed for the router, so a held reset net beside a
        patched register's D pin left two shorts that 64 iterations did not
        clear, and a round took over 20 minutes on them.
      - moderate
      - A round stops after 20 iterations. A held net named in its
-       violations is freed and routed in the next session, at most five
-       rounds, and its old shapes count in the masks changed.
+       violations is freed and routed in the next session (or kept out of,
+       as in R40), and its old shapes count in the masks changed.
      - Run R19: 5 violations, then 2, then none in round 3.
    * - R37
      - The views check held every spare cell to its group's ties, which a
@@ -397,6 +400,33 @@ specification (Maltase-RECT specification).
        configuration with ``--only lock,design,bench``.
      - CI; revision A's RTL with revision B's benches fails the ring,
        bist and resets runs.
+   * - R39
+     - A patch adds loads to its condition nets, and their drivers sit at
+       the kit's fanout limit of 8: in run R19 ``_48314_`` reached 10 and
+       ``fanout246`` 9, and sign-off's electrical check failed in every mode
+       and corner. A metal-only revision can add no buffer.
+     - serious
+     - The patch counts each condition net's loads in the layout netlist
+       with those its cells add, shared cells once, and takes no net whose
+       driver would pass the Liberty ``default_max_fanout``. Buffered copies
+       of the same signal give it room (``net247`` for ``net246``).
+     - Run R19b, sign-off electrical.
+   * - R40
+     - The router checks the changed nets against held special wiring with
+       the rules of that wiring, so three Metal2 spacings of 0.2 um to
+       neighbours (M2.b, 0.21 um) passed the route and failed sign-off's
+       routing and DRC checks in run R19.
+     - serious
+     - The finish session runs the router's checker again around the
+       changed nets with every net as plain wiring, and the route runs
+       again, at most ten rounds in all. A signal net in a violation is
+       freed and routed with the changed nets; around a supply net the next
+       round keeps out of the violation's box. Keep-outs around held nets
+       wired above Metal3 were tried and failed: they sat on the condition
+       nets' own pin access. A freed net that ran on Metal4 or Metal5 is
+       routed again on Metal2 and Metal3, so those masks can change, and
+       the configuration holds the masks above Metal5.
+     - Run R19b, sign-off routing and DRC.
 
 2 Budgets found sound
 =====================

@@ -526,12 +526,15 @@ differs and, for each, the condition under which it differs as the AND of at
 most three nets of the layout netlist in the fan-in of its D pin, preferring
 nets wired on Metal3 and below. A bit that goes from 0 to 1 takes old D OR
 condition through an ``a21o``, and one that goes from 1 to 0 takes old D AND
-NOT condition through two NAND2 and an inverter. The edit session then wires
-the nearest free spare cells into each D net, and the route and finish
-sessions run as in section 8.1. A held net that blocks the route is freed and
-routed in the next session, in up to five rounds.
+NOT condition through two NAND2 and an inverter. No condition net is taken
+whose driver would pass the kit's fanout limit of 8. The edit session then
+wires the nearest free spare cells into each D net, and the route and finish
+sessions run as in section 8.1. The finish session also runs the router's
+checker around the changed nets with every net as plain wiring, and a held
+net in a violation is freed and routed again with them in the next round,
+up to ten rounds.
 
-The patch of revision B's trial on release 1.1's database (run R19) is
+The patch of revision B's trial on release 1.1's database (run R19b) is
 listed below.
 
 .. list-table:: Revision B patch
@@ -544,7 +547,7 @@ listed below.
      - Spare cells
    * - ``u_ring.read_data[8]``
      - 1 to 0
-     - ``_13146_`` and not ``net246`` and not ``u_ring.address_low[3]``
+     - ``_13146_`` and not ``net247`` and not ``u_ring.address_low[3]``
        (a local read of address 0x0000)
      - ``spare_g010``: NOR2, two NAND2, inverter
    * - ``u_ring.read_data[9]``
@@ -553,16 +556,18 @@ listed below.
      - ``spare_g010``: a21o
    * - ``u_tap.data_shift[28]``
      - 1 to 0
-     - ``_19620_`` and not ``net3671`` (Capture-DR with IDCODE selected)
-     - ``spare_g007``: two inverters, two NAND2
+     - not ``_19621_`` and not ``net3673`` (Capture-DR with IDCODE
+       selected)
+     - ``spare_g007``: NOR2, two inverters, NAND2
    * - ``u_tap.data_shift[29]``
      - 0 to 1
-     - the same, sharing an inverter
+     - the same, sharing the NOR2
      - ``spare_g007``: a21o
 
-Ten spare cells of two groups are used, 70 to 136 um from the register that
-each one patches. 27 nets are routed again, 4 of them held nets freed in the
-second and third rounds, on Metal1 to Metal3 with Via1 and Via2, and no other
-mask changes. The ring's paths lose about 0.8 ns of their 3.4 ns of setup
-slack and gain hold, and the worst slack of the block is unchanged. The
-spare group table above lists the used and free cells of every group.
+Ten spare cells of two groups are used, 67 to 136 um from the register that
+each one patches. 29 nets are routed again, 6 of them held nets freed in the
+second and third rounds. One freed net ran on Metal4, so Metal1 to Metal4
+and Via1 to Via3 change, and no mask above. The ring's paths lose about
+0.8 ns of their 3.4 ns of setup slack and gain hold, and the worst slack of
+the block is unchanged. The spare group table above lists the used and free
+cells of every group.

@@ -1,12 +1,15 @@
-===================================================
-R19: revision B on release 1.1's spare database
-===================================================
+==========================================================
+R19 and R19b: revision B on release 1.1's spare database
+==========================================================
 
-Run R19 made revision B by ``make revb`` in the working build at the
-scripts of commit b7a04ef, on release 1.1's spare-stage database (run R18's
-build, linked in as ``build/maltase_rect_spare``), at four threads, and
-judged it with ``signoff/maltase_rect_revb.toml``. It tried the ECO on a
-database at hand before release 1.2's clean run (R20).
+Runs R19 and R19b made revision B by ``make revb`` in the working build, on
+release 1.1's spare-stage database (run R18's build, linked in as
+``build/maltase_rect_spare``), at four threads, and judged it with
+``signoff/maltase_rect_revb.toml`` in plain runs (no ``--record``). They
+tried the ECO on a database at hand before release 1.2's clean run (R20).
+R19 ran the scripts of commit b7a04ef; its sign-off failed on fanout and on
+three Metal2 spacings, and R19b ran the scripts of the commit that adds
+this record, which mend both.
 
 1 Patch
 =======
@@ -23,8 +26,9 @@ database at hand before release 1.2's clean run (R20).
 
 The four changed registers are bits 8 and 9 of the ring's read data register
 (ID 0x4D520100 to 0x4D520200) and bits 28 and 29 of the TAP's data shift
-register (IDCODE version 1 to 2). The patch is ``runs/r19_revb_patch.txt``
-and the ECO report ``runs/r19_revb_eco.rpt``.
+register (IDCODE version 1 to 2). R19's patch and ECO report are
+``runs/r19_revb_patch.txt`` and ``runs/r19_revb_eco.rpt``, R19b's
+``runs/r19b_revb_patch.txt`` and ``runs/r19b_revb_eco.rpt``.
 
 Three forms of the script failed before this one, each on the same
 inputs:
@@ -74,8 +78,8 @@ nets in its violations, and the next session frees them.
      -
      - 215.1
 
-3 Result
-========
+3 Result of R19
+===============
 
 Ten spare cells of ``spare_g010`` and ``spare_g007`` were wired in, 70 to
 136 um from the registers. 27 nets were routed again, on Metal1 to Metal3
@@ -130,7 +134,63 @@ cells on their ties and the 10 used ones wired as the patch lists them.
 - The views check with a used list that names another net on the ``a21o``'s
   A1 pin: one miss, VIEWS CHECK FAIL.
 
-5 Sign-off
-==========
+5 Sign-off of R19
+=================
 
-SIGNOFF_SECTION
+The plain sign-off run of R19 passed every check but three (SIGNOFF FAIL).
+
+::
+
+    FAIL  electrical   19 of 28 items passed
+          fail fanout/func/slow_1p08V_125C: 3 pins over; worst _48314_/X 10 (at most 8), fanout246/X 9 (at most 8)
+    FAIL  routing      5 of 6 items passed
+          fail rules/Metal_Spacing/Metal2: 3: _00861_ and net7455 at 836.160 575.188 um,
+          _00862_ and _04583_ at 813.120 544.528 um, net1511 and net1749 at 879.840 540.725 um
+    FAIL  drc          3 of 4 items passed
+          fail rule/M2.b: 3 of 'Min. Metal2 space or notch: 0.21 um' at the same three places
+
+Equiv (the patched netlist against revision B's synthesis), rtl, frozen
+(13 items), LVS, slack, IR, power, gate-level simulation, bench, coverage and
+the rest passed. The condition nets' drivers sat at the kit's fanout limit,
+and the router had checked the changed nets against held special wiring by
+that wiring's rules (design review R39 and R40).
+
+6 R19b
+======
+
+The patch script now keeps within the fanout limit (``net247`` in place of
+``net246``, and ``_19621_`` and ``net3673`` for the TAP, whose NOR2 both
+changes share), the edit session takes within a group the spare cells with
+the least wiring above Metal3 beside them, and the finish session runs the
+router's checker around the changed nets with every net as plain wiring.
+Keep-outs around held nets wired above Metal3 were tried and failed: the
+violation sat at the condition nets' own pins, and the keep-out shorted
+them. Every signal net in a violation is now freed.
+
+.. list-table:: R19b rounds
+   :header-rows: 1
+
+   * - Round
+     - Route
+     - Finish check
+   * - 1
+     - 6 violations; freed ``net1511``, ``net3856``, ``u_tap.data_shift[2]``,
+       ``_19641_``
+     -
+   * - 2
+     - clean
+     - 3 nets too close; freed ``net7455``, ``_20653_``, ``_13147_``
+   * - 3
+     - clean
+     - clean
+
+29 nets were routed again (``_20653_`` came out as before). ``_19641_``
+ran on Metal4, so Metal1 to Metal4 and Via1 to Via3 changed and no mask
+above; the configuration now holds TopVia1 and up. Slack at the patched D
+pins (flow extraction): ``read_data[8]`` setup 3.354 to 2.607 ns, hold 0.276
+to 0.459 ns; ``read_data[9]`` 3.392 to 2.568 and 0.260 to 0.407;
+``data_shift[28]`` 46.193 to 45.751 and 0.271 to 0.366; ``data_shift[29]``
+46.131 to 45.762 and 0.272 to 0.390. The block's worst slack stayed at
++0.084 ns setup and +0.052 ns hold. The patch took about 16 minutes.
+
+SIGNOFF_SECTION_B

@@ -232,6 +232,12 @@ def read_liberty(paths):
         cells[name] = {'outputs': outputs, 'state': False}
     if not cells:
         fail("no Liberty cells read")
+    fanouts = set()
+    for path in paths[:1]:
+        fanouts |= {int(value) for value in re.findall(r'default_max_fanout\s*:\s*(\d+)', open(path).read())}
+    if len(fanouts) != 1:
+        fail(f"{paths[0]} gives no single default_max_fanout")
+    cells['__max_fanout__'] = fanouts.pop()
     return cells
 
 
@@ -278,6 +284,7 @@ class Netlist:
                         self.outputs.append(full)
         self.cells = {}
         self.driver = {}
+        self.loads = {}
         self.constants = {}
         for target, value in re.findall(r'\bassign\s+(\\\S+\s|[^=\s]+)\s*=\s*([^;]+);', text):
             target = net_name(target)
@@ -312,6 +319,8 @@ class Netlist:
                     if net in self.driver:
                         fail(f"{path}: net {net} has two drivers")
                     self.driver[net] = (name, pin)
+                elif net:
+                    self.loads[net] = self.loads.get(net, 0) + 1
         if not self.cells:
             fail(f"{path}: no cells read")
         self.functions = {}
@@ -450,43 +459,53 @@ OUTPUT_PIN = {'inv': 'Y', 'nand2': 'Y', 'nor2': 'Y', 'a21o': 'X'}
 LITERALS_MAX = 3
 
 
-def build_recipe(kind, literals):
-    """Cells of a patch, each a master and pin=net entries. @old is the
-    register's old D net, @new its new one, @nK a new net and @high the
-    group's high tie. The condition is the AND of the literals."""
-    cells = []
-
-    def gate(master, **pins):
-        net = f"@n{len(cells) + 1}"
-        cells.append([master] + [f"{pin}={value}" for pin, value in pins.items()] + [f"{OUTPUT_PIN[master]}={net}"])
-        return net
-
-    def literal(entry):
-        net, polarity = entry
-        return net if polarity == '+' else gate('inv', A=net)
-
-    def conjunction(entries):
-        if len(entries) == 1:
-            return literal(entries[0])
-        if len(entries) == 2 and entries[0][1] == entries[1][1] == '-':
-            return gate('nor2', A=entries[0][0], B=entries[1][0])
-        if len(entries) == 2 and entries[1][1] == '-':
-            return gate('nor2', A=gate('inv', A=entries[0][0]), B=entries[1][0])
-        return gate('inv', A=gate('nand2', A=literal(entries[0]), B=conjunction(entries[1:])))
-
+def build_recipes(kind, literals):
+    """Ways to build a patch, each a list of cells of a master and
+    pin=net entries. @old is the register's old D net, @new its new one,
+    @nK a new net and @high the group's high tie. The condition is the AND
+    of the literals."""
+    recipes = []
     entries = sorted(literals, key=lambda entry: entry[1])
-    if kind == 'set':
-        first = literal(entries[0])
-        rest = conjunction(entries[1:]) if len(entries) > 1 else '@high'
-        gate('a21o', A1=first, A2=rest, B1='@old')
-    else:
-        if len(entries) == 1:
-            negated = entries[0][0] if entries[0][1] == '-' else gate('inv', A=entries[0][0])
+    for whole in (False, True):
+        cells = []
+
+        def gate(master, **pins):
+            net = f"@n{len(cells) + 1}"
+            cells.append([master] + [f"{pin}={value}" for pin, value in pins.items()] + [f"{OUTPUT_PIN[master]}={net}"])
+            return net
+
+        def literal(entry):
+            net, polarity = entry
+            return net if polarity == '+' else gate('inv', A=net)
+
+        def conjunction(items):
+            if len(items) == 1:
+                return literal(items[0])
+            if len(items) == 2 and items[0][1] == items[1][1] == '-':
+                return gate('nor2', A=items[0][0], B=items[1][0])
+            if len(items) == 2 and items[1][1] == '-':
+                return gate('nor2', A=gate('inv', A=items[0][0]), B=items[1][0])
+            return gate('inv', A=gate('nand2', A=literal(items[0]), B=conjunction(items[1:])))
+
+        # Either the first literal stands apart from the rest, or the whole
+        # condition is built first
+        if kind == 'set':
+            if whole or len(entries) == 1:
+                first, rest = conjunction(entries), '@high'
+            else:
+                first, rest = literal(entries[0]), conjunction(entries[1:])
+            gate('a21o', A1=first, A2=rest, B1='@old')
         else:
-            negated = gate('nand2', A=literal(entries[0]), B=conjunction(entries[1:]))
-        gate('inv', A=gate('nand2', A='@old', B=negated))
-    cells[-1][-1] = cells[-1][-1].split('=')[0] + '=@new'
-    return cells
+            if whole:
+                negated = gate('inv', A=conjunction(entries))
+            elif len(entries) == 1:
+                negated = entries[0][0] if entries[0][1] == '-' else gate('inv', A=entries[0][0])
+            else:
+                negated = gate('nand2', A=literal(entries[0]), B=conjunction(entries[1:]))
+            gate('inv', A=gate('nand2', A='@old', B=negated))
+        cells[-1][-1] = cells[-1][-1].split('=')[0] + '=@new'
+        recipes.append(cells)
+    return recipes
 
 
 def share_cells(index, cells, made):
@@ -553,16 +572,29 @@ def upper_nets(path):
     return nets
 
 
-def find_condition(layout, diagrams, register, old_d, condition, kind, upper, most=LITERALS_MAX):
-    """Literals, at most three nets of the D pin's fan-in in either
-    polarity, whose AND is the condition. Rerouting a net wired above Metal3
-    would change those masks, so the patch with the fewest such nets is
-    taken, then the fewest cells that one spare group can hold, then the
-    smallest support. The old D net and nets that read the register itself
-    are left out."""
+def reads(cells):
+    """Pins of existing nets that a patch's cells read, by net."""
+    counts = {}
+    for cell in cells:
+        for entry in cell[1:]:
+            pin, net = entry.split('=', 1)
+            if pin != OUTPUT_PIN[cell[0]] and not net.startswith('@'):
+                counts[net] = counts.get(net, 0) + 1
+    return counts
+
+
+def find_condition(layout, diagrams, register, old_d, condition, kind, upper, most, index, made, added, fanout,
+                   shared=frozenset()):
+    """Literals, at most three nets of the D pin's fan-in, or of an earlier
+    change's condition, in either polarity, whose AND is the condition. A net whose driver would exceed
+    the Liberty fanout limit with the patch's loads is left out. Rerouting a
+    net wired above Metal3 would change those masks, so the patch with the
+    fewest such nets is taken, then the fewest cells that one spare group
+    can hold, then the smallest support. The old D net and nets that read
+    the register itself are left out."""
     own = diagrams.order.get(f"{register}/state")
     factors = []
-    for net in sorted(layout.cone(old_d)):
+    for net in sorted(layout.cone(old_d) | shared):
         if net == old_d or layout.source(net) in (0, 1):
             continue
         function = layout.function(net)
@@ -583,17 +615,22 @@ def find_condition(layout, diagrams, register, old_d, condition, kind, upper, mo
             if value != condition:
                 continue
             literals = [(entry[0], entry[1]) for entry in group]
-            cells = build_recipe(kind, literals)
-            if recipe_fits(cells):
+            for way, recipe in enumerate(build_recipes(kind, literals)):
+                cells = share_cells(index, recipe, dict(made))
+                if not recipe_fits(cells):
+                    continue
+                loads = reads(cells)
+                if any(layout.loads.get(net, 0) + added.get(net, 0) + count > fanout for net, count in loads.items()):
+                    continue
                 high = sum(1 for net, _ in literals if net in upper)
-                found.append((high, len(cells), sum(entry[3] for entry in group), literals, cells))
+                found.append((high, len(cells), sum(entry[3] for entry in group), literals, way, recipe, cells))
         if found:
-            candidate = min(found, key=lambda entry: entry[:4])
+            candidate = min(found, key=lambda entry: entry[:5])
             if best is None or candidate[:2] < best[:2]:
                 best = candidate
             if best[0] == 0:
                 break
-    return (best[3], best[4]) if best else (None, None)
+    return (best[3], best[5], best[6]) if best else (None, None, None)
 
 
 # ----------------------------------------------------------------------------
@@ -611,6 +648,7 @@ def main():
     parser.add_argument('--out', required=True)
     arguments = parser.parse_args()
     upper = upper_nets(arguments.def_file) if arguments.def_file else set()
+
 
     library = read_liberty(arguments.liberty)
     diagrams = Diagrams()
@@ -670,21 +708,29 @@ def main():
         f"# points {len(points)}, built alike {alike}, compared exactly {compared}",
     ]
     made = {}
+    added = {}
+    shared = set()
     for index, (register, kind, condition, before) in enumerate(changes, start=1):
         if register not in layout_registers:
             fail(f"{register} is not a register of the layout netlist")
         old_d = layout_registers[register]['D']
         if layout.function(old_d) != before:
             fail(f"{register}: the layout's D function differs from the base revision's")
-        nets, cells = find_condition(layout, diagrams, register, old_d, condition, kind, upper, arguments.max_literals)
+        nets, recipe, cells = find_condition(layout, diagrams, register, old_d, condition, kind, upper, arguments.max_literals,
+                                     index, made, added, library['__max_fanout__'], frozenset(shared))
         if nets is None:
-            fail(f"{register}: no AND of up to {arguments.max_literals} nets in the D pin's fan-in is the condition")
+            fail(f"{register}: no AND of up to {arguments.max_literals} nets in the D pin's fan-in is the "
+                 f"condition within the fanout limit of {library['__max_fanout__']}")
+        for net, count in reads(cells).items():
+            added[net] = added.get(net, 0) + count
+        shared.update(net for net, _ in nets)
         support = sorted(key for key, level in diagrams.order.items() if level in diagrams.support(condition))
         lines.append(f"change {index} {odb_name(register)} D {kind} old {odb_name(old_d)}")
         lines.append(f"condition {index} " + ' '.join(f"{polarity}{odb_name(net)}" for net, polarity in nets)
                      + f" above_metal3 {sum(1 for net, _ in nets if net in upper)}")
         lines.append(f"support {index} " + ' '.join(support))
-        for cell in share_cells(index, cells, made):
+        share_cells(index, recipe, made)
+        for cell in cells:
             cell = [cell[0]] + [f"{entry.split('=')[0]}={odb_name(entry.split('=', 1)[1])}" for entry in cell[1:]]
             lines.append(f"cell {index} " + ' '.join(cell))
     with open(arguments.out, 'w') as channel:

@@ -25,13 +25,15 @@ gds   = "$build/final.gds"
 # ----------------------------------------------------------------------------
 
 # Revision B is made from spare cells in metal alone on revision A's
-# database. Logic is not kept, since the function changes; the check holds
-# every mask that layers names, which are those the patch leaves alone.
+# database. Logic is not kept, since the function changes. The check holds
+# every mask that layers names: the patch routes on Metal2 and Metal3, but a
+# held net that blocks it is routed again there too, and such a net may
+# have run on Metal4 and Metal5, so the masks held are those above Metal5.
 [frozen]
 start  = "$spare/final.odb"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only revision: spare cells of revision A's groups are wired into four registers' D nets, and only Metal1 to Metal3, Via1 and Via2 change"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only revision: spare cells of revision A's groups are wired into four registers' D nets, their nets and the held nets that blocked them are routed again on Metal2 and Metal3, and no mask above Metal5 changes"
 
 # ----------------------------------------------------------------------------
 # Goals

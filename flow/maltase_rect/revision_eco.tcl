@@ -20,6 +20,7 @@ set changed_file $build_dir/12_changed_nets.txt
 set used_file    $build_dir/12_spares_used.txt
 set freed_file   $build_dir/12_freed_nets.txt
 set routed_file  $build_dir/12_routed_nets.txt
+set keepout_file $build_dir/12_keepouts.txt
 set route_again  $build_dir/12_route_again
 
 # Spare cells further than this from the register they patch are out of
@@ -155,6 +156,81 @@ proc distance {first second} {
   return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
 }
 
+# Violations of a router report, each as its nets, layer and box in microns
+proc read_violations {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set violations {}
+  foreach {match sources x0 y0 x1 y1 layer} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    set nets [lmap {whole name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+    lappend violations [list $nets $layer $x0 $y0 $x1 $y1]
+  }
+  if {[llength $violations] != [llength [regexp -all -inline {violation type} $text]]} {
+    flow_fail "$path has violations that could not be read"
+  }
+  return $violations
+}
+
+# A net wired above Metal3, whose reroute would change those masks
+proc upper_net {shapes} {
+  foreach shape $shapes {
+    if {[regexp {Metal[4-9]|TopMetal|Via[3-9]|TopVia} [lindex $shape 0]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A violation against another net: a signal net is freed for the next
+# round, and around a supply net the next round's route keeps out of the
+# violation's box on its layer. A freed net wired above Metal3 is routed
+# again on Metal2 and Metal3, which changes those higher masks.
+proc answer_violations {violations changed shapes_of} {
+  global freed_file keepout_file
+  set freed {}
+  set kept 0
+  set between 0
+  foreach violation $violations {
+    lassign $violation nets layer x0 y0 x1 y1
+    set ours [lmap name $nets {expr {$name in $changed ? $name : [continue]}}]
+    if {[llength $ours] == 0} continue
+    set others [lmap name $nets {expr {$name in $changed ? [continue] : $name}}]
+    if {[llength $others] == 0} {
+      if {[llength [lsort -unique $ours]] > 1} {
+        incr between
+      }
+      continue
+    }
+    foreach name $others {
+      set shapes [{*}$shapes_of $name]
+      if {[llength $shapes] == 0} {
+        set channel [open $keepout_file a]
+        puts $channel [list $layer $x0 $y0 $x1 $y1 $name]
+        close $channel
+        incr kept
+      } elseif {$name ni $freed} {
+        lappend freed $name
+      }
+    }
+  }
+  if {[llength $freed] > 0} {
+    set channel [open $freed_file a]
+    puts $channel [join $freed \n]
+    close $channel
+  }
+  return [list $freed $kept $between]
+}
+
+proc shapes_of_held {name} {
+  return [expr {[info exists ::net_shapes($name)] ? $::net_shapes($name) : {}}]
+}
+
+proc shapes_of_net {name} {
+  return [wire_shapes [[ord::get_db_block] findNet $name]]
+}
+
 # The driver's output pin of a net, else its first pin
 proc net_anchor {net} {
   foreach iterm [$net getITerms] {
@@ -179,7 +255,7 @@ if {$eco_step eq "edit"} {
       flow_fail "$file not found"
     }
   }
-  file delete $report_dir/${eco_out}_steps.rpt $freed_file $routed_file
+  file delete $report_dir/${eco_out}_steps.rpt $freed_file $routed_file $keepout_file
   read_views
   read_db $eco_in
   set ::clock_tree_built 1
@@ -250,6 +326,51 @@ if {$eco_step eq "edit"} {
   if {[dict size $free] == 0} {
     flow_fail "no spare group has a free cell"
   }
+
+  # Held wiring above Metal3 cannot move, so a spare cell with such a net's
+  # lower shapes next to its pins is taken last: the count of those nets
+  # within 1.5 um of each free cell, found through 20 um tiles
+  set tile [ord::microns_to_dbu 20]
+  set reach [ord::microns_to_dbu 1.5]
+  set tiles [dict create]
+  dict for {group names} $free {
+    foreach {type name} $names {
+      set box [[$block findInst $name] getBBox]
+      set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      for {set tx [expr {[lindex $area 0] / $tile}]} {$tx <= [lindex $area 2] / $tile} {incr tx} {
+        for {set ty [expr {[lindex $area 1] / $tile}]} {$ty <= [lindex $area 3] / $tile} {incr ty} {
+          dict lappend tiles $tx,$ty [list $name {*}$area]
+        }
+      }
+    }
+  }
+  set crowd [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set shapes [wire_shapes $net]
+    if {![upper_net $shapes]} continue
+    set near {}
+    foreach shape $shapes {
+      lassign $shape layers x0 y0 x1 y1
+      if {[regexp {Metal[4-9]|TopMetal|Via[3-9]|TopVia} $layers]} continue
+      for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+        for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+          if {![dict exists $tiles $tx,$ty]} continue
+          foreach entry [dict get $tiles $tx,$ty] {
+            lassign $entry name ax0 ay0 ax1 ay1
+            if {$x1 >= $ax0 && $x0 <= $ax1 && $y1 >= $ay0 && $y0 <= $ay1 && $name ni $near} {
+              lappend near $name
+            }
+          }
+        }
+      }
+    }
+    foreach name $near {
+      dict incr crowd $name
+    }
+  }
+  puts "revision_eco: [dict size $crowd] free spare cells have wiring above Metal3 within 1.5 um"
+  step_done crowd
 
   # Before the edit: slack at each patched register's D pin
   set before {}
@@ -337,7 +458,16 @@ if {$eco_step eq "edit"} {
     foreach cell $recipe($index) {
       set type [lindex $cell 0]
       set names [dict get $free $group]
-      set position [lsearch -exact $names $type]
+      set position -1
+      set best_crowd ""
+      for {set at 0} {$at < [llength $names]} {incr at 2} {
+        if {[lindex $names $at] ne $type} continue
+        set count [expr {[dict exists $crowd [lindex $names [expr {$at + 1}]]] ? [dict get $crowd [lindex $names [expr {$at + 1}]]] : 0}]
+        if {$best_crowd eq "" || $count < $best_crowd} {
+          set best_crowd $count
+          set position $at
+        }
+      }
       set spare [$block findInst [lindex $names [expr {$position + 1}]]]
       dict set free $group [lreplace $names $position [expr {$position + 1}]]
       $spare setDoNotTouch 0
@@ -491,30 +621,36 @@ if {$eco_step eq "route"} {
   puts "revision_eco: $held nets held as special wiring"
   step_done hold
 
-  # A route left with violations names the held nets in them for the next
-  # round, which starts from the edited DEF again
+  # Keep-outs from earlier rounds, each violation's box grown by 0.5 um on
+  # its layer, hold the changed nets away from the supply wiring
+  set keepouts 0
+  if {[file exists $keepout_file]} {
+    foreach line [read_lines $keepout_file] {
+      lassign $line layer x0 y0 x1 y1
+      set grow 0.5
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [ord::microns_to_dbu [expr {$x0 - $grow}]] [ord::microns_to_dbu [expr {$y0 - $grow}]] \
+        [ord::microns_to_dbu [expr {$x1 + $grow}]] [ord::microns_to_dbu [expr {$y1 + $grow}]]
+      incr keepouts
+    }
+  }
+  puts "revision_eco: $keepouts keep-outs"
+
+  # A route left with violations answers them for the next round, which
+  # starts from the edited DEF again
   file delete $route_again
   set_routing_layers -signal $eco_layers -clock $eco_layers
   global_route -congestion_report_file $report_dir/${eco_out}_congestion.rpt
   detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -verbose 1 -droute_end_iter $route_iterations
-  set channel [open $report_dir/${eco_out}_drc.rpt]
-  set drc [read $channel]
-  close $channel
-  set violations [llength [regexp -all -inline {violation type} $drc]]
-  if {$violations > 0} {
-    set blocking {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $drc] {
-      if {$name in $changed || $name in $blocking} continue
-      lappend blocking $name
+  set violations [read_violations $report_dir/${eco_out}_drc.rpt]
+  if {[llength $violations] > 0} {
+    lassign [answer_violations $violations $changed {shapes_of_held}] freed kept between
+
+    puts "revision_eco: [llength $violations] routing violations, [llength $freed] held nets freed ($freed), $kept keep-outs"
+    if {$between > 0 || [llength $freed] + $kept == 0} {
+      flow_fail "[llength $violations] routing violations among the changed nets, see $report_dir/${eco_out}_drc.rpt"
     }
-    puts "revision_eco: $violations routing violations, held nets in them: $blocking"
-    if {[llength $blocking] == 0} {
-      flow_fail "$violations routing violations among the changed nets, see $report_dir/${eco_out}_drc.rpt"
-    }
-    set channel [open $freed_file a]
-    puts $channel [join $blocking \n]
-    close $channel
-    write_lines $route_again [list $violations]
+    write_lines $route_again [list [llength $violations]]
     step_done route
     exit
   }
@@ -590,6 +726,46 @@ foreach name $changed {
   }
 }
 step_done compare
+
+# The router checks the changed nets against held wiring, and a spacing
+# rule that depends on the neighbour's width can slip through it. The
+# router's own checker runs again around the changed nets, with every net
+# as plain wiring, and a neighbour in a violation is freed for another
+# route round.
+file delete $route_again
+set boxes {}
+foreach name $changed {
+  foreach shape [wire_shapes [$block findNet $name]] {
+    lappend boxes [lrange $shape 1 4]
+  }
+}
+set margin [ord::microns_to_dbu 5]
+set area [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $margin}] \
+               [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $margin}] \
+               [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $margin}] \
+               [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $margin}]]
+if {[$block getGCellGrid] eq "NULL"} {
+  odb::dbGCellGrid_create $block
+}
+set grid [$block getGCellGrid]
+set die  [$block getDieArea]
+set pitch [ord::microns_to_dbu 15]
+$grid resetGrid
+$grid addGridPatternX [$die xMin] [expr {[$die dx] / $pitch}] $pitch
+$grid addGridPatternY [$die yMin] [expr {[$die dy] / $pitch}] $pitch
+drt::check_drc -box $area -output_file $report_dir/${eco_out}_check.rpt -marker_name revision_eco
+lassign [answer_violations [read_violations $report_dir/${eco_out}_check.rpt] $changed {shapes_of_net}] freed kept between
+if {$between > 0} {
+  flow_fail "$between violations between changed nets, see $report_dir/${eco_out}_check.rpt"
+}
+if {[llength $freed] + $kept > 0} {
+  puts "revision_eco: violations against held wiring: [llength $freed] nets freed ($freed), $kept keep-outs, for another route round"
+  write_lines $route_again [list [expr {[llength $freed] + $kept}]]
+  step_done check
+  exit
+}
+puts "revision_eco: no violation of a changed net around the change"
+step_done check
 
 save_stage final
 write_verilog -remove_cells $fill_cells $build_dir/final.v

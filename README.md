@@ -9,10 +9,10 @@ matcher, one pair a cycle at 106 MHz. It is one flat hardened level,
 single-port SRAMs, an L-shaped outline, a byte-wide register ring, memory BIST
 and an IEEE 1149.1 test access port.
 
-![Revision B, used spare cells ringed in red](runs/r19_revb_layout.png)
+![Revision B, used spare cells ringed in red](runs/r19b_revb_layout.png)
 
-The picture is revision B (run R19: revision B made on release 1.1's
-spare-stage database, the database that release 1.2 hands on; cells and
+The picture is revision B (run R19b: revision B made on release 1.1's
+spare-stage database, as release 1.2 hands it on; cells and
 macros, wires hidden, fill in grey), with the 42 spare groups ringed in
 yellow and the two groups whose cells revision B wired into its logic in
 red: the left eye's banks in the west leg, the right eye's along the south
@@ -75,7 +75,7 @@ change only records and documents; `git diff b7a04ef` on the stage
 inputs shows it. If the build folder is lost, the run starts again.
 
 Before the run, revision B was made and judged on release 1.1's own spare
-database (run R19, in the working build, section Revision B).
+database (runs R19 and R19b, in the working build, section Revision B).
 
 ## Release 1.1
 
@@ -396,36 +396,50 @@ cone is built alike in both as unchanged and compares every other one
 exactly, by decision diagrams over the registers' states and the inputs.
 For each changed bit it finds the condition, the difference of the two next
 states, as the AND of at most three nets of the layout netlist in the D
-pin's fan-in, preferring nets that the base layout wires on Metal3 and
-below, and it stops with an error where there is none. A bit from 0 to 1
+pin's fan-in, and it stops with an error where there is none. It takes no
+net whose driver would pass the kit's fanout limit of 8 with the loads that
+the patch adds, and prefers nets that the base layout wires on Metal3 and
+below, since rerouting a higher net would change those masks. A bit from 0 to 1
 takes old D OR condition through an `a21o`, one from 1 to 0 old D AND NOT
 condition through NAND2 gates and an inverter, and a cell that two changes
 would make alike is shared. `flow/maltase_rect/revision_eco.tcl` then wires
 the nearest free spare cells within 200 um into each D net (it stops where
-none is in reach), and routes only the changed nets on Metal2 and Metal3
-with every other net held, as the rehearsal does. A held net that blocks
-the route is freed and routed in the next session, in up to five rounds.
+none is in reach), taking within a group the cells with the least wiring
+above Metal3 beside them, and routes only the changed nets on Metal2 and
+Metal3 with every other net held, as the rehearsal does. The router checks
+spacing to held wiring by that wiring's rules, so the finish session runs
+its checker again with every net as plain wiring. A held signal net in a
+violation of either check is freed and routed with the changed nets in the
+next round, and the next round keeps out of a violation's box on a supply
+net; the make target allows ten rounds. A freed net that ran on Metal4 or
+Metal5 is routed again on Metal2 and Metal3, so the configuration's frozen
+table holds only the masks above Metal5, and the record names the masks
+that changed.
 No cell is added, moved or resized and no fill changes; the last session
 checks both.
 
-The table gives run R19, revision B made on release 1.1's spare database
-(run R18's build) in the working build at commit b7a04ef's scripts, at four
-threads. Record: `runs/r19_revision_b.rst`, with the patch and the ECO
-report.
+Run R19 made revision B on release 1.1's spare database (run R18's build)
+in the working build, at four threads. Its sign-off failed on fanout (two
+condition nets' drivers at 10 and 9 against 8) and on three Metal2 spacings
+of 0.2 um to held nets (routing and DRC), and its patch freed only nets on
+Metal3 and below (design review R39 and R40). Run R19b is the same with the
+fanout budget, the finish session's check and the freed nets' rounds, at
+the scripts of the commit that documents it. The table gives R19b. Record:
+`runs/r19_revision_b.rst`, with the patch and the ECO report of each run.
 
-| Figure | Run R19 |
+| Figure | Run R19b |
 |---|---|
 | Registers compared | 6,633 points (6,595 registers and 38 outputs), 6,629 built alike, 4 compared exactly, 4 changed |
-| `u_ring.read_data[8]`, 1 to 0 | condition `_13146_` and not `net246` and not `u_ring.address_low[3]` (a local read of 0x0000); `spare_g010` NOR2, two NAND2, inverter |
+| `u_ring.read_data[8]`, 1 to 0 | condition `_13146_` and not `net247` and not `u_ring.address_low[3]` (a local read of 0x0000); `spare_g010` NOR2, two NAND2, inverter |
 | `u_ring.read_data[9]`, 0 to 1 | the same condition, sharing the NOR2; `spare_g010` a21o |
-| `u_tap.data_shift[28]`, 1 to 0 | condition `_19620_` and not `net3671` (Capture-DR with IDCODE selected); `spare_g007` two inverters, two NAND2 |
-| `u_tap.data_shift[29]`, 0 to 1 | the same condition, sharing an inverter; `spare_g007` a21o |
-| Spare cells used | 10 of 588, in 2 groups, 70 to 136 um from the register each one patches |
-| Nets rerouted | 27: the 4 old D nets, 10 new nets, 5 condition nets, 4 tie nets and 4 held nets freed for rounds 2 and 3 |
-| Masks changed | Metal1, Via1, Metal2, Via2, Metal3; every other mask and every cell as before |
-| Slack at the patched D pins (flow extraction, setup slow, hold fast) | `read_data[8]` 3.354 to 2.583 ns and 0.276 to 0.463 ns; `read_data[9]` 3.392 to 2.535 and 0.260 to 0.423; `data_shift[28]` 46.193 to 45.724 and 0.271 to 0.370; `data_shift[29]` 46.131 to 45.735 and 0.272 to 0.387 ns |
+| `u_tap.data_shift[28]`, 1 to 0 | condition not `_19621_` and not `net3673` (Capture-DR with IDCODE selected); `spare_g007` NOR2, two inverters, NAND2 |
+| `u_tap.data_shift[29]`, 0 to 1 | the same condition, sharing the NOR2; `spare_g007` a21o |
+| Spare cells used | 10 of 588, in 2 groups, 67 to 136 um from the register each one patches |
+| Nets rerouted | 29: the 4 old D nets, 10 new nets, 5 condition nets, 4 tie nets and 6 held nets freed for rounds 2 and 3 (`net1511`, `net3856`, `u_tap.data_shift[2]`, `_19641_`, `net7455`, `_13147_`) |
+| Masks changed | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 (`_19641_`, a freed net, ran on Metal4); Via4 and up as before, and every cell |
+| Slack at the patched D pins (flow extraction, setup slow, hold fast) | `read_data[8]` 3.354 to 2.607 ns and 0.276 to 0.459 ns; `read_data[9]` 3.392 to 2.568 and 0.260 to 0.407; `data_shift[28]` 46.193 to 45.751 and 0.271 to 0.366; `data_shift[29]` 46.131 to 45.762 and 0.272 to 0.390 ns |
 | Worst slack of the block (flow extraction) | unchanged: setup +0.084 ns slow, hold +0.052 ns fast |
-| Time of the patch | about 15 min at four threads: about 1 min for the two generic netlists and the patch, 1.0 min edit, 11.0 min in three route rounds (5, then 2, then no violations), 2.0 min check, save and extraction, and seconds for the splice and the stream |
+| Time of the patch | about 16 min at four threads: about 1 min for the two generic netlists and the patch, 1.2 min edit, 10.3 min in three route rounds, 3.6 min in two finish sessions (the first found three spacings), and seconds for the splice and the stream |
 | Sign-off, `maltase_rect_revb` | SIGNOFF_REVB_TRIAL |
 
 ## Grid ECO
