@@ -260,3 +260,33 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - DRC and LVS clean on every configuration; IR 8.37 mV VSS, 7.79 mV VDD (spare)
      - 54.6% final (spare)
      - r18_release.rst
+   * - R19
+     - b7a04ef (scripts), on R18's spare database
+     - revision B by the metal-only ECO (4 registers, 10 spare cells, 27 nets, Metal1 to Metal3), plain sign-off (SIGNOFF FAIL: fanout and three Metal2 spacings)
+     - +0.084 (sign-off)
+     - 0
+     - +0.024 (sign-off)
+     - 0
+     - 3 Metal2 spacing violations (M2.b); LVS clean
+     - 54.6% final
+     - r19_revision_b.rst
+   * - R19b
+     - 4b9b488 (scripts), on R18's spare database
+     - revision B with the fanout budget and the finish session's spacing check (10 spare cells, 29 nets, 3 route rounds, Metal1 to Metal4), plain sign-off
+     - R19B_SETUP
+     - 0
+     - R19B_HOLD
+     - 0
+     - R19B_DRC
+     - 54.6% final
+     - r19_revision_b.rst
+   * - R20
+     - b7a04ef, then 4b9b488
+     - release 1.2: clean clone, revision A's chain to the spare database and revision B, sign-off with --record and --release on every configuration (running)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r20_release.rst (when the run has ended)

@@ -32,7 +32,7 @@ it.
 |---|---|---|---|---|---|
 | 1.0 | grid ECO (`build/maltase_rect_grid`) | 5da2513 | c74cc21 | R17 | `runs/r17_release.rst` |
 | 1.1 | spare stage (`build/maltase_rect_spare`), revision A | 24c69a5 | ec275ad | R18 | `runs/r18_release.rst` |
-| 1.2 | revision B (`build/maltase_rect_revb`) | b7a04ef | not yet: run R20 is building it | R20 | `runs/r20_release.rst` (when the run has ended) |
+| 1.2 | revision B (`build/maltase_rect_revb`) | 4b9b488 (revision A's chain begun at b7a04ef) | not yet: run R20 is building it | R20 | `runs/r20_release.rst` (when the run has ended) |
 
 Each release is rebuilt from its commit in a clean clone with an empty build
 folder. Release 1.0: `git checkout 5da2513`, then `make -j2 signoff
@@ -41,7 +41,7 @@ frozen and grid configurations, and the views come from the grid ECO's
 database. Release 1.1: `git checkout 24c69a5`, then `make grid-eco
 THREADS=8`, `make signoff THREADS=8` and `make release THREADS=8`; the
 views come from the spare stage's database. Release 1.2: `git checkout
-b7a04ef`, then `make spares THREADS=8`, `make -j2 signoff THREADS=8` and
+4b9b488`, then `make spares THREADS=8`, `make -j2 signoff THREADS=8` and
 `make release THREADS=8`. Every stage and sign-off run stamps its inputs
 and settings (the thread count among them), so a make stopped part-way
 resumes after `make check-build` with the same command.
@@ -58,7 +58,16 @@ breakdown at the virus load in the integration notes, a manifest of the
 built files for a byte-level compare, and a build that survives a stop.
 
 Run R20 builds it in one clone (`/var/cache/maltase_rect/r20`, build folder
-beside it) at commit b7a04ef, with the build folder empty at the start.
+beside it), whose build folder was empty at the start. The clone was made
+at commit b7a04ef and began revision A's chain there at 22:12. Revision B's
+first sign-off (trial R19) then failed, and the fix, commit 4b9b488,
+changes only revision B's scripts and configuration; the clone was moved
+to it at 00:39, during the frozen chain's last ECO stage, before any
+sign-off or revision B step. `git diff b7a04ef 4b9b488` on `flow/synth.tcl`,
+`flow/lib/`, the base stages' scripts, `constraints/`, `rtl/`,
+`design.json` and `scripts/stream_gds.py` is empty, so make's content
+stamps are those of 4b9b488 for every stage. This departs from building at
+one commit, and the record lists it.
 At R18's pace the run takes about 8.7 hours, so it spans two sessions at
 make target boundaries. The first, started at 22:12, runs `make spares
 THREADS=8`, revision A's chain to the spare database, and `make
@@ -506,7 +515,10 @@ written down with its reason.
 - `make signoff` and `make release` were not run as single commands in
   R18: their targets ran in three make runs and three hand-started sign-off
   runs, with the clone following the commits made while the chains ran.
-  R20 runs them as make targets in one clone at one commit.
+  R20 runs them as make targets in one clone, but that clone too moved
+  once, from b7a04ef to 4b9b488, while revision A's frozen chain ran,
+  because revision B's trial sign-off failed after the chain had begun
+  (section Release 1.2); no input of a stage that had run changed.
 - Revision B's patch finds each condition as the AND of at most three nets
   of the D pin's fan-in (four registers and two conditions here); a change
   that needs a wider condition, a new register or a combinational output
