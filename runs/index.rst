@@ -273,11 +273,11 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
    * - R19b
      - 4b9b488 (scripts), on R18's spare database
      - revision B with the fanout budget and the finish session's spacing check (10 spare cells, 29 nets, 3 route rounds, Metal1 to Metal4), plain sign-off
-     - R19B_SETUP
+     - +0.084 (sign-off)
      - 0
-     - R19B_HOLD
+     - +0.024 (sign-off)
      - 0
-     - R19B_DRC
+     - DRC with extra rules, LVS and routing clean; 30 checks pass, record check without a row
      - 54.6% final
      - r19_revision_b.rst
    * - R20

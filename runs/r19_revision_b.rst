@@ -193,4 +193,59 @@ to 0.459 ns; ``read_data[9]`` 3.392 to 2.568 and 0.260 to 0.407;
 46.131 to 45.762 and 0.272 to 0.390. The block's worst slack stayed at
 +0.084 ns setup and +0.052 ns hold. The patch took about 16 minutes.
 
-SIGNOFF_SECTION_B
+The plain sign-off run of R19b passed 30 checks; the record check failed
+only for want of a row for ``maltase_rect_revb`` (SIGNOFF FAIL), which R20's
+``--record`` run adds.
+
+::
+
+    PASS  electrical   28 of 28 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed (the kit's extra rules among them)
+    PASS  frozen       9 of 9 items passed
+    PASS  equiv        6 of 6 items passed
+    ERROR record       runs/signoff.csv has no row for maltase_rect_revb
+    SIGNOFF FAIL maltase_rect_revb (not signed off): 30 passed; failed: record
+
+.. list-table:: Revision B against the targets (R19b)
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - R19b
+     - Source
+   * - Setup, every mode and corner
+     - +0.05 ns
+     - +0.084 ns
+     - sign-off
+   * - Hold, every mode and corner
+     - +0.02 ns
+     - +0.024 ns
+     - sign-off
+   * - clk skew, slow and fast
+     - 0.6 ns
+     - 0.443 and 0.207 ns
+     - ``make check-clock-tree-revb``
+   * - clk insertion, slow and fast
+     - 3.0 ns
+     - 2.446 and 1.130 ns
+     - ``make check-clock-tree-revb``
+   * - Drop of each rail at the virus load
+     - 8.69 mV
+     - VSS 8.37 mV, VDD 7.79 mV
+     - ``make check-ir-rails-revb``
+   * - DRC with the kit's extra rules, LVS, antennas, routing
+     - clean
+     - clean
+     - sign-off
+   * - Scan shift, BIST with the identification reads
+     - pass
+     - 8 of 8 chains, 10 of 10 macros, IDCODE and ID read as revision B
+     - ``make check-scan-shift-revb check-bist-revb``
+   * - Views read back, used spares as the patch lists them
+     - pass
+     - pass in all three modes
+     - ``make views-check``
+
+The figures equal release 1.1's spare database wherever the patch does not
+reach, as expected of a change of four D nets.

@@ -449,7 +449,9 @@ the scripts of the commit that documents it. The table gives R19b. Record:
 | Slack at the patched D pins (flow extraction, setup slow, hold fast) | `read_data[8]` 3.354 to 2.607 ns and 0.276 to 0.459 ns; `read_data[9]` 3.392 to 2.568 and 0.260 to 0.407; `data_shift[28]` 46.193 to 45.751 and 0.271 to 0.366; `data_shift[29]` 46.131 to 45.762 and 0.272 to 0.390 ns |
 | Worst slack of the block (flow extraction) | unchanged: setup +0.084 ns slow, hold +0.052 ns fast |
 | Time of the patch | about 16 min at four threads: about 1 min for the two generic netlists and the patch, 1.2 min edit, 10.3 min in three route rounds, 3.6 min in two finish sessions (the first found three spacings), and seconds for the splice and the stream |
-| Sign-off, `maltase_rect_revb` | SIGNOFF_REVB_TRIAL |
+| Sign-off, `maltase_rect_revb` (plain run, R19b) | 30 checks pass, SIGNOFF FAIL only on the record check, which has no row for the configuration until a `--record` run (R20); frozen: 0 cells added, removed, resized or moved, 29 nets rerouted, masks from TopVia1 up held; equiv with revision B's synthesis and rtl with its RTL pass |
+| Targets on the revision B database (R19b) | setup +0.084 ns, hold +0.024 ns (sign-off, every mode and corner); clk skew 0.443 / 0.207 ns and insertion 2.446 / 1.130 ns slow / fast (`check-clock-tree-revb`); drop VSS 8.37 mV, VDD 7.79 mV against 8.69 mV (`check-ir-rails-revb`); DRC with the kit's extra rules, LVS, antennas and routing clean; power 139.14 mW |
+| Own checks (R19b) | scan shift 8 of 8 chains; BIST 10 of 10 with revision B's bench, which reads IDCODE 32'h2B5EC0C3 through the TAP and ID 0x4D520200 through the ring; views read back in all three modes, 578 spare cells tied and the 10 used ones wired as the patch lists them |
 
 ## Grid ECO
 
