@@ -248,4 +248,7 @@ only for want of a row for ``maltase_rect_revb`` (SIGNOFF FAIL), which R20's
      - ``make views-check``
 
 The figures equal release 1.1's spare database wherever the patch does not
-reach, as expected of a change of four D nets.
+reach, as expected of a change of four D nets. ``make report-paths`` timed
+the revision B database on this sign-off run's parasitics, one mode and
+corner a session (``runs/r19b_paths/``), and all nine worst slacks equal
+sign-off's to 0.000 ps.
