@@ -83,6 +83,13 @@ the release bars add nothing to DRC. Commits made between the two sessions
 change only records and documents; `git diff b7a04ef` on the stage
 inputs shows it. If the build folder is lost, the run starts again.
 
+By 02:00 on the first session, the frozen chain had ended at 00:45 with
+its synthesized netlist, final DEF, final netlist and GDS (time stamps
+cleared) byte for byte equal to release 1.1's manifest, `make
+signoff-frozen THREADS=8` had given SIGNOFF PASS with `--record` (29
+checks, `runs/signoff.csv` unchanged) and every own check of the frozen
+database had passed, and the grid chain was in round 9_4.
+
 Before the run, revision B was made and judged on release 1.1's own spare
 database (runs R19 and R19b, in the working build, section Revision B).
 
