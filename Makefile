@@ -81,6 +81,24 @@ define stream_gds
 	@mv $(2).tmp.gds $(2)
 endef
 
+# layout_checks NAME BUILD BENCHES [PREREQUISITE]: a database's own checks,
+# each rail's drop from the sign-off run build/signoff_NAME, the clk tree at
+# both corners, and the scan shift and BIST simulations on its netlist
+define layout_checks
+check-ir-rails-$(1):
+	scripts/ir_rails.py build/signoff_$(1)/ir --max-mv VDD=$$(GRID_IR_MV) --max-mv VSS=$$(GRID_IR_MV)
+
+check-clock-tree-$(1): $(2)/final.gds
+	$$(call run_openroad,check_clock_tree_$(1),scripts/check_clock_tree.tcl,BUILD=$(2) DATABASE=$(2)/final.odb)
+	@tail -n 4 $$(LOG)/check_clock_tree_$(1).log
+
+check-scan-shift-$(1): $(2)/final.gds
+	SCAN_SHIFT_DIR=$(2)/scan_shift SCAN_CHAINS=$$(BUILD)/scan_chains.txt scripts/check_scan_shift.sh $(2)/final.v
+
+check-bist-$(1): $(2)/final.gds $(4)
+	BIST_DIR=$(2)/bist BENCH_DIR=$(3) scripts/check_bist.sh $(2)/final.v
+endef
+
 $(eval $(call stamp,synth,design.json flow/synth.tcl $(RTL)))
 $(eval $(call stamp,floorplan,$(NETLIST) $(COMMON) $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl))
 $(eval $(call stamp,pdn,$(BUILD)/2_1_floorplan.odb $(COMMON) $(FLOW)/pdn.tcl))
@@ -244,10 +262,6 @@ $(GRID_BUILD)/final.gds: $(STAMP)/grid_8
 
 $(GRID_BUILD)/final.odb $(GRID_BUILD)/final.def $(GRID_BUILD)/final.v: $(GRID_BUILD)/final.gds
 
-check-clock-tree-grid: $(GRID_BUILD)/final.gds
-	$(call run_openroad,check_clock_tree_grid,scripts/check_clock_tree.tcl,BUILD=$(GRID_BUILD) DATABASE=$(GRID_BUILD)/final.odb)
-	@tail -n 4 $(LOG)/check_clock_tree_grid.log
-
 # The grid ECO's goal is three quarters of the frozen database's worst
 # static drop (ir_drop_mv of the frozen run's sign-off, on the worse rail).
 # The sign-off command names only the worse rail's drop, so each rail is
@@ -258,16 +272,9 @@ GRID_IR_MV ?= 8.69
 # and the scan shift and BIST simulations on its final netlist
 GRID_CHECKS := check-ir-rails-grid check-clock-tree-grid check-scan-shift-grid check-bist-grid
 
-check-ir-rails-grid:
-	scripts/ir_rails.py build/signoff_grid/ir --max-mv VDD=$(GRID_IR_MV) --max-mv VSS=$(GRID_IR_MV)
-
-# The grid ECO changes no logic and no chain: the frozen build's chain report
-check-scan-shift-grid: $(GRID_BUILD)/final.gds
-	SCAN_SHIFT_DIR=$(GRID_BUILD)/scan_shift SCAN_CHAINS=$(BUILD)/scan_chains.txt \
-	  scripts/check_scan_shift.sh $(GRID_BUILD)/final.v
-
-check-bist-grid: $(GRID_BUILD)/final.gds
-	BIST_DIR=$(GRID_BUILD)/bist scripts/check_bist.sh $(GRID_BUILD)/final.v
+# The grid ECO changes no logic and no chain, so the frozen build's chain
+# report stands for it and for every later database
+$(eval $(call layout_checks,grid,$(GRID_BUILD),tb))
 
 signoff-grid: $(GRID_BUILD)/final.gds
 	status=0; \
@@ -303,21 +310,7 @@ $(SPARE_BUILD)/final.odb $(SPARE_BUILD)/final.def $(SPARE_BUILD)/final.v: $(SPAR
 # its netlist, and the path excerpts of the record
 SPARE_CHECKS := check-ir-rails-spare check-clock-tree-spare check-scan-shift-spare check-bist-spare
 
-check-ir-rails-spare:
-	scripts/ir_rails.py build/signoff_spare/ir --max-mv VDD=$(GRID_IR_MV) --max-mv VSS=$(GRID_IR_MV)
-
-check-clock-tree-spare: $(SPARE_BUILD)/final.gds
-	$(call run_openroad,check_clock_tree_spare,scripts/check_clock_tree.tcl,BUILD=$(SPARE_BUILD) DATABASE=$(SPARE_BUILD)/final.odb)
-	@tail -n 4 $(LOG)/check_clock_tree_spare.log
-
-# The spare flops stand outside the chains, so the frozen build's chain
-# report still describes every chain
-check-scan-shift-spare: $(SPARE_BUILD)/final.gds
-	SCAN_SHIFT_DIR=$(SPARE_BUILD)/scan_shift SCAN_CHAINS=$(BUILD)/scan_chains.txt \
-	  scripts/check_scan_shift.sh $(SPARE_BUILD)/final.v
-
-check-bist-spare: $(SPARE_BUILD)/final.gds
-	BIST_DIR=$(SPARE_BUILD)/bist scripts/check_bist.sh $(SPARE_BUILD)/final.v
+$(eval $(call layout_checks,spare,$(SPARE_BUILD),tb))
 
 signoff-spare: $(SPARE_BUILD)/final.gds
 	status=0; \
@@ -334,7 +327,7 @@ signoff-spare: $(SPARE_BUILD)/final.gds
 METAL_BUILD := $(BUILD)_metal_eco
 METAL_RUN    = BUILD=$(METAL_BUILD) NETLIST=$(BUILD)/synth.v
 
-$(eval $(call stamp,metal_eco,$(SPARE_BUILD)/final.odb $(COMMON) $(FLOW)/metal_eco.tcl scripts/splice_def.py scripts/stream_gds.py))
+$(eval $(call stamp,metal_eco,$(SPARE_BUILD)/final.odb $(COMMON) $(FLOW)/metal_eco.tcl $(FLOW)/metal_lib.tcl scripts/splice_def.py scripts/stream_gds.py))
 
 $(METAL_BUILD)/final.gds: $(STAMP)/metal_eco
 	$(call run_openroad,11_1_metal_edit,$(FLOW)/metal_eco.tcl,$(METAL_RUN) METAL_STEP=edit METAL_IN=$(SPARE_BUILD)/final.odb)
@@ -367,7 +360,7 @@ $(eval $(call stamp,revb_synth,$(REVB_SOURCE)/design.json $(RTL) $(REVB_PATCHES)
 $(eval $(call stamp,generic,design.json flow/generic.tcl $(RTL)))
 $(eval $(call stamp,revb_generic,$(REVB_SOURCE)/design.json $(RTL) $(REVB_PATCHES) flow/generic.tcl))
 $(eval $(call stamp,revb_patch,$(BUILD)/generic.v $(REVB_BUILD)/generic.v $(SPARE_BUILD)/final.v $(SPARE_BUILD)/final.def scripts/eco_patch.py))
-$(eval $(call stamp,revb_eco,$(REVB_BUILD)/12_patch.txt $(SPARE_BUILD)/final.odb $(COMMON) $(FLOW)/revision_eco.tcl scripts/eco_patch.py scripts/splice_def.py scripts/stream_gds.py))
+$(eval $(call stamp,revb_eco,$(REVB_BUILD)/12_patch.txt $(SPARE_BUILD)/final.odb $(COMMON) $(FLOW)/revision_eco.tcl $(FLOW)/metal_lib.tcl scripts/eco_patch.py scripts/splice_def.py scripts/stream_gds.py))
 
 revb-source: $(REVB_SOURCE)/design.json
 
@@ -447,20 +440,7 @@ $(REVB_BUILD)/final.odb $(REVB_BUILD)/final.def $(REVB_BUILD)/final.v: $(REVB_BU
 # through the TAP and the ring by revision B's bench, and the path excerpts
 REVB_CHECKS := check-ir-rails-revb check-clock-tree-revb check-scan-shift-revb check-bist-revb report-paths
 
-check-ir-rails-revb:
-	scripts/ir_rails.py build/signoff_revb/ir --max-mv VDD=$(GRID_IR_MV) --max-mv VSS=$(GRID_IR_MV)
-
-check-clock-tree-revb: $(REVB_BUILD)/final.gds
-	$(call run_openroad,check_clock_tree_revb,scripts/check_clock_tree.tcl,BUILD=$(REVB_BUILD) DATABASE=$(REVB_BUILD)/final.odb)
-	@tail -n 4 $(LOG)/check_clock_tree_revb.log
-
-# The patch joins no chain, so the frozen build's chain report stands
-check-scan-shift-revb: $(REVB_BUILD)/final.gds
-	SCAN_SHIFT_DIR=$(REVB_BUILD)/scan_shift SCAN_CHAINS=$(BUILD)/scan_chains.txt \
-	  scripts/check_scan_shift.sh $(REVB_BUILD)/final.v
-
-check-bist-revb: $(REVB_BUILD)/final.gds $(REVB_SOURCE)/design.json
-	BIST_DIR=$(REVB_BUILD)/bist BENCH_DIR=$(REVB_SOURCE)/tb scripts/check_bist.sh $(REVB_BUILD)/final.v
+$(eval $(call layout_checks,revb,$(REVB_BUILD),$(REVB_SOURCE)/tb,$(REVB_SOURCE)/design.json))
 
 # Worst paths and endpoints of the database handed on, timed on the
 # parasitics and constraints of its sign-off run, one corner a session

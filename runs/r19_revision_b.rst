@@ -252,3 +252,12 @@ reach, as expected of a change of four D nets. ``make report-paths`` timed
 the revision B database on this sign-off run's parasitics, one mode and
 corner a session (``runs/r19b_paths/``), and all nine worst slacks equal
 sign-off's to 0.000 ps.
+
+7 Shared library
+================
+
+The rehearsal's and revision B's common procedures then moved into
+``flow/maltase_rect/metal_lib.tcl``. With it, ``make revb`` gave R19b's
+final DEF again byte for byte (SHA-256 6a7a217b...) with the same ECO
+report, and the rehearsal's final DEF and netlist equal run R18's (SHA-256
+aff0e00d... and 4954c549...), both at four threads.

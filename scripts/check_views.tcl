@@ -115,6 +115,7 @@ if {[file exists $groups_report]} {
   set expected 0
   set groups 0
   set used_found 0
+  set spare_misses [llength $::misses]
   while {[gets $channel line] >= 0} {
     set group [lindex $line 0]
     incr groups
@@ -151,7 +152,7 @@ if {[file exists $groups_report]} {
     miss "netlist: $found spare cells, the group report lists $expected in $groups groups"
   } elseif {$used_found != [dict size $used]} {
     miss "netlist: $used_found of the [dict size $used] used spare cells of the patch list found"
-  } else {
+  } elseif {[llength $::misses] == $spare_misses} {
     puts "netlist: $found spare cells in $groups groups, [expr {$found - $used_found}] free on their own tie nets, $used_found used as the patch lists them"
   }
 } elseif {[llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] spare_g*]] > 0} {

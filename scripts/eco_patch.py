@@ -16,8 +16,9 @@ three netlists share by name. A bit that goes from 0 to 1 takes old D OR
 condition, one from 1 to 0 old D AND NOT condition, where the condition is
 the difference of the two next states. The condition must be the AND of at
 most three nets of the layout netlist, in either polarity, in the fan-in of
-the register's D pin, and the patch must fit one spare group; the script
-stops with an error otherwise.
+the register's D pin or of an earlier change's condition, no driver may pass
+the library's fanout limit with the loads that the patch adds, and the patch
+must fit one spare group; the script stops with an error otherwise.
 """
 
 import argparse
@@ -232,13 +233,15 @@ def read_liberty(paths):
         cells[name] = {'outputs': outputs, 'state': False}
     if not cells:
         fail("no Liberty cells read")
-    fanouts = set()
-    for path in paths[:1]:
-        fanouts |= {int(value) for value in re.findall(r'default_max_fanout\s*:\s*(\d+)', open(path).read())}
-    if len(fanouts) != 1:
-        fail(f"{paths[0]} gives no single default_max_fanout")
-    cells['__max_fanout__'] = fanouts.pop()
     return cells
+
+
+def max_fanout(path):
+    """The cell library's default_max_fanout."""
+    fanouts = {int(value) for value in re.findall(r'default_max_fanout\s*:\s*(\d+)', open(path).read())}
+    if len(fanouts) != 1:
+        fail(f"{path} gives no single default_max_fanout")
+    return fanouts.pop()
 
 
 # ----------------------------------------------------------------------------
@@ -324,9 +327,6 @@ class Netlist:
         if not self.cells:
             fail(f"{path}: no cells read")
         self.functions = {}
-
-    def is_state(self, name):
-        return self.library[self.cells[name][0]]['state']
 
     def inverted(self, name):
         """A generic flip-flop that resets to 1 becomes a kit flip-flop that
@@ -651,6 +651,7 @@ def main():
 
 
     library = read_liberty(arguments.liberty)
+    fanout = max_fanout(arguments.liberty[0])
     diagrams = Diagrams()
     old = Netlist(arguments.old, library, diagrams)
     new = Netlist(arguments.new, library, diagrams)
@@ -717,10 +718,10 @@ def main():
         if layout.function(old_d) != before:
             fail(f"{register}: the layout's D function differs from the base revision's")
         nets, recipe, cells = find_condition(layout, diagrams, register, old_d, condition, kind, upper, arguments.max_literals,
-                                     index, made, added, library['__max_fanout__'], frozenset(shared))
+                                     index, made, added, fanout, frozenset(shared))
         if nets is None:
             fail(f"{register}: no AND of up to {arguments.max_literals} nets in the D pin's fan-in is the "
-                 f"condition within the fanout limit of {library['__max_fanout__']}")
+                 f"condition within the fanout limit of {fanout}")
         for net, count in reads(cells).items():
             added[net] = added.get(net, 0) + count
         shared.update(net for net, _ in nets)

@@ -287,19 +287,7 @@ if {![info exists ::env(REPORT_PATHS_MODE)]} {
   lappend lines "Times in ns, with the constraints' derates as timed."
   lappend lines ""
   lappend lines [format "%-13s %-6s %-6s %9s %10s %8s   %s" Mode Check Corner Worst TNS Failing "Worst endpoint"]
-  foreach mode $modes {
-    foreach role $roles {
-      foreach check $corner_checks($role) {
-        set line [lsearch -inline -regexp $results "^result $mode $check $role "]
-        if {$line eq ""} {
-          lappend lines [format "%-13s %-6s %-6s %9s" $mode $check $role "no result"]
-          continue
-        }
-        lassign $line - - - - - worst tns failing endpoint
-        lappend lines [format "%-13s %-6s %-6s %9.3f %10.3f %8d   %s" $mode $check $role $worst $tns $failing $endpoint]
-      }
-    }
-  }
+  lappend lines {*}$table
   lappend lines "" "Worst slacks against $report_file, in ns"
   lappend lines {*}$comparison
   foreach entry $path_reports {

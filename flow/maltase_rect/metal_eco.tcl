@@ -6,6 +6,7 @@ source flow/maltase_rect/setup.tcl
 foreach file [glob flow/lib/*.tcl] {
   source $file
 }
+source flow/maltase_rect/metal_lib.tcl
 
 # The change is made on the database (METAL_STEP edit), routed in a session
 # read from its DEF in which every other net is held as special wiring
@@ -23,103 +24,8 @@ set changed_file $build_dir/11_changed_nets.txt
 # The patch routes on the lowest two signal layers only
 set metal_eco_layers Metal2-Metal3
 
-# ----------------------------------------------------------------------------
-# Procedures
-# ----------------------------------------------------------------------------
-
-proc step_done {name} {
-  global report_dir metal_out
-  set now [clock milliseconds]
-  set line [format "%-24s %8.1f s" $name [expr {($now - $::step_start) / 1000.0}]]
-  set ::step_start $now
-  puts "metal_eco: $line"
-  set channel [open $report_dir/${metal_out}_steps.rpt a]
-  puts $channel $line
-  close $channel
-}
-
-# Every wire and via shape of a net: the layers it covers and its box
-proc wire_shapes {net} {
-  set shapes {}
-  if {[$net getWire] eq "NULL"} {
-    return $shapes
-  }
-  set paths [odb::dbWirePathItr]
-  set path  [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layers [join [lsort -unique [lmap box [$via getBoxes] {[$box getTechLayer] getName}]] +]
-      } else {
-        set layers [[$shape getTechLayer] getName]
-      }
-      lappend shapes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return [lsort $shapes]
-}
-
-# One line a net: its name and a digest of its wiring
-proc write_wire_digests {path} {
-  package require md5
-  set channel [open $path w]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    puts $channel "[$net getName] [md5::md5 -hex [wire_shapes $net]]"
-  }
-  close $channel
-}
-
-proc read_pairs {path} {
-  set pairs [dict create]
-  set channel [open $path]
-  while {[gets $channel line] >= 0} {
-    dict set pairs [lindex $line 0] [lrange $line 1 end]
-  }
-  close $channel
-  return $pairs
-}
-
-proc cell_places {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $places
-}
-
-proc worst_slacks {label} {
-  global corners
-  set lines {}
-  foreach corner $corners {
-    lappend lines [format "%-8s %-5s setup %8.3f ns  hold %8.3f ns" $label $corner \
-      [lindex [corner_slack $corner setup] 0] [lindex [corner_slack $corner hold] 0]]
-  }
-  return $lines
-}
-
-proc pin_slacks {pins} {
-  set lines {}
-  foreach pin $pins {
-    lappend lines [format "%-40s setup %8.3f ns  hold %8.3f ns" $pin \
-      [get_property [get_pins $pin] slack_max] [get_property [get_pins $pin] slack_min]]
-  }
-  return $lines
-}
-
-proc write_lines {path lines} {
-  set channel [open $path w]
-  puts $channel [join $lines \n]
-  close $channel
-}
-
+set ::step_label  metal_eco
+set ::step_report $report_dir/${metal_out}_steps.rpt
 set ::step_start [clock milliseconds]
 
 # ----------------------------------------------------------------------------
@@ -208,7 +114,7 @@ if {$metal_step eq "edit"} {
     "load         $load_pin" \
     "nets         [$input getName] (input), [$output getName] (output), eco_${buffer_name}_pair (new), [$tie getName] (tie)"]
   puts "metal_eco: [join $summary "\nmetal_eco: "]"
-  write_lines $report_dir/${metal_out}_before.rpt [concat $summary {""} [worst_slacks before] [pin_slacks [list $buffer_name/X $load_pin]]]
+  write_lines $report_dir/${metal_out}_before.rpt [concat $summary {""} [worst_slacks before] [pin_slacks before [list $buffer_name/X $load_pin]]]
   step_done choose
 
   set cells [open $build_dir/11_cells.txt w]
@@ -264,34 +170,7 @@ if {$metal_step eq "route"} {
 
   # Every routed net but the changed ones becomes special wiring, which the
   # router leaves as it is
-  set paths [odb::dbWirePathItr]
-  set path  [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set held 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getName] in $changed || [$net getWire] eq "NULL"} continue
-    set wire [$net getWire]
-    set swire [odb::dbSWire_create $net ROUTED]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set box [$via getBBox]
-          odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-      }
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
-    incr held
-  }
+  set held [hold_wiring $changed]
   puts "metal_eco: $held nets held as special wiring"
   step_done hold
 
@@ -328,45 +207,9 @@ step_done open
 
 # Only the changed nets may have new wiring, and no cell may differ
 write_wire_digests $build_dir/11_wires_after.txt
-set before [read_pairs $build_dir/11_wires_before.txt]
-set after  [read_pairs $build_dir/11_wires_after.txt]
-set changed [split [string trim [read [open $changed_file]]] \n]
-set rerouted {}
-dict for {name digest} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $digest} {
-    lappend rerouted $name
-  }
-}
-set unexpected [lmap name $rerouted {expr {$name in $changed ? [continue] : $name}}]
-if {[llength $unexpected] > 0} {
-  flow_fail "[llength $unexpected] nets outside the change have new wiring: [lrange $unexpected 0 9]"
-}
-set cells_before [read_pairs $build_dir/11_cells.txt]
-set cells_after  [cell_places]
-set moved {}
-dict for {name place} $cells_after {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
-    lappend moved $name
-  }
-}
-if {[llength $moved] > 0 || [dict size $cells_after] != [dict size $cells_before]} {
-  flow_fail "cells differ from the start database: [lrange $moved 0 9]"
-}
-
-# Layers whose shapes changed, from the changed nets' wiring before and after
-set masks [dict create]
-set old_shapes [read_pairs $build_dir/11_changed_before.txt]
-foreach name $changed {
-  set old [expr {[dict exists $old_shapes $name] ? [lindex [dict get $old_shapes $name] 0] : {}}]
-  set new [wire_shapes [$block findNet $name]]
-  foreach shape [concat $old $new] {
-    if {$shape ni $old || $shape ni $new} {
-      foreach layer [split [lindex $shape 0] +] {
-        dict set masks $layer 1
-      }
-    }
-  }
-}
+set changed [read_lines $changed_file]
+set rerouted [check_unchanged $build_dir/11_wires_before.txt $build_dir/11_wires_after.txt $build_dir/11_cells.txt $changed]
+set masks [changed_layers $changed [read_pairs $build_dir/11_changed_before.txt]]
 step_done compare
 
 save_stage final
@@ -382,8 +225,8 @@ set buffer_name [lindex [regexp -inline {^buffer\s+(\S+)} [lindex $summary 0]] 1
 regexp {spare pair\s+(\S+) (\S+),} [lsearch -inline $summary "spare pair*"] match first second
 set lines $summary
 lappend lines "rerouted     [llength $rerouted] nets: [join $rerouted { }]"
-lappend lines "layers       [join [lsort [dict keys $masks]] { }]"
-lappend lines "" {*}[worst_slacks after] {*}[pin_slacks [list $first/Y $second/Y $load_pin]]
+lappend lines "layers       [join $masks { }]"
+lappend lines "" {*}[worst_slacks after] {*}[pin_slacks after [list $first/Y $second/Y $load_pin]]
 write_lines $report_dir/${metal_out}.rpt $lines
 step_done extract
-puts "metal_eco: [llength $rerouted] nets rerouted, shapes changed on [lsort [dict keys $masks]]"
+puts "metal_eco: [llength $rerouted] nets rerouted, shapes changed on $masks"

@@ -6,6 +6,7 @@ source flow/maltase_rect/setup.tcl
 foreach file [glob flow/lib/*.tcl] {
   source $file
 }
+source flow/maltase_rect/metal_lib.tcl
 
 # The patch of scripts/eco_patch.py is made on the database (ECO_STEP edit),
 # routed in a session read from its DEF in which every other net is held as
@@ -35,109 +36,6 @@ set route_iterations 20
 # ----------------------------------------------------------------------------
 # Procedures
 # ----------------------------------------------------------------------------
-
-proc step_done {name} {
-  global report_dir eco_out
-  set now [clock milliseconds]
-  set line [format "%-24s %8.1f s" $name [expr {($now - $::step_start) / 1000.0}]]
-  set ::step_start $now
-  puts "revision_eco: $line"
-  set channel [open $report_dir/${eco_out}_steps.rpt a]
-  puts $channel $line
-  close $channel
-}
-
-# Every wire and via shape of a net: the layers it covers and its box
-proc wire_shapes {net} {
-  set shapes {}
-  if {[$net getWire] eq "NULL"} {
-    return $shapes
-  }
-  set paths [odb::dbWirePathItr]
-  set path  [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layers [join [lsort -unique [lmap box [$via getBoxes] {[$box getTechLayer] getName}]] +]
-      } else {
-        set layers [[$shape getTechLayer] getName]
-      }
-      lappend shapes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return [lsort $shapes]
-}
-
-# One line a net, its name and a digest of its wiring; the shapes are kept
-# in ::net_shapes for nets that a later round frees
-proc write_wire_digests {path} {
-  package require md5
-  set channel [open $path w]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set shapes [wire_shapes $net]
-    set ::net_shapes([$net getName]) $shapes
-    puts $channel [list [$net getName] [md5::md5 -hex $shapes]]
-  }
-  close $channel
-}
-
-proc read_pairs {path} {
-  set pairs [dict create]
-  set channel [open $path]
-  while {[gets $channel line] >= 0} {
-    dict set pairs [lindex $line 0] [lrange $line 1 end]
-  }
-  close $channel
-  return $pairs
-}
-
-proc read_lines {path} {
-  set channel [open $path]
-  set lines [split [string trim [read $channel]] \n]
-  close $channel
-  return $lines
-}
-
-proc write_lines {path lines} {
-  set channel [open $path w]
-  puts $channel [join $lines \n]
-  close $channel
-}
-
-proc cell_places {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $places
-}
-
-proc worst_slacks {label} {
-  global corners
-  set lines {}
-  foreach corner $corners {
-    lappend lines [format "%-8s %-5s setup %8.3f ns  hold %8.3f ns" $label $corner \
-      [lindex [corner_slack $corner setup] 0] [lindex [corner_slack $corner hold] 0]]
-  }
-  return $lines
-}
-
-proc pin_slacks {label pins} {
-  set lines {}
-  foreach pin $pins {
-    lappend lines [format "%-8s %-40s setup %8.3f ns  hold %8.3f ns" $label $pin \
-      [get_property [get_pins $pin] slack_max] [get_property [get_pins $pin] slack_min]]
-  }
-  return $lines
-}
 
 proc iterm_point {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -241,7 +139,9 @@ proc net_anchor {net} {
   return [lindex [$net getITerms] 0]
 }
 
-set ::step_start [clock milliseconds]
+set ::step_label  revision_eco
+set ::step_report $report_dir/${eco_out}_steps.rpt
+set ::step_start  [clock milliseconds]
 
 # ----------------------------------------------------------------------------
 # Edit
@@ -588,36 +488,7 @@ if {$eco_step eq "route"} {
   }
   close $channel
 
-  # Every routed net but the changed ones becomes special wiring, which the
-  # router leaves as it is
-  set paths [odb::dbWirePathItr]
-  set path  [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set held 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getName] in $changed || [$net getWire] eq "NULL"} continue
-    set wire [$net getWire]
-    set swire [odb::dbSWire_create $net ROUTED]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set box [$via getBBox]
-          odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-      }
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
-    incr held
-  }
+  set held [hold_wiring $changed]
   puts "revision_eco: $held nets held as special wiring"
   step_done hold
 
@@ -686,45 +557,10 @@ step_done open
 
 # Only the changed nets may have new wiring, and no cell may differ
 write_wire_digests $build_dir/12_wires_after.txt
-set before [read_pairs $build_dir/12_wires_before.txt]
-set after  [read_pairs $build_dir/12_wires_after.txt]
 set changed [read_lines $routed_file]
-set rerouted {}
-dict for {name digest} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $digest} {
-    lappend rerouted $name
-  }
-}
-set unexpected [lmap name $rerouted {expr {$name in $changed ? [continue] : $name}}]
-if {[llength $unexpected] > 0} {
-  flow_fail "[llength $unexpected] nets outside the change have new wiring: [lrange $unexpected 0 9]"
-}
-set cells_before [read_pairs $build_dir/12_cells.txt]
-set cells_after  [cell_places]
-set moved {}
-dict for {name place} $cells_after {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
-    lappend moved $name
-  }
-}
-if {[llength $moved] > 0 || [dict size $cells_after] != [dict size $cells_before]} {
-  flow_fail "cells differ from the start database: [lrange $moved 0 9]"
-}
-
-# Layers whose shapes changed, from the changed nets' wiring before and after
-set masks [dict create]
+set rerouted [check_unchanged $build_dir/12_wires_before.txt $build_dir/12_wires_after.txt $build_dir/12_cells.txt $changed]
 set old_shapes [dict merge [read_pairs $build_dir/12_changed_before.txt] [read_pairs $build_dir/12_freed_before.txt]]
-foreach name $changed {
-  set old [expr {[dict exists $old_shapes $name] ? [lindex [dict get $old_shapes $name] 0] : {}}]
-  set new [wire_shapes [$block findNet $name]]
-  foreach shape [concat $old $new] {
-    if {$shape ni $old || $shape ni $new} {
-      foreach layer [split [lindex $shape 0] +] {
-        dict set masks $layer 1
-      }
-    }
-  }
-}
+set masks [changed_layers $changed $old_shapes]
 step_done compare
 
 # The router checks the changed nets against held wiring, and a spacing
@@ -783,10 +619,10 @@ foreach line [lrange [read_lines $used_file] 1 end] {
 }
 set lines [read_lines $report_dir/${eco_out}_edit.rpt]
 lappend lines "" "rerouted     [llength $rerouted] nets: [join $rerouted { }]"
-lappend lines "layers       [join [lsort [dict keys $masks]] { }]"
+lappend lines "layers       [join $masks { }]"
 lappend lines "" {*}[read_lines $report_dir/${eco_out}_before.rpt]
 lappend lines "" {*}[worst_slacks after] {*}[pin_slacks after [lmap name $registers {string cat $name /D}]]
 lappend lines "" {*}[read_lines $report_dir/${eco_out}_steps.rpt]
 write_lines $report_dir/${eco_out}.rpt $lines
 step_done extract
-puts "revision_eco: [llength $rerouted] nets rerouted, shapes changed on [lsort [dict keys $masks]]"
+puts "revision_eco: [llength $rerouted] nets rerouted, shapes changed on $masks"

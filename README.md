@@ -391,6 +391,7 @@ read from DEF (`flow/maltase_rect/metal_eco.tcl`, `scripts/splice_def.py`).
 | Worst slack of the block (flow extraction, func) | unchanged: setup +0.084 ns slow, hold +0.052 ns fast |
 | Time of the patch | 9.0 min in three sessions (2.4 edit, 2.5 route, 4.1 check, save and extraction); the splice and the GDS not timed |
 | Sign-off | SIGNOFF PASS, 30 checks with `--record`; frozen table: base layers, logic, ports, pins, pin order, outline and every mask from Via3 up kept, 4 nets rerouted |
+| Rerun with the shared procedures of `metal_lib.tcl` (working build, four threads) | final DEF and netlist byte for byte equal to R18's |
 
 ## Revision B
 
@@ -597,14 +598,15 @@ written down with its reason.
   they are fixed and dont_touch, as the spare stage leaves them: a placed
   dont_touch decap stops it (ODB-0362), and a placed decap that is not
   dont_touch is removed with the fill.
-- Repeated code: the walk over a net's wire shapes stands in `spares.tcl`
-  (`net_shapes`), `metal_eco.tcl` and `revision_eco.tcl` (`wire_shapes`,
-  the wire digests and the route step's copy to special wiring) and
-  `grid_eco.tcl` (`nets_near`). `revision_eco.tcl` took its copy from the
-  rehearsal so that the rehearsal's script stays as release 1.1 ran it; the
-  merge waits for the next base revision, whose stages rerun anyway. The
-  GDS streaming lines of the Makefile are one macro since b7a04ef, with the
-  same command in every recipe.
+- Repeated code: the rehearsal and revision B share their wire-shape walk,
+  wire digests, copy to special wiring, comparison with the start and
+  timing lines in `flow/maltase_rect/metal_lib.tcl`, and the Makefile's GDS
+  streaming and every database's own checks are one macro each. What stays
+  repeated lies in base stage inputs, which a change would rebuild: the
+  wire-shape walk of `spares.tcl` (`net_shapes`) and `grid_eco.tcl`
+  (`nets_near`), and the reading of the design in `flow/synth.tcl`, which
+  `flow/generic.tcl` repeats up to the mapping. Their merge waits for the
+  next base revision.
 - The decap capacitance is that of the kit's transistor netlist with its
   typical models; the kit gives no figure, and the well junction and the
   wiring are left out.
