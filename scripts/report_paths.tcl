@@ -249,7 +249,9 @@ if {![info exists ::env(REPORT_PATHS_MODE)]} {
     }
   }
 
-  # Worst slacks against the sign-off's figures
+  # Each result in the summary table, and its worst slack against the
+  # sign-off's figure
+  set table {}
   set comparison {}
   lappend comparison [format "%-13s %-6s %-16s %10s %10s %11s" Mode Check Corner Excerpt Sign-off Difference]
   foreach mode $modes {
@@ -257,10 +259,12 @@ if {![info exists ::env(REPORT_PATHS_MODE)]} {
       foreach check $corner_checks($role) {
         set line [lsearch -inline -regexp $results "^result $mode $check $role "]
         if {$line eq ""} {
+          lappend table [format "%-13s %-6s %-6s %9s" $mode $check $role "no result"]
           lappend comparison [format "%-13s %-6s %-16s %10s" $mode $check $role "no result"]
           continue
         }
-        lassign $line - - - - corner worst
+        lassign $line - - - - corner worst tns failing endpoint
+        lappend table [format "%-13s %-6s %-6s %9.3f %10.3f %8d   %s" $mode $check $role $worst $tns $failing $endpoint]
         set key ${check}_slack_${mode}_${corner}_ns
         if {![dict exists $figures $key]} {
           lappend misses "$report_file has no figure $key"
