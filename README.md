@@ -83,12 +83,20 @@ the release bars add nothing to DRC. Commits made between the two sessions
 change only records and documents; `git diff b7a04ef` on the stage
 inputs shows it. If the build folder is lost, the run starts again.
 
-By 02:00 on the first session, the frozen chain had ended at 00:45 with
-its synthesized netlist, final DEF, final netlist and GDS (time stamps
-cleared) byte for byte equal to release 1.1's manifest, `make
-signoff-frozen THREADS=8` had given SIGNOFF PASS with `--record` (29
-checks, `runs/signoff.csv` unchanged) and every own check of the frozen
-database had passed, and the grid chain was in round 9_4.
+By 03:00 on the first session, the frozen chain had ended at 00:45 and
+the grid chain at 02:50, both with their synthesized netlist, final DEF,
+final netlist and GDS (time stamps cleared) byte for byte equal to release
+1.1's manifest. `make signoff-frozen THREADS=8` had given SIGNOFF PASS with
+`--record` (29 checks, `runs/signoff.csv` unchanged) and every own check of
+the frozen database had passed, the spare stage was running and `make
+signoff-grid THREADS=8` had started.
+
+The clone stays at 4b9b488 for the rest of the run. The code commits after
+it, a97445d and 18d1ea3, move shared procedures into
+`flow/maltase_rect/metal_lib.tcl` and Makefile macros and tidy two scripts;
+rerun in the working build, revision B's final DEF came out byte for byte
+as R19b's and the rehearsal's DEF and netlist as R18's, and the path
+excerpts' summary as before.
 
 Before the run, revision B was made and judged on release 1.1's own spare
 database (runs R19 and R19b, in the working build, section Revision B).
