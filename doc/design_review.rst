@@ -13,7 +13,7 @@ then fixed. Findings R13 to R17 come from a second pass over the fixed plan,
 R18 to R24 from a reading of the first full sign-off runs, R25 to R31
 from the grid ECO, spare stage and metal-only trials, and R32 to R38 from
 the plan of revision B and release 1.2, with R39 and R40 from its first
-sign-off.
+sign-off and R41 from release 1.2's run.
 The table gives each failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification (Maltase-RECT specification).
@@ -341,7 +341,10 @@ specification (Maltase-RECT specification).
        check-build`` removes the output of a session that a stop cut
        short. Each sign-off run writes a marker on SIGNOFF PASS, stamped on
        its inputs, so that it does not run again.
-     - Release 1.2's run across two sessions.
+     - Run R20 (release 1.2), across two sessions: the grid record run cut
+       by the first session's end ran again, ``make check-build`` found no
+       other step cut, and the pass markers kept the frozen, grid and spare
+       runs when revision B's run had to be started again.
    * - R33
      - Revision A must rebuild exactly as release 1.1 did, although the
        Makefile was restructured around it.
@@ -352,7 +355,9 @@ specification (Maltase-RECT specification).
        and ``scripts/stream_gds.py`` is empty, and the new flow files feed
        revision B alone. The manifest compares revision A's synthesized netlist, final DEF, final
        netlist and GDS with release 1.1's byte for byte.
-     - ``make compare-release-1.1`` in release 1.2's run.
+     - Run R20: ``make compare-release-1.1`` gave ``MANIFEST EQUAL: 12
+       files`` (frozen, grid and spare), and ``git diff ec275ad --
+       runs/signoff.csv`` changes no row of revision A.
    * - R34
      - A resynthesized cone cannot be matched cell for cell with the layout
        netlist, and a random simulation of next states missed the ring's
@@ -365,7 +370,9 @@ specification (Maltase-RECT specification).
        three layout nets of the D pin's fan-in, checked exactly, and the
        script stops where there is none (seen with at most one net).
      - Run R19 (4 registers of 6,595 changed, 4 compared exactly) and
-       sign-off equiv on revision B.
+       sign-off equiv on revision B; run R20 made the same patch from its
+       own rebuilt spare database, built it from ten spare cells alone and
+       passed equiv (6,595 of 6,595 registers).
    * - R35
      - Conditions on nets wired above Metal3 change those masks when the
        nets are rerouted, and a first patch changed Metal4 and Via3
@@ -391,15 +398,17 @@ specification (Maltase-RECT specification).
      - moderate
      - The check takes the patch's list of used cells and their pins: a used
        cell must be wired exactly so, every other one tied.
-     - ``make views-check`` on revision B.
+     - ``make views-check`` on revision B in runs R19b and R20 (578 free
+       cells tied, 10 used ones as listed); seen to fail on a list with
+       one ``a21o`` input named after another net.
    * - R38
      - A revision B bench that expects revision A's values, or the reverse,
        must fail in CI, not only at a release.
      - moderate
      - CI builds revision B's sources from ``eco/`` and runs its
        configuration with ``--only lock,design,bench``.
-     - CI; revision A's RTL with revision B's benches fails the ring,
-       bist and resets runs.
+     - CI from commit 07a9891 on; revision A's RTL with revision B's
+       benches fails the ring, bist and resets runs.
    * - R39
      - A patch adds loads to its condition nets, and their drivers sit at
        the kit's fanout limit of 8: in run R19 ``_48314_`` reached 10 and
@@ -427,6 +436,18 @@ specification (Maltase-RECT specification).
        routed again on Metal2 and Metal3, so those masks can change, and
        the configuration holds the masks above Metal5.
      - Run R19b, sign-off routing and DRC.
+   * - R41
+     - Three full sign-off runs side by side, each with its DRC processes,
+       need more than the machine's 47 GB: in run R20 ``make -j3
+       signoff`` lost revision B's record run to the kernel's
+       out-of-memory killer.
+     - moderate
+     - No more than two sign-off runs side by side (``make -j2``, as the
+       README gives it); a pass marker keeps every finished run, so the
+       next make ran only the killed one again. Open: the Makefile passes
+       no ``-j`` to ``signoff run``, so each run takes the command's
+       default core count rather than ``THREADS``.
+     - Run R20: ``make -j2 signoff`` then passed every configuration.
 
 2 Budgets found sound
 =====================

@@ -125,10 +125,11 @@ static and may change only while all three resets are asserted.
 The ``clk`` tree's root buffer stands at the ``clk`` pin, and its insertion
 delay and skew, measured as the specification defines them over every
 register and macro clock pin, are given below for the database handed on,
-the spare stage's final database of release 1.1 (run R18). The ``ring_clk``
+revision B's final database of release 1.2 (run R20; the spare stage's
+database of release 1.1, run R18, gave the same figures). The ``ring_clk``
 and ``tck`` trees' insertion delays are in the timing models (section 7.2).
 
-.. list-table:: clk tree of release 1.1
+.. list-table:: clk tree of release 1.2
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -202,9 +203,10 @@ analysis feeds the grid only at these points.
      - East end
 
 Each tap carries the current below at the virus run's power (139 mW,
-the sign-off IR analysis of the database handed on in run R18, summed by
+the sign-off IR analysis of the database handed on in run R20, summed by
 ``scripts/ir_taps.py`` over the grid segments that leave each tap's pin;
-every figure equals that of the grid ECO's database in runs R17 and R18). The frozen database's figures differ by at most 3 mA a tap, and
+every figure equals that of the spare stage's database in run R18 and of
+the grid ECO's in runs R17 and R18). The frozen database's figures differ by at most 3 mA a tap, and
 its largest is 31.4 mA (VSS, south middle). The chip's trunk to each tap
 must carry 1.25 times the larger, at most 39.3 mA. TopMetal2 allows 16 mA
 per um of width and a TopVia2 cut about 8 mA, so each trunk must be at least
@@ -245,12 +247,14 @@ The block holds its static drop from the taps to every cell and SRAM pin within
 the taps adds to this and must be budgeted at chip level. At the virus
 run's power the worst drop of the database handed on is 8.37 mV (0.697%) on
 VSS at (2567, 775) um and 7.79 mV (0.649%) on VDD at (2568, 808) um, both in
-the south leg east of the straps that the grid ECO added (release 1.1, run
-R18; the grid ECO's database dropped 8.38 and 7.76 mV). The frozen database, before the grid ECO, dropped 11.59 mV (0.966%) on
+the south leg east of the straps that the grid ECO added (revision B,
+release 1.2, run R20, as the spare stage's database in runs R18 and R20;
+the grid ECO's database dropped 8.38 and 7.76 mV). The frozen database, before the grid ECO, dropped 11.59 mV (0.966%) on
 VSS and 9.98 mV (0.832%) on VDD in the west leg's channel at about (1260,
 1500) um, north-west of the inside corner. The IR maps of both, on one
-colour scale, come with the hand-off (``runs/r18_ir_vss.png`` and
-``runs/r18_ir_vdd.png`` for the database handed on, ``runs/r17_ir_vss.png``
+colour scale, come with the hand-off (``runs/r20_ir_vss.png`` and
+``runs/r20_ir_vdd.png`` for the database handed on, ``runs/r18_ir_vss.png``
+and ``runs/r18_ir_vdd.png`` for release 1.1's spare database, ``runs/r17_ir_vss.png``
 and ``runs/r17_ir_vdd.png`` for the grid ECO, ``runs/r13b_ir_vss.png`` and
 ``runs/r13b_ir_vdd.png`` for the frozen database, in the repository).
 
@@ -259,9 +263,11 @@ and ``runs/r17_ir_vdd.png`` for the grid ECO, ``runs/r13b_ir_vss.png`` and
 
 The virus run's power is split below by cell group, with the clock buffers of
 each tree and the load of the buffers that drive register clock pins. The
-figures come from the spare-stage sign-off of release 1.1 (run R18) on the
-database handed on, and are written by ``scripts/power_breakdown.py`` from
-that sign-off's per-instance power.
+figures come from revision B's record run of release 1.2 (run R20) on the
+database handed on, and are written by ``scripts/power_breakdown.py``
+(``make power-breakdown``) from that sign-off's per-instance power; the same
+tables from release 1.1's spare database (run R18) differed in the last
+digit of four entries.
 
 .. include:: power_breakdown.rst
 
@@ -308,9 +314,11 @@ mode ``scan_out`` is 0.
 The Makefile builds every view from revision B's final database
 (``build/maltase_rect_revb``, the database handed on from release 1.2) with
 the installed tools and the PDK (``make views``; ``VIEW_BUILD`` names another
-build). Release 1.1's views came from the spare stage's database (run R18)
-and release 1.0's from the grid ECO's (run R17), and both passed ``make
-views-check`` in all three modes. The netlist holds the spare groups with
+build). Release 1.2's views (run R20) passed ``make views-check`` in all
+three modes, with 578 free spare cells on their ties and the 10 used ones
+wired as the patch lists them. Release 1.1's views came from the spare
+stage's database (run R18) and release 1.0's from the grid ECO's (run R17),
+and both passed ``make views-check`` in all three modes. The netlist holds the spare groups with
 their tie cells, the spare cells that revision B wired into its logic, and
 the decap cells, which have no ports. Each timing model and each mode's
 constraints are written in an OpenROAD session of their own, so that no
@@ -323,7 +331,10 @@ corner or mode reaches another. The views are listed below.
    * - View
      - Content
    * - GDS (``final.gds``)
-     - The routed block, with the kit's SRAM layouts referenced
+     - The routed block, with the kit's SRAM layouts referenced. It holds
+       filler and decap cells but no metal or Activ fill: sign-off's DRC
+       runs without the density rules (its note in every run), so density
+       fill is the chip's step
    * - LEF (``maltase_rect.lef``)
      - Abstract of the L (section 7.1)
    * - Liberty (``maltase_rect_slow.lib``, ``maltase_rect_typ.lib``,
@@ -534,8 +545,8 @@ checker around the changed nets with every net as plain wiring, and a held
 net in a violation is freed and routed again with them in the next round,
 up to ten rounds.
 
-The patch of revision B's trial on release 1.1's database (run R19b) is
-listed below.
+The patch of revision B in release 1.2 (run R20, equal line for line to
+its trial R19b on release 1.1's database) is listed below.
 
 .. list-table:: Revision B patch
    :header-rows: 1

@@ -281,12 +281,12 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - 54.6% final
      - r19_revision_b.rst
    * - R20
-     - b7a04ef, then 4b9b488
-     - release 1.2: clean clone, revision A's chain to the spare database and revision B, sign-off with --record and --release on every configuration (running)
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - r20_release.rst (when the run has ended)
+     - b7a04ef, then 4b9b488 (from 00:39 on the first session)
+     - release 1.2: clean clone across two sessions, revision A's chain to the spare database (byte for byte release 1.1's) and revision B (byte for byte R19b's), sign-off with --record and --release on every configuration, own checks, views, manifest
+     - +0.084 revision B and spare, +0.092 grid, +0.103 frozen (sign-off)
+     - 0
+     - +0.024 revision B, spare and grid, +0.034 frozen (sign-off)
+     - 0
+     - DRC with extra rules and LVS clean on every configuration; IR 8.37 mV VSS, 7.79 mV VDD (revision B)
+     - 54.6% final (revision B)
+     - r20_release.rst

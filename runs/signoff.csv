@@ -71,6 +71,30 @@ maltase_rect_metal_eco,setup_slack_ns,0.084055
 maltase_rect_metal_eco,synth_cells,33668
 maltase_rect_metal_eco,timed_endpoints,45247
 maltase_rect_metal_eco,wire_length_um,2.79643e+06
+maltase_rect_revb,bench_bank_read_pct,91.7
+maltase_rect_revb,bench_bist_end_us,553
+maltase_rect_revb,bench_frame_cycles,23057
+maltase_rect_revb,bench_frame_rows,12
+maltase_rect_revb,bench_frames_checked,2
+maltase_rect_revb,bench_max_pairs_after_fall,8
+maltase_rect_revb,bench_ready_falls,958
+maltase_rect_revb,bench_single_row_frame_cycles,2652
+maltase_rect_revb,bench_virus_end_ns,324361
+maltase_rect_revb,bench_virus_start_ns,107106
+maltase_rect_revb,cell_area_um2,877197
+maltase_rect_revb,core_area_um2,8.88133e+06
+maltase_rect_revb,die_area_um2,8.9345e+06
+maltase_rect_revb,excepted_endpoints,4116
+maltase_rect_revb,exceptions,20
+maltase_rect_revb,fill_cycles,7697
+maltase_rect_revb,hold_slack_ns,0.023941
+maltase_rect_revb,max_delays_ns,9.4
+maltase_rect_revb,period_ns,9.434
+maltase_rect_revb,power_mw,139.137
+maltase_rect_revb,setup_slack_ns,0.084055
+maltase_rect_revb,synth_cells,33667
+maltase_rect_revb,timed_endpoints,45247
+maltase_rect_revb,wire_length_um,2.79752e+06
 maltase_rect_spare,bench_bank_read_pct,91.7
 maltase_rect_spare,bench_bist_end_us,553
 maltase_rect_spare,bench_frame_cycles,23057

@@ -9,11 +9,11 @@ matcher, one pair a cycle at 106 MHz. It is one flat hardened level,
 single-port SRAMs, an L-shaped outline, a byte-wide register ring, memory BIST
 and an IEEE 1149.1 test access port.
 
-![Revision B, used spare cells ringed in red](runs/r19b_revb_layout.png)
+![Revision B, used spare cells ringed in red](runs/r20_revb_layout.png)
 
-The picture is revision B (run R19b: revision B made on release 1.1's
-spare-stage database, as release 1.2 hands it on; cells and
-macros, wires hidden, fill in grey), with the 42 spare groups ringed in
+The picture is revision B, the database that release 1.2 hands on (run
+R20, `make picture-revb`; cells and macros, wires hidden, fill in grey),
+with the 42 spare groups ringed in
 yellow and the two groups whose cells revision B wired into its logic in
 red: the left eye's banks in the west leg, the right eye's along the south
 edge, the grid stores and the logic in the corner square, and the notch
@@ -32,7 +32,7 @@ it.
 |---|---|---|---|---|---|
 | 1.0 | grid ECO (`build/maltase_rect_grid`) | 5da2513 | c74cc21 | R17 | `runs/r17_release.rst` |
 | 1.1 | spare stage (`build/maltase_rect_spare`), revision A | 24c69a5 | ec275ad | R18 | `runs/r18_release.rst` |
-| 1.2 | revision B (`build/maltase_rect_revb`) | 4b9b488 (revision A's chain begun at b7a04ef) | not yet: run R20 is building it | R20 | `runs/r20_release.rst` (when the run has ended) |
+| 1.2 | revision B (`build/maltase_rect_revb`) | 4b9b488 (revision A's chain begun at b7a04ef) | the commit that adds `runs/r20_release.rst` | R20 | `runs/r20_release.rst` |
 
 Each release is rebuilt from its commit in a clean clone with an empty build
 folder. Release 1.0: `git checkout 5da2513`, then `make -j2 signoff
@@ -41,8 +41,10 @@ frozen and grid configurations, and the views come from the grid ECO's
 database. Release 1.1: `git checkout 24c69a5`, then `make grid-eco
 THREADS=8`, `make signoff THREADS=8` and `make release THREADS=8`; the
 views come from the spare stage's database. Release 1.2: `git checkout
-4b9b488`, then `make spares THREADS=8`, `make -j2 signoff THREADS=8` and
-`make release THREADS=8`. Every stage and sign-off run stamps its inputs
+4b9b488`, then `make spares THREADS=8`, `make -j2 signoff THREADS=8`,
+`make -j2 release THREADS=8` and `make compare-release-1.1` (no more than
+two sign-off runs side by side: three with their DRC did not fit in 47 GB
+in R20). Every stage and sign-off run stamps its inputs
 and settings (the thread count among them), so a make stopped part-way
 resumes after `make check-build` with the same command.
 
@@ -57,49 +59,68 @@ path excerpts timed on each sign-off run's own parasitics, a power
 breakdown at the virus load in the integration notes, a manifest of the
 built files for a byte-level compare, and a build that survives a stop.
 
-Run R20 builds it in one clone (`/var/cache/maltase_rect/r20`, build folder
-beside it), whose build folder was empty at the start. The clone was made
-at commit b7a04ef and began revision A's chain there at 22:12. Revision B's
-first sign-off (trial R19) then failed, and the fix, commit 4b9b488,
-changes only revision B's scripts and configuration; the clone was moved
-to it at 00:39, during the frozen chain's last ECO stage, before any
-sign-off or revision B step. `git diff b7a04ef 4b9b488` on `flow/synth.tcl`,
-`flow/lib/`, the base stages' scripts, `constraints/`, `rtl/`,
-`design.json` and `scripts/stream_gds.py` is empty, so make's content
-stamps are those of 4b9b488 for every stage. This departs from building at
-one commit, and the record lists it.
-At R18's pace the run takes about 8.7 hours, so it spans two sessions at
-make target boundaries. The first, started at 22:12, runs `make spares
-THREADS=8`, revision A's chain to the spare database, and `make
-signoff-frozen THREADS=8` once the frozen database is built. The second
-runs `make check-build` (a step cut by the stop loses its output and runs
-again), the rest of the chain, `make -j2 signoff THREADS=8`, `make release
-THREADS=8` and `make compare-release-1.1`, which compares revision A's
-synthesized netlist, final DEF, final netlist and GDS with release 1.1's
-manifest (`runs/r18_manifest.txt`). `signoff run --release` leaves out the
-kit's extra DRC rules on a block of over 10,000 cells (its note in R18), so
-they run in the `--record` runs of `make signoff`, in the same clone, and
-the release bars add nothing to DRC. Commits made between the two sessions
-change only records and documents; `git diff b7a04ef` on the stage
-inputs shows it. If the build folder is lost, the run starts again.
+Run R20 built it in one clone (`/var/cache/maltase_rect/r20`, build folder
+beside it), whose build folder was empty at the start, across two sessions
+split at make target boundaries, at `THREADS=8` throughout. Record:
+`runs/r20_release.rst`.
 
-By 03:00 on the first session, the frozen chain had ended at 00:45 and
-the grid chain at 02:50, both with their synthesized netlist, final DEF,
-final netlist and GDS (time stamps cleared) byte for byte equal to release
-1.1's manifest. `make signoff-frozen THREADS=8` had given SIGNOFF PASS with
-`--record` (29 checks, `runs/signoff.csv` unchanged) and every own check of
-the frozen database had passed, the spare stage was running and `make
-signoff-grid THREADS=8` had started.
+- First session (25 December, from 22:12): `make spares THREADS=8`,
+  revision A's chain to the spare database (frozen chain to 00:45, grid
+  chain to 02:50, spare stage to 03:03), and `make signoff-frozen` from
+  00:46 (SIGNOFF PASS with `--record`, 29 checks, every own check
+  passing). The grid record run started at 02:51 was cut by the session's
+  end; having no pass marker, it ran again.
+- Second session (26 December, from 03:15): `make check-build` (no step
+  cut short), `make compare-release-1.1`, `make revb` (03:17 to 03:31),
+  `make -j3 signoff`, which lost revision B's record run to the kernel's
+  out-of-memory killer (three full sign-off runs with their DRC passed
+  47 GB), then `make -j2 signoff` (04:44 to 06:00, exit 0) and `make -j2
+  release` (06:01 to 06:42, exit 0).
 
-The clone stays at 4b9b488 for the rest of the run. The code commits after
-it, a97445d and 18d1ea3, move shared procedures into
-`flow/maltase_rect/metal_lib.tcl` and Makefile macros and tidy two scripts;
-rerun in the working build, revision B's final DEF came out byte for byte
-as R19b's and the rehearsal's DEF and netlist as R18's, and the path
-excerpts' summary as before.
+The clone was made at commit b7a04ef. Revision B's first sign-off (trial
+R19) then failed, and the fix, commit 4b9b488, changes only revision B's
+scripts and configuration; the clone was moved to it at 00:39, during the
+frozen chain's last ECO stage, before any sign-off or revision B step.
+`git diff b7a04ef 4b9b488` on `flow/synth.tcl`, `flow/lib/`, the base
+stages' scripts, `constraints/`, `rtl/`, `design.json` and
+`scripts/stream_gds.py` is empty, so make's content stamps are those of
+4b9b488 for every stage. This departs from building at one commit, and the
+record lists it. The code commits made on the main branch during the first
+session, a97445d and 18d1ea3, move shared procedures into
+`flow/maltase_rect/metal_lib.tcl` and Makefile macros and tidy two
+scripts; the clone did not take them. Rerun in the working build, revision
+B's final DEF came out byte for byte as R19b's and the rehearsal's DEF and
+netlist as R18's, and the path excerpts' summary as before. The one commit
+made between the two sessions, a7d807b, changes only this README.
 
-Before the run, revision B was made and judged on release 1.1's own spare
-database (runs R19 and R19b, in the working build, section Revision B).
+| Configuration | `--record` (`make signoff`) | `--release` (`make release`) |
+|---|---|---|
+| `maltase_rect` (frozen database) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (record 26 of 26 equal) |
+| `maltase_rect_grid` (grid ECO) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (record 26 of 26 equal) |
+| `maltase_rect_spare` (spare stage, revision A) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (record 26 of 26 equal) |
+| `maltase_rect_revb` (revision B, handed on) | SIGNOFF PASS, 30 checks (`[frozen]` on the spare database: 0 cells changed, 29 nets rerouted, base layers and TopVia1 to TopMetal2 unchanged) | SIGNOFF PASS, 31 checks (record 26 of 26 equal) |
+
+`signoff run --release` leaves out the kit's extra DRC rules on a block of
+over 10,000 cells (its note), so they ran in the four `--record` runs of
+`make signoff`, in the same clone (862 KLayout rules each, no marker); the
+release bars add nothing to DRC. Every own check passed in the make runs:
+scan shift through all eight chains and memory BIST on all ten macros on
+each final netlist (revision B's bench reading IDCODE 32'h2B5EC0C3 through
+the TAP and ID 0x4D520200 through the ring), the clk tree at both corners
+on each database and at the tree stage, each rail's drop on the grid,
+spare and revision B databases, the floorplan, four-state and latency
+checks, the path excerpts on revision B, and revision B's views read back
+in all three modes with the used spare cells checked against the patch.
+`make check-worktree` found no untracked file.
+
+Revision A equals release 1.1. `make compare-release-1.1` gave `MANIFEST
+EQUAL: 12 files`: the synthesized netlist, final DEF, final netlist and
+GDS (time stamps cleared) of the frozen, grid and spare configurations
+hash as in `runs/r18_manifest.txt`. `git diff ec275ad -- runs/signoff.csv`
+adds the 24 rows of `maltase_rect_revb` and changes no row of revision A.
+Revision B came out byte for byte as trial R19b's (final DEF and netlist).
+`make release` wrote the manifest of all four configurations, committed as
+`runs/r20_manifest.txt`; its revision A lines are those of release 1.1's.
 
 ## Release 1.1
 
@@ -203,65 +224,72 @@ after routing. The specification's clock tree section defines the measures
 
 ## Targets and results
 
-Every figure below comes from run R18, the release 1.1 build in a clean
-clone (section Releases), unless the row names another run. "Sign-off" is
-the `signoff` command's own figure from that run's `--record` runs; the own
-checks ran in the same make runs. Records: `runs/r18_release.rst`, run
-table `runs/index.rst`, recorded figures `runs/signoff.csv`.
+Every figure below comes from run R20, the release 1.2 build in a clean
+clone (section Release 1.2), built at commit 4b9b488. "Sign-off" is the
+`signoff` command's own figure from that run's `--record` runs; the own
+checks ran in the same make runs. Revision A's figures equal release 1.1's
+(run R18), whose files R20 rebuilt byte for byte. Records:
+`runs/r20_release.rst`, run table `runs/index.rst`, recorded figures
+`runs/signoff.csv`.
 
-| Target (specification) | Limit | Spare stage, handed on | Grid ECO | Frozen database | Run, source |
-|---|---|---|---|---|---|
-| Function, all bench runs | pass | 11 of 11 pass | same | same | R18 sign-off (bench) and CI |
-| Gate-level simulation | pass | pass | pass | pass | R18 sign-off (gatesim) |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control (2 survivors) | same | same | R18 sign-off and CI |
-| Coverage, lines and branches | 90% | 97.5%, 95.5% | same | same | R18 sign-off and CI |
-| Fill of a frame pair (cycles) | 12,800 | 7,697 (H = 12) | same | same | R18 sign-off (goals) |
-| Latency, edge 0 to port (cycles) | 7 | 7 | same | same | R18 `scripts/check_latency.sh` and CI |
-| Pairs after a fall of `match_ready` | 8 | 8 | 8 | 8 | R18 sign-off (bench) |
-| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 33,668 | 33,668 | 33,668 | R18 sign-off (size) |
-| Outline, bounding box | 8,935,000 um2 | 8,934,503 um2 | same | same | R18 sign-off (goals) |
-| Utilization over the L after placement | 53% | 52.8% (the placement is the frozen one) | same | 52.8% | R18 `scripts/check_floorplan.tcl`, and CI |
-| Setup, every mode and corner, 5% OCV | +0.05 ns | +0.084 ns (func slow) | +0.092 ns | +0.103 ns | R18 sign-off |
-| Hold, every mode and corner | +0.02 ns | +0.024 ns (func and scan capture fast) | +0.024 ns | +0.034 ns | R18 sign-off |
-| Port skew at the port registers | sign-off bars (clk 0.5 ns) | 0.272 ns, clk, slow | 0.272 ns | 0.269 ns | R18 sign-off |
-| clk skew, every sink (nominal) | 0.6 ns (0.5 ns aimed) | 0.443 ns slow, 0.207 ns fast | 0.437, 0.202 ns | 0.425, 0.191 ns | R18 `scripts/check_clock_tree.tcl` |
-| clk insertion delay (late derate) | 3.0 ns (2.8 ns aimed) | 2.446 ns slow, 1.130 ns fast | 2.433, 1.117 ns | 2.426, 1.110 ns | R18 `scripts/check_clock_tree.tcl` |
-| clk tree before routing (tree stage, global route) | 0.6 ns, 3.0 ns | the tree is the frozen one | same | skew 0.355 ns, insertion 2.653 ns slow; 0.184, 1.218 ns fast | R18 `make check-clock-stage` |
-| Clock-pin slew, typical | 150 ps | 101 ps | 101 ps | 104 ps | R18 sign-off |
-| Slew, capacitance, fanout | Liberty limits | met | met | met | R18 sign-off |
-| Static IR drop at the virus run's power | 1.6% | 0.697% (8.37 mV) on VSS, 0.649% (7.79 mV) on VDD | 0.698% (8.38 mV) VSS | 0.966% (11.59 mV) VSS | R18 sign-off and `scripts/ir_rails.py` |
-| Grid ECO goal: each rail's worst drop at most 3/4 of the frozen figure | 8.69 mV | VSS 8.37 mV, VDD 7.79 mV | VSS 8.38 mV, VDD 7.76 mV | (reference) | R18 `scripts/ir_rails.py` |
-| Hand-off views read back | pass | pass in all three modes | not built in R18 (R17: pass) | not built | R18 `make views-check` |
-| Power at the virus load | | 139.14 mW (leakage 19.4 uW) | 139.13 mW (17.8 uW) | 139.05 mW | R18 sign-off |
-| Routing violations, antennas | 0 | 0, 0 | 0, 0 | 0, 0 | R18 sign-off |
-| DRC, LVS | clean | clean (DRC with the kit's extra rules) | clean | clean | R18 sign-off |
-| Crossings | every one listed | all matched | all matched | all matched | R18 sign-off |
-| Scan shift through every chain | pass | 8 of 8 chains | 8 of 8 | 8 of 8 | R18 `scripts/check_scan_shift.sh` |
-| Memory BIST on the final netlist | every macro passes | 10 of 10 | 10 of 10 | 10 of 10 | R18 `scripts/check_bist.sh` |
-| Frozen against the start database | kept | grid ECO's: 588 cells added (spares), none moved, resized or removed, 196 nets rerouted | frozen database's: 8 cells added, 2 resized, 61 moved (listed) | | R18 sign-off (frozen) |
+| Target (specification) | Limit | Revision B, handed on | Spare stage (revision A) | Grid ECO | Frozen database | Run, source |
+|---|---|---|---|---|---|---|
+| Function, all bench runs | pass | 11 of 11 pass, with revision B's IDCODE and ID | 11 of 11 | same | same | R20 sign-off (bench) and CI |
+| Gate-level simulation | pass | pass | pass | pass | pass | R20 sign-off (gatesim) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control (2 survivors) | same | same | same | R20 sign-off and CI |
+| Coverage, lines and branches | 90% | 97.5%, 95.5% | same | same | same | R20 sign-off and CI |
+| Fill of a frame pair (cycles) | 12,800 | 7,697 (H = 12) | same | same | same | R20 sign-off (goals) |
+| Latency, edge 0 to port (cycles) | 7 | 7 | 7 | same | same | R20 `scripts/check_latency.sh` and CI |
+| Pairs after a fall of `match_ready` | 8 | 8 | 8 | 8 | 8 | R20 sign-off (bench) |
+| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 33,667 | 33,668 | 33,668 | 33,668 | R20 sign-off (size) |
+| Outline, bounding box | 8,935,000 um2 | 8,934,503 um2 | same | same | same | R20 sign-off (goals) |
+| Utilization over the L after placement | 53% | 52.8% (the placement is the frozen one) | same | same | 52.8% | R20 `scripts/check_floorplan.tcl`, and CI |
+| Setup, every mode and corner, 5% OCV | +0.05 ns | +0.084 ns (func slow) | +0.084 ns | +0.092 ns | +0.103 ns | R20 sign-off |
+| Hold, every mode and corner | +0.02 ns | +0.024 ns (func and scan capture fast) | +0.024 ns | +0.024 ns | +0.034 ns | R20 sign-off |
+| Port skew at the port registers | sign-off bars (clk 0.5 ns) | 0.272 ns, clk, slow | 0.272 ns | 0.272 ns | 0.269 ns | R20 sign-off |
+| clk skew, every sink (nominal) | 0.6 ns (0.5 ns aimed) | 0.443 ns slow, 0.207 ns fast | 0.443, 0.207 ns | 0.437, 0.202 ns | 0.425, 0.191 ns | R20 `scripts/check_clock_tree.tcl` |
+| clk insertion delay (late derate) | 3.0 ns (2.8 ns aimed) | 2.446 ns slow, 1.130 ns fast | 2.446, 1.130 ns | 2.433, 1.117 ns | 2.426, 1.110 ns | R20 `scripts/check_clock_tree.tcl` |
+| clk tree before routing (tree stage, global route) | 0.6 ns, 3.0 ns | the tree is the frozen one | same | same | skew 0.355 ns, insertion 2.653 ns slow; 0.184, 1.218 ns fast | R20 `make check-clock-stage` |
+| Clock-pin slew, typical | 150 ps | 101 ps | 101 ps | 101 ps | 104 ps | R20 sign-off |
+| Slew, capacitance, fanout | Liberty limits | met | met | met | met | R20 sign-off |
+| Static IR drop at the virus run's power | 1.6% | 0.697% (8.37 mV) on VSS, 0.649% (7.79 mV) on VDD | same | 0.698% (8.38 mV) VSS | 0.966% (11.59 mV) VSS | R20 sign-off and `scripts/ir_rails.py` |
+| Grid ECO goal: each rail's worst drop at most 3/4 of the frozen figure | 8.69 mV | VSS 8.37 mV, VDD 7.79 mV | VSS 8.37 mV, VDD 7.79 mV | VSS 8.38 mV, VDD 7.76 mV | (reference) | R20 `scripts/ir_rails.py` |
+| Hand-off views read back | pass | pass in all three modes, used and free spare cells checked | not built in R20 (R18: pass) | not built (R17: pass) | not built | R20 `make views-check` |
+| Power at the virus load | | 139.14 mW (leakage 19.4 uW) | 139.14 mW (19.4 uW) | 139.13 mW (17.8 uW) | 139.05 mW | R20 sign-off |
+| Routing violations, antennas | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | R20 sign-off |
+| DRC, LVS | clean | clean (DRC with the kit's extra rules) | clean (extra rules) | clean (extra rules) | clean (extra rules) | R20 sign-off |
+| Crossings | every one listed | all matched | all matched | all matched | all matched | R20 sign-off |
+| Scan shift through every chain | pass | 8 of 8 chains | 8 of 8 | 8 of 8 | 8 of 8 | R20 `scripts/check_scan_shift.sh` |
+| Memory BIST on the final netlist | every macro passes | 10 of 10, IDCODE 32'h2B5EC0C3 and ID 0x4D520200 read | 10 of 10 | 10 of 10 | 10 of 10 | R20 `scripts/check_bist.sh` |
+| Frozen against the start database | kept | spare database's: no cell added, moved, resized or removed, 29 nets rerouted, base layers and masks from TopVia1 up unchanged | grid ECO's: 588 cells added (spares), none moved, resized or removed, 196 nets rerouted | frozen database's: 8 cells added, 2 resized, 61 moved (listed) | | R20 sign-off (frozen) |
 
 The IR figures rest on the kit's single-value SRAM power and the write power
 added for a write in every cycle of each line-buffer bank, so they are
 estimates in that part. The IR maps of the virus run, on one colour scale
-(red at 11.59 mV), are `runs/r18_ir_vss.png` and `runs/r18_ir_vdd.png`
+(red at 11.59 mV), are `runs/r20_ir_vss.png` and `runs/r20_ir_vdd.png`
+(revision B, from R20's record run, `scripts/ir_map.py --red-mv 11.59`),
+`runs/r18_ir_vss.png` and `runs/r18_ir_vdd.png`
 (spare stage), `runs/r17_ir_vss.png` and `runs/r17_ir_vdd.png` (grid ECO,
 which R18 rebuilt with the same figures) and `runs/r13b_ir_vss.png` and
 `runs/r13b_ir_vdd.png` (frozen database), drawn by `scripts/ir_map.py` from
 the sign-off voltages. The path excerpts (`make report-paths`, `scripts/report_paths.tcl`) time
 the database handed on with the parasitics, Liberty and constraints of its
 own sign-off run, one mode and corner a session, and compare each worst
-slack with the sign-off's figure. `runs/r18_paths_signoff/` holds them for
-release 1.1's spare database, made at commit b7a04ef from run R18's
-sign-off folder: all nine worst slacks equal sign-off's to 0.000 ps, the
-hold slack at fast +0.024 ns. R18's own excerpts (`runs/r18_paths/`) read
-the flow's single SPEF scaled by 1.12 and gave +0.052 ns there. In release
-1.2 they are made on revision B's database.
+slack with the sign-off's figure. `runs/r20_paths/` holds them for
+revision B, made by `make signoff` in run R20 from its revision B record
+run: all nine worst slacks equal sign-off's to 0.000 ps, the hold slack at
+fast +0.024 ns. `runs/r18_paths_signoff/` holds them for release 1.1's
+spare database, made at commit b7a04ef from run R18's sign-off folder
+(also equal to sign-off's). R18's own excerpts (`runs/r18_paths/`) read
+the flow's single SPEF scaled by 1.12 and gave +0.052 ns there.
 
 ## Worst setup path of release 1.1
 
 The worst setup path of release 1.1 (run R18, func mode, slow corner) runs
 from `ready_q_reg` to `left_src_x[4]_reg/D` with +0.084 ns, in sign-off's
 setup report and in the path excerpts alike (`runs/r18_paths/setup_func_slow.rpt`).
+Revision B of release 1.2 keeps it with the same slack, as its excerpt from
+run R20's sign-off parasitics shows (`runs/r20_paths/setup_func_slow.rpt`).
 `ready_q` is the registered `match_ready` that advances `u_issue` and both
 spline units. Synthesis merged the `f_valid` registers of the two spline units
 with that of `u_issue`, so one NAND2 and one
@@ -365,7 +393,7 @@ gives the rules, and the integration notes list every group
 (`doc/spare_groups.rst`, generated by `scripts/spare_table.py`) with a
 picture of the groups over the layout (`runs/r18_spares.png`).
 
-In run R18 the stage placed 42 groups (588 cells, 8,992 um2) and 2,260 decap cells (547 `sg13g2_decap_4` and 1,713
+In run R18 (and again, byte for byte, in R20) the stage placed 42 groups (588 cells, 8,992 um2) and 2,260 decap cells (547 `sg13g2_decap_4` and 1,713
 `sg13g2_decap_8`, 25,726 um2, 70.6 pF by the kit's transistor netlist and
 typical models, 1.57 uW of leakage at the typical corner) beside the clk
 trunk's buffers and taps, the clock gates and the clock buffers of the two
@@ -452,6 +480,17 @@ fanout budget, the finish session's check and the freed nets' rounds, at
 the scripts of the commit that documents it. The table gives R19b. Record:
 `runs/r19_revision_b.rst`, with the patch and the ECO report of each run.
 
+Release 1.2's run R20 made revision B again by `make revb`, on the spare
+database that it had rebuilt, at eight threads and commit 4b9b488. Its
+patch, final DEF and final netlist are byte for byte R19b's, so every
+layout figure of the table stands for R20. R20 differs in the time (14.4
+min: 54 s for the sources, generic netlists and patch, 70 s edit, 510 s in
+three route rounds, 213 s in two finish sessions, 8 s stream) and in the
+sign-off: SIGNOFF PASS with `--record`, 30 checks, and SIGNOFF PASS with
+`--release`, 31 checks (record 26 of 26 equal) (section Release 1.2). R20's patch and ECO report are
+`runs/r20_revb_patch.txt` and `runs/r20_revb_eco.rpt`; record
+`runs/r20_release.rst`.
+
 | Figure | Run R19b |
 |---|---|
 | Registers compared | 6,633 points (6,595 registers and 38 outputs), 6,629 built alike, 4 compared exactly, 4 changed |
@@ -516,8 +555,9 @@ clean checkout.
 None of these is a miss against a target of the specification; each is
 written down with its reason.
 
-- The hold slack of the grid ECO's and the spare stage's databases, +0.024 ns
-  against +0.02 ns, leaves little margin for the chip's own clocking.
+- The hold slack of the grid ECO's, the spare stage's and revision B's
+  databases, +0.024 ns against +0.02 ns, leaves little margin for the
+  chip's own clocking.
 - The spare groups come to 588 cells, 1.2% of the placed cells and 1.7% of
   the synthesized ones, short of the 2% (some 700 cells) asked for, on a
   250 um lattice instead of the 150 um first asked for (section Spare cells
@@ -525,18 +565,22 @@ written down with its reason.
   have no group: two fall in the keepouts of the gap's mouth and the clk
   trunk, and one, in the dense band at (1163, 1413) um, found no room within
   30 um.
-- Release 1.2 is not complete at this commit: run R20's first session
-  builds revision A's chain and the frozen sign-off, and revision B, the
-  other sign-off runs, the release bars and the comparison with release 1.1
-  follow in the second (section Release 1.2). Revision B's figures here are
-  trial R19's, on release 1.1's database.
-- `make signoff` and `make release` were not run as single commands in
-  R18: their targets ran in three make runs and three hand-started sign-off
-  runs, with the clone following the commits made while the chains ran.
-  R20 runs them as make targets in one clone, but that clone too moved
-  once, from b7a04ef to 4b9b488, while revision A's frozen chain ran,
-  because revision B's trial sign-off failed after the chain had begun
-  (section Release 1.2); no input of a stage that had run changed.
+- Release 1.2's clone moved once, from b7a04ef to 4b9b488, while revision
+  A's frozen chain ran, because revision B's trial sign-off failed after the
+  chain had begun (section Release 1.2); no input of a stage that had run
+  changed, and revision A's files equal release 1.1's byte for byte. In
+  R20, `make signoff` ran three times: in the first session its frozen
+  target (`make signoff-frozen`) and a grid target cut by the session's
+  end, in the second at `-j3`, which lost revision B's record run to the
+  out-of-memory killer, and then at `-j2` to the end. The pass markers kept
+  every finished sign-off run; the own checks have no marker and ran again
+  each time. The Makefile passes no `-j` to `signoff run`, so each run
+  takes the command's default core count rather than `THREADS` (design
+  review R41).
+- `make check-build` prints `0 steps finished` on a whole build: the stray
+  mover removes a finished step's start marker, so only cut steps, which
+  keep theirs, are counted. It finds and removes a cut step as its own
+  check showed.
 - Revision B's patch finds each condition as the AND of at most three nets
   of the D pin's fan-in (four registers and two conditions here); a change
   that needs a wider condition, a new register or a combinational output
@@ -545,13 +589,24 @@ written down with its reason.
   `dfflibmap` maps it; the layout's D functions are checked against that
   reading for every patched register, and sign-off's equiv proves the
   whole netlist.
-- Revision B's route freed four held nets (`net1511`, `net3856`, `net673`,
-  `_19618_`) that blocked it, so their wiring changed on Metal1 to Metal3
-  although their connections did not. The reach that the spare table gives
-  is the distance to the furthest driver of the nets a cell reads; the ECO
-  report gives each cell's distance to the register it patches.
-- The views check prints its summary line of used spare cells even after a
-  used cell's wiring missed; the miss and the FAIL verdict stand.
+- Revision B's route freed six held nets (`net1511`, `net3856`,
+  `u_tap.data_shift[2]`, `_19641_`, `net7455`, `_13147_`) that blocked it
+  or stood too close, so their wiring changed although their connections
+  did not. `_19641_` ran on Metal4, so revision B changes Metal1 to Metal4
+  and Via1 to Via3, one metal mask more than the patch's own nets need.
+  The reach that the spare table gives is the distance to the furthest
+  driver of the nets a cell reads; the ECO report gives each cell's
+  distance to the register it patches.
+- The router checks the changed nets against held special wiring with the
+  rules of that wiring, so it misses width-dependent spacings (R19's three
+  Metal2 faults); the finish session's check with every net as plain
+  wiring finds them and frees the nets for another round. Keep-outs around
+  held nets wired above Metal3 were tried instead and failed: they covered
+  the condition nets' own pin access (design review R40).
+- At 4b9b488, the commit that release 1.2 was built at, the views check
+  prints its summary line of used spare cells even after a used cell's
+  wiring missed (the miss and the FAIL verdict stand); from a97445d it
+  prints it only when the spare checks found nothing.
 - The power breakdown's share of the register clock pins is an estimate from
   the Liberty clock-pin energy at the clock's activity, fitted to
   sign-off's figures on the registers whose only toggling pin is the clock.
@@ -615,6 +670,9 @@ written down with its reason.
   (`nets_near`), and the reading of the design in `flow/synth.tcl`, which
   `flow/generic.tcl` repeats up to the mapping. Their merge waits for the
   next base revision.
+- The block carries no metal or Activ fill, and sign-off's DRC notes in
+  every run that density was not checked; density fill is left to the
+  chip (integration notes, section 7).
 - The decap capacitance is that of the kit's transistor netlist with its
   typical models; the kit gives no figure, and the well junction and the
   wiring are left out.
