@@ -17,11 +17,20 @@ fi
 finished=0
 cut=0
 shopt -s nullglob
+# A finished step keeps its done marker; the stray mover removes its start
+# marker once the session has ended, so finished steps are counted by their
+# done markers
+for done_marker in "$log"/*.done; do
+    step=$(basename "$done_marker" .done)
+    start=$log/$step.start
+    if [ ! -e "$start" ] || [ ! "$done_marker" -ot "$start" ]; then
+        finished=$((finished + 1))
+    fi
+done
 for start in "$log"/*.start; do
     step=$(basename "$start" .start)
     done_marker=$log/$step.done
     if [ -e "$done_marker" ] && [ ! "$done_marker" -ot "$start" ]; then
-        finished=$((finished + 1))
         continue
     fi
     target=$(head -n 1 "$start")

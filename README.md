@@ -577,10 +577,13 @@ written down with its reason.
   each time. The Makefile passes no `-j` to `signoff run`, so each run
   takes the command's default core count rather than `THREADS` (design
   review R41).
-- `make check-build` prints `0 steps finished` on a whole build: the stray
-  mover removes a finished step's start marker, so only cut steps, which
-  keep theirs, are counted. It finds and removes a cut step as its own
-  check showed.
+- At 4b9b488, `make check-build` printed `0 steps finished` on a whole
+  build: the stray mover removes a finished step's start marker, and the
+  script counted finished steps by their start markers. It found and
+  removed cut steps all the same. From the commit after a619a4d it counts
+  done markers (R20's frozen log folder: 47 steps finished, 0 cut short; a
+  folder with one start marker and no done marker: 1 cut short, its target
+  removed).
 - Revision B's patch finds each condition as the AND of at most three nets
   of the D pin's fan-in (four registers and two conditions here); a change
   that needs a wider condition, a new register or a combinational output
