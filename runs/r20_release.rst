@@ -313,9 +313,8 @@ R19b's files in the working build.
 - ``make check-build`` printed ``0 steps finished, 0 cut short``: the stray
   mover deletes a finished step's start marker, so the count of finished
   steps reads zero. A cut step keeps its marker and is found, as its own
-  check showed. The script counts done markers from the commit after
-  a619a4d; on R20's frozen log folder it then reads 47 steps finished, 0
-  cut short.
+  check showed. The script counts done markers from 3d55250 on; on R20's
+  frozen log folder it then reads 47 steps finished, 0 cut short.
 - Two code commits, a97445d and 18d1ea3, were made on the main branch
   during the first session, after the clone's move; the clone did not take
   them and stayed at 4b9b488. They move shared procedures of the

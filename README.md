@@ -580,7 +580,7 @@ written down with its reason.
 - At 4b9b488, `make check-build` printed `0 steps finished` on a whole
   build: the stray mover removes a finished step's start marker, and the
   script counted finished steps by their start markers. It found and
-  removed cut steps all the same. From the commit after a619a4d it counts
+  removed cut steps all the same. From 3d55250 it counts
   done markers (R20's frozen log folder: 47 steps finished, 0 cut short; a
   folder with one start marker and no done marker: 1 cut short, its target
   removed).
