@@ -338,7 +338,7 @@ $(METAL_BUILD)/final.gds: $(STAMP)/metal_eco
 	$(call stream_gds,$(METAL_BUILD)/final.def,$@,11_4_metal_gds)
 
 metal-eco: $(METAL_BUILD)/final.gds
-	$(SIGNOFF) run signoff/$(DESIGN)_metal_eco.toml -D build=$(METAL_BUILD) -D spare=$(SPARE_BUILD) -D frozen=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff_metal_eco
+	$(SIGNOFF) run signoff/$(DESIGN)_metal_eco.toml -D build=$(METAL_BUILD) -D spare=$(SPARE_BUILD) -D frozen=$(BUILD) $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff_metal_eco
 
 # ----------------------------------------------------------------------------
 # Revision B
@@ -506,7 +506,7 @@ check-floorplan: $(BUILD)/3_place.odb
 	@tail -n 3 $(LOG)/check_floorplan.log
 
 early: $(BUILD)/3_place.odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff_early
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb -j $(THREADS) --out build/signoff_early
 
 # The project's own checks that sign-off leaves to it
 OWN_CHECKS ?= check-floorplan check-scan-shift check-bist check-clock-tree check-clock-stage check-four-state check-latency
@@ -543,13 +543,13 @@ SIGNOFF_FLAGS  ?= --record
 SIGNOFF_INPUTS := design.json $(RTL) $(sort $(wildcard tb/*.sv)) model/rect_model.py $(SDC) $(sort $(wildcard signoff/*.toml))
 
 # signoff_run NAME CONFIG DEFINES FLAGS INPUTS: one run of the command into
-# build/NAME. Its marker is written only on SIGNOFF PASS, so that a later
+# build/NAME on THREADS cores. Its marker is written only on SIGNOFF PASS, so that a later
 # make on the same inputs does not run it again.
 define signoff_run
 $(eval $(call stamp,$(1),$(SIGNOFF_INPUTS) $(5)))
 $(STAMP)/$(1).passed: $(STAMP)/$(1)
 	@rm -f $$@
-	$(SIGNOFF) run signoff/$(2).toml $(3) $(4) --out build/$(1) 2>&1 | tee build/$(1).log
+	$(SIGNOFF) run signoff/$(2).toml $(3) $(4) -j $(THREADS) --out build/$(1) 2>&1 | tee build/$(1).log
 	@grep -q '^SIGNOFF PASS' build/$(1).log
 	@touch $$@
 endef

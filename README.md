@@ -574,9 +574,13 @@ written down with its reason.
   end, in the second at `-j3`, which lost revision B's record run to the
   out-of-memory killer, and then at `-j2` to the end. The pass markers kept
   every finished sign-off run; the own checks have no marker and ran again
-  each time. The Makefile passes no `-j` to `signoff run`, so each run
-  takes the command's default core count rather than `THREADS` (design
-  review R41).
+  each time. At 4b9b488 the Makefile passed no `-j` to `signoff run`, so
+  each run took the command's default core count; from the commit after
+  46beff7 it passes `-j $(THREADS)` (design review R41). A full revision B
+  run at `-j 8` in the working build, on a database byte for byte R20's,
+  took 54 min with a 7.9 GB peak process and gave every figure of R20's
+  record run but the simulation time, SIGNOFF PASS with 31 checks (record
+  included).
 - At 4b9b488, `make check-build` printed `0 steps finished` on a whole
   build: the stray mover removes a finished step's start marker, and the
   script counted finished steps by their start markers. It found and
