@@ -575,8 +575,8 @@ written down with its reason.
   out-of-memory killer, and then at `-j2` to the end. The pass markers kept
   every finished sign-off run; the own checks have no marker and ran again
   each time. At 4b9b488 the Makefile passed no `-j` to `signoff run`, so
-  each run took the command's default core count; from the commit after
-  46beff7 it passes `-j $(THREADS)` (design review R41). A full revision B
+  each run took the command's default core count; from a33850f it passes
+  `-j $(THREADS)` (design review R41). A full revision B
   run at `-j 8` in the working build, on a database byte for byte R20's,
   took 54 min with a 7.9 GB peak process and gave every figure of R20's
   record run but the simulation time, SIGNOFF PASS with 31 checks (record
