@@ -727,7 +727,8 @@ applies the release bars to each in runs of their own (the command refuses
 run that passed writes a marker stamped on its inputs, so a later make does
 not run it again.
 Each stage saves a database in `build/maltase_rect/` and reruns only when the
-content of its inputs changes. `THREADS` pins the thread count (default 8),
+content of its inputs changes. `THREADS` pins the thread count (default 8;
+sign-off runs take as many cores),
 so runs repeat exactly; it is part of every stage's inputs, so a make run at
 another thread count rebuilds the level, and so does any target, even a
 check, that make reaches through the stages at another count.
