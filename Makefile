@@ -543,8 +543,8 @@ SIGNOFF_FLAGS  ?= --record
 SIGNOFF_INPUTS := design.json $(RTL) $(sort $(wildcard tb/*.sv)) model/rect_model.py $(SDC) $(sort $(wildcard signoff/*.toml))
 
 # signoff_run NAME CONFIG DEFINES FLAGS INPUTS: one run of the command into
-# build/NAME on THREADS cores. Its marker is written only on SIGNOFF PASS, so that a later
-# make on the same inputs does not run it again.
+# build/NAME on THREADS cores. Its marker is written only on SIGNOFF PASS,
+# so that a later make on the same inputs does not run it again.
 define signoff_run
 $(eval $(call stamp,$(1),$(SIGNOFF_INPUTS) $(5)))
 $(STAMP)/$(1).passed: $(STAMP)/$(1)

@@ -444,12 +444,12 @@ specification (Maltase-RECT specification).
      - moderate
      - No more than two sign-off runs side by side (``make -j2``, as the
        README gives it); a pass marker keeps every finished run, so the
-       next make ran only the killed one again. The Makefile passes ``-j
-       THREADS`` to ``signoff run`` after release 1.2 (at 4b9b488 each run
-       took the command's default core count).
+       next make ran only the killed one again. From commit a33850f the
+       Makefile passes ``-j THREADS`` to ``signoff run`` (at 4b9b488 each
+       run took the command's default core count).
      - Run R20: ``make -j2 signoff`` then passed every configuration; a
-       revision B run at ``-j 8`` on R20's database (54 min, 7.9 GB peak
-       process) gave R20's figures.
+       revision B run at ``-j 8`` in the working build, on a database byte
+       for byte R20's (54 min, 7.9 GB peak process), gave R20's figures.
 
 2 Budgets found sound
 =====================
