@@ -48,36 +48,39 @@ all: finish
 # A stamp holds the hash of its stage's input files and settings, and is
 # rewritten only when that hash changes, so a stage reruns on new content and
 # never on a new date alone.
+# stamp NAME INPUTS [FOLDER] [SETTINGS]: revision C's stamps keep a folder
+# and settings of their own
 define stamp
-$(STAMP)/$(1): $(2) FORCE
+$(or $(3),$(STAMP))/$(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(SETTINGS)'; } | sha256sum > $$@.new
+	@{ sha256sum $(2); echo '$(or $(4),$(SETTINGS))'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# run_openroad STAGE SCRIPT [ENVIRONMENT]: the start marker names the
-# target, and the done marker is written only when the session has ended
-# well, so that make check-build finds a step that a stop cut short
+# run_openroad STAGE SCRIPT [ENVIRONMENT] [LOGS] [THREADS]: the start marker
+# names the target, and the done marker is written only when the session
+# has ended well, so that make check-build finds a step that a stop cut
+# short
 define run_openroad
-	@mkdir -p $(LOG)
+	@mkdir -p $(or $(4),$(LOG))
 	@echo "[$(1)] $(2)"
-	@rm -f $(LOG)/$(1).done
-	@echo "$@" > $(LOG)/$(1).start
-	@$(3) /usr/bin/time -f "%e s, %M kB" -o $(LOG)/$(1).time \
-	  $(OPENROAD) -no_init -exit -threads $(THREADS) $(2) > $(LOG)/$(1).log 2>&1 \
-	  || { tail -n 25 $(LOG)/$(1).log; echo "[$(1)] failed, see $(LOG)/$(1).log"; exit 1; }
-	@scripts/move_strays.sh $(LOG)/$(1).start $(LOG)/$(1).stray
-	@touch $(LOG)/$(1).done
-	@echo "[$(1)] done in $$(cat $(LOG)/$(1).time)"
+	@rm -f $(or $(4),$(LOG))/$(1).done
+	@echo "$@" > $(or $(4),$(LOG))/$(1).start
+	@$(3) /usr/bin/time -f "%e s, %M kB" -o $(or $(4),$(LOG))/$(1).time \
+	  $(OPENROAD) -no_init -exit -threads $(or $(5),$(THREADS)) $(2) > $(or $(4),$(LOG))/$(1).log 2>&1 \
+	  || { tail -n 25 $(or $(4),$(LOG))/$(1).log; echo "[$(1)] failed, see $(or $(4),$(LOG))/$(1).log"; exit 1; }
+	@scripts/move_strays.sh $(or $(4),$(LOG))/$(1).start $(or $(4),$(LOG))/$(1).stray
+	@touch $(or $(4),$(LOG))/$(1).done
+	@echo "[$(1)] done in $$(cat $(or $(4),$(LOG))/$(1).time)"
 endef
 
-# stream_gds DEF GDS LOG: KLayout streams the layout, under a temporary
-# name until it is whole
+# stream_gds DEF GDS LOG [LOGS]: KLayout streams the layout, under a
+# temporary name until it is whole
 define stream_gds
 	@echo "[gds] $(2)"
 	@$(KLAYOUT) -zz -rd def_file=$(1) -rd gds_file=$(2).tmp.gds \
-	  -r scripts/stream_gds.py > $(LOG)/$(3).log 2>&1 \
-	  || { tail -n 25 $(LOG)/$(3).log; exit 1; }
+	  -r scripts/stream_gds.py > $(or $(4),$(LOG))/$(3).log 2>&1 \
+	  || { tail -n 25 $(or $(4),$(LOG))/$(3).log; exit 1; }
 	@mv $(2).tmp.gds $(2)
 endef
 
@@ -450,15 +453,201 @@ report-paths: $(REVB_BUILD)/final.gds
 	@tail -n 1 $(LOG)/report_paths.log
 
 # ----------------------------------------------------------------------------
+# Revision C
+# ----------------------------------------------------------------------------
+
+# Revision C is a base revision of its own: revision B's function with its
+# own identification, laid out anew with the grid, spares and decap built in
+# and the clock tree sized to its loads. Its sources are revision A's with
+# the patches in eco/ applied, in a copy; its settings and stage scripts are
+# in flow/maltase_rect_revc/, which revision A's and B's stages never read,
+# and its chain runs in a build folder of its own on REVC_THREADS cores, so
+# that it can run beside revision A's chain.
+REVC_BUILD    := $(BUILD)_revc
+REVC_SOURCE   := $(REVC_BUILD)/source
+REVC_FLOW     := flow/$(DESIGN)_revc
+REVC_PATCHES  := eco/revision_c_rtl.patch eco/revision_c_bench.patch
+REVC_THREADS  ?= 7
+REVC_STAMP    := $(REVC_BUILD)/stamp
+REVC_LOG      := $(REVC_BUILD)/logs
+REVC_SETTINGS := REVC_THREADS=$(REVC_THREADS) SCAN=$(SCAN) FLOW_SDC=$(FLOW_SDC)
+REVC_COMMON   := $(REVC_FLOW)/setup.tcl $(REVC_FLOW)/repair_limits.sdc $(sort $(wildcard $(REVC_FLOW)/lib/*.tcl)) $(COMMON)
+REVC_RUN       = BUILD=$(REVC_BUILD) NETLIST=$(REVC_BUILD)/synth.v THREADS=$(REVC_THREADS)
+
+export REVC_THREADS
+
+# revc_stamp NAME INPUTS and revc_session STAGE SCRIPT [ENVIRONMENT]
+revc_stamp   = $(eval $(call stamp,$(1),$(2),$(REVC_STAMP),$(REVC_SETTINGS)))
+revc_session = $(call run_openroad,$(1),$(2),$(REVC_RUN) $(3),$(REVC_LOG),$(REVC_THREADS))
+
+$(call revc_stamp,source,design.json $(RTL) $(sort $(wildcard tb/*.sv)) model/rect_model.py $(REVC_PATCHES) scripts/revision_copy.sh)
+$(call revc_stamp,synth,$(REVC_SOURCE)/design.json $(RTL) $(REVC_PATCHES) $(REVC_FLOW)/synth.tcl)
+$(call revc_stamp,floorplan,$(REVC_BUILD)/synth.v $(REVC_COMMON) $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl)
+$(call revc_stamp,pdn,$(REVC_BUILD)/2_1_floorplan.odb $(REVC_COMMON) $(REVC_FLOW)/pdn.tcl)
+$(call revc_stamp,place,$(REVC_BUILD)/2_floorplan.odb $(REVC_COMMON) $(REVC_FLOW)/place.tcl $(REVC_FLOW)/spares_settings.tcl $(FLOW)/scan.tcl)
+$(call revc_stamp,tree,$(REVC_BUILD)/3_place.odb $(REVC_COMMON) $(REVC_FLOW)/clock.tcl)
+$(call revc_stamp,balance,$(REVC_BUILD)/4_1_tree.odb $(REVC_COMMON) $(REVC_FLOW)/balance.tcl)
+$(call revc_stamp,clock_repair,$(REVC_BUILD)/4_2_balance.odb $(REVC_COMMON) $(REVC_FLOW)/clock_repair.tcl)
+$(call revc_stamp,hold_capture,$(REVC_BUILD)/4_3_repair.odb $(REVC_COMMON) $(REVC_FLOW)/hold.tcl)
+$(call revc_stamp,hold_shift,$(REVC_BUILD)/4_4_hold_capture.odb $(REVC_COMMON) $(REVC_FLOW)/hold.tcl)
+$(call revc_stamp,decap,$(REVC_BUILD)/4_cts.odb $(REVC_COMMON) $(REVC_FLOW)/decap.tcl $(REVC_FLOW)/spares_settings.tcl)
+$(call revc_stamp,route,$(REVC_BUILD)/4_6_decap.odb $(REVC_COMMON) $(REVC_FLOW)/route.tcl)
+$(call revc_stamp,eco_repair,$(REVC_BUILD)/5_route.odb $(REVC_COMMON) $(REVC_FLOW)/eco.tcl)
+$(call revc_stamp,eco_capture,$(REVC_BUILD)/6_1_eco_repair.odb $(REVC_COMMON) $(REVC_FLOW)/eco.tcl)
+$(call revc_stamp,eco_shift,$(REVC_BUILD)/6_2_eco_capture.odb $(REVC_COMMON) $(REVC_FLOW)/eco.tcl)
+$(call revc_stamp,names,$(REVC_BUILD)/6_eco.odb $(REVC_COMMON) $(FLOW)/names.tcl)
+$(call revc_stamp,eco_final,$(REVC_BUILD)/6_4_names.odb $(REVC_COMMON) $(REVC_FLOW)/eco.tcl)
+$(call revc_stamp,slew,$(REVC_BUILD)/6_5_eco_final.odb $(REVC_COMMON) $(FLOW)/slew.tcl)
+$(call revc_stamp,eco_last,$(REVC_BUILD)/6_6_slew.odb $(REVC_COMMON) $(REVC_FLOW)/eco.tcl)
+$(call revc_stamp,sinks,$(REVC_BUILD)/6_7_eco_last.odb $(REVC_COMMON) $(FLOW)/sinks.tcl)
+$(call revc_stamp,finish,$(REVC_BUILD)/6_8_sinks.odb $(REVC_COMMON) $(FLOW)/finish.tcl scripts/stream_gds.py)
+
+.PHONY: revc revc-source revc-synth revc-place revc-cts revc-route check-floorplan-revc check-clock-stage-revc \
+        check-build-revc ci-flow-revc signoff-revc check-ir-rails-revc check-clock-tree-revc check-scan-shift-revc \
+        check-bist-revc check-four-state-revc check-latency-revc report-paths-revc compare-release-1.2 picture-revc
+
+revc-source: $(REVC_SOURCE)/design.json
+revc-synth:  $(REVC_BUILD)/synth.v
+revc-place:  $(REVC_BUILD)/3_place.odb
+revc-cts:    $(REVC_BUILD)/4_6_decap.odb
+revc-route:  $(REVC_BUILD)/5_route.odb
+revc:        $(REVC_BUILD)/final.gds
+
+$(REVC_SOURCE)/design.json: $(REVC_STAMP)/source
+	scripts/revision_copy.sh $(REVC_SOURCE) $(REVC_PATCHES)
+
+$(REVC_BUILD)/synth.v: $(REVC_STAMP)/synth
+	@mkdir -p $(REVC_LOG)
+	@echo "[synth] revision C"
+	@DESIGN_JSON=$(REVC_SOURCE)/design.json SYNTH_DIR=$(REVC_BUILD) /usr/bin/time -f "%e s, %M kB" -o $(REVC_LOG)/1_synth.time \
+	  $(YOSYS) -c $(REVC_FLOW)/synth.tcl -l $(REVC_LOG)/1_synth.log > /dev/null \
+	  || { tail -n 25 $(REVC_LOG)/1_synth.log; exit 1; }
+	@echo "[synth] done in $$(cat $(REVC_LOG)/1_synth.time)"
+
+# Revision A's floorplan: outline, macros, pins and scan swap are the same
+$(REVC_BUILD)/2_1_floorplan.odb: $(REVC_STAMP)/floorplan
+	$(call revc_session,2_1_floorplan,$(FLOW)/floorplan.tcl)
+
+$(REVC_BUILD)/2_floorplan.odb: $(REVC_STAMP)/pdn
+	$(call revc_session,2_2_pdn,$(REVC_FLOW)/pdn.tcl)
+
+$(REVC_BUILD)/3_place.odb: $(REVC_STAMP)/place
+	$(call revc_session,3_place,$(REVC_FLOW)/place.tcl)
+
+$(REVC_BUILD)/4_1_tree.odb: $(REVC_STAMP)/tree
+	$(call revc_session,4_1_tree,$(REVC_FLOW)/clock.tcl)
+
+$(REVC_BUILD)/4_2_balance.odb: $(REVC_STAMP)/balance
+	$(call revc_session,4_2_balance,$(REVC_FLOW)/balance.tcl,FLOW_SDC=constraints/scan_shift.sdc)
+
+$(REVC_BUILD)/4_3_repair.odb: $(REVC_STAMP)/clock_repair
+	$(call revc_session,4_3_repair,$(REVC_FLOW)/clock_repair.tcl)
+
+$(REVC_BUILD)/4_4_hold_capture.odb: $(REVC_STAMP)/hold_capture
+	$(call revc_session,4_4_hold_capture,$(REVC_FLOW)/hold.tcl,FLOW_SDC=constraints/scan_capture.sdc HOLD_IN=4_3_repair HOLD_OUT=4_4_hold_capture)
+
+$(REVC_BUILD)/4_cts.odb: $(REVC_STAMP)/hold_shift
+	$(call revc_session,4_5_hold_shift,$(REVC_FLOW)/hold.tcl,FLOW_SDC=constraints/scan_shift.sdc HOLD_IN=4_4_hold_capture HOLD_OUT=4_cts)
+
+$(REVC_BUILD)/4_6_decap.odb: $(REVC_STAMP)/decap
+	$(call revc_session,4_6_decap,$(REVC_FLOW)/decap.tcl)
+
+$(REVC_BUILD)/5_route.odb: $(REVC_STAMP)/route
+	$(call revc_session,5_route,$(REVC_FLOW)/route.tcl)
+
+$(REVC_BUILD)/6_1_eco_repair.odb: $(REVC_STAMP)/eco_repair
+	$(call revc_session,6_1_eco_repair,$(REVC_FLOW)/eco.tcl,ECO_MODE=repair ECO_IN=5_route ECO_OUT=6_1_eco_repair)
+
+$(REVC_BUILD)/6_2_eco_capture.odb: $(REVC_STAMP)/eco_capture
+	$(call revc_session,6_2_eco_capture,$(REVC_FLOW)/eco.tcl,FLOW_SDC=constraints/scan_capture.sdc ECO_MODE=hold ECO_IN=6_1_eco_repair ECO_OUT=6_2_eco_capture)
+
+$(REVC_BUILD)/6_eco.odb: $(REVC_STAMP)/eco_shift
+	$(call revc_session,6_3_eco_shift,$(REVC_FLOW)/eco.tcl,FLOW_SDC=constraints/scan_shift.sdc ECO_MODE=hold ECO_IN=6_2_eco_capture ECO_OUT=6_eco)
+
+$(REVC_BUILD)/6_4_names.odb: $(REVC_STAMP)/names
+	$(call revc_session,6_4_names,$(FLOW)/names.tcl,NAMES_IN=6_eco NAMES_OUT=6_4_names)
+
+$(REVC_BUILD)/6_5_eco_final.odb: $(REVC_STAMP)/eco_final
+	$(call revc_session,6_5_eco_final,$(REVC_FLOW)/eco.tcl,ECO_MODE=repair ECO_IN=6_4_names ECO_OUT=6_5_eco_final)
+
+$(REVC_BUILD)/6_6_slew.odb: $(REVC_STAMP)/slew
+	$(call revc_session,6_6_slew,$(FLOW)/slew.tcl,SLEW_IN=6_5_eco_final SLEW_OUT=6_6_slew)
+
+$(REVC_BUILD)/6_7_eco_last.odb: $(REVC_STAMP)/eco_last
+	$(call revc_session,6_7_eco_last,$(REVC_FLOW)/eco.tcl,ECO_MODE=repair ECO_IN=6_6_slew ECO_OUT=6_7_eco_last)
+
+$(REVC_BUILD)/6_8_sinks.odb: $(REVC_STAMP)/sinks
+	$(call revc_session,6_8_sinks,$(FLOW)/sinks.tcl,SINKS_IN=6_7_eco_last SINKS_OUT=6_8_sinks)
+
+$(REVC_BUILD)/final.gds: $(REVC_STAMP)/finish
+	$(call revc_session,7_finish,$(FLOW)/finish.tcl)
+	$(call stream_gds,$(REVC_BUILD)/final.def,$@,7_gds,$(REVC_LOG))
+
+$(REVC_BUILD)/final.odb $(REVC_BUILD)/final.def $(REVC_BUILD)/final.v: $(REVC_BUILD)/final.gds
+
+# Revision C's placement with its spares, as CI checks it
+check-floorplan-revc: $(REVC_BUILD)/3_place.odb
+	$(call revc_session,check_floorplan,scripts/check_floorplan.tcl)
+	@tail -n 3 $(REVC_LOG)/check_floorplan.log
+
+ci-flow-revc: $(REVC_BUILD)/3_place.odb check-floorplan-revc
+
+# The clk tree on a global route, at the tree stage and after the decap
+check-clock-stage-revc: $(REVC_BUILD)/4_1_tree.odb $(REVC_BUILD)/4_6_decap.odb
+	$(call revc_session,check_clock_4_1_tree,scripts/check_clock_tree.tcl,DATABASE=$(REVC_BUILD)/4_1_tree.odb)
+	@tail -n 4 $(REVC_LOG)/check_clock_4_1_tree.log
+	$(call revc_session,check_clock_4_6_decap,scripts/check_clock_tree.tcl,DATABASE=$(REVC_BUILD)/4_6_decap.odb)
+	@tail -n 4 $(REVC_LOG)/check_clock_4_6_decap.log
+
+check-build-revc:
+	scripts/check_build.sh $(REVC_LOG)
+
+# The spare stage's group report, which the views check reads
+REVC_SPARE_GROUPS := $(REVC_BUILD)/reports/3_place_spares_groups.txt
+
+# Revision C's own checks: each rail's drop against its goal, the clk tree
+# at both corners, the scan shift through every chain, BIST with revision
+# C's identification read through the TAP and the ring, four-state and
+# latency on its RTL, its placement, and the path excerpts
+REVC_IR_MV  ?= 8.37
+REVC_CHECKS := check-ir-rails-revc check-clock-tree-revc check-clock-stage-revc check-scan-shift-revc \
+               check-bist-revc check-four-state-revc check-latency-revc check-floorplan-revc report-paths-revc
+
+check-ir-rails-revc:
+	scripts/ir_rails.py build/signoff_revc/ir --max-mv VDD=$(REVC_IR_MV) --max-mv VSS=$(REVC_IR_MV)
+
+check-clock-tree-revc: $(REVC_BUILD)/final.gds
+	$(call revc_session,check_clock_tree,scripts/check_clock_tree.tcl,DATABASE=$(REVC_BUILD)/final.odb)
+	@tail -n 4 $(REVC_LOG)/check_clock_tree.log
+
+check-scan-shift-revc: $(REVC_BUILD)/final.gds
+	SCAN_SHIFT_DIR=$(REVC_BUILD)/scan_shift SCAN_CHAINS=$(REVC_BUILD)/scan_chains.txt scripts/check_scan_shift.sh $(REVC_BUILD)/final.v
+
+check-bist-revc: $(REVC_BUILD)/final.gds $(REVC_SOURCE)/design.json
+	BIST_DIR=$(REVC_BUILD)/bist BENCH_DIR=$(REVC_SOURCE)/tb scripts/check_bist.sh $(REVC_BUILD)/final.v
+
+check-four-state-revc: $(REVC_SOURCE)/design.json
+	FOUR_STATE_DIR=$(REVC_BUILD)/four_state scripts/check_four_state.sh $(REVC_SOURCE)/rtl
+
+check-latency-revc: $(REVC_SOURCE)/design.json
+	LATENCY_DIR=$(REVC_BUILD)/latency scripts/check_latency.sh $(REVC_SOURCE)/rtl
+
+report-paths-revc: $(REVC_BUILD)/final.gds
+	$(call revc_session,report_paths,scripts/report_paths.tcl,DATABASE=$(REVC_BUILD)/final.odb SIGNOFF_DIR=build/signoff_revc OUT=$(REVC_BUILD)/paths)
+	@sed -n '/^Worst slacks against/,/^$$$$/p' $(REVC_BUILD)/paths/summary.rpt
+	@tail -n 1 $(REVC_LOG)/report_paths.log
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The views are those of revision B's final database, the one handed on
-VIEW_BUILD   ?= $(REVB_BUILD)
+# The views are those of revision C's final database, the one handed on,
+# whose spare cells are all free
+VIEW_BUILD   ?= $(REVC_BUILD)
 VIEWS        := $(VIEW_BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func scan_shift scan_capture
-VIEW_RUN      = BUILD=$(VIEW_BUILD) NETLIST=$(VIEW_BUILD)/synth.v SPARE_GROUPS=$(SPARE_BUILD)/reports/10_1_spares_groups.txt SPARES_USED=$(REVB_BUILD)/12_spares_used.txt
+VIEW_RUN      = BUILD=$(VIEW_BUILD) NETLIST=$(VIEW_BUILD)/synth.v SPARE_GROUPS=$(REVC_SPARE_GROUPS) SPARES_USED=
 
 $(eval $(call stamp,views,$(VIEW_BUILD)/final.odb $(COMMON) $(FLOW)/views.tcl constraints/views.sdc))
 
@@ -542,14 +731,15 @@ check-latency:
 SIGNOFF_FLAGS  ?= --record
 SIGNOFF_INPUTS := design.json $(RTL) $(sort $(wildcard tb/*.sv)) model/rect_model.py $(SDC) $(sort $(wildcard signoff/*.toml))
 
-# signoff_run NAME CONFIG DEFINES FLAGS INPUTS: one run of the command into
-# build/NAME on THREADS cores. Its marker is written only on SIGNOFF PASS,
-# so that a later make on the same inputs does not run it again.
+# signoff_run NAME CONFIG DEFINES FLAGS INPUTS [THREADS] [SETTINGS]: one run
+# of the command into build/NAME on THREADS cores. Its marker is written
+# only on SIGNOFF PASS, so that a later make on the same inputs does not run
+# it again.
 define signoff_run
-$(eval $(call stamp,$(1),$(SIGNOFF_INPUTS) $(5)))
+$(eval $(call stamp,$(1),$(SIGNOFF_INPUTS) $(5),,$(7)))
 $(STAMP)/$(1).passed: $(STAMP)/$(1)
 	@rm -f $$@
-	$(SIGNOFF) run signoff/$(2).toml $(3) $(4) -j $(THREADS) --out build/$(1) 2>&1 | tee build/$(1).log
+	$(SIGNOFF) run signoff/$(2).toml $(3) $(4) -j $(or $(6),$(THREADS)) --out build/$(1) 2>&1 | tee build/$(1).log
 	@grep -q '^SIGNOFF PASS' build/$(1).log
 	@touch $$@
 endef
@@ -561,11 +751,15 @@ REVB_FILES   := $(SPARE_FILES) $(REVB_BUILD)/final.gds $(REVB_BUILD)/final.odb $
 GRID_DEFINES  = -D build=$(GRID_BUILD) -D frozen=$(BUILD)
 SPARE_DEFINES = -D build=$(SPARE_BUILD) -D grid=$(GRID_BUILD) -D frozen=$(BUILD)
 REVB_DEFINES  = -D build=$(REVB_BUILD) -D source=$(REVB_SOURCE) -D spare=$(SPARE_BUILD) -D frozen=$(BUILD)
+REVC_FILES   := $(REVC_BUILD)/final.gds $(REVC_BUILD)/final.odb $(REVC_BUILD)/synth.v $(REVC_SOURCE)/design.json \
+                $(REVC_PATCHES) $(REVB_BUILD)/final.odb
+REVC_DEFINES  = -D build=$(REVC_BUILD) -D source=$(REVC_SOURCE) -D revb=$(REVB_BUILD)
 
 $(eval $(call signoff_run,signoff_full,$(DESIGN),-D build=$(BUILD),$(SIGNOFF_FLAGS),$(FROZEN_FILES)))
 $(eval $(call signoff_run,signoff_grid,$(DESIGN)_grid,$(GRID_DEFINES),$(SIGNOFF_FLAGS),$(GRID_FILES)))
 $(eval $(call signoff_run,signoff_spare,$(DESIGN)_spare,$(SPARE_DEFINES),$(SIGNOFF_FLAGS),$(SPARE_FILES)))
 $(eval $(call signoff_run,signoff_revb,$(DESIGN)_revb,$(REVB_DEFINES),$(SIGNOFF_FLAGS),$(REVB_FILES)))
+$(eval $(call signoff_run,signoff_revc,$(DESIGN)_revc,$(REVC_DEFINES),$(SIGNOFF_FLAGS),$(REVC_FILES),$(REVC_THREADS),$(REVC_SETTINGS)))
 
 signoff-frozen: $(BUILD)/final.gds
 	status=0; \
@@ -579,9 +773,17 @@ signoff-revb: $(REVB_BUILD)/final.gds $(REVB_BUILD)/synth.v
 	$(MAKE) -k $(REVB_CHECKS) || status=1; \
 	exit $$status
 
-signoff: $(REVB_BUILD)/final.gds
+# Revision C's frame table starts from revision B's final database, so its
+# run waits for revision B's chain
+signoff-revc: $(REVC_BUILD)/final.gds $(REVB_BUILD)/final.gds
 	status=0; \
-	$(MAKE) -k signoff-frozen signoff-grid signoff-spare signoff-revb views-check || status=1; \
+	$(MAKE) $(STAMP)/signoff_revc.passed || status=1; \
+	$(MAKE) -k $(REVC_CHECKS) || status=1; \
+	exit $$status
+
+signoff: $(REVB_BUILD)/final.gds $(REVC_BUILD)/final.gds
+	status=0; \
+	$(MAKE) -k signoff-frozen signoff-grid signoff-spare signoff-revb signoff-revc views-check || status=1; \
 	$(MAKE) check-worktree || status=1; \
 	exit $$status
 
@@ -604,10 +806,11 @@ $(eval $(call signoff_run,release_full,$(DESIGN),-D build=$(BUILD),--release,$(F
 $(eval $(call signoff_run,release_grid,$(DESIGN)_grid,$(GRID_DEFINES),--release,$(GRID_FILES) runs/signoff.csv))
 $(eval $(call signoff_run,release_spare,$(DESIGN)_spare,$(SPARE_DEFINES),--release,$(SPARE_FILES) runs/signoff.csv))
 $(eval $(call signoff_run,release_revb,$(DESIGN)_revb,$(REVB_DEFINES),--release,$(REVB_FILES) runs/signoff.csv))
+$(eval $(call signoff_run,release_revc,$(DESIGN)_revc,$(REVC_DEFINES),--release,$(REVC_FILES) runs/signoff.csv,$(REVC_THREADS),$(REVC_SETTINGS)))
 
-RELEASES := $(foreach name,full grid spare revb,$(STAMP)/release_$(name).passed)
+RELEASES := $(foreach name,full grid spare revb revc,$(STAMP)/release_$(name).passed)
 
-release: $(REVB_BUILD)/final.gds
+release: $(REVB_BUILD)/final.gds $(REVC_BUILD)/final.gds
 	status=0; \
 	$(MAKE) -k $(RELEASES) || status=1; \
 	$(MAKE) manifest || status=1; \
@@ -619,8 +822,13 @@ release: $(REVB_BUILD)/final.gds
 MANIFEST_CONFIGS = frozen=$(BUILD) grid=$(GRID_BUILD) spare=$(SPARE_BUILD) revb=$(REVB_BUILD)
 MANIFEST_SYNTH   = --synth grid=$(BUILD)/synth.v --synth spare=$(BUILD)/synth.v --synth revb=$(REVB_BUILD)/synth.v
 
-manifest: $(REVB_BUILD)/final.gds
-	scripts/manifest.py $(MANIFEST_CONFIGS) $(MANIFEST_SYNTH) --root . --output build/manifest.txt
+manifest: $(REVB_BUILD)/final.gds $(REVC_BUILD)/final.gds
+	scripts/manifest.py $(MANIFEST_CONFIGS) revc=$(REVC_BUILD) $(MANIFEST_SYNTH) --synth revc=$(REVC_BUILD)/synth.v \
+	  --root . --output build/manifest.txt
+
+# Revisions A and B against release 1.2's manifest, all 16 files
+compare-release-1.2: $(REVB_BUILD)/final.gds
+	scripts/manifest.py $(MANIFEST_CONFIGS) $(MANIFEST_SYNTH) --root . --compare runs/r20_manifest.txt
 
 # Revision A's files against release 1.1's manifest
 compare-release-1.1: $(SPARE_BUILD)/final.gds
@@ -657,6 +865,15 @@ picture-revb: $(REVB_BUILD)/final.gds
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(LOG)/picture_revb.log 2>&1 \
 	  || { tail -n 5 $(LOG)/picture_revb.log; exit 1; }
 	@tail -n 3 $(LOG)/picture_revb.log
+
+# Revision C's database with the spare groups ringed, the picture that
+# opens the README
+picture-revc: $(REVC_BUILD)/final.gds
+	@mkdir -p $(REVC_LOG)
+	DATABASE=$(REVC_BUILD)/final.odb PICTURE=$(REVC_BUILD)/layout.png SPARE_MARKS=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(REVC_LOG)/picture.log 2>&1 \
+	  || { tail -n 5 $(REVC_LOG)/picture.log; exit 1; }
+	@tail -n 3 $(REVC_LOG)/picture.log
 
 clean-layout:
 	rm -rf $(BUILD)/stamp $(BUILD)/*.odb $(BUILD)/final.* $(BUILD)/views $(LOG) $(BUILD)/reports

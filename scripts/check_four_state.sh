@@ -8,7 +8,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 # An RTL folder other than rtl/ may be given as the only argument
 rtl=${1:-$root/rtl}
-build=$root/build/tb/four_state
+build=${FOUR_STATE_DIR:-$root/build/tb/four_state}
 cells=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 macros=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 

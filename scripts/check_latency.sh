@@ -6,8 +6,9 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-rtl=$root/rtl
-build=$root/build/tb/latency
+# An RTL folder other than rtl/ may be given as the only argument
+rtl=${1:-$root/rtl}
+build=${LATENCY_DIR:-$root/build/tb/latency}
 cells=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 macros=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -18,7 +19,7 @@ mkdir -p "$build"
 # ----------------------------------------------------------------------------
 
 if ! grep -qw "src_valid" "$rtl/spline_unit.sv" 2>/dev/null; then
-  echo "check_latency: FAIL, no src_valid in rtl/spline_unit.sv"
+  echo "check_latency: FAIL, no src_valid in $rtl/spline_unit.sv"
   exit 1
 fi
 
