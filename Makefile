@@ -504,7 +504,8 @@ $(call revc_stamp,finish,$(REVC_BUILD)/6_8_sinks.odb $(REVC_COMMON) $(FLOW)/fini
 
 .PHONY: revc revc-source revc-synth revc-place revc-cts revc-route check-floorplan-revc check-clock-stage-revc \
         check-build-revc ci-flow-revc signoff-revc check-ir-rails-revc check-clock-tree-revc check-scan-shift-revc \
-        check-bist-revc check-four-state-revc check-latency-revc report-paths-revc compare-release-1.2 picture-revc
+        check-bist-revc check-four-state-revc check-latency-revc report-paths-revc compare-release-1.2 picture-revc \
+        power-breakdown-revc
 
 revc-source: $(REVC_SOURCE)/design.json
 revc-synth:  $(REVC_BUILD)/synth.v
@@ -839,6 +840,16 @@ compare-release-1.1: $(SPARE_BUILD)/final.gds
 power-breakdown:
 	scripts/power_breakdown.py build/signoff_revb/power $(REVB_BUILD)/final.v doc/power_breakdown.rst \
 	  --def $(REVB_BUILD)/final.def --config signoff/$(DESIGN)_revb.toml
+
+# Revisions B and C side by side, revision C's clock network without the
+# register clock pins held to 11.0 mW, and both clock trees
+power-breakdown-revc:
+	scripts/power_breakdown.py build/signoff_revb/power $(REVB_BUILD)/final.v \
+	  build/signoff_revc/power $(REVC_BUILD)/final.v doc/power_breakdown_revc.rst \
+	  --def $(REVB_BUILD)/final.def --config signoff/$(DESIGN)_revb.toml --label "revision B" \
+	  --def $(REVC_BUILD)/final.def --config signoff/$(DESIGN)_revc.toml --label "revision C" \
+	  --max-clock-mw 11.0 --clock-tree doc/clock_tree.rst \
+	  --clock-log $(LOG)/check_clock_tree_revb.log --clock-log $(REVC_LOG)/check_clock_tree.log
 
 # Spare groups with their used and free cells, for the integration notes
 spare-table:

@@ -285,8 +285,9 @@ ignore writes. The map is as follows.
    * - 0x0000
      - ID
      - RO
-     - 0x4D520200
-     - Block identifier, see 5.4
+     - By revision
+     - Block identifier: 0x4D520100 in revision A, 0x4D520200 in revision B
+       and 0x4D520300 in revision C (section 5.4, Identification)
    * - 0x0004
      - FRAME_HEIGHT
      - RW
@@ -395,21 +396,23 @@ start the sensors. The next start-of-frame pair starts the first frame.
 
 The block carries its revision in two places, the ID register of the ring and
 the IDCODE register of the TAP, so that a test program and the driver software
-can tell the revisions apart. A metal revision changes both. The fields are
+can tell the revisions apart. Every revision changes both. The fields are
 given below.
 
 .. list-table:: Identification fields
    :header-rows: 1
-   :widths: 22 14 32 16 16
+   :widths: 20 10 28 14 14 14
 
    * - Register
      - Bits
      - Field
      - Revision A
      - Revision B
+     - Revision C
    * - ID (0x0000)
      - [31:16]
      - Block code, ASCII "MR"
+     - 0x4D52
      - 0x4D52
      - 0x4D52
    * - ID (0x0000)
@@ -417,9 +420,11 @@ given below.
      - Revision
      - 0x01
      - 0x02
+     - 0x03
    * - ID (0x0000)
      - [7:0]
      - Reserved, reads 0
+     - 0x00
      - 0x00
      - 0x00
    * - IDCODE
@@ -427,9 +432,11 @@ given below.
      - Version, equal to the revision
      - 4'h1
      - 4'h2
+     - 4'h3
    * - IDCODE
      - [27:12]
      - Part number
+     - 16'hB5EC
      - 16'hB5EC
      - 16'hB5EC
    * - IDCODE
@@ -437,15 +444,22 @@ given below.
      - Manufacturer identity
      - 11'h061
      - 11'h061
+     - 11'h061
    * - IDCODE
      - [0]
      - Fixed 1 of IEEE 1149.1
      - 1
      - 1
+     - 1
 
 Revision A reads 0x4D520100 and 32'h1B5EC0C3, revision B reads 0x4D520200 and
-32'h2B5EC0C3. The two revisions share every base layer and differ only in
-metal, so no other register, port or timing changes.
+32'h2B5EC0C3, and revision C reads 0x4D520300 and 32'h3B5EC0C3. Revisions A and
+B share every base layer and differ only in metal. Revision C is a new base
+revision with every layer laid out anew, and the chip takes it in revision B's
+place. Its outline, ports, pins, pin order and supply taps are revision B's.
+Apart from these two values the three revisions behave alike at every port
+and register. The port budgets of the specification hold for all three, and
+revision C has timing models of its own.
 
 6 Test access port
 ==================
@@ -464,8 +478,9 @@ The TAP follows IEEE 1149.1. TMS and TDI are sampled on the rising edge of
      - Data register
    * - 4'b0001
      - IDCODE
-     - 32 bits, 32'h2B5EC0C3 in revision B (see 5.4). Selected after
-       Test-Logic-Reset.
+     - 32 bits: 32'h1B5EC0C3 in revision A, 32'h2B5EC0C3 in revision B and
+       32'h3B5EC0C3 in revision C (section 5.4, Identification). Selected
+       after Test-Logic-Reset.
    * - 4'b1000
      - MBIST
      - 24 bits, below

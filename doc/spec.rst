@@ -977,10 +977,14 @@ results. The instruction codes and register layouts are given in the interface
 document. TDO is launched on the falling edge of ``tck``.
 
 The IDCODE version field [31:28] and the revision field [15:8] of the ring's
-ID register both hold the block's revision, 1 for revision A and 2 for
-revision B. A metal revision must change both, so that a tester reading
-either port sees which mask set it holds. The interface document gives the
-fields and values.
+ID register both hold the block's revision, 1 for revision A, 2 for revision
+B and 3 for revision C. Every revision must change both, so that a tester
+reading either port sees which mask set it holds. Revision B changes only
+metal on revision A's base layers. Revision C is a new base revision, laid
+out anew on every layer, and the chip takes it in revision B's place, so its
+outline, ports, pins, pin order and supply taps are revision B's. The
+interface document gives the fields and values (Maltase-RECT interface,
+section 5.4, Identification).
 
 11.5 Workload
 -------------

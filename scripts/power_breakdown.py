@@ -736,47 +736,95 @@ def clock_tracer(instances, inputs, drivers, cells, activity):
 
 
 # ----------------------------------------------------------------------------
-# Fragment
+# Clock tree
 # ----------------------------------------------------------------------------
 
-def list_table(title, widths, header, rows):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", f"   :widths: {' '.join(str(width) for width in widths)}", ""]
-    for row in [header] + rows:
-        for column, value in enumerate(row):
-            bullet = "*" if column == 0 else " "
-            lines.append(f"   {bullet} - {value}" if value != "" else f"   {bullet} -")
-    return lines + [""]
+def clock_levels(instances, inputs, drivers, cells, activity, timer):
+    """Level of every clock cell, counted in clock cells from its port, and the clock pins
+    that each level drives, as ({cell: (clock, level)}, {(clock, level): sink count})."""
+    level_of = {}
+
+    def level(start):
+        path = []
+        name = start
+        while name not in level_of:
+            if name in path:
+                raise InputError(f"clock path of {start} loops through {name}")
+            path.append(name)
+            master, pins = instances[name]
+            net = pins[clock_input(name, master, pins, cells[master], activity)]
+            if not isinstance(net, str):
+                raise InputError(f"clock input of {name} is not connected")
+            if net in inputs:
+                if net not in CLOCKS:
+                    raise InputError(f"{name} is clocked from the port {net}, which is no clock")
+                level_of[path.pop()] = (net, 1)
+                break
+            driver = drivers.get(net)
+            if driver is None:
+                raise InputError(f"clock net {net} of {name} has no driver")
+            if timer.get(driver) != "clock":
+                raise InputError(f"clock net {net} of {name} is driven by {driver}, which drives no clock in the timer")
+            name = driver
+        clock, depth = level_of[name]
+        for inner in reversed(path):
+            depth += 1
+            level_of[inner] = (clock, depth)
+
+    for name, group in timer.items():
+        if group == "clock":
+            level(name)
+
+    # Register and macro clock pins on nets that a clock cell drives
+    sinks = defaultdict(int)
+    for name, (master, pins) in instances.items():
+        if name in level_of or master not in cells:
+            continue
+        for pin, net in pins.items():
+            data = cells[master]["pins"].get(pin)
+            if data and data["clock"] and isinstance(net, str) and drivers.get(net) in level_of:
+                sinks[level_of[drivers[net]]] += 1
+    return level_of, sinks
 
 
-def spread(values, digits):
-    ends = [f"{value:.{digits}f}" if isinstance(value, float) else str(value) for value in (min(values), max(values))]
-    return f"{ends[0]} / {statistics.fmean(values):.{digits}f} / {ends[1]}"
+def clock_tree_log(path):
+    """Corner results of the collecting session of scripts/check_clock_tree.tcl."""
+    corners = {}
+    limits = None
+    verdict = None
+    result = re.compile(r"(\w+) +min +(\S+) +max +(\S+) +skew +(\S+) +insertion +(\S+) +(pass|FAIL) +(\d+) sinks, .*")
+    banner = re.compile(r"OpenROAD \S+ ?|Features included .*|This program is licensed .*|Components of this program .*"
+                        r"|\[INFO \S+\] .*")
+    for line_number, line in enumerate(read_text(path).splitlines(), start=1):
+        where = f"{path}:{line_number}"
+        if match := result.fullmatch(line):
+            if match[1] in corners:
+                raise InputError(f"{where}: a second result for the {match[1]} corner")
+            figures = [number(value, where) for value in match.group(2, 3, 4, 5)]
+            corners[match[1]] = {"skew": figures[2], "insertion": figures[3], "result": match[6],
+                                 "sinks": int(match[7])}
+        elif match := re.fullmatch(r"clk_core in \S+, limits (\S+) ns skew and (\S+) ns insertion", line):
+            limits = (number(match[1], where), number(match[2], where))
+        elif line in ("CLOCK TREE PASS", "CLOCK TREE FAIL"):
+            verdict = line
+        elif line.startswith("check_clock_tree: "):
+            raise InputError(f"{where}: {line}")
+        elif line and not banner.fullmatch(line):
+            raise InputError(f"{where}: unparsed line {line!r}")
+    if limits is None or verdict is None or not corners:
+        raise InputError(f"{path} is no finished log of the clock tree check")
+    return {"limits": limits, "verdict": verdict, "corners": corners}
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Power by cell group and clock buffer loads from a sign-off power folder")
-    parser.add_argument("power", type=Path, help="sign-off power folder (instances.tsv, power.tcl, clocks.log)")
-    parser.add_argument("netlist", type=Path, help="final netlist of the same database")
-    parser.add_argument("output", type=Path, help="RST fragment to write")
-    parser.add_argument("--def", dest="layout", type=Path, required=True, help="DEF of the same database")
-    parser.add_argument("--config", type=Path, required=True, help="sign-off configuration of the run, for power.macro_mw")
-    parser.add_argument("--spef", type=Path, help="parasitics for the loads (default: the SPEF that the power session read)")
-    parser.add_argument("--report", type=Path, help="sign-off report.json (default: beside the power folder)")
-    args = parser.parse_args()
+# ----------------------------------------------------------------------------
+# One database
+# ----------------------------------------------------------------------------
 
-    try:
-        text = build(args)
-    except InputError as error:
-        fail(str(error))
-    args.output.write_text(text)
-    print(f"power_breakdown: wrote {args.output}")
-
-
-def build(args):
-    folder = args.power.resolve()
+def analyse(power, netlist_path, layout, config, spef_path=None, report_path=None, tree=False):
+    folder = power.resolve()
     libs, power_spef, annotate = power_script(folder)
-    spef = args.spef or power_spef
-    report = args.report or folder.parent / "report.json"
+    spef = spef_path or power_spef
+    report = report_path or folder.parent / "report.json"
     status, figures, corner, window, notes = signoff_figures(report)
     if status != "pass":
         raise InputError(f"the power check of {report} did not pass ({status})")
@@ -784,28 +832,28 @@ def build(args):
     # Inputs
     rows = instance_table(folder / "instances.tsv")
     timer = timer_groups(folder / "clocks.log")
-    added = macro_additions(args.config)
+    added = macro_additions(config)
     activity = activity_script(annotate)
     cells = {}
     for lib in libs:
         cells.update(liberty_cells(lib))
     macros = {name for name, cell in cells.items() if cell["memory"]}
-    instances, inputs = netlist(args.netlist)
+    instances, inputs = netlist(netlist_path)
     loads, spef_unit = spef_capacitance(spef)
 
     # Layout and netlist against the power table
-    components = def_components(args.layout)
+    components = def_components(layout)
     if components != {name: row[0] for name, row in rows.items()}:
         odd = sorted(set(components.items()) ^ {(name, row[0]) for name, row in rows.items()})
-        raise InputError(f"the power table and {args.layout} differ in {len(odd)} instances, e.g. {odd[0][0]}")
+        raise InputError(f"the power table and {layout} differ in {len(odd)} instances, e.g. {odd[0][0]}")
     for name, (master, *_) in rows.items():
         if name in instances:
             if instances[name][0] != master:
-                raise InputError(f"{name} is a {master} in the power table and a {instances[name][0]} in {args.netlist}")
+                raise InputError(f"{name} is a {master} in the power table and a {instances[name][0]} in {netlist_path}")
         elif not re.fullmatch(r"sg13g2_fill_\d+", master):
-            raise InputError(f"{name} ({master}) of the power table is missing from {args.netlist}")
+            raise InputError(f"{name} ({master}) of the power table is missing from {netlist_path}")
     if missing := sorted(set(instances) - set(rows)):
-        raise InputError(f"{len(missing)} instances of {args.netlist} have no power, e.g. {missing[0]}")
+        raise InputError(f"{len(missing)} instances of {netlist_path} have no power, e.g. {missing[0]}")
     if missing := sorted(name for name in timer if name not in rows):
         raise InputError(f"{missing[0]} of clocks.log is not in the power table")
     for master in added:
@@ -974,31 +1022,100 @@ def build(args):
         if density > 0:
             trace_net(instances[name][1][pin], name)
 
-    # Fragment
-    total = figures["power_mw"]
+    # Clock tree by level
+    levels = defaultdict(lambda: {"cells": defaultdict(int), "dummies": 0, "sinks": 0})
+    if tree:
+        level_of, level_sinks = clock_levels(instances, inputs, drivers, cells, activity, timer)
+        for name, (clock, level) in level_of.items():
+            if role_of.get(name) == "dummy":
+                levels[(clock, level - 1)]["dummies"] += 1
+            else:
+                levels[(clock, level)]["cells"][instances[name][0]] += 1
+        for key, count in level_sinks.items():
+            levels[key]["sinks"] += count
+        for name, role in role_of.items():
+            if role != "dummy" and level_of[name][0] != trace(name):
+                raise InputError(f"{name} is on {trace(name)} by its trace and on {level_of[name][0]} by its level")
+
+    # Figures of the fragments
     fit = [ratio / scale for ratio, _ in ratios]
-    idle_masters = sorted({instances[name][0] for _, name in ratios})
     pure = [leaf for key, leaf in leaves.items() if key[2] == "Leaf"]
-    leaf_count = sum(len(leaf[0]) for leaf in pure)
-    branch_count = sum(len(leaf[0]) for key, leaf in leaves.items() if key[2] == "Branch")
     leaf_loads = [value for leaf in pure for value in leaf[1]]
     leaf_sinks = [value for leaf in pure for value in leaf[0]]
-    full = [load for sink_count, load in zip(leaf_sinks, leaf_loads) if sink_count == max(leaf_sinks)]
-
     path_masters = defaultdict(int)
     for name, part in part_of.items():
         if part == "path":
             path_masters[rows[name][0]] += 1
     path_cells = [f"{count} ``{master}``" for master, count in sorted(path_masters.items())] or ["none"]
     path_cells = " and ".join([", ".join(path_cells[:-1]), path_cells[-1]] if len(path_cells) > 1 else path_cells)
-
     conditions = re.fullmatch(r"\w+?_(\d+)p(\d+)V_(m?)(\d+)C", corner)
     corner_text = ""
     if conditions:
         corner_text = f" ({conditions[1]}.{conditions[2]} V, {'-' if conditions[3] else ''}{conditions[4]} C)"
+    grand = [sum(entry[column] for entry in parts.values()) for column in range(5)]
+    grand[0] = len(rows)
+    return {
+        "folder": folder, "total": figures["power_mw"], "corner": corner, "corner_text": corner_text,
+        "window": window, "glitch": any("without cell delays" in note for note in notes),
+        "parts": parts, "grand": grand, "added": added, "path_cells": path_cells,
+        "scale": scale, "ratios": len(ratios), "fit": (min(fit), max(fit)),
+        "idle_masters": sorted({instances[name][0] for _, name in ratios}), "counted": counted, "capped": capped,
+        "spef": spef, "power_spef": spef == power_spef, "spef_unit": spef_unit,
+        "buffers": buffers, "dummies": dummies, "leaves": leaves, "diodes": diodes,
+        "leaf_count": sum(len(leaf[0]) for leaf in pure),
+        "branch_count": sum(len(leaf[0]) for key, leaf in leaves.items() if key[2] == "Branch"),
+        "leaf_loads": leaf_loads, "leaf_sinks": leaf_sinks,
+        "full": [load for count, load in zip(leaf_sinks, leaf_loads) if count == max(leaf_sinks)],
+        "clock_network_mw": clock_cells, "levels": levels,
+    }
 
-    def mw(value):
-        return f"{round(value * 1e3, 3) + 0.0:.3f}"
+
+# ----------------------------------------------------------------------------
+# Fragment
+# ----------------------------------------------------------------------------
+
+def list_table(title, widths, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", f"   :widths: {' '.join(str(width) for width in widths)}", ""]
+    for row in [header] + rows:
+        for column, value in enumerate(row):
+            bullet = "*" if column == 0 else " "
+            lines.append(f"   {bullet} - {value}" if value != "" else f"   {bullet} -")
+    return lines + [""]
+
+
+def spread(values, digits):
+    ends = [f"{value:.{digits}f}" if isinstance(value, float) else str(value) for value in (min(values), max(values))]
+    return f"{ends[0]} / {statistics.fmean(values):.{digits}f} / {ends[1]}"
+
+
+def mw(value):
+    return f"{round(value * 1e3, 3) + 0.0:.3f}"
+
+
+def wrap(lines):
+    wrapped = []
+    for line in lines:
+        if line.startswith(".. Generated"):
+            line = textwrap.fill(line, 79, subsequent_indent=".. ", break_on_hyphens=False)
+        elif line and not line.startswith((" ", "..")):
+            line = textwrap.fill(line, 79, break_long_words=False, break_on_hyphens=False)
+        wrapped.append(line)
+    return "\n".join(wrapped).rstrip("\n") + "\n"
+
+
+def heading(label):
+    return label[:1].upper() + label[1:]
+
+
+def listing(items):
+    return " and ".join([", ".join(items[:-1]), items[-1]]) if len(items) > 1 else items[0]
+
+
+def single_fragment(result):
+    total = result["total"]
+    parts = result["parts"]
+    grand = result["grand"]
+    window = result["window"]
 
     def figure_row(label, entry, split=True):
         return [label, f"{entry[0]:,}", mw(entry[1]) if split else "", mw(entry[2]) if split else "",
@@ -1013,8 +1130,6 @@ def build(args):
         # The added write power and the clock pins belong to cells counted already
         entry[0] = sum(parts[key][0] for key in members if key not in ("macro_added", "clock_pins"))
         group_rows.append(figure_row(label, entry))
-    grand = [sum(entry[column] for entry in parts.values()) for column in range(5)]
-    grand[0] = len(rows)
     group_rows.append(figure_row("Total", grand))
     part_rows = []
     for group, key, label in PARTS:
@@ -1022,13 +1137,13 @@ def build(args):
     part_rows.append(figure_row("Total", grand))
 
     lines = [
-        f".. Generated by scripts/power_breakdown.py from {folder}; do not edit by hand.",
+        f".. Generated by scripts/power_breakdown.py from {result['folder']}; do not edit by hand.",
         "",
-        f"The sign-off's power analysis gives {total:.1f} mW at the ``{corner}`` corner{corner_text}, with the "
-        "parasitics of the routed database and the activity of every pin from the workload's simulation of the "
-        f"final netlist, counted from {int(window[0]):,} to {int(window[1]):,} ns, the power-virus part of the run."
-        + (" The simulation has no cell delays, so glitch power is left out."
-           if any("without cell delays" in note for note in notes) else "")
+        f"The sign-off's power analysis gives {total:.1f} mW at the ``{result['corner']}`` corner"
+        f"{result['corner_text']}, with the parasitics of the routed database and the activity of every pin from "
+        f"the workload's simulation of the final netlist, counted from {int(window[0]):,} to {int(window[1]):,} ns, "
+        "the power-virus part of the run."
+        + (" The simulation has no cell delays, so glitch power is left out." if result["glitch"] else "")
         + " The table below splits that total by cell group. Each cell's switching power is that of the net it "
         "drives, so the clock wires and the clock pin capacitance of the registers are counted with the buffers "
         "that drive them.",
@@ -1039,74 +1154,378 @@ def build(args):
         "The groups are made up of the parts below. Macros, spare groups, decap, ties, antenna diodes and fill "
         "are found by master or name, and clock cells by the names that the clock flow gives them, each of which "
         "must also drive a clock in the timer. The other cells on clock paths are "
-        + path_cells + ". The SRAM write power is the sign-off configuration's "
-        + ", ".join(f"{milliwatts:g} mW for each ``{master}``" for master, milliwatts in sorted(added.items()))
+        + result["path_cells"] + ". The SRAM write power is the sign-off configuration's "
+        + ", ".join(f"{milliwatts:g} mW for each ``{master}``" for master, milliwatts in sorted(result["added"].items()))
         + ", which its Liberty does not carry and the sign-off adds to the total, so it has no split into "
         "internal, switching and leakage power.",
         "",
     ]
     lines += list_table("Power at the virus load by part", [30, 10, 12, 12, 12, 12, 12], header, part_rows)
+    lines += [clock_pin_text(result), "", load_text(result) + " The clock buffers of each tree are listed below.", ""]
+    lines += list_table("Clock buffers by clock and master", [12, 18, 20, 12, 14, 14],
+                        ["Clock", "Role", "Master", "Count", "Power (mW)", "Mean load (fF)"], buffer_rows(result))
+    lines += [leaf_text(result), ""]
+    lines += list_table("Buffers driving register clock pins", [10, 16, 10, 10, 18, 12, 20, 12],
+                        ["Clock", "Master", "Kind", "Buffers", "Sinks (min / mean / max)", "Register pins (mean)",
+                         "Load (fF, min / mean / max)", "Power (mW)"], leaf_rows(result))
+    return wrap(lines)
+
+
+def clock_pin_text(result):
+    low, high = result["fit"]
+    return (
+        "The register clock pin row is an estimate, and every other figure is the sign-off's own. The clock pin "
+        "power of each register with a running clock is its clock pin's internal energy from Liberty, each "
+        "state's table weighted by the probability of its condition from the pins' duties as the timer weights "
+        "it, times the clock pin's transition density in the activity. The tables are read at their smallest "
+        f"slew and scaled by {result['scale']:.3f}, the median ratio of the sign-off's internal power to this model "
+        f"over the {result['ratios']:,} registers ({', '.join(result['idle_masters'])}) on which no pin but the "
+        "clock toggles in the window, whose internal power is that of the clock pin alone. On those registers the "
+        f"scaled model comes within {100 * (low - 1):+.1f} to {100 * (high - 1):+.1f}% of the sign-off. The rest of "
+        "the registers' internal power, from their data, scan and reset pins and their outputs, stays with the "
+        f"registers. Of the {result['counted']:,} registers with a running clock, the idle ones count with their own "
+        "internal power"
+        + (f", and {result['capped']} others have less internal power than the estimate, so they count with all of it."
+           if result["capped"] else ".")
+        + " The spare flip-flops stand on a stopped clock and count as spare cells.")
+
+
+def load_text(result):
+    return ("Loads are the total capacitance of each net in "
+            + ("the SPEF that the power analysis read" if result["power_spef"] else "the SPEF")
+            + f" ({result['spef'].name}, capacitance unit {result['spef_unit']}), which holds wire and coupling "
+            "capacitance only, plus the Liberty input capacitance of every pin on the net, the larger of rise and "
+            "fall as the timer takes it.")
+
+
+def leaf_text(result):
+    sinks, loads, full = result["leaf_sinks"], result["leaf_loads"], result["full"]
+    return (
+        "Buffers that drive register clock pins directly are listed below. A leaf drives no other tree buffer, "
+        "and a branch also drives buffers of the level below. Sinks are the input pins on the buffer's net, the "
+        f"tree builder's dummy loads included, and the {result['diodes']} antenna diodes on these nets count in the "
+        f"load but not as sinks. The {result['leaf_count']:,} leaves carry from {min(sinks)} to {max(sinks)} sinks "
+        f"and from {min(loads):.1f} to {max(loads):.1f} fF. The {len(full):,} leaves with {max(sinks)} sinks carry "
+        f"{statistics.fmean(full):.1f} fF on average, and {result['branch_count']} branches carry registers.")
+
+
+def buffer_rows(result):
+    rows = []
+    order = list(ROLES.values())
+    for clock in CLOCKS:
+        for (owner, role, master), entry in sorted(result["buffers"].items(),
+                                                   key=lambda item: (order.index(item[0][1]), item[0][2])):
+            if owner == clock:
+                rows.append([f"``{clock}``", role, f"``{master}``", f"{entry[0]:,}", mw(entry[1]),
+                             f"{statistics.fmean(entry[2]):.1f}"])
+        if clock in result["dummies"]:
+            dummy = result["dummies"][clock]
+            rows.append([f"``{clock}``", "Dummy loads", "buffers and inverters", f"{dummy[0]:,}", mw(dummy[1]), ""])
+    return rows
+
+
+def leaf_rows(result):
+    rows = []
+    for clock in CLOCKS:
+        for (owner, master, kind), leaf in sorted(result["leaves"].items(),
+                                                  key=lambda item: (item[0][1], item[0][2] != "Leaf")):
+            if owner == clock:
+                rows.append([f"``{clock}``", f"``{master}``", kind, f"{len(leaf[0]):,}", spread(leaf[0], 1),
+                             f"{statistics.fmean(leaf[2]):.1f}", spread(leaf[1], 1), mw(leaf[3])])
+    return rows
+
+
+def side_by_side_fragment(results, labels, bar):
+    first = results[0]
+    corners = {result["corner"] for result in results}
+    if len(corners) != 1:
+        raise InputError(f"the revisions' power was analysed at different corners ({', '.join(sorted(corners))})")
+    names = listing(labels)
+    totals = listing([f"{result['total']:.1f} mW for {label}" for result, label in zip(results, labels)])
+    windows = {tuple(result["window"]) for result in results}
+    if len(windows) == 1:
+        window = first["window"]
+        window_text = f"counted from {int(window[0]):,} to {int(window[1]):,} ns, the power-virus part of the run"
+    else:
+        window_text = "counted over the power-virus part of the run, " + listing(
+            [f"from {int(result['window'][0]):,} to {int(result['window'][1]):,} ns for {label}"
+             for result, label in zip(results, labels)])
+    glitch = all(result["glitch"] for result in results)
+
+    def share(result, watts):
+        return f"{100 * watts * 1e3 / result['total']:.1f}"
+
+    def figure_row(label, entries, count=True):
+        row = [label]
+        for result, entry in zip(results, entries):
+            row += [f"{entry[0]:,}" if count else "", mw(entry[4]), share(result, entry[4])]
+        return row + [f"{round((entries[-1][4] - entries[0][4]) * 1e3, 3) + 0.0:+.3f}"]
+
+    header = ["Group"]
+    for label in labels:
+        header += [f"{heading(label)} cells", f"{heading(label)} (mW)", f"{heading(label)} share (%)"]
+    header.append("Change (mW)")
+    widths = [28] + [9, 10, 9] * len(results) + [10]
+    group_rows = []
+    for group, title in GROUPS:
+        members = [key for owner, key, _ in PARTS if owner == group]
+        entries = []
+        for result in results:
+            entry = [sum(result["parts"][key][column] for key in members) for column in range(5)]
+            # The added write power and the clock pins belong to cells counted already
+            entry[0] = sum(result["parts"][key][0] for key in members if key not in ("macro_added", "clock_pins"))
+            entries.append(entry)
+        group_rows.append(figure_row(title, entries))
+    group_rows.append(figure_row("Total", [result["grand"] for result in results]))
+    part_rows = [figure_row(title, [result["parts"][key] for result in results])
+                 for _, key, title in PARTS]
+    part_rows.append(figure_row("Total", [result["grand"] for result in results]))
+
+    network = listing([f"{result['clock_network_mw']:.3f} mW in {label}" for result, label in zip(results, labels)])
+    added = {tuple(sorted(result["added"].items())) for result in results}
+    if len(added) != 1:
+        raise InputError("the revisions' sign-off configurations add different SRAM write power")
+    lines = [
+        ".. Generated by scripts/power_breakdown.py from "
+        + listing([str(result["folder"]) for result in results]) + "; do not edit by hand.",
+        "",
+        f"The sign-off's power analysis gives {totals} at the ``{first['corner']}`` corner{first['corner_text']}, "
+        f"with the parasitics of each routed database and the activity of every pin from the workload's "
+        f"simulation of its final netlist, {window_text}."
+        + (" The simulations have no cell delays, so glitch power is left out." if glitch else "")
+        + f" The table below splits each total by cell group, for {names} side by side, with the change from "
+        f"{labels[0]} to {labels[-1]}. Each cell's switching power is that of the net it drives, so the clock "
+        "wires and the clock pin capacitance of the registers are counted with the buffers that drive them.",
+        "",
+    ]
+    lines += list_table("Power at the virus load by cell group", widths, header, group_rows)
+    lines += [
+        "The groups are made up of the parts below. Macros, spare groups, decap, ties, antenna diodes and fill "
+        "are found by master or name, and clock cells by the names that the clock flow gives them, each of which "
+        "must also drive a clock in the timer. The other cells on clock paths are "
+        + listing([f"{result['path_cells']} in {label}" for result, label in zip(results, labels)])
+        + ". The SRAM write power is the sign-off configurations' "
+        + ", ".join(f"{milliwatts:g} mW for each ``{master}``" for master, milliwatts in sorted(first["added"].items()))
+        + ", which its Liberty does not carry and the sign-off adds to the total.",
+        "",
+    ]
+    lines += list_table("Power at the virus load by part", widths, header, part_rows)
+    lines += [
+        f"The clock network, the clock rows without the register clock pin estimate, draws {network}"
+        + (f", against a bar of {bar} mW for {labels[-1]}." if bar is not None else "."),
+        "",
+    ]
     lines += [
         "The register clock pin row is an estimate, and every other figure is the sign-off's own. The clock pin "
         "power of each register with a running clock is its clock pin's internal energy from Liberty, each "
         "state's table weighted by the probability of its condition from the pins' duties as the timer weights "
         "it, times the clock pin's transition density in the activity. The tables are read at their smallest "
-        f"slew and scaled by {scale:.3f}, the median ratio of the sign-off's internal power to this model over "
-        f"the {len(ratios):,} registers ({', '.join(idle_masters)}) on which no pin but the clock toggles in the "
-        "window, whose internal power is that of the clock pin alone. On those registers the scaled model "
-        f"comes within {100 * (min(fit) - 1):+.1f} to {100 * (max(fit) - 1):+.1f}% of the sign-off. The rest of "
-        "the registers' internal power, from their data, scan and reset pins and their outputs, stays with the "
-        f"registers. Of the {counted:,} registers with a running clock, the idle ones count with their own "
-        "internal power"
-        + (f", and {capped} others have less internal power than the estimate, so they count with all of it."
-           if capped else ".")
-        + " The spare flip-flops stand on a stopped clock and count as spare cells.",
+        "slew and scaled by the median ratio of the sign-off's internal power to this model over the registers "
+        "on which no pin but the clock toggles in the window, whose internal power is that of the clock pin "
+        "alone. The rest of the registers' internal power stays with the registers. An idle register counts "
+        "with its own internal power, and one with less internal power than the estimate counts with all of "
+        "it. The spare flip-flops stand on a stopped clock and count as spare cells. "
+        + " ".join(
+            f"For {label} the scale is {result['scale']:.3f} over {result['ratios']:,} idle registers "
+            f"({', '.join(result['idle_masters'])}), on which the scaled model comes within "
+            f"{100 * (result['fit'][0] - 1):+.1f} to {100 * (result['fit'][1] - 1):+.1f}% of the sign-off, and "
+            f"{result['capped']} of its {result['counted']:,} registers with a running clock count with all of "
+            "their internal power."
+            for result, label in zip(results, labels)),
         "",
         "Loads are the total capacitance of each net in "
-        + ("the SPEF that the power analysis read" if spef == power_spef else "the SPEF")
-        + f" ({spef.name}, capacitance unit {spef_unit}), which holds wire and coupling capacitance only, plus the "
-        "Liberty input capacitance of every pin on the net, the larger of rise and fall as the timer takes it. "
-        "The clock buffers of each tree are listed below.",
+        + ("the SPEF that its database's power analysis read" if all(result["power_spef"] for result in results)
+           else "the SPEF given for its database")
+        + ", which holds wire and coupling capacitance only, plus the Liberty input capacitance of every pin on "
+        "the net, the larger of rise and fall as the timer takes it. The clock buffers of each tree are listed below.",
         "",
     ]
-    buffer_rows = []
+    keys = []
+    order = list(ROLES.values())
     for clock in CLOCKS:
-        order = list(ROLES.values())
-        for (owner, role, master), entry in sorted(buffers.items(), key=lambda item: (order.index(item[0][1]), item[0][2])):
-            if owner == clock:
-                buffer_rows.append([f"``{clock}``", role, f"``{master}``", f"{entry[0]:,}", mw(entry[1]),
-                                    f"{statistics.fmean(entry[2]):.1f}"])
-        if clock in dummies:
-            buffer_rows.append([f"``{clock}``", "Dummy loads", "buffers and inverters", f"{dummies[clock][0]:,}",
-                                mw(dummies[clock][1]), ""])
-    lines += list_table("Clock buffers by clock and master", [12, 18, 20, 12, 14, 14],
-                        ["Clock", "Role", "Master", "Count", "Power (mW)", "Mean load (fF)"], buffer_rows)
+        found = {key for result in results for key in result["buffers"] if key[0] == clock}
+        keys += sorted(found, key=lambda key: (order.index(key[1]), key[2]))
+        if any(clock in result["dummies"] for result in results):
+            keys.append((clock, "Dummy loads", None))
+    buffer_header = ["Clock", "Role", "Master"]
+    for label in labels:
+        buffer_header += [f"{heading(label)} count", f"{heading(label)} (mW)", f"{heading(label)} mean load (fF)"]
+    rows = []
+    for key in keys:
+        clock, role, master = key
+        row = [f"``{clock}``", role, f"``{master}``" if master else "buffers and inverters"]
+        for result in results:
+            if master is None:
+                dummy = result["dummies"].get(clock)
+                row += [f"{dummy[0]:,}", mw(dummy[1]), ""] if dummy else ["0", "", ""]
+            elif key in result["buffers"]:
+                entry = result["buffers"][key]
+                row += [f"{entry[0]:,}", mw(entry[1]), f"{statistics.fmean(entry[2]):.1f}"]
+            else:
+                row += ["0", "", ""]
+        rows.append(row)
+    lines += list_table("Clock buffers by clock and master", [10, 14, 16] + [8, 8, 9] * len(results),
+                        buffer_header, rows)
     lines += [
         "Buffers that drive register clock pins directly are listed below. A leaf drives no other tree buffer, "
         "and a branch also drives buffers of the level below. Sinks are the input pins on the buffer's net, the "
-        f"tree builder's dummy loads included, and the {diodes} antenna diodes on these nets count in the load "
-        f"but not as sinks. The {leaf_count:,} leaves carry from {min(leaf_sinks)} to {max(leaf_sinks)} sinks and "
-        f"from {min(leaf_loads):.1f} to {max(leaf_loads):.1f} fF. The {len(full):,} leaves with {max(leaf_sinks)} "
-        f"sinks carry {statistics.fmean(full):.1f} fF on average, and {branch_count} branches carry registers.",
+        "tree builder's dummy loads included, and antenna diodes on these nets count in the load but not as "
+        "sinks. "
+        + " ".join(
+            f"In {label}, {result['diodes']} antenna diodes lie on these nets, the {result['leaf_count']:,} leaves "
+            f"carry from {min(result['leaf_sinks'])} to {max(result['leaf_sinks'])} sinks and from "
+            f"{min(result['leaf_loads']):.1f} to "
+            f"{max(result['leaf_loads']):.1f} fF, the {len(result['full']):,} leaves with {max(result['leaf_sinks'])} "
+            f"sinks carry {statistics.fmean(result['full']):.1f} fF on average, and {result['branch_count']} branches "
+            "carry registers."
+            for result, label in zip(results, labels)),
         "",
     ]
-    leaf_rows = []
+    rows = []
+    for result, label in zip(results, labels):
+        rows += [[heading(label)] + row for row in leaf_rows(result)]
+    lines += list_table("Buffers driving register clock pins", [10, 9, 14, 8, 8, 15, 10, 17, 9],
+                        ["Revision", "Clock", "Master", "Kind", "Buffers", "Sinks (min / mean / max)",
+                         "Register pins (mean)", "Load (fF, min / mean / max)", "Power (mW)"], rows)
+    return wrap(lines)
+
+
+def clock_tree_fragment(results, labels, logs):
+    names = [heading(label) + " " if label else "" for label in labels]
+    lines = [
+        ".. Generated by scripts/power_breakdown.py from "
+        + listing([str(result["folder"]) for result in results]) + "; do not edit by hand.",
+        "",
+        "The clock buffers of each tree are counted below by master. The trunk, tap, tree, balance and pad "
+        "buffers are counted, and the tree builder's dummy loads are not.",
+        "",
+    ]
+    header = ["Clock", "Master"]
+    for name in names:
+        header += [heading(f"{name}count"), heading(f"{name}mean load (fF)")]
+    rows = []
     for clock in CLOCKS:
-        for (owner, master, kind), leaf in sorted(leaves.items(), key=lambda item: (item[0][1], item[0][2] != "Leaf")):
-            if owner == clock:
-                leaf_rows.append([f"``{clock}``", f"``{master}``", kind, f"{len(leaf[0]):,}", spread(leaf[0], 1),
-                                  f"{statistics.fmean(leaf[2]):.1f}", spread(leaf[1], 1), mw(leaf[3])])
-    lines += list_table("Buffers driving register clock pins", [10, 16, 10, 10, 18, 12, 20, 12],
-                        ["Clock", "Master", "Kind", "Buffers", "Sinks (min / mean / max)", "Register pins (mean)",
-                         "Load (fF, min / mean / max)", "Power (mW)"], leaf_rows)
-    wrapped = []
-    for line in lines:
-        if line.startswith(".. Generated"):
-            line = textwrap.fill(line, 79, subsequent_indent=".. ", break_on_hyphens=False)
-        elif line and not line.startswith((" ", "..")):
-            line = textwrap.fill(line, 79, break_long_words=False, break_on_hyphens=False)
-        wrapped.append(line)
-    return "\n".join(wrapped).rstrip("\n") + "\n"
+        masters = sorted({key[2] for result in results for key in result["buffers"] if key[0] == clock})
+        for master in masters:
+            row = [f"``{clock}``", f"``{master}``"]
+            for result in results:
+                entries = [entry for key, entry in result["buffers"].items() if key[0] == clock and key[2] == master]
+                count = sum(entry[0] for entry in entries)
+                loads = [load for entry in entries for load in entry[2]]
+                row += [f"{count:,}", f"{statistics.fmean(loads):.1f}" if loads else ""]
+            rows.append(row)
+    lines += list_table("Clock buffers by master", [12, 20] + [12, 14] * len(results), header, rows)
+    lines += [
+        "The levels below are counted in clock cells from the clock port along the clock nets of the final "
+        "netlist. The test clock muxes, the clock gates and every buffer and inverter on the path count as one "
+        "level each. The dummy loads of the tree builder and the sinks, the register and macro clock pins, are "
+        "counted at the level that drives them.",
+        "",
+    ]
+    header = ["Clock", "Level"]
+    for name in names:
+        header += [heading(f"{name}cells"), heading(f"{name}dummy loads driven"), heading(f"{name}sinks driven")]
+    rows = []
+    for clock in CLOCKS:
+        depth = max((key[1] for result in results for key in result["levels"] if key[0] == clock), default=0)
+        for level in range(1, depth + 1):
+            row = [f"``{clock}``", str(level)]
+            for result in results:
+                entry = result["levels"].get((clock, level))
+                if entry is None:
+                    row += ["", "", ""]
+                    continue
+                cells = [f"{count:,} ``{master}``" for master, count in sorted(entry["cells"].items())]
+                row += [", ".join(cells), f"{entry['dummies']:,}" if entry["dummies"] else "",
+                        f"{entry['sinks']:,}" if entry["sinks"] else ""]
+            rows.append(row)
+    lines += list_table("Clock cells by level", [10, 8] + [30, 10, 10] * len(results), header, rows)
+    if logs:
+        lines += [
+            "The skew and insertion delay of ``clk_core`` come from the clock tree check on each final database, "
+            "against the limits of the Maltase-RECT specification, section 9.5, Clock trees.",
+            "",
+        ]
+        rows = []
+        for log, label in zip(logs, labels):
+            for corner, entry in log["corners"].items():
+                rows.append(([heading(label)] if label else []) + [
+                    corner, f"{entry['sinks']:,}", f"{entry['skew']:.3f}", f"{entry['insertion']:.3f}",
+                    f"{log['limits'][0]:.2f}", f"{log['limits'][1]:.2f}", entry["result"]])
+        header = ["Corner", "Sinks", "Skew (ns)", "Insertion (ns)", "Skew limit (ns)", "Insertion limit (ns)", "Result"]
+        widths = [10, 10, 12, 14, 12, 14, 10]
+        if labels[0]:
+            header, widths = ["Revision"] + header, [14] + widths
+        lines += list_table("clk skew and insertion", widths, header, rows)
+    return wrap(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Power by cell group and clock buffer loads from sign-off power folders",
+        usage="%(prog)s POWER NETLIST [POWER NETLIST ...] OUTPUT --def DEF --config CONFIG [options]")
+    parser.add_argument("inputs", type=Path, nargs="+", metavar="FILE",
+                        help="sign-off power folder (instances.tsv, power.tcl, clocks.log) and final netlist of each "
+                             "database, then the RST fragment to write")
+    parser.add_argument("--def", dest="layout", type=Path, action="append", required=True,
+                        help="DEF of each database, in the same order")
+    parser.add_argument("--config", type=Path, action="append", required=True,
+                        help="sign-off configuration of each run, for power.macro_mw")
+    parser.add_argument("--spef", type=Path, action="append",
+                        help="parasitics for the loads of each database (default: the SPEF that the power session read)")
+    parser.add_argument("--report", type=Path, action="append",
+                        help="sign-off report.json of each run (default: beside the power folder)")
+    parser.add_argument("--label", action="append", help="name of each database in the text, e.g. 'revision B'")
+    parser.add_argument("--max-clock-mw", type=float,
+                        help="bar on the clock network of the last database, without the register clock pins")
+    parser.add_argument("--clock-tree", type=Path, help="RST fragment of the clock tree tables to write")
+    parser.add_argument("--clock-log", type=Path, action="append",
+                        help="log of scripts/check_clock_tree.tcl for each database")
+    args = parser.parse_args()
+
+    if len(args.inputs) < 3 or len(args.inputs) % 2 == 0:
+        parser.error("give a power folder and a netlist for each database, then the output")
+    count = len(args.inputs) // 2
+    for option, values in (("--def", args.layout), ("--config", args.config), ("--spef", args.spef),
+                           ("--report", args.report), ("--label", args.label), ("--clock-log", args.clock_log)):
+        if values is not None and len(values) != count:
+            parser.error(f"{option} is given {len(values)} times for {count} databases")
+    if count > 1 and args.label is None:
+        parser.error("side by side, each database needs a --label")
+    labels = args.label or [None]
+    if args.clock_log and not args.clock_tree:
+        parser.error("--clock-log needs --clock-tree")
+
+    try:
+        results = []
+        for index in range(count):
+            power, netlist_path = args.inputs[2 * index:2 * index + 2]
+            results.append(analyse(power, netlist_path, args.layout[index], args.config[index],
+                                   args.spef[index] if args.spef else None, args.report[index] if args.report else None,
+                                   tree=args.clock_tree is not None))
+        logs = [clock_tree_log(path) for path in args.clock_log] if args.clock_log else []
+        text = single_fragment(results[0]) if count == 1 else side_by_side_fragment(results, labels, args.max_clock_mw)
+        tree = clock_tree_fragment(results, labels, logs) if args.clock_tree else None
+    except InputError as error:
+        fail(str(error))
+
+    # Clock network bar
+    if args.max_clock_mw is not None:
+        figure = results[-1]["clock_network_mw"]
+        name = labels[-1] or "the database"
+        if not figure <= args.max_clock_mw:
+            print(f"power_breakdown: FAIL clock network of {name} {figure:.3f} mW, above the bar of "
+                  f"{args.max_clock_mw} mW; nothing written")
+            sys.exit(1)
+        print(f"power_breakdown: PASS clock network of {name} {figure:.3f} mW, within the bar of "
+              f"{args.max_clock_mw} mW")
+
+    output = args.inputs[-1]
+    output.write_text(text)
+    print(f"power_breakdown: wrote {output}")
+    if tree is not None:
+        args.clock_tree.write_text(tree)
+        print(f"power_breakdown: wrote {args.clock_tree}")
 
 
 if __name__ == "__main__":
