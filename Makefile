@@ -505,7 +505,7 @@ $(call revc_stamp,finish,$(REVC_BUILD)/6_8_sinks.odb $(REVC_COMMON) $(FLOW)/fini
 .PHONY: revc revc-source revc-synth revc-place revc-cts revc-route check-floorplan-revc check-clock-stage-revc \
         check-build-revc ci-flow-revc signoff-revc check-ir-rails-revc check-clock-tree-revc check-scan-shift-revc \
         check-bist-revc check-four-state-revc check-latency-revc report-paths-revc compare-release-1.2 picture-revc \
-        power-breakdown-revc
+        power-breakdown-revc clock-gating
 
 revc-source: $(REVC_SOURCE)/design.json
 revc-synth:  $(REVC_BUILD)/synth.v
@@ -850,6 +850,12 @@ power-breakdown-revc:
 	  --def $(REVC_BUILD)/final.def --config signoff/$(DESIGN)_revc.toml --label "revision C" \
 	  --max-clock-mw 11.0 --clock-tree doc/clock_tree.rst \
 	  --clock-log $(LOG)/check_clock_tree_revb.log --clock-log $(REVC_LOG)/check_clock_tree.log
+
+# Register clock power that RTL clock gating of the load enables could save,
+# from revision B's sign-off at the virus load
+clock-gating:
+	scripts/power_breakdown.py build/signoff_revb/power $(REVB_BUILD)/final.v $(REVB_BUILD)/power_breakdown.rst \
+	  --def $(REVB_BUILD)/final.def --config signoff/$(DESIGN)_revb.toml --gating doc/clock_gating.rst
 
 # Spare groups with their used and free cells, for the integration notes
 spare-table:

@@ -817,10 +817,421 @@ def clock_tree_log(path):
 
 
 # ----------------------------------------------------------------------------
+# Clock gating estimate
+# ----------------------------------------------------------------------------
+
+GATING_GROUP = 8
+GATING_DATA_RATE = 0.9
+CONE_CELLS = 16
+CONE_LEAVES = 14
+
+
+def logic_function(expression, where):
+    """A Liberty function as (callable on bit-parallel values and a mask, names it reads)."""
+    stream = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!'*&+|^()]|\S", expression)
+    index = 0
+
+    def peek():
+        return stream[index] if index < len(stream) else None
+
+    def take():
+        nonlocal index
+        index += 1
+        return stream[index - 1]
+
+    def primary():
+        token = take() if peek() else None
+        if token == "!":
+            inner = primary()
+            result = lambda values, mask: ~inner(values, mask) & mask
+        elif token == "(":
+            result = either()
+            if take() != ")":
+                raise InputError(f"{where}: unbalanced function {expression!r}")
+        elif token in ("0", "1"):
+            result = lambda values, mask, token=token: mask if token == "1" else 0
+        elif token and re.fullmatch(r"[A-Za-z_]\w*", token):
+            result = lambda values, mask, token=token: values[token]
+        else:
+            raise InputError(f"{where}: unparsed function {expression!r}")
+        while peek() == "'":
+            take()
+            result = (lambda inner: lambda values, mask: ~inner(values, mask) & mask)(result)
+        return result
+
+    def both():
+        result = primary()
+        while peek() in ("*", "&") or (peek() and peek() not in ("+", "|", "^", ")")):
+            if peek() in ("*", "&"):
+                take()
+            right = primary()
+            result = (lambda left, right: lambda values, mask: left(values, mask) & right(values, mask))(result, right)
+        return result
+
+    def exclusive():
+        result = both()
+        while peek() == "^":
+            take()
+            right = both()
+            result = (lambda left, right: lambda values, mask: left(values, mask) ^ right(values, mask))(result, right)
+        return result
+
+    def either():
+        result = exclusive()
+        while peek() in ("+", "|"):
+            take()
+            right = exclusive()
+            result = (lambda left, right: lambda values, mask: left(values, mask) | right(values, mask))(result, right)
+        return result
+
+    function = either()
+    if index != len(stream):
+        raise InputError(f"{where}: unparsed function {expression!r}")
+    return function, sorted({token for token in stream if re.fullmatch(r"[A-Za-z_]\w*", token)})
+
+
+def liberty_logic(path):
+    """Output functions, flip-flop next states and clock gate energies of a Liberty file."""
+    logic = {}
+    gates = {}
+    for library in liberty_tree(path):
+        leakage_unit = re.fullmatch(r"1(pW|nW|uW)", library[2].get("leakage_power_unit", ""))
+        if not leakage_unit:
+            raise InputError(f"{path} gives no leakage power unit of 1pW, 1nW or 1uW")
+        leakage_scale = {"pW": 1e-12, "nW": 1e-9, "uW": 1e-6}[leakage_unit[1]]
+        templates = {}
+        for kind, arguments, attributes, children in library[3]:
+            if kind == "power_lut_template" and arguments:
+                templates[arguments[0]] = attributes
+        for kind, arguments, attributes, children in library[3]:
+            if kind != "cell" or not arguments:
+                continue
+            name = arguments[0]
+            where = f"{path}: {name}"
+            entry = {"outputs": {}, "next_state": None, "state": {}, "scan_enable": []}
+            logic[name] = entry
+            for child in children:
+                if child[0] == "pin" and "function" in child[2] and child[2].get("direction") == "output":
+                    for pin in child[1]:
+                        entry["outputs"][pin] = logic_function(child[2]["function"], f"{where} pin {pin}")
+
+            # The test cell gives the next state with the scan pins at rest
+            flops = [child for child in children if child[0] == "ff"]
+            tests = [child for child in children if child[0] == "test_cell"]
+            for test in tests:
+                flops = [child for child in test[3] if child[0] == "ff"] or flops
+                for pin in test[3]:
+                    if pin[0] == "pin" and pin[2].get("signal_type") == "test_scan_enable":
+                        entry["scan_enable"] += pin[1]
+            if flops:
+                _, states, flop, _ = flops[0]
+                if "next_state" not in flop or len(states) != 2:
+                    raise InputError(f"{where}: flip-flop without a next state or its two state names")
+                entry["next_state"] = logic_function(flop["next_state"], f"{where} next_state")
+                entry["state"] = {states[0]: False, states[1]: True}
+            if "clock_gating_integrated_cell" in attributes:
+                gates[name] = gate_energies(children, attributes, templates, leakage_scale, where)
+    return logic, gates
+
+
+def gate_energies(children, attributes, templates, leakage_scale, where):
+    """Energies of a clock gate in pJ per transition at the tables' smallest slew: clock pin,
+    enable pin, and output as (loads in pF, energies), with its leakage in W."""
+
+    def smallest_slew(group, label):
+        tables = {child[0]: child for child in group[3]}
+        if set(tables) != {"rise_power", "fall_power"}:
+            raise InputError(f"{where}: {label} internal power without rise and fall tables")
+        rows = []
+        for table in (tables["rise_power"], tables["fall_power"]):
+            _, table_arguments, table_attributes, _ = table
+            template = templates.get(table_arguments[0] if table_arguments else "", {})
+            values = [[number(value, where) for value in text.split(",")]
+                      for text in table_attributes.get("values", [])]
+            first = table_attributes.get("index_1") or template.get("index_1")
+            second = table_attributes.get("index_2") or template.get("index_2")
+            if template.get("variable_1") != "input_transition_time" or not first or not values:
+                raise InputError(f"{where}: {label} power table is not on the input transition")
+            slews = [number(value, where) for text in first for value in text.split(",")]
+            if second is None:
+                if len(values) != 1 or len(values[0]) != len(slews):
+                    raise InputError(f"{where}: {label} power table does not match its index")
+                rows.append(([0.0], [values[0][slews.index(min(slews))]]))
+                continue
+            if template.get("variable_2") != "total_output_net_capacitance":
+                raise InputError(f"{where}: {label} power table is not on the output load")
+            loads = [number(value, where) for text in second for value in text.split(",")]
+            if len(values) != len(slews) or any(len(row) != len(loads) for row in values):
+                raise InputError(f"{where}: {label} power table does not match its index")
+            rows.append((loads, values[slews.index(min(slews))]))
+        if rows[0][0] != rows[1][0]:
+            raise InputError(f"{where}: {label} rise and fall tables differ in their loads")
+        return rows[0][0], [(rise + fall) / 2 for rise, fall in zip(rows[0][1], rows[1][1])]
+
+    energies = {}
+    for kind, names, pin, groups in children:
+        if kind != "pin":
+            continue
+        role = ("clock" if pin.get("clock_gate_clock_pin") == "true" else
+                "enable" if pin.get("clock_gate_enable_pin") == "true" else
+                "output" if pin.get("clock_gate_out_pin") == "true" else None)
+        if role is None:
+            continue
+        # A pin's internal power without a when condition holds in every state
+        plain = [group for group in groups if group[0] == "internal_power" and "when" not in group[2]]
+        if len(plain) != 1:
+            raise InputError(f"{where}: {role} pin {names[0]} has {len(plain)} internal power groups without a when")
+        loads, values = smallest_slew(plain[0], f"{role} pin {names[0]}")
+        energies[role] = (loads, values) if role == "output" else values[0]
+    if set(energies) != {"clock", "enable", "output"}:
+        raise InputError(f"{where}: clock gate without a clock, enable and output pin with internal power")
+    if "cell_leakage_power" not in attributes:
+        raise InputError(f"{where}: clock gate without a cell leakage power")
+    energies["leakage"] = number(attributes["cell_leakage_power"], where) * leakage_scale
+    return energies
+
+
+def interpolate(points, values, point):
+    """Linear in the table, and along its end segments beyond it."""
+    if len(points) == 1:
+        return values[0]
+    step = 1
+    while step < len(points) - 1 and points[step] < point:
+        step += 1
+    low, high = points[step - 1], points[step]
+    return values[step - 1] + (values[step] - values[step - 1]) * (point - low) / (high - low)
+
+
+def gate_power(energies, clock_density, on_fraction, enable_density, load):
+    """Power of one clock gate in W, its output switching with the clock while enabled."""
+    loads, values = energies["output"]
+    output = interpolate(loads, values, load)
+    return ((energies["clock"] * clock_density + output * clock_density * on_fraction
+             + energies["enable"] * enable_density) * 1e-12 + energies["leakage"])
+
+
+def leaf_patterns(count):
+    """Every assignment of count leaves at once, one bit of a value each, with its mask."""
+    width = 1 << count
+    patterns = []
+    for bit in range(count):
+        period = 2 << bit
+        pattern = ((1 << (1 << bit)) - 1) << (1 << bit)
+        while period < width:
+            pattern |= pattern << period
+            period *= 2
+        patterns.append(pattern)
+    return patterns, (1 << width) - 1
+
+
+def load_enables(registers, instances, drivers, inputs, logic, activity):
+    """{register: (enable net, value at which it holds, fraction of the window at that value, its
+    transition density)} of the registers whose next state is their own state while one net is at
+    one value, and the registers whose cone reaches their state with no such net."""
+    sources = {}
+    assignments = {}
+
+    def source(net):
+        """Net and polarity through buffers and inverters."""
+        if net in sources:
+            return sources[net]
+        root = net
+        inverted = False
+        path = []
+        while True:
+            name = drivers.get(root)
+            if name is None or name in path:
+                break
+            path.append(name)
+            master, pins = instances[name]
+            outputs = logic.get(master, {}).get("outputs", {})
+            function = [entry for pin, entry in outputs.items() if pins.get(pin) == root]
+            if len(function) != 1 or len(function[0][1]) != 1 or not isinstance(pins.get(function[0][1][0]), str):
+                break
+            table = [function[0][0]({function[0][1][0]: value}, 1) for value in (0, 1)]
+            if table not in ([0, 1], [1, 0]):
+                break
+            inverted ^= table == [1, 0]
+            root = pins[function[0][1][0]]
+        sources[net] = (root, inverted)
+        return sources[net]
+
+    def driving_function(net):
+        name = drivers.get(net)
+        if name is None:
+            return None
+        master, pins = instances[name]
+        entry = logic.get(master)
+        if entry is None or entry["next_state"] is not None:
+            return None
+        function = [value for pin, value in entry["outputs"].items() if pins.get(pin) == net]
+        if len(function) != 1 or any(not isinstance(pins.get(pin), str) for pin in function[0][1]):
+            return None
+        return function[0][0], {pin: source(pins[pin]) for pin in function[0][1]}
+
+    def duty(net):
+        name = drivers.get(net)
+        if name is None:
+            key = net if net in inputs else None
+        else:
+            key = next((f"{name}.{pin}" for pin, value in instances[name][1].items() if value == net
+                        and pin in logic[instances[name][0]]["outputs"]), None)
+        if key is None or key not in activity:
+            raise InputError(f"net {net} has no activity at its driver")
+        return activity[key]
+
+    found = {}
+    unresolved = []
+    for register in registers:
+        master, pins = instances[register]
+        entry = logic.get(master)
+        if entry is None or entry["next_state"] is None:
+            continue
+        for pin in entry["scan_enable"]:
+            rest = activity.get(f"{register}.{pin}")
+            if rest is None or rest[0] != 0 or rest[1] != 0:
+                raise InputError(f"scan enable {pin} of {register} is not held at 0 in the activity")
+        next_state, data_pins = entry["next_state"]
+        if any(not isinstance(pins.get(pin), str) for pin in data_pins):
+            continue
+
+        # Own state, through either output
+        state = {}
+        for pin, (function, names) in entry["outputs"].items():
+            if len(names) == 1 and names[0] in entry["state"] and isinstance(pins.get(pin), str):
+                net, inverted = source(pins[pin])
+                state[net] = inverted ^ entry["state"][names[0]]
+
+        # Fan-in cone, nearest cells first
+        cone = {}
+        leaves = []
+        frontier = [source(pins[pin])[0] for pin in data_pins]
+        seen = set(frontier)
+        for position, net in enumerate(frontier):
+            function = None if net in state or len(cone) >= CONE_CELLS else driving_function(net)
+            if function is not None:
+                # A cell is taken in only while the leaves stay within their bound
+                added = {root for root, _ in function[1].values()} - seen
+                if len(leaves) + len(frontier) - position - 1 + len(added) > CONE_LEAVES:
+                    function = None
+            if function is None:
+                leaves.append(net)
+                continue
+            cone[net] = function
+            for root in sorted(added):
+                seen.add(root)
+                frontier.append(root)
+        if not any(net in state for net in leaves):
+            continue
+        others = [net for net in leaves if net not in state]
+
+        # Leaf patterns, the state first
+        if len(others) + 1 not in assignments:
+            assignments[len(others) + 1] = leaf_patterns(len(others) + 1)
+        patterns, mask = assignments[len(others) + 1]
+        own = patterns[0]
+        base = {net: own ^ (mask if inverted else 0) for net, inverted in state.items() if net in leaves}
+        base.update(zip(others, patterns[1:]))
+
+        def evaluate(forced_net, forced):
+            values = dict(base)
+            values[forced_net] = forced
+
+            def value(name):
+                if name not in values:
+                    function, inner = cone[name]
+                    values[name] = function({pin: value(root) ^ (mask if flip else 0)
+                                             for pin, (root, flip) in inner.items()}, mask)
+                return values[name]
+
+            return next_state({pin: value(source(pins[pin])[0]) ^ (mask if source(pins[pin])[1] else 0)
+                               for pin in data_pins}, mask)
+
+        # Any net at which the register holds can gate its clock. The one that
+        # holds it longest in the window is taken, the farthest of equals, so
+        # that copies of one enable share a gate.
+        choices = []
+        for depth, net in enumerate(list(cone) + others):
+            for hold, forced in ((0, 0), (1, mask)):
+                if evaluate(net, forced) == own:
+                    density, high = duty(net)
+                    choices.append((high if hold else 1.0 - high, depth, net, hold, density))
+        if choices:
+            off, _, net, hold, density = max(choices)
+            found[register] = (net, hold, off, density)
+        else:
+            unresolved.append(register)
+    return found, unresolved
+
+
+def gating_estimate(libs, instances, inputs, drivers, cells, activity, register_clock, estimates, trace,
+                    gate_masters):
+    """Clock pin power that a gate on each load enable would save, by group."""
+    logic = {}
+    gates = {}
+    for lib in libs:
+        library_logic, library_gates = liberty_logic(lib)
+        logic.update(library_logic)
+        gates.update(library_gates)
+    if len(gate_masters) != 1 or gate_masters[0] not in gates:
+        found = ", ".join(gate_masters) or "none"
+        raise InputError(f"the design's clock gates are not of one master with power tables ({found})")
+    gate = gate_masters[0]
+
+    # Registers on a clock without a gate
+    free = []
+    behind = 0
+    for name in estimates:
+        net = instances[name][1][register_clock[name][0]]
+        while net not in inputs:
+            driver = drivers[net]
+            driver_master, driver_pins = instances[driver]
+            if cells[driver_master]["clock_gate"]:
+                behind += 1
+                break
+            net = driver_pins[clock_input(driver, driver_master, driver_pins, cells[driver_master], activity)]
+        else:
+            free.append(name)
+    enables, unresolved = load_enables(free, instances, drivers, inputs, logic, activity)
+
+    # Groups by clock, enable and holding value
+    groups = defaultdict(list)
+    busy = 0
+    for name, (net, hold, off, density) in enables.items():
+        cycles = register_clock[name][1] / 2
+        data = max(activity[f"{name}.{pin}"][0] for pin in logic[instances[name][0]]["next_state"][1])
+        if data >= GATING_DATA_RATE * cycles:
+            busy += 1
+            continue
+        groups[(trace(name), net, hold)].append(name)
+    rows = []
+    for (clock, net, hold), members in groups.items():
+        _, _, off, density = enables[members[0]]
+        if clock not in activity:
+            raise InputError(f"clock port {clock} has no activity")
+        pins = sum(estimates[name] for name in members)
+        load = 0.0
+        for name in members:
+            capacitance = cells[instances[name][0]]["pins"][register_clock[name][0]]["capacitance"]
+            if capacitance is None:
+                raise InputError(f"clock pin of {instances[name][0]} has no capacitance in Liberty")
+            load += capacitance
+        cost = gate_power(gates[gate], activity[clock][0], 1.0 - off, density, load)
+        rows.append({"clock": clock, "enable": net, "hold": hold, "registers": sorted(members), "off": off,
+                     "pins": pins, "gate": cost, "saving": pins * off - cost})
+    rows.sort(key=lambda row: (-row["saving"], row["enable"]))
+    counted = [row for row in rows if len(row["registers"]) >= GATING_GROUP and row["saving"] > 0]
+    return {"gate": gate, "rows": rows, "counted": counted, "behind": behind, "unresolved": len(unresolved),
+            "busy": busy, "enables": len(enables), "free": len(free),
+            "saving": sum(row["saving"] for row in counted),
+            "gate_power": sum(row["gate"] for row in counted)}
+
+
+# ----------------------------------------------------------------------------
 # One database
 # ----------------------------------------------------------------------------
 
-def analyse(power, netlist_path, layout, config, spef_path=None, report_path=None, tree=False):
+def analyse(power, netlist_path, layout, config, spef_path=None, report_path=None, tree=False, gating=False):
     folder = power.resolve()
     libs, power_spef, annotate = power_script(folder)
     spef = spef_path or power_spef
@@ -1037,6 +1448,15 @@ def analyse(power, netlist_path, layout, config, spef_path=None, report_path=Non
             if role != "dummy" and level_of[name][0] != trace(name):
                 raise InputError(f"{name} is on {trace(name)} by its trace and on {level_of[name][0]} by its level")
 
+    # Clock gating estimate
+    gating_figures = None
+    if gating:
+        estimates = {name: min(rows[name][1] if name in idle else scale * value, rows[name][1])
+                     for name, value in model.items()}
+        gate_masters = sorted({rows[name][0] for name, part in part_of.items() if part == "gate"})
+        gating_figures = gating_estimate(libs, instances, inputs, drivers, cells, activity, register_clock,
+                                         estimates, trace, gate_masters)
+
     # Figures of the fragments
     fit = [ratio / scale for ratio, _ in ratios]
     pure = [leaf for key, leaf in leaves.items() if key[2] == "Leaf"]
@@ -1066,7 +1486,7 @@ def analyse(power, netlist_path, layout, config, spef_path=None, report_path=Non
         "branch_count": sum(len(leaf[0]) for key, leaf in leaves.items() if key[2] == "Branch"),
         "leaf_loads": leaf_loads, "leaf_sinks": leaf_sinks,
         "full": [load for count, load in zip(leaf_sinks, leaf_loads) if count == max(leaf_sinks)],
-        "clock_network_mw": clock_cells, "levels": levels,
+        "clock_network_mw": clock_cells, "levels": levels, "gating": gating_figures,
     }
 
 
@@ -1460,6 +1880,74 @@ def clock_tree_fragment(results, labels, logs):
     return wrap(lines)
 
 
+def register_names(registers):
+    """Vectors of a group, by their common hierarchy in each top-level instance when there are
+    more than three."""
+    vectors = sorted({re.sub(r"(\[\d+\])*_reg$", "", name) for name in registers})
+    if len(vectors) <= 3:
+        return ", ".join(f"``{vector}``" for vector in vectors)
+    places = defaultdict(list)
+    for vector in vectors:
+        parts = vector.split(".")
+        places[parts[0] if len(parts) > 1 else ""].append(parts[:-1])
+    names = []
+    for top, members in sorted(places.items()):
+        common = []
+        for level in zip(*members):
+            if len(set(level)) != 1:
+                break
+            common.append(level[0])
+        names.append(f"``{'.'.join(common)}``" if top else "the top level")
+    return f"{len(vectors)} vectors in {listing(names)}"
+
+
+def gating_fragment(result, shown=10):
+    gating = result["gating"]
+    counted = gating["counted"]
+    registers = sum(len(row["registers"]) for row in counted)
+    small = [row for row in gating["rows"] if len(row["registers"]) < GATING_GROUP]
+    losing = [row for row in gating["rows"] if len(row["registers"]) >= GATING_GROUP and row["saving"] <= 0]
+    pins = result["parts"]["clock_pins"][4]
+    lines = [
+        f".. Generated by scripts/power_breakdown.py from {result['folder']}; do not edit by hand.",
+        "",
+        f"Clock gating of the load enables could save an estimated {mw(gating['saving'])} mW at the virus load, "
+        f"of the {mw(pins)} mW that the register clock pins draw, with {len(counted):,} gates on "
+        f"{registers:,} registers. A register counts when, with its scan enable at 0, its next state equals its "
+        "own output while one net of its fan-in cone is at one value. The cone is evaluated over every assignment "
+        f"of its leaves, up to {CONE_CELLS} cells and {CONE_LEAVES} leaves, through buffers and inverters. Where "
+        "several nets hold a register, the one that holds it for most of the window is taken. The registers are "
+        "grouped by that net, its value and their clock. A group saves its clock pin power, as estimated for the "
+        "register clock pin row, times the fraction of the window in which its enable holds, less the power of one "
+        f"``{gating['gate']}``, the design's clock gate, from its Liberty tables at their smallest slew with its "
+        "clock pin on the clock's activity, its output switching while enabled and its enable pin on the "
+        f"enable's activity. The gates draw {mw(gating['gate_power'])} mW in all.",
+        "",
+        f"Of the {gating['free']:,} registers with a running clock that no gate drives, {gating['enables']:,} hold "
+        f"on one net. {gating['busy']:,} of them are left out because their data input makes "
+        f"{GATING_DATA_RATE} transitions per clock cycle or more. Groups of fewer than {GATING_GROUP} registers "
+        f"({len(small):,} groups, {sum(len(row['registers']) for row in small):,} registers) are not counted, and "
+        f"neither are {len(losing):,} groups of {sum(len(row['registers']) for row in losing):,} registers whose "
+        f"enable is off too seldom to pay for the gate. {gating['behind']:,} registers already stand behind a "
+        f"clock gate, and {gating['unresolved']:,} others feed back to their own output with no single net that "
+        "holds them, such as counters and state machines. The switching power of the gated clock nets and of "
+        "the tree buffers that would then idle is not counted either. The virus load is the worst case for this "
+        "estimate. At a typical load the registers hold for more of the time, so the saving is larger.",
+        "",
+        f"The {min(shown, len(counted))} groups that save most are listed below.",
+        "",
+    ]
+    rows = []
+    for row in counted[:shown]:
+        rows.append([register_names(row["registers"]), f"``{row['clock']}``",
+                     f"``{row['enable']}`` at {row['hold']}", f"{len(row['registers']):,}",
+                     f"{100 * row['off']:.1f}", mw(row["pins"]), mw(row["gate"]), mw(row["saving"])])
+    lines += list_table("Largest clock gating groups at the virus load", [30, 8, 22, 8, 8, 8, 8, 8],
+                        ["Vectors", "Clock", "Holds at", "Registers", "Holding (%)", "Clock pins (mW)",
+                         "Gate (mW)", "Saving (mW)"], rows)
+    return wrap(lines)
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Power by cell group and clock buffer loads from sign-off power folders",
@@ -1481,6 +1969,7 @@ def main():
     parser.add_argument("--clock-tree", type=Path, help="RST fragment of the clock tree tables to write")
     parser.add_argument("--clock-log", type=Path, action="append",
                         help="log of scripts/check_clock_tree.tcl for each database")
+    parser.add_argument("--gating", type=Path, help="RST fragment of the clock gating estimate to write")
     args = parser.parse_args()
 
     if len(args.inputs) < 3 or len(args.inputs) % 2 == 0:
@@ -1495,6 +1984,8 @@ def main():
     labels = args.label or [None]
     if args.clock_log and not args.clock_tree:
         parser.error("--clock-log needs --clock-tree")
+    if args.gating and count > 1:
+        parser.error("--gating takes one database")
 
     try:
         results = []
@@ -1502,11 +1993,15 @@ def main():
             power, netlist_path = args.inputs[2 * index:2 * index + 2]
             results.append(analyse(power, netlist_path, args.layout[index], args.config[index],
                                    args.spef[index] if args.spef else None, args.report[index] if args.report else None,
-                                   tree=args.clock_tree is not None))
+                                   tree=args.clock_tree is not None, gating=args.gating is not None))
         logs = [clock_tree_log(path) for path in args.clock_log] if args.clock_log else []
         text = single_fragment(results[0]) if count == 1 else side_by_side_fragment(results, labels, args.max_clock_mw)
         tree = clock_tree_fragment(results, labels, logs) if args.clock_tree else None
+        gating = gating_fragment(results[0]) if args.gating else None
     except InputError as error:
+        if args.gating:
+            print(f"power_breakdown: FAIL clock gating estimate, {error}; nothing written")
+            sys.exit(1)
         fail(str(error))
 
     # Clock network bar
@@ -1526,6 +2021,15 @@ def main():
     if tree is not None:
         args.clock_tree.write_text(tree)
         print(f"power_breakdown: wrote {args.clock_tree}")
+    if gating is not None:
+        figures = results[0]["gating"]
+        print(f"power_breakdown: clock gating estimate {mw(figures['saving'])} mW in {len(figures['counted']):,} "
+              f"groups of {sum(len(row['registers']) for row in figures['counted']):,} registers")
+        for row in figures["counted"][:5]:
+            print(f"power_breakdown:   {mw(row['saving'])} mW {len(row['registers']):,} registers on "
+                  f"{row['clock']}, {row['enable']} at {row['hold']}, {register_names(row['registers'])}")
+        args.gating.write_text(gating)
+        print(f"power_breakdown: wrote {args.gating}")
 
 
 if __name__ == "__main__":
