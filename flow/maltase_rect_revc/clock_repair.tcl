@@ -6,6 +6,7 @@ source flow/maltase_rect_revc/setup.tcl
 foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob -nocomplain flow/maltase_rect_revc/lib/*.tcl]]] {
   source $file
 }
+source flow/maltase_rect_revc/checks.tcl
 
 open_stage 4_2_balance
 set ::clock_tree_built 1

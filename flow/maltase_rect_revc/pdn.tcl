@@ -59,9 +59,10 @@ pdngen
 # Inside each box, every TopMetal1 strap gets a twin of its own net 20 um
 # east, midway to its neighbour of the other net, and every core Metal5
 # strap a twin 15.12 um (four rows) north, midway between two rails like the
-# grid's own straps. These are the grid ECO's straps and vias of revisions A
-# and B, drawn here before placement. The twins are special wiring and no
-# pins, since pdngen makes pins of every TopMetal1 strap of its grid.
+# grid's own straps. They are the straps and vias that the grid ECO adds to
+# the routed database of revisions A and B, drawn here before placement.
+# The twins are special wiring and no pins: pdngen would make a pin of every
+# TopMetal1 strap of its grid.
 #
 # The west box and the south box's part west of x = 1920 are the grid ECO's.
 # Revision B's worst points lay in the south leg east of that part (VSS
@@ -74,11 +75,6 @@ set twin_boxes {
 }
 set twin_top_shift 20.0
 set twin_m5_shift  15.12
-
-proc grow_box {box margin} {
-  lassign $box x0 y0 x1 y1
-  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-}
 
 # Wire boxes {x0 y0 x1 y1} of one net's grid on one layer, in dbu
 proc grid_wires {net_name layer_name} {
@@ -143,8 +139,8 @@ proc twin_straps {net_name layer_name width shift area blocked} {
 
     # Free spans along the twin
     set spans [list [list $low $high]]
-    foreach block $blocked {
-      lassign $block bx0 by0 bx1 by1
+    foreach blocked_box $blocked {
+      lassign $blocked_box bx0 by0 bx1 by1
       if {$vertical && $bx0 < $centre + $half && $bx1 > $centre - $half} {
         set cut [list $by0 $by1]
       } elseif {!$vertical && $by0 < $centre + $half && $by1 > $centre - $half} {
@@ -235,25 +231,22 @@ foreach level {1 2 3 4 5} {
 }
 
 # A Metal5 twin must tie at least two TopMetal1 straps together and a
-# TopMetal1 twin must meet a Metal5 strap or a rail, or it is left out.
-# Both nets are planned before either is drawn, so that each net's twins
-# keep clear of the other net's grid only.
+# TopMetal1 twin must meet a Metal5 strap or a rail, or it is left out
+set spacing_top  [$top_layer getSpacing $top_width]
+set spacing_m5   [$m5_layer getSpacing $m5_width]
 set report_lines {}
-set via_total 0
+set via_total    0
 set missing_vias 0
 foreach {box_name box} $twin_boxes {
   set area [lmap value $box {ord::microns_to_dbu $value}]
-  set plans {}
   foreach {net_name other_name} {VDD VSS VSS VDD} {
-    set spacing_top [$top_layer getSpacing $top_width]
-    set spacing_m5  [$m5_layer getSpacing $m5_width]
     set blocked_top $top_blocked
     set blocked_m5  $m5_blocked
     foreach shape [concat [grid_wires $other_name $grid_top_layer] [grid_via_shapes $other_name $grid_top_layer]] {
-      lappend blocked_top [grow_box $shape $spacing_top]
+      lappend blocked_top [box_grow $shape $spacing_top]
     }
     foreach shape [concat [grid_wires $other_name Metal5] [grid_via_shapes $other_name Metal5]] {
-      lappend blocked_m5 [grow_box $shape $spacing_m5]
+      lappend blocked_m5 [box_grow $shape $spacing_m5]
     }
     set tops  [twin_straps $net_name $grid_top_layer $top_width $top_shift $area $blocked_top]
     set flats [twin_straps $net_name Metal5 $m5_width $m5_shift $area $blocked_m5]
@@ -276,11 +269,8 @@ foreach {box_name box} $twin_boxes {
       expr {[dict exists $rail_joints $strap] || [llength [full_crossings [list $strap] [concat $old_flats $flats]]] ? $strap : [continue]}
     }]
     set joints [concat [full_crossings $tops [concat $old_flats $flats]] [full_crossings $old_tops $flats]]
-    dict set plans $net_name [list $tops $flats $rail_joints $joints]
-  }
 
-  dict for {net_name plan} $plans {
-    lassign $plan tops flats rail_joints joints
+    # Straps, rail stacks and TopVia1 joints
     set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
     foreach strap $tops {
       odb::dbSBox_create $swire $top_layer {*}$strap STRIPE
