@@ -44,6 +44,16 @@ signoff_revb_function() {
         && ! grep -q '^FAIL ' "$OUT/signoff_revb_function.verdict"
 }
 
+# Revision C's sources, then its design and bench
+signoff_revc_function() {
+    make revc-source \
+        && signoff run signoff/maltase_rect_revc.toml --only lock,design,bench \
+            -D source=build/maltase_rect_revc/source --out "$OUT/signoff_revc_function" -j 4 \
+        | tee "$OUT/signoff_revc_function.verdict" \
+        && grep -q '^SIGNOFF \(PARTIAL\|PASS\)' "$OUT/signoff_revc_function.verdict" \
+        && ! grep -q '^FAIL ' "$OUT/signoff_revc_function.verdict"
+}
+
 signoff_early() {
     signoff run signoff/maltase_rect.toml --early build/maltase_rect/3_place.odb \
         --out "$OUT/signoff_early" -j 4
@@ -57,6 +67,7 @@ run_check model python3 model/test_rect_model.py
 run_check four_state scripts/check_four_state.sh
 run_check latency scripts/check_latency.sh
 run_check revb_function signoff_revb_function
+run_check revc_function signoff_revc_function
 
 signoff_function > "$OUT/signoff_function.log" 2>&1 &
 function_job=$!
@@ -66,6 +77,11 @@ function_start=$SECONDS
 # Flow through placement, floorplan check and early sign-off
 # ----------------------------------------------------------------------------
 
+# Revision C's flow through placement runs beside revision A's
+make ci-flow-revc REVC_THREADS="$THREADS" > "$OUT/flow_revc.log" 2>&1 &
+revc_job=$!
+revc_start=$SECONDS
+
 run_check flow make ci-flow THREADS="$THREADS"
 if [ -f build/maltase_rect/3_place.odb ]; then
     run_check signoff_early signoff_early
@@ -73,6 +89,16 @@ else
     failed=$((failed + 1))
     failures+=("signoff_early")
     echo "FAIL  signoff_early: no placed database"
+fi
+
+if wait "$revc_job"; then
+    passed=$((passed + 1))
+    echo "PASS  flow_revc ($((SECONDS - revc_start)) s)"
+else
+    failed=$((failed + 1))
+    failures+=("flow_revc")
+    echo "FAIL  flow_revc, last lines of $OUT/flow_revc.log:"
+    tail -n 15 "$OUT/flow_revc.log" | sed 's/^/        /'
 fi
 
 # A failing group fails the check even where the verdict line is missing
