@@ -593,12 +593,12 @@ check-floorplan-revc: $(REVC_BUILD)/3_place.odb
 
 ci-flow-revc: $(REVC_BUILD)/3_place.odb check-floorplan-revc
 
-# The clk tree on a global route, at the tree stage and after the decap
-check-clock-stage-revc: $(REVC_BUILD)/4_1_tree.odb $(REVC_BUILD)/4_6_decap.odb
-	$(call revc_session,check_clock_4_1_tree,scripts/check_clock_tree.tcl,DATABASE=$(REVC_BUILD)/4_1_tree.odb)
-	@tail -n 4 $(REVC_LOG)/check_clock_4_1_tree.log
-	$(call revc_session,check_clock_4_6_decap,scripts/check_clock_tree.tcl,DATABASE=$(REVC_BUILD)/4_6_decap.odb)
-	@tail -n 4 $(REVC_LOG)/check_clock_4_6_decap.log
+# The clk tree on a global route, balanced and repaired, before routing
+REVC_TREE_STAGE ?= 4_6_decap
+
+check-clock-stage-revc: $(REVC_BUILD)/$(REVC_TREE_STAGE).odb
+	$(call revc_session,check_clock_$(REVC_TREE_STAGE),scripts/check_clock_tree.tcl,DATABASE=$<)
+	@tail -n 4 $(REVC_LOG)/check_clock_$(REVC_TREE_STAGE).log
 
 check-build-revc:
 	scripts/check_build.sh $(REVC_LOG)
