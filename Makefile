@@ -505,7 +505,7 @@ $(call revc_stamp,finish,$(REVC_BUILD)/6_8_sinks.odb $(REVC_COMMON) $(FLOW)/fini
 .PHONY: revc revc-source revc-synth revc-place revc-cts revc-route check-floorplan-revc check-clock-stage-revc \
         check-build-revc ci-flow-revc signoff-revc check-ir-rails-revc check-clock-tree-revc check-scan-shift-revc \
         check-bist-revc check-four-state-revc check-latency-revc report-paths-revc compare-release-1.2 picture-revc \
-        power-breakdown-revc clock-gating
+        power-breakdown-revc clock-gating ir-maps-revc
 
 revc-source: $(REVC_SOURCE)/design.json
 revc-synth:  $(REVC_BUILD)/synth.v
@@ -882,6 +882,12 @@ picture-revb: $(REVB_BUILD)/final.gds
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(LOG)/picture_revb.log 2>&1 \
 	  || { tail -n 5 $(LOG)/picture_revb.log; exit 1; }
 	@tail -n 3 $(LOG)/picture_revb.log
+
+# Revision C's static drop at the virus load on revision B's colour scale
+# (red at the frozen database's worst drop), from its sign-off run
+ir-maps-revc:
+	scripts/ir_map.py build/signoff_revc/ir/VSS.voltage.csv $(REVC_BUILD)/ir_vss.png --ground --red-mv 11.59
+	scripts/ir_map.py build/signoff_revc/ir/VDD.voltage.csv $(REVC_BUILD)/ir_vdd.png --red-mv 11.59
 
 # Revision C's database with the spare groups ringed, the picture that
 # opens the README

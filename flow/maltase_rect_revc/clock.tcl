@@ -220,8 +220,9 @@ detailed_placement
 # Spares
 # ----------------------------------------------------------------------------
 
-# The spare cells stay free while the tree is built, since a dont_touch
-# flip-flop stops the tree builder (ODB-0370), and become dont_touch here
+# The spare flip-flops stay free while the tree is built, since a
+# dont_touch flip-flop stops the tree builder (ODB-0370), and every spare
+# cell is dont_touch from here on
 set spares 0
 foreach inst [$block getInsts] {
   if {[string match spare_g* [$inst getName]]} {

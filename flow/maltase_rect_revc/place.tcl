@@ -12,6 +12,7 @@ foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob flow/maltase_rec
 # constraints are checked once the chains and repair are done
 open_stage 2_floorplan
 check_macros
+set synthesized [llength [[ord::get_db_block] getInsts]]
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -55,6 +56,14 @@ repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
+
+# Every flop has a reset pin, so each flop without a reset ties it high.
+# One tie cell a pin took 6,827 tie cells and 0.86% of the L (run R23),
+# so a tie cell serves up to the Liberty fanout limit of pins near it.
+set tie_fanout 8
+set tie_bucket 20
+share_tie_cells {*}$tie_high $tie_fanout $tie_bucket
+share_tie_cells {*}$tie_low $tie_fanout $tie_bucket
 global_connect
 
 # The spare flip-flops are unclocked by design, so the constraints are
@@ -90,6 +99,7 @@ foreach cell [spare_group_members] {
 }
 set room_um2 [expr {($target_util - [l_utilization]) * [l_area_um2]}]
 set fitting [expr {max(0, int(floor($room_um2 / $group_um2)))}]
+set spare_group_goal [expr {int(ceil($spare_share * $synthesized / double([llength [spare_group_members]])))}]
 set count [expr {min($spare_group_goal, [llength $centres], $fitting)}]
 puts [format "spares: %.1f um2 a group, %.0f um2 left under %.0f %% over the L, room for %d groups, %d placed of the %d asked" \
   $group_um2 $room_um2 [expr {100 * $target_util}] $fitting $count $spare_group_goal]

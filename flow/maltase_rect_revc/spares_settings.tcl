@@ -28,15 +28,15 @@ set spare_low_cells {sg13g2_dfrbp_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_mux2_1}
 set spare_flop      sg13g2_dfrbp_1
 set spare_prefix    spare
 
-# 49 groups of 14 cells are 2% of the 33,667 synthesized instances. The
-# placed design may not grow past the floorplan's utilization over the L,
-# so the stage places fewer groups, spread evenly over the lattice, where
-# the area after repair leaves no room for all of them.
-set spare_group_goal 49
+# Spare cells come to this share of the synthesized instances, in whole
+# groups. The placed design may not grow past the floorplan's utilization
+# over the L, so the stage places fewer groups, spread evenly over the
+# lattice, where the area after repair leaves no room for all of them.
+set spare_share     0.02
 
 # Group centres on a square lattice over the L, offset half a pitch from the
 # die's south-west corner. A 225 um lattice leaves some 60 points clear of
-# the keepouts on the placed database, enough for the 49 groups.
+# the keepouts on the placed database, enough for 50 groups.
 set spare_pitch     225
 
 # A centre that falls in a keepout moves by a quarter pitch at most, or the

@@ -66,6 +66,13 @@ setattr -set keep 1 w:*f_valid %ci1 w:*f_valid %d
 # ----------------------------------------------------------------------------
 
 synth -top $top -flatten -run :fine
+# The four first-difference adders of the horizontal spline units
+# (delta1 + delta2) carry through 31 bits in one cycle, and their ripple
+# carry of sg13g2_nand3_1 took 8 ns of the 9.43 ns period (revision C's
+# first chain, run R23). They get Han-Carlson prefix carries ahead of the
+# generic mapping.
+select -assert-count 4 t:\$alu a:src=*spline_horizontal.sv:225.* %i
+techmap -map +/techmap.v -map +/choices/han-carlson.v t:\$alu a:src=*spline_horizontal.sv:225.* %i
 synth -top $top -run fine:check
 chformal -remove
 opt -purge
