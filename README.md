@@ -48,6 +48,77 @@ in R20). Every stage and sign-off run stamps its inputs
 and settings (the thread count among them), so a make stopped part-way
 resumes after `make check-build` with the same command.
 
+## Revision C (release 1.3, in progress)
+
+Revision C is the next base revision. Its function is revision B's, with
+its own identification (ID 0x4D520300 through the ring, IDCODE
+32'h3B5EC0C3 through the TAP), and every layer is laid out anew, with the
+outline, ports, pins, pin order and supply taps of revision B, so that the
+chip takes it in revision B's place. It aims at the clock power and the
+margins that a metal-only revision cannot change. Release 1.2 remains the
+release handed on until release 1.3's run (section Releases).
+
+Revision C's RTL and bench changes are the patches
+`eco/revision_c_rtl.patch` and `eco/revision_c_bench.patch` (revision B's
+with the values changed; `diff eco/revision_b_bench.patch
+eco/revision_c_bench.patch` shows only the title line and the four
+values), applied by `make revc-source` to a copy with its own design JSON
+in `build/maltase_rect_revc/source`. `rtl/`, `tb/`, `model/` and
+`design.json` stay as they are. Its settings and stage scripts are in
+`flow/maltase_rect_revc/`, which no stage of revision A or B reads; its
+settings file reads revision A's and changes only the repair margins. Its
+chain runs in `build/maltase_rect_revc` on `REVC_THREADS` cores (default
+7), stamped like `THREADS`, so that it can run beside revision A's chain
+at 8. It shares the mode SDCs, revision A's floorplan script and the
+names, slew, sinks and finish stages, none of which it changes. Its
+sign-off configuration is `signoff/maltase_rect_revc.toml`, with
+revision C's synthesis as the reference, `[frozen]` on revision B's final
+database keeping ports, pins, pin order and outline, and goals of at most
+131.0 mW and 8.37 mV and at least +0.10 ns of setup and +0.04 ns of hold
+in every mode and corner.
+
+| Stage | Revision C against revisions A and B |
+|---|---|
+| Synthesis (`flow/maltase_rect_revc/synth.tcl`) | revision A's, with the three `f_valid` registers of `u_issue` and both spline units kept apart, so that each eye's position load enable is built from its own register, and Han-Carlson carries for the four `delta1 + delta2` adders of the horizontal spline units |
+| Grid (`pdn.tcl`) | the grid ECO's TopMetal1 and Metal5 twin straps built in at the floorplan as special wiring, the south box extended east to the last supply taps; the TopMetal1 pins are revision B's |
+| Placement (`place.tcl`) | tie cells shared by up to 8 pins within 20 um; spare groups on a 225 um lattice after global placement and repair, locked, at 2% of the synthesized instances in whole groups |
+| Tree (`clock.tcl`, `balance.tcl`) | `sg13g2_buf_4` leaves and `sg13g2_buf_8` branches below the taps, leaves sized to 0.18 ns at the slow corner, no dummy loads; the balance stage never rounds a group above its target |
+| Repair (`clock_repair.tcl`, `hold.tcl`, `route.tcl`, `eco.tcl`) | setup margins 0.25 ns after the tree and at global route and 0.15 ns on the routed database, hold 0.08 ns, and a transition limit of 1.0 ns for repair alone (`repair_limits.sdc`) |
+| Decap (`decap.tcl`) | placed before routing beside the clock buffers and in the hot areas of revision B's IR maps, at least 70.6 pF |
+
+Trials so far, each in `runs/`:
+
+- R21 (`runs/r21_tree_trials.rst`): tree trials on release 1.2's
+  placement. The taken tree (R21d) reads 9.7 mW of clock network by the
+  flow's power report, which reads revision B's database 1.4 mW above
+  sign-off's breakdown (21.3 against 19.9 mW), so about 8.3 mW at
+  sign-off; skew and insertion after balance 0.274 and 2.717 ns slow,
+  0.175 and 1.261 ns fast.
+- R22 (`runs/r22_margin_trial.rst`): revision C's repair stages on release
+  1.2's balanced tree. The transition limit made the tree stage's repair
+  buffer 207 nets; setup at global route +0.152 ns against R20's +0.015.
+- R23 (`runs/r23_revision_c_chain.rst`): revision C's chain in the working
+  build. Its first version (R23a) met the tree stage's measures (0.296 and
+  2.669 ns slow, 0.199 and 1.238 ns fast, before routing) and 72.9 pF of
+  decap, but left -0.099 ns of setup at global route on the ripple carry
+  of `delta1`, and its tie cells left room for 44 spare groups only. The
+  fixes above are in R23b, whose chain was running when this was written.
+
+Not done yet: revision C's full chain, its sign-off and own checks, and
+release 1.3's run, which `make signoff` and `make release` now cover
+(revision C beside revisions A and B, with `make compare-release-1.2`
+against `runs/r20_manifest.txt`).
+
+Clock gating in the RTL is the next power step, outside revision C. At
+release 1.2's virus load the register clock pins draw an estimated
+13.6 mW of 139.1 mW. Gating the load enables that synthesis left as hold
+logic could save an estimated 4.7 mW of it, with 58 gates on 1,443
+registers (`make clock-gating`, `doc/clock_gating.rst`, from run R20's
+revision B sign-off). The largest groups are the horizontal spline
+registers of each eye (112 registers, 0.40 mW each). The virus load is
+the worst case for this estimate, so the saving at a typical load is
+larger.
+
 ## Release 1.2
 
 Release 1.2 hands on revision B, a functional metal-only revision of
@@ -683,6 +754,18 @@ written down with its reason.
 - The decap capacitance is that of the kit's transistor netlist with its
   typical models; the kit gives no figure, and the well junction and the
   wiring are left out.
+- Revision C repeats code of revision A rather than change files that
+  revision A's stages read: its synthesis script is revision A's with two
+  steps added, and its repair, hold, route and ECO scripts are revision
+  A's with their settings and limits; its settings file reads revision A's.
+  A merge would rebuild revision A, which release 1.3 must repeat byte for
+  byte.
+- Revision C's repair transition limit of 1.0 ns applies from the tree
+  stage on, not at placement, since the placement's area sets the room
+  for the spare groups under 53% over the L.
+- Revision C's spare groups stand on a lattice predicted before the clk
+  trunk exists; on R23a's tree one group stood 13.4 um from the trunk,
+  inside the 25 um clearance.
 
 ## Tools
 
@@ -699,12 +782,13 @@ The test command is
     make ci
 
 It runs the model self-check, the four-state and latency simulations,
-revision B's sources from `eco/` and `signoff run
-signoff/maltase_rect_revb.toml --only lock,design,bench` on them,
+revision B's and revision C's sources from `eco/` and `signoff run
+signoff/maltase_rect_revb.toml --only lock,design,bench` and `signoff run
+signoff/maltase_rect_revc.toml --only lock,design,bench` on them,
 `signoff run signoff/maltase_rect.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement with the floorplan check, and
-`signoff run --early` on the placed database, and closes with a line
-`N passed, N failed`.
+revision A's and revision C's flows through placement with the floorplan
+check, and `signoff run --early` on revision A's placed database, and
+closes with a line `N passed, N failed`.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
 `finish` (GDS), `grid-eco` and `signoff-grid`, `spares` and `signoff-spare`,
@@ -717,7 +801,13 @@ corner, SPEF, SDC per mode, netlist, from revision B's database),
 `check-clock-stage TREE_STAGE=4_cts` (the clk tree before routing, on a
 global route), `report-paths` (path excerpts of the database handed on),
 `picture`, and `metal-eco` (the metal-only rehearsal and its sign-off,
-outside CI). `make signoff` rebuilds every configuration to GDS (revision
+outside CI). Revision C: `revc-source`, `revc-synth`, `revc-place`,
+`revc-cts` (to the decap stage), `revc-route`, `revc` (GDS),
+`check-floorplan-revc`, `check-clock-stage-revc` (the tree before
+routing), `check-build-revc`, `signoff-revc` (its sign-off and own
+checks), `report-paths-revc`, `power-breakdown-revc` (revisions B and C
+side by side, failing above 11.0 mW of clock network), `ir-maps-revc`,
+`picture-revc`, `clock-gating`, and `compare-release-1.2`. `make signoff` rebuilds every configuration to GDS (revision
 A's frozen, grid and spare databases and revision B), runs the full
 sign-off of each with `--record` and the project's own checks, builds
 and reads back the views, and ends by checking that no untracked file
@@ -742,10 +832,10 @@ check, that make reaches through the stages at another count.
 | `model/` | bit-exact Python reference model and its self-check |
 | `doc/` | specification, interface, design review, integration notes |
 | `constraints/` | SDC for `func`, `scan_shift` and `scan_capture`, and the timing models' constraints |
-| `flow/` | synthesis script, flow library (`flow/lib`) and the block's stage scripts |
+| `flow/` | synthesis script, flow library (`flow/lib`), the block's stage scripts, and revision C's settings and stages (`flow/maltase_rect_revc`) |
 | `scripts/` | own checks, CI runner, pictures, IR maps and GDS streaming |
 | `signoff/` | sign-off configurations and the specification's locked limits |
-| `eco/` | revision B's patches of the RTL and the benches |
+| `eco/` | revision B's and revision C's patches of the RTL and the benches |
 | `runs/` | run table, run records and pictures |
 
 ## Own checks
