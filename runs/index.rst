@@ -290,3 +290,33 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - DRC with extra rules and LVS clean on every configuration; IR 8.37 mV VSS, 7.79 mV VDD (revision B)
      - 54.6% final (revision B)
      - r20_release.rst
+   * - R21
+     - e6c8e36 (scripts), on R20's placement of revision A
+     - revision C's tree stage and balance, four trials (R21a to R21d), judged on a global route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 52.8% (R20's placement)
+     - r21_tree_trials.rst
+   * - R22
+     - 7ee7da6, on R20's balanced tree of revision A
+     - revision C's repair, hold, route and first ECO round
+     - -0.072 after the first ECO round (+0.152 at global route)
+     - -0.089
+     - +0.080 at global route
+     - 0
+     - 0 (detailed route)
+     - 54.6% after routing
+     - r22_margin_trial.rst
+   * - R23a
+     - fdcb9c9
+     - revision C's chain to global route, stopped there
+     - -0.099 at global route
+     - -0.134
+     - +0.065 at global route
+     - 0
+     - n/a
+     - 53.0% at placement, 53.9% at global route
+     - r23_revision_c_chain.rst
