@@ -13,7 +13,8 @@ then fixed. Findings R13 to R17 come from a second pass over the fixed plan,
 R18 to R24 from a reading of the first full sign-off runs, R25 to R31
 from the grid ECO, spare stage and metal-only trials, and R32 to R38 from
 the plan of revision B and release 1.2, with R39 and R40 from its first
-sign-off and R41 from release 1.2's run.
+sign-off and R41 from release 1.2's run. R42 to R46 come from the plan
+and first chain of revision C.
 The table gives each failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification (Maltase-RECT specification).
@@ -450,6 +451,55 @@ specification (Maltase-RECT specification).
      - Run R20: ``make -j2 signoff`` then passed every configuration; a
        revision B run at ``-j 8`` in the working build, on a database byte
        for byte R20's (54 min, 7.9 GB peak process), gave R20's figures.
+   * - R42
+     - Every clk tree buffer of revision B is ``sg13g2_buf_16`` (1,232),
+       although the buffer list offers ``sg13g2_buf_4`` and
+       ``sg13g2_buf_8``: the tree builder's cap derate of 0.01 favours the
+       strongest buffer, and 481 dummy loads balance the tree. The clock
+       network draws 19.9 mW of 139.1 mW beside the register clock pins.
+     - serious
+     - Revision C builds below the taps with ``sg13g2_buf_4`` leaves and
+       ``sg13g2_buf_8`` branches and no dummy loads, sizes each leaf to
+       0.18 ns at the slow corner, and balances at the taps.
+     - Trials R21a to R21d, and the tree stage of R23.
+   * - R43
+     - The balance stage rounds each group's delay to whole buffers, and
+       rounded one group from 4.52 to 5 buffers, 0.142 ns above its target,
+       on release 1.1's worst setup path.
+     - moderate
+     - Revision C's balance counts only whole buffers that fit under the
+       target and takes one back where a group still ends above it.
+     - Trial R21d (every group under its target by 0.008 to 0.132 ns).
+   * - R44
+     - The first-difference adders of the horizontal spline units
+       (``delta1 + delta2``, 31 bits) map to a ripple of 30
+       ``sg13g2_nand3_1``, 7.9 ns of the 9.43 ns period, which repair can
+       only buffer: +0.01 ns at global route in R20, -0.099 ns in
+       revision C's first chain (R23a).
+     - serious
+     - Revision C's synthesis maps those four adders with Han-Carlson
+       carries (+8,600 um2 over the netlist). All the horizontal spline
+       adders so cost 10,100 um2 and were not taken.
+     - Run R23b.
+   * - R45
+     - ``repair_tie_fanout`` gives every tied pin a tie cell of its own:
+       6,827 ``sg13g2_tiehi`` on reset pins, 0.86% of the L, which left
+       room under 53% for 44 of the 49 spare groups asked in R23a.
+     - moderate
+     - Revision C shares a tie cell among up to 8 pins within 20 um
+       squares (2,802 tie-high cells), and its 50 spare groups, 2% of the
+       synthesized instances, fit at 52.66%.
+     - Run R23b, ``check-floorplan-revc`` in CI.
+   * - R46
+     - Revision C's repair margins and transition limit serve revision C
+       only: the mode SDCs are shared by every configuration's sign-off and
+       stamped by revision A's stages.
+     - moderate
+     - The limit is a file of revision C's flow
+       (``flow/maltase_rect_revc/repair_limits.sdc``), read after the mode
+       constraints in its repair sessions; sign-off keeps the Liberty
+       limits.
+     - Trial R22 (207 nets buffered to the limit after the tree).
 
 2 Budgets found sound
 =====================
