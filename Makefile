@@ -505,7 +505,7 @@ $(call revc_stamp,finish,$(REVC_BUILD)/6_8_sinks.odb $(REVC_COMMON) $(FLOW)/fini
 .PHONY: revc revc-source revc-synth revc-place revc-cts revc-route check-floorplan-revc check-clock-stage-revc \
         check-build-revc ci-flow-revc signoff-revc check-ir-rails-revc check-clock-tree-revc check-scan-shift-revc \
         check-bist-revc check-four-state-revc check-latency-revc report-paths-revc compare-release-1.2 picture-revc \
-        power-breakdown-revc clock-gating ir-maps-revc
+        power-breakdown-revc clock-gating ir-maps-revc spare-table-revc
 
 revc-source: $(REVC_SOURCE)/design.json
 revc-synth:  $(REVC_BUILD)/synth.v
@@ -850,6 +850,10 @@ power-breakdown-revc:
 	  --def $(REVC_BUILD)/final.def --config signoff/$(DESIGN)_revc.toml --label "revision C" \
 	  --max-clock-mw 11.0 --clock-tree doc/clock_tree.rst \
 	  --clock-log $(LOG)/check_clock_tree_revb.log --clock-log $(REVC_LOG)/check_clock_tree.log
+
+# Revision C's spare groups and decap, all spare cells free
+spare-table-revc:
+	scripts/spare_table.py $(REVC_SPARE_GROUPS) $(REVC_BUILD)/reports/4_6_decap.txt - $(RUN) doc/spare_groups_revc.rst
 
 # Register clock power that RTL clock gating of the load enables could save,
 # from revision B's sign-off at the virus load

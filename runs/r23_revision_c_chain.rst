@@ -70,3 +70,55 @@ cells, 2.01% of 34,867), and all 50 fit at 52.66% over the L.
    * - Utilization over the L at placement, with the spares
      - 52.997%
      - 52.66%
+
+R23b, second chain
+------------------
+
+The stages to global route ran at 7 threads in the working build, from
+commit afeb1eb. The tree stage was measured on the balanced and repaired
+tree before routing (``make check-clock-stage-revc``, on a global route),
+and the clock network's power by the tree trials' power report (run R21,
+which reads revision B's database 1.41 mW above sign-off's breakdown).
+
+.. list-table:: R23a against R23b to global route
+   :header-rows: 1
+
+   * - Figure
+     - R23a
+     - R23b
+   * - Setup, slow, after the tree stage's repair (``4_3_repair``, ns)
+     - +0.275
+     - +0.267
+   * - Hold, fast, at ``4_cts`` (ns)
+     - +0.083
+     - +0.081
+   * - clk skew and insertion before routing, slow (ns)
+     - 0.296, 2.669
+     - 0.316, 2.697
+   * - clk skew and insertion before routing, fast (ns)
+     - 0.199, 1.238
+     - 0.279, 1.324
+   * - Clock network by the flow's report, typical (mW)
+     - 10.03
+     - 9.94
+   * - Design by the flow's report, with 50 mW of SRAM write power (mW)
+     - 130.0
+     - 129.8
+   * - Decap cells (pF)
+     - 2,516 (72.9)
+     - 2,604 (75.4)
+   * - Setup, slow, at global route (ns)
+     - -0.099
+     - +0.125
+   * - Hold, fast, at global route (ns)
+     - +0.065
+     - +0.035
+   * - Utilization over the L at global route
+     - 53.9%
+     - 53.6%
+
+At global route the worst setup endpoint of R23b is ``right_pixel[7]_reg/D``
+(+0.13 ns) and the ``delta1`` accumulators stand at +0.15 ns and above. In
+the tree, 996 leaves are ``sg13g2_buf_4`` and one is ``sg13g2_buf_8``; the
+``sg13g2_buf_4`` leaves carry 3.8 to 105.9 fF (mean 42.1), at clock-pin
+slews of up to 119 ps typical and 181 ps slow.

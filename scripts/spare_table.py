@@ -82,7 +82,8 @@ def main():
     used = read_table(sys.argv[6], USED_HEADER, 7) if len(sys.argv) == 7 else []
     groups = read_table(groups_path, GROUP_HEADER, 9)
     decaps = read_table(decap_path, DECAP_HEADER, 6)
-    skipped = read_table(skipped_path, SKIPPED_HEADER, 6)
+    # A stage that places decap before routing has no skipped sites ("-")
+    skipped = None if skipped_path == "-" else read_table(skipped_path, SKIPPED_HEADER, 6)
     if not groups or not decaps:
         fail("no spare group or no decap cell listed")
 
@@ -213,6 +214,17 @@ def main():
         "",
         ".. list-table:: Decap by target",
         "   :header-rows: 1",
+    ]
+    if skipped is None:
+        lines += ["   :widths: 60 40", "", "   * - Beside", "     - Cells"]
+        for kind, label in KINDS.items():
+            cells = sum(count for (target, _), count in by_kind.items() if target == kind)
+            lines += [f"   * - {label}", f"     - {cells}"]
+        lines += ["", "The decap goes in before routing, so no site keeps its filler for routed Metal1."]
+        Path(output).write_text("\n".join(lines) + "\n")
+        print(f"spare_table: {len(groups)} groups, {len(used)} used spare cells, {sum(counts.values())} decap cells, written to {output}")
+        return
+    lines += [
         "   :widths: 40 20 20 20",
         "",
         "   * - Beside",
