@@ -725,8 +725,8 @@ check-latency:
 	scripts/check_latency.sh
 
 # Every configuration: the frozen database, the grid ECO's, the spare
-# stage's and revision B's, each judged by the command and by its own
-# checks, then the views of revision B's database read back. Every part runs
+# stage's, revision B's and revision C's, each judged by the command and by
+# its own checks, then the views of revision C's database read back. Every part runs
 # even after one fails, so the run lists all misses. Each run records its
 # figures in runs/signoff.csv, which is committed.
 SIGNOFF_FLAGS  ?= --record
@@ -774,7 +774,7 @@ signoff-revb: $(REVB_BUILD)/final.gds $(REVB_BUILD)/synth.v
 	$(MAKE) -k $(REVB_CHECKS) || status=1; \
 	exit $$status
 
-# Revision C's frame table starts from revision B's final database, so its
+# Revision C's [frozen] table starts from revision B's final database, so its
 # run waits for revision B's chain
 signoff-revc: $(REVC_BUILD)/final.gds $(REVB_BUILD)/final.gds
 	status=0; \
@@ -853,6 +853,7 @@ power-breakdown-revc:
 
 # Revision C's spare groups and decap, all spare cells free
 spare-table-revc:
+	@test -n "$(RUN)" || { echo "spare-table-revc: name the run, RUN=..."; exit 1; }
 	scripts/spare_table.py $(REVC_SPARE_GROUPS) $(REVC_BUILD)/reports/4_6_decap.txt - $(RUN) doc/spare_groups_revc.rst
 
 # Register clock power that RTL clock gating of the load enables could save,

@@ -456,7 +456,8 @@ specification (Maltase-RECT specification).
        although the buffer list offers ``sg13g2_buf_4`` and
        ``sg13g2_buf_8``: the tree builder's cap derate of 0.01 favours the
        strongest buffer, and 481 dummy loads balance the tree. The clock
-       network draws 19.9 mW of 139.1 mW beside the register clock pins.
+       network, without the register clock pins, draws 19.9 mW of
+       139.1 mW (run R20).
      - serious
      - Revision C builds below the taps with ``sg13g2_buf_4`` leaves and
        ``sg13g2_buf_8`` branches and no dummy loads, sizes each leaf to
@@ -478,9 +479,10 @@ specification (Maltase-RECT specification).
        revision C's first chain (R23a).
      - serious
      - Revision C's synthesis maps those four adders with Han-Carlson
-       carries (+8,600 um2 over the netlist). All the horizontal spline
-       adders so cost 10,100 um2 and were not taken.
-     - Run R23b.
+       carries (+8,600 um2 over the netlist). Mapping every adder of the
+       horizontal spline units this way cost 10,100 um2, so only these
+       four are mapped.
+     - Run R23b to global route (+0.125 ns) and on the routed database.
    * - R45
      - ``repair_tie_fanout`` gives every tied pin a tie cell of its own:
        6,827 ``sg13g2_tiehi`` on reset pins, 0.86% of the L, which left

@@ -320,3 +320,13 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - n/a
      - 53.0% at placement, 53.9% at global route
      - r23_revision_c_chain.rst
+   * - R23b
+     - afeb1eb
+     - revision C's chain in the working build (figures here at global route)
+     - +0.125 at global route
+     - 0.000
+     - +0.035 at global route
+     - 0
+     - n/a
+     - 52.66% at placement, 53.6% at global route
+     - r23_revision_c_chain.rst

@@ -6,8 +6,8 @@ Run R21 tried revision C's clock tree stage (``flow/maltase_rect_revc``,
 ``clock.tcl`` and ``balance.tcl`` with their procedures in the revision's
 own ``lib/clocks.tcl``) on run R20's placed database of revision A, which
 holds revision A's netlist. Revision C's own placed database, with its two
-kept registers and the 686 spare cells, did not exist yet, so no trial ran
-on it. Every session ran with 4 threads, as the Makefile runs it, from a
+kept registers and its spare groups, did not exist yet, so no trial ran
+on it. Every session ran with 4 threads, from a
 trial folder outside the repository. The trunk, the taps, the clock gate
 copies and the macro clock pins are revision A's in every trial. Only the
 tree below the taps, and the balance of the groups, change.
@@ -361,7 +361,7 @@ What was not run
 No trial ran on revision C's own placed database, with its spare cells,
 so the exclusion of the spare flip-flops from the tree lists and their
 dont_touch at the end of the stage were not exercised. The power report
-was not run on the balanced database, whose 91 balance buffers drew
+was not run on the balanced database, whose 84 balance and pad buffers drew
 0.34 mW in revision B. Timing repair, routing and sign-off were not run on
 any trial tree, so the sign-off figures above are estimates from the trial
 report and its offset. The

@@ -5,7 +5,7 @@ R23 Revision C chain, working build
 Run R23 is revision C's first chain in the working build
 (``build/maltase_rect_revc``), at 7 threads (``make revc REVC_THREADS=7``).
 R23a ran at commit fdcb9c9 with the files of that commit and was stopped at
-global route. R23b runs at commit afeb1eb from synthesis on.
+global route. R23b ran at commit afeb1eb from synthesis on.
 
 R23a, first chain
 -----------------

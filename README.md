@@ -66,7 +66,8 @@ values), applied by `make revc-source` to a copy with its own design JSON
 in `build/maltase_rect_revc/source`. `rtl/`, `tb/`, `model/` and
 `design.json` stay as they are. Its settings and stage scripts are in
 `flow/maltase_rect_revc/`, which no stage of revision A or B reads; its
-settings file reads revision A's and changes only the repair margins. Its
+settings file reads revision A's and changes only the repair margins and
+the repair transition limit. Its
 chain runs in `build/maltase_rect_revc` on `REVC_THREADS` cores (default
 7), stamped like `THREADS`, so that it can run beside revision A's chain
 at 8. It shares the mode SDCs, revision A's floorplan script and the
@@ -102,12 +103,17 @@ Trials so far, each in `runs/`:
   2.669 ns slow, 0.199 and 1.238 ns fast, before routing) and 72.9 pF of
   decap, but left -0.099 ns of setup at global route on the ripple carry
   of `delta1`, and its tie cells left room for 44 spare groups only. The
-  fixes above are in R23b, whose chain was running when this was written.
+  fixes above are in R23b, which reached global route at +0.125 ns of
+  setup and +0.035 ns of hold, with the tree before routing at 0.316 and
+  2.697 ns slow and 0.279 and 1.324 ns fast and 9.94 mW of clock network
+  by the flow's report.
 
-Not done yet: revision C's full chain, its sign-off and own checks, and
-release 1.3's run, which `make signoff` and `make release` now cover
-(revision C beside revisions A and B, with `make compare-release-1.2`
-against `runs/r20_manifest.txt`).
+Not done yet: release 1.3's run. At this commit `make signoff` and `make
+release` already follow its plan, with revision C beside revisions A and
+B and the views from revision C's database, and `make
+compare-release-1.2` compares revisions A and B with
+`runs/r20_manifest.txt`; release 1.2 itself is rebuilt from 4b9b488
+(section Releases).
 
 Clock gating in the RTL is the next power step, outside revision C. At
 release 1.2's virus load the register clock pins draw an estimated
@@ -764,8 +770,8 @@ written down with its reason.
   stage on, not at placement, since the placement's area sets the room
   for the spare groups under 53% over the L.
 - Revision C's spare groups stand on a lattice predicted before the clk
-  trunk exists; on R23a's tree one group stood 13.4 um from the trunk,
-  inside the 25 um clearance.
+  trunk exists, from the placed sinks by the tree stage's rules, so a
+  group can end closer to the trunk than the 25 um clearance.
 
 ## Tools
 
@@ -794,10 +800,11 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
 `finish` (GDS), `grid-eco` and `signoff-grid`, `spares` and `signoff-spare`,
 `revb-source` (revision B's patched sources), `revb` (revision B's
 metal-only patch) and `signoff-revb`, `views` (LEF abstract, Liberty per
-corner, SPEF, SDC per mode, netlist, from revision B's database),
+corner, SPEF, SDC per mode, netlist, from revision C's database at this
+commit; release 1.2's came from revision B's),
 `views-check` (reads every view back), `check-build` (after a stop),
-`manifest` and `compare-release-1.1`, `power-breakdown` and `spare-table`
-(generated tables of the integration notes), `picture-revb`,
+`manifest` and `compare-release-1.1`, `power-breakdown` and `spare-table
+RUN=...` (generated tables of the integration notes), `picture-revb`,
 `check-clock-stage TREE_STAGE=4_cts` (the clk tree before routing, on a
 global route), `report-paths` (path excerpts of the database handed on),
 `picture`, and `metal-eco` (the metal-only rehearsal and its sign-off,
@@ -807,8 +814,10 @@ outside CI). Revision C: `revc-source`, `revc-synth`, `revc-place`,
 routing), `check-build-revc`, `signoff-revc` (its sign-off and own
 checks), `report-paths-revc`, `power-breakdown-revc` (revisions B and C
 side by side, failing above 11.0 mW of clock network), `ir-maps-revc`,
-`picture-revc`, `clock-gating`, and `compare-release-1.2`. `make signoff` rebuilds every configuration to GDS (revision
-A's frozen, grid and spare databases and revision B), runs the full
+`picture-revc`, `spare-table-revc RUN=...`, `clock-gating`, and
+`compare-release-1.2`. `make signoff` rebuilds every configuration to GDS
+(revision A's frozen, grid and spare databases, revision B and revision
+C), runs the full
 sign-off of each with `--record` and the project's own checks, builds
 and reads back the views, and ends by checking that no untracked file
 stands in the working tree (`make check-worktree`); `make release` then
