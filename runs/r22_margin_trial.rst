@@ -62,5 +62,6 @@ the rest.
      - -0.072
      - +0.084
 
-Not run: the later ECO rounds, the sinks and finish stages, and sign-off.
-The route stage took 37 min at 4 threads beside other runs.
+The detailed route ended with 0 violations. Not run: the later ECO rounds,
+the sinks and finish stages, and sign-off. The route stage took 37 min at
+4 threads beside other runs.

@@ -81,9 +81,9 @@ in every mode and corner.
 | Stage | Revision C against revisions A and B |
 |---|---|
 | Synthesis (`flow/maltase_rect_revc/synth.tcl`) | revision A's, with the three `f_valid` registers of `u_issue` and both spline units kept apart, so that each eye's position load enable is built from its own register, and Han-Carlson carries for the four `delta1 + delta2` adders of the horizontal spline units |
-| Grid (`pdn.tcl`) | the grid ECO's TopMetal1 and Metal5 twin straps built in at the floorplan as special wiring, the south box extended east to the last supply taps; the TopMetal1 pins are revision B's |
-| Placement (`place.tcl`) | tie cells shared by up to 8 pins within 20 um; spare groups on a 225 um lattice after global placement and repair, locked, at 2% of the synthesized instances in whole groups |
-| Tree (`clock.tcl`, `balance.tcl`) | `sg13g2_buf_4` leaves and `sg13g2_buf_8` branches below the taps, leaves sized to 0.18 ns at the slow corner, no dummy loads; the balance stage never rounds a group above its target |
+| Grid (`pdn.tcl`) | the grid ECO's TopMetal1 and Metal5 twin straps built in at the floorplan as special wiring, with the south box extended east to the last supply taps, and the TopMetal1 pins of revision B |
+| Placement (`place.tcl`) | tie cells shared by up to 8 pins within 20 um, and spare groups on a 225 um lattice after global placement and repair, locked, at 2% of the synthesized instances in whole groups |
+| Tree (`clock.tcl`, `balance.tcl`) | `sg13g2_buf_4` leaves and `sg13g2_buf_8` branches below the taps, leaves sized to 0.18 ns at the slow corner and no dummy loads, with a balance stage that never rounds a group above its target |
 | Repair (`clock_repair.tcl`, `hold.tcl`, `route.tcl`, `eco.tcl`) | setup margins 0.25 ns after the tree and at global route and 0.15 ns on the routed database, hold 0.08 ns, and a transition limit of 1.0 ns for repair alone (`repair_limits.sdc`) |
 | Decap (`decap.tcl`) | placed before routing beside the clock buffers and in the hot areas of revision B's IR maps, at least 70.6 pF |
 
