@@ -500,7 +500,8 @@ $(call revc_stamp,eco_final,$(REVC_BUILD)/6_4_names.odb $(REVC_COMMON) $(REVC_FL
 $(call revc_stamp,slew,$(REVC_BUILD)/6_5_eco_final.odb $(REVC_COMMON) $(FLOW)/slew.tcl)
 $(call revc_stamp,eco_last,$(REVC_BUILD)/6_6_slew.odb $(REVC_COMMON) $(REVC_FLOW)/eco.tcl)
 $(call revc_stamp,sinks,$(REVC_BUILD)/6_7_eco_last.odb $(REVC_COMMON) $(FLOW)/sinks.tcl)
-$(call revc_stamp,finish,$(REVC_BUILD)/6_8_sinks.odb $(REVC_COMMON) $(FLOW)/finish.tcl scripts/stream_gds.py)
+$(call revc_stamp,loads,$(REVC_BUILD)/6_8_sinks.odb $(REVC_COMMON) $(REVC_FLOW)/loads.tcl)
+$(call revc_stamp,finish,$(REVC_BUILD)/6_9_loads.odb $(REVC_COMMON) $(FLOW)/finish.tcl scripts/stream_gds.py)
 
 .PHONY: revc revc-source revc-synth revc-place revc-cts revc-route check-floorplan-revc check-clock-stage-revc \
         check-build-revc ci-flow-revc signoff-revc check-ir-rails-revc check-clock-tree-revc check-scan-shift-revc \
@@ -580,8 +581,14 @@ $(REVC_BUILD)/6_7_eco_last.odb: $(REVC_STAMP)/eco_last
 $(REVC_BUILD)/6_8_sinks.odb: $(REVC_STAMP)/sinks
 	$(call revc_session,6_8_sinks,$(FLOW)/sinks.tcl,SINKS_IN=6_7_eco_last SINKS_OUT=6_8_sinks)
 
+# A driver that the routed database leaves over its Liberty slew or load
+# limit gets a buffer at its pin, since repair on the routed database only
+# reports such nets
+$(REVC_BUILD)/6_9_loads.odb: $(REVC_STAMP)/loads
+	$(call revc_session,6_9_loads,$(REVC_FLOW)/loads.tcl,LOADS_IN=6_8_sinks LOADS_OUT=6_9_loads)
+
 $(REVC_BUILD)/final.gds: $(REVC_STAMP)/finish
-	$(call revc_session,7_finish,$(FLOW)/finish.tcl)
+	$(call revc_session,7_finish,$(FLOW)/finish.tcl,FINISH_IN=6_9_loads)
 	$(call stream_gds,$(REVC_BUILD)/final.def,$@,7_gds,$(REVC_LOG))
 
 $(REVC_BUILD)/final.odb $(REVC_BUILD)/final.def $(REVC_BUILD)/final.v: $(REVC_BUILD)/final.gds
