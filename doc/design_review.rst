@@ -13,8 +13,8 @@ then fixed. Findings R13 to R17 come from a second pass over the fixed plan,
 R18 to R24 from a reading of the first full sign-off runs, R25 to R31
 from the grid ECO, spare stage and metal-only trials, and R32 to R38 from
 the plan of revision B and release 1.2, with R39 and R40 from its first
-sign-off and R41 from release 1.2's run. R42 to R46 come from the plan
-and first chain of revision C.
+sign-off and R41 from release 1.2's run. R42 to R48 come from the plan
+and first chains of revision C.
 The table gives each failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification (Maltase-RECT specification).
@@ -502,6 +502,24 @@ specification (Maltase-RECT specification).
        constraints in its repair sessions; sign-off keeps the Liberty
        limits.
      - Trial R22 (207 nets buffered to the limit after the tree).
+   * - R47
+     - An SRAM output drives 230 um to its BIST register at 67.5 fF against
+       its 64 fF limit from detailed routing on; ``repair_design`` on the
+       routed database reports such a net and leaves it (run R23b).
+     - serious
+     - Revision C's load stage buffers every driver that the routed
+       database leaves over its Liberty slew or capacitance limit, at its
+       pin, before the finish session.
+     - Run R23b, load stage (its own check after routing), second sign-off.
+   * - R48
+     - Sign-off reads hold 0.05 ns under the flow on the SRAM data inputs
+       at the fast corner (+0.025 against +0.073 ns in R23b), about the 5%
+       on-chip variation derate on 1.1 ns of clock insertion, which the
+       flow's repair does not apply.
+     - serious
+     - Open: revision C's repair file is to carry sign-off's derates, so
+       that the repair margins count from sign-off's slack.
+     - Run R23b's first sign-off (goal missed).
 
 2 Budgets found sound
 =====================

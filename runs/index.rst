@@ -322,11 +322,11 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - r23_revision_c_chain.rst
    * - R23b
      - afeb1eb
-     - revision C's chain in the working build (figures here at global route)
-     - +0.125 at global route
-     - 0.000
-     - +0.035 at global route
+     - revision C's chain in the working build to GDS, a plain sign-off (SIGNOFF FAIL: one SRAM output's capacitance, the hold goal, the record), then the load stage
+     - +0.307 (sign-off)
      - 0
-     - n/a
-     - 52.66% at placement, 53.6% at global route
+     - +0.025 (sign-off; goal +0.04)
+     - 0
+     - DRC with extra rules and LVS clean; IR 7.40 mV VSS, 6.47 mV VDD; 128.24 mW
+     - 52.66% at placement, 53.6% final
      - r23_revision_c_chain.rst

@@ -74,8 +74,8 @@ cells, 2.01% of 34,867), and all 50 fit at 52.66% over the L.
 R23b, second chain
 ------------------
 
-The stages to global route ran at 7 threads in the working build, from
-commit afeb1eb. The tree stage was measured on the balanced and repaired
+The chain ran at 7 threads in the working build, from commit afeb1eb,
+with the load stage of commit b63172b added after the first sign-off. The tree stage was measured on the balanced and repaired
 tree before routing (``make check-clock-stage-revc``, on a global route),
 and the clock network's power by the tree trials' power report (run R21,
 which reads revision B's database 1.41 mW above sign-off's breakdown).
@@ -122,3 +122,100 @@ At global route the worst setup endpoint of R23b is ``right_pixel[7]_reg/D``
 the tree, 996 leaves are ``sg13g2_buf_4`` and one is ``sg13g2_buf_8``; the
 ``sg13g2_buf_4`` leaves carry 3.8 to 105.9 fF (mean 42.1), at clock-pin
 slews of up to 119 ps typical and 181 ps slow.
+
+The chain then ran to the end (10:47 to 13:45, 2 h 58 min). On the routed
+database the ECO rounds ended at +0.313 ns of setup and +0.073 ns of hold
+by the flow's extraction, and the final database fills 53.6% of the L
+(revision A's final database 54.5%, revision B's 54.6%).
+
+First sign-off
+--------------
+
+A plain sign-off run (``signoff run signoff/maltase_rect_revc.toml -j 8``,
+no ``--record``, 13:45 to 14:31) on that database passed 28 checks, DRC
+with the kit's extra rules and LVS among them, and failed three::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_line_right.g_bank[0].u_sram.u_macro/B_DOUT[24] 67.53 fF (at most 64)
+    fail hold_slack_ns: 0.02486 (at least 0.04)
+    error run: runs/signoff.csv has no row for maltase_rect_revc: run once with --record, and commit it
+
+The record check fails on every plain run until a ``--record`` run writes
+the row, which release 1.3's run does.
+
+The SRAM output drives 230 um of wire to its BIST register. The flow's
+extraction put it over the limit from the routed database on
+(``6_1_eco_repair_routed``), and every ECO round's ``repair_design``
+reported it and left it, as it does on a routed database with no estimate.
+The load stage (``6_9_loads``, ``flow/maltase_rect_revc/loads.tcl``) now
+gives such a driver a buffer at its pin. On this database it buffered that
+one net, and its check after routing found no pin over a Liberty slew or
+capacitance limit.
+
+The hold miss is the fast corner's SRAM data input,
+``left_wr_data[29]_reg/Q`` to ``u_line_left.g_bank[1].u_sram.u_macro/A_DIN[29]``,
+the same kind of path as release 1.2's +0.024 ns. The flow read +0.073 ns
+on its own extraction. Sign-off applies a 5% on-chip variation derate,
+which the flow's repair sessions do not, and 5% of the fast corner's
+1.1 ns of clock insertion is 0.055 ns, about the gap; this reading was not
+timed path by path. The flow's last rounds also stopped at +0.073 ns,
+under their 0.08 ns margin.
+The fix for the next chain is to repair under the same derates as
+sign-off, in revision C's repair file, so that the margins count from
+sign-off's slack. It was not run in R23.
+
+.. list-table:: Revision C's targets on R23b's first database
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Revision B (R20)
+     - R23b
+   * - Clock network without the register clock pins (power breakdown)
+     - 11.0 mW
+     - 19.92 mW
+     - 8.74 mW
+   * - Total power (``power_mw``)
+     - 131.0 mW
+     - 139.14 mW
+     - 128.24 mW
+   * - clk skew, slow and fast (``check_clock_tree.tcl``)
+     - 0.6 ns
+     - 0.443, 0.207 ns
+     - 0.358, 0.159 ns
+   * - clk insertion, slow and fast
+     - 3.0 ns
+     - 2.446, 1.130 ns
+     - 2.492, 1.106 ns
+   * - Setup, every mode and corner
+     - +0.10 ns
+     - +0.084 ns
+     - +0.307 ns
+   * - Hold, every mode and corner
+     - +0.04 ns
+     - +0.024 ns
+     - +0.025 ns (missed)
+   * - Each rail's worst static drop (``ir_rails.py``)
+     - 8.37 mV
+     - VSS 8.37, VDD 7.79 mV
+     - VSS 7.40, VDD 6.47 mV
+   * - Spare cells (share of synthesized instances)
+     - 2%
+     - 588 (1.7%)
+     - 700 (2.01%)
+   * - Decap
+     - 70.6 pF
+     - 70.6 pF
+     - 75.4 pF
+
+The power breakdown was made by ``scripts/power_breakdown.py`` with
+revision B's sign-off folder beside this run's, as ``make
+power-breakdown-revc`` makes it. The clock network falls from 33.52 to
+22.21 mW with the register clock pins, and the total by 10.90 mW.
+
+Own checks on the first database, in the working build: the clk tree at
+both corners (pass), scan shift through all eight chains, BIST on all ten
+macros with revision C's bench (IDCODE and ID through the TAP and the
+ring), the floorplan check on the placed database, and the four-state and
+latency checks on revision C's RTL all passed; the views from this
+database read back in all three modes, with 700 spare cells in 50 groups,
+all free on their own ties.

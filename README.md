@@ -106,7 +106,38 @@ Trials so far, each in `runs/`:
   fixes above are in R23b, which reached global route at +0.125 ns of
   setup and +0.035 ns of hold, with the tree before routing at 0.316 and
   2.697 ns slow and 0.279 and 1.324 ns fast and 9.94 mW of clock network
-  by the flow's report.
+  by the flow's report, and ran to GDS in 2 h 58 min at 7 threads.
+
+R23b's first database was signed off once, in a plain run without
+`--record` (the figures below, from that run and the own checks on the
+same database). It met every target of revision C but hold, and failed
+three checks: hold at +0.025 ns against revision C's goal of +0.04 ns, one
+SRAM output at 67.53 fF against its 64 fF limit, and the record, which has
+no row for revision C until release 1.3's `--record` run. The load stage
+(`6_9_loads`) then buffered that SRAM output, and the chain's database
+now ends behind it.
+
+| Target | Limit or goal | Revision C, R23b (first database) | Revision B, R20 |
+|---|---|---|---|
+| Clock network without the register clock pins (power breakdown) | 11.0 mW | 8.74 mW | 19.92 mW |
+| Total power at the virus load (`power_mw`) | 131.0 mW | 128.24 mW | 139.14 mW |
+| clk skew, slow and fast (`check_clock_tree.tcl`) | 0.6 ns | 0.358, 0.159 ns | 0.443, 0.207 ns |
+| clk insertion, slow and fast | 3.0 ns | 2.492, 1.106 ns | 2.446, 1.130 ns |
+| Setup, every mode and corner | +0.10 ns | +0.307 ns | +0.084 ns |
+| Hold, every mode and corner | +0.04 ns | +0.025 ns, missed (SRAM data input, fast) | +0.024 ns |
+| Each rail's worst static drop (`ir_rails.py`) | 8.37 mV | VSS 7.40, VDD 6.47 mV | VSS 8.37, VDD 7.79 mV |
+| Capacitance, slew, fanout | Liberty limits | one SRAM output at 67.53 fF against 64 fF, buffered since by the load stage | met |
+| Spare cells | 2% of the synthesized instances | 700 in 50 groups, 2.01% | 588, 1.7% |
+| Decap | 70.6 pF | 75.4 pF | 70.6 pF |
+| Utilization over the L, placed and final | 53% placed | 52.66% placed, 53.6% final | 52.8%, 54.6% |
+| DRC with the kit's extra rules, LVS, antennas, routing | clean | clean | clean |
+| Scan shift, BIST with IDCODE and ID, views read back | pass | pass (8 chains, 10 macros, 3 modes) | pass |
+
+The hold miss is the same kind of path as release 1.2's: the flow read it
+at +0.073 ns, and sign-off applies a 5% on-chip variation derate that the
+flow's repair does not (5% of the fast corner's 1.1 ns of insertion is
+0.055 ns). The next chain repairs under sign-off's derates, in revision
+C's own repair file (run record R23).
 
 Not done yet: release 1.3's run. At this commit `make signoff` and `make
 release` already follow its plan, with revision C beside revisions A and
@@ -769,6 +800,13 @@ written down with its reason.
 - Revision C's repair transition limit of 1.0 ns applies from the tree
   stage on, not at placement, since the placement's area sets the room
   for the spare groups under 53% over the L.
+- Revision C misses its hold goal on R23b's first database (+0.025 ns
+  against +0.04 ns, section Revision C), and it has no sign-off yet on the
+  database that the load stage left. Release 1.3 waits for both.
+- R23b's chain ran with the stage inputs of commit b63172b. Later commits
+  change comments in revision C's synthesis and tree scripts and add
+  `WEIGHT_BITS` to revision C's stamps, which reruns its chain but changes
+  no command.
 - Revision C's spare groups stand on a lattice predicted before the clk
   trunk exists, from the placed sinks by the tree stage's rules, so a
   group can end closer to the trunk than the 25 um clearance.
