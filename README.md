@@ -133,6 +133,14 @@ now ends behind it.
 | DRC with the kit's extra rules, LVS, antennas, routing | clean | clean | clean |
 | Scan shift, BIST with IDCODE and ID, views read back | pass | pass (8 chains, 10 macros, 3 modes) | pass |
 
+`runs/r23b_revc_layout.png` is R23b's database after the load stage, with
+its 50 spare groups ringed (`make picture-revc`), and `runs/r23b_ir_vss.png`
+and `runs/r23b_ir_vdd.png` are the first sign-off's static drop on
+revision B's colour scale (red at 11.59 mV, `scripts/ir_map.py`, as `make
+ir-maps-revc` draws them). Every worst point now lies in the west leg's
+band north-west of the inside corner, and the south leg's hot area of
+revision B is gone.
+
 The hold miss is the same kind of path as release 1.2's: the flow read it
 at +0.073 ns, and sign-off applies a 5% on-chip variation derate that the
 flow's repair does not (5% of the fast corner's 1.1 ns of insertion is
