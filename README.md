@@ -137,9 +137,10 @@ now ends behind it.
 its 50 spare groups ringed (`make picture-revc`), and `runs/r23b_ir_vss.png`
 and `runs/r23b_ir_vdd.png` are the first sign-off's static drop on
 revision B's colour scale (red at 11.59 mV, `scripts/ir_map.py`, as `make
-ir-maps-revc` draws them). Every worst point now lies in the west leg's
-band north-west of the inside corner, and the south leg's hot area of
-revision B is gone.
+ir-maps-revc` draws them). The worst points lie at (1352, 1380) um on VSS,
+in the west leg's band north-west of the inside corner, and at (84, 1588) um
+on VDD, at the west leg's west edge. Revision B's lay in the south leg,
+east of the grid ECO's straps.
 
 The hold miss is the same kind of path as release 1.2's: the flow read it
 at +0.073 ns, and sign-off applies a 5% on-chip variation derate that the
