@@ -470,7 +470,7 @@ REVC_PATCHES  := eco/revision_c_rtl.patch eco/revision_c_bench.patch
 REVC_THREADS  ?= 7
 REVC_STAMP    := $(REVC_BUILD)/stamp
 REVC_LOG      := $(REVC_BUILD)/logs
-REVC_SETTINGS := REVC_THREADS=$(REVC_THREADS) SCAN=$(SCAN) FLOW_SDC=$(FLOW_SDC)
+REVC_SETTINGS := REVC_THREADS=$(REVC_THREADS) SCAN=$(SCAN) FLOW_SDC=$(FLOW_SDC) WEIGHT_BITS=$(WEIGHT_BITS)
 REVC_COMMON   := $(REVC_FLOW)/setup.tcl $(REVC_FLOW)/repair_limits.sdc $(sort $(wildcard $(REVC_FLOW)/lib/*.tcl)) $(COMMON)
 REVC_RUN       = BUILD=$(REVC_BUILD) NETLIST=$(REVC_BUILD)/synth.v THREADS=$(REVC_THREADS)
 

@@ -2,8 +2,8 @@
 # synth.tcl    Yosys synthesis of revision C of maltase_rect to SG13G2 cells
 # ============================================================================
 
-# Revision A's synthesis (flow/synth.tcl, which stays as it is), with one
-# step added after elaboration: the f_valid registers of u_issue and of both
+# Revision A's synthesis (flow/synth.tcl, which stays as it is), with two
+# steps added after elaboration. The f_valid registers of u_issue and of both
 # spline units are kept apart, so that each eye's position load enable is
 # built from its own register and can be placed beside that eye's position
 # registers. Merged, one NAND2 and inverter drove 70 gate inputs across
@@ -68,7 +68,7 @@ setattr -set keep 1 w:*f_valid %ci1 w:*f_valid %d
 synth -top $top -flatten -run :fine
 # The four first-difference adders of the horizontal spline units
 # (delta1 + delta2) carry through 31 bits in one cycle, and their ripple
-# carry of sg13g2_nand3_1 took 8 ns of the 9.43 ns period (revision C's
+# carry of sg13g2_nand3_1 took 7.9 ns of the 9.43 ns period (revision C's
 # first chain, run R23). They get Han-Carlson prefix carries ahead of the
 # generic mapping.
 select -assert-count 4 t:\$alu a:src=*spline_horizontal.sv:225.* %i

@@ -266,8 +266,8 @@ proc group_middles {entries arrivals clock} {
 
 # Delay the early groups with buffers in front of their entries, towards
 # the middle of the latest group's arrivals. Each group takes whole buffers
-# only while they fit under the target: revision B's rounding put one group
-# 0.142 ns above it (run R20). The first round counts with first_stage,
+# only while they fit under the target: revision A's rounding put one group
+# 0.142 ns above it (release 1.1). The first round counts with first_stage,
 # which lies above a buffer's delay. Later rounds count with the larger of
 # the group's own measured stage and the mean over all groups, since one
 # group's first buffer moved it by 0.035 ns and its next ones by 0.13 ns
