@@ -219,3 +219,21 @@ ring), the floorplan check on the placed database, and the four-state and
 latency checks on revision C's RTL all passed; the views from this
 database read back in all three modes, with 700 spare cells in 50 groups,
 all free on their own ties.
+
+Second sign-off
+---------------
+
+The load stage took 10 min and the finish session 2 min. A second plain
+sign-off run (``-j 7``, into its own folder, 14:21 to 15:07) on the database
+that they left passed 29 checks, electrical among them (28 of 28), and
+failed two: the hold goal at +0.020 ns, on the same SRAM data input, and
+the record. Setup rose to +0.424 ns, power stayed at 128.24 mW, and each
+rail's drop at VSS 7.40 and VDD 6.46 mV. The own checks on that database
+passed: the clk tree (0.366 and 2.509 ns slow, 0.156 and 1.110 ns fast),
+scan shift through all eight chains, BIST on all ten macros with revision
+C's bench, and the views read back in all three modes with the 700 spare
+cells free on their ties. The power breakdown beside revision B's
+(``doc/power_breakdown_revc.rst``, with the clock tree tables in
+``doc/clock_tree.rst``, both generated from this run's folder) gives
+8.747 mW of clock network without the register clock pins, against the bar
+of 11.0 mW. The spare and decap tables are ``doc/spare_groups_revc.rst``.

@@ -115,7 +115,14 @@ three checks: hold at +0.025 ns against revision C's goal of +0.04 ns, one
 SRAM output at 67.53 fF against its 64 fF limit, and the record, which has
 no row for revision C until release 1.3's `--record` run. The load stage
 (`6_9_loads`) then buffered that SRAM output, and the chain's database
-now ends behind it.
+now ends behind it. A second plain sign-off on that database passed
+electrical (28 of 28) and 28 other checks, and failed only the hold goal
+(+0.020 ns) and the record; it read setup at +0.424 ns, 128.24 mW,
+8.747 mW of clock network and VSS 7.40, VDD 6.46 mV, and the own checks
+on it passed (run record R23). Its power breakdown beside revision B's is
+`doc/power_breakdown_revc.rst`, with the clock tree tables in
+`doc/clock_tree.rst` and the spare table in `doc/spare_groups_revc.rst`,
+all generated.
 
 | Target | Limit or goal | Revision C, R23b (first database) | Revision B, R20 |
 |---|---|---|---|
