@@ -237,3 +237,25 @@ cells free on their ties. The power breakdown beside revision B's
 ``doc/clock_tree.rst``, both generated from this run's folder) gives
 8.747 mW of clock network without the register clock pins, against the bar
 of 11.0 mW. The spare and decap tables are ``doc/spare_groups_revc.rst``.
+
+The path excerpts of the second database (``scripts/report_paths.tcl`` on
+that run's parasitics and constraints, one corner a session) equal its
+worst slacks to 0.000 ps in all nine cases, and four of them are in
+``runs/r23b_paths/``. The worst setup path runs from
+``u_mbist.compare_expected[64]_reg`` to
+``u_mbist.g_line_compare[2].u_compare.byte_mismatch[3]_reg`` (+0.425 ns).
+In the worst hold path the SRAM's hold time is 0.341 ns, and its clock
+pin hangs on tap ``clk_tap_west_1`` behind three balance buffers while the
+launching register hangs on ``clk_tap_west_0``, so the two clock paths
+part at ``clk_trunk_west`` and reconvergence pessimism returns only
+0.047 ns of the derated difference::
+
+    0.851  left_wr_data[29]_reg/CLK            (launch, early)
+    1.326  u_line_left.g_bank[1].u_sram.u_macro/A_DIN[29]
+    0.962  u_line_left.g_bank[1].u_sram.u_macro/A_CLK  (capture, late)
+    0.050  clock uncertainty, -0.047 reconvergence pessimism, 0.341 library hold time
+    0.020  slack (MET)
+
+Not run in R23: a ``--record`` or ``--release`` sign-off of revision C, the
+power breakdown on the first database's own clock check, and any repair
+under sign-off's derates.
