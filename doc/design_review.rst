@@ -518,7 +518,9 @@ specification (Maltase-RECT specification).
        flow's repair does not apply.
      - serious
      - Open: revision C's repair file is to carry sign-off's derates, so
-       that the repair margins count from sign-off's slack.
+       that the repair margins count from sign-off's slack. The SRAM's
+       clock pin also hangs on another tap than its data registers, so
+       reconvergence pessimism returns only 0.047 ns.
      - Run R23b's first sign-off (goal missed).
 
 2 Budgets found sound

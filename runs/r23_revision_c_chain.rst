@@ -256,6 +256,5 @@ part at ``clk_trunk_west`` and reconvergence pessimism returns only
     0.050  clock uncertainty, -0.047 reconvergence pessimism, 0.341 library hold time
     0.020  slack (MET)
 
-Not run in R23: a ``--record`` or ``--release`` sign-off of revision C, the
-power breakdown on the first database's own clock check, and any repair
-under sign-off's derates.
+Not run in R23: a ``--record`` or ``--release`` sign-off of revision C, and
+any repair under sign-off's derates.
