@@ -34,24 +34,16 @@ signoff_function() {
         --out "$OUT/signoff_function" -j 6
 }
 
-# Revision B's sources from the patches in eco/, then its design and bench
-signoff_revb_function() {
-    make revb-source \
-        && signoff run signoff/maltase_rect_revb.toml --only lock,design,bench \
-            -D source=build/maltase_rect_revb/source --out "$OUT/signoff_revb_function" -j 4 \
-        | tee "$OUT/signoff_revb_function.verdict" \
-        && grep -q '^SIGNOFF \(PARTIAL\|PASS\)' "$OUT/signoff_revb_function.verdict" \
-        && ! grep -q '^FAIL ' "$OUT/signoff_revb_function.verdict"
-}
-
-# Revision C's sources, then its design and bench
-signoff_revc_function() {
-    make revc-source \
-        && signoff run signoff/maltase_rect_revc.toml --only lock,design,bench \
-            -D source=build/maltase_rect_revc/source --out "$OUT/signoff_revc_function" -j 4 \
-        | tee "$OUT/signoff_revc_function.verdict" \
-        && grep -q '^SIGNOFF \(PARTIAL\|PASS\)' "$OUT/signoff_revc_function.verdict" \
-        && ! grep -q '^FAIL ' "$OUT/signoff_revc_function.verdict"
+# revision_function REVISION: a revision's sources from its patches in
+# eco/, then its design and bench
+revision_function() {
+    local name=maltase_rect_$1
+    make "$1-source" \
+        && signoff run "signoff/$name.toml" --only lock,design,bench \
+            -D source="build/$name/source" --out "$OUT/signoff_$1_function" -j 4 \
+        | tee "$OUT/signoff_$1_function.verdict" \
+        && grep -q '^SIGNOFF \(PARTIAL\|PASS\)' "$OUT/signoff_$1_function.verdict" \
+        && ! grep -q '^FAIL ' "$OUT/signoff_$1_function.verdict"
 }
 
 signoff_early() {
@@ -66,8 +58,8 @@ signoff_early() {
 run_check model python3 model/test_rect_model.py
 run_check four_state scripts/check_four_state.sh
 run_check latency scripts/check_latency.sh
-run_check revb_function signoff_revb_function
-run_check revc_function signoff_revc_function
+run_check revb_function revision_function revb
+run_check revc_function revision_function revc
 
 signoff_function > "$OUT/signoff_function.log" 2>&1 &
 function_job=$!

@@ -808,11 +808,18 @@ written down with its reason.
   typical models; the kit gives no figure, and the well junction and the
   wiring are left out.
 - Revision C repeats code of revision A rather than change files that
-  revision A's stages read: its synthesis script is revision A's with two
-  steps added, and its repair, hold, route and ECO scripts are revision
-  A's with their settings and limits; its settings file reads revision A's.
-  A merge would rebuild revision A, which release 1.3 must repeat byte for
-  byte.
+  revision A's stages read, since a merge would rebuild revision A, which
+  release 1.3 must repeat byte for byte. Its synthesis script is revision
+  A's with two steps added, and its placement, repair, hold, route and ECO
+  scripts are revision A's with their settings and limits. Its spare
+  procedures repeat the free-site search of revision A's spare stage
+  (`free_spans`, `take_span`), its decap stage that stage's decap
+  placement, its spare settings revision A's group contents, and
+  `trunk_path` the path search of `trunk_points` in `flow/lib/clocks.tcl`,
+  returning the path's corners rather than its repeater points. Its load
+  stage does what revision A's slew stage does, for capacitance too, at
+  the driver pin, and both run in its chain. The merge into shared files
+  waits for the next base revision of revision A's flow.
 - Revision C's repair transition limit of 1.0 ns applies from the tree
   stage on, not at placement, since the placement's area sets the room
   for the spare groups under 53% over the L.
