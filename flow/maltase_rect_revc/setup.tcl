@@ -22,6 +22,12 @@ set setup_margin        0.25
 set eco_setup_margin    0.15
 set hold_margin         0.08
 
+# Wire capacitance by corner, as sign-off scales its extraction (maximum RC
+# at the slow corner, minimum RC at the fast one); lib/parasitics.tcl applies
+# them to the estimate and to each extraction
+set corner_cap_scale(slow) 1.12
+set corner_cap_scale(fast) 0.88
+
 # Repair works to a transition limit of its own on every net, below the
 # Liberty limits, which sign-off keeps. The file holds the limit and is
 # read by revision C's repair sessions only.
