@@ -14,7 +14,8 @@ R18 to R24 from a reading of the first full sign-off runs, R25 to R31
 from the grid ECO, spare stage and metal-only trials, and R32 to R38 from
 the plan of revision B and release 1.2, with R39 and R40 from its first
 sign-off and R41 from release 1.2's run. R42 to R48 come from the plan
-and first chains of revision C.
+and first chains of revision C, and C1 to C6 from a check of revision C's
+plan before its first chain.
 The table gives each failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification (Maltase-RECT specification).
@@ -512,16 +513,85 @@ specification (Maltase-RECT specification).
        pin, before the finish session.
      - Run R23b, load stage (its own check after routing), second sign-off.
    * - R48
-     - Sign-off reads hold 0.05 ns under the flow on the SRAM data inputs
-       at the fast corner (+0.025 against +0.073 ns in R23b), about the 5%
-       on-chip variation derate on 1.1 ns of clock insertion, which the
-       flow's repair does not apply.
+     - Sign-off reads hold 0.067 ns under the flow on the SRAM data inputs
+       at the fast corner: +0.0205 against +0.088 ns on one path of R23b's
+       final database (run R24's comparison). Sign-off scales the
+       extracted capacitance by 0.88 at the fast corner (minimum RC) and
+       by 1.12 at the slow one; revision A's stage library scales by 1.12
+       at every corner. The first reading, that the flow lacked sign-off's
+       5% derates, was wrong: the mode constraints that the flow reads
+       carry them.
      - serious
-     - Open: revision C's repair file is to carry sign-off's derates, so
-       that the repair margins count from sign-off's slack. The SRAM's
-       clock pin also hangs on another tap than its data registers, so
-       reconvergence pessimism returns only 0.047 ns.
-     - Run R23b's first sign-off (goal missed).
+     - Revision C's flow scales wire capacitance by corner as sign-off
+       does, in the estimate and in each extraction
+       (``flow/maltase_rect_revc/lib/parasitics.tcl``); on R23b's final
+       database it then read +0.0205 ns on that path, sign-off's figure.
+       The SRAM's clock pin also hangs on another tap than its data
+       registers, so reconvergence pessimism returns only 0.047 ns; that
+       stays, and repair pads the data path.
+     - Run R24 (the comparison); the hold goal in release 1.3's revision
+       C sign-off (run R25).
+   * - C1
+     - A spare flip-flop set dont_touch before the tree is built stops the
+       tree builder (ODB-0370), and its clock pin sits on a tie net, which
+       the tree must not take.
+     - serious
+     - Revision C's tree stage leaves the spare flip-flops free, skips
+       ``spare_g*`` cells when it lists the tree's sinks and nets, and sets
+       every spare cell dont_touch once the tree is built; the repair
+       check accepts exactly the spare flip-flops' clock pins as
+       unclocked.
+     - Revision C's tree stage (700 spare cells dont_touch after it) and
+       its clock tree check, ``check-clock-stage-revc``, in runs R23b and
+       R25.
+   * - C2
+     - Revision A's chain must run at 8 threads to repeat release 1.2; a
+       second chain at the same count would oversubscribe the 15 cores,
+       and one stamped with THREADS would be built again by a make run at
+       another count.
+     - moderate
+     - Revision C's stages and sign-off runs take ``REVC_THREADS``
+       (7 by default), stamped in revision C's stage stamps in place of
+       THREADS, so ``make -j2 THREADS=8`` runs both chains side by side.
+     - Release 1.3's record (run R25): ``make -j2 signoff THREADS=8``
+       kept the revision C stages that the earlier make run built.
+   * - C3
+     - The TopMetal1 straps that are the block's supply pins carry the
+       chip's TopMetal2 trunks; moving one would break the chip's grid.
+     - serious
+     - Revision C's grid keeps revision B's pin straps; the added straps
+       are special wiring, not pins. Sign-off's ``[frozen]`` table compares
+       ports, pins, pin order and outline with revision B's final
+       database.
+     - ``[frozen]`` pins in revision C's sign-off (runs R23b and R25).
+   * - C4
+     - A limit or setting meant for revision C in a file that revision A's
+       stages read would rebuild revision A and change release 1.2's
+       files.
+     - serious
+     - Revision C's settings, margins, transition limit, balance rule and
+       parasitics live in ``flow/maltase_rect_revc/``, which revision A's
+       and B's stages never read.
+     - ``make compare-release-1.2`` (16 files) and revision A's and B's
+       rows in ``runs/signoff.csv`` in run R25.
+   * - C5
+     - Spare groups placed on top of the placed logic could take the L's
+       utilization over 53%.
+     - moderate
+     - The placement stage counts the room left under 53% and places only
+       the groups that fit (50 of 50 asked).
+     - ``scripts/check_floorplan.tcl`` on revision C's placed database,
+       in CI (``make ci-flow-revc``) and in runs R23b and R25.
+   * - C6
+     - The locked BIST bench has no read of the ring's ID register, so a
+       revision's bench patch that dropped revision B's added read would
+       leave the new ID unchecked.
+     - moderate
+     - Revision C's bench patch is revision B's with the values changed;
+       it keeps the ID read through the ring.
+     - The patch's diff against revision B's (the title line and the ID and
+       IDCODE values only; run R25's record) and BIST on revision C's final netlist (10 of 10 macros,
+       IDCODE and ID read, runs R23b and R25).
 
 2 Budgets found sound
 =====================

@@ -330,3 +330,13 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - DRC with extra rules and LVS clean; IR 7.40 mV VSS, 6.47 mV VDD; 128.24 mW
      - 52.66% at placement, 53.6% final
      - r23_revision_c_chain.rst
+   * - R24
+     - 5bc8884 with ``scripts/time_hold_path.tcl``, on R23b's final database
+     - one hold path timed with the flow's, sign-off's and revision C's new parasitics; cause of R23b's hold miss (the fast corner's capacitance scale) and its fix in f3d36df
+     - n/a
+     - n/a
+     - +0.0882 (flow, 1.12), +0.0205 (sign-off, 0.88), +0.0205 (new, 0.88)
+     - n/a
+     - n/a
+     - n/a
+     - r24_hold_parasitics.rst

@@ -154,14 +154,15 @@ capacitance limit.
 The hold miss is the fast corner's SRAM data input,
 ``left_wr_data[29]_reg/Q`` to ``u_line_left.g_bank[1].u_sram.u_macro/A_DIN[29]``,
 the same kind of path as release 1.2's +0.024 ns. The flow read +0.073 ns
-on its own extraction. Sign-off applies a 5% on-chip variation derate,
-which the flow's repair sessions do not, and 5% of the fast corner's
-1.1 ns of clock insertion is 0.055 ns, about the gap; this reading was not
-timed path by path. The flow's last rounds also stopped at +0.073 ns,
-under their 0.08 ns margin.
-The fix for the next chain is to repair under the same derates as
-sign-off, in revision C's repair file, so that the margins count from
-sign-off's slack. It was not run in R23.
+on its own extraction. The flow's last rounds stopped at +0.073 ns, under
+their 0.08 ns margin.
+
+This record first put the gap down to sign-off's 5% on-chip variation
+derate, read from 5% of the fast corner's 1.1 ns of clock insertion and
+not timed path by path. That reading was wrong: the mode constraints, which
+the flow reads, carry the same derates. Run R24 timed the path both ways
+on the second database: the cause is the fast corner's wire capacitance,
+which sign-off scales by 0.88 and the flow by 1.12 (``runs/r24_hold_parasitics.rst``).
 
 .. list-table:: Revision C's targets on R23b's first database
    :header-rows: 1
@@ -257,4 +258,4 @@ part at ``clk_trunk_west`` and reconvergence pessimism returns only
     0.020  slack (MET)
 
 Not run in R23: a ``--record`` or ``--release`` sign-off of revision C, and
-any repair under sign-off's derates.
+any repair with sign-off's corner capacitance (run R24).

@@ -150,10 +150,13 @@ on VDD, at the west leg's west edge. Revision B's lay in the south leg,
 east of the grid ECO's straps.
 
 The hold miss is the same kind of path as release 1.2's: the flow read it
-at +0.073 ns, and sign-off applies a 5% on-chip variation derate that the
-flow's repair does not (5% of the fast corner's 1.1 ns of insertion is
-0.055 ns). The next chain repairs under sign-off's derates, in revision
-C's own repair file (run record R23).
+at +0.073 ns. Sign-off scales the extracted wire capacitance by 0.88 at the
+fast corner and the flow scaled it by 1.12 at every corner; on the same
+path of R23b's database the flow read +0.088 ns and sign-off +0.0205 ns
+(run record R24; R23's first reading, sign-off's derates, was wrong, since
+the flow reads the same derates). Revision C's flow now scales by corner
+as sign-off does (`flow/maltase_rect_revc/lib/parasitics.tcl`), and read
++0.0205 ns on that path, sign-off's figure.
 
 Not done yet: release 1.3's run. At this commit `make signoff` and `make
 release` already follow its plan, with revision C beside revisions A and
