@@ -278,6 +278,25 @@ place to start, because every leaf is an ``sg13g2_buf_16`` and the leaves with
 8 sinks carry 40.1 fF on average, as a trace of one such leaf had shown
 (41 fF).
 
+4.2 Revision C: power and clock tree
+------------------------------------
+
+Revision C builds its clk tree below the taps from ``sg13g2_buf_4`` leaves
+and ``sg13g2_buf_8`` branches, with no dummy loads, and keeps
+``sg13g2_buf_16`` on the trunk and taps. The tables below set its power at
+the virus load beside revision B's, and count its clock cells by master and
+level, its leaf loads and clock-pin slews, and its skew and insertion at
+both corners. ``scripts/power_breakdown.py`` writes both files (``make
+power-breakdown-revc``) from revision B's and revision C's sign-off power
+folders and revision C's clock reports; the figures now in them are from
+run R23b's second sign-off of revision C, in the working build, and from
+revision B's run of release 1.2 (R20's database). Release 1.3's run writes
+them again from its own sign-off.
+
+.. include:: power_breakdown_revc.rst
+
+.. include:: clock_tree.rst
+
 5 Register ring
 ===============
 
