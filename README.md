@@ -66,8 +66,8 @@ values), applied by `make revc-source` to a copy with its own design JSON
 in `build/maltase_rect_revc/source`. `rtl/`, `tb/`, `model/` and
 `design.json` stay as they are. Its settings and stage scripts are in
 `flow/maltase_rect_revc/`, which no stage of revision A or B reads; its
-settings file reads revision A's and changes only the repair margins and
-the repair transition limit. Its
+settings file reads revision A's and changes only the repair margins, the
+repair transition limit and the wire capacitance scale of each corner. Its
 chain runs in `build/maltase_rect_revc` on `REVC_THREADS` cores (default
 7), stamped like `THREADS`, so that it can run beside revision A's chain
 at 8. It shares the mode SDCs, revision A's floorplan script and the
@@ -84,7 +84,7 @@ in every mode and corner.
 | Grid (`pdn.tcl`) | the grid ECO's TopMetal1 and Metal5 twin straps built in at the floorplan as special wiring, with the south box extended east to the last supply taps, and the TopMetal1 pins of revision B |
 | Placement (`place.tcl`) | tie cells shared by up to 8 pins within 20 um, and spare groups on a 225 um lattice after global placement and repair, locked, at 2% of the synthesized instances in whole groups |
 | Tree (`clock.tcl`, `balance.tcl`) | `sg13g2_buf_4` leaves and `sg13g2_buf_8` branches below the taps, leaves sized to 0.18 ns at the slow corner and no dummy loads, with a balance stage that never rounds a group above its target |
-| Repair (`clock_repair.tcl`, `hold.tcl`, `route.tcl`, `eco.tcl`) | setup margins 0.25 ns after the tree and at global route and 0.15 ns on the routed database, hold 0.08 ns, and a transition limit of 1.0 ns for repair alone (`repair_limits.sdc`) |
+| Repair (`clock_repair.tcl`, `hold.tcl`, `route.tcl`, `eco.tcl`) | setup margins 0.25 ns after the tree and at global route and 0.15 ns on the routed database, hold 0.08 ns, and a transition limit of 1.0 ns for repair alone (`repair_limits.sdc`); wire capacitance scaled by corner as sign-off scales it, 1.12 slow and 0.88 fast (`lib/parasitics.tcl`, from commit f3d36df) |
 | Decap (`decap.tcl`) | placed before routing beside the clock buffers and in the hot areas of revision B's IR maps, at least 70.6 pF |
 
 Trials so far, each in `runs/`:
