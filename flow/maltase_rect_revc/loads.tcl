@@ -11,7 +11,18 @@ open_stage $::env(LOADS_IN)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+
+# The nets are judged with 10% more wire capacitance than each corner's
+# scale, the margin of the ECO rounds' repair_design. The router's pass
+# after an extraction reroutes nets: in release 1.3's first chain an SRAM
+# output passed its 64 fF limit here and broke it after this stage's route.
+set load_margin 1.10
+array set judged_scale [array get corner_cap_scale]
+foreach corner $corners {
+  set corner_cap_scale($corner) [expr {$judged_scale($corner) * $load_margin}]
+}
 extract_routed $::env(LOADS_OUT)_routed
+array set corner_cap_scale [array get judged_scale]
 
 # ----------------------------------------------------------------------------
 # Nets over the limits
@@ -21,7 +32,8 @@ extract_routed $::env(LOADS_OUT)_routed
 # them. In run R23b an SRAM output drove 230 um of wire to its BIST
 # register at 67.5 fF against its 64 fF limit from detailed routing on.
 # Each such signal net gets a buffer at its driver pin, which then drives
-# the long wire. Slew and capacitance are judged at the Liberty limits.
+# the long wire. Slew and capacitance are judged at the Liberty limits,
+# with the margin above; the check at the end has none.
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set report [sta::redirect_string_end]
