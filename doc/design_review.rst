@@ -529,8 +529,9 @@ specification (Maltase-RECT specification).
        The SRAM's clock pin also hangs on another tap than its data
        registers, so reconvergence pessimism returns only 0.047 ns; that
        stays, and repair pads the data path.
-     - Run R24 (the comparison); the hold goal in release 1.3's revision
-       C sign-off (run R25).
+     - Run R24 (the comparison); R25's first revision C chain, whose trial
+       sign-off read hold +0.0789 ns, equal to the flow's last figure; the
+       hold goal in release 1.3's revision C record run (run R25).
    * - C1
      - A spare flip-flop set dont_touch before the tree is built stops the
        tree builder (ODB-0370), and its clock pin sits on a tie net, which

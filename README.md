@@ -124,21 +124,21 @@ on it passed (run record R23). Its power breakdown beside revision B's is
 `doc/clock_tree.rst` and the spare table in `doc/spare_groups_revc.rst`,
 all generated.
 
-| Target | Limit or goal | Revision C, R23b (first database) | Revision B, R20 |
-|---|---|---|---|
-| Clock network without the register clock pins (power breakdown) | 11.0 mW | 8.74 mW | 19.92 mW |
-| Total power at the virus load (`power_mw`) | 131.0 mW | 128.24 mW | 139.14 mW |
-| clk skew, slow and fast (`check_clock_tree.tcl`) | 0.6 ns | 0.358, 0.159 ns | 0.443, 0.207 ns |
-| clk insertion, slow and fast | 3.0 ns | 2.492, 1.106 ns | 2.446, 1.130 ns |
-| Setup, every mode and corner | +0.10 ns | +0.307 ns | +0.084 ns |
-| Hold, every mode and corner | +0.04 ns | +0.025 ns, missed (SRAM data input, fast) | +0.024 ns |
-| Each rail's worst static drop (`ir_rails.py`) | 8.37 mV | VSS 7.40, VDD 6.47 mV | VSS 8.37, VDD 7.79 mV |
-| Capacitance, slew, fanout | Liberty limits | one SRAM output at 67.53 fF against 64 fF, buffered since by the load stage | met |
-| Spare cells | 2% of the synthesized instances | 700 in 50 groups, 2.01% | 588, 1.7% |
-| Decap | 70.6 pF | 75.4 pF | 70.6 pF |
-| Utilization over the L, placed and final | 53% placed | 52.66% placed, 53.6% final | 52.8%, 54.6% |
-| DRC with the kit's extra rules, LVS, antennas, routing | clean | clean | clean |
-| Scan shift, BIST with IDCODE and ID, views read back | pass | pass (8 chains, 10 macros, 3 modes) | pass |
+| Target | Limit or goal | Revision C, R25 trial sign-off (c9eb5f1) | Revision C, R23b (first database) | Revision B, R20 |
+|---|---|---|---|---|
+| Clock network without the register clock pins (power breakdown) | 11.0 mW | 8.765 mW | 8.74 mW | 19.92 mW |
+| Total power at the virus load (`power_mw`) | 131.0 mW | 128.27 mW | 128.24 mW | 139.14 mW |
+| clk skew, slow and fast (`check_clock_tree.tcl`) | 0.6 ns | not yet run | 0.358, 0.159 ns | 0.443, 0.207 ns |
+| clk insertion, slow and fast | 3.0 ns | not yet run | 2.492, 1.106 ns | 2.446, 1.130 ns |
+| Setup, every mode and corner | +0.10 ns | +0.391 ns | +0.307 ns | +0.084 ns |
+| Hold, every mode and corner | +0.04 ns | +0.0789 ns | +0.025 ns, missed (SRAM data input, fast) | +0.024 ns |
+| Each rail's worst static drop (`ir_rails.py`) | 8.37 mV | VSS 7.34, VDD 6.48 mV | VSS 7.40, VDD 6.47 mV | VSS 8.37, VDD 7.79 mV |
+| Capacitance, slew, fanout | Liberty limits | met (electrical 28 of 28) | one SRAM output at 67.53 fF against 64 fF, buffered since by the load stage | met |
+| Spare cells | 2% of the synthesized instances | 700 in 50 groups, 2.01% | 700 in 50 groups, 2.01% | 588, 1.7% |
+| Decap | 70.6 pF | 75.6 pF | 75.4 pF | 70.6 pF |
+| Utilization over the L, placed and final | 53% placed | 52.67% placed, 53.7% final | 52.66% placed, 53.6% final | 52.8%, 54.6% |
+| DRC with the kit's extra rules, LVS, antennas, routing | clean | clean | clean | clean |
+| Scan shift, BIST with IDCODE and ID, views read back | pass | not yet run | pass (8 chains, 10 macros, 3 modes) | pass |
 
 `runs/r23b_revc_layout.png` is R23b's database after the load stage, with
 its 50 spare groups ringed (`make picture-revc`), and `runs/r23b_ir_vss.png`
@@ -158,12 +158,21 @@ the flow reads the same derates). Revision C's flow now scales by corner
 as sign-off does (`flow/maltase_rect_revc/lib/parasitics.tcl`), and read
 +0.0205 ns on that path, sign-off's figure.
 
-Not done yet: release 1.3's run. At this commit `make signoff` and `make
-release` already follow its plan, with revision C beside revisions A and
-B and the views from revision C's database, and `make
-compare-release-1.2` compares revisions A and B with
-`runs/r20_manifest.txt`; release 1.2 itself is rebuilt from 4b9b488
-(section Releases).
+Release 1.3's run (R25, `runs/r25_release.rst`) has begun in a clean
+clone: revision A's chain at 8 threads and revision C's at 7 ran side by
+side in one make run. Revision C's chain there is the first with the
+parasitics fix; its load stage then stopped the make on an SRAM output
+that its own route put over the limit, so the stage now judges with 10%
+of margin (c9eb5f1, to which the clone moved; no stage input of revision
+A or B differs). A plain trial sign-off of the clone's revision C
+database passed 30 checks and failed only the record, which has no row
+before a `--record` run: hold +0.0789 ns (goal +0.04), setup +0.391 ns,
+128.27 mW, 8.765 mW of clock network, VSS 7.34 and VDD 6.48 mV. Still to
+run: the record runs of every configuration (`make -j2 signoff
+THREADS=8`, which keeps the stages built), the release runs (`make -j2
+release THREADS=8`), `make compare-release-1.2` against
+`runs/r20_manifest.txt`, and the notes' tables and pictures from those
+runs. Until then release 1.2 is the release handed on (section Releases).
 
 Clock gating in the RTL is the next power step, outside revision C. At
 release 1.2's virus load the register clock pins draw an estimated
