@@ -542,9 +542,9 @@ specification (Maltase-RECT specification).
        every spare cell dont_touch once the tree is built; the repair
        check accepts exactly the spare flip-flops' clock pins as
        unclocked.
-     - Revision C's tree stage (700 spare cells dont_touch after it) and
-       its clock tree check, ``check-clock-stage-revc``, in runs R23b and
-       R25.
+     - Revision C's tree stage (700 spare cells dont_touch after it, runs
+       R23b and R25) and its clock tree check, ``check-clock-stage-revc``
+       (run R23b; R25's runs in its ``make signoff``, not yet run).
    * - C2
      - Revision A's chain must run at 8 threads to repeat release 1.2; a
        second chain at the same count would oversubscribe the 15 cores,
@@ -554,8 +554,10 @@ specification (Maltase-RECT specification).
      - Revision C's stages and sign-off runs take ``REVC_THREADS``
        (7 by default), stamped in revision C's stage stamps in place of
        THREADS, so ``make -j2 THREADS=8`` runs both chains side by side.
-     - Release 1.3's record (run R25): ``make -j2 signoff THREADS=8``
-       kept the revision C stages that the earlier make run built.
+     - Run R25: revision A's and C's chains ran side by side in one
+       ``make -j2 THREADS=8`` in the release clone. That the release's
+       ``make -j2 signoff THREADS=8`` keeps the revision C stages is to be
+       shown by its record; that step has not run yet.
    * - C3
      - The TopMetal1 straps that are the block's supply pins carry the
        chip's TopMetal2 trunks; moving one would break the chip's grid.
@@ -564,7 +566,8 @@ specification (Maltase-RECT specification).
        are special wiring, not pins. Sign-off's ``[frozen]`` table compares
        ports, pins, pin order and outline with revision B's final
        database.
-     - ``[frozen]`` pins in revision C's sign-off (runs R23b and R25).
+     - ``[frozen]`` pins in revision C's sign-off (R23b's runs and R25's
+       trial run, 4 of 4 each).
    * - C4
      - A limit or setting meant for revision C in a file that revision A's
        stages read would rebuild revision A and change release 1.2's
@@ -574,7 +577,8 @@ specification (Maltase-RECT specification).
        parasitics live in ``flow/maltase_rect_revc/``, which revision A's
        and B's stages never read.
      - ``make compare-release-1.2`` (16 files) and revision A's and B's
-       rows in ``runs/signoff.csv`` in run R25.
+       rows in ``runs/signoff.csv`` in run R25 (not yet run); on R20's
+       clone, ``make compare-release-1.2`` read MANIFEST EQUAL.
    * - C5
      - Spare groups placed on top of the placed logic could take the L's
        utilization over 53%.
@@ -582,7 +586,8 @@ specification (Maltase-RECT specification).
      - The placement stage counts the room left under 53% and places only
        the groups that fit (50 of 50 asked).
      - ``scripts/check_floorplan.tcl`` on revision C's placed database,
-       in CI (``make ci-flow-revc``) and in runs R23b and R25.
+       in CI (``make ci-flow-revc``) and in run R23b (R25's in its ``make
+       signoff``, not yet run).
    * - C6
      - The locked BIST bench has no read of the ring's ID register, so a
        revision's bench patch that dropped revision B's added read would
@@ -592,7 +597,8 @@ specification (Maltase-RECT specification).
        it keeps the ID read through the ring.
      - The patch's diff against revision B's (the title line and the ID and
        IDCODE values only; run R25's record) and BIST on revision C's final netlist (10 of 10 macros,
-       IDCODE and ID read, runs R23b and R25).
+       IDCODE and ID read, run R23b; R25's in its ``make signoff``, not
+       yet run).
 
 2 Budgets found sound
 =====================
