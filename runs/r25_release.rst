@@ -34,10 +34,21 @@ Every step from then on runs at c9eb5f1, revision A's and B's at
      - 19:40
      - ``check_build: 20 steps finished, 0 cut short``
    * - ``make -j2 THREADS=8 revb revc`` (at c9eb5f1)
-     - 19:40 to (running at this record's writing)
-     - revision C's ``6_9_loads`` and finish again (the only revision C
-       stamp that changed), GDS at 20:00; revision A's grid chain on from
-       ``9_3_grid_capture``
+     - 19:40 to 21:27
+     - no error: revision C's ``6_9_loads`` and finish again (the only
+       revision C stages whose stamps changed), GDS at 20:00; revision A's
+       grid chain from ``9_3_grid_capture`` to GDS at 21:06, spare stage to
+       GDS at 21:19, revision B's ECO (three route rounds, as in R20) to
+       GDS at 21:27
+   * - ``make check-build``
+     - 21:27
+     - ``check_build: 30 steps finished, 0 cut short``
+   * - ``make compare-release-1.2``
+     - 21:28
+     - stopped: ``manifest: revb: synth file
+       build/maltase_rect_revb/synth.v not found``; revision B's
+       synthesized netlist is built by its sign-off target, so the compare
+       runs after ``make signoff``
    * - A plain sign-off of revision C's final database (trial, outside
        make, section 4)
      - 20:01 to 20:48
@@ -166,11 +177,21 @@ ns) equal sign-off's to the picosecond, where R23b's flow read hold
 BIST, views, floorplan, four-state, latency, path excerpts), which
 ``make signoff`` runs after its record run.
 
-5 Not yet run
+5 Revisions A and B, first look
+==============================
+
+Until the compare can run, ``sha256sum`` of nine of its sixteen files in
+the clone against ``runs/r20_manifest.txt`` (by hand, not the manifest
+script): revision A's synthesized netlist, and the final DEF and final
+netlist of the frozen, grid, spare and revision B databases, are equal to
+release 1.2's. The four GDS files (whose time stamps the manifest script
+clears) and revision B's synthesized netlist wait for ``make
+compare-release-1.2``.
+
+6 Not yet run
 =============
 
-At the end of the first session: revision A's grid chain, spare stage and
-revision B's ECO (the running make), every ``--record`` sign-off run
+At the end of the first session: every ``--record`` sign-off run
 (``make -j2 signoff THREADS=8``), the ``--release`` runs (``make -j2
 release THREADS=8``), ``make compare-release-1.2``, and the power
 breakdown, spare table, picture and IR maps of the notes.
