@@ -177,8 +177,14 @@ ns) equal sign-off's to the picosecond, where R23b's flow read hold
 BIST, views, floorplan, four-state, latency, path excerpts), which
 ``make signoff`` runs after its record run.
 
+``make picture-revc`` in the clone (21:29) drew revision C's final
+database with its 50 spare groups ringed: ``runs/r25_revc_layout.png``.
+The load stage's first extraction, ``6_9_loads_routed.slow.spef`` and
+``.fast.spef``, carries the check's 10% margin in its capacitance unit, so
+it is not the database's parasitics.
+
 5 Revisions A and B, first look
-==============================
+===============================
 
 Until the compare can run, ``sha256sum`` of nine of its sixteen files in
 the clone against ``runs/r20_manifest.txt`` (by hand, not the manifest

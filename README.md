@@ -140,6 +140,10 @@ all generated.
 | DRC with the kit's extra rules, LVS, antennas, routing | clean | clean | clean | clean |
 | Scan shift, BIST with IDCODE and ID, views read back | pass | not yet run | pass (8 chains, 10 macros, 3 modes) | pass |
 
+`runs/r25_revc_layout.png` is revision C's final database in release
+1.3's clone (run R25, commit c9eb5f1, `make picture-revc` there), with its
+50 spare groups ringed in yellow; it becomes the README's opening picture
+once release 1.3 is signed off.
 `runs/r23b_revc_layout.png` is R23b's database after the load stage, with
 its 50 spare groups ringed (`make picture-revc`), and `runs/r23b_ir_vss.png`
 and `runs/r23b_ir_vdd.png` are the first sign-off's static drop on
@@ -830,14 +834,22 @@ written down with its reason.
   `trunk_path` the path search of `trunk_points` in `flow/lib/clocks.tcl`,
   returning the path's corners rather than its repeater points. Its load
   stage does what revision A's slew stage does, for capacitance too, at
-  the driver pin, and both run in its chain. The merge into shared files
-  waits for the next base revision of revision A's flow.
+  the driver pin, and both run in its chain. Its `set_parasitics` and
+  `extract_routed` (`flow/maltase_rect_revc/lib/parasitics.tcl`) repeat
+  revision A's in `flow/lib/stage.tcl` with a scale for each corner, and
+  its load stage widens the first check's margin by changing that scale
+  for one extraction and setting it back (so the stage's
+  `6_9_loads_routed.*.spef` carry the 10% margin), where an argument of
+  `extract_routed` would be plainer; a change to that file now would
+  rebuild revision C's chain in release 1.3's clone. The merge into shared
+  files waits for the next base revision of revision A's flow.
 - Revision C's repair transition limit of 1.0 ns applies from the tree
   stage on, not at placement, since the placement's area sets the room
   for the spare groups under 53% over the L.
-- Revision C misses its hold goal on R23b's first database (+0.025 ns
-  against +0.04 ns, section Revision C), and it has no sign-off yet on the
-  database that the load stage left. Release 1.3 waits for both.
+- Revision C missed its hold goal on R23b's databases (+0.025 and
+  +0.020 ns against +0.04 ns). The cause (the fast corner's capacitance
+  scale, run R24) is fixed; R25's trial sign-off read +0.0789 ns. Release
+  1.3's record and release runs have not run yet.
 - R23b's chain ran with the stage inputs of commit b63172b. Later commits
   change comments in revision C's synthesis and tree scripts and add
   `WEIGHT_BITS` to revision C's stamps, which reruns its chain but changes
