@@ -14,8 +14,8 @@ R18 to R24 from a reading of the first full sign-off runs, R25 to R31
 from the grid ECO, spare stage and metal-only trials, and R32 to R38 from
 the plan of revision B and release 1.2, with R39 and R40 from its first
 sign-off and R41 from release 1.2's run. R42 to R48 come from the plan
-and first chains of revision C, and C1 to C6 from a check of revision C's
-plan before its first chain.
+and first chains of revision C, R49 from release 1.3's run, and C1 to C6
+from a check of revision C's plan before its first chain.
 The table gives each failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification (Maltase-RECT specification).
@@ -529,9 +529,24 @@ specification (Maltase-RECT specification).
        The SRAM's clock pin also hangs on another tap than its data
        registers, so reconvergence pessimism returns only 0.047 ns; that
        stays, and repair pads the data path.
-     - Run R24 (the comparison); R25's first revision C chain, whose trial
-       sign-off read hold +0.0789 ns, equal to the flow's last figure; the
-       hold goal in release 1.3's revision C record run (run R25).
+     - Run R24 (the comparison); release 1.3's revision C record run
+       (run R25): hold +0.0789 ns in every mode and corner, equal to the
+       flow's last figure, goal +0.04 ns met.
+   * - R49
+     - Two clk tree checks of one build folder, on the tree stage's and
+       the final database, write per-corner logs and SPEFs of the same
+       names; ``make -j2 signoff`` ran revision C's two side by side in
+       release 1.3's run, and the final check found two result lines in
+       each log and failed (run R25).
+     - moderate
+     - The check names its logs and SPEFs after the database it reads
+       (``clock_tree_final_slow.log``, ``clock_tree_4_6_decap_slow.log``).
+       The script is no stage input; the fix follows the commit that
+       release 1.3 was built at, where both checks passed when run one
+       after the other.
+     - Run R25 (both checks again, alone: CLOCK TREE PASS each); both
+       checks side by side on R23b's databases in the working build with
+       the fix: CLOCK TREE PASS each.
    * - C1
      - A spare flip-flop set dont_touch before the tree is built stops the
        tree builder (ODB-0370), and its clock pin sits on a tie net, which
@@ -544,7 +559,9 @@ specification (Maltase-RECT specification).
        unclocked.
      - Revision C's tree stage (700 spare cells dont_touch after it, runs
        R23b and R25) and its clock tree check, ``check-clock-stage-revc``
-       (run R23b; R25's runs in its ``make signoff``, not yet run).
+       (runs R23b and R25: 6,276 sinks, skew 0.311 and insertion 2.722 ns
+       slow, 0.214 and 1.275 ns fast, in R25's ``make signoff`` and again
+       alone).
    * - C2
      - Revision A's chain must run at 8 threads to repeat release 1.2; a
        second chain at the same count would oversubscribe the 15 cores,
@@ -555,9 +572,12 @@ specification (Maltase-RECT specification).
        (7 by default), stamped in revision C's stage stamps in place of
        THREADS, so ``make -j2 THREADS=8`` runs both chains side by side.
      - Run R25: revision A's and C's chains ran side by side in one
-       ``make -j2 THREADS=8`` in the release clone. That the release's
-       ``make -j2 signoff THREADS=8`` keeps the revision C stages is to be
-       shown by its record; that step has not run yet.
+       ``make -j2 THREADS=8`` in the release clone, and the release's
+       ``make -j2 signoff THREADS=8`` wrote no stage output again: the
+       list of the build folder's databases, GDS, DEF and netlists with
+       their times was equal before and after, but for revision B's
+       synthesized netlist, which its sign-off target builds (R25 record,
+       section 7).
    * - C3
      - The TopMetal1 straps that are the block's supply pins carry the
        chip's TopMetal2 trunks; moving one would break the chip's grid.
@@ -566,8 +586,9 @@ specification (Maltase-RECT specification).
        are special wiring, not pins. Sign-off's ``[frozen]`` table compares
        ports, pins, pin order and outline with revision B's final
        database.
-     - ``[frozen]`` pins in revision C's sign-off (R23b's runs and R25's
-       trial run, 4 of 4 each).
+     - ``[frozen]`` pins in revision C's sign-off (R23b's runs, and R25's
+       trial and record runs: ports, pins, pin order and outline, 4 of 4,
+       0 changes).
    * - C4
      - A limit or setting meant for revision C in a file that revision A's
        stages read would rebuild revision A and change release 1.2's
@@ -576,9 +597,9 @@ specification (Maltase-RECT specification).
      - Revision C's settings, margins, transition limit, balance rule and
        parasitics live in ``flow/maltase_rect_revc/``, which revision A's
        and B's stages never read.
-     - ``make compare-release-1.2`` (16 files) and revision A's and B's
-       rows in ``runs/signoff.csv`` in run R25 (not yet run); on R20's
-       clone, ``make compare-release-1.2`` read MANIFEST EQUAL.
+     - Run R25: ``make compare-release-1.2`` read ``MANIFEST EQUAL: 16
+       files``, and ``git diff 4c4f04c -- runs/signoff.csv`` after its
+       record runs adds revision C's 24 rows and changes no other line.
    * - C5
      - Spare groups placed on top of the placed logic could take the L's
        utilization over 53%.
@@ -586,8 +607,8 @@ specification (Maltase-RECT specification).
      - The placement stage counts the room left under 53% and places only
        the groups that fit (50 of 50 asked).
      - ``scripts/check_floorplan.tcl`` on revision C's placed database,
-       in CI (``make ci-flow-revc``) and in run R23b (R25's in its ``make
-       signoff``, not yet run).
+       in CI (``make ci-flow-revc``) and in runs R23b and R25 (52.67%,
+       FLOORPLAN CHECK PASS in R25's ``make signoff``).
    * - C6
      - The locked BIST bench has no read of the ring's ID register, so a
        revision's bench patch that dropped revision B's added read would
@@ -596,9 +617,9 @@ specification (Maltase-RECT specification).
      - Revision C's bench patch is revision B's with the values changed;
        it keeps the ID read through the ring.
      - The patch's diff against revision B's (the title line and the ID and
-       IDCODE values only; run R25's record) and BIST on revision C's final netlist (10 of 10 macros,
-       IDCODE and ID read, run R23b; R25's in its ``make signoff``, not
-       yet run).
+       IDCODE values only; R25 record, section 11) and BIST on revision
+       C's final netlist (10 of 10 macros, IDCODE and ID read; runs R23b
+       and R25).
 
 2 Budgets found sound
 =====================

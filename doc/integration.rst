@@ -288,10 +288,10 @@ the virus load beside revision B's, and count its clock cells by master and
 level, its leaf loads and clock-pin slews, and its skew and insertion at
 both corners. ``scripts/power_breakdown.py`` writes both files (``make
 power-breakdown-revc``) from revision B's and revision C's sign-off power
-folders and revision C's clock reports; the figures now in them are from
-run R23b's second sign-off of revision C, in the working build, and from
-revision B's run of release 1.2 (R20's database). Release 1.3's run writes
-them again from its own sign-off.
+folders and revision C's clock reports; the figures in them are from
+release 1.3's run (R25, commit c9eb5f1): its record runs of revision C
+and of revision B (whose database is release 1.2's, byte for byte), and
+the clk tree checks of both final databases in the same make run.
 
 .. include:: power_breakdown_revc.rst
 

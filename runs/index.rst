@@ -342,11 +342,11 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - r24_hold_parasitics.rst
    * - R25
      - f3d36df, then c9eb5f1 (clean clone)
-     - release 1.3, first session: revision A's and C's chains side by side; revision C's load stage fixed; a trial sign-off of revision C (SIGNOFF FAIL on the record alone); record and release runs not yet run
-     - +0.391 (trial sign-off)
+     - release 1.3: revision A's and C's chains side by side; revision C's load stage fixed; record runs of all five configurations SIGNOFF PASS; release runs of all five SIGNOFF PASS; MANIFEST EQUAL on release 1.2's 16 files; revision C's clk tree check failed inside make signoff on a shared log name and passed alone
+     - +0.391 (revision C)
      - 0
-     - +0.0789 (trial sign-off)
+     - +0.0789 (revision C)
      - 0
-     - DRC with extra rules and LVS clean; IR 7.34 mV VSS, 6.48 mV VDD; 128.27 mW
+     - DRC with extra rules and LVS clean; IR 7.34 mV VSS, 6.48 mV VDD; 128.27 mW; clock network 8.765 mW
      - 52.67% at placement, 53.7% final
      - r25_release.rst

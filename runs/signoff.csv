@@ -95,6 +95,30 @@ maltase_rect_revb,setup_slack_ns,0.084055
 maltase_rect_revb,synth_cells,33667
 maltase_rect_revb,timed_endpoints,45247
 maltase_rect_revb,wire_length_um,2.79752e+06
+maltase_rect_revc,bench_bank_read_pct,91.7
+maltase_rect_revc,bench_bist_end_us,553
+maltase_rect_revc,bench_frame_cycles,23057
+maltase_rect_revc,bench_frame_rows,12
+maltase_rect_revc,bench_frames_checked,2
+maltase_rect_revc,bench_max_pairs_after_fall,8
+maltase_rect_revc,bench_ready_falls,958
+maltase_rect_revc,bench_single_row_frame_cycles,2652
+maltase_rect_revc,bench_virus_end_ns,324361
+maltase_rect_revc,bench_virus_start_ns,107106
+maltase_rect_revc,cell_area_um2,821214
+maltase_rect_revc,core_area_um2,8.88133e+06
+maltase_rect_revc,die_area_um2,8.9345e+06
+maltase_rect_revc,excepted_endpoints,4120
+maltase_rect_revc,exceptions,20
+maltase_rect_revc,fill_cycles,7697
+maltase_rect_revc,hold_slack_ns,0.07888
+maltase_rect_revc,max_delays_ns,9.4
+maltase_rect_revc,period_ns,9.434
+maltase_rect_revc,power_mw,128.265
+maltase_rect_revc,setup_slack_ns,0.390971
+maltase_rect_revc,synth_cells,34857
+maltase_rect_revc,timed_endpoints,45270
+maltase_rect_revc,wire_length_um,2.80618e+06
 maltase_rect_spare,bench_bank_read_pct,91.7
 maltase_rect_spare,bench_bist_end_us,553
 maltase_rect_spare,bench_frame_cycles,23057

@@ -22,6 +22,12 @@ set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/ma
 if {![file exists $database]} {
   clock_tree_fail "database $database not found"
 }
+# The per-corner logs and SPEFs carry the database's name: two checks of one
+# build folder, such as the tree stage's and the final database's, may run
+# side by side under make -j, and with shared names each overwrote the
+# other's result lines (release 1.3's first make signoff, run R25)
+set database_tag [file rootname [file tail $database]]
+
 if {![info exists ::env(BUILD)]} {
   set ::env(BUILD) [file dirname $database]
 }
@@ -60,7 +66,7 @@ if {![info exists ::env(CLOCK_TREE_CORNER)]} {
   }
   set misses 0
   foreach corner $corners {
-    set log $report_dir/clock_tree_$corner.log
+    set log $report_dir/clock_tree_${database_tag}_$corner.log
     set ::env(CLOCK_TREE_CORNER) $corner
     catch {exec [info nameofexecutable] -no_init -exit -threads $::env(THREADS) $script >& $log}
     set lines [lsearch -all -inline -regexp [split [read [open $log]] \n] "^$corner +min"]
@@ -125,7 +131,7 @@ if {[info exists ::env($spef_key)] || [info exists ::env(SPEF)]} {
     # extract_parasitics alone left the clock nets without wires in the
     # timer (2.245 ns where the SPEF gave 3.554 ns), so the extraction goes
     # through a SPEF as in the flow
-    extract_routed clock_tree_$corner
+    extract_routed clock_tree_${database_tag}_$corner
     puts "parasitics: extracted from the routed wires, capacitance with the sign-off margin"
   } else {
     foreach layer [array names route_adjustment] {

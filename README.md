@@ -9,18 +9,18 @@ matcher, one pair a cycle at 106 MHz. It is one flat hardened level,
 single-port SRAMs, an L-shaped outline, a byte-wide register ring, memory BIST
 and an IEEE 1149.1 test access port.
 
-![Revision B, used spare cells ringed in red](runs/r20_revb_layout.png)
+![Revision C, spare groups ringed in yellow](runs/r25_revc_layout.png)
 
-The picture is revision B, the database that release 1.2 hands on (run
-R20, `make picture-revb`; cells and macros, wires hidden, fill in grey),
-with the 42 spare groups ringed in
-yellow and the two groups whose cells revision B wired into its logic in
-red: the left eye's banks in the west leg, the right eye's along the south
-edge, the grid stores and the logic in the corner square, and the notch
-(dark red) left to the D-PHY receivers. `runs/r18_layout.png` is release
-1.1's layout, `runs/r12_clock.png` shows the routed clock nets, and
-`runs/r18_ir_vss.png` and `runs/r18_ir_vdd.png` the static drop at the
-virus load.
+The picture is revision C, the database that release 1.3 hands on (run
+R25, commit c9eb5f1, `make picture-revc`; cells and macros, wires hidden,
+fill in grey), with its 50 spare groups ringed in yellow: the left eye's
+banks in the west leg, the right eye's along the south edge, the grid
+stores and the logic in the corner square, and the notch (dark red) left
+to the D-PHY receivers. `runs/r20_revb_layout.png` is revision B (release
+1.2, its two used spare groups ringed in red), `runs/r18_layout.png`
+release 1.1's layout, `runs/r12_clock.png` shows the routed clock nets,
+and `runs/r25_ir_vss.png` and `runs/r25_ir_vdd.png` revision C's static
+drop at the virus load.
 
 ## Releases
 
@@ -33,6 +33,7 @@ it.
 | 1.0 | grid ECO (`build/maltase_rect_grid`) | 5da2513 | c74cc21 | R17 | `runs/r17_release.rst` |
 | 1.1 | spare stage (`build/maltase_rect_spare`), revision A | 24c69a5 | ec275ad | R18 | `runs/r18_release.rst` |
 | 1.2 | revision B (`build/maltase_rect_revb`) | 4b9b488 (revision A's chain begun at b7a04ef) | 4c4f04c | R20 | `runs/r20_release.rst` |
+| 1.3 | revision C (`build/maltase_rect_revc`) | c9eb5f1 (both chains begun at f3d36df) | the commit that adds run R25's release record | R25 | `runs/r25_release.rst` |
 
 Each release is rebuilt from its commit in a clean clone with an empty build
 folder. Release 1.0: `git checkout 5da2513`, then `make -j2 signoff
@@ -44,19 +45,25 @@ views come from the spare stage's database. Release 1.2: `git checkout
 4b9b488`, then `make spares THREADS=8`, `make -j2 signoff THREADS=8`,
 `make -j2 release THREADS=8` and `make compare-release-1.1` (no more than
 two sign-off runs side by side: three with their DRC did not fit in 47 GB
-in R20). Every stage and sign-off run stamps its inputs
+in R20). Release 1.3: `git checkout c9eb5f1`, then `make -j2 THREADS=8
+revb revc` (revision A's chains at 8 threads and revision C's at
+`REVC_THREADS=7` side by side), `make -j2 signoff THREADS=8`, `make
+compare-release-1.2` and `make -j2 release THREADS=8`; at that commit the
+two clk tree checks of revision C can collide under `make -j2 signoff`
+(section Revision C), so run `make check-clock-tree-revc` again alone if
+it reports no result. Every stage and sign-off run stamps its inputs
 and settings (the thread count among them), so a make stopped part-way
 resumes after `make check-build` with the same command.
 
-## Revision C (release 1.3, in progress)
+## Revision C (release 1.3)
 
 Revision C is the next base revision. Its function is revision B's, with
 its own identification (ID 0x4D520300 through the ring, IDCODE
 32'h3B5EC0C3 through the TAP), and every layer is laid out anew, with the
 outline, ports, pins, pin order and supply taps of revision B, so that the
 chip takes it in revision B's place. It aims at the clock power and the
-margins that a metal-only revision cannot change. Release 1.2 remains the
-release handed on until release 1.3's run (section Releases).
+margins that a metal-only revision cannot change. Release 1.3 (run R25)
+hands it on (section Releases).
 
 Revision C's RTL and bench changes are the patches
 `eco/revision_c_rtl.patch` and `eco/revision_c_bench.patch` (revision B's
@@ -124,12 +131,13 @@ on it passed (run record R23). Its power breakdown beside revision B's is
 `doc/clock_tree.rst` and the spare table in `doc/spare_groups_revc.rst`,
 all generated.
 
-| Target | Limit or goal | Revision C, R25 trial sign-off (c9eb5f1) | Revision C, R23b (first database) | Revision B, R20 |
+| Target | Limit or goal | Revision C, R25 (release 1.3, c9eb5f1) | Revision C, R23b (first database) | Revision B, R20 |
 |---|---|---|---|---|
 | Clock network without the register clock pins (power breakdown) | 11.0 mW | 8.765 mW | 8.74 mW | 19.92 mW |
 | Total power at the virus load (`power_mw`) | 131.0 mW | 128.27 mW | 128.24 mW | 139.14 mW |
-| clk skew, slow and fast (`check_clock_tree.tcl`) | 0.6 ns | not yet run | 0.358, 0.159 ns | 0.443, 0.207 ns |
-| clk insertion, slow and fast | 3.0 ns | not yet run | 2.492, 1.106 ns | 2.446, 1.130 ns |
+| clk skew, slow and fast (`check_clock_tree.tcl`) | 0.6 ns | 0.364, 0.157 ns | 0.358, 0.159 ns | 0.443, 0.207 ns |
+| clk insertion, slow and fast | 3.0 ns | 2.555, 1.116 ns | 2.492, 1.106 ns | 2.446, 1.130 ns |
+| clk tree at the tree stage, skew and insertion, slow; fast | 0.6 ns, 3.0 ns | 0.311, 2.722 ns; 0.214, 1.275 ns | 0.316, 2.697 ns; 0.279, 1.324 ns | the tree is release 1.0's |
 | Setup, every mode and corner | +0.10 ns | +0.391 ns | +0.307 ns | +0.084 ns |
 | Hold, every mode and corner | +0.04 ns | +0.0789 ns | +0.025 ns, missed (SRAM data input, fast) | +0.024 ns |
 | Each rail's worst static drop (`ir_rails.py`) | 8.37 mV | VSS 7.34, VDD 6.48 mV | VSS 7.40, VDD 6.47 mV | VSS 8.37, VDD 7.79 mV |
@@ -138,20 +146,25 @@ all generated.
 | Decap | 70.6 pF | 75.6 pF | 75.4 pF | 70.6 pF |
 | Utilization over the L, placed and final | 53% placed | 52.67% placed, 53.7% final | 52.66% placed, 53.6% final | 52.8%, 54.6% |
 | DRC with the kit's extra rules, LVS, antennas, routing | clean | clean | clean | clean |
-| Scan shift, BIST with IDCODE and ID, views read back | pass | not yet run | pass (8 chains, 10 macros, 3 modes) | pass |
+| Scan shift, BIST with IDCODE and ID, views read back | pass | pass (8 chains, 10 macros, 3 modes) | pass (8 chains, 10 macros, 3 modes) | pass |
+| Sign-off | SIGNOFF PASS with `--record` and `--release` | SIGNOFF PASS with `--record` (30 checks) and `--release` (31) | plain runs only | R20: both |
 
-`runs/r25_revc_layout.png` is revision C's final database in release
-1.3's clone (run R25, commit c9eb5f1, `make picture-revc` there), with its
-50 spare groups ringed in yellow; it becomes the README's opening picture
-once release 1.3 is signed off.
-`runs/r23b_revc_layout.png` is R23b's database after the load stage, with
-its 50 spare groups ringed (`make picture-revc`), and `runs/r23b_ir_vss.png`
-and `runs/r23b_ir_vdd.png` are the first sign-off's static drop on
-revision B's colour scale (red at 11.59 mV, `scripts/ir_map.py`, as `make
-ir-maps-revc` draws them). The worst points lie at (1352, 1380) um on VSS,
-in the west leg's band north-west of the inside corner, and at (84, 1588) um
-on VDD, at the west leg's west edge. Revision B's lay in the south leg,
-east of the grid ECO's straps.
+Every R25 figure comes from release 1.3's record run of revision C and
+the own checks of the same `make signoff` (`runs/r25_release.rst`,
+sections 6 and 8); the clock network figure from `make
+power-breakdown-revc` on that run's power folder, and the spare, decap
+and utilization figures from revision C's chain in the same clone.
+
+`runs/r25_revc_layout.png`, the opening picture, is revision C's final
+database in release 1.3's clone (run R25, commit c9eb5f1, `make
+picture-revc` there), and `runs/r25_ir_vss.png` and `runs/r25_ir_vdd.png`
+are its record run's static drop on revision B's colour scale (red at
+11.59 mV, `make ir-maps-revc`, `scripts/ir_map.py`). The worst points lie
+at (1352, 1380) um on VSS, in the west leg's band north-west of the
+inside corner, and at (84, 1588) um on VDD, at the west leg's west edge,
+where R23b's lay too (`runs/r23b_ir_vss.png`, `runs/r23b_ir_vdd.png`,
+`runs/r23b_revc_layout.png`). Revision B's lay in the south leg, east of
+the grid ECO's straps.
 
 The hold miss is the same kind of path as release 1.2's: the flow read it
 at +0.073 ns. Sign-off scales the extracted wire capacitance by 0.88 at the
@@ -162,21 +175,50 @@ the flow reads the same derates). Revision C's flow now scales by corner
 as sign-off does (`flow/maltase_rect_revc/lib/parasitics.tcl`), and read
 +0.0205 ns on that path, sign-off's figure.
 
-Release 1.3's run (R25, `runs/r25_release.rst`) has begun in a clean
-clone: revision A's chain at 8 threads and revision C's at 7 ran side by
-side in one make run. Revision C's chain there is the first with the
-parasitics fix; its load stage then stopped the make on an SRAM output
-that its own route put over the limit, so the stage now judges with 10%
-of margin (c9eb5f1, to which the clone moved; no stage input of revision
-A or B differs). A plain trial sign-off of the clone's revision C
-database passed 30 checks and failed only the record, which has no row
-before a `--record` run: hold +0.0789 ns (goal +0.04), setup +0.391 ns,
-128.27 mW, 8.765 mW of clock network, VSS 7.34 and VDD 6.48 mV. Still to
-run: the record runs of every configuration (`make -j2 signoff
-THREADS=8`, which keeps the stages built), the release runs (`make -j2
-release THREADS=8`), `make compare-release-1.2` against
-`runs/r20_manifest.txt`, and the notes' tables and pictures from those
-runs. Until then release 1.2 is the release handed on (section Releases).
+Release 1.3's run (R25, `runs/r25_release.rst`) built every
+configuration in one clean clone: revision A's chains at 8 threads and
+revision C's at 7 side by side in one make run. Revision C's chain there
+is the first with the parasitics fix; its load stage stopped the first
+make on an SRAM output that its own route put over the limit, so the
+stage now judges with 10% of margin (c9eb5f1, to which the clone moved
+once; no stage input of revision A or B differs). `make -j2 signoff
+THREADS=8` then passed the record runs of all five configurations and
+kept every stage that the chains had built; `make compare-release-1.2`
+read `MANIFEST EQUAL: 16 files`, and the record runs of revisions A and B
+wrote their rows of `runs/signoff.csv` unchanged, so revision C's
+settings changed nothing of release 1.2. `make -j2 release THREADS=8`
+then passed the `--release` runs of all five configurations and wrote the
+manifest (`runs/r25_manifest.txt`), whose lines of revisions A and B equal
+release 1.2's.
+
+One own check failed inside that make run and passed when run again
+alone at the same commit: revision C's clk tree check of the final
+database shared its per-corner log names with the tree stage's check of
+the same build folder, and under `make -j2` the two ran side by side, so
+the final check found two result lines and reported no result. The
+check now names its logs after the database (after the release commit;
+the script is no stage input).
+
+### Worst setup and hold paths of revision C
+
+From the path excerpts of release 1.3 (`runs/r25_paths/`, `make
+report-paths-revc`), which time revision C's final database with the
+per-corner parasitics, Liberty and constraints of its record run, one
+mode and corner a session; all nine worst slacks equal sign-off's to
+0.000 ps.
+
+- Setup, func, slow corner, +0.391 ns: from
+  `u_line_right.g_bank[0].u_sram.u_macro/B_DOUT[24]` through the load
+  stage's `load_buffer_113983` (`sg13g2_buf_4`, 0.207 ns) to
+  `right_bist_b_dout[24]_reg/D`. The SRAM's clock to output takes
+  7.843 ns of the 8.058 ns path; its clock arrives at 2.464 ns and the
+  register's at 2.035 ns, 0.43 ns earlier. The path is the BIST
+  read-back of port B of one line-buffer bank.
+- Hold, func and scan capture, fast corner, +0.079 ns: from
+  `left_wr_addr[2]_reg/Q` straight into the scan input of
+  `u_spline_left.g_bank[0].entry[2][196]_reg` (0.150 ns of data path, no
+  cell between them), with the capture clock 0.160 ns after the launch.
+  Scan shift reads the same path at +0.079 ns on `tck`.
 
 Clock gating in the RTL is the next power step, outside revision C. At
 release 1.2's virus load the register clock pins draw an estimated
@@ -364,49 +406,56 @@ after routing. The specification's clock tree section defines the measures
 
 ## Targets and results
 
-Every figure below comes from run R20, the release 1.2 build in a clean
-clone (section Release 1.2), built at commit 4b9b488. "Sign-off" is the
-`signoff` command's own figure from that run's `--record` runs; the own
-checks ran in the same make runs. Revision A's figures equal release 1.1's
-(run R18), whose files R20 rebuilt byte for byte. Records:
-`runs/r20_release.rst`, run table `runs/index.rst`, recorded figures
-`runs/signoff.csv`.
+The revision C column comes from run R25, the release 1.3 build in a
+clean clone (section Revision C), built at commit c9eb5f1: its record run
+of revision C and the own checks of the same make run (revision C's
+targets, named `-revc`), by the sources that the last column names. Every
+other figure comes from run R20, the release 1.2 build in a clean clone
+(section Release 1.2), built at commit 4b9b488; R25 rebuilt those four
+configurations byte for byte (`make compare-release-1.2`, 16 files) and
+their R25 record runs wrote the same figures. "Sign-off" is the
+`signoff` command's own figure from a `--record` run; the own checks ran
+in the same make runs. Revision A's figures equal release 1.1's (run
+R18), whose files R20 rebuilt byte for byte. Records:
+`runs/r25_release.rst`, `runs/r20_release.rst`, run table
+`runs/index.rst`, recorded figures `runs/signoff.csv`.
 
-| Target (specification) | Limit | Revision B, handed on | Spare stage (revision A) | Grid ECO | Frozen database | Run, source |
-|---|---|---|---|---|---|---|
-| Function, all bench runs | pass | 11 of 11 pass, with revision B's IDCODE and ID | 11 of 11 | same | same | R20 sign-off (bench) and CI |
-| Gate-level simulation | pass | pass | pass | pass | pass | R20 sign-off (gatesim) |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control (2 survivors) | same | same | same | R20 sign-off and CI |
-| Coverage, lines and branches | 90% | 97.5%, 95.5% | same | same | same | R20 sign-off and CI |
-| Fill of a frame pair (cycles) | 12,800 | 7,697 (H = 12) | same | same | same | R20 sign-off (goals) |
-| Latency, edge 0 to port (cycles) | 7 | 7 | 7 | same | same | R20 `scripts/check_latency.sh` and CI |
-| Pairs after a fall of `match_ready` | 8 | 8 | 8 | 8 | 8 | R20 sign-off (bench) |
-| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 33,667 | 33,668 | 33,668 | 33,668 | R20 sign-off (size) |
-| Outline, bounding box | 8,935,000 um2 | 8,934,503 um2 | same | same | same | R20 sign-off (goals) |
-| Utilization over the L after placement | 53% | 52.8% (the placement is the frozen one) | same | same | 52.8% | R20 `scripts/check_floorplan.tcl`, and CI |
-| Setup, every mode and corner, 5% OCV | +0.05 ns | +0.084 ns (func slow) | +0.084 ns | +0.092 ns | +0.103 ns | R20 sign-off |
-| Hold, every mode and corner | +0.02 ns | +0.024 ns (func and scan capture fast) | +0.024 ns | +0.024 ns | +0.034 ns | R20 sign-off |
-| Port skew at the port registers | sign-off bars (clk 0.5 ns) | 0.272 ns, clk, slow | 0.272 ns | 0.272 ns | 0.269 ns | R20 sign-off |
-| clk skew, every sink (nominal) | 0.6 ns (0.5 ns aimed) | 0.443 ns slow, 0.207 ns fast | 0.443, 0.207 ns | 0.437, 0.202 ns | 0.425, 0.191 ns | R20 `scripts/check_clock_tree.tcl` |
-| clk insertion delay (late derate) | 3.0 ns (2.8 ns aimed) | 2.446 ns slow, 1.130 ns fast | 2.446, 1.130 ns | 2.433, 1.117 ns | 2.426, 1.110 ns | R20 `scripts/check_clock_tree.tcl` |
-| clk tree before routing (tree stage, global route) | 0.6 ns, 3.0 ns | the tree is the frozen one | same | same | skew 0.355 ns, insertion 2.653 ns slow; 0.184, 1.218 ns fast | R20 `make check-clock-stage` |
-| Clock-pin slew, typical | 150 ps | 101 ps | 101 ps | 101 ps | 104 ps | R20 sign-off |
-| Slew, capacitance, fanout | Liberty limits | met | met | met | met | R20 sign-off |
-| Static IR drop at the virus run's power | 1.6% | 0.697% (8.37 mV) on VSS, 0.649% (7.79 mV) on VDD | same | 0.698% (8.38 mV) VSS | 0.966% (11.59 mV) VSS | R20 sign-off and `scripts/ir_rails.py` |
-| Grid ECO goal: each rail's worst drop at most 3/4 of the frozen figure | 8.69 mV | VSS 8.37 mV, VDD 7.79 mV | VSS 8.37 mV, VDD 7.79 mV | VSS 8.38 mV, VDD 7.76 mV | (reference) | R20 `scripts/ir_rails.py` |
-| Hand-off views read back | pass | pass in all three modes, used and free spare cells checked | not built in R20 (R18: pass) | not built (R17: pass) | not built | R20 `make views-check` |
-| Power at the virus load | | 139.14 mW (leakage 19.4 uW) | 139.14 mW (19.4 uW) | 139.13 mW (17.8 uW) | 139.05 mW | R20 sign-off |
-| Routing violations, antennas | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | R20 sign-off |
-| DRC, LVS | clean | clean (DRC with the kit's extra rules) | clean (extra rules) | clean (extra rules) | clean (extra rules) | R20 sign-off |
-| Crossings | every one listed | all matched | all matched | all matched | all matched | R20 sign-off |
-| Scan shift through every chain | pass | 8 of 8 chains | 8 of 8 | 8 of 8 | 8 of 8 | R20 `scripts/check_scan_shift.sh` |
-| Memory BIST on the final netlist | every macro passes | 10 of 10, IDCODE 32'h2B5EC0C3 and ID 0x4D520200 read | 10 of 10 | 10 of 10 | 10 of 10 | R20 `scripts/check_bist.sh` |
-| Frozen against the start database | kept | spare database's: no cell added, moved, resized or removed, 29 nets rerouted, base layers and masks from TopVia1 up unchanged | grid ECO's: 588 cells added (spares), none moved, resized or removed, 196 nets rerouted | frozen database's: 8 cells added, 2 resized, 61 moved (listed) | | R20 sign-off (frozen) |
+| Target (specification) | Limit | Revision C, handed on | Revision B | Spare stage (revision A) | Grid ECO | Frozen database | Run, source |
+|---|---|---|---|---|---|---|---|
+| Function, all bench runs | pass | 11 of 11 pass, with revision C's IDCODE and ID | 11 of 11 pass, with revision B's IDCODE and ID | 11 of 11 | same | same | R20 sign-off (bench) and CI |
+| Gate-level simulation | pass | pass | pass | pass | pass | pass | R20 sign-off (gatesim) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control (the same 2 survivors) | 29 of 30, 19 of 20 control (2 survivors) | same | same | same | R20 sign-off and CI |
+| Coverage, lines and branches | 90% | 97.5%, 95.5% | 97.5%, 95.5% | same | same | same | R20 sign-off and CI |
+| Fill of a frame pair (cycles) | 12,800 | 7,697 (H = 12) | 7,697 (H = 12) | same | same | same | R20 sign-off (goals) |
+| Latency, edge 0 to port (cycles) | 7 | 7 | 7 | 7 | same | same | R20 `scripts/check_latency.sh` and CI |
+| Pairs after a fall of `match_ready` | 8 | 8 | 8 | 8 | 8 | 8 | R20 sign-off (bench) |
+| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 34,857 (its own synthesis) | 33,667 | 33,668 | 33,668 | 33,668 | R20 sign-off (size) |
+| Outline, bounding box | 8,935,000 um2 | 8,934,503 um2 | 8,934,503 um2 | same | same | same | R20 sign-off (goals) |
+| Utilization over the L after placement | 53% | 52.67% (50 spare groups placed) | 52.8% (the placement is the frozen one) | same | same | 52.8% | R20 `scripts/check_floorplan.tcl`, and CI |
+| Setup, every mode and corner, 5% OCV | +0.05 ns | +0.391 ns (func slow; goal +0.10 ns) | +0.084 ns (func slow) | +0.084 ns | +0.092 ns | +0.103 ns | R20 sign-off |
+| Hold, every mode and corner | +0.02 ns | +0.0789 ns (func and scan capture fast; goal +0.04 ns) | +0.024 ns (func and scan capture fast) | +0.024 ns | +0.024 ns | +0.034 ns | R20 sign-off |
+| Port skew at the port registers | sign-off bars (clk 0.5 ns) | 0.178 ns | 0.272 ns, clk, slow | 0.272 ns | 0.272 ns | 0.269 ns | R20 sign-off |
+| clk skew, every sink (nominal) | 0.6 ns (0.5 ns aimed) | 0.364 ns slow, 0.157 ns fast | 0.443 ns slow, 0.207 ns fast | 0.443, 0.207 ns | 0.437, 0.202 ns | 0.425, 0.191 ns | R20 `scripts/check_clock_tree.tcl` |
+| clk insertion delay (late derate) | 3.0 ns (2.8 ns aimed) | 2.555 ns slow, 1.116 ns fast | 2.446 ns slow, 1.130 ns fast | 2.446, 1.130 ns | 2.433, 1.117 ns | 2.426, 1.110 ns | R20 `scripts/check_clock_tree.tcl` |
+| clk tree before routing (tree stage, global route) | 0.6 ns, 3.0 ns | skew 0.311 ns, insertion 2.722 ns slow; 0.214, 1.275 ns fast (`4_6_decap`) | the tree is the frozen one | same | same | skew 0.355 ns, insertion 2.653 ns slow; 0.184, 1.218 ns fast | R20 `make check-clock-stage` |
+| Clock-pin slew, typical | 150 ps | 104 ps | 101 ps | 101 ps | 101 ps | 104 ps | R20 sign-off |
+| Slew, capacitance, fanout | Liberty limits | met | met | met | met | met | R20 sign-off |
+| Static IR drop at the virus run's power | 1.6% | 0.612% (7.34 mV) on VSS, 0.540% (6.48 mV) on VDD | 0.697% (8.37 mV) on VSS, 0.649% (7.79 mV) on VDD | same | 0.698% (8.38 mV) VSS | 0.966% (11.59 mV) VSS | R20 sign-off and `scripts/ir_rails.py` |
+| Grid ECO goal: each rail's worst drop at most 3/4 of the frozen figure | 8.69 mV | revision C's goal of 8.37 mV, grid built in: VSS 7.34 mV, VDD 6.48 mV | VSS 8.37 mV, VDD 7.79 mV | VSS 8.37 mV, VDD 7.79 mV | VSS 8.38 mV, VDD 7.76 mV | (reference) | R20 `scripts/ir_rails.py` |
+| Hand-off views read back | pass | pass in all three modes, 700 free spare cells on their tie nets | pass in all three modes, used and free spare cells checked | not built in R20 (R18: pass) | not built (R17: pass) | not built | R20 `make views-check` |
+| Power at the virus load | | 128.27 mW (leakage 18.1 uW; goal 131.0 mW) | 139.14 mW (leakage 19.4 uW) | 139.14 mW (19.4 uW) | 139.13 mW (17.8 uW) | 139.05 mW | R20 sign-off |
+| Routing violations, antennas | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | R20 sign-off |
+| DRC, LVS | clean | clean (DRC with the kit's extra rules) | clean (DRC with the kit's extra rules) | clean (extra rules) | clean (extra rules) | clean (extra rules) | R20 sign-off |
+| Crossings | every one listed | all matched | all matched | all matched | all matched | all matched | R20 sign-off |
+| Scan shift through every chain | pass | 8 of 8 chains | 8 of 8 chains | 8 of 8 | 8 of 8 | 8 of 8 | R20 `scripts/check_scan_shift.sh` |
+| Memory BIST on the final netlist | every macro passes | 10 of 10, IDCODE 32'h3B5EC0C3 and ID 0x4D520300 read | 10 of 10, IDCODE 32'h2B5EC0C3 and ID 0x4D520200 read | 10 of 10 | 10 of 10 | 10 of 10 | R20 `scripts/check_bist.sh` |
+| Frozen against the start database | kept | revision B's final database: ports, pins, pin order and outline unchanged (4 of 4) | spare database's: no cell added, moved, resized or removed, 29 nets rerouted, base layers and masks from TopVia1 up unchanged | grid ECO's: 588 cells added (spares), none moved, resized or removed, 196 nets rerouted | frozen database's: 8 cells added, 2 resized, 61 moved (listed) | | R20 sign-off (frozen) |
 
 The IR figures rest on the kit's single-value SRAM power and the write power
 added for a write in every cycle of each line-buffer bank, so they are
 estimates in that part. The IR maps of the virus run, on one colour scale
-(red at 11.59 mV), are `runs/r20_ir_vss.png` and `runs/r20_ir_vdd.png`
+(red at 11.59 mV), are `runs/r25_ir_vss.png` and `runs/r25_ir_vdd.png`
+(revision C, from R25's record run, `make ir-maps-revc`), `runs/r20_ir_vss.png` and `runs/r20_ir_vdd.png`
 (revision B, from R20's record run, `scripts/ir_map.py --red-mv 11.59`),
 `runs/r18_ir_vss.png` and `runs/r18_ir_vdd.png`
 (spare stage), `runs/r17_ir_vss.png` and `runs/r17_ir_vdd.png` (grid ECO,
@@ -415,7 +464,11 @@ which R18 rebuilt with the same figures) and `runs/r13b_ir_vss.png` and
 the sign-off voltages. The path excerpts (`make report-paths`, `scripts/report_paths.tcl`) time
 the database handed on with the parasitics, Liberty and constraints of its
 own sign-off run, one mode and corner a session, and compare each worst
-slack with the sign-off's figure. `runs/r20_paths/` holds them for
+slack with the sign-off's figure. `runs/r25_paths/` holds them for
+revision C, made by `make signoff` in run R25 from its revision C record
+run (`make report-paths-revc`): all nine worst slacks equal sign-off's to
+0.000 ps, setup +0.391 ns at slow and hold +0.079 ns at fast (section
+Revision C). `runs/r20_paths/` holds them for
 revision B, made by `make signoff` in run R20 from its revision B record
 run: all nine worst slacks equal sign-off's to 0.000 ps, the hold slack at
 fast +0.024 ns. `runs/r18_paths_signoff/` holds them for release 1.1's
@@ -697,9 +750,11 @@ written down with its reason.
 
 - The hold slack of the grid ECO's, the spare stage's and revision B's
   databases, +0.024 ns against +0.02 ns, leaves little margin for the
-  chip's own clocking.
-- The spare groups come to 588 cells, 1.2% of the placed cells and 1.7% of
-  the synthesized ones, short of the 2% (some 700 cells) asked for, on a
+  chip's own clocking. Revision C, which release 1.3 hands on, holds
+  +0.0789 ns.
+- Revision A's and B's spare groups come to 588 cells, 1.2% of the placed
+  cells and 1.7% of the synthesized ones, short of the 2% (some 700 cells)
+  asked for (revision C's come to 700, 2.01%), on a
   250 um lattice instead of the 150 um first asked for (section Spare cells
   and decap). Three of the six lattice points in the west leg's channel
   have no group: two fall in the keepouts of the gap's mouth and the clk
@@ -840,16 +895,31 @@ written down with its reason.
   its load stage widens the first check's margin by changing that scale
   for one extraction and setting it back (so the stage's
   `6_9_loads_routed.*.spef` carry the 10% margin), where an argument of
-  `extract_routed` would be plainer; a change to that file now would
-  rebuild revision C's chain in release 1.3's clone. The merge into shared
+  `extract_routed` would be plainer; a change to that file rebuilds
+  revision C's chain, which release 1.3 hands on. The merge into shared
   files waits for the next base revision of revision A's flow.
 - Revision C's repair transition limit of 1.0 ns applies from the tree
   stage on, not at placement, since the placement's area sets the room
   for the spare groups under 53% over the L.
 - Revision C missed its hold goal on R23b's databases (+0.025 and
   +0.020 ns against +0.04 ns). The cause (the fast corner's capacitance
-  scale, run R24) is fixed; R25's trial sign-off read +0.0789 ns. Release
-  1.3's record and release runs have not run yet.
+  scale, run R24) is fixed; release 1.3's record run read +0.0789 ns.
+- Release 1.3's clone moved once, from f3d36df to c9eb5f1, after revision
+  C's load stage had stopped the first make run; no input of a revision A
+  or B stage differs between the two, and revision A's and B's files equal
+  release 1.2's (16 of 16).
+- At c9eb5f1, the commit that release 1.3 was built at, the clk tree check
+  names its per-corner logs and SPEFs by corner alone, so the checks of
+  the tree stage's and the final database of one build folder overwrite
+  each other's when make runs them side by side. In R25 this failed
+  revision C's final check inside `make -j2 signoff`, and both checks
+  passed when run again one after the other. Later commits name the files
+  after the database.
+- The clk tree check extracts a routed database with revision A's wire
+  capacitance scale of 1.12 at both corners, where sign-off scales by 0.88
+  at the fast corner, so its fast skew and insertion are read on heavier
+  wires than sign-off's. Its figures stay comparable with every earlier
+  release's, which it measured the same way.
 - R23b's chain ran with the stage inputs of commit b63172b. Later commits
   change comments in revision C's synthesis and tree scripts and add
   `WEIGHT_BITS` to revision C's stamps, which reruns its chain but changes
