@@ -33,7 +33,7 @@ it.
 | 1.0 | grid ECO (`build/maltase_rect_grid`) | 5da2513 | c74cc21 | R17 | `runs/r17_release.rst` |
 | 1.1 | spare stage (`build/maltase_rect_spare`), revision A | 24c69a5 | ec275ad | R18 | `runs/r18_release.rst` |
 | 1.2 | revision B (`build/maltase_rect_revb`) | 4b9b488 (revision A's chain begun at b7a04ef) | 4c4f04c | R20 | `runs/r20_release.rst` |
-| 1.3 | revision C (`build/maltase_rect_revc`) | c9eb5f1 (both chains begun at f3d36df) | the commit that adds run R25's release record | R25 | `runs/r25_release.rst` |
+| 1.3 | revision C (`build/maltase_rect_revc`) | c9eb5f1 (both chains begun at f3d36df) | b03445d | R25 | `runs/r25_release.rst` |
 
 Each release is rebuilt from its commit in a clean clone with an empty build
 folder. Release 1.0: `git checkout 5da2513`, then `make -j2 signoff
