@@ -1028,7 +1028,7 @@ to fail once on a bad input.
 | Revision B's IDCODE through the TAP and ID through the ring, on the final netlist | `scripts/check_bist.sh` with revision B's benches (`BENCH_DIR`) | revision A's netlist (IDCODE 32'h1B5EC0C3 and ID 0x4D520100 read) and a missing bench folder |
 | Worst slacks of the path excerpts equal to sign-off's | `scripts/report_paths.tcl` | the grid sign-off's folder against the spare database, a sign-off report with one slack moved by 2 ps, and a SPEF cut to one net |
 | Byte-level compare of a rebuild | `scripts/manifest.py --compare` | a netlist with one cell changed, a GDS with one byte flipped, and a truncated GDS |
-| Power breakdown adds up to sign-off's total | `scripts/power_breakdown.py` | a truncated power table, a table with 1 mW added to one cell, a fill row removed, and a configuration without the write power |
+| Power breakdown adds up to sign-off's total, and revision C's clock network within 11.0 mW | `scripts/power_breakdown.py` | a truncated power table, a table with 1 mW added to one cell, a fill row removed, a configuration without the write power, and R25's folders against a clock bar of 8.0 mW (`FAIL clock network of revision C 8.765 mW, above the bar of 8.0 mW; nothing written`) |
 | A step cut by a stop is run again | `scripts/check_build.sh` (`make check-build`) | a log folder with a start marker and no done marker (its target removed) |
 
 The BIST check reads the kit's SRAM models, which ignore `A_DLY` and
