@@ -18,7 +18,7 @@ if {[catch {
 # Settings
 # ----------------------------------------------------------------------------
 
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/maltase_rect/final.odb"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/maltase_rect_revd/final.odb"}]
 if {![file exists $database]} {
   clock_tree_fail "database $database not found"
 }

@@ -27,7 +27,7 @@ array set plan {
 # Snapping to sites and rows moves a macro by less than a row
 set plan(slack) 3.78
 
-set build    [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/maltase_rect"}]
+set build    [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/maltase_rect_revd"}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/3_place.odb"}]
 set chains   [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "$build/scan_chains.txt"}]
 

@@ -8,7 +8,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 # The netlist may be given as the only argument; its chain report lies beside
 # it unless SCAN_CHAINS names it (the grid ECO keeps the frozen build's chains)
-netlist=$(realpath -ms "${1:-$root/build/maltase_rect/final.v}")
+netlist=$(realpath -ms "${1:-$root/build/maltase_rect_revd/final.v}")
 chains=${SCAN_CHAINS:-$(dirname "$netlist")/scan_chains.txt}
 work=${SCAN_SHIFT_DIR:-$root/build/tb/scan_shift}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref

@@ -3,8 +3,8 @@
 # manifest.py    Hashes of the built netlists, DEF and GDS
 # ============================================================================
 
-# scripts/manifest.py frozen=build/maltase_rect grid=build/maltase_rect_grid \
-#     --synth grid=build/maltase_rect/synth.v --output MANIFEST
+# scripts/manifest.py revd=build/maltase_rect_revd \
+#     --synth revd=build/maltase_rect_revd/synth.v --output MANIFEST
 # scripts/manifest.py --compare RELEASE_MANIFEST --against MANIFEST
 # Exit status 1 on a difference, 2 when an input can't be read.
 

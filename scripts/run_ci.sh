@@ -34,21 +34,19 @@ signoff_function() {
         --out "$OUT/signoff_function" -j 6
 }
 
-# revision_function REVISION: a revision's sources from its patches in
-# eco/, then its design and bench
+# Revision D's sources from rtl/ and the patches in eco/, then its design
+# and bench
 revision_function() {
-    local name=maltase_rect_$1
-    make "$1-source" \
-        && signoff run "signoff/$name.toml" --only lock,design,bench \
-            -D source="build/$name/source" --out "$OUT/signoff_$1_function" -j 4 \
-        | tee "$OUT/signoff_$1_function.verdict" \
-        && grep -q '^SIGNOFF \(PARTIAL\|PASS\)' "$OUT/signoff_$1_function.verdict" \
-        && ! grep -q '^FAIL ' "$OUT/signoff_$1_function.verdict"
+    make source \
+        && signoff run signoff/maltase_rect_revd.toml --only lock,design,bench \
+            --out "$OUT/signoff_revd_function" -j 4 \
+        | tee "$OUT/signoff_revd_function.verdict" \
+        && grep -q '^SIGNOFF \(PARTIAL\|PASS\)' "$OUT/signoff_revd_function.verdict" \
+        && ! grep -q '^FAIL ' "$OUT/signoff_revd_function.verdict"
 }
 
 signoff_early() {
-    signoff run signoff/maltase_rect.toml --early build/maltase_rect/3_place.odb \
-        --out "$OUT/signoff_early" -j 4
+    make early THREADS=4 FLOW_THREADS="$THREADS"
 }
 
 # ----------------------------------------------------------------------------
@@ -58,8 +56,7 @@ signoff_early() {
 run_check model python3 model/test_rect_model.py
 run_check four_state scripts/check_four_state.sh
 run_check latency scripts/check_latency.sh
-run_check revb_function revision_function revb
-run_check revc_function revision_function revc
+run_check revd_function revision_function
 
 signoff_function > "$OUT/signoff_function.log" 2>&1 &
 function_job=$!
@@ -69,28 +66,13 @@ function_start=$SECONDS
 # Flow through placement, floorplan check and early sign-off
 # ----------------------------------------------------------------------------
 
-# Revision C's flow through placement runs beside revision A's
-make ci-flow-revc REVC_THREADS="$THREADS" > "$OUT/flow_revc.log" 2>&1 &
-revc_job=$!
-revc_start=$SECONDS
-
-run_check flow make ci-flow THREADS="$THREADS"
-if [ -f build/maltase_rect/3_place.odb ]; then
+run_check flow make ci-flow FLOW_THREADS="$THREADS"
+if [ -f build/maltase_rect_revd/3_place.odb ]; then
     run_check signoff_early signoff_early
 else
     failed=$((failed + 1))
     failures+=("signoff_early")
     echo "FAIL  signoff_early: no placed database"
-fi
-
-if wait "$revc_job"; then
-    passed=$((passed + 1))
-    echo "PASS  flow_revc ($((SECONDS - revc_start)) s)"
-else
-    failed=$((failed + 1))
-    failures+=("flow_revc")
-    echo "FAIL  flow_revc, last lines of $OUT/flow_revc.log:"
-    tail -n 15 "$OUT/flow_revc.log" | sed 's/^/        /'
 fi
 
 # A failing group fails the check even where the verdict line is missing

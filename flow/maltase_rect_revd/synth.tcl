@@ -1,5 +1,5 @@
 # ============================================================================
-# synth.tcl    Yosys synthesis of revision C of maltase_rect to SG13G2 cells
+# synth.tcl    Yosys synthesis of revision D of maltase_rect to SG13G2 cells
 # ============================================================================
 
 # Revision A's synthesis (flow/synth.tcl, which stays as it is), with two
@@ -17,7 +17,7 @@ yosys -import
 
 set top         maltase_rect
 set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
-set out_dir     [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : "build/maltase_rect"}]
+set out_dir     [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : "build/maltase_rect_revd"}]
 set lib_root    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_lib    $lib_root/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 

@@ -1,9 +1,9 @@
 # ============================================================================
-# hold.tcl    Revision C hold repair under one scan mode
+# hold.tcl    Revision D hold repair under one scan mode
 # ============================================================================
 
-source flow/maltase_rect_revc/setup.tcl
-foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob -nocomplain flow/maltase_rect_revc/lib/*.tcl]]] {
+source flow/maltase_rect_revd/setup.tcl
+foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob -nocomplain flow/maltase_rect_revd/lib/*.tcl]]] {
   source $file
 }
 

@@ -1,12 +1,12 @@
 # ============================================================================
-# clock_repair.tcl    Revision C timing repair on the balanced trees
+# clock_repair.tcl    Revision D timing repair on the balanced trees
 # ============================================================================
 
-source flow/maltase_rect_revc/setup.tcl
-foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob -nocomplain flow/maltase_rect_revc/lib/*.tcl]]] {
+source flow/maltase_rect_revd/setup.tcl
+foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob -nocomplain flow/maltase_rect_revd/lib/*.tcl]]] {
   source $file
 }
-source flow/maltase_rect_revc/checks.tcl
+source flow/maltase_rect_revd/checks.tcl
 
 open_stage 4_2_balance
 set ::clock_tree_built 1

@@ -1,18 +1,17 @@
 # ============================================================================
-# setup.tcl    Revision C's settings: revision A's, with those below changed
+# setup.tcl    Revision D's settings: revision A's, with those below changed
 # ============================================================================
 
-# Revision C is a base revision of its own. It keeps revision A's kit views,
-# layers, outline, macros, pins and grid pitches, so those come from revision
-# A's settings, which stay as they are, and only what revision C changes is
-# set again here. Revision C's stages read this file; revision A's never do.
+# Revision D keeps revision A's kit views, layers, outline, macros, pins and
+# grid pitches, so those come from revision A's settings, and only what
+# differs is set again here.
 source flow/maltase_rect/setup.tcl
 
 # ----------------------------------------------------------------------------
 # Repair margins
 # ----------------------------------------------------------------------------
 
-# Revision C's sign-off goals are +0.10 ns of setup and +0.04 ns of hold in
+# Revision D's sign-off goals are +0.10 ns of setup and +0.04 ns of hold in
 # every mode and corner. Each repair round aims above its goal, so that the
 # last round does not stop at the margin: the tree stage and global route by
 # the 0.2 ns that routing took from the estimate (run R08), the rounds on the
@@ -30,5 +29,5 @@ set corner_cap_scale(fast) 0.88
 
 # Repair works to a transition limit of its own on every net, below the
 # Liberty limits, which sign-off keeps. The file holds the limit and is
-# read by revision C's repair sessions only.
-set repair_limits       flow/maltase_rect_revc/repair_limits.sdc
+# read by the repair sessions only.
+set repair_limits       flow/maltase_rect_revd/repair_limits.sdc

@@ -1,9 +1,9 @@
 # ============================================================================
-# balance.tcl    Revision C test-mode balance of the three trees
+# balance.tcl    Revision D test-mode balance of the three trees
 # ============================================================================
 
-source flow/maltase_rect_revc/setup.tcl
-foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob flow/maltase_rect_revc/lib/*.tcl]]] { source $file }
+source flow/maltase_rect_revd/setup.tcl
+foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob flow/maltase_rect_revd/lib/*.tcl]]] { source $file }
 
 # The stage runs under the scan shift constraints, in which tck drives all
 # three trees: its own TAP tree directly and the clk and ring_clk trees

@@ -1,9 +1,9 @@
 # ============================================================================
-# repair_limits.sdc    Revision C's transition limit for repair
+# repair_limits.sdc    Revision D's transition limit for repair
 # ============================================================================
 
-# Read by revision C's repair sessions after the mode constraints, never by
-# sign-off, the hand-off views or revision A's and B's flows. The Liberty
+# Read by the repair sessions after the mode constraints, never by
+# sign-off or the hand-off views. The Liberty
 # limits (up to 2.5 ns on the smallest cells at the slow corner) let a
 # minimum-size gate drive a long wire at 1.6 ns of slew, which repair left
 # on release 1.1's worst setup path; 1.0 ns makes repair buffer such nets.

@@ -1,10 +1,10 @@
 # ============================================================================
-# place.tcl    Placement, scan, repair and spare groups of revision C
+# place.tcl    Placement, scan, repair and spare groups of revision D
 # ============================================================================
 
-source flow/maltase_rect_revc/setup.tcl
-source flow/maltase_rect_revc/spares_settings.tcl
-foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob flow/maltase_rect_revc/lib/*.tcl]]] {
+source flow/maltase_rect_revd/setup.tcl
+source flow/maltase_rect_revd/spares_settings.tcl
+foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob flow/maltase_rect_revd/lib/*.tcl]]] {
   source $file
 }
 

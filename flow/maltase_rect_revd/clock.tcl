@@ -1,9 +1,9 @@
 # ============================================================================
-# clock.tcl    Revision C clock trees, sized below the taps
+# clock.tcl    Revision D clock trees, sized below the taps
 # ============================================================================
 
-source flow/maltase_rect_revc/setup.tcl
-foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob flow/maltase_rect_revc/lib/*.tcl]]] { source $file }
+source flow/maltase_rect_revd/setup.tcl
+foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob flow/maltase_rect_revd/lib/*.tcl]]] { source $file }
 
 # ----------------------------------------------------------------------------
 # Tree settings

@@ -9,7 +9,7 @@
 # with 27% more wire capacitance than sign-off: on R23b's final database the
 # worst hold path read +0.088 ns by the flow's extraction and +0.021 ns by
 # sign-off's (run R24). These procedures replace revision A's
-# set_parasitics and extract_routed in revision C's sessions, which source
+# set_parasitics and extract_routed in the sessions of this flow, which source
 # this folder after flow/lib; revision A's stages never read it.
 
 proc corner_cap_scale {corner} {

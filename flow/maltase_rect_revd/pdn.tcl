@@ -1,9 +1,9 @@
 # ============================================================================
-# pdn.tcl    Power grid of revision C, with twin straps
+# pdn.tcl    Power grid of revision D, with twin straps
 # ============================================================================
 
-source flow/maltase_rect_revc/setup.tcl
-foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob flow/maltase_rect_revc/lib/*.tcl]]] {
+source flow/maltase_rect_revd/setup.tcl
+foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob flow/maltase_rect_revd/lib/*.tcl]]] {
   source $file
 }
 

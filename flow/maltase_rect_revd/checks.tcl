@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.tcl    Revision C's constraint check with its spare flops
+# checks.tcl    Revision D's constraint check with its spare flops
 # ============================================================================
 
 # The spare flip-flops' clock pins sit on their groups' low ties from the

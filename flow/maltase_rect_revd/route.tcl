@@ -1,9 +1,9 @@
 # ============================================================================
-# route.tcl    Revision C global route, antennas, fill and detailed route
+# route.tcl    Revision D global route, antennas, fill and detailed route
 # ============================================================================
 
-source flow/maltase_rect_revc/setup.tcl
-foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob -nocomplain flow/maltase_rect_revc/lib/*.tcl]]] {
+source flow/maltase_rect_revd/setup.tcl
+foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob -nocomplain flow/maltase_rect_revd/lib/*.tcl]]] {
   source $file
 }
 

@@ -2,9 +2,9 @@
 # decap.tcl    Decap beside the clock buffers, before routing
 # ============================================================================
 
-source flow/maltase_rect_revc/setup.tcl
-source flow/maltase_rect_revc/spares_settings.tcl
-foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob flow/maltase_rect_revc/lib/*.tcl]]] {
+source flow/maltase_rect_revd/setup.tcl
+source flow/maltase_rect_revd/spares_settings.tcl
+foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob flow/maltase_rect_revd/lib/*.tcl]]] {
   source $file
 }
 

@@ -1,9 +1,9 @@
 # ============================================================================
-# loads.tcl    Revision C buffers at drivers over their load limits
+# loads.tcl    Revision D buffers at drivers over their load limits
 # ============================================================================
 
-source flow/maltase_rect_revc/setup.tcl
-foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob -nocomplain flow/maltase_rect_revc/lib/*.tcl]]] {
+source flow/maltase_rect_revd/setup.tcl
+foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob -nocomplain flow/maltase_rect_revd/lib/*.tcl]]] {
   source $file
 }
 
