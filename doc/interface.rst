@@ -286,8 +286,9 @@ ignore writes. The map is as follows.
      - ID
      - RO
      - By revision
-     - Block identifier: 0x4D520100 in revision A, 0x4D520200 in revision B
-       and 0x4D520300 in revision C (section 5.4, Identification)
+     - Block identifier: 0x4D520100 in revision A, 0x4D520200 in revision
+       B, 0x4D520300 in revision C and 0x4D520400 in revision D (section 5.4,
+       Identification)
    * - 0x0004
      - FRAME_HEIGHT
      - RW
@@ -401,7 +402,7 @@ given below.
 
 .. list-table:: Identification fields
    :header-rows: 1
-   :widths: 20 10 28 14 14 14
+   :widths: 16 9 27 12 12 12 12
 
    * - Register
      - Bits
@@ -409,9 +410,11 @@ given below.
      - Revision A
      - Revision B
      - Revision C
+     - Revision D
    * - ID (0x0000)
      - [31:16]
      - Block code, ASCII "MR"
+     - 0x4D52
      - 0x4D52
      - 0x4D52
      - 0x4D52
@@ -421,9 +424,11 @@ given below.
      - 0x01
      - 0x02
      - 0x03
+     - 0x04
    * - ID (0x0000)
      - [7:0]
      - Reserved, reads 0
+     - 0x00
      - 0x00
      - 0x00
      - 0x00
@@ -433,9 +438,11 @@ given below.
      - 4'h1
      - 4'h2
      - 4'h3
+     - 4'h4
    * - IDCODE
      - [27:12]
      - Part number
+     - 16'hB5EC
      - 16'hB5EC
      - 16'hB5EC
      - 16'hB5EC
@@ -445,29 +452,56 @@ given below.
      - 11'h061
      - 11'h061
      - 11'h061
+     - 11'h061
    * - IDCODE
      - [0]
      - Fixed 1 of IEEE 1149.1
      - 1
      - 1
      - 1
+     - 1
 
 Revision A reads 0x4D520100 and 32'h1B5EC0C3, revision B reads 0x4D520200 and
-32'h2B5EC0C3, and revision C reads 0x4D520300 and 32'h3B5EC0C3. Revisions A and
-B share every base layer and differ only in metal. Revision C is a new base
-revision with every layer laid out anew, and the chip takes it in revision B's
-place. Its outline, ports, pins, pin order and supply taps are revision B's.
-Apart from these two values the three revisions behave alike at every port
-and register. The port budgets of the specification hold for all three, and
-revision C has timing models of its own.
+32'h2B5EC0C3, revision C reads 0x4D520300 and 32'h3B5EC0C3, and revision D
+reads 0x4D520400 and 32'h4B5EC0C3. Revisions A and B share every base layer
+and differ only in metal. Revision C is a new base revision with every layer
+laid out anew, and the chip takes it in revision B's place. Revision D takes
+revision C's place in turn. The outline, ports, pins, pin order and supply
+taps of revisions C and D are revision B's. The port budgets of the
+specification apply to all four revisions, and revisions C and D each have
+timing models of their own.
+
+This document gives the behaviour of revision D. Apart from the two
+identification values, revisions A to C behave alike, and they depart from
+revision D in the cases below, which revision D corrects:
+
+* The start conditions of a frame are judged at each eye's own
+  start-of-frame instead of when the pair forms (section 8.2).
+* A row that starts between an eye's start-of-frame and the pair, or the row
+  of a start-of-frame that goes unpaired, moves that eye's later rows by one
+  slot.
+* A row dropped at the first row of a new pair also discards the complete
+  frame waiting before it.
+* Output frames sent back to back leave two idle cycles between them, so at
+  full rate the output falls behind the input until a row is dropped.
+* Start-of-frame beats 1279 cycles apart at full rate lose a row.
+* Row 0 of a frame that pairs while the previous frame is ended short can be
+  computed from stale grid columns.
+* An MBIST start requested while ``rst_n`` is asserted runs at the release.
+* A row ended early by ``eol`` loses its last part-filled word.
+* Beats outside a started frame set ``format_X``, ``unpaired_X`` is not set
+  when the other eye's start-of-frame shares the cycle of the superseding
+  one, and a grid read soon after a cut read returns 0.
 
 6 Test access port
 ==================
 
-The TAP follows IEEE 1149.1. TMS and TDI are sampled on the rising edge of
-``tck``, and TDO and ``tdo_enable`` change on the falling edge.
-``tdo_enable`` is high in Shift-IR and Shift-DR. The instruction register has
-4 bits and captures 4'b0101. The instructions are listed below.
+The TAP controller, its states and its TDO timing follow IEEE 1149.1. Its
+instructions are IDCODE, MBIST and BYPASS, and it has no boundary-scan
+register. TMS and TDI are sampled on the rising edge of ``tck``, and TDO and
+``tdo_enable`` change on the falling edge. ``tdo_enable`` is high in Shift-IR
+and Shift-DR. The instruction register has 4 bits and captures 4'b0101. The
+instructions are listed below.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -478,9 +512,9 @@ The TAP follows IEEE 1149.1. TMS and TDI are sampled on the rising edge of
      - Data register
    * - 4'b0001
      - IDCODE
-     - 32 bits: 32'h1B5EC0C3 in revision A, 32'h2B5EC0C3 in revision B and
-       32'h3B5EC0C3 in revision C (section 5.4, Identification). Selected
-       after Test-Logic-Reset.
+     - 32 bits: 32'h1B5EC0C3 in revision A, 32'h2B5EC0C3 in revision B,
+       32'h3B5EC0C3 in revision C and 32'h4B5EC0C3 in revision D (section
+       5.4, Identification). Selected after Test-Logic-Reset.
    * - 4'b1000
      - MBIST
      - 24 bits, below

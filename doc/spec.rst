@@ -971,20 +971,24 @@ done and fail.
 11.4 Test access port
 ---------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. It holds
-IDCODE, BYPASS and the MBIST data register, which starts a run and reads the
-results. The instruction codes and register layouts are given in the interface
-document. TDO is launched on the falling edge of ``tck``.
+The TAP controller, its states and its TDO timing follow IEEE 1149.1, with a
+4-bit instruction register. Its instructions are IDCODE, MBIST and BYPASS, and
+it has no boundary-scan register, because the chip's pads carry boundary scan.
+The MBIST data register starts a run and reads the results. The instruction
+codes and register layouts are given in the interface document. TDO is launched
+on the falling edge of ``tck``.
 
-The IDCODE version field [31:28] and the revision field [15:8] of the ring's
-ID register both hold the block's revision, 1 for revision A, 2 for revision
-B and 3 for revision C. Every revision must change both, so that a tester
-reading either port sees which mask set it holds. Revision B changes only
-metal on revision A's base layers. Revision C is a new base revision, laid
+The IDCODE version field [31:28] and the revision field [15:8] of the ring's ID
+register both hold the block's revision, 1 for revision A, 2 for revision B, 3
+for revision C and 4 for revision D. Every revision must change both, so that a
+tester reading either port sees which mask set it holds. Revision B changes
+only metal on revision A's base layers. Revision C is a new base revision, laid
 out anew on every layer, and the chip takes it in revision B's place, so its
-outline, ports, pins, pin order and supply taps are revision B's. The
-interface document gives the fields and values (Maltase-RECT interface,
-section 5.4, Identification).
+outline, ports, pins, pin order and supply taps are revision B's. Revision D
+takes revision C's place with the same outline, ports, pins, pin order and
+supply taps. Its function is revision C's with the corrections that the
+interface document lists. The interface document gives the fields, the values
+and those corrections (Maltase-RECT interface, section 5.4, Identification).
 
 11.5 Workload
 -------------
