@@ -341,8 +341,10 @@ follows.
    * - 0
      - ``grid_lost``
      - RW1C
-     - ``rst_n`` or ``ring_rst_n`` is asserted, or a BIST run starts. While
-       set, no new frame starts.
+     - ``rst_n`` or ``ring_rst_n`` is asserted, or a BIST run starts. Held
+       set while ``rst_n`` is asserted and until the sixth ``ring_clk`` edge
+       after it rises, and a clear whose byte 7 comes before that edge does
+       not hold. While set, no new frame starts.
    * - 1
      - ``unpaired_left``
      - RW1C
@@ -537,7 +539,8 @@ Macros are numbered 0 to 3 for the left banks (index 2 (s mod 2) + (w mod 2)),
      - Meaning
    * - 23:14
      - ``done[9:0]``
-     - Macro n has finished the last run
+     - Macro n has finished the last run. The ten bits rise together when
+       a run ends, before ``busy`` falls.
    * - 13:4
      - ``fail[9:0]``
      - Macro n failed in the last run (sticky over the run)
@@ -603,10 +606,12 @@ a testbench must accept either.
        forms applies to the whole frame. A write that lands after the pair
        forms applies from some row of that frame on (order free between row 0
        and the row after the write).
-   * - Ring grid access while ``rst_n`` is asserted, or sampled by the first
-       two ``clk`` edges after it rises
-     - Not performed. A read returns undefined data. ``grid_lost`` is set by
-       the reset.
+   * - Ring grid access while ``rst_n`` is asserted, or whose byte 7 (write)
+       or byte 3 (read) comes before the sixth ``ring_clk`` edge after
+       ``rst_n`` rises
+     - May not be performed, and is not performed while ``rst_n`` is
+       asserted. A read returns undefined data. ``grid_lost`` is set by the
+       reset.
    * - Ring grid access during a BIST run
      - Not performed. A read returns undefined data. ``grid_lost`` is set by
        the run.
@@ -687,8 +692,8 @@ a testbench must accept either.
    * - ``trst_n`` during a run
      - The run continues and its results stay readable.
    * - MBIST data register captured during a run
-     - ``busy`` is 1, and ``done`` and ``fail`` show the macros finished so
-       far.
+     - ``busy`` is 1, ``fail`` shows the failures found so far, and the ten
+       ``done`` bits rise together when the run ends.
 
 8.4 Resets and the ports
 ------------------------
@@ -729,7 +734,8 @@ a testbench must accept either.
    * - Ring registers after ``rst_n`` alone
      - FRAME_HEIGHT and the STATUS flags are kept, ``grid_lost`` is set,
        FRAME_COUNT is cleared and ``bist_done``, ``bist_fail`` and
-       ``frame_active`` read 0.
+       ``frame_active`` read 0. A flag whose event comes less than 5 ``clk``
+       cycles before ``rst_n`` is asserted may be lost.
    * - TMS and TDI while ``trst_n`` is asserted or at the first two edges
        after it rises
      - Ignored. The TAP stays in Test-Logic-Reset and ``tdo_enable`` is low.

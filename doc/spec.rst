@@ -539,7 +539,10 @@ below.
        addressing, filters, output and BIST. The line-buffer contents are
        refilled by the next frame pair. Because the assertion can fall inside
        an SRAM access, the grid contents count as lost and ``grid_lost`` is
-       set within 8 ring cycles. FRAME_HEIGHT and the other ring registers are
+       set within 8 ring cycles. The ring node holds ``grid_lost`` set and
+       takes no grid access until it sees the ``clk`` domain out of reset, by
+       the sixth ``ring_clk`` edge after ``rst_n`` rises (Maltase-RECT
+       interface, section 8.1). FRAME_HEIGHT and the other ring registers are
        kept.
    * - ``ring_rst_n``
      - 16 ring_clk cycles
