@@ -189,7 +189,12 @@ gives.
      - ``format_X`` set, beats after pixel 1279 ignored until ``eol``
    * - Rows beyond H in a frame
      - ``format_X`` set, the rows are ignored
-   * - Beats before the eye's first start-of-frame pair
+   * - Start-of-frame beat inside a row
+     - The start-of-frame beat ends a row that has no ``eol``. That row is
+       incomplete and sets no format flag.
+   * - Beats outside a started frame: before the eye's first start-of-frame
+       pair, after a start-of-frame that goes unpaired or whose pair is
+       ignored, and during a BIST run
      - Ignored without a flag
 
 4 Matcher link
@@ -257,15 +262,17 @@ says so. The packet bytes are as follows.
 
 A write packet has 8 bytes and is executed when byte 7 arrives with the frame
 still high. A read packet has 16 bytes. A packet cut short does nothing and a
-cut read returns nothing. Bytes past the packet's length pass unchanged and do
-nothing. The acknowledge bit shows that the packet reached the node it was
-addressed to, not that it was executed. Packets addressed to this node may
-come back to back with one idle byte between them.
+cut read returns nothing, except that a read cut after byte 11 has returned the
+data bytes that passed before the cut. Bytes past the packet's length pass
+unchanged and do nothing. The acknowledge bit shows that the packet reached the
+node it was addressed to, not that it was executed. Packets addressed to this
+node may come back to back with one idle byte between them.
 
 A register write takes effect by the edge that samples the next packet's
 byte 0. A grid write reaches the grid store within 9 ring cycles of byte 7, and
-a grid read samples the grid store after byte 3 arrives. A register read
-returns the value at the edge that samples byte 4.
+a grid read samples the grid store after byte 3 arrives. A grid read after a
+write to the same word returns the new value. A register read returns the
+value at the edge that samples byte 4.
 
 5.2 Register map
 ----------------
@@ -293,8 +300,8 @@ ignore writes. The map is as follows.
      - FRAME_HEIGHT
      - RW
      - 800
-     - [9:0] rows a frame. A write of 0 or above 800 is ignored. The value is
-       taken when the next start-of-frame pair forms.
+     - [9:0] rows a frame. A write whose 32-bit data is 0 or above 800 is
+       ignored. The value is taken when the next start-of-frame pair forms.
    * - 0x0008
      - STATUS
      - RW1C, RO
@@ -318,16 +325,20 @@ ignore writes. The map is as follows.
      - undefined
      - As GRID_LEFT
 
-An output frame counts in FRAME_COUNT once its last pair has left the port,
-including a frame ended by the short-frame rule or run out after an overrun. A
-frame stopped by a BIST run or by ``rst_n`` does not count.
+An output frame counts in FRAME_COUNT after its last pair has left the issue
+stage (specification, section 3), and at the latest 8 ring cycles after the
+``clk`` edge that drives that pair onto the port. A frame ended by the
+short-frame rule counts if any of its rows was issued, and a frame run out
+after an overrun counts. A frame stopped by a BIST run or by ``rst_n`` does
+not count.
 
 5.3 STATUS
 ----------
 
 Bits 0 to 8 are sticky. Each is set within 8 ring cycles of its event and
 cleared by writing 1 to it. A set event and a clear in the same cycle leave it
-set. Bits 9 to 11 are read only, and the other bits read 0. The bits are as
+set. Bits 9 to 11 are read only and follow their events within 8 ring cycles,
+as FRAME_COUNT does (section 5.2). The other bits read 0. The bits are as
 follows.
 
 .. list-table:: STATUS bits
@@ -348,11 +359,13 @@ follows.
    * - 1
      - ``unpaired_left``
      - RW1C
-     - A left start-of-frame finds no right partner within 1279 cycles
+     - A left start-of-frame finds no right partner within 1279 cycles,
+       whatever ``grid_lost`` and overrun recovery
    * - 2
      - ``unpaired_right``
      - RW1C
-     - A right start-of-frame finds no left partner within 1279 cycles
+     - A right start-of-frame finds no left partner within 1279 cycles,
+       whatever ``grid_lost`` and overrun recovery
    * - 3
      - ``overrun``
      - RW1C
@@ -388,7 +401,8 @@ follows.
    * - 11
      - ``frame_active``
      - RO
-     - An output frame is in progress
+     - A frame has started on a start-of-frame pair and its last pair has
+       not yet passed edge 0 (specification, section 3)
 
 The normal start-up is: write FRAME_HEIGHT if a height other than 800 is
 needed, write all 368 points of both grids, write 1 to ``grid_lost``, then
@@ -525,10 +539,14 @@ instructions are listed below.
      - 1 bit. Every other code also selects BYPASS.
 
 The MBIST data register is shifted LSB first. Capture-DR loads the fields
-below, taken from the ``clk`` domain through synchronizers. Update-DR with
-bit 0 set starts a run if none is active, and the other bits are ignored.
-Macros are numbered 0 to 3 for the left banks (index 2 (s mod 2) + (w mod 2)),
-4 to 7 for the right banks, 8 for the left grid store and 9 for the right.
+below, taken from the ``clk`` domain through synchronizers, so a capture shows
+the ``clk`` domain's state of two to three ``tck`` cycles before it. Update-DR
+with bit 0 set starts a run if none is active, and the other bits are ignored.
+The start request is taken at the rising edge of ``tck`` that leaves Update-DR.
+``busy`` stays 1 until the start handshake has ended, which needs ``tck``
+running. Macros are numbered 0 to 3 for the left banks (index 2 (s mod 2) + (w
+mod 2)), 4 to 7 for the right banks, 8 for the left grid store and 9 for the
+right.
 
 .. list-table:: MBIST data register
    :header-rows: 1
@@ -632,26 +650,34 @@ a testbench must accept either.
        that time may use either (order free).
    * - Start-of-frame beats 1279 cycles apart or less
      - A pair. A frame starts if ``grid_lost`` is clear, no BIST run is
-       active and no overrun recovery is under way.
+       active and no overrun recovery is under way. A pair that forms more
+       than 9 ring cycles after byte 7 of the write that clears ``grid_lost``
+       can start a frame, and one that forms within that time may or may not
+       (order free).
    * - Start-of-frame beats 1280 cycles apart or more
      - The first is unpaired and sets ``unpaired_X``. The second opens its own
        window and may pair with a later beat of the other eye. An unpaired
        eye writes nothing until the next pair.
    * - Second start-of-frame on one eye inside its own open window
      - The first is unpaired and sets ``unpaired_X``. The second opens a new
-       window.
+       window. Start-of-frame beats of both eyes in one cycle pair with each
+       other, and a window still open is then unpaired and sets
+       ``unpaired_X``.
    * - Pair while the previous output frame is still issued
      - The new frame's input rows are written, and its output starts after the
        previous output frame has been issued in full. Up to four paired frames
-       wait. A pair that finds four waiting is ignored and sets ``overrun``.
+       are held, the one being output included. A pair that finds four is
+       ignored and sets ``overrun``, the frames already paired are not
+       affected, and pairs are ignored until the frame being output ends.
    * - Pair while ``grid_lost`` is set or a BIST run is active
      - Ignored, without a flag. Neither eye writes.
    * - Input row whose slot would be the oldest protected slot (the
        specification, section 6.4) at its first pixel
      - Dropped, ``overrun`` set. The frame writes no more rows in either eye,
        but its rows still count as complete at their ``eol``, so the output
-       frame runs to its end with all its rows, ``sof`` and ``eol``. Pixel
-       values of the rows that start after the overrun are undefined. Pairs that form before that
+       frame runs to its end with all its rows, ``sof`` and ``eol``. Its rows
+       are still checked for format errors. Pixel values of the rows that
+       start after the overrun are undefined. Pairs that form before that
        output frame ends are ignored, and the first pair after it starts
        normally.
    * - Input row first pixel and the move of the read window within 8 cycles
@@ -659,9 +685,14 @@ a testbench must accept either.
      - The row is written or dropped (order free). If dropped, the overrun
        rule above applies.
    * - Start-of-frame before the eye has delivered H rows
-     - ``short_frame`` set. The output frame ends after the row being issued,
-       whose last pair carries ``eol``. No ``sof`` or other marker closes it.
-       The beat then counts for pairing as usual.
+     - ``short_frame`` set, once a frame. If the frame is being output, its
+       output ends after the row being issued, whose last pair carries
+       ``eol``, and no ``sof`` or other marker closes it. The row being issued
+       is the one that the issue stage (specification, section 3) has taken
+       by the second ``clk`` edge after the start-of-frame beat. A frame ended
+       before any of its rows was issued, waiting or not, has no output frame
+       and does not count in FRAME_COUNT. Neither eye writes again until the
+       next pair, and the beat counts for pairing as usual.
    * - Input port A and read port B on one slot
      - Never. The read window and the drop rule keep them apart, and taps
        outside the image are not read.
@@ -709,8 +740,8 @@ a testbench must accept either.
      - Ignored. From the third edge a start-of-frame beat can form a pair,
        and neither eye writes before a pair.
    * - ``rst_n`` between the two eyes' start-of-frame beats
-     - The beat before the reset is forgotten. The eye that sent it is
-       unpaired until the next pair.
+     - The beat before the reset is forgotten without a flag, and the eye
+       that sent it writes nothing until the next pair.
    * - ``match_ready`` while ``rst_n`` is asserted
      - Ignored. The ready register resets to 0, so nothing issues until
        ``match_ready`` is sampled high at the third edge or later.
@@ -728,9 +759,12 @@ a testbench must accept either.
        has passed. A packet whose byte 0 arrives at the third edge after an
        idle byte is taken whole.
    * - Ring registers after ``ring_rst_n``
-     - Reset values: FRAME_HEIGHT 800, STATUS 0x00000001, FRAME_COUNT 0. A
-       frame in progress completes with its latched height. New frames wait
-       until ``grid_lost`` is cleared.
+     - Reset values: FRAME_HEIGHT 800, STATUS 0x001 in bits 0 to 8,
+       FRAME_COUNT 0. STATUS bits 9 to 11 show the ``clk`` domain again
+       within 4 ring cycles after ``ring_rst_n`` rises. A frame in progress
+       completes with its latched height. A pair that forms more than 3
+       ``clk`` cycles after ``ring_rst_n`` is asserted is ignored until
+       ``grid_lost`` is cleared, and one that forms within them may start.
    * - Ring registers after ``rst_n`` alone
      - FRAME_HEIGHT and the STATUS flags are kept, ``grid_lost`` is set,
        FRAME_COUNT is cleared and ``bist_done``, ``bist_fail`` and

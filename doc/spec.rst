@@ -368,32 +368,39 @@ that the output can still read up to the newest written row are protected.
 The oldest readable row is max(0, r - 4) of the output row r whose first pixel
 has left the issue stage most recently, and it moves on only when the next
 row's first pixel leaves it, so reads still held in front of edge 0 by a stall
-stay covered. An input row whose slot would be that oldest slot is dropped,
+stay covered. When no output frame is being issued or waits, no slot is
+protected. An input row whose slot would be that oldest slot is dropped,
 not written, and sets ``overrun``. While output row r is issued, input rows
 r + 6 and r + 7 can be written, and row r + 8 would take the slot of row r - 4.
 The block therefore tolerates one row (1,280 cycles, plus any blanking) of
 matcher stalls and skew between the eyes. Frames of a few rows can pair faster
-than they are issued, so up to four paired frames wait with their own slot
-bases and heights. A pair that finds four waiting is treated as an overrun.
+than they are issued, so up to four paired frames, the one being output
+included, are held with their own slot bases and heights. A pair that finds
+four is ignored and sets ``overrun``, the frames already paired are not
+affected, and pairs are ignored until the frame being output ends.
 
 6.5 Overrun
 -----------
 
-After an overrun the current frame writes no more rows in either eye. Its
-later rows still count as complete at their end-of-line, so the output frame
-runs to its end with every row and pixel present. The pixel values of rows
-that start after the overrun are undefined. Start-of-frame pairs that form
-before that output frame ends are ignored, and the first pair after it starts
-a frame normally. One overrun therefore costs at most the rest of the frame
-and the next frame.
+After a dropped row (section 6.4) the current frame writes no more rows in
+either eye. Its later rows still count as complete at their end-of-line, so the
+output frame runs to its end with every row and pixel present. Its rows are
+still checked for format errors. The pixel values of rows that start after the
+overrun are undefined. Start-of-frame pairs that form before that output frame
+ends are ignored, and the first pair after it starts a frame normally. One
+overrun therefore costs at most the rest of the frame and the next frame.
 
 6.6 Short frames
 ----------------
 
 A start-of-frame on either eye before that eye has delivered H rows of the
-current frame ends the current output frame after the row being issued. No
-later row of that frame is issued, ``short_frame`` is set, and the
-start-of-frame then counts for pairing as usual.
+current frame ends that frame and sets ``short_frame``, once a frame. If the
+frame is being output, no row after the one being issued is issued. The row
+being issued is the one that the issue stage has taken by the second clk edge
+after the start-of-frame beat. A frame ended before any of its rows was
+issued, waiting or not, has no output frame and does not count in
+FRAME_COUNT. Neither eye writes again until the next pair, and the
+start-of-frame counts for pairing as usual.
 
 6.7 Grid updates
 ----------------
