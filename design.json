@@ -82,7 +82,8 @@
       "+test=pairing",
       "+test=overrun",
       "+test=resets +seed=3",
-      "+test=grid_update"
+      "+test=grid_update",
+      "+test=frames"
     ]
   },
   "spec": "doc/spec.rst",

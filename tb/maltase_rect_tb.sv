@@ -536,7 +536,8 @@ module maltase_rect_tb;
     end else if (out_row < current.value_rows) begin
       left  = current.expected[0][out_row][out_col];
       right = current.expected[1][out_row][out_col];
-      if (match_pixel[7:0] != 8'(left) || match_pixel[15:8] != 8'(right)) begin
+      if ((match_pixel[7:0] != 8'(left) && !current.undefined[0][out_row][out_col])
+          || (match_pixel[15:8] != 8'(right) && !current.undefined[1][out_row][out_col])) begin
         if (value_errors < 3)
           fail($sformatf("frame %0d row %0d pixel %0d: left %0d right %0d, model %0d %0d",
                          current.number, out_row, out_col, match_pixel[7:0],
@@ -1022,6 +1023,8 @@ module maltase_rect_tb;
     ring_expect(ADDRESS_COUNT, 32'd2, "FRAME_COUNT after stalled frames");
     $display("FIGURE ready_falls %0d", ready_falls);
     $display("FIGURE max_pairs_after_fall %0d", max_low_pairs);
+
+    stall_with_skew();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1515,6 +1518,10 @@ module maltase_rect_tb;
                   | (32'h1 << SHORT_FRAME) | (32'h1 << GRID_LOST),
                   "STATUS after short frames");
     ring_expect(ADDRESS_COUNT, 32'd5, "FRAME_COUNT after short frames");
+
+    pair_after_grid_clear();
+    pair_after_overrun_end();
+    pair_after_short_end();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1556,6 +1563,9 @@ module maltase_rect_tb;
                   | (32'h1 << CLAMP_RIGHT),
                   "STATUS after the long stall");
     ring_expect(ADDRESS_COUNT, 32'd2, "FRAME_COUNT after the overrun");
+
+    overrun_on_first_row(6, 3);
+    overrun_on_first_row(3, 5);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1882,6 +1892,532 @@ module maltase_rect_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Frame rule cases: streams, waits and checks
+  // --------------------------------------------------------------------------
+
+  int cycle_count   = 0;
+  int sof_cycle [2] = '{0, 0};
+
+  always @(posedge clk) begin
+    cycle_count++;
+    for (int eye = 0; eye < 2; eye++)
+      if (sensor_valid[eye] === 1'b1 && sensor_sof[eye] === 1'b1)
+        sof_cycle[eye] = cycle_count;
+  end
+
+  // Every case starts from power-on, so that a miss in one case does not
+  // carry into the next
+  task automatic case_start(string what);
+    $display("CASE %s (at %0t ps)", what, $time);
+    current        = null;
+    stray_reported = 1'b0;
+    ready_random   = 1'b0;
+    ready_stall    = 0;
+    expected_q.delete();
+    power_on();
+  endtask
+
+  // One row driven straight on the pins. The eye's own stream process must
+  // be idle, and the last beat stays on the pins for the next row.
+  task automatic send_row(int eye, frame_model frame, int y, int beats, bit with_sof);
+    eye_frame[eye] = frame;
+    eye_row[eye]   = y;
+    for (int x = 0; x < beats; x++) begin
+      @(negedge clk);
+      sensor_valid[eye] = 1'b1;
+      sensor_pixel[eye] = frame.pixel[eye][y][x];
+      sensor_sof[eye]   = with_sof && x == 0;
+      sensor_eol[eye]   = x == beats - 1;
+      if (sensor_sof[eye] && frame.sof_time == 0)
+        frame.sof_time = $realtime;
+    end
+    eye_row[eye] = y + 1;
+    if (frame.last_beat_time < $realtime)
+      frame.last_beat_time = $realtime;
+  endtask
+
+  task automatic send_rows(int eye, frame_model frame, int first, int count, bit with_sof,
+                           int idle_after);
+    for (int y = first; y < first + count; y++)
+      send_row(eye, frame, y, IMAGE_WIDTH, with_sof && y == first);
+    if (idle_after > 0)
+      eye_idle(eye, idle_after);
+  endtask
+
+  task automatic wait_frame_end(frame_model frame, int limit_cycles);
+    int waited;
+    waited = 0;
+    while (frame.last_pair_time == 0 && waited < limit_cycles) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // A frame that has not reached the link by the deadline is reported and
+  // taken out of the expected order, so that the frames after it are still
+  // checked against their own model
+  task automatic await_start(frame_model frame, int limit_cycles, string what);
+    int waited;
+    waited = 0;
+    while (frame.first_pair_time == 0 && waited < limit_cycles) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (frame.first_pair_time == 0) begin
+      fail($sformatf("%s: frame %0d not on the link within %0d cycles",
+                     what, frame.number, limit_cycles));
+      foreach (expected_q[n])
+        if (expected_q[n] == frame) begin
+          expected_q.delete(n);
+          break;
+        end
+    end
+  endtask
+
+  // Waits for the expected frames, then lets a stray frame show
+  task automatic finish_frames(string what, int limit_cycles);
+    int    waited;
+    string missing;
+    waited = 0;
+    while ((expected_q.size() != 0 || current != null) && waited < limit_cycles) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (expected_q.size() != 0 || current != null) begin
+      missing = "";
+      if (current != null)
+        missing = $sformatf(" %0d (stopped at row %0d)", current.number, out_row);
+      foreach (expected_q[n])
+        missing = {missing, $sformatf(" %0d", expected_q[n].number)};
+      fail($sformatf("%s: frames missing on the link:%s", what, missing));
+      current = null;
+      expected_q.delete();
+    end
+    wait_clk(1000);
+  endtask
+
+  task automatic check_registers(string what, logic [31:0] status, int frames);
+    status_expect(status, ALL_BITS, {what, ": STATUS"});
+    ring_expect(ADDRESS_COUNT, 32'(frames), {what, ": FRAME_COUNT"});
+  endtask
+
+  task automatic check_skew(string what, int wanted);
+    if (sof_cycle[1] - sof_cycle[0] != wanted)
+      fail($sformatf("%s: start-of-frame skew %0d cycles, the case needs %0d", what,
+                     sof_cycle[1] - sof_cycle[0], wanted));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run 2, added case: matcher stall together with skew
+  // --------------------------------------------------------------------------
+
+  // The left eye is 1000 cycles late and match_ready is low for 279 cycles,
+  // together just under the one row of stall and skew that is tolerated at
+  // full rate
+  task automatic stall_with_skew();
+    localparam int HEIGHT = 14;
+    localparam int SKEW   = 1000;
+    localparam int STALL  = 279;
+    string      what;
+    frame_model frame;
+
+    what = $sformatf("stall of %0d cycles with %0d cycles of skew", STALL, SKEW);
+    case_start(what);
+    grid_random(6 * 64, 80);
+    bring_up(HEIGHT);
+
+    frame = new_frame(HEIGHT);
+    expect_frame(frame);
+    fork
+      send_rows(1, frame, 0, HEIGHT, 1'b1, 1);
+      begin
+        eye_idle(0, SKEW);
+        send_rows(0, frame, 0, HEIGHT, 1'b1, 1);
+      end
+      begin
+        wait_output_row(frame, 2, 100);
+        ready_stall = STALL;
+      end
+    join
+    check_skew(what, -SKEW);
+    finish_frames(what, 12000);
+    check_registers(what, 32'h0, 1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run 8, added cases: a frame starts on the conditions at its pair
+  // --------------------------------------------------------------------------
+
+  // The right start-of-frame comes while grid_lost is set, and the left one
+  // after it has been cleared
+  task automatic pair_after_grid_clear();
+    localparam int HEIGHT = 3;
+    localparam int SKEW   = 574;
+    string      what;
+    frame_model frame;
+    int         start;
+
+    what = "pair after grid_lost clear";
+    case_start(what);
+    grid_constant(0, 0, 0);
+    grid_constant(1, 0, 0);
+    ring_write(ADDRESS_HEIGHT, 32'(HEIGHT));
+    write_grids();
+    status_expect(32'h1, STATUS_BITS, {what, ": STATUS before the frame"});
+
+    frame = new_frame(HEIGHT);
+    expect_frame(frame);
+    fork
+      send_rows(1, frame, 0, HEIGHT, 1'b1, 1);
+      begin
+        eye_idle(0, SKEW);
+        send_rows(0, frame, 0, HEIGHT, 1'b1, 1);
+      end
+      begin
+        start = cycle_count;
+        wait_clk(5);
+        ring_write(ADDRESS_STATUS, 32'h1 << GRID_LOST);
+        status_expect(32'h0, 32'h1 << GRID_LOST, {what, ": grid_lost before the left start-of-frame"});
+        if (cycle_count - start >= SKEW)
+          fail($sformatf("%s: grid_lost read back clear only after the left start-of-frame", what));
+      end
+    join
+    check_skew(what, -SKEW);
+    finish_frames(what, 12000);
+    check_registers(what, 32'h0, 1);
+  endtask
+
+  // The first frame overruns under a long stall and runs out. The next pair
+  // forms 300 cycles after its last pair, with the left start-of-frame 600
+  // pairs before it.
+  task automatic pair_after_overrun_end();
+    localparam int HEIGHT = 20;
+    string      what;
+    frame_model stalled;
+    frame_model next;
+
+    what = "pair after an overrun frame ends";
+    case_start(what);
+    grid_random(6 * 64, 80);
+    bring_up(HEIGHT);
+
+    // Input row 12 is the first dropped, and output rows from 7 on can read it
+    stalled = new_frame(HEIGHT);
+    stalled.value_rows = 7;
+    next = new_frame(HEIGHT);
+    if (stalled.row_clamps[0] + stalled.row_clamps[1] + next.row_clamps[0] + next.row_clamps[1] != 0)
+      fail($sformatf("%s: grid leaves the row window in the model", what));
+    expect_frame(stalled);
+    expect_frame(next);
+    fork
+      begin
+        send_rows(0, stalled, 0, HEIGHT, 1'b1, 1);
+        wait_output_row(stalled, HEIGHT - 1, IMAGE_WIDTH - 600);
+        send_rows(0, next, 0, HEIGHT, 1'b1, 1);
+      end
+      begin
+        eye_idle(1, 100);
+        send_rows(1, stalled, 0, HEIGHT, 1'b1, 1);
+        wait_frame_end(stalled, 100000);
+        eye_idle(1, 300);
+        send_rows(1, next, 0, HEIGHT, 1'b1, 1);
+      end
+      begin
+        wait_output_row(stalled, 2, 100);
+        ready_stall = 6000;
+      end
+    join
+    if (sof_cycle[1] - sof_cycle[0] > 1279)
+      fail($sformatf("%s: second pair %0d cycles apart", what, sof_cycle[1] - sof_cycle[0]));
+    finish_frames(what, 12000);
+    check_registers(what, 32'h1 << OVERRUN, 2);
+  endtask
+
+  // The left eye delivers 15 rows, the last two of which overrun, and the
+  // right eye 11. The right start-of-frame of the next frame ends the first
+  // one short, and the left one follows 700 cycles later. The frame after
+  // the next one is checked too.
+  task automatic pair_after_short_end();
+    localparam int HEIGHT      = 17;
+    localparam int RIGHT_DELAY = 50;
+    localparam int LEFT_ROWS   = 15;
+    localparam int RIGHT_ROWS  = 11;
+    localparam int LEFT_GAP    = 850;
+    localparam int LEFT_LATE   = 700;
+    string      what;
+    frame_model cut;
+    frame_model next;
+    frame_model after;
+
+    what = "pair after a short frame ends";
+    case_start(what);
+    grid_random(6 * 64, 80);
+    bring_up(HEIGHT);
+
+    cut   = new_frame(HEIGHT);
+    next  = new_frame(HEIGHT);
+    after = new_frame(HEIGHT);
+    cut.rows_out = 6;
+    expect_frame(cut);
+    expect_frame(next);
+    expect_frame(after);
+    fork
+      begin
+        send_rows(0, cut, 0, LEFT_ROWS, 1'b1, LEFT_GAP + LEFT_LATE);
+        send_rows(0, next, 0, HEIGHT, 1'b1, 0);
+        send_rows(0, after, 0, HEIGHT, 1'b1, 1);
+      end
+      begin
+        eye_idle(1, RIGHT_DELAY);
+        send_rows(1, cut, 0, RIGHT_ROWS, 1'b1,
+                  IMAGE_WIDTH * (LEFT_ROWS - RIGHT_ROWS) + LEFT_GAP - RIGHT_DELAY);
+        send_rows(1, next, 0, HEIGHT, 1'b1, 0);
+        send_rows(1, after, 0, HEIGHT, 1'b1, 1);
+      end
+
+      // The overrun of the first frame is cleared before the next frame, so
+      // that STATUS shows whether the next one overruns
+      begin
+        wait_input_row(0, cut, LEFT_ROWS - 1);
+        status_expect(32'h1 << OVERRUN, STICKY_BITS, {what, ": STATUS after the left eye overran"});
+        ring_write(ADDRESS_STATUS, STICKY_BITS);
+        status_expect(32'h0, STICKY_BITS, {what, ": STATUS cleared before the next frame"});
+        if (eye_frame[1] == next)
+          fail($sformatf("%s: STATUS cleared only after the next start-of-frame", what));
+        await_start(next, 8 * IMAGE_WIDTH + LEFT_LATE + 2000, what);
+      end
+    join
+    check_skew(what, -LEFT_LATE);
+    finish_frames(what, 12000);
+    check_registers(what, 32'h1 << SHORT_FRAME, 3);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run 9, added cases: an overrun on a new pair's first row
+  // --------------------------------------------------------------------------
+
+  // Frames back to back with match_ready low from the first output pair
+  // until all input is in. The row 0 of the frame that wraps onto the first
+  // frame's row 0 slot is dropped, and every frame before it is complete.
+  task automatic overrun_on_first_row(int height, int count);
+    string      what;
+    frame_model frames [$];
+    bit         optional;
+
+    what = $sformatf("overrun on row 0 of frame %0d of height %0d", count, height);
+    case_start(what);
+    grid_random(6 * 64, 80);
+    bring_up(height);
+
+    for (int n = 0; n < count; n++) begin
+      frames.push_back(new_frame(height));
+      expect_frame(frames[n]);
+    end
+
+    // The last frame writes no row and runs out
+    frames[count - 1].value_rows = 0;
+
+    // Three frames leave two waiting behind the one on the link. With five
+    // the fifth pair finds four frames, and whether the frame on the link
+    // counts among the four waiting is not stated, so the fifth frame may
+    // run out or be ignored.
+    optional = count > 3;
+
+    fork
+      begin
+        foreach (frames[n])
+          send_rows(0, frames[n], 0, height, 1'b1, n == count - 1);
+      end
+      begin
+        foreach (frames[n])
+          send_rows(1, frames[n], 0, height, 1'b1, n == count - 1);
+      end
+      begin
+        wait_output_row(frames[0], 0, 1);
+        ready_stall = 1000000;
+      end
+    join
+    ready_stall = 0;
+
+    if (optional) begin
+      wait_frame_end(frames[count - 2], count * height * IMAGE_WIDTH + 4000);
+      wait_clk(2000);
+      if (frames[count - 1].first_pair_time == 0)
+        foreach (expected_q[n])
+          if (expected_q[n] == frames[count - 1]) begin
+            $display("CASE %s: frame %0d ignored as a fifth waiting frame", what,
+                     frames[count - 1].number);
+            expected_q.delete(n);
+            break;
+          end
+    end
+    finish_frames(what, count * height * IMAGE_WIDTH + 4000);
+    check_registers(what, 32'h1 << OVERRUN,
+                    (optional && frames[count - 1].first_pair_time == 0) ? count - 1 : count);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run 12: rows before the pair, frames back to back, largest skew
+  // --------------------------------------------------------------------------
+
+  // The left row 0 ends early at 400 beats and row 1 starts before the
+  // right start-of-frame forms the pair
+  task automatic row_before_pair();
+    localparam int HEIGHT = 12;
+    localparam int SKEW   = 900;
+    string      what;
+    frame_model frame;
+
+    what = "row between the left start-of-frame and the pair";
+    case_start(what);
+    grid_constant(0, 0, 0);
+    grid_constant(1, 0, 0);
+    bring_up(HEIGHT);
+
+    frame = new_frame(HEIGHT, 1'b0);
+    frame.input_columns[0][0] = 400;
+    frame.compute();
+    expect_frame(frame);
+    fork
+      begin
+        send_row(0, frame, 0, 400, 1'b1);
+        send_rows(0, frame, 1, HEIGHT - 1, 1'b0, 1);
+      end
+      begin
+        eye_idle(1, SKEW);
+        send_rows(1, frame, 0, HEIGHT, 1'b1, 1);
+      end
+    join
+    check_skew(what, SKEW);
+    finish_frames(what, 12000);
+    check_registers(what, 32'h1 << FORMAT_LEFT, 1);
+  endtask
+
+  // After the first frame the left eye sends a start-of-frame with a row of
+  // 300 beats. Its real start-of-frame follows 500 cycles after that one, and
+  // the right 20 cycles later. The first frame's output lags by a 500-cycle
+  // stall, which is within one row.
+  task automatic superseded_sof();
+    localparam int HEIGHT = 11;
+    localparam int SKEW   = 30;
+    string      what;
+    frame_model first;
+    frame_model second;
+    frame_model superseded;
+
+    what = "superseded start-of-frame before a pair";
+    case_start(what);
+    grid_random(6 * 64, 80);
+    bring_up(HEIGHT);
+
+    first      = new_frame(HEIGHT);
+    second     = new_frame(HEIGHT);
+    superseded = new_frame(1, 1'b0);
+    expect_frame(first);
+    expect_frame(second);
+    fork
+      begin
+        send_rows(0, first, 0, HEIGHT, 1'b1, 0);
+        send_row(0, superseded, 0, 300, 1'b1);
+        eye_idle(0, 200);
+        send_rows(0, second, 0, HEIGHT, 1'b1, 1);
+      end
+      begin
+        eye_idle(1, SKEW);
+        send_rows(1, first, 0, HEIGHT, 1'b1, 500 + 20 - SKEW);
+        send_rows(1, second, 0, HEIGHT, 1'b1, 1);
+      end
+      begin
+        wait_output_row(first, 3, 100);
+        ready_stall = 500;
+      end
+    join
+    check_skew(what, 20);
+    finish_frames(what, 12000);
+    check_registers(what, (32'h1 << UNPAIRED_LEFT) | (32'h1 << FORMAT_LEFT), 2);
+  endtask
+
+  // Both eyes without blanking and the right start-of-frame 1279 cycles
+  // after the left, the largest skew that pairs
+  task automatic largest_skew();
+    localparam int HEIGHT = 20;
+    localparam int SKEW   = 1279;
+    string      what;
+    frame_model frame;
+
+    what = $sformatf("skew of %0d cycles at full rate", SKEW);
+    case_start(what);
+    grid_random(6 * 64, 80);
+    bring_up(HEIGHT);
+
+    frame = new_frame(HEIGHT);
+    expect_frame(frame);
+    fork
+      send_rows(0, frame, 0, HEIGHT, 1'b1, 1);
+      begin
+        eye_idle(1, SKEW);
+        send_rows(1, frame, 0, HEIGHT, 1'b1, 1);
+      end
+    join
+    check_skew(what, SKEW);
+    finish_frames(what, 12000);
+    check_registers(what, 32'h0, 1);
+  endtask
+
+  // Frames of six rows back to back with the right eye 1276 cycles late.
+  // Each frame's rows are all in when the one before has left, so the
+  // output has no slack, and a lag of a few cycles a frame uses up the last
+  // cycles of the row of skew within a few frames.
+  task automatic back_to_back_pace();
+    localparam int HEIGHT = 6;
+    localparam int COUNT  = 6;
+    localparam int SKEW   = 1276;
+    string      what;
+    frame_model frames [$];
+    real        cycles;
+
+    what = $sformatf("%0d frames back to back with %0d cycles of skew", COUNT, SKEW);
+    case_start(what);
+    grid_random(6 * 64, 80);
+    bring_up(HEIGHT);
+
+    for (int n = 0; n < COUNT; n++) begin
+      frames.push_back(new_frame(HEIGHT));
+      expect_frame(frames[n]);
+    end
+    fork
+      begin
+        foreach (frames[n])
+          send_rows(0, frames[n], 0, HEIGHT, 1'b1, n == COUNT - 1);
+      end
+      begin
+        eye_idle(1, SKEW);
+        foreach (frames[n])
+          send_rows(1, frames[n], 0, HEIGHT, 1'b1, n == COUNT - 1);
+      end
+    join
+    check_skew(what, SKEW);
+    finish_frames(what, 12000);
+    foreach (frames[n])
+      if (frames[n].last_pair_time != 0) begin
+        cycles = (frames[n].last_pair_time - frames[n].sof_time) / drivers.clk_period;
+        $display("CASE %s: frame %0d fill %0.0f cycles", what, frames[n].number,
+                 cycles - 1280.0 * HEIGHT);
+        if (cycles - 1280.0 * HEIGHT >= 7680.0 + 50.0 + SKEW)
+          fail($sformatf("%s: frame %0d fill %0.0f cycles, not under 7680 + 50 + %0d",
+                         what, frames[n].number, cycles - 1280.0 * HEIGHT, SKEW));
+      end
+    check_registers(what, 32'h0, COUNT);
+  endtask
+
+  task automatic test_frames();
+    row_before_pair();
+    superseded_sof();
+    largest_skew();
+    back_to_back_pace();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection and watchdog
   // --------------------------------------------------------------------------
 
@@ -1912,6 +2448,7 @@ module maltase_rect_tb;
       "overrun":     test_overrun();
       "resets":      test_resets();
       "grid_update": test_grid_update();
+      "frames":      test_frames();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -44,6 +44,8 @@ package rect_model_pkg;
     logic [31:0]  grid     [2][GRID_WORDS];
     byte unsigned pixel    [2][MAX_ROWS][IMAGE_WIDTH];
     byte unsigned expected [2][MAX_ROWS][IMAGE_WIDTH];
+    int           input_columns [2][MAX_ROWS];
+    bit           undefined [2][MAX_ROWS][IMAGE_WIDTH];
     longint       column   [2][2][GRID_COLUMNS];
 
     int          row_clamps    [2];
@@ -69,7 +71,14 @@ package rect_model_pkg;
         row_clamps[eye]     = 0;
         column_clamps[eye]  = 0;
         unsafe_columns[eye] = 0;
+        for (int y = 0; y < MAX_ROWS; y++)
+          input_columns[eye][y] = IMAGE_WIDTH;
       end
+    endfunction
+
+    // Pixels past an early end-of-line are undefined
+    function bit tap_present(int eye, longint x, longint y);
+      return x < input_columns[eye][y];
     endfunction
 
     // Component 0 is x (word[15:0]), component 1 is y (word[31:16])
@@ -164,6 +173,12 @@ package rect_model_pkg;
       pixels++;
       if (x0 < IMAGE_WIDTH - 1 && y0 < yhi)
         full_reads++;
+
+      // Undefined taps of nonzero weight
+      undefined[eye][r][x] = !tap_present(eye, x0, y0)
+                          || (ax != 0 && !tap_present(eye, x1, y0))
+                          || (ay != 0 && !tap_present(eye, x0, y1))
+                          || (ax != 0 && ay != 0 && !tap_present(eye, x1, y1));
 
       sum = longint'(pixel[eye][y0][x0]) * (one - ax) * (one - ay)
           + longint'(pixel[eye][y0][x1]) * ax * (one - ay)
