@@ -2375,6 +2375,7 @@ module maltase_rect_tb;
     string      what;
     frame_model frames [$];
     real        cycles;
+    real        first_fill;
 
     what = $sformatf("%0d frames back to back with %0d cycles of skew", COUNT, SKEW);
     case_start(what);
@@ -2406,6 +2407,14 @@ module maltase_rect_tb;
         if (cycles - 1280.0 * HEIGHT >= 7680.0 + 50.0 + SKEW)
           fail($sformatf("%s: frame %0d fill %0.0f cycles, not under 7680 + 50 + %0d",
                          what, frames[n].number, cycles - 1280.0 * HEIGHT, SKEW));
+
+        // The input frames start exactly HEIGHT rows apart, so an output
+        // that keeps pace gives every frame the first frame's fill
+        if (n == 0)
+          first_fill = cycles;
+        else if (cycles > first_fill + 1.0)
+          fail($sformatf("%s: frame %0d fill %0.0f cycles above the first frame's, the output falls behind",
+                         what, frames[n].number, cycles - first_fill));
       end
     check_registers(what, 32'h0, COUNT);
   endtask
