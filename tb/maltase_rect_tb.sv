@@ -536,6 +536,10 @@ module maltase_rect_tb;
     end else if (out_row < current.value_rows) begin
       left  = current.expected[0][out_row][out_col];
       right = current.expected[1][out_row][out_col];
+      if (current.unknown[0][out_row][out_col])
+        left = match_pixel[7:0];
+      if (current.unknown[1][out_row][out_col])
+        right = match_pixel[15:8];
       if (match_pixel[7:0] != 8'(left) || match_pixel[15:8] != 8'(right)) begin
         if (value_errors < 3)
           fail($sformatf("frame %0d row %0d pixel %0d: left %0d right %0d, model %0d %0d",
@@ -1034,6 +1038,7 @@ module maltase_rect_tb;
     frame_model beyond;
 
     power_on();
+    format_before_pair();
     for (int eye = 0; eye < 2; eye++)
       for (int j = 0; j < 16; j++)
         for (int i = 0; i < GRID_COLUMNS; i++)
@@ -1063,6 +1068,104 @@ module maltase_rect_tb;
     ring_write(ADDRESS_STATUS, STICKY_BITS);
     status_expect(32'h0, ALL_BITS, "row_clamp bits cleared");
     ring_expect(ADDRESS_COUNT, 32'd2, "FRAME_COUNT after the clamp frames");
+    format_in_ignored_frame();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Rows of any length, beats outside a frame
+  // --------------------------------------------------------------------------
+
+  // Beats straight onto the pins of an idle eye, noise when frame is null
+  task automatic drive_row(int eye, frame_model frame, int y, int beats, bit with_sof,
+                           bit with_eol);
+    for (int x = 0; x < beats; x++) begin
+      @(negedge clk);
+      sensor_valid[eye] = 1'b1;
+      if (frame != null && x < IMAGE_WIDTH)
+        sensor_pixel[eye] = frame.pixel[eye][y][x];
+      else
+        sensor_pixel[eye] = 8'(rand_data());
+      sensor_sof[eye] = with_sof && x == 0;
+      sensor_eol[eye] = with_eol && x == beats - 1;
+    end
+  endtask
+
+  // Rows before any start-of-frame pair, after power-up and after rst_n
+  task automatic format_before_pair();
+    fork
+      begin
+        drive_row(0, null, 0, 700, 1'b0, 1'b1);
+        drive_row(0, null, 0, 1400, 1'b0, 1'b1);
+        eye_idle(0, 1);
+      end
+      begin
+        eye_idle(1, 61);
+        drive_row(1, null, 0, 700, 1'b0, 1'b1);
+        drive_row(1, null, 0, 1400, 1'b0, 1'b1);
+        eye_idle(1, 1);
+      end
+    join
+    status_expect(32'h1, STATUS_BITS, "STATUS after malformed rows before the first pair");
+
+    // rst_n inside a row. The rest of the row ends early on the left and
+    // runs long on the right.
+    fork
+      begin
+        drive_row(0, null, 0, 300, 1'b0, 1'b0);
+        drive_row(0, null, 0, 980, 1'b0, 1'b1);
+        eye_idle(0, 1);
+      end
+      begin
+        drive_row(1, null, 0, 300, 1'b0, 1'b0);
+        drive_row(1, null, 0, 1500, 1'b0, 1'b1);
+        eye_idle(1, 1);
+      end
+      begin
+        wait_clk(200);
+        pulse_clk_reset();
+      end
+    join
+    status_expect(32'h1, STATUS_BITS, "STATUS after the rest of a row cut by rst_n");
+    ring_write(ADDRESS_STATUS, STICKY_BITS);
+  endtask
+
+  // A frame of 16 rows whose pair is ignored in the run-out of an overrun
+  // frame of 14 rows
+  task automatic format_in_ignored_frame();
+    frame_model stalled;
+    frame_model ignored;
+
+    grid_random(6 * 64, 96);
+    write_grids();
+    ring_write(ADDRESS_HEIGHT, 32'd14);
+    ring_write(ADDRESS_STATUS, STICKY_BITS);
+    status_expect(32'h0, STATUS_BITS, "status before the overrun frame");
+
+    stalled = new_frame(14);
+    stalled.value_rows = 5;
+    ignored = new_frame(16, 1'b0);
+    expect_frame(stalled);
+    fork
+      begin
+        drive_eye(0, stalled, 14, 1'b1, 0, 1);
+        drive_eye(0, ignored, 16, 1'b1, 0, 1);
+      end
+      begin
+        eye_idle(1, 100);
+        drive_eye(1, stalled, 14, 1'b1, 0, 1);
+        drive_eye(1, ignored, 16, 1'b1, 0, 1);
+      end
+      begin
+        wait_output_row(stalled, 4, 100);
+        ready_stall = 1300;
+        wait_input_row(0, stalled, 10);
+        ring_write(ADDRESS_HEIGHT, 32'd16);
+      end
+    join
+    wait_frames();
+    status_expect(32'h1 << OVERRUN, FORMAT_BITS | (32'h1 << OVERRUN),
+                  "format bits after a well-formed frame ignored in an overrun run-out");
+    ring_expect(ADDRESS_COUNT, 32'd3, "FRAME_COUNT after the overrun frame");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1105,6 +1208,54 @@ module maltase_rect_tb;
     wait_frames();
     status_expect(32'h0, ALL_BITS, "status after the edge frames");
     ring_expect(ADDRESS_COUNT, 32'd2, "FRAME_COUNT after the edge frames");
+    short_row_words();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Rows ended early inside a word
+  // --------------------------------------------------------------------------
+
+  // Row 2 of each eye ends 1, 2 or 3 pixels into its last word. Under the
+  // identity grid every delivered pixel must come out as it went in.
+  task automatic short_row_words();
+    localparam int HEIGHT    = 7;
+    localparam int SHORT_ROW = 2;
+    localparam int BEATS [6] = '{401, 1002, 1279, 29, 646, 7};
+    frame_model frame;
+
+    grid_constant(0, 0, 0);
+    grid_constant(1, 0, 0);
+    write_grids();
+    ring_write(ADDRESS_STATUS, STICKY_BITS);
+
+    for (int n = 0; n < 3; n++) begin
+      frame = new_frame(HEIGHT, 1'b0);
+      for (int eye = 0; eye < 2; eye++)
+        frame.row_beats[eye][SHORT_ROW] = BEATS[2 * n + eye];
+      frame.compute();
+      expect_frame(frame);
+      fork
+        begin
+          for (int y = 0; y < HEIGHT; y++)
+            drive_row(0, frame, y, frame.row_beats[0][y], y == 0, 1'b1);
+          eye_idle(0, 1);
+        end
+        begin
+          eye_idle(1, 9);
+          for (int y = 0; y < HEIGHT; y++)
+            drive_row(1, frame, y, frame.row_beats[1][y], y == 0, 1'b1);
+          eye_idle(1, 1);
+        end
+      join
+      wait_frames();
+      if (value_errors != 0)
+        fail($sformatf("rows of %0d and %0d beats: %0d delivered pixels differ from the input",
+                       BEATS[2 * n], BEATS[2 * n + 1], value_errors));
+      status_expect(FORMAT_BITS, ALL_BITS, $sformatf("STATUS after rows of %0d and %0d beats",
+                                                     BEATS[2 * n], BEATS[2 * n + 1]));
+      ring_write(ADDRESS_STATUS, STICKY_BITS);
+    end
+    ring_expect(ADDRESS_COUNT, 32'd5, "FRAME_COUNT after the short-row frames");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1236,6 +1387,60 @@ module maltase_rect_tb;
     status_expect((32'h1 << FORMAT_LEFT) | (32'h1 << FORMAT_RIGHT), ALL_BITS,
                   "format bits after malformed rows");
     ring_expect(ADDRESS_COUNT, 32'd2, "FRAME_COUNT after two frames");
+    unpaired_superseded();
+    grid_read_after_cut();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Superseded start-of-frame, reads after cut reads
+  // --------------------------------------------------------------------------
+
+  // One eye sends a start-of-frame and part of a row, then its frame. The
+  // other eye's start-of-frame meets the second one in the same cycle.
+  task automatic unpaired_superseded();
+    localparam int HEIGHT   = 6;
+    localparam int LEAD [2] = '{347, 881};
+    string         side [2] = '{"left", "right"};
+    frame_model    frame;
+
+    for (int eye = 0; eye < 2; eye++) begin
+      ring_write(ADDRESS_STATUS, STICKY_BITS);
+      status_expect(32'h0, ALL_BITS, "STATUS before a superseded start-of-frame");
+      frame = new_frame(HEIGHT);
+      expect_frame(frame);
+      fork
+        begin
+          drive_row(eye, null, 0, LEAD[eye], 1'b1, 1'b1);
+          drive_eye(eye, frame, HEIGHT, 1'b1, 0, 1);
+        end
+        begin
+          eye_idle(1 - eye, LEAD[eye]);
+          drive_eye(1 - eye, frame, HEIGHT, 1'b1, 0, 1);
+        end
+      join
+      wait_frames();
+      status_expect(32'h1 << (UNPAIRED_LEFT + eye),
+                    (32'h1 << UNPAIRED_LEFT) | (32'h1 << UNPAIRED_RIGHT),
+                    $sformatf("unpaired bits after a %s start-of-frame superseded %0d cycles later",
+                              side[eye], LEAD[eye]));
+    end
+    ring_expect(ADDRESS_COUNT, 32'd4, "FRAME_COUNT after the superseded start-of-frame");
+  endtask
+
+  // A grid read cut after 4 to 7 bytes, then a whole read of another word
+  task automatic grid_read_after_cut();
+    localparam int CUT  [6] = '{4, 5, 6, 7, 4, 5};
+    localparam int IDLE [6] = '{1, 1, 1, 1, 3, 3};
+    logic [31:0] data;
+
+    for (int n = 0; n < 6; n++) begin
+      ring_access(1'b0, grid_address(n % 2, 3 * n), 32'h0, data, 0, CUT[n]);
+      if (IDLE[n] > 1)
+        ring_wait(IDLE[n] - 1);
+      ring_expect(grid_address(1 - n % 2, 40 + n), grid_shadow[1 - n % 2][40 + n],
+                  $sformatf("grid read after a read cut at %0d bytes and %0d idle bytes",
+                            CUT[n], IDLE[n]));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1345,6 +1550,98 @@ module maltase_rect_tb;
     wait_frames();
     status_expect(32'h1 << BIST_DONE, ALL_BITS, "status after the frame following BIST");
     ring_expect(ADDRESS_COUNT, 32'd1, "FRAME_COUNT without the frame stopped by BIST");
+    beats_during_bist();
+    bist_start_in_reset();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sensor rows during a run, a start requested in clk reset
+  // --------------------------------------------------------------------------
+
+  task automatic bist_wait_done(string what);
+    logic [31:0] captured;
+    int          polls;
+    polls = 0;
+    do begin
+      #20000.0;
+      tap_shift(1'b0, 24, 32'h0, captured);
+      polls++;
+    end while (captured[0] !== 1'b0 && polls < 150);
+    if (captured[0] !== 1'b0)
+      fail($sformatf("%s: BIST still busy after 3 ms", what));
+  endtask
+
+  // Rows of 500 and 1,300 beats on each eye while a run is active
+  task automatic beats_during_bist();
+    logic [31:0] captured;
+
+    ring_write(ADDRESS_STATUS, STICKY_BITS);
+    tap_instruction(IR_MBIST);
+    tap_shift(1'b0, 24, 32'h1, captured);
+    wait_clk(300);
+    fork
+      begin
+        drive_row(0, null, 0, 500, 1'b0, 1'b1);
+        drive_row(0, null, 0, 1300, 1'b0, 1'b1);
+        eye_idle(0, 1);
+      end
+      begin
+        drive_row(1, null, 0, 1300, 1'b0, 1'b1);
+        drive_row(1, null, 0, 500, 1'b0, 1'b1);
+        eye_idle(1, 1);
+      end
+    join
+    tap_shift(1'b0, 24, 32'h0, captured);
+    if (captured[0] !== 1'b1)
+      fail("MBIST not busy after the rows sent during the run");
+    bist_wait_done("rows during a run");
+    status_expect((32'h1 << GRID_LOST) | (32'h1 << BIST_DONE), STATUS_BITS,
+                  "STATUS after rows of 500 and 1300 beats during a BIST run");
+  endtask
+
+  // MBIST start by Update-DR 100 cycles into rst_n, which is held for 2,000
+  // cycles more. The start is discarded, so nothing may run after the
+  // release and grid words written then must hold.
+  task automatic bist_start_in_reset();
+    logic [31:0] captured;
+    logic [31:0] value [2];
+
+    #0.37;
+    drivers.drive_rst_n(1'b0);
+    wait_clk(100);
+    tap_instruction(IR_MBIST);
+    tap_shift(1'b0, 24, 32'h1, captured);
+    fork
+      wait_clk(2000);
+      begin
+        tap_shift(1'b0, 24, 32'h0, captured);
+        if (captured[0] !== 1'b0)
+          fail($sformatf("MBIST register %h in rst_n after a start request, busy must be 0",
+                         captured[23:0]));
+      end
+    join
+    drivers.release_clk_reset(1);
+
+    wait_clk(300);
+    tap_shift(1'b0, 24, 32'h0, captured);
+    if (captured[23:0] !== 24'h0)
+      fail($sformatf("MBIST register %h after rst_n, expected 000000 with no run", captured[23:0]));
+    for (int eye = 0; eye < 2; eye++) begin
+      value[eye] = rand_data();
+      ring_write(grid_address(eye, 7), value[eye]);
+    end
+    ring_write(ADDRESS_STATUS, STICKY_BITS);
+
+    wait_clk(45000);
+    tap_shift(1'b0, 24, 32'h0, captured);
+    if (captured[23:0] !== 24'h0)
+      fail($sformatf("MBIST register %h 45,000 cycles after rst_n, expected 000000 with no run",
+                     captured[23:0]));
+    status_expect(32'h0, (32'h1 << GRID_LOST) | (32'h1 << BIST_DONE) | (32'h1 << BIST_FAIL),
+                  "grid_lost and bist_done after a BIST start requested in rst_n");
+    for (int eye = 0; eye < 2; eye++)
+      ring_expect(grid_address(eye, 7), value[eye],
+                  "grid word written after a BIST start requested in rst_n");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1846,6 +2143,72 @@ module maltase_rect_tb;
     wait_frames();
     status_expect(32'h0, ALL_BITS, "status after the last frame");
     ring_expect(ADDRESS_COUNT, 32'd1, "FRAME_COUNT after the last frame");
+    ring_access_in_clk_reset();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring accesses that execute while rst_n is asserted
+  // --------------------------------------------------------------------------
+
+  // rst_n falls lead ring cycles before the edge that samples the given byte
+  // of the next packet, and is released 30 clk cycles after the packet
+  task automatic ring_access_with_clk_reset(bit write, logic [15:0] address, logic [31:0] data,
+                                            int trigger_byte, int lead);
+    logic [31:0] unused;
+    fork
+      ring_access(write, address, data, unused);
+      begin
+        ring_wait(trigger_byte + 1 - lead);
+        #1.0;
+        drivers.drive_rst_n(1'b0);
+      end
+    join
+    wait_clk(30);
+    drivers.release_clk_reset(1);
+    wait_clk(20);
+  endtask
+
+  task automatic ring_access_in_clk_reset();
+    localparam int LEADS [3] = '{0, 1, 4};
+    logic [31:0] older;
+    logic [31:0] newer;
+    logic [31:0] data;
+    frame_model  frame;
+
+    // Grid writes
+    foreach (LEADS[n]) begin
+      older = rand_data();
+      newer = ~older;
+      ring_write(grid_address(0, 200 + n), older);
+      ring_access_with_clk_reset(1'b1, grid_address(0, 200 + n), newer, 7, LEADS[n]);
+      ring_read(grid_address(0, 200 + n), data);
+      if (data === newer)
+        fail($sformatf("grid write whose byte 7 came %0d ring cycles into rst_n was performed",
+                       LEADS[n]));
+    end
+
+    // Grid reads, then a write and a read of another word
+    for (int lead = 0; lead < 2; lead++) begin
+      ring_access_with_clk_reset(1'b0, grid_address(1, 210), 32'h0, 3, lead);
+      newer = rand_data();
+      ring_write(grid_address(1, 211 + lead), newer);
+      ring_expect(grid_address(1, 211 + lead), newer,
+                  $sformatf("grid word after a read whose byte 3 came %0d ring cycles into rst_n",
+                            lead));
+    end
+
+    // FRAME_HEIGHT, taken by the next pair
+    ring_access_with_clk_reset(1'b1, ADDRESS_HEIGHT, 32'd5, 7, 0);
+    ring_expect(ADDRESS_HEIGHT, 32'd5, "FRAME_HEIGHT written while rst_n is asserted");
+    write_grids();
+    ring_write(ADDRESS_STATUS, STICKY_BITS);
+    frame = new_frame(5);
+    expect_frame(frame);
+    drive_pair(frame, 19, 0);
+    wait_frames();
+    status_expect(32'h0, ALL_BITS, "status after the frame of the height written in rst_n");
+    ring_expect(ADDRESS_COUNT, 32'd1,
+                "FRAME_COUNT after the frame of the height written in rst_n");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1879,6 +2242,94 @@ module maltase_rect_tb;
     wait_frames();
     status_expect(32'h0, ALL_BITS, "status after the grid update");
     ring_expect(ADDRESS_COUNT, 32'd2, "FRAME_COUNT after the grid update");
+    one_row_after_short_frame();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One-row frame pairing as a short frame is abandoned
+  // --------------------------------------------------------------------------
+
+  // Pattern 1 lowers match_ready one cycle in eight, pattern 2 six cycles in
+  // 61 and pattern 3 one cycle in eight at random. Each low phase is handed
+  // to the ready driver 1 ns after a falling edge, so it begins at the next.
+  int              stall_pattern = 0;
+  bit              stall_stop    = 1'b0;
+  longint unsigned stall_state   = 64'hA0761D6478BD642F;
+
+  task automatic stall_driver();
+    int phase;
+    phase = 0;
+    while (!stall_stop) begin
+      @(negedge clk);
+      #1.0;
+      phase++;
+      case (stall_pattern)
+        1:       if (phase % 8 == 0) ready_stall = 1;
+        2:       if (phase % 61 == 0) ready_stall = 6;
+        default: if (next_random(stall_state) % 8 == 0) ready_stall = 1;
+      endcase
+    end
+  endtask
+
+  // Frame A has height 12 and sends 6 rows, so row 0 is its only output
+  // row. Frame B has height 1 and sends 3 rows, and its start-of-frame
+  // beats come while row 0 of A is issued, which ends A after that row.
+  task automatic one_row_after_short_frame();
+    localparam int DELAY [2] = '{3, 50};
+    string         pattern_name [4] = '{"", "ready low 1 in 8, one-row frame",
+                                        "ready low 6 in 61, one-row frame",
+                                        "ready low 1 in 8 at random, one-row frame"};
+    frame_model    ended;
+    frame_model    single;
+    int            cases;
+
+    cases = 0;
+    for (int pattern = 1; pattern <= 3; pattern++)
+      foreach (DELAY[n]) begin
+        ring_write(ADDRESS_HEIGHT, 32'd12);
+        ring_wait(12);
+        ended  = new_frame(12);
+        single = new_frame(1);
+        ended.rows_out = 1;
+        expect_frame(ended);
+        expect_frame(single);
+        stall_pattern = pattern;
+        stall_stop    = 1'b0;
+        fork
+          stall_driver();
+          begin
+            fork
+              drive_eye(0, ended, 6, 1'b1, 0, 1);
+              begin
+                eye_idle(1, 40);
+                drive_eye(1, ended, 6, 1'b1, 0, 1);
+              end
+              begin
+                wait_input_row(0, ended, 1);
+                ring_write(ADDRESS_HEIGHT, 32'd1);
+              end
+            join
+            wait_output_row(ended, 0, 0);
+            wait_clk(DELAY[n]);
+            fork
+              drive_eye(n, single, 3, 1'b1, 0, 1);
+              begin
+                eye_idle(1 - n, 25);
+                drive_eye(1 - n, single, 3, 1'b1, 0, 1);
+              end
+            join
+            wait_frames();
+            if (value_errors != 0)
+              fail($sformatf("%s %0d cycles after the short frame's first pair: %0d pixels differ",
+                             pattern_name[pattern], DELAY[n], value_errors));
+            stall_stop = 1'b1;
+          end
+        join
+        cases++;
+      end
+    status_expect(32'h1 << SHORT_FRAME, (32'h1 << SHORT_FRAME) | (32'h1 << OVERRUN),
+                  "STATUS after the short frames");
+    ring_expect(ADDRESS_COUNT, 32'(2 + 2 * cases), "FRAME_COUNT after the short frames");
   endtask
 
   // --------------------------------------------------------------------------

@@ -45,6 +45,8 @@ package rect_model_pkg;
     byte unsigned pixel    [2][MAX_ROWS][IMAGE_WIDTH];
     byte unsigned expected [2][MAX_ROWS][IMAGE_WIDTH];
     longint       column   [2][2][GRID_COLUMNS];
+    int           row_beats [2][MAX_ROWS];
+    bit           unknown   [2][MAX_ROWS][IMAGE_WIDTH];
 
     int          row_clamps    [2];
     int          column_clamps [2];
@@ -69,6 +71,8 @@ package rect_model_pkg;
         row_clamps[eye]     = 0;
         column_clamps[eye]  = 0;
         unsafe_columns[eye] = 0;
+        for (int y = 0; y < MAX_ROWS; y++)
+          row_beats[eye][y] = IMAGE_WIDTH;
       end
     endfunction
 
@@ -164,6 +168,13 @@ package rect_model_pkg;
       pixels++;
       if (x0 < IMAGE_WIDTH - 1 && y0 < yhi)
         full_reads++;
+
+      // A tap of nonzero weight past the end of a row cut short by its eol
+      // makes the output pixel undefined
+      unknown[eye][r][x] = x0 >= row_beats[eye][y0]
+                        || (ax != 0 && x1 >= row_beats[eye][y0])
+                        || (ay != 0 && x0 >= row_beats[eye][y1])
+                        || (ax != 0 && ay != 0 && x1 >= row_beats[eye][y1]);
 
       sum = longint'(pixel[eye][y0][x0]) * (one - ax) * (one - ay)
           + longint'(pixel[eye][y0][x1]) * ax * (one - ay)
