@@ -14,6 +14,7 @@ module jtag_tap (
     output logic       bist_request,
     input  logic       bist_acknowledge,
     input  logic       bist_busy,
+    input  logic       bist_ready,
     input  logic [9:0] bist_macro_done,
     input  logic [9:0] bist_macro_fail
 );
@@ -104,6 +105,7 @@ module jtag_tap (
 
     logic        acknowledge_tck;
     logic        busy_tck;
+    logic        ready_tck;
     logic [9:0]  done_tck;
     logic [9:0]  fail_tck;
     logic        bist_pending;
@@ -121,6 +123,13 @@ module jtag_tap (
         .rst_n (trst_n),
         .d     (bist_busy),
         .q     (busy_tck)
+    );
+
+    sync_cell u_ready_sync (
+        .clk   (tck),
+        .rst_n (trst_n),
+        .d     (bist_ready),
+        .q     (ready_tck)
     );
 
     // Done and fail bits are independent levels. The sequencer sets done
@@ -186,15 +195,17 @@ module jtag_tap (
     // ------------------------------------------------------------------------
 
     // Four-phase: the request stays high until the acknowledge returns, and
-    // a new one waits until both are low and no run is going.
+    // a new one waits until both are low and no run is going. A start is
+    // discarded while the clk domain is seen in reset, and a request in
+    // flight is withdrawn when it goes into reset.
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             bist_request <= 1'b0;
         end else if (bist_request) begin
-            if (acknowledge_tck) begin
+            if (acknowledge_tck || !ready_tck) begin
                 bist_request <= 1'b0;
             end
-        end else if (state == UPDATE_DR && select_mbist && data_shift[0] && !bist_pending) begin
+        end else if (state == UPDATE_DR && select_mbist && data_shift[0] && !bist_pending && ready_tck) begin
             bist_request <= 1'b1;
         end
     end

@@ -122,6 +122,7 @@ module maltase_rect (
     // Memory BIST
     logic        bist_request;
     logic        bist_acknowledge;
+    logic        bist_ready;
     logic        bist_busy;
     logic [9:0]  bist_macro_done;
     logic [9:0]  bist_macro_fail;
@@ -700,6 +701,7 @@ module maltase_rect (
         .rst_n                (rst_n_core),
         .bist_request         (bist_request),
         .bist_acknowledge     (bist_acknowledge),
+        .bist_ready           (bist_ready),
         .bist_busy            (bist_busy),
         .bist_macro_done      (bist_macro_done),
         .bist_macro_fail      (bist_macro_fail),
@@ -738,6 +740,7 @@ module maltase_rect (
         .bist_request     (bist_request),
         .bist_acknowledge (bist_acknowledge),
         .bist_busy        (bist_busy),
+        .bist_ready       (bist_ready),
         .bist_macro_done  (bist_macro_done),
         .bist_macro_fail  (bist_macro_fail)
     );

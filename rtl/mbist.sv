@@ -14,6 +14,7 @@ module mbist #(
     // Start handshake, request from tck
     input  logic             bist_request,
     output logic             bist_acknowledge,
+    output logic             bist_ready,
 
     // Results
     output logic             bist_busy,
@@ -56,6 +57,8 @@ module mbist #(
 
     logic request_core;
     logic request_seen;
+    logic request_valid;
+    logic request_live;
     logic start;
 
     sync_cell u_request_sync (
@@ -65,11 +68,21 @@ module mbist #(
         .q     (request_core)
     );
 
+    // A request still high when rst_n ends was made while the domain was in
+    // reset. It is acknowledged but starts no run. The synchronizer holds a
+    // sample from after the reset from the second edge on and request_seen
+    // from the third, so a start waits for request_live.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            request_seen <= 1'b0;
+            bist_ready    <= 1'b0;
+            request_valid <= 1'b0;
+            request_live  <= 1'b0;
+            request_seen  <= 1'b0;
         end else begin
-            request_seen <= request_core;
+            bist_ready    <= 1'b1;
+            request_valid <= bist_ready;
+            request_live  <= request_valid;
+            request_seen  <= request_core;
         end
     end
 
@@ -95,7 +108,7 @@ module mbist #(
     logic       wait_over;
     logic       march_over;
 
-    assign start = request_core & ~request_seen & (state == IDLE);
+    assign start = request_core & ~request_seen & request_live & (state == IDLE);
 
     always_comb begin
         case (state)

@@ -96,6 +96,14 @@ scheme = "synchroniser"
 from   = ["bist_acknowledge_reg", "bist_active_reg", "bist_done_reg", "u_mbist.g_line_compare[*].u_compare.fail_reg", "u_mbist.g_grid_compare[*].u_compare.fail_reg"]
 reason = "BIST acknowledge, busy, done and per-macro fail levels from clk to tck, each stable while the TAP reads it"
 
+# bist_ready is set one clk cycle after the clk domain leaves reset and only
+# falls with that reset, so it is that reset's level seen by the TAP, which
+# takes no start request while it is low
+[[crossing]]
+scheme = "reset"
+from   = ["bist_ready_reg"]
+reason = "the clk domain's reset level to tck through a two-flop synchronizer"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
