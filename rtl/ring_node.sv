@@ -57,8 +57,7 @@ module ring_node (
     // Every control bit crosses in a two-flop sync_cell. In the worst case a
     // change is acted on at the fourth destination edge (one edge lost to
     // metastability, two stages, one register): 37.7 ns at 106 MHz, 80 ns at
-    // 50 MHz. All handshakes are four-phase, so a reset of either side only
-    // drops a request and never makes one.
+    // 50 MHz.
     //
     // Grid write, byte 7 at ring edge 0: grid_req by 37.7 ns, and the slot is
     // free again at ring edge 10. Writes can come every 9 ring edges, so two
@@ -69,8 +68,10 @@ module ring_node (
     // Events: stretched to four clk cycles (37.7 ns, more than one ring
     // period), so a sticky bit is set within 5 ring edges.
     //
-    // A ring reset must last 16 ring cycles so that every clk-side
-    // acknowledge has fallen before the ring side leaves reset.
+    // Neither side takes a request or an event that was raised while it was
+    // in reset. A ring reset must last 16 ring cycles so that every clk-side
+    // acknowledge has followed the cleared requests before the ring side
+    // leaves reset.
 
     // ========================================================================
     // Core crossings, clk side
@@ -131,6 +132,9 @@ module ring_node (
     // Grid access arbiter
     // ------------------------------------------------------------------------
 
+    logic        core_up;
+    logic        core_settled;
+    logic        core_live;
     logic [1:0]  write_ack;
     logic        read_ack;
     logic        read_busy;
@@ -145,8 +149,23 @@ module ring_node (
     logic        read_returned;
     logic        read_timeout;
 
-    assign write_pending = write_request_core & ~write_ack;
-    assign read_pending  = read_request_core & ~read_ack & ~read_busy;
+    // The request synchronizers hold samples from after the reset from the
+    // second edge on. At the third, requests still pending were raised
+    // while this side was in reset: they are acknowledged and not performed.
+    always_ff @(posedge clk or negedge clk_rst_n) begin
+        if (!clk_rst_n) begin
+            core_up      <= 1'b0;
+            core_settled <= 1'b0;
+            core_live    <= 1'b0;
+        end else begin
+            core_up      <= 1'b1;
+            core_settled <= core_up;
+            core_live    <= core_settled;
+        end
+    end
+
+    assign write_pending = write_request_core & ~write_ack & {2{core_live}};
+    assign read_pending  = read_request_core & ~read_ack & ~read_busy & core_live;
     assign grant_write0  = write_pending[0];
     assign grant_write1  = write_pending[1] & ~write_pending[0];
     assign grant_read    = read_pending & ~write_pending[0] & ~write_pending[1];
@@ -222,6 +241,12 @@ module ring_node (
                     read_ack  <= 1'b1;
                 end
             end
+
+            // Requests left from the reset
+            if (!core_live) begin
+                write_ack <= write_request_core;
+                read_ack  <= read_request_core;
+            end
         end
     end
 
@@ -247,7 +272,6 @@ module ring_node (
     // Event stretchers and status levels
     // ------------------------------------------------------------------------
 
-    logic                        core_up;
     logic [EVENT_COUNT-1:0]      event_pulse;
     logic [EVENT_COUNT-1:0][1:0] event_count;
     logic [EVENT_COUNT-1:0]      event_level;
@@ -266,12 +290,10 @@ module ring_node (
 
     always_ff @(posedge clk or negedge clk_rst_n) begin
         if (!clk_rst_n) begin
-            core_up     <= 1'b0;
             event_count <= '0;
             event_level <= '0;
             level_core  <= '0;
         end else begin
-            core_up <= 1'b1;
             for (int index = 0; index < EVENT_COUNT; index++) begin
                 if (event_pulse[index]) begin
                     event_count[index] <= 2'd3;
@@ -333,6 +355,28 @@ module ring_node (
             .q     (event_ring[index])
         );
     end
+
+    // An event level still high when ring_rst_n ends belongs to an event
+    // during the reset, so each event is taken only once its level has been
+    // seen low. The synchronizers hold samples from after the reset from the
+    // second edge on.
+    logic [1:0]             event_settle;
+    logic [EVENT_COUNT-1:0] event_armed;
+    logic [EVENT_COUNT-1:0] event_taken;
+
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            event_settle <= '0;
+            event_armed  <= '0;
+        end else begin
+            event_settle <= {event_settle[0], 1'b1};
+            if (event_settle[1]) begin
+                event_armed <= event_armed | ~event_ring;
+            end
+        end
+    end
+
+    assign event_taken = event_ring & event_armed;
 
     for (genvar index = 0; index < 3; index++) begin : g_level_sync
         sync_cell u_sync (
@@ -521,7 +565,7 @@ module ring_node (
     assign status_write = write_now & local_page & (address_low[3:2] == 2'd2);
 
     // A reset of the core side, or a BIST start, loses the grid contents
-    assign sticky_set   = {event_ring[7:0], event_ring[9] | ~core_up_ring};
+    assign sticky_set   = {event_taken[7:0], event_taken[9] | ~core_up_ring};
     assign sticky_clear = status_write ? write_value[8:0] : 9'd0;
     assign status_value = {20'd0, level_ring[2], level_ring[1], level_ring[0], sticky};
 
@@ -542,7 +586,7 @@ module ring_node (
             frame_done_seen <= event_ring[8];
             if (!core_up_ring) begin
                 frame_count <= '0;
-            end else if (event_ring[8] && !frame_done_seen) begin
+            end else if (event_taken[8] && !frame_done_seen) begin
                 frame_count <= frame_count + 16'd1;
             end
         end
