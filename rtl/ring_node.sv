@@ -63,7 +63,9 @@ module ring_node (
     // free again at ring edge 10. Writes can come every 9 ring edges, so two
     // slots take turns.
     // Grid read, byte 3 at ring edge 0: the data is held on the clk side by
-    // 66 ns and in read_data at ring edge 7, two edges before byte 12.
+    // 66 ns and in read_data at ring edge 7, two edges before byte 12. Reads
+    // to this node can start every 5 ring edges when packets are cut short,
+    // so a read request is a toggle and does not wait for the last one.
     // FRAME_HEIGHT: the clk copy follows a write within 80 ns.
     // Events: stretched to four clk cycles (37.7 ns, more than one ring
     // period), so a sticky bit is set within 5 ring edges.
@@ -137,6 +139,7 @@ module ring_node (
     logic        core_live;
     logic [1:0]  write_ack;
     logic        read_ack;
+    logic        read_served;
     logic        read_busy;
     logic        read_from_right;
     logic [1:0]  read_timer;
@@ -165,7 +168,7 @@ module ring_node (
     end
 
     assign write_pending = write_request_core & ~write_ack & {2{core_live}};
-    assign read_pending  = read_request_core & ~read_ack & ~read_busy & core_live;
+    assign read_pending  = (read_request_core != read_served) & ~read_busy & core_live;
     assign grant_write0  = write_pending[0];
     assign grant_write1  = write_pending[1] & ~write_pending[0];
     assign grant_read    = read_pending & ~write_pending[0] & ~write_pending[1];
@@ -183,6 +186,7 @@ module ring_node (
             grid_wdata      <= '0;
             write_ack       <= '0;
             read_ack        <= 1'b0;
+            read_served     <= 1'b0;
             read_busy       <= 1'b0;
             read_from_right <= 1'b0;
             read_timer      <= '0;
@@ -223,11 +227,9 @@ module ring_node (
                 write_ack[1] <= 1'b1;
             end
 
-            // Read return
-            if (!read_request_core) begin
-                read_ack <= 1'b0;
-            end
+            // Read return, the acknowledge toggle follows the request taken
             if (grant_read) begin
+                read_served     <= read_request_core;
                 read_busy       <= 1'b1;
                 read_from_right <= read_hold_right;
                 read_timer      <= '0;
@@ -238,14 +240,15 @@ module ring_node (
                 end
                 if (read_returned || read_timeout) begin
                     read_busy <= 1'b0;
-                    read_ack  <= 1'b1;
+                    read_ack  <= read_served;
                 end
             end
 
             // Requests left from the reset
             if (!core_live) begin
-                write_ack <= write_request_core;
-                read_ack  <= read_request_core;
+                write_ack   <= write_request_core;
+                read_served <= read_request_core;
+                read_ack    <= read_request_core;
             end
         end
     end
@@ -487,12 +490,15 @@ module ring_node (
     logic       write_to_slot1;
     logic       grid_read;
     logic       read_waiting;
+    logic       read_stale;
+    logic       read_returned_ring;
 
-    assign write_slot_free = ~write_request & ~write_ack_ring;
-    assign grid_write      = write_now & (grid_left_page | grid_right_page) & core_up_ring;
-    assign write_to_slot0  = grid_write & write_slot_free[0];
-    assign write_to_slot1  = grid_write & ~write_slot_free[0] & write_slot_free[1];
-    assign grid_read       = read_start & grid_read_page & core_up_ring & ~read_request & ~read_ack_ring;
+    assign write_slot_free    = ~write_request & ~write_ack_ring;
+    assign grid_write         = write_now & (grid_left_page | grid_right_page) & core_up_ring;
+    assign write_to_slot0     = grid_write & write_slot_free[0];
+    assign write_to_slot1     = grid_write & ~write_slot_free[0] & write_slot_free[1];
+    assign grid_read          = read_start & grid_read_page & core_up_ring;
+    assign read_returned_ring = read_waiting & ~read_stale & (read_ack_ring == read_request);
 
     // Held request fields have no reset. The clk side takes them only on a
     // rising request, and a ring reset in mid-request must not change them.
@@ -513,10 +519,14 @@ module ring_node (
         end
     end
 
+    // A read started while the last one is still unanswered (a cut packet)
+    // toggles the request again. read_stale then waits out the older answer
+    // so that it is not taken for the new one.
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             write_request <= '0;
             read_request  <= 1'b0;
+            read_stale    <= 1'b0;
             read_waiting  <= 1'b0;
         end else begin
             for (int slot = 0; slot < 2; slot++) begin
@@ -531,16 +541,16 @@ module ring_node (
                 write_request[1] <= 1'b1;
             end
 
-            if (read_ack_ring) begin
-                read_request <= 1'b0;
+            if (grid_read) begin
+                read_request <= ~read_request;
+                read_stale   <= (read_ack_ring != read_request);
+            end else if (read_ack_ring != read_request) begin
+                read_stale <= 1'b0;
             end
             if (read_start) begin
                 read_waiting <= grid_read;
-            end else if (read_request && read_ack_ring) begin
+            end else if (read_returned_ring) begin
                 read_waiting <= 1'b0;
-            end
-            if (grid_read) begin
-                read_request <= 1'b1;
             end
         end
     end
@@ -649,7 +659,7 @@ module ring_node (
                 read_data <= '0;
             end else if (read_local && local_page) begin
                 read_data <= local_value;
-            end else if (read_request && read_ack_ring && read_waiting) begin
+            end else if (read_returned_ring) begin
                 read_data <= read_data_core;
             end
         end
