@@ -70,10 +70,11 @@ module ring_node (
     // Events: stretched to four clk cycles (37.7 ns, more than one ring
     // period), so a sticky bit is set within 5 ring edges.
     //
-    // Neither side takes a request or an event that was raised while it was
-    // in reset. A ring reset must last 16 ring cycles so that every clk-side
-    // acknowledge has followed the cleared requests before the ring side
-    // leaves reset.
+    // Neither side takes a grid request or a status event that was raised
+    // while it was in reset. The FRAME_HEIGHT copy is taken, because it
+    // carries the register's present value. A ring reset must last 16 ring
+    // cycles so that every clk-side acknowledge has followed the cleared
+    // requests before the ring side leaves reset.
 
     // ========================================================================
     // Core crossings, clk side
@@ -500,8 +501,8 @@ module ring_node (
     assign grid_read          = read_start & grid_read_page & core_up_ring;
     assign read_returned_ring = read_waiting & ~read_stale & (read_ack_ring == read_request);
 
-    // Held request fields have no reset. The clk side takes them only on a
-    // rising request, and a ring reset in mid-request must not change them.
+    // Held request fields have no reset. The clk side takes them only after
+    // a request change, and a ring reset in mid-request must not change them.
     always_ff @(posedge ring_clk) begin
         if (write_to_slot0) begin
             write_hold_right[0]   <= grid_right_page;
