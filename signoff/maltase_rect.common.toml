@@ -62,13 +62,15 @@ scheme = "synchroniser"
 from   = ["u_ring.g_write_ack_sync[*].u_sync.d_reg", "u_ring.read_ack*", "u_ring.height_ack*", "u_ring.g_event_sync[*].u_sync.d_reg", "u_ring.g_level_sync[*].u_sync.d_reg"]
 reason = "acknowledge toggles, status event levels and status levels from clk to ring_clk"
 
-# core_up is set one clk cycle after the clk domain leaves reset and only
-# falls with that reset, so it is the clk domain's reset level seen by the
-# ring side, which holds grid writes until it arrives
+# core_up in the ring node and bist_ready in the BIST are each set one clk
+# cycle after the clk domain leaves reset and only fall with that reset, so
+# each is that reset's level: the ring side holds grid accesses and the TAP
+# holds start requests until it arrives. Synthesis merges the two registers
+# into bist_ready_reg.
 [[crossing]]
 scheme = "reset"
-from   = ["u_ring.core_up_reg"]
-reason = "the clk domain's reset level to ring_clk through a two-flop synchronizer"
+from   = ["bist_ready_reg"]
+reason = "the clk domain's reset level to ring_clk and to tck, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -95,14 +97,6 @@ reason = "BIST start request from tck to clk"
 scheme = "synchroniser"
 from   = ["bist_acknowledge_reg", "bist_active_reg", "bist_done_reg", "u_mbist.g_line_compare[*].u_compare.fail_reg", "u_mbist.g_grid_compare[*].u_compare.fail_reg"]
 reason = "BIST acknowledge, busy, done and per-macro fail levels from clk to tck, each stable while the TAP reads it"
-
-# bist_ready is set one clk cycle after the clk domain leaves reset and only
-# falls with that reset, so it is that reset's level seen by the TAP, which
-# takes no start request while it is low
-[[crossing]]
-scheme = "reset"
-from   = ["bist_ready_reg"]
-reason = "the clk domain's reset level to tck through a two-flop synchronizer"
 
 # ----------------------------------------------------------------------------
 # Scan
