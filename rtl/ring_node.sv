@@ -57,20 +57,24 @@ module ring_node (
     // Every control bit crosses in a two-flop sync_cell. In the worst case a
     // change is acted on at the fourth destination edge (one edge lost to
     // metastability, two stages, one register): 37.7 ns at 106 MHz, 80 ns at
-    // 50 MHz. All handshakes are four-phase, so a reset of either side only
-    // drops a request and never makes one.
+    // 50 MHz.
     //
     // Grid write, byte 7 at ring edge 0: grid_req by 37.7 ns, and the slot is
     // free again at ring edge 10. Writes can come every 9 ring edges, so two
     // slots take turns.
     // Grid read, byte 3 at ring edge 0: the data is held on the clk side by
-    // 66 ns and in read_data at ring edge 7, two edges before byte 12.
+    // 66 ns and in read_data at ring edge 7, two edges before byte 12. Reads
+    // to this node can start every 5 ring edges when packets are cut short,
+    // so a read request is a toggle and does not wait for the last one.
     // FRAME_HEIGHT: the clk copy follows a write within 80 ns.
     // Events: stretched to four clk cycles (37.7 ns, more than one ring
     // period), so a sticky bit is set within 5 ring edges.
     //
-    // A ring reset must last 16 ring cycles so that every clk-side
-    // acknowledge has fallen before the ring side leaves reset.
+    // Neither side takes a grid request or a status event that was raised
+    // while it was in reset. The FRAME_HEIGHT copy is taken, because it
+    // carries the register's present value. A ring reset must last 16 ring
+    // cycles so that every clk-side acknowledge has followed the cleared
+    // requests before the ring side leaves reset.
 
     // ========================================================================
     // Core crossings, clk side
@@ -131,8 +135,12 @@ module ring_node (
     // Grid access arbiter
     // ------------------------------------------------------------------------
 
+    logic        core_up;
+    logic        core_settled;
+    logic        core_live;
     logic [1:0]  write_ack;
     logic        read_ack;
+    logic        read_served;
     logic        read_busy;
     logic        read_from_right;
     logic [1:0]  read_timer;
@@ -145,8 +153,23 @@ module ring_node (
     logic        read_returned;
     logic        read_timeout;
 
-    assign write_pending = write_request_core & ~write_ack;
-    assign read_pending  = read_request_core & ~read_ack & ~read_busy;
+    // The request synchronizers hold samples from after the reset from the
+    // second edge on. At the third, requests still pending were raised
+    // while this side was in reset: they are acknowledged and not performed.
+    always_ff @(posedge clk or negedge clk_rst_n) begin
+        if (!clk_rst_n) begin
+            core_up      <= 1'b0;
+            core_settled <= 1'b0;
+            core_live    <= 1'b0;
+        end else begin
+            core_up      <= 1'b1;
+            core_settled <= core_up;
+            core_live    <= core_settled;
+        end
+    end
+
+    assign write_pending = write_request_core & ~write_ack & {2{core_live}};
+    assign read_pending  = (read_request_core != read_served) & ~read_busy & core_live;
     assign grant_write0  = write_pending[0];
     assign grant_write1  = write_pending[1] & ~write_pending[0];
     assign grant_read    = read_pending & ~write_pending[0] & ~write_pending[1];
@@ -164,6 +187,7 @@ module ring_node (
             grid_wdata      <= '0;
             write_ack       <= '0;
             read_ack        <= 1'b0;
+            read_served     <= 1'b0;
             read_busy       <= 1'b0;
             read_from_right <= 1'b0;
             read_timer      <= '0;
@@ -204,11 +228,9 @@ module ring_node (
                 write_ack[1] <= 1'b1;
             end
 
-            // Read return
-            if (!read_request_core) begin
-                read_ack <= 1'b0;
-            end
+            // Read return, the acknowledge toggle follows the request taken
             if (grant_read) begin
+                read_served     <= read_request_core;
                 read_busy       <= 1'b1;
                 read_from_right <= read_hold_right;
                 read_timer      <= '0;
@@ -219,8 +241,15 @@ module ring_node (
                 end
                 if (read_returned || read_timeout) begin
                     read_busy <= 1'b0;
-                    read_ack  <= 1'b1;
+                    read_ack  <= read_served;
                 end
+            end
+
+            // Requests left from the reset
+            if (!core_live) begin
+                write_ack   <= write_request_core;
+                read_served <= read_request_core;
+                read_ack    <= read_request_core;
             end
         end
     end
@@ -247,7 +276,6 @@ module ring_node (
     // Event stretchers and status levels
     // ------------------------------------------------------------------------
 
-    logic                        core_up;
     logic [EVENT_COUNT-1:0]      event_pulse;
     logic [EVENT_COUNT-1:0][1:0] event_count;
     logic [EVENT_COUNT-1:0]      event_level;
@@ -266,12 +294,10 @@ module ring_node (
 
     always_ff @(posedge clk or negedge clk_rst_n) begin
         if (!clk_rst_n) begin
-            core_up     <= 1'b0;
             event_count <= '0;
             event_level <= '0;
             level_core  <= '0;
         end else begin
-            core_up <= 1'b1;
             for (int index = 0; index < EVENT_COUNT; index++) begin
                 if (event_pulse[index]) begin
                     event_count[index] <= 2'd3;
@@ -333,6 +359,28 @@ module ring_node (
             .q     (event_ring[index])
         );
     end
+
+    // An event level still high when ring_rst_n ends belongs to an event
+    // during the reset, so each event is taken only once its level has been
+    // seen low. The synchronizers hold samples from after the reset from the
+    // second edge on.
+    logic [1:0]             event_settle;
+    logic [EVENT_COUNT-1:0] event_armed;
+    logic [EVENT_COUNT-1:0] event_taken;
+
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            event_settle <= '0;
+            event_armed  <= '0;
+        end else begin
+            event_settle <= {event_settle[0], 1'b1};
+            if (event_settle[1]) begin
+                event_armed <= event_armed | ~event_ring;
+            end
+        end
+    end
+
+    assign event_taken = event_ring & event_armed;
 
     for (genvar index = 0; index < 3; index++) begin : g_level_sync
         sync_cell u_sync (
@@ -443,15 +491,18 @@ module ring_node (
     logic       write_to_slot1;
     logic       grid_read;
     logic       read_waiting;
+    logic       read_stale;
+    logic       read_returned_ring;
 
-    assign write_slot_free = ~write_request & ~write_ack_ring;
-    assign grid_write      = write_now & (grid_left_page | grid_right_page) & core_up_ring;
-    assign write_to_slot0  = grid_write & write_slot_free[0];
-    assign write_to_slot1  = grid_write & ~write_slot_free[0] & write_slot_free[1];
-    assign grid_read       = read_start & grid_read_page & core_up_ring & ~read_request & ~read_ack_ring;
+    assign write_slot_free    = ~write_request & ~write_ack_ring;
+    assign grid_write         = write_now & (grid_left_page | grid_right_page) & core_up_ring;
+    assign write_to_slot0     = grid_write & write_slot_free[0];
+    assign write_to_slot1     = grid_write & ~write_slot_free[0] & write_slot_free[1];
+    assign grid_read          = read_start & grid_read_page & core_up_ring;
+    assign read_returned_ring = read_waiting & ~read_stale & (read_ack_ring == read_request);
 
-    // Held request fields have no reset. The clk side takes them only on a
-    // rising request, and a ring reset in mid-request must not change them.
+    // Held request fields have no reset. The clk side takes them only after
+    // a request change, and a ring reset in mid-request must not change them.
     always_ff @(posedge ring_clk) begin
         if (write_to_slot0) begin
             write_hold_right[0]   <= grid_right_page;
@@ -469,10 +520,14 @@ module ring_node (
         end
     end
 
+    // A read started while the last one is still unanswered (a cut packet)
+    // toggles the request again. read_stale then waits out the older answer
+    // so that it is not taken for the new one.
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             write_request <= '0;
             read_request  <= 1'b0;
+            read_stale    <= 1'b0;
             read_waiting  <= 1'b0;
         end else begin
             for (int slot = 0; slot < 2; slot++) begin
@@ -487,16 +542,16 @@ module ring_node (
                 write_request[1] <= 1'b1;
             end
 
-            if (read_ack_ring) begin
-                read_request <= 1'b0;
+            if (grid_read) begin
+                read_request <= ~read_request;
+                read_stale   <= (read_ack_ring != read_request);
+            end else if (read_ack_ring != read_request) begin
+                read_stale <= 1'b0;
             end
             if (read_start) begin
                 read_waiting <= grid_read;
-            end else if (read_request && read_ack_ring) begin
+            end else if (read_returned_ring) begin
                 read_waiting <= 1'b0;
-            end
-            if (grid_read) begin
-                read_request <= 1'b1;
             end
         end
     end
@@ -521,7 +576,7 @@ module ring_node (
     assign status_write = write_now & local_page & (address_low[3:2] == 2'd2);
 
     // A reset of the core side, or a BIST start, loses the grid contents
-    assign sticky_set   = {event_ring[7:0], event_ring[9] | ~core_up_ring};
+    assign sticky_set   = {event_taken[7:0], event_taken[9] | ~core_up_ring};
     assign sticky_clear = status_write ? write_value[8:0] : 9'd0;
     assign status_value = {20'd0, level_ring[2], level_ring[1], level_ring[0], sticky};
 
@@ -542,7 +597,7 @@ module ring_node (
             frame_done_seen <= event_ring[8];
             if (!core_up_ring) begin
                 frame_count <= '0;
-            end else if (event_ring[8] && !frame_done_seen) begin
+            end else if (event_taken[8] && !frame_done_seen) begin
                 frame_count <= frame_count + 16'd1;
             end
         end
@@ -605,7 +660,7 @@ module ring_node (
                 read_data <= '0;
             end else if (read_local && local_page) begin
                 read_data <= local_value;
-            end else if (read_request && read_ack_ring && read_waiting) begin
+            end else if (read_returned_ring) begin
                 read_data <= read_data_core;
             end
         end
