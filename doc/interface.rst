@@ -628,8 +628,9 @@ a testbench must accept either.
        or byte 3 (read) comes before the sixth ``ring_clk`` edge after
        ``rst_n`` rises
      - May not be performed, and is not performed while ``rst_n`` is
-       asserted. A read returns undefined data. ``grid_lost`` is set by the
-       reset.
+       asserted. A read returns undefined data, and so does a read whose
+       byte 3 came before the assertion and whose data bytes pass during
+       it. ``grid_lost`` is set by the reset.
    * - Ring grid access during a BIST run
      - Not performed. A read returns undefined data. ``grid_lost`` is set by
        the run.
@@ -716,7 +717,10 @@ a testbench must accept either.
    * - BIST start while a run is active
      - Ignored.
    * - BIST start while ``rst_n`` is asserted
-     - Discarded. ``busy`` stays 0.
+     - Discarded, and no run follows the release. ``busy`` stays 0, except
+       after an Update-DR within three ``tck`` cycles of the assertion:
+       ``busy`` then reads 1 until the TAP has seen the reset and withdrawn
+       the request, which needs ``tck`` running.
    * - ``rst_n`` during a run
      - The run stops, ``done`` and ``fail`` are cleared and ``grid_lost`` is
        set.
@@ -765,6 +769,8 @@ a testbench must accept either.
        completes with its latched height. A pair that forms more than 3
        ``clk`` cycles after ``ring_rst_n`` is asserted is ignored until
        ``grid_lost`` is cleared, and one that forms within them may start.
+       An event in the first 3 ring cycles after ``ring_rst_n`` rises may
+       not set its flag or count in FRAME_COUNT.
    * - Ring registers after ``rst_n`` alone
      - FRAME_HEIGHT and the STATUS flags are kept, ``grid_lost`` is set,
        FRAME_COUNT is cleared and ``bist_done``, ``bist_fail`` and
