@@ -2784,7 +2784,9 @@ module maltase_rect_tb;
     join
     check_skew(what, 20);
     finish_frames(what, 12000);
-    check_registers(what, (32'h1 << UNPAIRED_LEFT) | (32'h1 << FORMAT_LEFT), 2);
+    // The superseded start-of-frame goes unpaired, so its short row lies
+    // outside a started frame and sets no format flag
+    check_registers(what, 32'h1 << UNPAIRED_LEFT, 2);
   endtask
 
   // Both eyes without blanking and the right start-of-frame 1279 cycles
