@@ -1554,6 +1554,7 @@ module maltase_rect_tb;
     ring_expect(ADDRESS_COUNT, 32'd1, "FRAME_COUNT without the frame stopped by BIST");
     beats_during_bist();
     bist_start_in_reset();
+    bist_request_through_reset();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1644,6 +1645,61 @@ module maltase_rect_tb;
     for (int eye = 0; eye < 2; eye++)
       ring_expect(grid_address(eye, 7), value[eye],
                   "grid word written after a BIST start requested in rst_n");
+  endtask
+
+  // rst_n falls so that the Update-DR edge of a start is the first or the
+  // second tck edge after it, before the TAP can see the clk domain in reset,
+  // and the request is raised. tck stops right after that edge and restarts
+  // 32 cycles after a 16-cycle rst_n, so the request is still high when the
+  // domain leaves reset. It was made during the reset and must start no run.
+  task automatic bist_request_through_reset();
+    logic [31:0] captured;
+    logic [31:0] value [1:2][2];
+
+    tap_instruction(IR_MBIST);
+    for (int lead = 1; lead <= 2; lead++) begin
+      fork
+        begin
+          tap_shift(1'b0, 24, 32'h1, captured);
+          drivers.stop_tck();
+        end
+        begin
+          wait (tap_state == (lead == 1 ? TAP_UPDATE_DR : TAP_EXIT1_DR));
+          @(negedge tck);
+          drivers.drive_rst_n(1'b0);
+          #(16.0 * drivers.clk_period);
+          drivers.release_clk_reset(1);
+        end
+      join
+      wait_clk(32);
+      drivers.start_tck();
+
+      wait_clk(300);
+      tap_shift(1'b0, 24, 32'h0, captured);
+      if (captured[23:0] !== 24'h0)
+        fail($sformatf("MBIST register %h after a start held through rst_n (lead %0d tck), expected 000000 with no run",
+                       captured[23:0], lead));
+      for (int eye = 0; eye < 2; eye++) begin
+        value[lead][eye] = rand_data();
+        ring_write(grid_address(eye, 9 + lead), value[lead][eye]);
+      end
+      ring_write(ADDRESS_STATUS, STICKY_BITS);
+      status_expect(32'h0, (32'h1 << GRID_LOST) | (32'h1 << BIST_DONE) | (32'h1 << BIST_FAIL),
+                    $sformatf("STATUS after a BIST start held through rst_n (lead %0d tck)", lead));
+    end
+
+    // Long enough for a run started at the release to end
+    wait_clk(42000);
+    tap_shift(1'b0, 24, 32'h0, captured);
+    if (captured[23:0] !== 24'h0)
+      fail($sformatf("MBIST register %h 42,000 cycles after a start held through rst_n, expected 000000",
+                     captured[23:0]));
+    status_expect(32'h0, (32'h1 << GRID_LOST) | (32'h1 << BIST_DONE) | (32'h1 << BIST_FAIL),
+                  "STATUS 42,000 cycles after a BIST start held through rst_n");
+    for (int lead = 1; lead <= 2; lead++)
+      for (int eye = 0; eye < 2; eye++)
+        ring_expect(grid_address(eye, 9 + lead), value[lead][eye],
+                    $sformatf("grid word written after a BIST start held through rst_n (lead %0d tck)", lead));
   endtask
 
   // --------------------------------------------------------------------------

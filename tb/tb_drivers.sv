@@ -48,10 +48,25 @@ module tb_drivers #(
     forever #10.0 ring_clk = ~ring_clk;
   end
 
+  // A stopped tck holds its level and restarts on its own 25 ns grid
+  bit tck_running = 1'b1;
+
   initial begin
     #(TCK_START);
-    forever #25.0 tck = ~tck;
+    forever begin
+      #25.0;
+      if (tck_running)
+        tck = ~tck;
+    end
   end
+
+  task automatic stop_tck();
+    tck_running = 1'b0;
+  endtask
+
+  task automatic start_tck();
+    tck_running = 1'b1;
+  endtask
 
   // --------------------------------------------------------------------------
   // Resets
