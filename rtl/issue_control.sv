@@ -130,10 +130,12 @@ module issue_control (
         end
     end
 
+    // Sofs of both eyes in one cycle pair with each other, so a window still
+    // open on either eye is then unpaired.
     assign left_expired   = left_pending & ~right_sof & (left_window == 11'd1);
     assign right_expired  = right_pending & ~left_sof & (right_window == 11'd1);
-    assign left_unpaired  = left_expired | (left_sof & left_pending & ~right_sof);
-    assign right_unpaired = right_expired | (right_sof & right_pending & ~left_sof);
+    assign left_unpaired  = left_expired | (left_sof & left_pending);
+    assign right_unpaired = right_expired | (right_sof & right_pending);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
