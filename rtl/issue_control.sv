@@ -314,8 +314,10 @@ module issue_control (
     assign head_done      = ending | (rows_begun == head.height);
     assign pop            = (count != 3'd0) & ~issue_valid & head_done & ~bist_active;
 
+    // The flush after a frame ended early clears columns already loaded for
+    // a row that never issues, so no row starts in its cycle.
     assign row_go = (count != 3'd0) & ~head_done & left_complete & right_complete
-                  & left_row_ready & right_row_ready & ~bist_active;
+                  & left_row_ready & right_row_ready & ~spline_flush & ~bist_active;
     assign load_row = advance & row_go & (~issue_valid | issue_eol);
 
     // Row parameters
