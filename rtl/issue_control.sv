@@ -296,6 +296,7 @@ module issue_control (
     logic       row_go;
     logic       load_row;
     logic       head_done;
+    logic       pop_ready;
     logic [3:0] row_left_slot;
     logic [3:0] row_right_slot;
     logic [3:0] tail_offset;
@@ -312,7 +313,11 @@ module issue_control (
     assign left_complete  = ~(head_newest & left_in_frame) | (left_rows_done >= rows_ahead) | (left_rows_done >= head.height);
     assign right_complete = ~(head_newest & right_in_frame) | (right_rows_done >= rows_ahead) | (right_rows_done >= head.height);
     assign head_done      = ending | (rows_begun == head.height);
-    assign pop            = (count != 3'd0) & ~issue_valid & head_done & ~bist_active;
+
+    // The head leaves the queue while its last pixel but one is issued, so
+    // that the next frame's row 0 can follow the last pixel directly.
+    assign pop_ready = ~issue_valid | issue_eol | (advance & (issue_x == 11'd1278));
+    assign pop       = (count != 3'd0) & head_done & pop_ready & ~bist_active;
 
     // The flush after a frame ended early clears columns already loaded for
     // a row that never issues, so no row starts in its cycle.
@@ -521,6 +526,27 @@ module issue_control (
     // Status events
     // ------------------------------------------------------------------------
 
+    // A frame counts once its last pixel has left the issue stage
+    logic done_armed;
+    logic done_leaving;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done_armed   <= 1'b0;
+            done_leaving <= 1'b0;
+        end else if (bist_active) begin
+            done_armed   <= 1'b0;
+            done_leaving <= 1'b0;
+        end else begin
+            done_leaving <= (done_armed | (pop & issue_valid & (rows_begun != 10'd0))) & advance & issue_eol;
+            if (pop & issue_valid & (rows_begun != 10'd0)) begin
+                done_armed <= ~(advance & issue_eol);
+            end else if (advance & issue_eol) begin
+                done_armed <= 1'b0;
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ev_unpaired_left  <= 1'b0;
@@ -534,7 +560,7 @@ module issue_control (
             ev_unpaired_right <= right_unpaired & ~bist_active;
             ev_overrun        <= overrun & ~bist_active;
             ev_short_frame    <= short_frame & ~bist_active;
-            ev_frame_done     <= pop & (rows_begun != 10'd0);
+            ev_frame_done     <= (pop & ~issue_valid & (rows_begun != 10'd0)) | done_leaving;
             frame_active      <= (count != 3'd0) | issue_valid | f_valid;
 
             // A slot being written is never one the output reads
