@@ -183,15 +183,26 @@ module sensor_input (
     // Write port
     // ------------------------------------------------------------------------
 
-    // A row that ends early leaves its last partial word unwritten, because
-    // the rest of that row is undefined anyway.
-    logic       word_complete;
-    logic [9:0] slot_base;
+    // A row ended early writes its last word with the lanes it has
+    logic        word_complete;
+    logic        word_partial;
+    logic        word_wanted;
+    logic [3:0]  word_slot;
+    logic [31:0] word_data;
+    logic [9:0]  slot_base;
 
     assign word_complete = beat_valid & column_inside & (column[1:0] == 2'd3);
+    assign word_partial  = row_end & column_inside & (column[1:0] != 2'd3);
+    assign word_wanted   = row_start ? row_taken : row_write;
+    assign word_slot     = row_start ? next_slot : row_slot;
+
+    assign word_data[7:0]   = (column[1:0] == 2'd0) ? beat_pixel : lanes[7:0];
+    assign word_data[15:8]  = (column[1:0] == 2'd1) ? beat_pixel : lanes[15:8];
+    assign word_data[23:16] = (column[1:0] == 2'd2) ? beat_pixel : lanes[23:16];
+    assign word_data[31:24] = beat_pixel;
 
     always_comb begin
-        case (row_slot[3:1])
+        case (word_slot[3:1])
             3'd0:    slot_base = 10'd0;
             3'd1:    slot_base = 10'd160;
             3'd2:    slot_base = 10'd320;
@@ -205,16 +216,16 @@ module sensor_input (
         if (!rst_n) begin
             wr_en <= 1'b0;
         end else begin
-            wr_en <= word_complete & row_write;
+            wr_en <= (word_complete | word_partial) & word_wanted;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (word_complete) begin
-            wr_bank    <= {row_slot[0], column[2]};
+        if (word_complete | word_partial) begin
+            wr_bank    <= {word_slot[0], column[2]};
             wr_addr    <= slot_base + 10'(column[10:3]);
-            wr_data    <= {beat_pixel, lanes};
-            write_slot <= row_slot;
+            wr_data    <= word_data;
+            write_slot <= word_slot;
         end
     end
 
