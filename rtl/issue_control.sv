@@ -14,7 +14,6 @@ module issue_control (
 
     // Left sensor input
     input  logic        left_sof,
-    input  logic        left_sof_accept,
     input  logic [3:0]  left_sof_slot,
     input  logic [9:0]  left_rows_done,
     input  logic        left_overrun,
@@ -23,7 +22,6 @@ module issue_control (
 
     // Right sensor input
     input  logic        right_sof,
-    input  logic        right_sof_accept,
     input  logic [3:0]  right_sof_slot,
     input  logic [9:0]  right_rows_done,
     input  logic        right_overrun,
@@ -31,11 +29,16 @@ module issue_control (
     input  logic [3:0]  right_write_slot,
 
     // Row admission to the sensor inputs
-    output logic        start_allowed,
+    output logic        frame_start,
+    output logic        left_window_close,
+    output logic        right_window_close,
+    output logic        left_in_frame,
+    output logic        right_in_frame,
     output logic        left_write_enable,
     output logic        right_write_enable,
     output logic [9:0]  input_height,
     output logic        protect_valid,
+    output logic        protect_all,
     output logic [3:0]  left_protect_slot,
     output logic [3:0]  right_protect_slot,
 
@@ -101,12 +104,9 @@ module issue_control (
     logic [10:0] right_window;
     logic [3:0]  left_pending_base;
     logic [3:0]  right_pending_base;
-    logic        left_pending_accept;
-    logic        right_pending_accept;
     logic        pair_formed;
     logic [3:0]  pair_left_base;
     logic [3:0]  pair_right_base;
-    logic        pair_accept;
     logic        left_expired;
     logic        right_expired;
     logic        left_unpaired;
@@ -116,17 +116,14 @@ module issue_control (
         pair_formed     = 1'b0;
         pair_left_base  = left_sof_slot;
         pair_right_base = right_sof_slot;
-        pair_accept     = left_sof_accept & right_sof_accept;
         if (left_sof & right_sof) begin
             pair_formed = 1'b1;
         end else if (left_sof & right_pending) begin
             pair_formed     = 1'b1;
             pair_right_base = right_pending_base;
-            pair_accept     = left_sof_accept & right_pending_accept;
         end else if (right_sof & left_pending) begin
             pair_formed    = 1'b1;
             pair_left_base = left_pending_base;
-            pair_accept    = left_pending_accept & right_sof_accept;
         end
     end
 
@@ -145,8 +142,6 @@ module issue_control (
             right_window         <= 11'd0;
             left_pending_base    <= 4'd0;
             right_pending_base   <= 4'd0;
-            left_pending_accept  <= 1'b0;
-            right_pending_accept <= 1'b0;
         end else if (bist_active) begin
             left_pending  <= 1'b0;
             right_pending <= 1'b0;
@@ -156,7 +151,6 @@ module issue_control (
                 left_pending        <= 1'b1;
                 left_window         <= 11'd1279;
                 left_pending_base   <= left_sof_slot;
-                left_pending_accept <= left_sof_accept;
             end else if (pair_formed | left_expired) begin
                 left_pending <= 1'b0;
             end else begin
@@ -168,7 +162,6 @@ module issue_control (
                 right_pending        <= 1'b1;
                 right_window         <= 11'd1279;
                 right_pending_base   <= right_sof_slot;
-                right_pending_accept <= right_sof_accept;
             end else if (pair_formed | right_expired) begin
                 right_pending <= 1'b0;
             end else begin
@@ -186,17 +179,18 @@ module issue_control (
     frame_t [QUEUE_DEPTH-1:0] queue;
     logic [2:0]  count;
     logic        skip;
-    logic        left_in_frame;
-    logic        right_in_frame;
+    logic        skip_tail;
     logic        frame_stopped;
     logic        push;
     logic        pop;
     logic        discard;
+    logic        tail_ended;
     logic        queue_full;
     logic        left_short;
     logic        right_short;
     logic        short_frame;
     logic        overrun_in_frame;
+    logic        queue_overrun;
     logic        overrun;
     logic        end_head;
     logic        pair_start;
@@ -209,15 +203,20 @@ module issue_control (
     assign right_short      = right_sof & right_in_frame & (right_rows_done < input_height);
     assign short_frame      = left_short | right_short;
     assign overrun_in_frame = (left_overrun & left_in_frame) | (right_overrun & right_in_frame);
-    assign discard          = (short_frame | overrun_in_frame) & (count >= 3'd2);
+    assign discard          = short_frame & (count >= 3'd2) & ~frame_stopped;
     assign end_head         = short_frame & (count == 3'd1);
     assign queue_full       = (count - 3'(discard)) == 3'(QUEUE_DEPTH);
-    assign pair_start       = pair_formed & pair_accept & frames_allowed & ~skip & ~bist_active;
-    assign push             = pair_start & ~queue_full & ~left_overrun & ~right_overrun;
-    assign overrun          = left_overrun | right_overrun | (pair_start & queue_full);
+    assign pair_start       = pair_formed & frames_allowed & ~skip & ~bist_active;
+    assign push             = pair_start & ~queue_full;
+    assign queue_overrun    = pair_start & queue_full;
+    assign overrun          = overrun_in_frame | queue_overrun;
     assign push_position    = count - 3'(discard) - 3'(pop);
     assign pushed           = {frame_height, pair_left_base, pair_right_base};
-    assign start_allowed    = frames_allowed & ~skip & ~bist_active;
+    assign frame_start      = push;
+
+    // Windows that close without a frame give their slots back
+    assign left_window_close  = (left_expired & ~left_sof) | (pair_formed & ~push);
+    assign right_window_close = (right_expired & ~right_sof) | (pair_formed & ~push);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -237,26 +236,39 @@ module issue_control (
         end
     end
 
-    // Eyes inside the newest frame, skip after an overrun
+    // Eyes inside the newest frame, skip after an overrun. A dropped row
+    // stops the newest frame, which still runs out, and pairs are skipped
+    // until it has left the queue. After a pair that finds the queue full
+    // they are skipped until the output frame ends. A stopped frame that
+    // ends early while it waits is not removed, because its unwritten rows
+    // have taken slots up to the head's. It leaves at the head without an
+    // output frame.
+    logic tail_leaves;
+
+    assign tail_leaves = discard | (pop & (count == 3'd1));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             left_in_frame  <= 1'b0;
             right_in_frame <= 1'b0;
             frame_stopped  <= 1'b0;
             skip           <= 1'b0;
+            skip_tail      <= 1'b0;
+            tail_ended     <= 1'b0;
             input_height   <= 10'd800;
         end else if (bist_active) begin
             left_in_frame  <= 1'b0;
             right_in_frame <= 1'b0;
             frame_stopped  <= 1'b0;
             skip           <= 1'b0;
+            skip_tail      <= 1'b0;
+            tail_ended     <= 1'b0;
         end else begin
             if (push) begin
                 left_in_frame  <= 1'b1;
                 right_in_frame <= 1'b1;
-                frame_stopped  <= 1'b0;
                 input_height   <= frame_height;
-            end else if (short_frame | discard | (pop & (count == 3'd1))) begin
+            end else if (short_frame | tail_leaves) begin
                 left_in_frame  <= 1'b0;
                 right_in_frame <= 1'b0;
             end else begin
@@ -266,14 +278,25 @@ module issue_control (
                 if (right_sof) begin
                     right_in_frame <= 1'b0;
                 end
-                if (overrun_in_frame) begin
-                    frame_stopped <= 1'b1;
-                end
             end
-            if (overrun) begin
+            if (push | tail_leaves) begin
+                frame_stopped <= 1'b0;
+            end else if (overrun_in_frame) begin
+                frame_stopped <= 1'b1;
+            end
+            if (push | tail_leaves) begin
+                tail_ended <= 1'b0;
+            end else if (short_frame & (count >= 3'd2) & frame_stopped) begin
+                tail_ended <= 1'b1;
+            end
+            if (overrun_in_frame) begin
+                skip      <= 1'b1;
+                skip_tail <= 1'b1;
+            end else if (queue_overrun) begin
                 skip <= 1'b1;
-            end else if (pop | (count == 3'd0)) begin
-                skip <= 1'b0;
+            end else if ((count == 3'd0) | (skip_tail ? tail_leaves : pop)) begin
+                skip      <= 1'b0;
+                skip_tail <= 1'b0;
             end
         end
     end
@@ -312,7 +335,7 @@ module issue_control (
     assign head_newest    = count == 3'd1;
     assign left_complete  = ~(head_newest & left_in_frame) | (left_rows_done >= rows_ahead) | (left_rows_done >= head.height);
     assign right_complete = ~(head_newest & right_in_frame) | (right_rows_done >= rows_ahead) | (right_rows_done >= head.height);
-    assign head_done      = ending | (rows_begun == head.height);
+    assign head_done      = ending | (tail_ended & head_newest) | (rows_begun == head.height);
 
     // The head leaves the queue while its last pixel but one is issued, so
     // that the next frame's row 0 can follow the last pixel directly.
@@ -423,13 +446,13 @@ module issue_control (
     logic       flush_at_pop;
 
     assign pass_head = (count != 3'd0) & ~head_done & (pass_count < head.height) & (pass_count <= rows_begun);
-    assign pass_next = (count >= 3'd2) & ~ending & (pass_count == head.height) & (rows_begun == head.height)
+    assign pass_next = (count >= 3'd2) & ~ending & ~(tail_ended & (count == 3'd2)) & (pass_count == head.height) & (rows_begun == head.height)
                      & ~next_pass_started & ~flush_pending;
     assign pass_go   = (pass_head | pass_next) & left_pass_idle & right_pass_idle & ~pass_start
                      & ~spline_flush & ~pop & ~discard & ~bist_active;
 
     // A frame that ends early leaves passes for rows that never issue.
-    assign flush_at_pop = ending | flush_pending | (discard & (count == 3'd2) & next_pass_started);
+    assign flush_at_pop = ending | (tail_ended & head_newest) | flush_pending | (discard & (count == 3'd2) & next_pass_started);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -485,6 +508,29 @@ module issue_control (
 
     assign issue_span = 4'(issue_row_low) + 4'(issue_row_high) + 4'd1;
 
+    // Rows of a stopped frame take their slots unwritten, so the eyes can
+    // run more than twelve rows ahead of its output. Every slot is kept
+    // while it waits, and while it is issued with more than six rows left,
+    // after which the oldest slot alone bounds the kept span again. The
+    // hold covers the last row of such a frame ended early, and the mask
+    // frees all slots in the cycle the output runs empty.
+    logic first_pixel_out;
+    logic keep_all;
+
+    assign first_pixel_out = advance & issue_valid & (issue_x == 11'd0);
+    assign protect_all     = keep_all & ((count != 3'd0) | issue_valid | f_valid);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            keep_all <= 1'b0;
+        end else if (bist_active) begin
+            keep_all <= 1'b0;
+        end else begin
+            keep_all <= (frame_stopped & ((count >= 3'd2) | ((count == 3'd1) & (rows_remaining > 10'd6))))
+                      | (keep_all & (issue_valid | f_valid) & ~first_pixel_out);
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             f_valid            <= 1'b0;
@@ -498,7 +544,7 @@ module issue_control (
             if (advance) begin
                 f_valid <= issue_valid;
             end
-            if (advance & issue_valid & (issue_x == 11'd0)) begin
+            if (first_pixel_out) begin
                 protect_valid      <= 1'b1;
                 left_protect_slot  <= issue_left_tail;
                 right_protect_slot <= issue_right_tail;

@@ -89,9 +89,10 @@ module maltase_rect (
     logic [9:0]  frame_height;
     logic        frames_allowed;
     logic        ready_q;
-    logic        start_allowed;
+    logic        frame_start;
     logic [9:0]  input_height;
     logic        protect_valid;
+    logic        protect_all;
     logic        pass_start;
     logic [9:0]  pass_row;
     logic        spline_flush;
@@ -145,7 +146,8 @@ module maltase_rect (
 
     // Left eye
     logic             left_sof;
-    logic             left_sof_accept;
+    logic             left_window_close;
+    logic             left_in_frame;
     logic [3:0]       left_sof_slot;
     logic [9:0]       left_rows_done;
     logic             left_overrun;
@@ -198,7 +200,8 @@ module maltase_rect (
 
     // Right eye
     logic             right_sof;
-    logic             right_sof_accept;
+    logic             right_window_close;
+    logic             right_in_frame;
     logic [3:0]       right_sof_slot;
     logic [9:0]       right_rows_done;
     logic             right_overrun;
@@ -260,13 +263,17 @@ module maltase_rect (
         .valid         (sensor_left_valid),
         .sof           (sensor_left_sof),
         .eol           (sensor_left_eol),
-        .start_allowed (start_allowed),
+        .stop          (bist_active),
+        .frame_start   (frame_start),
+        .window_close  (left_window_close),
+        .in_frame      (left_in_frame),
         .write_enable  (left_write_enable),
+        .frame_height  (frame_height),
         .input_height  (input_height),
         .protect_valid (protect_valid),
+        .protect_all   (protect_all),
         .protect_slot  (left_protect_slot),
         .frame_sof     (left_sof),
-        .sof_accept    (left_sof_accept),
         .sof_slot      (left_sof_slot),
         .rows_done     (left_rows_done),
         .overrun       (left_overrun),
@@ -290,13 +297,17 @@ module maltase_rect (
         .valid         (sensor_right_valid),
         .sof           (sensor_right_sof),
         .eol           (sensor_right_eol),
-        .start_allowed (start_allowed),
+        .stop          (bist_active),
+        .frame_start   (frame_start),
+        .window_close  (right_window_close),
+        .in_frame      (right_in_frame),
         .write_enable  (right_write_enable),
+        .frame_height  (frame_height),
         .input_height  (input_height),
         .protect_valid (protect_valid),
+        .protect_all   (protect_all),
         .protect_slot  (right_protect_slot),
         .frame_sof     (right_sof),
-        .sof_accept    (right_sof_accept),
         .sof_slot      (right_sof_slot),
         .rows_done     (right_rows_done),
         .overrun       (right_overrun),
@@ -321,24 +332,27 @@ module maltase_rect (
         .frames_allowed     (frames_allowed),
         .bist_active        (bist_active),
         .left_sof           (left_sof),
-        .left_sof_accept    (left_sof_accept),
         .left_sof_slot      (left_sof_slot),
         .left_rows_done     (left_rows_done),
         .left_overrun       (left_overrun),
         .left_write         (left_write),
         .left_write_slot    (left_write_slot),
         .right_sof          (right_sof),
-        .right_sof_accept   (right_sof_accept),
         .right_sof_slot     (right_sof_slot),
         .right_rows_done    (right_rows_done),
         .right_overrun      (right_overrun),
         .right_write        (right_write),
         .right_write_slot   (right_write_slot),
-        .start_allowed      (start_allowed),
+        .frame_start        (frame_start),
+        .left_window_close  (left_window_close),
+        .right_window_close (right_window_close),
+        .left_in_frame      (left_in_frame),
+        .right_in_frame     (right_in_frame),
         .left_write_enable  (left_write_enable),
         .right_write_enable (right_write_enable),
         .input_height       (input_height),
         .protect_valid      (protect_valid),
+        .protect_all        (protect_all),
         .left_protect_slot  (left_protect_slot),
         .right_protect_slot (right_protect_slot),
         .pass_start         (pass_start),

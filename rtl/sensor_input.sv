@@ -13,15 +13,19 @@ module sensor_input (
     input  logic        eol,
 
     // Row admission from issue control
-    input  logic        start_allowed,
+    input  logic        stop,
+    input  logic        frame_start,
+    input  logic        window_close,
+    input  logic        in_frame,
     input  logic        write_enable,
+    input  logic [9:0]  frame_height,
     input  logic [9:0]  input_height,
     input  logic        protect_valid,
+    input  logic        protect_all,
     input  logic [3:0]  protect_slot,
 
     // Frame and row state to issue control
     output logic        frame_sof,
-    output logic        sof_accept,
     output logic [3:0]  sof_slot,
     output logic [9:0]  rows_done,
     output logic        overrun,
@@ -93,74 +97,164 @@ module sensor_input (
     end
 
     // ------------------------------------------------------------------------
+    // Frame state
+    // ------------------------------------------------------------------------
+
+    // A sof opens a window, which issue control starts as a frame or
+    // closes. Rows of an open window are written before the pair is known,
+    // and a window that closes gives its slots back.
+    typedef enum logic [1:0] {
+        IDLE,
+        OPEN,
+        FRAME
+    } eye_state_t;
+
+    eye_state_t state;
+    logic       sof_now;
+    logic       window_now;
+    logic       frame_now;
+    logic [3:0] window_base;
+    logic [3:0] next_slot;
+    logic       stopped;
+    logic       window_dropped;
+    logic       window_format;
+    logic       format_now;
+
+    assign sof_now    = frame_sof & ~stop;
+    assign window_now = sof_now | (state == OPEN);
+    assign frame_now  = ~sof_now & (state == FRAME);
+    assign sof_slot   = (state == OPEN) ? window_base : next_slot;
+
+    // ------------------------------------------------------------------------
     // Row slots
     // ------------------------------------------------------------------------
 
-    // Rows take slots in order and a slot is taken only by a row that is
-    // written, so the written rows stay consecutive. A new row meeting the
-    // oldest slot the output can still read would overwrite it, so it is
-    // dropped instead.
-    logic       in_frame;
+    // Every row of a window or of a queued frame takes the next slot,
+    // written or not, so row y of a frame stays in slot base + y. A row
+    // whose slot is the oldest protected one at its first pixel is dropped.
     logic       row_counted;
     logic       row_write;
     logic [3:0] row_slot;
-    logic [3:0] next_slot;
     logic [9:0] rows_begun;
-    logic       slot_free;
+    logic [9:0] height_limit;
     logic       row_inside;
-    logic       row_wanted;
-    logic       row_taken;
+    logic       counted_now;
+    logic       slotted_now;
+    logic       wanted_now;
+    logic [3:0] start_slot;
+    logic       check_now;
+    logic       check_slotted;
+    logic       check_wanted;
+    logic [3:0] check_slot;
+    logic       conflict;
+    logic       dropped;
+    logic       closing;
 
-    assign slot_free  = ~protect_valid | (next_slot != protect_slot);
-    assign row_inside = frame_sof | (rows_begun < input_height);
-    assign row_wanted = frame_sof ? start_allowed : write_enable;
-    assign row_taken  = row_start & row_inside & row_wanted & slot_free;
-    assign sof_accept = start_allowed & slot_free;
-    assign sof_slot   = next_slot;
-    assign overrun    = row_start & row_inside & row_wanted & ~slot_free;
+    assign height_limit = (state == FRAME) ? input_height : frame_height;
+    assign row_inside   = sof_now | (rows_begun < height_limit);
+    assign counted_now  = row_inside & (window_now | (state == FRAME));
+    assign slotted_now  = row_inside & (window_now | (frame_now & in_frame));
+    assign wanted_now   = slotted_now & (sof_now | (~stopped & (window_now | write_enable)));
+    assign start_slot   = sof_now ? sof_slot : next_slot;
+    assign closing      = stop | (window_close & window_now);
+
+    assign check_now     = row_start & slotted_now;
+    assign check_slotted = slotted_now;
+    assign check_wanted  = row_start ? wanted_now : row_write;
+    assign check_slot    = row_start ? start_slot : row_slot;
+    assign conflict      = protect_all | (protect_valid & (check_slot == protect_slot));
+    assign dropped       = check_now & check_wanted & conflict;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_frame    <= 1'b0;
-            row_counted <= 1'b0;
-            row_write   <= 1'b0;
-            row_slot    <= 4'd0;
-            next_slot   <= 4'd0;
-            rows_begun  <= 10'd0;
-            rows_done   <= 10'd0;
+            state          <= IDLE;
+            window_base    <= 4'd0;
+            stopped        <= 1'b0;
+            window_dropped <= 1'b0;
+            window_format  <= 1'b0;
+            row_counted    <= 1'b0;
+            row_write      <= 1'b0;
+            row_slot       <= 4'd0;
+            next_slot      <= 4'd0;
+            rows_begun     <= 10'd0;
+            rows_done      <= 10'd0;
         end else begin
+            // Rows
             if (row_start) begin
-                row_write   <= row_taken;
-                row_counted <= (in_frame | frame_sof) & row_inside;
-                if (frame_sof) begin
-                    in_frame   <= 1'b1;
+                row_counted <= counted_now;
+                row_write   <= wanted_now & ~conflict;
+                row_slot    <= start_slot;
+                if (sof_now) begin
                     rows_begun <= 10'd1;
-                end else if (in_frame & row_inside) begin
+                end else if (counted_now) begin
                     rows_begun <= rows_begun + 10'd1;
-                end
-                if (row_taken) begin
-                    row_slot <= next_slot;
-                    if (next_slot == 4'd11) begin
-                        next_slot <= 4'd0;
-                    end else begin
-                        next_slot <= next_slot + 4'd1;
-                    end
                 end
             end
 
+            // Slot counter
+            if (closing) begin
+                if (window_now) begin
+                    next_slot <= sof_slot;
+                end
+            end else if (check_now & check_slotted) begin
+                next_slot <= (check_slot == 4'd11) ? 4'd0 : check_slot + 4'd1;
+            end else if (sof_now) begin
+                next_slot <= start_slot;
+            end
+            if (closing) begin
+                row_write <= 1'b0;
+            end
+
+            // Window and frame
+            if (closing) begin
+                state <= IDLE;
+            end else if (frame_start & window_now) begin
+                state <= FRAME;
+            end else if (sof_now) begin
+                state <= OPEN;
+            end
+            if (sof_now) begin
+                window_base <= start_slot;
+            end
+            if (sof_now) begin
+                stopped <= dropped;
+            end else if (dropped) begin
+                stopped <= 1'b1;
+            end
+            if (closing | frame_now) begin
+                window_dropped <= 1'b0;
+                window_format  <= 1'b0;
+            end else if (sof_now) begin
+                window_dropped <= dropped;
+                window_format  <= format_now;
+            end else if (state == OPEN) begin
+                window_dropped <= window_dropped | dropped;
+                window_format  <= window_format | format_now;
+            end
+
             // A row counts as complete at its eol, written or not
-            if (frame_sof) begin
+            if (sof_now) begin
                 rows_done <= row_end ? 10'd1 : 10'd0;
-            end else if (row_end & row_counted) begin
+            end else if (row_end & (row_start ? counted_now : row_counted)) begin
                 rows_done <= rows_done + 10'd1;
             end
         end
     end
 
-    // Rows beyond the frame height, rows too short or too long
-    assign ev_format = (row_start & in_frame & ~row_inside)
-                     | (row_end & (column != 11'd1279))
-                     | (beat_valid & ~column_inside);
+    // A drop in a window is reported once the window has started a frame
+    assign overrun = (dropped & frame_now) | ((state == FRAME) & window_dropped);
+
+    // ------------------------------------------------------------------------
+    // Format errors
+    // ------------------------------------------------------------------------
+
+    // Rows beyond the frame height, rows too short or too long. A row cut by
+    // a sof is not checked, and beats outside a window or frame set nothing.
+    assign format_now = (window_now | (state == FRAME))
+                      & ((row_start & ~row_inside)
+                       | (row_end & (column != 11'd1279))
+                       | (beat_valid & ~column_inside));
+    assign ev_format  = (format_now & frame_now) | ((state == FRAME) & window_format);
 
     // ------------------------------------------------------------------------
     // Packing
@@ -186,15 +280,13 @@ module sensor_input (
     // A row ended early writes its last word with the lanes it has
     logic        word_complete;
     logic        word_partial;
-    logic        word_wanted;
-    logic [3:0]  word_slot;
+    logic        word_write;
     logic [31:0] word_data;
     logic [9:0]  slot_base;
 
     assign word_complete = beat_valid & column_inside & (column[1:0] == 2'd3);
     assign word_partial  = row_end & column_inside & (column[1:0] != 2'd3);
-    assign word_wanted   = row_start ? row_taken : row_write;
-    assign word_slot     = row_start ? next_slot : row_slot;
+    assign word_write    = (word_complete | word_partial) & check_wanted & ~(check_now & conflict);
 
     assign word_data[7:0]   = (column[1:0] == 2'd0) ? beat_pixel : lanes[7:0];
     assign word_data[15:8]  = (column[1:0] == 2'd1) ? beat_pixel : lanes[15:8];
@@ -202,7 +294,7 @@ module sensor_input (
     assign word_data[31:24] = beat_pixel;
 
     always_comb begin
-        case (word_slot[3:1])
+        case (check_slot[3:1])
             3'd0:    slot_base = 10'd0;
             3'd1:    slot_base = 10'd160;
             3'd2:    slot_base = 10'd320;
@@ -216,16 +308,16 @@ module sensor_input (
         if (!rst_n) begin
             wr_en <= 1'b0;
         end else begin
-            wr_en <= (word_complete | word_partial) & word_wanted;
+            wr_en <= word_write;
         end
     end
 
     always_ff @(posedge clk) begin
         if (word_complete | word_partial) begin
-            wr_bank    <= {word_slot[0], column[2]};
+            wr_bank    <= {check_slot[0], column[2]};
             wr_addr    <= slot_base + 10'(column[10:3]);
             wr_data    <= word_data;
-            write_slot <= word_slot;
+            write_slot <= check_slot;
         end
     end
 
