@@ -39,6 +39,7 @@ module issue_control (
     output logic [9:0]  input_height,
     output logic        protect_valid,
     output logic        protect_all,
+    output logic        protect_own,
     output logic [3:0]  left_protect_slot,
     output logic [3:0]  right_protect_slot,
 
@@ -531,28 +532,40 @@ module issue_control (
         end
     end
 
+    // Before the output starts, the oldest slot is the head's base. While
+    // the head is also the newest frame, that slot is the eyes' own row 0
+    // until they have written twelve rows, which the inputs tell apart.
+    logic protect_head;
+
+    assign protect_own = protect_head & (count == 3'd1);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             f_valid            <= 1'b0;
             protect_valid      <= 1'b0;
+            protect_head       <= 1'b0;
             left_protect_slot  <= 4'd0;
             right_protect_slot <= 4'd0;
         end else if (bist_active) begin
             f_valid       <= 1'b0;
             protect_valid <= 1'b0;
+            protect_head  <= 1'b0;
         end else begin
             if (advance) begin
                 f_valid <= issue_valid;
             end
             if (first_pixel_out) begin
                 protect_valid      <= 1'b1;
+                protect_head       <= 1'b0;
                 left_protect_slot  <= issue_left_tail;
                 right_protect_slot <= issue_right_tail;
             end else if (~issue_valid & ~f_valid) begin
                 if (count == 3'd0) begin
                     protect_valid <= 1'b0;
+                    protect_head  <= 1'b0;
                 end else if (rows_begun == 10'd0) begin
                     protect_valid      <= 1'b1;
+                    protect_head       <= 1'b1;
                     left_protect_slot  <= head.left_base;
                     right_protect_slot <= head.right_base;
                 end

@@ -93,6 +93,7 @@ module maltase_rect (
     logic [9:0]  input_height;
     logic        protect_valid;
     logic        protect_all;
+    logic        protect_own;
     logic        pass_start;
     logic [9:0]  pass_row;
     logic        spline_flush;
@@ -272,6 +273,7 @@ module maltase_rect (
         .input_height  (input_height),
         .protect_valid (protect_valid),
         .protect_all   (protect_all),
+        .protect_own   (protect_own),
         .protect_slot  (left_protect_slot),
         .frame_sof     (left_sof),
         .sof_slot      (left_sof_slot),
@@ -306,6 +308,7 @@ module maltase_rect (
         .input_height  (input_height),
         .protect_valid (protect_valid),
         .protect_all   (protect_all),
+        .protect_own   (protect_own),
         .protect_slot  (right_protect_slot),
         .frame_sof     (right_sof),
         .sof_slot      (right_sof_slot),
@@ -353,6 +356,7 @@ module maltase_rect (
         .input_height       (input_height),
         .protect_valid      (protect_valid),
         .protect_all        (protect_all),
+        .protect_own        (protect_own),
         .left_protect_slot  (left_protect_slot),
         .right_protect_slot (right_protect_slot),
         .pass_start         (pass_start),

@@ -22,6 +22,7 @@ module sensor_input (
     input  logic [9:0]  input_height,
     input  logic        protect_valid,
     input  logic        protect_all,
+    input  logic        protect_own,
     input  logic [3:0]  protect_slot,
 
     // Frame and row state to issue control
@@ -130,9 +131,15 @@ module sensor_input (
     // ------------------------------------------------------------------------
 
     // Every row of a window or of a queued frame takes the next slot,
-    // written or not, so row y of a frame stays in slot base + y. A row
-    // whose slot is the oldest protected one at its first pixel is dropped.
+    // written or not, so row y of a frame stays in slot base + y. A row is
+    // checked against the oldest protected slot two cycles after its first
+    // pixel, or at an earlier eol, because that slot moves on some cycles
+    // after the row that frees it completes, and at the largest skew the
+    // other eye's next row starts in between. Its first word is written two
+    // cycles after the check, when reads issued before the move have passed
+    // the macro.
     logic       row_counted;
+    logic       row_slotted;
     logic       row_write;
     logic [3:0] row_slot;
     logic [9:0] rows_begun;
@@ -142,10 +149,14 @@ module sensor_input (
     logic       slotted_now;
     logic       wanted_now;
     logic [3:0] start_slot;
+    logic       check_live;
+    logic       check_due;
+    logic       check_late;
     logic       check_now;
     logic       check_slotted;
     logic       check_wanted;
     logic [3:0] check_slot;
+    logic       own_row;
     logic       conflict;
     logic       dropped;
     logic       closing;
@@ -158,11 +169,16 @@ module sensor_input (
     assign start_slot   = sof_now ? sof_slot : next_slot;
     assign closing      = stop | (window_close & window_now);
 
-    assign check_now     = row_start & slotted_now;
-    assign check_slotted = slotted_now;
+    // A row of one beat is checked at its first pixel. The oldest slot of a
+    // head that has not started is the eye's own row 0 until twelve rows of
+    // that frame are written.
+    assign check_late    = check_live & ~row_start & (row_end | check_due);
+    assign check_now     = check_late | (row_start & slotted_now & row_end);
+    assign check_slotted = row_start ? slotted_now : row_slotted;
     assign check_wanted  = row_start ? wanted_now : row_write;
     assign check_slot    = row_start ? start_slot : row_slot;
-    assign conflict      = protect_all | (protect_valid & (check_slot == protect_slot));
+    assign own_row       = protect_own & frame_now & in_frame & (row_start ? (rows_begun < 10'd12) : (rows_begun < 10'd13));
+    assign conflict      = protect_all | (protect_valid & (check_slot == protect_slot) & ~own_row);
     assign dropped       = check_now & check_wanted & conflict;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -173,22 +189,33 @@ module sensor_input (
             window_dropped <= 1'b0;
             window_format  <= 1'b0;
             row_counted    <= 1'b0;
+            row_slotted    <= 1'b0;
             row_write      <= 1'b0;
             row_slot       <= 4'd0;
             next_slot      <= 4'd0;
             rows_begun     <= 10'd0;
             rows_done      <= 10'd0;
+            check_live     <= 1'b0;
+            check_due      <= 1'b0;
         end else begin
-            // Rows
+            // Rows and their checks
+            check_due <= 1'b0;
             if (row_start) begin
                 row_counted <= counted_now;
-                row_write   <= wanted_now & ~conflict;
+                row_slotted <= slotted_now;
+                row_write   <= wanted_now & ~(row_end & conflict);
                 row_slot    <= start_slot;
+                check_live  <= slotted_now & ~row_end;
                 if (sof_now) begin
                     rows_begun <= 10'd1;
                 end else if (counted_now) begin
                     rows_begun <= rows_begun + 10'd1;
                 end
+            end else if (check_late) begin
+                row_write  <= row_write & ~conflict;
+                check_live <= 1'b0;
+            end else if (check_live) begin
+                check_due <= 1'b1;
             end
 
             // Slot counter
@@ -202,7 +229,8 @@ module sensor_input (
                 next_slot <= start_slot;
             end
             if (closing) begin
-                row_write <= 1'b0;
+                row_write  <= 1'b0;
+                check_live <= 1'b0;
             end
 
             // Window and frame
