@@ -883,12 +883,14 @@ linear in the load current, so the limit at the run's own power is
 
 The virus run drives uncorrelated noise into both eyes with no blanking and
 ``match_ready`` held high, through the virus grid of section 11.5. Every bank
-is then read on port B in every cycle, but each eye writes one word every
-fourth cycle. The analysis therefore adds to each of the eight line-buffer
-macros the power of a port A write in every cycle. In the kit's typical table a
-write costs 58.9 pJ, which at 106 MHz is 6.2 mW a macro and 50 mW for the
-eight. The kit gives SRAM power as one scalar per access type, so this figure
-and every IR result that includes macro power are estimates.
+is then read on port B in every cycle of the run's power window, but each eye
+writes one word every fourth cycle, so a bank is written in one cycle of
+sixteen on average. The analysis therefore adds to each of the eight
+line-buffer macros the power of a port A write in every cycle, on top of the
+run's own writes. In the kit's typical table a write costs 58.9 pJ, which at
+106 MHz is 6.2 mW a macro and 50 mW for the eight. The kit gives SRAM power
+as one scalar per access type, so this figure and every IR result that
+includes macro power are estimates.
 
 The hot spot is expected at the crossbars and spline arithmetic near the
 inside corner, the point farthest from the taps (about 600 um from the
@@ -994,8 +996,17 @@ eyes with no blanking and ``match_ready`` held high. Its grid alternates in a
 checkerboard between +2.5 and -2.5 rows vertically, the largest offsets that
 can never leave the row window. Horizontally each grid column gets the largest
 offset, alternating in sign, that keeps the source column of every output
-column from 0 to 1275 inside 0 to 1275, so no source column is clamped. Only
-the last four output columns and the last rows of the frame then read fewer
-than four banks, 0.4% of the pixels of an 800-row frame in the reference
-model. The run reports the share of bank reads (``bank_read_pct``) and the
-frame's cycles and rows, from which the fill is checked.
+column inside 0 to 1275, so no source column is clamped and both words of
+every tap row are read.
+
+Two frames of 20 rows run back to back. The last rows of a frame read fewer
+than four banks, because their row window ends at the frame's last row
+(section 5.4). The power window therefore holds the bank reads of output rows
+4 to 14 of the first frame, whose row windows lie inside the frame, and is
+placed on the banks' read edges, four cycles ahead of the output register
+(section 3). In each of its 14,080 cycles port B reads all eight line-buffer
+banks while both sensor streams arrive, so each eye writes one word every
+fourth cycle. The run reports the window (``virus_start_ns``,
+``virus_end_ns``), the bank reads in it as a share of eight a cycle
+(``bank_read_pct``, which sign-off holds at 99.5% or more), and the frame's
+cycles and rows, from which the fill is checked.

@@ -115,6 +115,12 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 # Power and IR drop
 # ----------------------------------------------------------------------------
 
+# The virus window holds interior rows only, where port B reads every
+# line-buffer bank of both eyes in every cycle
+[[goal]]
+figure = "bench_bank_read_pct"
+min    = 99.5
+
 # The sources, the chip's six landing points a rail, stand in the locked
 # limits.
 [power]
@@ -123,8 +129,11 @@ workload = "test=workload"
 from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
 
-# The virus run writes each line-buffer bank only every fourth cycle, so each
-# bank gets the power of a write in every cycle on top. The typical Liberty
-# gives 58.92 pJ on A_CLK for a write (A_MEN, A_WEN, not A_REN), and
-# 58.92 pJ x 106 MHz = 6.25 mW.
+# Each eye writes one word every fourth cycle, spread over its four banks,
+# so the virus run writes a bank in one cycle of sixteen on average. Each
+# bank gets the power of a write in every cycle on top, which leaves the
+# load one sixteenth of a write above a write in every cycle. The typical
+# Liberty gives 58.92 pJ on A_CLK for a write (A_MEN, A_WEN, not A_REN), and
+# 58.92 pJ x 106 MHz = 6.25 mW. Reads need no addition, since the run reads
+# every bank in every cycle of the window.
 macro_mw.RM_IHPSG13_2P_1024x32_c2_bm_bist = 6.25

@@ -947,13 +947,83 @@ module maltase_rect_tb;
   // Run 1: power virus and throughput
   // --------------------------------------------------------------------------
 
+  // Port B captures a pixel's bank addresses at pipeline edge 2, four clk
+  // edges before the output register launches its pair
+  localparam int READ_TO_PORT = 4;
+
+  // Bank reads of one output pixel of one eye. The word beyond the row's end
+  // and the row below the window's last are not read.
+  function automatic int bank_reads(frame_model probe, int eye, int x, int r);
+    longint one;
+    longint sx;
+    longint sy;
+    longint ylo;
+    longint yhi;
+    int     words;
+    int     rows;
+
+    one = longint'(1) << WEIGHT_BITS;
+    probe.source(eye, x, r, sx, sy);
+    ylo = (r - 4 > 0) ? r - 4 : 0;
+    yhi = (r + 5 < probe.height - 1) ? r + 5 : probe.height - 1;
+    if (sx < 0)
+      sx = 0;
+    if (sx > (IMAGE_WIDTH - 1) * one)
+      sx = (IMAGE_WIDTH - 1) * one;
+    if (sy < ylo * one)
+      sy = ylo * one;
+    if (sy > yhi * one)
+      sy = yhi * one;
+
+    words = ((sx >>> WEIGHT_BITS) / 4 < 319) ? 2 : 1;
+    rows  = ((sy >>> WEIGHT_BITS) < yhi) ? 2 : 1;
+    return words * rows;
+  endfunction
+
+  // Times at which the first pair of first_row and the last pair of last_row
+  // of the next frame are on the link
+  task automatic watch_rows(input int first_row, input int last_row,
+                            output realtime first_time, output realtime last_time);
+    int pairs;
+    int last_pair;
+
+    pairs      = -1;
+    last_pair  = (last_row + 1) * IMAGE_WIDTH - 1;
+    first_time = 0;
+    last_time  = 0;
+    while (pairs < last_pair) begin
+      @(negedge clk);
+      if (match_valid === 1'b1) begin
+        if (match_sof === 1'b1)
+          pairs = 0;
+        else if (pairs >= 0)
+          pairs++;
+        if (pairs == first_row * IMAGE_WIDTH)
+          first_time = $realtime;
+        if (pairs == last_pair)
+          last_time = $realtime;
+      end
+    end
+  endtask
+
+  // Two frames back to back. The power window holds the bank reads of the
+  // first frame's interior rows, whose row window (r - 4 to r + 5) lies
+  // inside the frame, so that every bank of both eyes is read in every cycle
+  // while both sensor streams are written.
   task automatic test_workload();
-    localparam int HEIGHT = 12;
+    localparam int HEIGHT    = 20;
+    localparam int FIRST_ROW = 4;
+    localparam int LAST_ROW  = HEIGHT - 6;
     frame_model frames [$];
+    frame_model probe;
     real        cycles;
     real        worst;
+    realtime    first_time;
+    realtime    last_time;
+    realtime    window_start;
+    realtime    window_end;
+    real        window_cycles;
     longint     reads;
-    longint     pixels;
 
     power_on();
     grid_virus(HEIGHT);
@@ -971,26 +1041,43 @@ module maltase_rect_tb;
     fork
       drive_frames(0, frames, 0, 0);
       drive_frames(1, frames, 5, 0);
+      watch_rows(FIRST_ROW, LAST_ROW, first_time, last_time);
     join
     wait_frames();
     status_expect(32'h0, ALL_BITS, "status after the virus frames");
     ring_expect(ADDRESS_COUNT, 32'd2, "FRAME_COUNT after the virus frames");
 
-    worst  = 0;
-    reads  = 0;
-    pixels = 0;
+    worst = 0;
     foreach (frames[n]) begin
       cycles = (frames[n].last_pair_time - frames[n].sof_time) / drivers.clk_period;
       if (cycles > worst)
         worst = cycles;
-      reads  += frames[n].full_reads;
-      pixels += frames[n].pixels;
     end
+
+    // Window from half a cycle before the first read edge to half a cycle
+    // after the last, so that rounding to whole ns keeps the same edges
+    window_start  = first_time - (READ_TO_PORT + 1.0) * drivers.clk_period;
+    window_end    = last_time - READ_TO_PORT * drivers.clk_period;
+    window_cycles = (window_end - window_start) / drivers.clk_period;
+    if (window_start < frames[0].sof_time || window_end > frames[1].last_beat_time)
+      fail("power window runs outside the sensor streams");
+
+    // Bank reads of the measured rows, out of eight banks in every cycle
+    probe = new(WEIGHT_BITS, HEIGHT);
+    probe.grid = frames[0].grid;
+    reads = 0;
+    for (int r = FIRST_ROW; r <= LAST_ROW; r++) begin
+      probe.prepare_row(r);
+      for (int eye = 0; eye < 2; eye++)
+        for (int x = 0; x < IMAGE_WIDTH; x++)
+          reads += bank_reads(probe, eye, x, r);
+    end
+
     $display("FIGURE frame_cycles %0d", longint'(worst + 0.5));
     $display("FIGURE frame_rows %0d", HEIGHT);
-    $display("FIGURE virus_start_ns %0d", longint'(frames[0].first_pair_time));
-    $display("FIGURE virus_end_ns %0d", longint'(frames[1].last_beat_time));
-    $display("FIGURE bank_read_pct %0.1f", 100.0 * real'(reads) / real'(pixels));
+    $display("FIGURE virus_start_ns %0d", longint'(window_start));
+    $display("FIGURE virus_end_ns %0d", longint'(window_end));
+    $display("FIGURE bank_read_pct %0.2f", 100.0 * real'(reads) / (8.0 * window_cycles));
     if (worst - 1280.0 * HEIGHT > 12800.0)
       fail($sformatf("frame pair took %0.0f cycles, fill beyond 12800", worst));
   endtask
