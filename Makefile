@@ -660,30 +660,34 @@ VIEW_RUN      = BUILD=$(VIEW_BUILD) NETLIST=$(VIEW_BUILD)/synth.v SPARE_GROUPS=$
 $(eval $(call stamp,views,$(VIEW_BUILD)/final.odb $(COMMON) $(FLOW)/views.tcl constraints/views.sdc))
 
 views: $(VIEWS)/$(DESIGN).lef \
-       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).lib) \
        $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
        $(VIEW_BUILD)/final.gds
 
-# One session writes the netlist, the parasitics and the abstract
-$(VIEWS)/$(DESIGN).spef: $(STAMP)/views
+# One session writes the netlist, each corner's parasitics and the abstract
+$(VIEWS)/$(DESIGN)_slow.spef: $(STAMP)/views
 	$(call run_openroad,8_1_abstract,$(FLOW)/views.tcl,$(VIEW_RUN) VIEW=abstract)
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN).spef
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_typ.spef $(VIEWS)/$(DESIGN)_fast.spef: $(VIEWS)/$(DESIGN)_slow.spef
 
-# Each corner's timing model and each mode's SDC come from a session of
-# their own, on those parasitics
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
+# Each corner's timing model, on that corner's parasitics alone, and each
+# mode's SDC come from a session of their own
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef
 	$(call run_openroad,8_2_model_$*,$(FLOW)/views.tcl,$(VIEW_RUN) VIEW=model VIEW_CORNER=$*)
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef
+$(VIEWS)/$(DESIGN)_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 	$(call run_openroad,8_3_sdc_$*,$(FLOW)/views.tcl,$(VIEW_RUN) VIEW=sdc VIEW_MODE=$*)
 
-# Every view read back once: the abstract, the models, the netlist and the
-# SPEF with the func SDC, then each scan mode's SDC
+# Every view read back once: the abstract, the netlist and the func SDC, then
+# each scan mode's SDC, then each corner's SPEF and model, which must carry
+# sign-off's capacitance scale of that corner
 views-check: views
 	$(call run_openroad,9_views_check_func,scripts/check_views.tcl,$(VIEW_RUN) VIEW_MODE=func)
 	$(call run_openroad,9_views_check_scan_shift,scripts/check_views.tcl,$(VIEW_RUN) VIEW_MODE=scan_shift)
 	$(call run_openroad,9_views_check_scan_capture,scripts/check_views.tcl,$(VIEW_RUN) VIEW_MODE=scan_capture)
+	$(call run_openroad,9_views_check_slow,scripts/check_views.tcl,$(VIEW_RUN) VIEW_CORNER=slow)
+	$(call run_openroad,9_views_check_typ,scripts/check_views.tcl,$(VIEW_RUN) VIEW_CORNER=typ)
+	$(call run_openroad,9_views_check_fast,scripts/check_views.tcl,$(VIEW_RUN) VIEW_CORNER=fast)
 	@grep -h "VIEWS CHECK" $(LOG)/9_views_check_*.log
 
 # ----------------------------------------------------------------------------

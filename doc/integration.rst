@@ -363,8 +363,10 @@ corner or mode reaches another. The views are listed below.
    * - Netlist (``maltase_rect.v``)
      - Gate-level Verilog of the routed block without fill cells, scan chains
        included, with no supply ports
-   * - SPEF (``maltase_rect.spef``)
-     - Parasitics of the routed block for every corner (section 7.3)
+   * - SPEF (``maltase_rect_slow.spef``, ``maltase_rect_typ.spef``,
+       ``maltase_rect_fast.spef``)
+     - Parasitics of the routed block, one file a corner, each with that
+       corner's wire capacitance (section 7.3)
    * - SDC (``maltase_rect_func.sdc``, ``maltase_rect_scan_shift.sdc``,
        ``maltase_rect_scan_capture.sdc``)
      - The block's constraints in each mode (section 7.3)
@@ -389,8 +391,9 @@ analysis feeds.
 -----------------
 
 Each model is written by OpenSTA's write_timing_model from the routed database
-and its SPEF, with one corner loaded. With several corners in one session the
-fast model would take the slow corner's clock-to-output times. The models
+and its own corner's SPEF, with that corner alone loaded. With several corners
+in one session the fast model would take the slow corner's clock-to-output
+times. The models
 describe the functional mode: ``test_mode``, ``scan_enable`` and ``scan_in``
 are held low, and ``clk``, ``ring_clk`` and ``tck`` are defined on their
 ports and propagated through the trees. No driving cell is set on the inputs,
@@ -427,26 +430,47 @@ and VSS appear as pins without timing.
 7.3 Parasitics and constraints
 ------------------------------
 
-The SPEF is extracted by OpenRCX with the kit's rules, which hold a single
-model for nominal interconnect. The kit's own flow configuration enables no
-other rule set, so one SPEF serves every corner. Its capacitance carries the
-sign-off extraction's margin of 12%, given as the capacitance unit
-(``*C_UNIT 1.12 PF``). A reader that ignores the unit's factor loses that
-margin.
+The parasitics are extracted once by OpenRCX with the kit's rules, which hold
+a single model for nominal interconnect, and the kit's own flow configuration
+enables no other rule set. Sign-off extracts with the same rules and scales
+the wire capacitance by corner, so the extraction is written once for each
+corner with sign-off's scale of that corner as the capacitance unit. The
+flow reads the scales from the installed sign-off. They are listed below.
+
+.. list-table:: Capacitance unit of each SPEF
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - SPEF
+     - Unit
+     - Sign-off corner
+   * - ``maltase_rect_slow.spef``
+     - ``*C_UNIT 1.12 PF``
+     - Slow, maximum RC
+   * - ``maltase_rect_typ.spef``
+     - ``*C_UNIT 1 PF``
+     - Typical, nominal RC
+   * - ``maltase_rect_fast.spef``
+     - ``*C_UNIT 0.88 PF``
+     - Fast, minimum RC
+
+A reader that ignores the unit's factor times every corner at nominal
+capacitance, light at the slow corner and heavy at the fast one, where hold
+is checked.
 
 Each mode's SDC is written by write_sdc from a session that read that mode's
-constraints on the routed database, with the SPEF at the slow and fast
-corners. Port delays count from the mean clock arrival at the port registers,
-so each names its reference register pin, and the SDC must be read with the
-netlist of the same run. The functional SDC holds ``scan_enable`` and
+constraints on the routed database, with the slow and the fast corner each
+reading its own SPEF. Port delays count from the mean clock arrival at the
+port registers, so each names its reference register pin, and the SDC must
+be read with the netlist of the same run. The functional SDC holds ``scan_enable`` and
 ``scan_in`` low, as sign-off reads it.
 
 7.4 View check
 --------------
 
-``make views-check`` runs outside CI. It reads every view back once in three
-OpenROAD sessions, and fails on any error or warning while reading and on the
-misses below.
+``make views-check`` runs outside CI. It reads every view back in six
+OpenROAD sessions, one for each mode and one for each corner, and fails on
+any error or warning while reading and on the misses below.
 
 .. list-table:: View check
    :header-rows: 1
@@ -460,25 +484,30 @@ misses below.
        above TopMetal1 or in the notch
    * - Liberty
      - Pins named as the netlist's ports, and setup, hold, clock-to-output and
-       insertion arcs of ``clk``, ``ring_clk`` and ``tck`` at every corner
+       insertion arcs of ``clk``, ``ring_clk`` and ``tck`` at every corner.
+       Each model equals, line for line and to 0.1 ps and 0.1 fF, a model
+       that the check writes from the netlist and that corner's SPEF with
+       that corner alone loaded. The area is left out, because it counts the
+       database's fill cells.
    * - Netlist
      - Links with the kit's cell and SRAM views. Every spare cell of the spare
        stage's group report is present. A cell on revision B's list of used
        spares is wired exactly as the list gives, and every other one has
        each input on its own group's tie nets.
    * - SPEF
-     - Every net with a driver is annotated. The clock tree's dummy loads
-       drive no net and are left out.
+     - Each corner's capacitance unit equals sign-off's scale of that corner,
+       read from the installed sign-off. Every net with a driver is
+       annotated. The clock tree's dummy loads drive no net and are left out.
    * - SDC
      - In each mode check_setup finds no unconstrained endpoint, unclocked
        register, multiple clock, combinational loop or generated clock fault
 
-The check compares no timing value. The models are not timed against the
-netlist, and the slack that the functional session prints at the slow corner
-is not compared with sign-off. Pin and obstruction shapes are not compared
-with the DEF or the GDS, the SPEF is not compared with another extraction,
-and an SDC is not compared with the mode's source constraints, so an SDC that
-lost only its last lines (derates, load limits) would pass. The timing models
+Beyond the models written again, the check compares no timing value. The
+slack that the functional session prints at the slow corner is not compared
+with sign-off. Pin and obstruction shapes are not compared with the DEF or
+the GDS, the SPEF is not compared with another extraction, and an SDC is not
+compared with the mode's source constraints, so an SDC that lost only its
+last lines (derates, load limits) would pass. The timing models
 carry VDD and VSS as plain input pins, not as power pins, and no model of the
 scan modes is written.
 

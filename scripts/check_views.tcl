@@ -3,13 +3,17 @@
 # ============================================================================
 
 # openroad -no_init -exit scripts/check_views.tcl, from the project root, with
-# BUILD set. VIEW_MODE (default func) names the mode whose SDC is read. Exits 1
-# on any miss.
+# BUILD set. VIEW_MODE (default func) names the mode whose SDC is read, or
+# VIEW_CORNER the corner whose SPEF and timing model are read. Exits 1 on any
+# miss.
 
 source flow/maltase_rect/setup.tcl
+source flow/lib/stage.tcl
 
 set view_dir    $build_dir/views
+set corner      [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 set mode        [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set session     [expr {$corner eq "" ? $mode : "$corner corner"}]
 set clock_ports {clk ring_clk tck}
 
 set misses {}
@@ -19,12 +23,12 @@ proc miss {text} {
 }
 
 proc verdict {} {
-  global misses mode view_dir
+  global misses session view_dir
   if {[llength $misses] > 0} {
-    puts "VIEWS CHECK FAIL: [llength $misses] misses in $view_dir ($mode)"
+    puts "VIEWS CHECK FAIL: [llength $misses] misses in $view_dir ($session)"
     exit 1
   }
-  puts "VIEWS CHECK PASS: $view_dir ($mode)"
+  puts "VIEWS CHECK PASS: $view_dir ($session)"
 }
 
 # A view that names an object the netlist lacks gets only a warning from the
@@ -74,7 +78,7 @@ read_lef $cell_lef
 foreach master $macro_masters {
   read_lef $sram_dir/lef/$master.lef
 }
-foreach lib $corner_libs(slow) {
+foreach lib $corner_libs([expr {$corner eq "" ? "slow" : $corner}]) {
   read_liberty $lib
 }
 
@@ -162,15 +166,47 @@ if {[file exists $groups_report]} {
 }
 
 # ----------------------------------------------------------------------------
-# Parasitics
+# Parasitics and timing model of one corner
 # ----------------------------------------------------------------------------
 
-if {$mode eq "func"} {
-  read_view spef [list read_spef $view_dir/$design_name.spef]
+proc file_lines {path} {
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  return $lines
+}
+
+if {$corner ne ""} {
+  set lib_name ${design_name}_$corner
+  set spef     $view_dir/$lib_name.spef
+
+  # The SPEF's capacitance unit is sign-off's scale of its corner
+  if {[catch {signoff_cap_scale $corner} scale]} {
+    miss "$corner spef: no sign-off scale ($scale)"
+    verdict
+  }
+  set unit ""
+  if {[file exists $spef]} {
+    set channel [open $spef]
+    while {[gets $channel line] >= 0 && ![string match {\*D_NET*} $line]} {
+      regexp {^\*C_UNIT\s+(\S+)\s+PF\s*$} $line -> unit
+    }
+    close $channel
+  }
+  if {![string is double -strict $unit]} {
+    miss "$corner spef: no capacitance unit in PF in $spef"
+  } elseif {abs($unit - $scale) > 1e-9} {
+    miss "$corner spef: capacitance unit $unit PF, sign-off scales the $corner corner by $scale"
+  } else {
+    puts "$corner spef: capacitance unit $unit PF, sign-off's scale"
+  }
+
+  # Every driven net annotated
+  read_view "$corner spef" [list read_spef $spef]
   tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
   set dangling 0
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> dangling]} {
-    miss "spef: no report of unannotated drivers"
+    miss "$corner spef: no report of unannotated drivers"
   }
 
   # The clock tree's dummy loads drive no net, so they have no parasitics
@@ -186,10 +222,128 @@ if {$mode eq "func"} {
     }
   }
   if {[llength $unannotated] > 0} {
-    miss "spef: [llength $unannotated] drivers without parasitics: [lrange $unannotated 0 9]"
+    miss "$corner spef: [llength $unannotated] drivers without parasitics: [lrange $unannotated 0 9]"
   } else {
-    puts "spef: every driven net annotated, $dangling unannotated drivers without a net"
+    puts "$corner spef: every driven net annotated, $dangling unannotated drivers without a net"
   }
+
+  # The model needs a setup, a hold and a clock-to-output arc and the tree's
+  # insertion for every clock
+  if {[read_view "$corner model" [list read_liberty $view_dir/$lib_name.lib]]} {
+    set cell [lindex [get_lib_cells -quiet $lib_name/$design_name] 0]
+    if {$cell eq ""} {
+      miss "$corner model: no cell $design_name"
+      verdict
+    }
+    set model_ports {}
+    set ports_iterator [$cell liberty_port_iterator]
+    while {[$ports_iterator has_next]} {
+      set port [$ports_iterator next]
+      if {[$port is_bus]} {
+        set members [$port member_iterator]
+        while {[$members has_next]} {
+          lappend model_ports [[$members next] name]
+        }
+        $members finish
+      } elseif {[$port name] ni {VDD VSS}} {
+        lappend model_ports [$port name]
+      }
+    }
+    $ports_iterator finish
+    compare_names "$corner model" $model_ports $ports
+
+    set arcs [dict create]
+    foreach arc_set [$cell timing_arc_sets] {
+      set from [$arc_set from]
+      set from_name [expr {$from eq "NULL" ? [[$arc_set to] name] : [$from name]}]
+      dict incr arcs "$from_name,[$arc_set role]"
+    }
+    set summary {}
+    foreach clock $clock_ports {
+      set counts {}
+      foreach role {setup hold {Reg Clk to Q} {max clock tree path}} {
+        set count [expr {[dict exists $arcs $clock,$role] ? [dict get $arcs $clock,$role] : 0}]
+        if {$count == 0} {
+          miss "$corner model: no $role arc of $clock"
+        }
+        lappend counts $count
+      }
+      lappend summary "$clock [join $counts /]"
+    }
+    puts "$corner model: setup/hold/output/tree arcs [join $summary {, }]"
+  }
+
+  # A model written here from the netlist and this corner's SPEF, as the
+  # views write theirs. Its library takes another name, since the timer
+  # keeps it beside the handed one.
+  set check_dir $build_dir/views_check
+  file mkdir $check_dir
+  set rebuilt $check_dir/$lib_name.lib
+  file delete $rebuilt
+  if {[read_view "views sdc" {read_sdc constraints/views.sdc}]} {
+    set_propagated_clock [all_clocks]
+    write_timing_model -library_name ${lib_name}_written -cell_name $design_name $rebuilt
+  }
+
+  # The handed model equals the one written here, line by line, with numbers
+  # within 0.1 ps or 0.1 fF. The area is left out, since it counts the
+  # database's fill cells, and so are the VDD and VSS pins, which only the
+  # database has.
+  if {[file exists $rebuilt] && [file exists $view_dir/$lib_name.lib]} {
+    set handed_lines {}
+    set supply_pin 0
+    foreach line [file_lines $view_dir/$lib_name.lib] {
+      if {$supply_pin} {
+        set supply_pin [expr {[string trim $line] ne "\}"}]
+      } elseif {[regexp {^\s*pin\("(VDD|VSS)"\)\s*\{\s*$} $line]} {
+        set supply_pin 1
+      } else {
+        lappend handed_lines $line
+      }
+    }
+    set rebuilt_lines [lmap line [file_lines $rebuilt] {
+      string map [list ${lib_name}_written $lib_name] $line
+    }]
+    set number {-?[0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?}
+    set differing 0
+    set largest 0.0
+    set first ""
+    if {[llength $handed_lines] != [llength $rebuilt_lines]} {
+      miss "$corner model: [llength $handed_lines] lines, where a model from $lib_name.spef has [llength $rebuilt_lines]"
+    } else {
+      set line_number 0
+      foreach handed $handed_lines written $rebuilt_lines {
+        incr line_number
+        if {$handed eq $written || [regexp {^\s*area\s*:} $handed]} {
+          continue
+        }
+        set same [expr {[regsub -all -- $number $handed #] eq [regsub -all -- $number $written #]}]
+        foreach handed_value [regexp -all -inline -- $number $handed] written_value [regexp -all -inline -- $number $written] {
+          set difference [expr {abs([scan $handed_value %g] - [scan $written_value %g])}]
+          if {$difference > $largest} {
+            set largest $difference
+          }
+          if {$difference > 1e-4} {
+            set same 0
+          }
+        }
+        if {!$same} {
+          incr differing
+          if {$first eq ""} {
+            set first "[string trim $handed] against [string trim $written] at line $line_number of $rebuilt"
+          }
+        }
+      }
+      if {$differing > 0} {
+        miss "$corner model: $differing lines differ from a model written from $lib_name.spef, by up to [format %.5f $largest] (first: $first)"
+      } else {
+        puts "$corner model: equal to a model written from $lib_name.spef, largest difference [format %.5f $largest]"
+      }
+    }
+  } else {
+    miss "$corner model: no model written from $lib_name.spef to compare"
+  }
+  verdict
 }
 
 # ----------------------------------------------------------------------------
@@ -231,8 +385,9 @@ if {[regexp {There (?:is|are) (\d+) unclocked} $unclocked_log match count] && $c
 puts "$mode setup: $spare_pins spare flip-flop clock pins tied low"
 puts "$mode sdc: [llength [all_clocks]] clocks"
 
-# Slack with the views' parasitics at the slow corner, for the log only
+# Slack with the slow corner's parasitics, for the log only
 if {$mode eq "func"} {
+  read_view "slow spef" [list read_spef $view_dir/${design_name}_slow.spef]
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }
@@ -292,62 +447,6 @@ if {$mode eq "func" && [read_view abstract [list read_lef -library $view_dir/$de
       }
     }
     puts "abstract: [llength $signal_pins] signal pins, [llength [$master getObstructions]] obstructions"
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Timing models
-# ----------------------------------------------------------------------------
-
-# Each model needs a setup, a hold and a clock-to-output arc and the tree's
-# insertion for every clock
-if {$mode eq "func"} {
-  foreach corner {slow typ fast} {
-    set lib_name ${design_name}_$corner
-    if {![read_view "$corner model" [list read_liberty $view_dir/$lib_name.lib]]} {
-      continue
-    }
-    set cell [lindex [get_lib_cells -quiet $lib_name/$design_name] 0]
-    if {$cell eq ""} {
-      miss "$corner model: no cell $design_name"
-      continue
-    }
-    set model_ports {}
-    set ports_iterator [$cell liberty_port_iterator]
-    while {[$ports_iterator has_next]} {
-      set port [$ports_iterator next]
-      if {[$port is_bus]} {
-        set members [$port member_iterator]
-        while {[$members has_next]} {
-          lappend model_ports [[$members next] name]
-        }
-        $members finish
-      } elseif {[$port name] ni {VDD VSS}} {
-        lappend model_ports [$port name]
-      }
-    }
-    $ports_iterator finish
-    compare_names "$corner model" $model_ports $ports
-
-    set arcs [dict create]
-    foreach arc_set [$cell timing_arc_sets] {
-      set from [$arc_set from]
-      set from_name [expr {$from eq "NULL" ? [[$arc_set to] name] : [$from name]}]
-      dict incr arcs "$from_name,[$arc_set role]"
-    }
-    set summary {}
-    foreach clock $clock_ports {
-      set counts {}
-      foreach role {setup hold {Reg Clk to Q} {max clock tree path}} {
-        set count [expr {[dict exists $arcs $clock,$role] ? [dict get $arcs $clock,$role] : 0}]
-        if {$count == 0} {
-          miss "$corner model: no $role arc of $clock"
-        }
-        lappend counts $count
-      }
-      lappend summary "$clock [join $counts /]"
-    }
-    puts "$corner model: setup/hold/output/tree arcs [join $summary {, }]"
   }
 }
 

@@ -119,6 +119,33 @@ proc extract_routed {name} {
 }
 set ::wires_reordered 0
 
+# Sign-off extracts with the kit's nominal rules and scales their
+# capacitance by corner, maximum RC at the slow corner and minimum RC at the
+# fast one. The scale is asked of the installed sign-off, from the function
+# that writes its SPEFs' capacitance unit, so that parasitics handed to the
+# chip carry exactly its figures.
+proc signoff_cap_scale {corner} {
+  global rcx_rules
+  set rc_corners {slow max typ nom fast min}
+  if {![dict exists $rc_corners $corner]} {
+    error "no sign-off RC corner for $corner"
+  }
+  set launcher [auto_execok signoff]
+  if {$launcher eq ""} {
+    error "signoff is not installed"
+  }
+  set home [file dirname [file dirname [exec readlink -f [lindex $launcher 0]]]]
+  set query {import pathlib, sys, types
+sys.path.insert(0, sys.argv[1])
+from signoff import sta
+print(sta.capacitance_scale(types.SimpleNamespace(rc=sys.argv[2], rcx=pathlib.Path(sys.argv[3]))))}
+  set scale [exec python3 -I -B -c $query $home [dict get $rc_corners $corner] $rcx_rules]
+  if {![string is double -strict $scale]} {
+    error "sign-off gave no capacitance scale for $corner: $scale"
+  }
+  return $scale
+}
+
 # Name, master and place of every instance, to find what an ECO touched
 proc instance_snapshot {} {
   set snapshot [dict create]

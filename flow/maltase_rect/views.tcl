@@ -14,7 +14,6 @@ set ::clock_tree_built 1
 
 set view     $::env(VIEW)
 set view_dir $build_dir/views
-set spef     $view_dir/$design_name.spef
 file mkdir $view_dir
 
 # ----------------------------------------------------------------------------
@@ -39,9 +38,29 @@ read_db $build_dir/final.odb
 if {$view eq "abstract"} {
   write_verilog -remove_cells $fill_cells $view_dir/$design_name.v
 
-  # The kit's extraction rules hold one nominal model, so one SPEF serves
-  # every corner. It carries the sign-off extraction's capacitance margin.
-  extract_routed views/$design_name
+  # The kit's extraction rules hold one nominal model. Its SPEF is written
+  # once a corner, with sign-off's capacitance scale of that corner as the
+  # capacitance unit.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $view_dir/$design_name.raw.spef
+  set channel [open $view_dir/$design_name.raw.spef]
+  set nominal [read $channel]
+  close $channel
+  file delete $view_dir/$design_name.raw.spef
+  foreach corner {slow typ fast} {
+    if {[catch {signoff_cap_scale $corner} scale]} {
+      flow_fail $scale
+    }
+    if {[regsub -line {^\*C_UNIT\s+1\s+PF$} $nominal "*C_UNIT $scale PF" scaled] != 1} {
+      flow_fail "the extraction's SPEF has no capacitance unit of 1 PF"
+    }
+    set channel [open $view_dir/${design_name}_$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+    puts "views: ${design_name}_$corner.spef, capacitance unit $scale PF"
+  }
+  unset nominal scaled
 }
 
 # ----------------------------------------------------------------------------
@@ -174,7 +193,7 @@ if {$view eq "abstract"} {
 # cell, which write_timing_model would count into every arc
 if {$view eq "model"} {
   set corner $::env(VIEW_CORNER)
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $view_dir/${design_name}_$corner.spef
   set ::env(FLOW_SDC) constraints/views.sdc
   read_constraints
   set_propagated_clock [all_clocks]
@@ -187,11 +206,11 @@ if {$view eq "model"} {
 # ----------------------------------------------------------------------------
 
 # The port delays count from the mean clock arrival at the port registers, so
-# each mode is read with the routed parasitics at both sign-off corners
+# each mode is read with each sign-off corner's own parasitics
 if {$view eq "sdc"} {
   set mode $::env(VIEW_MODE)
   foreach corner $corners {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $view_dir/${design_name}_$corner.spef
   }
   set ::env(FLOW_SDC) constraints/$mode.sdc
   read_constraints

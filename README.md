@@ -954,8 +954,8 @@ closes with a line `N passed, N failed`.
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
 `finish` (GDS), `grid-eco` and `signoff-grid`, `spares` and `signoff-spare`,
 `revb-source` (revision B's patched sources), `revb` (revision B's
-metal-only patch) and `signoff-revb`, `views` (LEF abstract, Liberty per
-corner, SPEF, SDC per mode, netlist, from revision C's database at this
+metal-only patch) and `signoff-revb`, `views` (LEF abstract, Liberty and SPEF per
+corner, SDC per mode, netlist, from revision C's database at this
 commit; release 1.2's came from revision B's),
 `views-check` (reads every view back), `check-build` (after a stop),
 `manifest` and `compare-release-1.1`, `power-breakdown` and `spare-table
