@@ -2,8 +2,8 @@
 # views.tcl    Hand-off abstract, timing models, parasitics and SDC
 # ============================================================================
 
-source flow/maltase_rect/setup.tcl
-foreach file [glob flow/lib/*.tcl] {
+source flow/maltase_rect_revd/setup.tcl
+foreach file [concat [lsort [glob flow/lib/*.tcl]] [lsort [glob flow/maltase_rect_revd/lib/*.tcl]]] {
   source $file
 }
 
@@ -14,7 +14,6 @@ set ::clock_tree_built 1
 
 set view     $::env(VIEW)
 set view_dir $build_dir/views
-set spef     $view_dir/$design_name.spef
 file mkdir $view_dir
 
 # ----------------------------------------------------------------------------
@@ -24,7 +23,7 @@ file mkdir $view_dir
 # One corner a session for a timing model: with several loaded, a fast model
 # takes the slow corner's clock-to-output and hides hold misses at the chip
 switch $view {
-  abstract { set corners {slow} }
+  abstract { set corners {slow typ fast} }
   model    { set corners [list $::env(VIEW_CORNER)] }
   sdc      { }
   default  { flow_fail "unknown view $view" }
@@ -39,9 +38,15 @@ read_db $build_dir/final.odb
 if {$view eq "abstract"} {
   write_verilog -remove_cells $fill_cells $view_dir/$design_name.v
 
-  # The kit's extraction rules hold one nominal model, so one SPEF serves
-  # every corner. It carries the sign-off extraction's capacitance margin.
+  # One extraction, written once a corner with sign-off's capacitance scale
+  # of that corner as the SPEF's unit: the flow's slow and fast scales, and
+  # 1.0 at the typical corner, which the flow does not time
+  set corner_cap_scale(typ) 1.0
   extract_routed views/$design_name
+  foreach corner $corners {
+    file rename -force $view_dir/$design_name.$corner.spef $view_dir/${design_name}_$corner.spef
+    puts "views: ${design_name}_$corner.spef, capacitance unit [corner_cap_scale $corner] PF"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -174,7 +179,7 @@ if {$view eq "abstract"} {
 # cell, which write_timing_model would count into every arc
 if {$view eq "model"} {
   set corner $::env(VIEW_CORNER)
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $view_dir/${design_name}_$corner.spef
   set ::env(FLOW_SDC) constraints/views.sdc
   read_constraints
   set_propagated_clock [all_clocks]
@@ -187,11 +192,11 @@ if {$view eq "model"} {
 # ----------------------------------------------------------------------------
 
 # The port delays count from the mean clock arrival at the port registers, so
-# each mode is read with the routed parasitics at both sign-off corners
+# each mode is read with each sign-off corner's own parasitics
 if {$view eq "sdc"} {
   set mode $::env(VIEW_MODE)
   foreach corner $corners {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $view_dir/${design_name}_$corner.spef
   }
   set ::env(FLOW_SDC) constraints/$mode.sdc
   read_constraints
