@@ -14,8 +14,10 @@ R18 to R24 from a reading of the first full sign-off runs, R25 to R31
 from the grid ECO, spare stage and metal-only trials, and R32 to R38 from
 the plan of revision B and release 1.2, with R39 and R40 from its first
 sign-off and R41 from release 1.2's run. R42 to R48 come from the plan
-and first chains of revision C, R49 from release 1.3's run, and C1 to C6
-from a check of revision C's plan before its first chain.
+and first chains of revision C, R49 from release 1.3's run, C1 to C6
+from a check of revision C's plan before its first chain, and D1 to D11
+from a check of revision C's RTL against the specification and the
+interface document, which revision D repairs.
 The table gives each failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification (Maltase-RECT specification).
@@ -620,6 +622,103 @@ specification (Maltase-RECT specification).
        IDCODE values only; R25 record, section 11) and BIST on revision
        C's final netlist (10 of 10 macros, IDCODE and ID read; runs R23b
        and R25).
+   * - D1
+     - A frame's start was judged at each eye's own start-of-frame, so a pair
+       that formed after ``grid_lost`` was cleared, or after an overrun's
+       output frame had ended, started no frame (three cases of a check of
+       revision C's RTL against interface section 8.2).
+     - serious
+     - The conditions are judged when the pair forms, at the later start-of-
+       frame (section 6.5).
+     - Bench cases ``pair_after_grid_clear``, ``pair_after_overrun_end`` and
+       ``pair_after_short_end`` (run ``pairing``), which fail on revision C's
+       RTL.
+   * - D2
+     - A row between an eye's start-of-frame and the pair was neither written
+       nor given a slot, and the slot of a superseded start-of-frame's row was
+       never given back, so later rows sat one slot off and a frame met the
+       protected slot a row early.
+     - serious
+     - Every row of an open window is written and takes the next slot from the
+       window's base, which is given back when the window closes unpaired
+       (sections 6.1, 6.2).
+     - Bench cases ``row_before_pair`` and ``superseded_sof`` (run
+       ``frames``).
+   * - D3
+     - A dropped first row of a new pair was charged to the complete frame
+       waiting before it, which was then discarded.
+     - serious
+     - A dropped row is charged to the frame it belongs to (section 6.5).
+     - Bench case ``overrun_on_first_row`` with heights 6 and 3 (run
+       ``overrun``).
+   * - D4
+     - Back-to-back frames left two idle cycles between output frames, so the
+       output fell behind the input by two cycles a frame and in time dropped
+       a row.
+     - serious
+     - The head frame leaves the queue while its last pixel but one is issued,
+       so the next frame's row 0 follows at once.
+     - Bench case ``back_to_back_pace`` (run ``frames``): every frame's fill
+       equals the first frame's.
+   * - D5
+     - At 1279 cycles of skew with no blanking, a row was dropped, because the
+       drop was decided at a row's first pixel and the protected slot moved
+       only about 3 cycles after the lagging eye's end of line.
+     - serious
+     - A row is checked against the oldest protected slot two cycles after its
+       first pixel, or at an earlier end of line, and its first word is
+       written two cycles after the check (section 6.4).
+     - Bench cases ``largest_skew`` (run ``frames``) and ``stall_with_skew``
+       (run ``stalls``).
+   * - D6
+     - A frame pairing as a short-ended previous frame was abandoned took that
+       frame's loaded columns for its row 0, and the horizontal unit's
+       assertion fired.
+     - serious
+     - No row enters the issue stage in the cycle of the spline flush (section
+       6.7).
+     - Bench case ``one_row_after_short_frame`` with three ``match_ready``
+       patterns (run ``grid_update``).
+   * - D7
+     - The last partial word of a row ended early by ``eol`` was not written,
+       so up to three delivered pixels came out wrong.
+     - moderate
+     - The partial word is written at the end of line (interface section 3).
+     - Bench case ``short_row_words`` (run ``edges``).
+   * - D8
+     - Beats before any pair, during a BIST run and in a frame whose pair was
+       ignored set format flags, and an ignored frame's rows were counted
+       against the last started frame's height.
+     - moderate
+     - The format terms are gated by the frame state; rows of an open window
+       are judged when it pairs (interface section 3).
+     - Bench cases ``format_before_pair``, ``format_in_ignored_frame`` (run
+       ``clamp``) and ``beats_during_bist`` (run ``bist``).
+   * - D9
+     - A window superseded by a second start-of-frame in the cycle of the
+       other eye's start-of-frame did not set ``unpaired_X``.
+     - minor
+     - The superseded window is unpaired whatever the other eye does in that
+       cycle (interface section 8.2).
+     - Bench case ``unpaired_superseded`` (run ``ring``).
+   * - D10
+     - An MBIST start shifted in while ``rst_n`` was asserted waited out the
+       reset and started a run at the release, and a grid write or read whose
+       byte came in the first ring cycles of ``rst_n`` was performed after it.
+     - serious
+     - The TAP raises no start while it sees the ``clk`` domain in reset and
+       withdraws one in flight; the BIST and the ring node's ``clk`` side take
+       no request left over from a reset, and the ring side takes no status
+       event raised during its own reset (interface sections 8.1, 8.3, 8.4).
+     - Bench cases ``bist_start_in_reset``, ``bist_request_through_reset``
+       (run ``bist``) and ``ring_access_in_clk_reset`` (run ``resets``).
+   * - D11
+     - A grid read after a read cut short at 4 to 7 bytes returned 0, because
+       the cut read still held the four-phase read crossing.
+     - moderate
+     - The read request crosses as a toggle, and the ring side waits out the
+       answer to an older cut read (interface section 5.1).
+     - Bench case ``grid_read_after_cut`` (run ``ring``).
 
 2 Budgets found sound
 =====================
