@@ -495,7 +495,7 @@ revision D in the cases below, which revision D corrects:
   start-of-frame instead of when the pair forms (section 8.2).
 * A row that starts between an eye's start-of-frame and the pair, or the row
   of a start-of-frame that goes unpaired, moves that eye's later rows by one
-  slot.
+  slot, and a row's drop is decided at its first pixel.
 * A row dropped at the first row of a new pair also discards the complete
   frame waiting before it.
 * Output frames sent back to back leave two idle cycles between them, so at
@@ -648,7 +648,9 @@ a testbench must accept either.
      - The register changes at once and reads back the new value. The running
        frame keeps its latched height. A pair that forms more than 9 ring
        cycles after byte 7 uses the new value, and a pair that forms within
-       that time may use either (order free).
+       that time may use either (order free). Rows that an eye delivers
+       before the pair are checked for the rows-beyond-H format error against
+       the value current at their start.
    * - Start-of-frame beats 1279 cycles apart or less
      - A pair. A frame starts if ``grid_lost`` is clear, no BIST run is
        active and no overrun recovery is under way. A pair that forms more
@@ -657,8 +659,8 @@ a testbench must accept either.
        (order free).
    * - Start-of-frame beats 1280 cycles apart or more
      - The first is unpaired and sets ``unpaired_X``. The second opens its own
-       window and may pair with a later beat of the other eye. An unpaired
-       eye writes nothing until the next pair.
+       window and may pair with a later beat of the other eye. The rows of an
+       unpaired window are never read (specification, section 6.1).
    * - Second start-of-frame on one eye inside its own open window
      - The first is unpaired and sets ``unpaired_X``. The second opens a new
        window. Start-of-frame beats of both eyes in one cycle pair with each
@@ -671,9 +673,9 @@ a testbench must accept either.
        ignored and sets ``overrun``, the frames already paired are not
        affected, and pairs are ignored until the frame being output ends.
    * - Pair while ``grid_lost`` is set or a BIST run is active
-     - Ignored, without a flag. Neither eye writes.
-   * - Input row whose slot would be the oldest protected slot (the
-       specification, section 6.4) at its first pixel
+     - Ignored, without a flag. The windows' rows are never read.
+   * - Input row whose slot is the oldest protected slot (the
+       specification, section 6.4) two cycles after its first pixel
      - Dropped, ``overrun`` set. The frame writes no more rows in either eye,
        but its rows still count as complete at their ``eol``, so the output
        frame runs to its end with all its rows, ``sof`` and ``eol``. Its rows
@@ -692,8 +694,8 @@ a testbench must accept either.
        is the one that the issue stage (specification, section 3) has taken
        by the second ``clk`` edge after the start-of-frame beat. A frame ended
        before any of its rows was issued, waiting or not, has no output frame
-       and does not count in FRAME_COUNT. Neither eye writes again until the
-       next pair, and the beat counts for pairing as usual.
+       and does not count in FRAME_COUNT. The frame writes no more rows, and
+       the beat opens its eye's window and counts for pairing as usual.
    * - Input port A and read port B on one slot
      - Never. The read window and the drop rule keep them apart, and taps
        outside the image are not read.
@@ -741,11 +743,11 @@ a testbench must accept either.
      - Outcome
    * - Sensor beats while ``rst_n`` is asserted or at the first two edges
        after it rises
-     - Ignored. From the third edge a start-of-frame beat can form a pair,
-       and neither eye writes before a pair.
+     - Ignored. From the third edge a start-of-frame beat opens a window and
+       can form a pair.
    * - ``rst_n`` between the two eyes' start-of-frame beats
-     - The beat before the reset is forgotten without a flag, and the eye
-       that sent it writes nothing until the next pair.
+     - The beat before the reset is forgotten without a flag, and its rows
+       are never read.
    * - ``match_ready`` while ``rst_n`` is asserted
      - Ignored. The ready register resets to 0, so nothing issues until
        ``match_ready`` is sampled high at the third edge or later.

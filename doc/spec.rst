@@ -338,15 +338,20 @@ are at most 1279 cycles apart. An output frame starts on the pair if
 ``grid_lost`` is clear, no BIST run is active and the block is not recovering
 from an overrun (section 6.5). The frame height H is latched from
 FRAME_HEIGHT when the pair forms and holds for the whole frame, and each eye's
-slot base is its running slot counter at its own start-of-frame. A
-start-of-frame with no partner in its window sets ``unpaired_left`` or
-``unpaired_right``, and that eye writes nothing until the next pair.
+slot base is its running slot counter at its own start-of-frame. The rows
+that an eye delivers while its window is open are written from that base,
+as they would be in the frame. A start-of-frame with no partner in its window
+sets ``unpaired_left`` or ``unpaired_right``, and the window's slots are
+given back, so its rows are never read and the eye's next window starts
+from the same base.
 
 6.2 Input rows
 --------------
 
 Input row y (0 to H - 1) of an eye goes to slot (base + y) mod 12 as section 4
-describes. A row is complete at its end-of-line beat. Rows beyond H, pixels
+describes. Every row of an open window or of a paired frame takes the next
+slot, whether it is written or not. A row is complete at its end-of-line
+beat, and a start-of-frame beat ends a row that has no end-of-line. Rows beyond H, pixels
 beyond the 1280th and an end-of-line before pixel 1279 set the eye's format
 flag, and the rest of a short row is undefined.
 
@@ -369,11 +374,18 @@ The oldest readable row is max(0, r - 4) of the output row r whose first pixel
 has left the issue stage most recently, and it moves on only when the next
 row's first pixel leaves it, so reads still held in front of edge 0 by a stall
 stay covered. When no output frame is being issued or waits, no slot is
-protected. An input row whose slot would be that oldest slot is dropped,
-not written, and sets ``overrun``. While output row r is issued, input rows
-r + 6 and r + 7 can be written, and row r + 8 would take the slot of row r - 4.
-The block therefore tolerates one row (1,280 cycles, plus any blanking) of
-matcher stalls and skew between the eyes. Frames of a few rows can pair faster
+protected. An input row is checked two cycles after its first pixel is
+registered, or at its end-of-line if it is shorter. If its slot is then the
+oldest protected slot, it is dropped, not written, and sets ``overrun``, and
+its first word is otherwise written two cycles after the check. While output
+row r is issued, input rows r + 6 and r + 7 can be written, and row r + 8
+would take the slot of row r - 4. The block therefore tolerates matcher
+stalls and skew between the eyes of 1,280 cycles together (one row, plus any
+blanking). A frame stopped by an overrun leaves its later rows unwritten, so
+its slot counter can run more than twelve rows ahead of the output. While
+such a frame waits, and while it is issued until its row H - 7 has begun,
+every slot is protected, and a frame whose window opens in that time starts
+with an overrun. Frames of a few rows can pair faster
 than they are issued, so up to four paired frames, the one being output
 included, are held with their own slot bases and heights. A pair that finds
 four is ignored and sets ``overrun``, the frames already paired are not
@@ -386,9 +398,11 @@ After a dropped row (section 6.4) the current frame writes no more rows in
 either eye. Its later rows still count as complete at their end-of-line, so the
 output frame runs to its end with every row and pixel present. Its rows are
 still checked for format errors. The pixel values of rows that start after the
-overrun are undefined. Start-of-frame pairs that form before that output frame
-ends are ignored, and the first pair after it starts a frame normally. One
-overrun therefore costs at most the rest of the frame and the next frame.
+overrun are undefined. Frames paired before it are not affected, and a
+waiting frame that overruns runs out in its turn. Start-of-frame pairs that
+form before the overrunning frame's output frame ends are ignored, and the
+first pair after it starts a frame normally. One overrun therefore costs at
+most the rest of the frame and the next frame.
 
 6.6 Short frames
 ----------------
@@ -399,8 +413,9 @@ frame is being output, no row after the one being issued is issued. The row
 being issued is the one that the issue stage has taken by the second clk edge
 after the start-of-frame beat. A frame ended before any of its rows was
 issued, waiting or not, has no output frame and does not count in
-FRAME_COUNT. Neither eye writes again until the next pair, and the
-start-of-frame counts for pairing as usual.
+FRAME_COUNT, and a waiting frame ended short leaves the queue when it
+reaches its head. The frame writes no more rows, and the start-of-frame
+opens its eye's window and counts for pairing as usual.
 
 6.7 Grid updates
 ----------------
