@@ -317,8 +317,9 @@ through are lost.
 The TAP joins the chip's JTAG chain through ``tms``, ``tdi``, ``tdo`` and
 ``tdo_enable``. ``tdo_enable`` is high only in Shift-IR and Shift-DR and is
 meant for the chip's TDO multiplexer or pad enable. The instruction register
-has 4 bits. IDCODE (4'b0001) reads 32'h2B5EC0C3 in revision B (32'h1B5EC0C3
-in revision A), BYPASS is 4'b1111 and every
+has 4 bits. IDCODE (4'b0001) reads 32'h4B5EC0C3 in revision D
+(32'h3B5EC0C3 in revision C, 32'h2B5EC0C3 in revision B and 32'h1B5EC0C3 in
+revision A), BYPASS is 4'b1111 and every
 unused code, and MBIST (4'b1000) starts the memory test and reads its result.
 A memory test takes about 41,000 ``clk`` cycles and needs ``clk`` running.
 
@@ -330,16 +331,15 @@ mode ``scan_out`` is 0.
 7 Hand-off views
 ================
 
-The Makefile builds every view from revision B's final database
-(``build/maltase_rect_revb``, the database handed on from release 1.2) with
-the installed tools and the PDK (``make views``; ``VIEW_BUILD`` names another
-build). Release 1.2's views (run R20) passed ``make views-check`` in all
-three modes, with 578 free spare cells on their ties and the 10 used ones
-wired as the patch lists them. Release 1.1's views came from the spare
-stage's database (run R18) and release 1.0's from the grid ECO's (run R17),
-and both passed ``make views-check`` in all three modes. The netlist holds the spare groups with
-their tie cells, the spare cells that revision B wired into its logic, and
-the decap cells, which have no ports. Each timing model and each mode's
+The Makefile builds every view from revision D's final database
+(``build/maltase_rect_revd``) with the installed tools and the PDK (``make
+views``; ``VIEW_BUILD`` names another build). Release 1.3's views came from
+revision C's database (run R25), release 1.2's from revision B's (run R20),
+release 1.1's from the spare stage's (run R18) and release 1.0's from the
+grid ECO's (run R17), each with one SPEF for every corner at the slow
+corner's scale, and all passed ``make views-check`` in all three modes. The
+netlist holds the spare groups with their tie cells, all free, and the
+decap cells, which have no ports. Each timing model and each mode's
 constraints are written in an OpenROAD session of their own, so that no
 corner or mode reaches another. The views are listed below.
 
