@@ -30,6 +30,7 @@ proc verdict {} {
     exit 1
   }
   puts "VIEWS CHECK PASS: $view_dir ($session)"
+  exit 0
 }
 
 # A view that names an object the netlist lacks gets only a warning from the
