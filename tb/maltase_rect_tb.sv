@@ -403,6 +403,7 @@ module maltase_rect_tb;
   frame_model current        = null;
   int         out_row        = 0;
   int         out_col        = 0;
+  realtime    row_end_time   = 0;
   int         frames_done    = 0;
   int         value_errors   = 0;
   int         eol_errors     = 0;
@@ -551,18 +552,29 @@ module maltase_rect_tb;
 
     out_col++;
     if (out_col == IMAGE_WIDTH) begin
-      out_col = 0;
+      out_col      = 0;
       out_row++;
-      if (out_row == current.rows_out) begin
-        current.last_pair_time = $realtime;
-        if (value_errors > 3)
-          fail($sformatf("frame %0d: %0d pixels differ from the model", current.number,
-                         value_errors));
-        frames_done++;
-        done_q.push_back(current);
-        current = null;
-      end
+      row_end_time = $realtime;
+      if (out_row == current.rows_out)
+        close_frame();
     end
+  endtask
+
+  task automatic close_frame();
+    current.last_pair_time = row_end_time;
+    if (value_errors > 3)
+      fail($sformatf("frame %0d: %0d pixels differ from the model", current.number,
+                     value_errors));
+    frames_done++;
+    done_q.push_back(current);
+    current = null;
+  endtask
+
+  // The frame on the link was ended by the short-frame rule after the rows
+  // that it has shown so far
+  task automatic end_output_early();
+    current.rows_out = out_row;
+    close_frame();
   endtask
 
   function automatic void expect_frame(frame_model frame);
@@ -1961,6 +1973,7 @@ module maltase_rect_tb;
     pair_after_grid_clear();
     pair_after_overrun_end();
     pair_after_short_end();
+    short_frame_at_row_end();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2786,6 +2799,122 @@ module maltase_rect_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run 8, added case: a short frame ended at the end of its row 0
+  // --------------------------------------------------------------------------
+
+  // Frames of height 8 deliver seven rows, so output row 1 can follow row 0
+  // and row 2 never can. A stall early in row 0 lets row 1 follow it without
+  // a gap. The next pair's start-of-frame beats, on both eyes in one cycle,
+  // end each frame near the end of row 0. The issue stage's lead on the port
+  // is not specified, so the beats move by one cycle a frame until a delay
+  // that ends the frame after row 0 and the next one, which lets row 1
+  // through, have both been seen. At the first of the two the frame ends in
+  // the cycle in which row 0's last pixel leaves the issue stage. Every
+  // frame has issued a row and counts. The search starts at this design's
+  // boundary, so two frames normally find it.
+  task automatic short_frame_at_row_end();
+    localparam int HEIGHT = 8;
+    localparam int ROWS   = 7;
+    localparam int STALL  = 40;
+    localparam int FIRST  = 1309;
+    localparam int TRIALS = 6;
+    string      what;
+    frame_model frame;
+    frame_model previous;
+    frame_model last;
+    int         delay;
+    int         delays [$];
+    int         rows   [$];
+    int         found;
+    int         idle;
+    int         n;
+
+    what = "start-of-frame at the end of a short frame's row 0";
+    case_start(what);
+    grid_random(6 * 64, 80);
+    bring_up(HEIGHT);
+
+    delay    = FIRST;
+    found    = -1;
+    previous = null;
+    forever begin
+      frame = new_frame(HEIGHT);
+      frame.rows_out = 2;
+      fork
+        send_rows(0, frame, 0, 1, 1'b1, 0);
+        send_rows(1, frame, 0, 1, 1'b1, 0);
+      join
+
+      // Rows of the frame before, which has left row 0 or is in row 1
+      if (previous != null) begin
+        if (current == previous && out_row == 1 && out_col == 0) begin
+          end_output_early();
+          rows.push_back(1);
+        end else if ((current == previous && out_row == 1)
+                     || (current == null && previous.last_pair_time != 0)) begin
+          rows.push_back(2);
+        end else begin
+          fail($sformatf("%s: frame %0d at row %0d pixel %0d on the link, 1 or 2 rows expected",
+                         what, previous.number, out_row, out_col));
+          break;
+        end
+        delays.push_back(delay);
+        n = rows.size();
+        $display("CASE %s: start-of-frame %0d cycles after the first pair, %0d rows", what,
+                 delay, rows[n - 1]);
+        if (n >= 2 && rows[n - 1] != rows[n - 2]) begin
+          found = (delays[n - 1] < delays[n - 2]) ? delays[n - 1] : delays[n - 2];
+          break;
+        end
+        if (n == TRIALS) begin
+          fail($sformatf("%s: no change between 1 and 2 rows within %0d frames", what, TRIALS));
+          break;
+        end
+        delay = delay + ((rows[n - 1] == 1) ? 1 : -1);
+      end
+
+      expect_frame(frame);
+      fork
+        send_rows(0, frame, 1, ROWS - 1, 1'b0, 0);
+        send_rows(1, frame, 1, ROWS - 1, 1'b0, 0);
+        begin
+          wait_output_row(frame, 0, 100);
+          ready_stall = STALL;
+        end
+      join
+      idle = int'((frame.first_pair_time - $realtime) / drivers.clk_period) + delay - 1;
+      if (idle < 0) begin
+        fail($sformatf("%s: a start-of-frame %0d cycles after the first pair falls in the last input row",
+                       what, delay));
+        break;
+      end
+      fork
+        eye_idle(0, idle);
+        eye_idle(1, idle);
+      join
+      previous = frame;
+    end
+    if (found >= 0)
+      $display("CASE %s: row 0 ends the frame up to %0d cycles after its first pair", what, found);
+    fork
+      eye_idle(0, 1);
+      eye_idle(1, 1);
+    join
+
+    // The last frame is ended before it issues a row, by a frame of one row
+    ring_write(ADDRESS_HEIGHT, 32'd1);
+    ring_wait(12);
+    last = new_frame(1);
+    expect_frame(last);
+    fork
+      send_rows(0, last, 0, 1, 1'b1, 1);
+      send_rows(1, last, 0, 1, 1'b1, 1);
+    join
+    finish_frames(what, 12000);
+    check_registers(what, 32'h1 << SHORT_FRAME, rows.size() + 1);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run 9, added cases: an overrun on a new pair's first row
   // --------------------------------------------------------------------------
 
@@ -2853,37 +2982,40 @@ module maltase_rect_tb;
   // Run 12: rows before the pair, frames back to back, largest skew
   // --------------------------------------------------------------------------
 
-  // The left row 0 ends early at 400 beats and row 1 starts before the
-  // right start-of-frame forms the pair
-  task automatic row_before_pair();
+  // Row 0 of the eye that starts first ends early at 400 beats, and its row 1
+  // starts before the other eye's start-of-frame forms the pair
+  task automatic row_before_pair(int eye);
     localparam int HEIGHT = 12;
     localparam int SKEW   = 900;
     string      what;
     frame_model frame;
 
-    what = "row between the left start-of-frame and the pair";
+    if (eye == 0)
+      what = "row between the left start-of-frame and the pair";
+    else
+      what = "row between the right start-of-frame and the pair";
     case_start(what);
     grid_constant(0, 0, 0);
     grid_constant(1, 0, 0);
     bring_up(HEIGHT);
 
     frame = new_frame(HEIGHT, 1'b0);
-    frame.row_beats[0][0] = 400;
+    frame.row_beats[eye][0] = 400;
     frame.compute();
     expect_frame(frame);
     fork
       begin
-        send_row(0, frame, 0, 400, 1'b1);
-        send_rows(0, frame, 1, HEIGHT - 1, 1'b0, 1);
+        send_row(eye, frame, 0, 400, 1'b1);
+        send_rows(eye, frame, 1, HEIGHT - 1, 1'b0, 1);
       end
       begin
-        eye_idle(1, SKEW);
-        send_rows(1, frame, 0, HEIGHT, 1'b1, 1);
+        eye_idle(1 - eye, SKEW);
+        send_rows(1 - eye, frame, 0, HEIGHT, 1'b1, 1);
       end
     join
-    check_skew(what, SKEW);
+    check_skew(what, eye == 0 ? SKEW : -SKEW);
     finish_frames(what, 12000);
-    check_registers(what, 32'h1 << FORMAT_LEFT, 1);
+    check_registers(what, 32'h1 << (eye == 0 ? FORMAT_LEFT : FORMAT_RIGHT), 1);
   endtask
 
   // After the first frame the left eye sends a start-of-frame with a row of
@@ -3015,7 +3147,8 @@ module maltase_rect_tb;
   endtask
 
   task automatic test_frames();
-    row_before_pair();
+    row_before_pair(0);
+    row_before_pair(1);
     superseded_sof();
     largest_skew();
     back_to_back_pace();
