@@ -192,10 +192,11 @@ gives.
    * - Start-of-frame beat inside a row
      - The start-of-frame beat ends a row that has no ``eol``. That row is
        incomplete and sets no format flag.
-   * - Beats outside a started frame: before the eye's first start-of-frame
-       pair, after a start-of-frame that goes unpaired or whose pair is
-       ignored, and during a BIST run
-     - Ignored without a flag
+   * - Beats outside a started frame: before the start-of-frame beat of
+       the eye's first pair, in the window of a start-of-frame that goes
+       unpaired or whose pair is ignored, and during a BIST run
+     - Ignored without a flag. The rows of a window that pairs are checked
+       when it pairs.
 
 4 Matcher link
 ==============
