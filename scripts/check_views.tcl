@@ -196,7 +196,8 @@ if {$corner ne ""} {
     return $unit
   }
   set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff_revd"}]
-  set signoff_spef $signoff_dir/parasitics/$corner.spef
+  set signoff_spefs [glob -nocomplain $signoff_dir/parasitics/${corner}_*.spef]
+  set signoff_spef [expr {[llength $signoff_spefs] == 1 ? [lindex $signoff_spefs 0] : "$signoff_dir/parasitics/${corner}_*.spef"}]
   set scale [spef_unit $signoff_spef]
   set unit  [spef_unit $spef]
   if {![string is double -strict $scale]} {
