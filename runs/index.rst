@@ -350,3 +350,23 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - DRC with extra rules and LVS clean; IR 7.34 mV VSS, 6.48 mV VDD; 128.27 mW; clock network 8.765 mW
      - 52.67% at placement, 53.7% final
      - r25_release.rst
+   * - R26
+     - 8b8e49d (clean clone)
+     - revision C's chain rebuilt on a replaced machine, beside R27; views of its ``6_5_eco_final`` database and a sign-off parasitics run on them tried the per-corner views and their check
+     - @@R26SETUP@@
+     - 0
+     - @@R26HOLD@@
+     - 0
+     - @@R26DRC@@
+     - 52.67% at placement
+     - r26_revision_c_rebuild.rst
+   * - R27
+     - fc39e98 (clean clone)
+     - revision D's first chain; @@R27STAGE@@
+     - +0.313 (tree stage), +0.097 (global route)
+     - 0
+     - +0.080 (tree stage), +0.053 (global route)
+     - 0
+     - detailed route 0 violations, antennas 0
+     - 52.79% at placement
+     - r27_revision_d_chain.rst
