@@ -44,4 +44,35 @@ stage's repair cleared both.
 2 State at the end of the session
 =================================
 
-@@STATE@@
+The chain's detailed route took 48 minutes and left 0 violations and 0
+antenna violations. The first repair round on the routed database
+(``6_1_eco_repair``, 39 minutes) read the flow's extraction at +0.267 ns of
+setup at the slow corner and +0.077 ns of hold at the fast one, against
++0.480 and +0.023 ns for revision C at the same stage in R26 (whose hold
+rounds came next). At the end of the session the chain was in the second
+round (``6_2_eco_capture``). Its finished stages stay in the clone's build
+folder, each stamped on its inputs, and ``make check-build`` finds the
+session that the stop cut. No stage input differs between fc39e98 and the
+last commit of the session, so the clone can move to it and resume.
+
+Not run yet: the stages from ``6_2_eco_capture`` to GDS, the sign-off with
+``--record`` and ``--release``, the own checks, the views and their check on
+the final database.
+
+.. list-table:: Flow figures, revision D (R27) against revision C (R26)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - R27, revision D
+     - R26, revision C
+   * - Global route, setup slow and hold fast (flow estimate, ns)
+     - +0.097, +0.053
+     - +0.128, +0.080
+   * - After ``6_1_eco_repair``, setup slow and hold fast (flow extraction, ns)
+     - +0.267, +0.077
+     - +0.480, +0.023
+   * - Detailed route time, violations
+     - 2,897 s, 0
+     - 2,229 s, 0
+
