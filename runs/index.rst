@@ -353,16 +353,16 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
    * - R26
      - 8b8e49d (clean clone)
      - revision C's chain rebuilt on a replaced machine, beside R27; views of its ``6_5_eco_final`` database and a sign-off parasitics run on them tried the per-corner views and their check
-     - @@R26SETUP@@
+     - +0.472 (flow extraction, ``6_7_eco_last``)
      - 0
-     - @@R26HOLD@@
+     - +0.078 (same)
      - 0
-     - @@R26DRC@@
+     - not signed off; synthesis equal to R25 by hash; reached the load stage
      - 52.67% at placement
      - r26_revision_c_rebuild.rst
    * - R27
      - fc39e98 (clean clone)
-     - revision D's first chain; @@R27STAGE@@
+     - revision D's first chain; reached the routed database's third repair round (``6_3_eco_shift``), not signed off
      - +0.313 (tree stage), +0.097 (global route)
      - 0
      - +0.080 (tree stage), +0.053 (global route)
