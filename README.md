@@ -253,6 +253,15 @@ with its reason.
   in its chain. Revision A's stages have left the build, so these can now
   be merged, which changes every stage input of revision D and is left
   until its layout is signed off.
+- Revision A's slew, sinks and finish scripts, which revision D's chain
+  runs, source revision A's `extract_routed` and so extract at 1.12 at both
+  corners; only revision D's own stages scale the fast corner by 0.88. Their
+  fast-corner figures are therefore read on heavier wires than sign-off's,
+  as in release 1.3's chain, whose sign-off met hold at +0.0789 ns.
+- At the new virus window, a power and IR run (`--only power,ir`) on a copy
+  of R26's revision C database read 129.82 mW and VSS 7.45 mV, VDD 6.53 mV
+  (128.27 mW, 7.34 and 6.48 mV at the old window); revision D's own figures
+  at that load wait for its sign-off.
 - The load stage widens its first check's margin by changing the corner
   scale for one extraction and setting it back, where an argument of
   `extract_routed` would be plainer.
