@@ -2528,15 +2528,14 @@ module maltase_rect_tb;
   task automatic send_row(int eye, frame_model frame, int y, int beats, bit with_sof);
     eye_frame[eye] = frame;
     eye_row[eye]   = y;
-    for (int x = 0; x < beats; x++) begin
-      @(negedge clk);
-      sensor_valid[eye] = 1'b1;
-      sensor_pixel[eye] = frame.pixel[eye][y][x];
-      sensor_sof[eye]   = with_sof && x == 0;
-      sensor_eol[eye]   = x == beats - 1;
-      if (sensor_sof[eye] && frame.sof_time == 0)
-        frame.sof_time = $realtime;
-    end
+    if (with_sof && frame.sof_time == 0)
+      fork
+        begin
+          @(negedge clk);
+          frame.sof_time = $realtime;
+        end
+      join_none
+    drive_row(eye, frame, y, beats, with_sof, 1'b1);
     eye_row[eye] = y + 1;
     if (frame.last_beat_time < $realtime)
       frame.last_beat_time = $realtime;

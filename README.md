@@ -16,8 +16,10 @@ R25, commit c9eb5f1; cells and macros, wires hidden, fill in grey), with its
 50 spare groups ringed in yellow: the left eye's banks in the west leg, the
 right eye's along the south edge, the grid stores and the logic in the
 corner square, and the notch (dark red) left to the D-PHY receivers.
-Revision D keeps that floorplan; its own picture comes with its final
-database (`make picture`). `runs/r25_ir_vss.png` and `runs/r25_ir_vdd.png`
+Revision D keeps that floorplan: `runs/r27_revd_layout.png` is its routed
+database after the repair rounds (run R27, `6_5_eco_final`, drawn by
+`scripts/layout_picture.tcl` with `SPARE_MARKS=1`), with its 51 spare groups
+ringed; the picture of its final database comes with `make picture`. `runs/r25_ir_vss.png` and `runs/r25_ir_vdd.png`
 are revision C's static drop at the virus load.
 
 ## Revision D
