@@ -362,7 +362,7 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - r26_revision_c_rebuild.rst
    * - R27
      - fc39e98 (clean clone)
-     - revision D's first chain; reached the routed database's third repair round (``6_3_eco_shift``), not signed off
+     - revision D's first chain; reached the slew stage after the routed database's repair rounds (``6_6_slew``), not signed off
      - +0.313 (tree stage), +0.097 (global route)
      - 0
      - +0.080 (tree stage), +0.053 (global route)

@@ -50,13 +50,15 @@ antenna violations. The first repair round on the routed database
 setup at the slow corner and +0.077 ns of hold at the fast one, against
 +0.480 and +0.023 ns for revision C at the same stage in R26 (whose hold
 rounds came next). The second round (``6_2_eco_capture``, 26 minutes)
-followed, and at the end of the session the chain was in the third
-(``6_3_eco_shift``). Its finished stages stay in the clone's build
+read +0.494 and +0.076 ns. The third round, the names stage and the last
+functional repair (``6_5_eco_final``) followed, and at the end of the
+session the chain was in the slew stage (``6_6_slew``).
+``runs/r27_revd_layout.png`` is the ``6_5_eco_final`` database. Its finished stages stay in the clone's build
 folder, each stamped on its inputs, and ``make check-build`` finds the
 session that the stop cut. No stage input differs between fc39e98 and the
 last commit of the session, so the clone can move to it and resume.
 
-Not run yet: the stages from ``6_3_eco_shift`` to GDS, the sign-off with
+Not run yet: the stages from ``6_6_slew`` to GDS, the sign-off with
 ``--record`` and ``--release``, the own checks, the views and their check on
 the final database.
 

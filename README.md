@@ -34,7 +34,7 @@ Revision D is in progress. Its RTL, benches, sign-off configuration and
 flow are in this commit, and its function checks pass (section Targets and
 results). Its first chain, run R27, began at commit fc39e98 in a clean clone
 with an empty build folder (`make finish FLOW_THREADS=7`) and had reached
-the third repair round on the routed database (`6_3_eco_shift`) at
+the slew stage after the routed database's repair rounds (`6_6_slew`) at
 this commit, with detailed routing at 0 violations; its sign-off has not run. Release 1.3's revision C
 stays the database handed on until revision D passes sign-off.
 
