@@ -47,9 +47,12 @@ if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} {
   set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
 }
 
-source flow/maltase_rect/setup.tcl
+# Revision D's settings and parasitics procedures: wire capacitance scaled
+# by corner as sign-off scales it, 1.12 slow and 0.88 fast
+source flow/maltase_rect_revd/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
+source flow/maltase_rect_revd/lib/parasitics.tcl
 
 # ----------------------------------------------------------------------------
 # One session a corner
@@ -132,7 +135,7 @@ if {[info exists ::env($spef_key)] || [info exists ::env(SPEF)]} {
     # timer (2.245 ns where the SPEF gave 3.554 ns), so the extraction goes
     # through a SPEF as in the flow
     extract_routed clock_tree_${database_tag}_$corner
-    puts "parasitics: extracted from the routed wires, capacitance with the sign-off margin"
+    puts "parasitics: extracted from the routed wires, capacitance scaled by [corner_cap_scale $corner] as sign-off's $corner corner"
   } else {
     foreach layer [array names route_adjustment] {
       set_global_routing_layer_adjustment $layer $route_adjustment($layer)

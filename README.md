@@ -270,11 +270,11 @@ with its reason.
 - The repair transition limit of 1.0 ns applies from the tree stage on, not
   at placement, since the placement's area sets the room for the spare
   groups under 53% over the L.
-- The clk tree check extracts a routed database with revision A's wire
-  capacitance scale of 1.12 at both corners, where sign-off scales by 0.88
-  at the fast corner, so its fast skew and insertion are read on heavier
-  wires than sign-off's. Its figures stay comparable with every earlier
-  release's.
+- The clk tree check (`scripts/check_clock_tree.tcl`) extracts a routed
+  database with revision D's scale for each corner, 1.12 slow and 0.88 fast,
+  as sign-off does; release 1.3's figures of revision C (R25) were read at
+  1.12 at both corners, so its fast skew and insertion are on heavier wires
+  than revision D's.
 - The spare groups stand on a lattice predicted before the clk trunk exists,
   from the placed sinks by the tree stage's rules, so a group can end closer
   to the trunk than the 25 um clearance.
