@@ -125,11 +125,12 @@ static and may change only while all three resets are asserted.
 The ``clk`` tree's root buffer stands at the ``clk`` pin, and its insertion
 delay and skew, measured as the specification defines them over every
 register and macro clock pin, are given below for the database handed on,
-revision B's final database of release 1.2 (run R20; the spare stage's
-database of release 1.1, run R18, gave the same figures). The ``ring_clk``
-and ``tck`` trees' insertion delays are in the timing models (section 7.2).
+revision D's final database (run R27, ``scripts/check_clock_tree.tcl`` with
+sign-off's wire capacitance of each corner, 1.12 slow and 0.88 fast). The
+``ring_clk`` and ``tck`` trees' insertion delays are in the timing models
+(section 7.2). Section 4.2 counts the tree's cells by master and level.
 
-.. list-table:: clk tree of release 1.2
+.. list-table:: clk tree of the database handed on
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -138,13 +139,13 @@ and ``tck`` trees' insertion delays are in the timing models (section 7.2).
      - Insertion delay (ns)
      - Skew (ns)
    * - Slow (1.08 V, 125 C)
-     - 1.887
-     - 2.446
-     - 0.443
+     - 2.080
+     - 2.636
+     - 0.431
    * - Fast (1.32 V, -40 C)
-     - 0.869
-     - 1.130
-     - 0.207
+     - 0.887
+     - 1.118
+     - 0.178
 
 After ``rst_n`` or ``ring_rst_n`` the grids count as lost. Software must write
 both grids and clear STATUS.grid_lost before frames start (interface document,
@@ -202,16 +203,14 @@ analysis feeds the grid only at these points.
      - 480.0
      - East end
 
-Each tap carries the current below at the virus run's power (139 mW,
-the sign-off IR analysis of the database handed on in run R20, summed by
-``scripts/ir_taps.py`` over the grid segments that leave each tap's pin;
-every figure equals that of the spare stage's database in run R18 and of
-the grid ECO's in runs R17 and R18). The frozen database's figures differ by at most 3 mA a tap, and
-its largest is 31.4 mA (VSS, south middle). The chip's trunk to each tap
-must carry 1.25 times the larger, at most 39.3 mA. TopMetal2 allows 16 mA
-per um of width and a TopVia2 cut about 8 mA, so each trunk must be at least
-3 um wide where it lands and join the strap through at least 5 cuts. Trunks
-as wide as the 8 um straps, with 4 x 4 cuts at each point, are recommended.
+Each tap carries the current below at the virus load (revision D's
+record run of run R27, on the database handed on, summed by
+``scripts/ir_taps.py`` over the grid segments that leave each tap's pin).
+The largest is 28.2 mA (VSS, south middle). The chip's trunk to each tap
+must carry 1.25 times that, 35.3 mA. TopMetal2 allows 16 mA per um of
+width and a TopVia2 cut about 8 mA, so each trunk must be at least 2.2 um
+wide where it lands and join the strap through at least 5 cuts. Trunks as
+wide as the 8 um straps, with 4 x 4 cuts at each point, are recommended.
 
 .. list-table:: Tap currents at the virus load
    :header-rows: 1
@@ -221,79 +220,59 @@ as wide as the 8 um straps, with 4 x 4 cuts at each point, are recommended.
      - VDD (mA)
      - VSS (mA)
    * - West, y = 390
-     - 17.4
-     - 18.0
+     - 15.5
+     - 16.5
    * - West, y = 1170
-     - 13.4
-     - 11.5
+     - 12.2
+     - 10.6
    * - West, y = 1951
-     - 15.7
-     - 15.9
+     - 14.6
+     - 15.0
    * - South, west end
-     - 20.6
-     - 18.7
+     - 18.8
+     - 17.2
    * - South, middle
-     - 27.8
-     - 31.0
+     - 25.9
+     - 28.2
    * - South, east end
-     - 21.1
-     - 20.8
+     - 21.5
+     - 21.2
    * - Total
-     - 115.9
-     - 116.0
+     - 108.6
+     - 108.6
 
-The block holds its static drop from the taps to every cell and SRAM pin within
-2% (24 mV) at 1.25 times its power-virus load. The chip's drop from its pads to
-the taps adds to this and must be budgeted at chip level. At the virus
-run's power the worst drop of the database handed on is 8.37 mV (0.697%) on
-VSS at (2567, 775) um and 7.79 mV (0.649%) on VDD at (2568, 808) um, both in
-the south leg east of the straps that the grid ECO added (revision B,
-release 1.2, run R20, as the spare stage's database in runs R18 and R20;
-the grid ECO's database dropped 8.38 and 7.76 mV). The frozen database, before the grid ECO, dropped 11.59 mV (0.966%) on
-VSS and 9.98 mV (0.832%) on VDD in the west leg's channel at about (1260,
-1500) um, north-west of the inside corner. The IR maps of both, on one
-colour scale, come with the hand-off (``runs/r20_ir_vss.png`` and
-``runs/r20_ir_vdd.png`` for the database handed on, ``runs/r18_ir_vss.png``
-and ``runs/r18_ir_vdd.png`` for release 1.1's spare database, ``runs/r17_ir_vss.png``
-and ``runs/r17_ir_vdd.png`` for the grid ECO, ``runs/r13b_ir_vss.png`` and
-``runs/r13b_ir_vdd.png`` for the frozen database, in the repository).
+The block holds its static drop from the taps to every cell and SRAM pin
+within 2% (24 mV) at 1.25 times its power-virus load. The chip's drop from
+its pads to the taps adds to this and must be budgeted at chip level. At
+the virus run's power the worst drop of the database handed on is 7.49 mV
+(0.624%) on VSS at (1124, 1500) um and 6.49 mV (0.541%) on VDD at (1170,
+1588) um, both in the west leg north-west of the inside corner (run R27,
+``scripts/ir_rails.py`` on the record run's IR folder). The IR maps,
+red at 11.59 mV as in earlier releases, are ``runs/r27_ir_vss.png`` and
+``runs/r27_ir_vdd.png``.
 
 4.1 Power breakdown
 -------------------
 
 The virus run's power is split below by cell group, with the clock buffers of
 each tree and the load of the buffers that drive register clock pins. The
-figures come from revision B's record run of release 1.2 (run R20) on the
-database handed on, and are written by ``scripts/power_breakdown.py``
-(``make power-breakdown``) from that sign-off's per-instance power; the same
-tables from release 1.1's spare database (run R18) differed in the last
-digit of four entries.
+figures come from revision D's record run of run R27 on the database handed
+on, and are written by ``scripts/power_breakdown.py`` (``make
+power-breakdown``) from that sign-off's per-instance power. The clock
+network without the register clock pins draws 8.940 mW, within the
+specification's 11.0 mW.
 
 .. include:: power_breakdown.rst
 
-These figures are the baseline of the next clock work. The clock network draws
-33.5 mW, 24.1% of the total and 38% of the 89.1 mW that the cells draw without
-the added SRAM write power, and it is the part to reduce. Leaf loading is the
-place to start, because every leaf is an ``sg13g2_buf_16`` and the leaves with
-8 sinks carry 40.1 fF on average, as a trace of one such leaf had shown
-(41 fF).
+4.2 Clock tree
+--------------
 
-4.2 Revision C: power and clock tree
-------------------------------------
-
-Revision C builds its clk tree below the taps from ``sg13g2_buf_4`` leaves
-and ``sg13g2_buf_8`` branches, with no dummy loads, and keeps
-``sg13g2_buf_16`` on the trunk and taps. The tables below set its power at
-the virus load beside revision B's, and count its clock cells by master and
-level, its leaf loads and clock-pin slews, and its skew and insertion at
-both corners. ``scripts/power_breakdown.py`` writes both files (``make
-power-breakdown-revc``) from revision B's and revision C's sign-off power
-folders and revision C's clock reports; the figures in them are from
-release 1.3's run (R25, commit c9eb5f1): its record runs of revision C
-and of revision B (whose database is release 1.2's, byte for byte), and
-the clk tree checks of both final databases in the same make run.
-
-.. include:: power_breakdown_revc.rst
+The ``clk`` tree below the taps is built from ``sg13g2_buf_4`` leaves and
+``sg13g2_buf_8`` branches, with no dummy loads, and the trunk and taps are
+``sg13g2_buf_16``. The tables below count the clock cells of each tree by
+master and level, and give the skew and insertion of ``clk`` at both
+corners, from the same record run and the clk tree check of the same
+database (``make power-breakdown`` writes them too).
 
 .. include:: clock_tree.rst
 
@@ -333,11 +312,9 @@ mode ``scan_out`` is 0.
 
 The Makefile builds every view from revision D's final database
 (``build/maltase_rect_revd``) with the installed tools and the PDK (``make
-views``; ``VIEW_BUILD`` names another build). Release 1.3's views came from
-revision C's database (run R25), release 1.2's from revision B's (run R20),
-release 1.1's from the spare stage's (run R18) and release 1.0's from the
-grid ECO's (run R17), each with one SPEF for every corner at the slow
-corner's scale, and all passed ``make views-check`` in all three modes. The
+views``; ``VIEW_BUILD`` names another build). The views of the database
+handed on (run R27) passed ``make views-check`` in all three modes and at
+all three corners (section 7.4). The
 netlist holds the spare groups with their tie cells, all free, and the
 decap cells, which have no ports. Each timing model and each mode's
 constraints are written in an OpenROAD session of their own, so that no
@@ -449,7 +426,7 @@ corner's SPEF in the sign-off run.
      - ``*C_UNIT 1.12 PF``
      - Slow, maximum RC
    * - ``maltase_rect_typ.spef``
-     - ``*C_UNIT 1 PF``
+     - ``*C_UNIT 1.0 PF``
      - Typical, nominal RC
    * - ``maltase_rect_fast.spef``
      - ``*C_UNIT 0.88 PF``
@@ -491,10 +468,12 @@ any error or warning while reading and on the misses below.
        that corner alone loaded. The area is left out, because it counts the
        database's fill cells.
    * - Netlist
-     - Links with the kit's cell and SRAM views. Every spare cell of the spare
-       stage's group report is present. A cell on revision B's list of used
-       spares is wired exactly as the list gives, and every other one has
-       each input on its own group's tie nets.
+     - Links with the kit's cell and SRAM views. Every spare cell of the
+       placement stage's group report is present. A cell on a list of used
+       spares, where one is given (``SPARES_USED``), is wired exactly as the
+       list gives, and every other one has each input on its own group's
+       tie nets. The database handed on uses none: 714 spare cells in 51
+       groups, all free (run R27).
    * - SPEF
      - Each corner's capacitance unit equals that of the same corner's SPEF
        in the sign-off run of the database. Every net with a driver is
@@ -516,118 +495,21 @@ scan modes is written.
 =======================
 
 The database handed on carries spare groups for fixes in metal alone and
-decap beside its busiest clock cells. Both were placed by the spare stage
-(``make spares``) in free sites of the grid ECO's final database, so that no
-cell of that database moved. The content of a group, the lattice and the
-decap rules are given in the specification's section on spare cells and
-decap. The groups are marked on the layout below (``runs/r18_spares.png``).
-
-.. image:: ../runs/r18_spares.png
-   :width: 100%
+decap beside its busiest clock cells. The placement stage places the groups
+on a 225 um lattice after global placement and repair, and locks them; the
+decap stage places decap before routing, beside the clock buffers and in the
+hot areas of the IR maps of earlier releases, at least 70.6 pF. The content
+of a group, the lattice and the decap rules are given in the
+specification's section on spare cells and decap. ``runs/r27_revd_layout.png``
+rings the groups.
 
 Every spare input is tied to its group's own tie cells
 (``spare_gNNN_low`` and ``spare_gNNN_high``) and every output is open. The
 flip-flops sit in reset on a stopped clock and are on no scan chain. Spare
 and decap cells are fixed in place and dont_touch. A fix uses a group by
 opening the tie connection of the inputs it needs and routing the new nets.
-The metal-only procedure that the block was rehearsed with is given in
-section 8.1.
+The metal-only procedures of earlier releases (a rehearsal on release 1.1
+and revision B's functional change in release 1.2) run at the commits that
+the README names; neither has been run on revision D's database.
 
 .. include:: spare_groups.rst
-
-8.1 Metal-only change
----------------------
-
-A change in metal alone is made in three OpenROAD sessions
-(``flow/maltase_rect/metal_eco.tcl``, run by ``make metal-eco`` on a copy of
-the database handed on). The first rewires the netlist on the database,
-removes the wiring of the changed nets and writes a DEF. The second reads
-that DEF, holds the wiring of every other signal net as special wiring and
-routes the changed nets alone, on Metal2 and Metal3. The third reads the DEF
-into which ``scripts/splice_def.py`` has copied the routed nets, checks that
-no other net's wiring and no cell differ from the start, and writes the
-database, the netlist and the GDS. The router moves neighbouring wires and
-the ``clk`` trunk when they are plain wiring, which is why the other nets are
-held as special wiring.
-
-The rehearsal of release 1.1 (run R18) replaced one data buffer by a spare
-inverter pair. The figures are listed below.
-
-.. list-table:: Metal-only rehearsal
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Item
-     - Run R18
-   * - Buffer
-     - ``wire3064`` (``sg13g2_buf_4``), output opened, driving
-       ``u_line_left.g_bank[2]`` ``A_ADDR[5]``
-   * - Spare pair
-     - ``spare_g034_inv_1_0`` and ``spare_g034_inv_1_1``, 24.7 um away
-   * - Nets routed
-     - ``net3065``, ``net3064``, ``eco_wire3064_pair`` and ``spare_g034_low``
-   * - Masks changed
-     - Metal1, Via1, Metal2, Via2 and Metal3
-   * - Slack through the changed path (flow extraction)
-     - Setup 7.069 to 6.576 ns, hold 0.526 to 0.681 ns
-   * - Time
-     - 9.0 min in the three sessions
-
-8.2 Revision B
---------------
-
-Revision B is revision A's spare-stage database with the identification
-changed in metal alone (interface document, section 5.4). Its RTL and
-benches are revision A's with the patches in ``eco/`` applied to a copy.
-``make revb`` makes it on a copy of the spare stage's final database in four
-steps. ``scripts/eco_patch.py`` compares the generic gate netlists of both
-revisions (``flow/generic.tcl``), finds the registers whose next state
-differs and, for each, the condition under which it differs as the AND of at
-most three nets of the layout netlist in the fan-in of its D pin, preferring
-nets wired on Metal3 and below. A bit that goes from 0 to 1 takes old D OR
-condition through an ``a21o``, and one that goes from 1 to 0 takes old D AND
-NOT condition through two NAND2 and an inverter. No condition net is taken
-whose driver would pass the kit's fanout limit of 8. The edit session then
-wires the nearest free spare cells into each D net, and the route and finish
-sessions run as in section 8.1. The finish session also runs the router's
-checker around the changed nets with every net as plain wiring, and a held
-net in a violation is freed and routed again with them in the next round,
-up to ten rounds.
-
-The patch of revision B in release 1.2 (run R20, equal line for line to
-its trial R19b on release 1.1's database) is listed below.
-
-.. list-table:: Revision B patch
-   :header-rows: 1
-   :widths: 28 10 34 28
-
-   * - Register
-     - Bit
-     - Condition (layout nets)
-     - Spare cells
-   * - ``u_ring.read_data[8]``
-     - 1 to 0
-     - ``_13146_`` and not ``net247`` and not ``u_ring.address_low[3]``
-       (a local read of address 0x0000)
-     - ``spare_g010``: NOR2, two NAND2, inverter
-   * - ``u_ring.read_data[9]``
-     - 0 to 1
-     - the same, sharing the NOR2
-     - ``spare_g010``: a21o
-   * - ``u_tap.data_shift[28]``
-     - 1 to 0
-     - not ``_19621_`` and not ``net3673`` (Capture-DR with IDCODE
-       selected)
-     - ``spare_g007``: NOR2, two inverters, NAND2
-   * - ``u_tap.data_shift[29]``
-     - 0 to 1
-     - the same, sharing the NOR2
-     - ``spare_g007``: a21o
-
-Ten spare cells of two groups are used, 67 to 136 um from the register that
-each one patches. 29 nets are routed again, 6 of them held nets freed in the
-second and third rounds. One freed net ran on Metal4, so Metal1 to Metal4
-and Via1 to Via3 change, and no mask above. The ring's paths lose about
-0.8 ns of their 3.4 ns of setup slack and gain hold, and the worst slack of
-the block is unchanged. The spare group table above lists the used and free
-cells of every group.

@@ -361,12 +361,12 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - 52.67% at placement
      - r26_revision_c_rebuild.rst
    * - R27
-     - fc39e98 (clean clone)
-     - revision D's first chain; reached the slew stage after the routed database's repair rounds (``6_6_slew``), not signed off
-     - +0.313 (tree stage), +0.097 (global route)
+     - fc39e98, finished at 38d7bd7 (clean clone, stage inputs equal)
+     - revision D's first chain to GDS; record run SIGNOFF PASS (30 checks, lock compared); every own check passes; views built and read back in three modes and three corners
+     - +0.411
      - 0
-     - +0.080 (tree stage), +0.053 (global route)
+     - +0.0807
      - 0
-     - detailed route 0 violations, antennas 0
-     - 52.79% at placement
+     - DRC with extra rules and LVS clean; IR 7.49 mV VSS, 6.49 mV VDD; 130.31 mW; clock network 8.940 mW
+     - 52.79% at placement, 53.8% final
      - r27_revision_d_chain.rst

@@ -41,26 +41,16 @@ stage's repair cleared both.
      - 1,141 s
      - 821 s
 
-2 State at the end of the session
-=================================
+2 Routed database
+=================
 
 The chain's detailed route took 48 minutes and left 0 violations and 0
-antenna violations. The first repair round on the routed database
-(``6_1_eco_repair``, 39 minutes) read the flow's extraction at +0.267 ns of
-setup at the slow corner and +0.077 ns of hold at the fast one, against
-+0.480 and +0.023 ns for revision C at the same stage in R26 (whose hold
-rounds came next). The second round (``6_2_eco_capture``, 26 minutes)
-read +0.494 and +0.076 ns. The third round, the names stage and the last
-functional repair (``6_5_eco_final``) followed, and at the end of the
-session the chain was in the slew stage (``6_6_slew``).
-``runs/r27_revd_layout.png`` is the ``6_5_eco_final`` database. Its finished stages stay in the clone's build
-folder, each stamped on its inputs, and ``make check-build`` finds the
-session that the stop cut. No stage input differs between fc39e98 and the
-last commit of the session, so the clone can move to it and resume.
-
-Not run yet: the stages from ``6_6_slew`` to GDS, the sign-off with
-``--record`` and ``--release``, the own checks, the views and their check on
-the final database.
+antenna violations. The rounds on the routed database read the flow's
+extraction as below; each reroutes the whole block in the router's repair
+passes (30 to 37 minutes a round). The load stage put a buffer at three
+SRAM ``B_DOUT`` pins (two of ``u_line_right.g_bank[1]``, one of
+``u_line_left.g_bank[1]``) judged over the 64 fF limit with the stage's
+10% margin, and the sinks stage found no clock pin over the antenna ratio.
 
 .. list-table:: Flow figures, revision D (R27) against revision C (R26)
    :header-rows: 1
@@ -75,7 +65,114 @@ the final database.
    * - After ``6_1_eco_repair``, setup slow and hold fast (flow extraction, ns)
      - +0.267, +0.077
      - +0.480, +0.023
+   * - After ``6_2_eco_capture``
+     - +0.494, +0.076
+     -
+   * - After ``6_7_eco_last``
+     - +0.368, +0.080
+     - +0.472, +0.078
+   * - After ``6_9_loads`` (the final database)
+     - +0.411, +0.081
+     - not reached
    * - Detailed route time, violations
      - 2,897 s, 0
      - 2,229 s, 0
+
+The first session stopped in ``6_6_slew``. The second session (27
+December, from 20:03) moved the clone fast-forward to b41f322 (no stage
+input differs from fc39e98), where ``make check-build`` found that one
+step cut short and removed its database, and ``make finish
+FLOW_THREADS=7`` ran ``6_6_slew`` (1,901 s), ``6_7_eco_last`` (2,007 s),
+``6_8_sinks`` (589 s), ``6_9_loads`` (2,146 s) and the finish and stream
+(175 s), GDS at 22:02. The clone then moved fast-forward to 38d7bd7 (the
+clk tree check's parasitics, no stage input) and ``make check-build``
+read 20 steps finished, 0 cut short.
+
+3 Sign-off
+==========
+
+``make -j3 signoff THREADS=8`` ran from 22:05 to 23:52, with ``make views
+THREADS=4`` beside it (done by 22:25). The record run
+(``--record``) gave SIGNOFF PASS with 30 checks, lock compared (2 of 2
+items), DRC with the kit's extra rules (862 rules, no marker; 92 minutes,
+most of the run), LVS (238,926 instances, 48,206 nets, 90 ports), goals 9
+of 9, and 24 figures written to ``runs/signoff.csv``. Every own check
+passed, and ``check-worktree`` found no untracked file.
+
+.. list-table:: Sign-off of revision D's final database (R27)
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Figure
+     - Limit or goal
+     - R27
+   * - Setup, worst of every mode and corner (func, slow)
+     - +0.10 ns
+     - +0.411 ns
+   * - Hold, worst of every mode and corner (fast)
+     - +0.04 ns
+     - +0.0807 ns
+   * - Power at the virus load
+     - 131.0 mW
+     - 130.31 mW
+   * - Clock network without register clock pins
+     - 11.0 mW
+     - 8.940 mW
+   * - Static IR drop, VSS and VDD
+     - 8.37 mV
+     - 7.49 mV at (1124, 1500) um, 6.49 mV at (1170, 1588) um
+   * - Line-buffer banks read in the virus window
+     - 99.5%
+     - 100%
+   * - clk skew, insertion at the slow corner (final database)
+     - 0.6 ns, 3.0 ns
+     - 0.431, 2.636 ns
+   * - clk skew, insertion at the fast corner (final database)
+     - 0.6 ns, 3.0 ns
+     - 0.178, 1.118 ns
+   * - clk skew, insertion at the tree stage (``4_6_decap``), slow and fast
+     - 0.6 ns, 3.0 ns
+     - 0.409, 2.863 ns; 0.169, 1.178 ns
+   * - Clock-pin slew, typical
+     - 150 ps
+     - 91.6 ps
+   * - Port register skew, ``clk`` at the slow corner
+     - 0.5 ns
+     - 0.153 ns
+   * - Electrical (slew, capacitance, fanout in every mode and corner)
+     - 0 pins over
+     - 28 of 28 items; worst capacitance 57.25 fF of 64 at an SRAM ``B_DOUT``
+   * - Synthesized cells (sign-off's count, without the ten SRAMs)
+     - about 31,000
+     - 35,324
+   * - Utilization over the L, placement and final
+     - 53%
+     - 52.79%, 53.8%
+   * - Spare cells, decap
+     - 2%, 70.6 pF
+     - 714 in 51 groups (2.02%), 2,584 cells, 75.7 pF
+   * - Footprint against revision C's floorplan (``[frozen]``)
+     - kept
+     - ports, pins, pin order, outline: 0 changes
+
+The own checks: scan shift 8 of 8 chains over 900 cycles; BIST 10 of 10
+macros done and passing, IDCODE 32'h4B5EC0C3 through the TAP and ID
+0x4D520400 through the ring, ``STATUS`` 32'h00000201; four-state and
+latency (7 cycles, 7,680 pairs) on the patched copy and on ``rtl/``;
+floorplan (88 ports, 8 chains); IR rails as above; clk tree at both
+corners, on the final and the tree stage's database; path excerpts
+(``runs/r27_paths``) equal to sign-off's nine worst slacks to 0.000 ps;
+views in three modes, and at each corner the SPEF's capacitance unit
+(1.12, 1.0, 0.88 PF) equal to sign-off's and the model equal to one
+written from that SPEF (largest difference 0.00000). The views' netlist
+holds 714 spare cells in 51 groups, all free on their own tie nets.
+
+The worst setup path runs from ``u_mbist.compare_expected[64]_reg`` to a
+byte-mismatch register of the second line-buffer compare (32 cell arcs,
+28 of them buffers, delay cells or inverters). The worst hold path ends at
+the scan data pin of ``u_spline_left.bank_head[211]_reg`` at the fast
+corner. The tap currents and the power breakdown are in the integration
+notes, sections 4 and 4.1; the IR maps are ``runs/r27_ir_vss.png`` and
+``runs/r27_ir_vdd.png``; ``runs/r27_revd_layout.png`` is the final
+database with its 51 spare groups ringed (``make picture``).
 

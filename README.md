@@ -9,18 +9,15 @@ matcher, one pair a cycle at 106 MHz. It is one flat hardened level,
 single-port SRAMs, an L-shaped outline, a byte-wide register ring, memory BIST
 and a test access port whose controller follows IEEE 1149.1.
 
-![Revision C, spare groups ringed in yellow](runs/r25_revc_layout.png)
+![Revision D, spare groups ringed in yellow](runs/r27_revd_layout.png)
 
-The picture is revision C, the database that release 1.3 hands on (run
-R25, commit c9eb5f1; cells and macros, wires hidden, fill in grey), with its
-50 spare groups ringed in yellow: the left eye's banks in the west leg, the
-right eye's along the south edge, the grid stores and the logic in the
-corner square, and the notch (dark red) left to the D-PHY receivers.
-Revision D keeps that floorplan: `runs/r27_revd_layout.png` is its routed
-database after the repair rounds (run R27, `6_5_eco_final`, drawn by
-`scripts/layout_picture.tcl` with `SPARE_MARKS=1`), with its 51 spare groups
-ringed; the picture of its final database comes with `make picture`. `runs/r25_ir_vss.png` and `runs/r25_ir_vdd.png`
-are revision C's static drop at the virus load.
+The picture is revision D, the database that release 1.4 hands on (run
+R27; cells and macros, wires hidden, fill in grey, drawn by `make
+picture`), with its 51 spare groups ringed in yellow: the left eye's banks
+in the west leg, the right eye's along the south edge, the grid stores and
+the logic in the corner square, and the notch (dark red) left to the D-PHY
+receivers. `runs/r27_ir_vss.png` and `runs/r27_ir_vdd.png` are its static
+drop at the virus load.
 
 ## Revision D
 
@@ -30,13 +27,10 @@ ring, IDCODE 32'h4B5EC0C3 through the TAP), laid out anew on every layer
 by revision C's flow with revision C's outline, ports, pins, pin order,
 supply taps and targets, so that the chip takes it in revision C's place.
 
-Revision D is in progress. Its RTL, benches, sign-off configuration and
-flow are in this commit, and its function checks pass (section Targets and
-results). Its first chain, run R27, began at commit fc39e98 in a clean clone
-with an empty build folder (`make finish FLOW_THREADS=7`) and had reached
-the slew stage after the routed database's repair rounds (`6_6_slew`) at
-this commit, with detailed routing at 0 violations; its sign-off has not run. Release 1.3's revision C
-stays the database handed on until revision D passes sign-off.
+Revision D is laid out and signed off. Its chain, run R27, began at
+commit fc39e98 in a clean clone with an empty build folder and finished
+at 38d7bd7, whose stage inputs equal fc39e98's; its record run and every
+own check pass (section Targets and results, `runs/r27_revision_d_chain.rst`).
 
 The repairs, each stated as the rule that the block now keeps
 (specification sections 6 and 8, interface sections 3, 5, 6 and 8), with
@@ -96,21 +90,21 @@ clock gates. The specification's clock tree section defines the measures
 
 ## Targets and results
 
-Revision D's function figures come from commit fb98b2d: the function
-checks (`signoff run signoff/maltase_rect.toml --only
-lock,design,bench,coverage,mutants` on `rtl/`, and `--only lock,design,bench`
-on revision D's patched copy, both in CI, which passed 7 of 7 on that
-commit) and the own simulations. Its synthesis, placement and decap
-figures come from run R27 at commit fc39e98, whose stage inputs equal
-fb98b2d's. R27 had not reached GDS at this commit, so the layout figures
-are not measured yet. Revision C's figures come from release 1.3's run R25 (commit c9eb5f1):
-its record run and the own checks of the same make run
-(`runs/r25_release.rst`). Recorded sign-off figures are in
+Revision D's figures come from run R27 at commit 38d7bd7 (chain begun at
+fc39e98, stage inputs equal): its record run (`make signoff`, `signoff run
+signoff/maltase_rect_revd.toml --record`, which runs the benches,
+coverage, mutants, gate-level simulation and equivalence on revision D's
+patched copy), the own checks of the same make run and the clk tree check,
+as listed in `runs/r27_revision_d_chain.rst`. The bench cases of the
+repairs on revision C's RTL were run at commit fb98b2d. Revision C's
+figures come from release 1.3's run R25 (commit c9eb5f1): its record run
+and the own checks of the same make run (`runs/r25_release.rst`), with the
+clk tree check at 1.12 at both corners. Recorded sign-off figures are in
 `runs/signoff.csv`, the run table in `runs/index.rst`.
 
 | Target (specification) | Limit or goal | Revision D | Revision C, release 1.3 (R25) |
 |---|---|---|---|
-| Function, all bench runs | pass | 12 of 12 runs pass (17 of 17 items), with revision D's IDCODE and ID on its copy | 11 of 11 |
+| Function, all bench runs | pass | 12 of 12 runs pass (17 of 17 items), with revision D's IDCODE and ID on its copy; gate-level simulation 24 of 24 items | 11 of 11 |
 | Bench cases of the repairs on revision C's RTL | fail | every case of the repair table fails on revision C's RTL | n/a |
 | Coverage, lines and branches | 90% | 97.9%, 95.9% | 97.5%, 95.5% |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control (the two survivors below) | 29 of 30, 19 of 20 control |
@@ -119,20 +113,20 @@ its record run and the own checks of the same make run
 | Latency, edge 0 to port (cycles) | 7 | 7 (`scripts/check_latency.sh`) | 7 |
 | Pairs after a fall of `match_ready` | 8 | 8 | 8 |
 | Skew and matcher stall together without a lost row (cycles) | 1,280 | 1,280 (bench cases at 1,279 and 1,000 + 279) | 1,276 at zero skew |
-| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 35,334 (its own synthesis, R27) | 34,857 |
-| Utilization over the L after placement | 53% | 52.79% (51 spare groups placed; R27 placement) | 52.67% |
-| Setup, every mode and corner, 5% OCV | +0.10 ns (goal) | not measured | +0.391 ns |
-| Hold, every mode and corner | +0.04 ns (goal) | not measured | +0.0789 ns |
-| clk skew and insertion, slow and fast | 0.6 ns, 3.0 ns | not measured | 0.364, 0.157 ns; 2.555, 1.116 ns |
-| Clock-pin slew, typical | 150 ps | not measured | 104 ps |
-| Static IR drop at the virus run's power, each rail | 8.37 mV (goal; limit 1.6%) | not measured | VSS 7.34 mV, VDD 6.48 mV |
-| Power at the virus load | 131.0 mW (goal) | not measured | 128.27 mW |
-| Clock network without register clock pins | 11.0 mW | not measured | 8.765 mW |
-| Spare cells, decap | 2%, 70.6 pF | 714 in 51 groups (2.02%), 75.7 pF (R27, before routing) | 700 (2.01%), 75.6 pF |
-| DRC with the kit's extra rules, LVS, antennas, routing | clean | not run | clean |
-| Scan shift, BIST with IDCODE and ID, views read back | pass | not run on a netlist | pass (8 chains, 10 macros, 3 modes) |
-| Footprint against the start database (`[frozen]`) | kept | not run (reference: revision C's floorplan) | revision B's: ports, pins, pin order, outline kept |
-| Sign-off | SIGNOFF PASS with `--record` and `--release` | not run | both |
+| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 35,324 (sign-off's count without the ten SRAMs) | 34,857 |
+| Utilization over the L, placement and final | 53% | 52.79%, 53.8% | 52.67%, 53.7% |
+| Setup, every mode and corner, 5% OCV | +0.10 ns (goal) | +0.411 ns (func, slow) | +0.391 ns |
+| Hold, every mode and corner | +0.04 ns (goal) | +0.0807 ns (fast) | +0.0789 ns |
+| clk skew and insertion, slow and fast | 0.6 ns, 3.0 ns | 0.431, 0.178 ns; 2.636, 1.118 ns | 0.364, 0.157 ns; 2.555, 1.116 ns |
+| Clock-pin slew, typical | 150 ps | 91.6 ps | 104 ps |
+| Static IR drop at the virus run's power, each rail | 8.37 mV (goal; limit 1.6%) | VSS 7.49 mV, VDD 6.49 mV (bank reads 100%) | VSS 7.34 mV, VDD 6.48 mV (bank reads 91.7%) |
+| Power at the virus load | 131.0 mW (goal) | 130.31 mW | 128.27 mW |
+| Clock network without register clock pins | 11.0 mW | 8.940 mW | 8.765 mW |
+| Spare cells, decap | 2%, 70.6 pF | 714 in 51 groups (2.02%), 75.7 pF | 700 (2.01%), 75.6 pF |
+| DRC with the kit's extra rules, LVS, antennas, routing | clean | clean (862 rules) | clean |
+| Scan shift, BIST with IDCODE and ID, views read back | pass | pass (8 chains, 10 macros, 3 modes and 3 corners) | pass (8 chains, 10 macros, 3 modes) |
+| Footprint against the start database (`[frozen]`) | kept | revision C's floorplan: ports, pins, pin order, outline kept | revision B's: ports, pins, pin order, outline kept |
+| Sign-off | SIGNOFF PASS with `--record` and `--release` | `--record` SIGNOFF PASS (R27, 30 checks); the `--release` run had not ended at this commit | both |
 
 ## Releases
 
@@ -184,13 +178,6 @@ for the function, coverage and mutant checks of `rtl/`),
 None of these is a miss against a measured target; each is written down
 with its reason.
 
-- Revision D is not laid out and signed off yet. Its chain (run R27) began
-  at commit fc39e98 in a clean clone; the sign-off with `--record` and
-  `--release`, the own checks on its database, its views with the
-  read-back and the integration notes' clock tree, tap current and drop
-  figures of the database handed on follow on its final database. Until
-  then release 1.3's revision C is the database handed on, and its RTL has
-  the faults that the repair table lists.
 - One of thirty mutants and one of twenty control mutants survive the
   bench, above the bars, and no test is written for them, since neither
   changes a port in a case that the documents define. With
@@ -205,11 +192,14 @@ with its reason.
   repaired frame control (a frame-done term and the right eye's window
   format flag) were caught by added bench cases (`short_frame_at_row_end`
   in the pairing run and the right eye's `row_before_pair`).
-- The hand-off SPEF and timing models are written for each corner with that
-  corner's capacitance scale, and `make views-check` compares each unit
-  with the same corner's SPEF in the sign-off run. Views of a database
-  are tried only when its sign-off run exists, so revision D's views are
-  not built yet.
+- Power at the virus load is 130.31 mW against the goal of 131.0 mW, a
+  margin of 0.5%. The virus window on interior rows, where every bank is
+  read in every cycle, added about 1.5 mW on revision C's database (a
+  power and IR run on R26's database: 129.82 mW against 128.27 mW), and
+  revision D's repairs add 467 cells. The clock gating estimate (`make
+  clock-gating`, `doc/clock_gating.rst`: an estimated 4.739 mW with 57
+  gates on 1,471 registers of R27's database) is the next step if the
+  goal must hold with more margin.
 - FRAME_COUNT follows a frame once its last pair has left the issue stage,
   which under a stall at the matcher can be before the clk edge that
   drives that pair onto the port (interface section 5.2).
@@ -260,10 +250,6 @@ with its reason.
   corners; only revision D's own stages scale the fast corner by 0.88. Their
   fast-corner figures are therefore read on heavier wires than sign-off's,
   as in release 1.3's chain, whose sign-off met hold at +0.0789 ns.
-- At the new virus window, a power and IR run (`--only power,ir`) on a copy
-  of R26's revision C database read 129.82 mW and VSS 7.45 mV, VDD 6.53 mV
-  (128.27 mW, 7.34 and 6.48 mV at the old window); revision D's own figures
-  at that load wait for its sign-off.
 - The load stage widens its first check's margin by changing the corner
   scale for one extraction and setting it back, where an argument of
   `extract_routed` would be plainer.
