@@ -176,3 +176,17 @@ notes, sections 4 and 4.1; the IR maps are ``runs/r27_ir_vss.png`` and
 ``runs/r27_ir_vdd.png``; ``runs/r27_revd_layout.png`` is the final
 database with its 51 spare groups ringed (``make picture``).
 
+4 Release 1.4
+=============
+
+``make release THREADS=8`` ran from 23:49 to 00:08, beside the record
+run's own checks. The release run (``--release``) gave SIGNOFF PASS with
+31 checks: the 30 of the record run with the same figures, and the record
+compared (26 of 26 items equal to ``runs/signoff.csv``). Its DRC took 20
+minutes, against 92 in the record run, which ran beside ``make views``.
+The manifest (``runs/r27_manifest.txt``, ``scripts/manifest.py``) holds
+the SHA-256 of the synthesized netlist, the final DEF, the final netlist
+and the GDS with its time stamps cleared.
+
+CI (``.ci/run`` on a clean clone, empty ``HOME``, ``THREADS=6``) passed
+7 of 7 on commit 4b11c93, which holds the record run's figures.

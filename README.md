@@ -27,10 +27,11 @@ ring, IDCODE 32'h4B5EC0C3 through the TAP), laid out anew on every layer
 by revision C's flow with revision C's outline, ports, pins, pin order,
 supply taps and targets, so that the chip takes it in revision C's place.
 
-Revision D is laid out and signed off. Its chain, run R27, began at
-commit fc39e98 in a clean clone with an empty build folder and finished
-at 38d7bd7, whose stage inputs equal fc39e98's; its record run and every
-own check pass (section Targets and results, `runs/r27_revision_d_chain.rst`).
+Revision D is laid out and signed off, and release 1.4 hands it on. Its
+chain, run R27, began at commit fc39e98 in a clean clone with an empty
+build folder and finished at 38d7bd7, whose stage inputs equal fc39e98's;
+its record run, its release run and every own check pass (section
+Targets and results, `runs/r27_revision_d_chain.rst`).
 
 The repairs, each stated as the rule that the block now keeps
 (specification sections 6 and 8, interface sections 3, 5, 6 and 8), with
@@ -126,7 +127,7 @@ clk tree check at 1.12 at both corners. Recorded sign-off figures are in
 | DRC with the kit's extra rules, LVS, antennas, routing | clean | clean (862 rules) | clean |
 | Scan shift, BIST with IDCODE and ID, views read back | pass | pass (8 chains, 10 macros, 3 modes and 3 corners) | pass (8 chains, 10 macros, 3 modes) |
 | Footprint against the start database (`[frozen]`) | kept | revision C's floorplan: ports, pins, pin order, outline kept | revision B's: ports, pins, pin order, outline kept |
-| Sign-off | SIGNOFF PASS with `--record` and `--release` | `--record` SIGNOFF PASS (R27, 30 checks); the `--release` run had not ended at this commit | both |
+| Sign-off | SIGNOFF PASS with `--record` and `--release` | both (R27): `--record` 30 checks, `--release` 31 checks with the record 26 of 26 equal | both |
 
 ## Releases
 
@@ -140,6 +141,7 @@ it.
 | 1.1 | spare stage (`build/maltase_rect_spare`), revision A | 24c69a5 | ec275ad | R18 | `runs/r18_release.rst` |
 | 1.2 | revision B (`build/maltase_rect_revb`) | 4b9b488 (revision A's chain begun at b7a04ef) | 4c4f04c | R20 | `runs/r20_release.rst` |
 | 1.3 | revision C (`build/maltase_rect_revc`) | c9eb5f1 (both chains begun at f3d36df) | b03445d | R25 | `runs/r25_release.rst` |
+| 1.4 | revision D (`build/maltase_rect_revd`) | 38d7bd7 (chain begun at fc39e98) | DOC_COMMIT | R27 | `runs/r27_revision_d_chain.rst` |
 
 Each release is rebuilt from its commit in a clean clone with an empty build
 folder. Release 1.0: `git checkout 5da2513`, then `make -j2 signoff
@@ -151,7 +153,10 @@ THREADS=8`, `make -j2 signoff THREADS=8`, `make -j2 release THREADS=8` and
 -j2 THREADS=8 revb revc`, `make -j2 signoff THREADS=8`, `make
 compare-release-1.2` and `make -j2 release THREADS=8`; at that commit the
 two clk tree checks of revision C can collide under `make -j2 signoff`, so
-run `make check-clock-tree-revc` again alone if it reports no result. No
+run `make check-clock-tree-revc` again alone if it reports no result.
+Release 1.4: `git checkout 38d7bd7`, then `make finish FLOW_THREADS=7`,
+`make -j3 signoff THREADS=8` (which builds the footprint reference first)
+and `make release THREADS=8`; its manifest is `runs/r27_manifest.txt`. No
 more than two sign-off runs may go side by side: three with their DRC did
 not fit in 47 GB (run R20).
 
