@@ -17,7 +17,9 @@ sign-off and R41 from release 1.2's run. R42 to R48 come from the plan
 and first chains of revision C, R49 from release 1.3's run, C1 to C6
 from a check of revision C's plan before its first chain, and D1 to D11
 from a check of revision C's RTL against the specification and the
-interface document, which revision D repairs.
+interface document, which revision D repairs; D1 to D11's bench cases
+pass in revision D's record and release runs of run R27 (17 of 17 bench
+items).
 The table gives each failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification (Maltase-RECT specification).
