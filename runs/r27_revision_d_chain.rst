@@ -92,7 +92,10 @@ read 20 steps finished, 0 cut short.
 ==========
 
 ``make -j3 signoff THREADS=8`` ran from 22:05 to 23:52, with ``make views
-THREADS=4`` beside it (done by 22:25). The record run
+THREADS=4`` beside it (done by 22:25). A first start at 22:03 found no
+locked copy to compare from the clone's folder (lock N/A) and was stopped
+after a minute; the run was started again with the locked copy reachable,
+so that its lock check compares. The record run
 (``--record``) gave SIGNOFF PASS with 30 checks, lock compared (2 of 2
 items), DRC with the kit's extra rules (862 rules, no marker; 92 minutes,
 most of the run), LVS (238,926 instances, 48,206 nets, 90 ports), goals 9
