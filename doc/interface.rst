@@ -354,9 +354,9 @@ follows.
      - ``grid_lost``
      - RW1C
      - ``rst_n`` or ``ring_rst_n`` is asserted, or a BIST run starts. Held
-       set while ``rst_n`` is asserted and until the sixth ``ring_clk`` edge
-       after it rises, and a clear whose byte 7 comes before that edge does
-       not hold. While set, no new frame starts.
+       set while ``rst_n`` is asserted. A clear whose byte 7 comes before
+       the sixth ``ring_clk`` edge after ``rst_n`` rises may not hold, and a
+       clear from that edge on holds. While set, no new frame starts.
    * - 1
      - ``unpaired_left``
      - RW1C
