@@ -675,8 +675,8 @@ a testbench must accept either.
        affected, and pairs are ignored until the frame being output ends.
    * - Pair while ``grid_lost`` is set or a BIST run is active
      - Ignored, without a flag. The windows' rows are never read.
-   * - Input row whose slot is the oldest protected slot (the
-       specification, section 6.4) two cycles after its first pixel
+   * - Input row whose slot is protected (the specification, section 6.4)
+       two cycles after its first pixel
      - Dropped, ``overrun`` set. The frame writes no more rows in either eye,
        but its rows still count as complete at their ``eol``, so the output
        frame runs to its end with all its rows, ``sof`` and ``eol``. Its rows

@@ -375,8 +375,8 @@ has left the issue stage most recently, and it moves on only when the next
 row's first pixel leaves it, so reads still held in front of edge 0 by a stall
 stay covered. When no output frame is being issued or waits, no slot is
 protected. An input row is checked two cycles after its first pixel is
-registered, or at its end-of-line if it is shorter. If its slot is then the
-oldest protected slot, it is dropped, not written, and sets ``overrun``, and
+registered, or at its end-of-line if it is shorter. If its slot is then
+protected, it is dropped, not written, and sets ``overrun``, and
 its first word is otherwise written two cycles after the check. While output
 row r is issued, input rows r + 6 and r + 7 can be written, and row r + 8
 would take the slot of row r - 4. The block therefore tolerates matcher
@@ -384,8 +384,12 @@ stalls and skew between the eyes of 1,280 cycles together (one row, plus any
 blanking). A frame stopped by an overrun leaves its later rows unwritten, so
 its slot counter can run more than twelve rows ahead of the output. While
 such a frame waits, and while it is issued until its row H - 7 has begun,
-every slot is protected, and a frame whose window opens in that time starts
-with an overrun. Frames of a few rows can pair faster
+every slot is protected. Once it is ended early (section 6.6), whether it
+waits or is being issued, only the slots that the output can still read are
+protected. They run from the oldest readable row to the last row of the
+frames ahead of it, or to the last row that the row in the issue stage reads,
+until the next frame's first pixel leaves the issue stage or the output runs
+empty. Frames of a few rows can pair faster
 than they are issued, so up to four paired frames, the one being output
 included, are held with their own slot bases and heights. A pair that finds
 four is ignored and sets ``overrun``, the frames already paired are not

@@ -39,9 +39,12 @@ module issue_control (
     output logic [9:0]  input_height,
     output logic        protect_valid,
     output logic        protect_all,
+    output logic        protect_range,
     output logic        protect_own,
     output logic [3:0]  left_protect_slot,
     output logic [3:0]  right_protect_slot,
+    output logic [3:0]  left_protect_span,
+    output logic [3:0]  right_protect_span,
 
     // Spline units
     output logic        pass_start,
@@ -86,6 +89,34 @@ module issue_control (
             total = total - 5'd12;
         end
         return total[3:0];
+    endfunction
+
+    // Slots from low up to top, twelve where they meet
+    function automatic logic [3:0] slot_span(input logic [3:0] low, input logic [3:0] top);
+        logic [3:0] distance;
+        distance = (top >= low) ? top - low : top + 4'd12 - low;
+        return (distance == 4'd0) ? 4'd12 : distance;
+    endfunction
+
+    // Height mod 12 from its residues mod 4 and mod 3
+    function automatic logic [3:0] height_slots(input logic [9:0] height);
+        logic [3:0] digit_sum;
+        logic [3:0] by_three;
+        logic [3:0] result;
+        digit_sum = 4'(height[1:0]) + 4'(height[3:2]) + 4'(height[5:4]) + 4'(height[7:6]) + 4'(height[9:8]);
+        by_three  = digit_sum;
+        for (int step = 0; step < 5; step++) begin
+            if (by_three >= 4'd3) begin
+                by_three = by_three - 4'd3;
+            end
+        end
+        result = 4'(height[1:0]);
+        for (int k = 0; k < 3; k++) begin
+            if ((4'(height[1:0]) + 4'(k)) % 4'd3 == by_three) begin
+                result = 4'(height[1:0]) + 4'(4 * k);
+            end
+        end
+        return result;
     endfunction
 
     function automatic logic slot_in_window(input logic [3:0] slot, input logic [3:0] low, input logic [3:0] span);
@@ -512,14 +543,37 @@ module issue_control (
     // Rows of a stopped frame take their slots unwritten, so the eyes can
     // run more than twelve rows ahead of its output. Every slot is kept
     // while it waits, and while it is issued with more than six rows left,
-    // after which the oldest slot alone bounds the kept span again. The
-    // hold covers the last row of such a frame ended early, and the mask
-    // frees all slots in the cycle the output runs empty.
-    logic first_pixel_out;
-    logic keep_all;
+    // after which the oldest slot alone bounds the kept span again. Once
+    // it is ended early, only the slots that the output can still read are
+    // kept, up to the last row of the frame ahead of it or of the row in
+    // the issue stage, until the next frame's first pixel leaves the issue
+    // stage or the output runs empty.
+    logic       first_pixel_out;
+    logic       keep_all;
+    logic       stopped_ended;
+    logic       queue_readable;
+    frame_t     readable;
+    logic [3:0] readable_slots;
+    logic [3:0] left_read_top;
+    logic [3:0] right_read_top;
 
     assign first_pixel_out = advance & issue_valid & (issue_x == 11'd0);
-    assign protect_all     = keep_all & ((count != 3'd0) | issue_valid | f_valid);
+    assign stopped_ended   = end_head | ending | (short_frame & (count >= 3'd2)) | tail_ended;
+    assign protect_all     = keep_all & frame_stopped & ~stopped_ended & ((count != 3'd0) | issue_valid | f_valid);
+    assign protect_range   = keep_all & ~(frame_stopped & ~stopped_ended) & (queue_readable | issue_valid | f_valid);
+
+    assign queue_readable = frame_stopped & (count >= 3'd2) & ~(ending & (count == 3'd2));
+    assign readable       = queue[2'(count - 3'd2)];
+    assign readable_slots = height_slots(readable.height);
+    assign left_read_top  = queue_readable ? slot_add(readable.left_base, readable_slots)
+                          : issue_valid    ? slot_add(issue_left_tail, issue_span)
+                          :                  slot_add(f_left_tail, f_span);
+    assign right_read_top = queue_readable ? slot_add(readable.right_base, readable_slots)
+                          : issue_valid    ? slot_add(issue_right_tail, issue_span)
+                          :                  slot_add(f_right_tail, f_span);
+
+    assign left_protect_span  = slot_span(left_protect_slot, left_read_top);
+    assign right_protect_span = slot_span(right_protect_slot, right_read_top);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

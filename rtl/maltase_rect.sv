@@ -93,6 +93,7 @@ module maltase_rect (
     logic [9:0]  input_height;
     logic        protect_valid;
     logic        protect_all;
+    logic        protect_range;
     logic        protect_own;
     logic        pass_start;
     logic [9:0]  pass_row;
@@ -157,6 +158,7 @@ module maltase_rect (
     logic [3:0]       left_write_slot;
     logic             left_write_enable;
     logic [3:0]       left_protect_slot;
+    logic [3:0]       left_protect_span;
     logic             ev_format_left;
     logic             left_wr_en;
     logic [1:0]       left_wr_bank;
@@ -211,6 +213,7 @@ module maltase_rect (
     logic [3:0]       right_write_slot;
     logic             right_write_enable;
     logic [3:0]       right_protect_slot;
+    logic [3:0]       right_protect_span;
     logic             ev_format_right;
     logic             right_wr_en;
     logic [1:0]       right_wr_bank;
@@ -274,8 +277,10 @@ module maltase_rect (
         .input_height  (input_height),
         .protect_valid (protect_valid),
         .protect_all   (protect_all),
+        .protect_range (protect_range),
         .protect_own   (protect_own),
         .protect_slot  (left_protect_slot),
+        .protect_span  (left_protect_span),
         .frame_sof     (left_sof),
         .sof_slot      (left_sof_slot),
         .rows_done     (left_rows_done),
@@ -309,8 +314,10 @@ module maltase_rect (
         .input_height  (input_height),
         .protect_valid (protect_valid),
         .protect_all   (protect_all),
+        .protect_range (protect_range),
         .protect_own   (protect_own),
         .protect_slot  (right_protect_slot),
+        .protect_span  (right_protect_span),
         .frame_sof     (right_sof),
         .sof_slot      (right_sof_slot),
         .rows_done     (right_rows_done),
@@ -357,9 +364,12 @@ module maltase_rect (
         .input_height       (input_height),
         .protect_valid      (protect_valid),
         .protect_all        (protect_all),
+        .protect_range      (protect_range),
         .protect_own        (protect_own),
         .left_protect_slot  (left_protect_slot),
         .right_protect_slot (right_protect_slot),
+        .left_protect_span  (left_protect_span),
+        .right_protect_span (right_protect_span),
         .pass_start         (pass_start),
         .pass_row           (pass_row),
         .left_pass_idle     (left_pass_idle),

@@ -22,8 +22,10 @@ module sensor_input (
     input  logic [9:0]  input_height,
     input  logic        protect_valid,
     input  logic        protect_all,
+    input  logic        protect_range,
     input  logic        protect_own,
     input  logic [3:0]  protect_slot,
+    input  logic [3:0]  protect_span,
 
     // Frame and row state to issue control
     output logic        frame_sof,
@@ -157,6 +159,7 @@ module sensor_input (
     logic       check_wanted;
     logic [3:0] check_slot;
     logic       own_row;
+    logic [3:0] check_distance;
     logic       conflict;
     logic       dropped;
     logic       closing;
@@ -178,7 +181,9 @@ module sensor_input (
     assign check_wanted  = row_start ? wanted_now : row_write;
     assign check_slot    = row_start ? start_slot : row_slot;
     assign own_row       = protect_own & frame_now & in_frame & (row_start ? (rows_begun < 10'd12) : (rows_begun < 10'd13));
-    assign conflict      = protect_all | (protect_valid & (check_slot == protect_slot) & ~own_row);
+    assign check_distance = (check_slot >= protect_slot) ? check_slot - protect_slot : check_slot + 4'd12 - protect_slot;
+    assign conflict       = protect_all | (protect_range & (check_distance < protect_span))
+                          | (protect_valid & (check_slot == protect_slot) & ~own_row);
     assign dropped       = check_now & check_wanted & conflict;
 
     always_ff @(posedge clk or negedge rst_n) begin

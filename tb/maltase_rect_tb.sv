@@ -2018,6 +2018,8 @@ module maltase_rect_tb;
 
     overrun_on_first_row(6, 3);
     overrun_on_first_row(3, 5);
+    overrun_ended_while_issued();
+    overrun_ended_while_waiting();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2975,6 +2977,170 @@ module maltase_rect_tb;
     finish_frames(what, count * height * IMAGE_WIDTH + 4000);
     check_registers(what, 32'h1 << OVERRUN,
                     (optional && frames[count - 1].first_pair_time == 0) ? count - 1 : count);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run 9, added cases: an overrun frame ended short
+  // --------------------------------------------------------------------------
+
+  // A frame that overran under a stall is ended by the next left
+  // start-of-frame while its row 9 is issued. The next pair forms after its
+  // last pair, so that frame and the two behind it must come out whole.
+  task automatic overrun_ended_while_issued();
+    localparam int HEIGHT = 20;
+    localparam int ROWS   = 16;
+    localparam int SKEW   = 600;
+    string      what;
+    frame_model stalled;
+    frame_model first;
+    frame_model second;
+    frame_model third;
+
+    what = "overrun frame ended while it is issued";
+    case_start(what);
+    grid_constant(0, 0, 0);
+    grid_constant(1, 0, 0);
+    bring_up(HEIGHT);
+
+    // Input row 12 is dropped, and output rows from 7 on can read it
+    stalled = new_frame(HEIGHT);
+    stalled.value_rows = 7;
+    stalled.rows_out   = 10;
+    first  = new_frame(HEIGHT);
+    second = new_frame(HEIGHT);
+    third  = new_frame(HEIGHT);
+    expect_frame(stalled);
+    expect_frame(first);
+    expect_frame(second);
+    expect_frame(third);
+    fork
+      begin
+        fork
+          send_rows(0, stalled, 0, ROWS, 1'b1, 1);
+          send_rows(1, stalled, 0, ROWS, 1'b1, 1);
+        join
+        wait_output_row(stalled, 9, 900);
+        fork
+          begin
+            send_rows(0, first, 0, HEIGHT, 1'b1, 0);
+            send_rows(0, second, 0, HEIGHT, 1'b1, 0);
+            send_rows(0, third, 0, HEIGHT, 1'b1, 1);
+          end
+          begin
+            eye_idle(1, SKEW);
+            if (stalled.last_pair_time == 0)
+              fail($sformatf("%s: frame %0d still on the link at the next pair", what,
+                             stalled.number));
+            send_rows(1, first, 0, HEIGHT, 1'b1, 0);
+            send_rows(1, second, 0, HEIGHT, 1'b1, 0);
+            send_rows(1, third, 0, HEIGHT, 1'b1, 1);
+          end
+        join
+      end
+
+      begin
+        wait_output_row(stalled, 2, 100);
+        ready_stall = 2600;
+      end
+
+      // Overrun cleared before the next frame
+      begin
+        wait_input_row(0, stalled, 13);
+        status_expect(32'h1 << OVERRUN, STICKY_BITS, {what, ": STATUS after the overrun"});
+        ring_write(ADDRESS_STATUS, STICKY_BITS);
+        status_expect(32'h0, STICKY_BITS, {what, ": STATUS cleared before the next frame"});
+        if (eye_frame[0] == first)
+          fail($sformatf("%s: STATUS cleared only after the next start-of-frame", what));
+        wait_input_row(1, first, 0);
+        await_start(first, 6 * IMAGE_WIDTH + 2000, what);
+        await_start(second, HEIGHT * IMAGE_WIDTH + 2000, what);
+      end
+    join
+    check_skew(what, SKEW);
+    finish_frames(what, 12000);
+    check_registers(what, 32'h1 << SHORT_FRAME, 4);
+  endtask
+
+  // The frame behind a stalled one drops its row 4, whose slot the stalled
+  // frame's row 0 still holds, and the next left start-of-frame ends it
+  // before it issues a row. The next pair forms after the stalled frame's
+  // last pair, so that frame and the one behind it must come out whole.
+  task automatic overrun_ended_while_waiting();
+    localparam int HEIGHT = 8;
+    localparam int ROWS   = 6;
+    localparam int SKEW   = 600;
+    localparam int RESUME = 3000;
+    string      what;
+    frame_model held;
+    frame_model waiting;
+    frame_model first;
+    frame_model second;
+
+    what = "overrun frame ended while it waits";
+    case_start(what);
+    grid_constant(0, 0, 0);
+    grid_constant(1, 0, 0);
+    bring_up(HEIGHT);
+
+    // No output frame for the waiting one
+    held    = new_frame(HEIGHT);
+    waiting = new_frame(HEIGHT, 1'b0);
+    first   = new_frame(HEIGHT);
+    second  = new_frame(HEIGHT);
+    expect_frame(held);
+    expect_frame(first);
+    expect_frame(second);
+    fork
+      begin
+        fork
+          begin
+            send_rows(0, held, 0, HEIGHT, 1'b1, 0);
+            send_rows(0, waiting, 0, ROWS, 1'b1, 1);
+          end
+          begin
+            send_rows(1, held, 0, HEIGHT, 1'b1, 0);
+            send_rows(1, waiting, 0, ROWS, 1'b1, 1);
+          end
+        join
+        wait_clk(RESUME);
+        ready_stall = 0;
+        wait_output_row(held, HEIGHT - 1, IMAGE_WIDTH - 300);
+        fork
+          begin
+            send_rows(0, first, 0, HEIGHT, 1'b1, 0);
+            send_rows(0, second, 0, HEIGHT, 1'b1, 1);
+          end
+          begin
+            eye_idle(1, SKEW);
+            if (held.last_pair_time == 0)
+              fail($sformatf("%s: frame %0d still on the link at the next pair", what,
+                             held.number));
+            send_rows(1, first, 0, HEIGHT, 1'b1, 0);
+            send_rows(1, second, 0, HEIGHT, 1'b1, 1);
+          end
+        join
+      end
+
+      begin
+        wait_output_row(held, 0, 4);
+        ready_stall = 1000000;
+      end
+
+      // Overrun cleared before the next frame
+      begin
+        wait_input_row(0, waiting, 5);
+        status_expect(32'h1 << OVERRUN, STICKY_BITS, {what, ": STATUS after the overrun"});
+        ring_write(ADDRESS_STATUS, STICKY_BITS);
+        status_expect(32'h0, STICKY_BITS, {what, ": STATUS cleared before the next frame"});
+        if (eye_frame[0] == first)
+          fail($sformatf("%s: STATUS cleared only after the next start-of-frame", what));
+        wait_input_row(1, first, 0);
+        await_start(first, 6 * IMAGE_WIDTH + 2000, what);
+      end
+    join
+    check_skew(what, SKEW);
+    finish_frames(what, 12000);
+    check_registers(what, 32'h1 << SHORT_FRAME, 3);
   endtask
 
   // --------------------------------------------------------------------------
