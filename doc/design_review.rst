@@ -15,11 +15,12 @@ from the grid ECO, spare stage and metal-only trials, and R32 to R38 from
 the plan of revision B and release 1.2, with R39 and R40 from its first
 sign-off and R41 from release 1.2's run. R42 to R48 come from the plan
 and first chains of revision C, R49 from release 1.3's run, C1 to C6
-from a check of revision C's plan before its first chain, and D1 to D11
+from a check of revision C's plan before its first chain, D1 to D11
 from a check of revision C's RTL against the specification and the
-interface document, which revision D repairs; D1 to D11's bench cases
-pass in revision D's record and release runs of run R27 (17 of 17 bench
-items).
+interface document, which revision D repairs, and D12 from the same check
+of revision D's RTL after release 1.4. D1 to D11's bench cases pass in
+revision D's record and release runs of run R27 (17 of 17 bench items);
+D12's cases fail on release 1.4's RTL and pass on the RTL of run R28.
 The table gives each failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification (Maltase-RECT specification).
@@ -721,6 +722,17 @@ specification (Maltase-RECT specification).
      - The read request crosses as a toggle, and the ring side waits out the
        answer to an older cut read (interface section 5.1).
      - Bench case ``grid_read_after_cut`` (run ``ring``).
+   * - D12
+     - After a frame stopped by an overrun was ended short, while it was
+       issued or while it waited, every slot stayed protected until the
+       output ran empty. The next frame's rows in its open window were
+       dropped, it started with an overrun and undefined pixels, and the
+       pair after it was ignored, so one overrun cost two more frames.
+     - serious
+     - Once the stopped frame is ended, only the slots that the output can
+       still read are protected (section 6.4).
+     - Bench cases ``overrun_ended_while_issued`` and
+       ``overrun_ended_while_waiting`` (run ``overrun``).
 
 2 Budgets found sound
 =====================

@@ -27,16 +27,18 @@ ring, IDCODE 32'h4B5EC0C3 through the TAP), laid out anew on every layer
 by revision C's flow with revision C's outline, ports, pins, pin order,
 supply taps and targets, so that the chip takes it in revision C's place.
 
-Revision D is laid out and signed off, and release 1.4 hands it on. Its
-chain, run R27, began at commit fc39e98 in a clean clone with an empty
-build folder and finished at 38d7bd7, whose stage inputs equal fc39e98's;
-its record run, its release run and every own check pass (section
-Targets and results, `runs/r27_revision_d_chain.rst`).
+Release 1.4 hands on revision D as laid out and signed off by run R27,
+whose chain began at commit fc39e98 in a clean clone with an empty build
+folder and finished at 38d7bd7 (section Targets and results,
+`runs/r27_revision_d_chain.rst`). That RTL lacks the last repair of the
+table below, the protection after an overrun frame is ended short. Run R28
+lays out this RTL, with the repair, in a clean clone from commit 5187aee,
+and its sign-off is not yet run, so the figures below are still R27's.
 
 The repairs, each stated as the rule that the block now keeps
 (specification sections 6 and 8, interface sections 3, 5, 6 and 8), with
 the top-level testbench's cases that fail on revision C's RTL and pass on
-revision D's:
+revision D's (the last row's cases fail on release 1.4's RTL):
 
 | Rule | Repair | Bench cases (run) |
 |---|---|---|
@@ -52,6 +54,7 @@ revision D's:
 | A BIST start while `rst_n` is asserted is discarded (interface 8.3) | the TAP raises no request while it sees the clk domain in reset and withdraws one in flight, and the BIST takes no request left over from a reset | `bist_start_in_reset`, `bist_request_through_reset` (bist) |
 | No port accepts a transfer while the logic behind it is in reset (requirements) | grid writes and reads and status events raised while their target domain was in reset are not acted on after it | `ring_access_in_clk_reset` (resets) |
 | A grid read after a cut read returns its word (interface 5.1) | the read request crosses as a toggle and no longer waits for the cut read's handshake | `grid_read_after_cut` (ring) |
+| The first pair after an overrunning frame's output ends starts a frame normally, also when that frame is ended short (specification 6.4, 6.5) | once the stopped frame is ended, only the slots that the output can still read are protected, not every slot until the output runs empty | `overrun_ended_while_issued`, `overrun_ended_while_waiting` (overrun) |
 
 The identification values are the patches `eco/revision_d_rtl.patch` and
 `eco/revision_d_bench.patch`, which `make source` applies to a copy of
@@ -103,7 +106,7 @@ and the own checks of the same make run (`runs/r25_release.rst`), with the
 clk tree check at 1.12 at both corners. Recorded sign-off figures are in
 `runs/signoff.csv`, the run table in `runs/index.rst`.
 
-| Target (specification) | Limit or goal | Revision D | Revision C, release 1.3 (R25) |
+| Target (specification) | Limit or goal | Revision D, release 1.4 (R27) | Revision C, release 1.3 (R25) |
 |---|---|---|---|
 | Function, all bench runs | pass | 12 of 12 runs pass (17 of 17 items), with revision D's IDCODE and ID on its copy; gate-level simulation 24 of 24 items | 11 of 11 |
 | Bench cases of the repairs on revision C's RTL | fail | every case of the repair table fails on revision C's RTL | n/a |
