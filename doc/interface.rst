@@ -510,6 +510,11 @@ revision D in the cases below, which revision D corrects:
   when the other eye's start-of-frame shares the cycle of the superseding
   one, and a grid read soon after a cut read returns 0.
 
+Release 1.4's netlist of revision D, with the same identification values,
+departs from this document in one case. After a frame stopped by an overrun
+is ended short, it keeps every slot protected until the output runs empty,
+so the next frame starts with an overrun and the pair after it is ignored.
+
 6 Test access port
 ==================
 

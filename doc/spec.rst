@@ -399,14 +399,17 @@ affected, and pairs are ignored until the frame being output ends.
 -----------
 
 After a dropped row (section 6.4) the current frame writes no more rows in
-either eye. Its later rows still count as complete at their end-of-line, so the
-output frame runs to its end with every row and pixel present. Its rows are
-still checked for format errors. The pixel values of rows that start after the
-overrun are undefined. Frames paired before it are not affected, and a
-waiting frame that overruns runs out in its turn. Start-of-frame pairs that
-form before the overrunning frame's output frame ends are ignored, and the
-first pair after it starts a frame normally. One overrun therefore costs at
-most the rest of the frame and the next frame.
+either eye. Its later rows still count as complete at their end-of-line, so
+the output frame runs to its end with every row and pixel present. Its rows
+are still checked for format errors. The pixel values of rows that start
+after the overrun are undefined. Frames paired before it are not affected,
+and a waiting frame that overruns runs out in its turn. A row dropped while
+its eye's window is open counts against the frame that the window starts,
+and sets ``overrun`` when that frame starts. A window that closes unpaired,
+or whose pair is ignored, sets nothing. Start-of-frame pairs that form
+before the overrunning frame's output frame ends are ignored, and the first
+pair after it starts a frame normally. One overrun therefore costs at most
+the rest of the frame and the next frame.
 
 6.6 Short frames
 ----------------

@@ -2020,6 +2020,7 @@ module maltase_rect_tb;
     overrun_on_first_row(3, 5);
     overrun_ended_while_issued();
     overrun_ended_while_waiting();
+    overrun_ended_on_read_slot();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3141,6 +3142,100 @@ module maltase_rect_tb;
     check_skew(what, SKEW);
     finish_frames(what, 12000);
     check_registers(what, 32'h1 << SHORT_FRAME, 3);
+  endtask
+
+  // The next left start-of-frame ends a frame that overran under a stall
+  // while its row 7 is issued, and its row 0 falls on slot 4, which row 7
+  // still reads one slot past the oldest. That row is dropped, so the frame
+  // runs out with undefined pixels, the pair after it is ignored and the one
+  // after that comes out whole.
+  task automatic overrun_ended_on_read_slot();
+    localparam int HEIGHT       = 20;
+    localparam int LATER_HEIGHT = 8;
+    localparam int ROWS         = 16;
+    localparam int SKEW         = 600;
+    string      what;
+    frame_model stalled;
+    frame_model dropped;
+    frame_model ignored;
+    frame_model next;
+
+    what = "overrun frame ended on a slot still read";
+    case_start(what);
+    grid_constant(0, 0, 0);
+    grid_constant(1, 0, 0);
+    bring_up(HEIGHT);
+
+    // Input row 12 is dropped, and output rows from 7 on can read it
+    stalled = new_frame(HEIGHT);
+    stalled.value_rows = 7;
+    stalled.rows_out   = 8;
+
+    // Row 0 dropped, no values
+    dropped = new_frame(HEIGHT);
+    dropped.value_rows = 0;
+
+    ignored = new_frame(LATER_HEIGHT, 1'b0);
+    next    = new_frame(LATER_HEIGHT);
+    expect_frame(stalled);
+    expect_frame(dropped);
+    expect_frame(next);
+    fork
+      begin
+        fork
+          send_rows(0, stalled, 0, ROWS, 1'b1, 1);
+          send_rows(1, stalled, 0, ROWS, 1'b1, 1);
+        join
+        wait_output_row(stalled, 7, 900);
+        fork
+          begin
+            send_rows(0, dropped, 0, HEIGHT, 1'b1, 0);
+            send_rows(0, ignored, 0, LATER_HEIGHT, 1'b1, 0);
+            send_rows(0, next, 0, LATER_HEIGHT, 1'b1, 1);
+          end
+          begin
+            eye_idle(1, SKEW);
+            if (stalled.last_pair_time == 0)
+              fail($sformatf("%s: frame %0d still on the link at the next pair", what,
+                             stalled.number));
+            send_rows(1, dropped, 0, HEIGHT, 1'b1, 0);
+            if (dropped.last_pair_time != 0)
+              fail($sformatf("%s: frame %0d off the link before the pair to be ignored", what,
+                             dropped.number));
+            send_rows(1, ignored, 0, LATER_HEIGHT, 1'b1, 0);
+            if (dropped.last_pair_time == 0)
+              fail($sformatf("%s: frame %0d still on the link at the last pair", what,
+                             dropped.number));
+            send_rows(1, next, 0, LATER_HEIGHT, 1'b1, 1);
+          end
+        join
+      end
+
+      begin
+        wait_output_row(stalled, 2, 100);
+        ready_stall = 2600;
+      end
+
+      // Overrun cleared before the next frame
+      begin
+        wait_input_row(0, stalled, 13);
+        status_expect(32'h1 << OVERRUN, STICKY_BITS, {what, ": STATUS after the overrun"});
+        ring_write(ADDRESS_STATUS, STICKY_BITS);
+        status_expect(32'h0, STICKY_BITS, {what, ": STATUS cleared before the next frame"});
+        if (eye_frame[0] == dropped)
+          fail($sformatf("%s: STATUS cleared only after the next start-of-frame", what));
+
+        // The frames after the dropped one are shorter, to keep the run
+        // inside its watchdog. The dropped one keeps the height of its pair.
+        wait_input_row(1, dropped, 1);
+        ring_write(ADDRESS_HEIGHT, 32'(LATER_HEIGHT));
+        await_start(dropped, 6 * IMAGE_WIDTH + 2000, what);
+        await_start(next, (HEIGHT + LATER_HEIGHT) * IMAGE_WIDTH + 2000, what);
+      end
+    join
+    check_skew(what, SKEW);
+    finish_frames(what, 12000);
+    check_registers(what, (32'h1 << OVERRUN) | (32'h1 << SHORT_FRAME), 3);
   endtask
 
   // --------------------------------------------------------------------------
