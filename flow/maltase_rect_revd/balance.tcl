@@ -25,6 +25,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# A split buffer stands at the middle of its loads, which can fall on a
+# macro and leave the global route with gcells of no capacity (run R28), so
+# the buffers are legalized before any route
+detailed_placement
+
 # ----------------------------------------------------------------------------
 # Insertion delay
 # ----------------------------------------------------------------------------
