@@ -688,7 +688,9 @@ a testbench must accept either.
        are still checked for format errors. Pixel values of the rows that
        start after the overrun are undefined. Pairs that form before that
        output frame ends are ignored, and the first pair after it starts
-       normally.
+       normally. The frame ends for this rule when its last pixel but one
+       leaves the issue stage, which under a stall can precede its last
+       pair on the port.
    * - Input row first pixel and the move of the read window within 8 cycles
        of each other
      - The row is written or dropped (order free). If dropped, the overrun

@@ -408,8 +408,10 @@ its eye's window is open counts against the frame that the window starts,
 and sets ``overrun`` when that frame starts. A window that closes unpaired,
 or whose pair is ignored, sets nothing. Start-of-frame pairs that form
 before the overrunning frame's output frame ends are ignored, and the first
-pair after it starts a frame normally. One overrun therefore costs at most
-the rest of the frame and the next frame.
+pair after it starts a frame normally. For this rule the output frame ends
+when its last pixel but one leaves the issue stage, which under a matcher
+stall can come before its last pair reaches the port. One overrun therefore
+costs at most the rest of the frame and the next frame.
 
 6.6 Short frames
 ----------------

@@ -3412,6 +3412,189 @@ module maltase_rect_tb;
     superseded_sof();
     largest_skew();
     back_to_back_pace();
+    overrun_ended_right_window();
+    overrun_ended_pixel_held();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run 12, added cases: windows opened after an overrun frame ended short
+  // --------------------------------------------------------------------------
+
+  // match_ready falls in the cycle in which pixel col of the row is on the
+  // link, so that pixel col + 7 is the last to pass edge 0 and pixel col + 8
+  // waits in front of it
+  task automatic stall_at_pixel(frame_model frame, int row, int col, int cycles);
+    wait_output_row(frame, row, col - 4);
+    while (current == frame && out_row == row && out_col < col) begin
+      @(negedge clk);
+      #1.0;
+    end
+    if (current != frame || out_row != row || out_col != col)
+      fail($sformatf("frame %0d: stall meant for row %0d pixel %0d, link at row %0d pixel %0d",
+                     frame.number, row, col, out_row, out_col));
+    ready_stall = cycles;
+  endtask
+
+  // A lone left start-of-frame ends the frame that overran behind one stalled
+  // on its row 0, and the right window opens later on slot 9, one past the
+  // stalled frame's last row. That slot is no longer kept and the pair forms
+  // after the stalled frame's last pair, so both frames come out whole.
+  task automatic overrun_ended_right_window();
+    localparam int HEIGHT    = 8;
+    localparam int LEFT_ROWS = 6;
+    localparam int COLUMN    = 400;
+    localparam int SKEW      = 1100;
+    string      what;
+    frame_model held;
+    frame_model waiting;
+    frame_model lone;
+    frame_model next;
+
+    what = "right window after an overrun frame ended while it waits";
+    case_start(what);
+    grid_random(6 * 64, 80);
+    bring_up(HEIGHT);
+
+    // No output frame for the waiting one or the lone row
+    held    = new_frame(HEIGHT);
+    waiting = new_frame(HEIGHT, 1'b0);
+    lone    = new_frame(1, 1'b0);
+    next    = new_frame(HEIGHT);
+    expect_frame(held);
+    expect_frame(next);
+    fork
+      begin
+        fork
+          begin
+            send_rows(0, held, 0, HEIGHT, 1'b1, 0);
+            send_rows(0, waiting, 0, LEFT_ROWS, 1'b1, 1);
+          end
+          begin
+            send_rows(1, held, 0, HEIGHT, 1'b1, 0);
+            send_rows(1, waiting, 0, 1, 1'b1, 1);
+          end
+        join
+        ready_stall = 0;
+
+        // Waiting frame ended
+        wait_output_row(held, 5, 0);
+        send_rows(0, lone, 0, 1, 1'b1, 1);
+
+        // Right window opened
+        wait_output_row(held, HEIGHT - 1, COLUMN);
+        fork
+          send_rows(1, next, 0, HEIGHT, 1'b1, 1);
+          begin
+            eye_idle(0, SKEW);
+            if (held.last_pair_time == 0)
+              fail($sformatf("%s: frame %0d still on the link at the left start-of-frame", what,
+                             held.number));
+            send_rows(0, next, 0, HEIGHT, 1'b1, 1);
+          end
+        join
+      end
+
+      begin
+        wait_output_row(held, 0, 4);
+        ready_stall = 1000000;
+      end
+
+      // Overrun cleared before the lone row
+      begin
+        wait_input_row(0, waiting, LEFT_ROWS - 1);
+        status_expect(32'h1 << OVERRUN, STICKY_BITS, {what, ": STATUS after the overrun"});
+        ring_write(ADDRESS_STATUS, STICKY_BITS);
+        status_expect(32'h0, STICKY_BITS, {what, ": STATUS cleared before the lone row"});
+        if (eye_frame[0] == lone)
+          fail($sformatf("%s: STATUS cleared only after the lone start-of-frame", what));
+      end
+    join
+    check_skew(what, -SKEW);
+    finish_frames(what, 12000);
+    check_registers(what, (32'h1 << UNPAIRED_LEFT) | (32'h1 << SHORT_FRAME), 2);
+  endtask
+
+  // A lone left start-of-frame ends after row 0 a frame that overran at right
+  // row 12, and the right start-of-frame comes while a stall holds that row's
+  // last pixel in front of edge 0. Its row falls on slot 3, which the held
+  // row still reads, so it is dropped and the frame it starts runs out.
+  task automatic overrun_ended_pixel_held();
+    localparam int HEIGHT       = 16;
+    localparam int LATER_HEIGHT = 6;
+    localparam int LEFT_ROWS    = 8;
+    localparam int RIGHT_ROWS   = 15;
+    localparam int RELEASE      = 1300;
+    localparam int HOLD         = 600;
+    localparam int RIGHT_DELAY  = 200;
+    localparam int SKEW         = 900;
+    string      what;
+    frame_model stalled;
+    frame_model lone;
+    frame_model next;
+
+    what = "right row while an overrun frame's last pixel is held";
+    case_start(what);
+    grid_random(6 * 64, 80);
+    bring_up(HEIGHT);
+
+    stalled = new_frame(HEIGHT);
+    stalled.rows_out = 1;
+    lone = new_frame(1, 1'b0);
+
+    // Right row 0 dropped, no values
+    next = new_frame(LATER_HEIGHT);
+    next.value_rows = 0;
+    expect_frame(stalled);
+    expect_frame(next);
+    fork
+      send_rows(0, stalled, 0, LEFT_ROWS, 1'b1, 1);
+      send_rows(1, stalled, 0, RIGHT_ROWS, 1'b1, 1);
+      begin
+        wait_output_row(stalled, 0, 100);
+        ready_stall = 1000000;
+      end
+
+      // Overrun cleared, later frames shorter
+      begin
+        wait_input_row(1, stalled, 13);
+        status_expect(32'h1 << OVERRUN, STICKY_BITS, {what, ": STATUS after the overrun"});
+        ring_write(ADDRESS_STATUS, STICKY_BITS);
+        status_expect(32'h0, STICKY_BITS, {what, ": STATUS cleared before the lone row"});
+        ring_write(ADDRESS_HEIGHT, 32'(LATER_HEIGHT));
+      end
+    join
+    if (current != stalled || out_row != 0)
+      fail($sformatf("%s: frame %0d not stalled in row 0 after its input rows", what,
+                     stalled.number));
+
+    // Frame ended after row 0
+    fork
+      send_rows(0, lone, 0, 1, 1'b1, 1);
+      begin
+        wait_clk(RELEASE);
+        ready_stall = 0;
+      end
+    join
+
+    // Row 0's last pixel held
+    stall_at_pixel(stalled, 0, IMAGE_WIDTH - 9, HOLD);
+    wait_clk(RIGHT_DELAY);
+    if (current != stalled || out_row != 0 || out_col != IMAGE_WIDTH - 1)
+      fail($sformatf("%s: link at row %0d pixel %0d during the stall, pixel 1279 of row 0 expected next",
+                     what, out_row, out_col));
+    fork
+      send_rows(1, next, 0, LATER_HEIGHT, 1'b1, 1);
+      begin
+        eye_idle(0, SKEW);
+        if (stalled.last_pair_time == 0)
+          fail($sformatf("%s: frame %0d still on the link at the left start-of-frame", what,
+                         stalled.number));
+        send_rows(0, next, 0, LATER_HEIGHT, 1'b1, 1);
+      end
+    join
+    check_skew(what, -SKEW);
+    finish_frames(what, 12000);
+    check_registers(what, (32'h1 << UNPAIRED_LEFT) | (32'h1 << OVERRUN) | (32'h1 << SHORT_FRAME), 2);
   endtask
 
   // --------------------------------------------------------------------------

@@ -210,7 +210,11 @@ with its reason.
   goal must hold with more margin.
 - FRAME_COUNT follows a frame once its last pair has left the issue stage,
   which under a stall at the matcher can be before the clk edge that
-  drives that pair onto the port (interface section 5.2).
+  drives that pair onto the port (interface section 5.2). In the same way,
+  pairs stop being ignored after an overrun once the overrunning frame's
+  last pixel but one has left the issue stage, so a pair that forms while
+  a stall holds its last pair starts a frame (specification 6.5); no bench
+  case forms a pair in that window.
 - The power breakdown's share of the register clock pins is an estimate
   from the Liberty clock-pin energy at the clock's activity, fitted to
   sign-off's figures on the registers whose only toggling pin is the
