@@ -370,3 +370,13 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - DRC with extra rules and LVS clean; IR 7.49 mV VSS, 6.49 mV VDD; 130.31 mW; clock network 8.940 mW
      - 52.79% at placement, 53.8% final
      - r27_revision_d_chain.rst
+   * - R28
+     - 5187aee, moved to 809b747 (clean clone; the balance stage's fix)
+     - revision D with the ended-overrun repair to GDS at 10 threads; sign-off started
+     - +0.160 (flow extraction, final database)
+     - 0
+     - +0.085 (same)
+     - 0
+     - power and IR trial on ``6_4_names``: 129.95 mW, VSS 7.36 mV, VDD 6.46 mV
+     - 52.72% at placement, 53.7% final
+     - r28_revision_d_relayout.rst

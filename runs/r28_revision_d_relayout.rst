@@ -1,0 +1,171 @@
+=====================================================
+R28 Revision D with the ended-overrun repair
+=====================================================
+
+Run R28 lays out revision D again, now with the repair of its frame control
+for an overrun frame that is ended short (design review D12, specification
+6.4), with revision D's flow. It began on 28 December at 01:10 in a clean
+clone at commit 5187aee (``/var/cache/maltase_rect/r28``, build folder
+empty at the start), with ``make finish FLOW_THREADS=10`` and ``make
+reference`` beside it.
+
+1 The fault and its repair
+==========================
+
+A frame stopped by an overrun leaves its later rows unwritten, so its eyes
+can run more than twelve rows ahead of its output, and every slot is
+protected while it waits or is issued with more than six rows left. When a
+start-of-frame ended such a frame short, release 1.4's RTL kept every slot
+protected until the output ran empty (or, for a frame that waited, through
+the frame ahead of it). The next frame's rows in its open window were
+dropped, the drop was charged to that frame when its pair formed, and it
+ran out with undefined pixels; the pair after it formed while it was on the
+link and was ignored.
+
+.. list-table:: Bench cases on release 1.4's RTL and on R28's
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case (overrun run)
+     - Release 1.4's RTL (0c8e742)
+     - R28's RTL (5187aee and later)
+   * - ``overrun_ended_while_issued``: frame ended at its output row 9
+     - next frame 25,595 of 25,600 pixels wrong, the one after it missing,
+       STATUS 0x018, FRAME_COUNT 3
+     - pass (STATUS 0x010, FRAME_COUNT 4)
+   * - ``overrun_ended_while_waiting``: waiting frame ended before any row
+     - next frame 10,236 of 10,240 pixels wrong, the one after it missing,
+       STATUS 0x018, FRAME_COUNT 2
+     - pass (STATUS 0x010, FRAME_COUNT 3)
+   * - ``overrun_ended_on_read_slot``: next frame's row 0 on a slot that
+       row 7 still reads
+     - pass (every slot is protected there, so the row is dropped too)
+     - pass (row dropped, STATUS 0x018, FRAME_COUNT 3)
+
+Once the stopped frame is ended, the RTL now protects only the slots that
+the output can still read: from the oldest protected slot to the last row
+of the frame ahead of it while that frame is in the queue, or to the last
+row read by the row in the issue stage or in flight after it. Releasing
+the all-slot protection at the end alone would let a new window's row 0
+land on a slot that the ended frame's last row still reads; on a copy of
+the RTL without the range, ``overrun_ended_on_read_slot`` trips the RTL's
+assertion that no slot being written is read, and with assertions off it
+shows 10,240 pixel misses and a stray frame. Two cases in the frames run,
+``overrun_ended_right_window`` and ``overrun_ended_pixel_held``, check the
+right eye's range while the ended frame waits behind another and the range
+of a last pixel held in front of edge 0 by a stall; without them the
+sign-off's mutants check left two survivors in the range logic (the wrap of
+the waiting frame's top in the right eye, and bit 2 of the held row's
+span). With them it catches 29 of 30 and 19 of 20 control mutants, the
+survivors being release 1.4's two (README, open items).
+
+2 Synthesis and placement
+=========================
+
+The repaired RTL synthesizes to 34,264 instances without the ten SRAMs
+(R27: 35,324). The range check adds twelve registers (the f stage's tail
+and span, which only the RTL's assertions read before) and a few dozen
+gates, but ABC's delay-driven mapping chose another structure throughout
+the block: 1,049 fewer two-input NANDs, 392 fewer inverters and 330 more
+XOR gates, for 0.7% less cell area. The placement stage placed 49 spare
+groups of 14 cells (686 cells, 2.0% of the synthesized instances) and
+reached 52.72% over the L; its trial route had no overflow.
+
+3 Balance stage
+===============
+
+The first start of the balance stage stopped in its first round with
+GRT-0116 (global routing finished with congestion). The stage splits clock
+nets over the fanout limit and puts each new buffer at the middle of its
+loads; the split of ``clknet_0_clk_tap_corner_1`` put its buffer at
+(621.9, 752.2) um, over the SRAM of ``u_grid_left``, and the route found 21
+gcells of zero capacity around it (Metal2 to Metal4). The same route on the
+tree stage's database without the split had no overflow. Commit 809b747
+legalizes the split buffers before any route of the stage (the buffer moved
+to (622.1, 684.2) um, below the macro, and the route at 10 threads had no
+overflow); the clone moved fast-forward to 809b747, ``make check-build``
+removed the cut stage, and ``make finish FLOW_THREADS=10`` resumed at the
+balance stage at 01:33. Only the balance stage and those after it take
+that commit; no earlier stage input differs.
+
+.. list-table:: Flow figures, R28 against R27
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - R28
+     - R27
+   * - Tree stage, setup slow and hold fast after the hold stages (flow estimate, ns)
+     - +0.384, +0.080
+     - +0.313, +0.080
+   * - Decap before routing
+     - 2,364 cells, 74.0 pF
+     - 2,584 cells, 75.7 pF
+   * - Global route, setup slow and hold fast (flow estimate, ns)
+     - +0.051, +0.078
+     - +0.097, +0.053
+   * - Detailed route time, violations, antennas left for the ECO rounds
+     - 2,158 s, 0, 1 net
+     - 2,897 s, 0, 0
+   * - After ``6_1_eco_repair`` (flow extraction, ns)
+     - +0.103, +0.075
+     - +0.267, +0.077
+   * - After ``6_2_eco_capture``
+     - +0.406, +0.078
+     - +0.494, +0.076
+   * - After ``6_5_eco_final``, ``6_6_slew``, ``6_7_eco_last``
+     - +0.191, -0.001, +0.206 (hold +0.086, +0.088, +0.084)
+     - after ``6_7_eco_last`` +0.368, +0.080
+   * - After ``6_9_loads`` and the finish (the final database)
+     - +0.160, +0.085
+     - +0.411, +0.081
+   * - Utilization over the L, final
+     - 53.7%
+     - 53.8%
+
+4 Routed database
+=================
+
+The detailed route took 36 minutes and left 0 violations and one net over
+the antenna ratio (``u_spline_left.column_value[14]`` at a D pin, Metal2,
+cumulative ratio 374.5 against 200) after its two antenna rounds; the first
+ECO round's route cleared it, and no later round left one. The ECO rounds
+took 1,502, 1,933, 2,121 and 1,989 s, the slew stage 1,102 s, the last ECO
+round 1,291 s, the sinks stage 575 s (no clock pin over the antenna ratio,
+32 trunk nets routed again on the non-default rule) and the load stage
+1,645 s. The load stage put a buffer at three SRAM ``B_DOUT`` pins (two of
+``u_line_right.g_bank[1]``, one of ``u_line_left.g_bank[1]``), as in R27.
+The finish and stream wrote the GDS at 05:46. The thread count (10, where
+R27 used 7) is part of every stage's stamp.
+
+The slew stage (revision A's, which extracts at 1.12 at both corners) read
+-0.001 ns at the slow corner on the flow's extraction, and the last ECO
+round brought it to +0.206 ns. The final database's worst setup path in
+the flow's reading is the recovery path of ``u_ring.g_level_sync[2]`` from
+``u_clocks.u_rst_sync.stage2_reg`` through the test-mode reset mux and a
+chain of ``sg13g2_buf_1`` fanout buffers (slews up to 0.75 ns); R27's
+worst was a data path of the MBIST compare.
+
+A power and IR run of the sign-off command on the ``6_4_names`` database
+(``--only power,ir``, output outside the clone) read 129.95 mW, VSS
+7.36 mV and VDD 6.46 mV at the virus load. The same run on the
+``6_2_eco_capture`` database stopped in its netlist read, because that
+database still holds the instance name ``clk_tap_corner_0`` beside a net
+of the same name, which the names stage resolves.
+
+5 Sign-off
+==========
+
+The first ``make -j3 signoff THREADS=8`` at 05:48 was given no
+``FLOW_THREADS``, so the stamps took the default of 7, synthesis and the
+floorplan stage ran again and the power grid stage began; it was stopped
+within a minute, before the grid stage wrote its database. The synthesized
+netlist came out byte-equal to the chain's (SHA-256 3ac692db...). ``make
+build/maltase_rect_revd/2_1_floorplan.odb FLOW_THREADS=10`` rebuilt the
+floorplan database that the stop removed, and the power grid stage run on
+it outside the build folder wrote a database byte-equal to the chain's
+``2_floorplan.odb`` (SHA-256 119b48d4...). The grid stage's stamp, which
+the stopped make had rewritten with a new date, was set back before that
+database's date, and ``make finish FLOW_THREADS=10`` then found every
+stage up to date. ``make -j3 signoff THREADS=8 FLOW_THREADS=10`` started
+at 05:51, with ``make views THREADS=4 FLOW_THREADS=10`` beside it.

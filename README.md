@@ -32,8 +32,12 @@ whose chain began at commit fc39e98 in a clean clone with an empty build
 folder and finished at 38d7bd7 (section Targets and results,
 `runs/r27_revision_d_chain.rst`). That RTL lacks the last repair of the
 table below, the protection after an overrun frame is ended short. Run R28
-lays out this RTL, with the repair, in a clean clone from commit 5187aee,
-and its sign-off is not yet run, so the figures below are still R27's.
+lays out this RTL, with the repair, in a clean clone begun at commit
+5187aee and moved to 809b747, which legalizes the balance stage's split
+clock buffers (`runs/r28_revision_d_relayout.rst`). Its chain reached GDS
+(flow figures +0.160 ns setup and +0.085 ns hold, 53.7% over the L, 49
+spare groups; `runs/r28_revd_layout.png`), and its sign-off has not
+finished, so the figures below are still R27's.
 
 The repairs, each stated as the rule that the block now keeps
 (specification sections 6 and 8, interface sections 3, 5, 6 and 8), with
