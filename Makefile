@@ -107,7 +107,8 @@ $(eval $(call stamp,slew,$(BUILD)/6_5_eco_final.odb $(COMMON) $(BASE_FLOW)/slew.
 $(eval $(call stamp,eco_last,$(BUILD)/6_6_slew.odb $(COMMON) $(FLOW)/eco.tcl))
 $(eval $(call stamp,sinks,$(BUILD)/6_7_eco_last.odb $(COMMON) $(BASE_FLOW)/sinks.tcl))
 $(eval $(call stamp,loads,$(BUILD)/6_8_sinks.odb $(COMMON) $(FLOW)/loads.tcl))
-$(eval $(call stamp,finish,$(BUILD)/6_9_loads.odb $(COMMON) $(BASE_FLOW)/finish.tcl scripts/stream_gds.py))
+$(eval $(call stamp,fanout,$(BUILD)/6_9_loads.odb $(COMMON) $(FLOW)/fanout.tcl))
+$(eval $(call stamp,finish,$(BUILD)/6_10_fanout.odb $(COMMON) $(BASE_FLOW)/finish.tcl scripts/stream_gds.py))
 
 # ----------------------------------------------------------------------------
 # Sources and synthesis
@@ -208,10 +209,14 @@ $(BUILD)/6_8_sinks.odb: $(STAMP)/sinks
 $(BUILD)/6_9_loads.odb: $(STAMP)/loads
 	$(call run_openroad,6_9_loads,$(FLOW)/loads.tcl,LOADS_IN=6_8_sinks LOADS_OUT=6_9_loads)
 
+# Clock nets over the fanout limit, split behind buffers of equal depth
+$(BUILD)/6_10_fanout.odb: $(STAMP)/fanout
+	$(call run_openroad,6_10_fanout,$(FLOW)/fanout.tcl,FANOUT_IN=6_9_loads FANOUT_OUT=6_10_fanout)
+
 # finish.tcl writes final.odb, final.def, final.v and final.sdc, and KLayout
 # streams the GDS from the DEF
 $(BUILD)/final.gds: $(STAMP)/finish
-	$(call run_openroad,7_finish,$(BASE_FLOW)/finish.tcl,FINISH_IN=6_9_loads)
+	$(call run_openroad,7_finish,$(BASE_FLOW)/finish.tcl,FINISH_IN=6_10_fanout)
 	$(call stream_gds,$(BUILD)/final.def,$@,7_gds)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds
