@@ -14,7 +14,8 @@ R18 to R24 from a reading of the first full sign-off runs, R25 to R31
 from the grid ECO, spare stage and metal-only trials, and R32 to R38 from
 the plan of revision B and release 1.2, with R39 and R40 from its first
 sign-off and R41 from release 1.2's run. R42 to R48 come from the plan
-and first chains of revision C, R49 from release 1.3's run, C1 to C6
+and first chains of revision C, R49 from release 1.3's run, R50 and R51
+from run R28, C1 to C6
 from a check of revision C's plan before its first chain, D1 to D11
 from a check of revision C's RTL against the specification and the
 interface document, which revision D repairs, and D12 from the same check
@@ -552,6 +553,27 @@ specification (Maltase-RECT specification).
      - Run R25 (both checks again, alone: CLOCK TREE PASS each); both
        checks side by side on R23b's databases in the working build with
        the fix: CLOCK TREE PASS each.
+   * - R50
+     - The balance stage puts each fanout split buffer at the middle of its
+       loads, which can fall on a macro; in run R28 one stood over
+       ``u_grid_left``'s SRAM and the stage's global route stopped on 21
+       gcells of no capacity.
+     - moderate
+     - The stage legalizes the split buffers before any route (commit
+       809b747).
+     - Run R28: the same route with the fix has no overflow, and the chain
+       reached GDS.
+   * - R51
+     - ``split_clock_net`` finds a net's load pins by name, which fails for
+       instance names with brackets, and reports a split without checking
+       that a buffer was inserted; in run R28 a clock buffer kept 16 loads
+       against a limit of 8.
+     - serious
+     - Open: a scripted stage on the routed database is to split the net,
+       and the procedure is to take pins from the database and fail when
+       it inserts nothing (a change to every stage input, for the next full
+       layout).
+     - Sign-off's electrical check (run R28, ``signoff/pending``).
    * - C1
      - A spare flip-flop set dont_touch before the tree is built stops the
        tree builder (ODB-0370), and its clock pin sits on a tie net, which

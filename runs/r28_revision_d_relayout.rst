@@ -169,3 +169,45 @@ the stopped make had rewritten with a new date, was set back before that
 database's date, and ``make finish FLOW_THREADS=10`` then found every
 stage up to date. ``make -j3 signoff THREADS=8 FLOW_THREADS=10`` started
 at 05:51, with ``make views THREADS=4 FLOW_THREADS=10`` beside it.
+
+The record run (``--record``) passed lock (compared), design, size,
+structure, equivalence, bench (17 of 17), placement, antenna, grid,
+crossings, frozen (4 of 4), parasitics, slack (57 of 57) and corners (15
+of 15) in its first 11 minutes, and failed electrical with 19 of 28 items:
+the fanout items of all three modes at all three corners, each with one
+pin over.
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 28 items passed, 646 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_spline_left.g_bank[0].gated_clk/X 16 (at most 8)
+
+The pin drives the root net of the clock tree below the left spline unit's
+bank 0 gate, the one gate whose tree the clock tree synthesis named with
+brackets (``clknet_0_u_spline_left.g_bank\[0\].gated_clk``). The balance
+stage splits every clock net over the kit's fanout limit of 8, and its log
+reads that this net was split into 2 groups. It was not: ``get_pins`` found
+none of the 16 load pins by the names that ``split_clock_net`` built from
+the instances (STA-0363 for each, then RSZ-3015, no loads given to
+``insert_buffer``), and the procedure reports a split without checking that
+a buffer was inserted. In R27 no bracketed net of the tree was over the
+limit. The miss stands in ``signoff/pending`` with its figure.
+
+The record run was stopped at 06:06, in its DRC, LVS, power, IR and
+gate-level simulation, since it could no longer pass. Commit 25e4b76 adds
+a stage on the routed database, ``6_10_fanout`` between the load stage and
+the finish, which splits each clock net over the limit into groups behind
+buffers of the driver's cell at equal depth, names the load pins without
+escapes as the load stage does, fails when a group's pins are not all
+found or a net stays over the limit, and routes the edit with the ECO
+route. On R28's load-stage database it found the one net and split its 16
+loads into two groups of 8. Only that stage and the finish take the
+change. The split procedure itself, shared with revision A's flow, is to
+take its pins from the database and fail when it inserts nothing, a change
+to every stage's inputs that is left for the next full layout.
+
+The clone moved fast-forward to 25e4b76. ``make check-build`` found the
+power grid stage of the accidental start cut short and removed its
+database, so ``make finish FLOW_THREADS=10`` ran that stage again (41 s,
+byte-equal to the chain's, SHA-256 119b48d4...), found every later stage
+up to date, and began ``6_10_fanout`` at 06:09.

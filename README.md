@@ -36,8 +36,12 @@ lays out this RTL, with the repair, in a clean clone begun at commit
 5187aee and moved to 809b747, which legalizes the balance stage's split
 clock buffers (`runs/r28_revision_d_relayout.rst`). Its chain reached GDS
 (flow figures +0.160 ns setup and +0.085 ns hold, 53.7% over the L, 49
-spare groups; `runs/r28_revd_layout.png`), and its sign-off has not
-finished, so the figures below are still R27's.
+spare groups; `runs/r28_revd_layout.png`). Its record run failed the
+electrical check on one clock buffer that drives 16 buffers against a
+fanout limit of 8 (`signoff/pending`). A stage on the routed database,
+`6_10_fanout`, now splits such nets, and R28 is being finished through it;
+revision D with the repair is not yet signed off, and the figures below
+are still R27's.
 
 The repairs, each stated as the rule that the block now keeps
 (specification sections 6 and 8, interface sections 3, 5, 6 and 8), with
@@ -87,6 +91,7 @@ release 1.3's (`runs/r25_manifest.txt`).
 | Repair (`clock_repair.tcl`, `hold.tcl`, `route.tcl`, `eco.tcl`) | setup margins 0.25 ns after the tree and at global route and 0.15 ns on the routed database, hold 0.08 ns, a transition limit of 1.0 ns for repair alone (`repair_limits.sdc`), and wire capacitance scaled by corner as sign-off scales it, 1.12 slow and 0.88 fast (`lib/parasitics.tcl`) |
 | Decap (`decap.tcl`) | placed before routing beside the clock buffers and in the hot areas of revision B's IR maps, at least 70.6 pF |
 | Loads (`loads.tcl`) | a buffer at each driver that the routed database leaves over its Liberty slew or load limit, judged with 10% of margin |
+| Fanout (`fanout.tcl`) | each clock net over the fanout limit of 8 split on the routed database behind buffers of equal depth |
 
 The clk pin stands on the south edge at x = 953 um, with the test clock mux
 and the root buffer fixed at it. A trunk of `sg13g2_buf_16` repeaters runs
@@ -187,8 +192,16 @@ for the function, coverage and mutant checks of `rtl/`),
 
 ## Open items and weaknesses
 
-None of these is a miss against a measured target; each is written down
-with its reason.
+The one miss is R28's: `clkbuf_0_u_spline_left.g_bank[0].gated_clk/X`
+drives 16 clock buffers in every mode and corner against the electrical
+limit of 8 (`signoff/pending`). The balance stage's fanout split
+(`split_clock_net` in `flow/lib/clocks.tcl`) found no pin of that net by
+name, since its instance names hold brackets, and reported a split that it
+had not made; the procedure does not check that it inserted a buffer. The
+fanout stage (`flow/maltase_rect_revd/fanout.tcl`) splits such nets on the
+routed database, and its result is not yet signed off. None of the items
+below is a miss against a measured target; each is written down with its
+reason.
 
 - One of thirty mutants and one of twenty control mutants survive the
   bench, above the bars, and no test is written for them, since neither
