@@ -371,8 +371,8 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - 52.79% at placement, 53.8% final
      - r27_revision_d_chain.rst
    * - R28
-     - 5187aee, moved to 809b747 (clean clone; the balance stage's fix)
-     - revision D with the ended-overrun repair to GDS at 10 threads; sign-off started
+     - 5187aee, moved to 809b747 (the balance stage's fix) and 25e4b76 (the fanout stage), clean clone
+     - revision D with the ended-overrun repair to GDS at 10 threads; record run failed electrical (one clock buffer at fanout 16 of 8), fanout stage added and the final database rebuilt; sign-off not yet run on it
      - +0.160 (flow extraction, final database)
      - 0
      - +0.085 (same)

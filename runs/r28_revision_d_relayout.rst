@@ -211,3 +211,13 @@ power grid stage of the accidental start cut short and removed its
 database, so ``make finish FLOW_THREADS=10`` ran that stage again (41 s,
 byte-equal to the chain's, SHA-256 119b48d4...), found every later stage
 up to date, and began ``6_10_fanout`` at 06:09.
+
+The fanout stage took 988 s: it split the net into two groups of 8 behind
+two ``sg13g2_buf_8``, routed 3 nets again, left 0 routing violations, and
+cleared two antenna violations of the new nets with two diodes; its
+extraction read +0.160 ns of setup at the slow corner and +0.085 ns of
+hold at the fast one, the load stage's figures. The finish wrote the GDS at
+06:28, and ``make check-build`` read 28 steps finished, 0 cut short.
+``runs/r28_revd_layout.png`` is this final database with its 49 spare
+groups ringed (``make picture``). The record run, the own checks, the
+views and the release run of this database have not run yet.

@@ -39,9 +39,10 @@ clock buffers (`runs/r28_revision_d_relayout.rst`). Its chain reached GDS
 spare groups; `runs/r28_revd_layout.png`). Its record run failed the
 electrical check on one clock buffer that drives 16 buffers against a
 fanout limit of 8 (`signoff/pending`). A stage on the routed database,
-`6_10_fanout`, now splits such nets, and R28 is being finished through it;
-revision D with the repair is not yet signed off, and the figures below
-are still R27's.
+`6_10_fanout`, now splits such nets, and R28's final database has been
+rebuilt through it (0 routing violations, flow figures unchanged); its
+sign-off has not run yet, so revision D with the repair is not yet signed
+off, and the figures below are still R27's.
 
 The repairs, each stated as the rule that the block now keeps
 (specification sections 6 and 8, interface sections 3, 5, 6 and 8), with
