@@ -218,6 +218,10 @@ reason.
   repaired frame control (a frame-done term and the right eye's window
   format flag) were caught by added bench cases (`short_frame_at_row_end`
   in the pairing run and the right eye's `row_before_pair`).
+- The repaired RTL keeps revision D's identification values (ID
+  0x4D520400, IDCODE 32'h4B5EC0C3), so once its layout is handed on, the
+  identification registers will not tell it from release 1.4's netlist;
+  the interface names the one case in which release 1.4's netlist departs.
 - Power at the virus load is 130.31 mW against the goal of 131.0 mW, a
   margin of 0.5%. The virus window on interior rows, where every bank is
   read in every cycle, added about 1.5 mW on revision C's database (a
