@@ -259,7 +259,9 @@ reason.
 - The frame cases added to the top-level testbench repeat one skeleton
   (power-on, both eyes' rows in a fork, the skew check, the wait for the
   frames and the register checks) with other figures, which a shared task
-  could hold (`duplicates` lists 31 such runs of six or more lines).
+  could hold (`duplicates` lists 31 such runs of six or more lines). The
+  five cases added for the ended-overrun repair repeat it again (74 runs
+  of six or more lines between one of them and the earlier cases).
 - The block carries no metal or Activ fill, and sign-off's DRC notes in
   every run that density was not checked; density fill is left to the chip
   (integration notes, section 7).
@@ -279,6 +281,17 @@ reason.
   in its chain. Revision A's stages have left the build, so these can now
   be merged, which changes every stage input of revision D and is left
   until its layout is signed off.
+- The fanout stage (`fanout.tcl`) repeats the grouping of
+  `split_clock_net` (`flow/lib/clocks.tcl`) with load pins named without
+  escapes and a check that every net ends under the limit. The fix belongs
+  in `split_clock_net` itself, which would make the balance stage split
+  that net before balancing and the fanout stage unneeded; the procedure is
+  an input of every stage, so that change rebuilds revision D's whole
+  chain, and R28 was finished through the stage instead. In the same way,
+  `sensor_input` computes a slot's distance from the oldest protected slot
+  inline, as `slot_in_window` and `slot_span` in `issue_control` do; one
+  function in `rect_pkg` would serve all three, a change to the synthesis
+  input.
 - Revision A's slew, sinks and finish scripts, which revision D's chain
   runs, source revision A's `extract_routed` and so extract at 1.12 at both
   corners; only revision D's own stages scale the fast corner by 0.88. Their
