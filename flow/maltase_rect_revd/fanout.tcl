@@ -69,11 +69,26 @@ foreach net $nets {
   puts "fanout: $name, [llength $loads] loads in $groups groups behind $master"
 }
 
-eco_route $snapshot $nets_before {} $report_dir/$::env(FANOUT_OUT)
+# The trunk's nets are routed again whole: the first run of this stage
+# routed only the 3 split nets, the router mended parts of 10 trunk nets
+# near them, and those were left open (run R28, sign-off's parasitics
+# check), as in run R13
+eco_route $snapshot $nets_before [trunk_nets] $report_dir/$::env(FANOUT_OUT)
 save_stage $::env(FANOUT_OUT)
 
 extract_routed $::env(FANOUT_OUT)
 report_stage $::env(FANOUT_OUT) none
+
+# A driver whose net is only partly extracted stands on an open net: the
+# router's own report does not show it
+sta::with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  flow_fail "no count of partly extracted drivers in report_parasitic_annotation"
+}
+if {$partial > 0} {
+  flow_fail "$partial drivers only partly extracted (open nets)"
+}
+puts "fanout: every driven net extracted whole"
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [net_load_count $net] > $cts_fanout_limit} {
     flow_fail "clock net [$net getName] drives [net_load_count $net] loads after the split"
