@@ -14,7 +14,7 @@ R18 to R24 from a reading of the first full sign-off runs, R25 to R31
 from the grid ECO, spare stage and metal-only trials, and R32 to R38 from
 the plan of revision B and release 1.2, with R39 and R40 from its first
 sign-off and R41 from release 1.2's run. R42 to R48 come from the plan
-and first chains of revision C, R49 from release 1.3's run, R50 and R51
+and first chains of revision C, R49 from release 1.3's run, R50 to R52
 from run R28, C1 to C6
 from a check of revision C's plan before its first chain, D1 to D11
 from a check of revision C's RTL against the specification and the
@@ -569,11 +569,30 @@ specification (Maltase-RECT specification).
        that a buffer was inserted; in run R28 a clock buffer kept 16 loads
        against a limit of 8.
      - serious
-     - Open: a scripted stage on the routed database is to split the net,
-       and the procedure is to take pins from the database and fail when
-       it inserts nothing (a change to every stage input, for the next full
-       layout).
-     - Sign-off's electrical check (run R28, ``signoff/pending``).
+     - A stage on the routed database, ``6_10_fanout`` (commit 25e4b76),
+       splits every clock net over the limit behind buffers of equal
+       depth, names load pins without escapes and fails when a net stays
+       over the limit. Open: ``split_clock_net`` itself is to take pins
+       from the database and fail when it inserts nothing, a change to
+       every stage input, left for the next full layout.
+     - Sign-off's electrical check: 16 loads against 8 on R28's load-stage
+       database, 28 of 28 items after the fanout stage (run R28).
+   * - R52
+     - An ECO stage that routes only the nets it touched lets the router
+       rewrite parts of neighbouring clk trunk nets (non-default rule) and
+       leave them open, with no violation in its own report; R28's first
+       fanout stage left 10 trunk nets open (the fault of run R13).
+     - serious
+     - The fanout stage routes the trunk's nets again from scratch, as the
+       spare and sinks stages do, and fails when OpenSTA's
+       ``report_parasitic_annotation`` counts a partly annotated driver
+       after its extraction (commit 25a1086). Revision D's ECO and load
+       stages, which ran clean in R27 and R28, still route only their own
+       nets and have no such check; sign-off's parasitics, routing and LVS
+       checks are what finds such an open there.
+     - Sign-off's parasitics, routing and LVS checks (run R28, first
+       fanout database: 10 opens); the stage's check fails on that database
+       and passes on the load stage's.
    * - C1
      - A spare flip-flop set dont_touch before the tree is built stops the
        tree builder (ODB-0370), and its clock pin sits on a tie net, which

@@ -218,6 +218,34 @@ cleared two antenna violations of the new nets with two diodes; its
 extraction read +0.160 ns of setup at the slow corner and +0.085 ns of
 hold at the fast one, the load stage's figures. The finish wrote the GDS at
 06:28, and ``make check-build`` read 28 steps finished, 0 cut short.
-``runs/r28_revd_layout.png`` is this final database with its 49 spare
-groups ringed (``make picture``). The record run, the own checks, the
-views and the release run of this database have not run yet.
+
+The record run on that database (commit bbf4415, started at 06:49 with
+``make -j3 signoff THREADS=8 FLOW_THREADS=10``, views beside it) passed
+electrical but for the pending row itself (nothing failed under it), and
+failed parasitics: 10 of 46,556 nets had partial parasitics at all three
+corners, all of them nets of the clk trunk on the non-default rule
+(``clk_trunk_south_1_net``, ``clk_trunk_west_net`` and eight more). Its
+routing check found the same 10 nets open and 28 Metal2 and Metal3
+minimum-area violations on them, and LVS the same 10 opens
+(``clk_trunk_west_net`` in 3 pieces, and so on); bench 17 of 17,
+gate-level simulation 24 of 24, IR, power, slack 57 of 57 and corners 15
+of 15 passed. The fanout stage had routed only the 3 nets of the split,
+and the router, mending their neighbourhood, rewrote parts of the trunk
+nets near them and left them open, the fault of run R13; the stage's own
+reports showed 0 violations. OpenSTA's ``report_parasitic_annotation`` on
+the stage's own extraction counts 10 partly annotated drivers on the
+fanout database and 0 on the load stage's. The run was stopped at 07:25 in
+its DRC.
+
+Commit 25a1086 gives the trunk's nets to the stage's ECO route, which
+routes them from scratch as the spare and sinks stages do, and makes the
+stage fail when ``report_parasitic_annotation`` counts a partly annotated
+driver (seen to fail on the first fanout database with 10). Commit
+45607e5 empties ``signoff/pending``. The clone moved fast-forward, and
+``make build/maltase_rect_revd/6_10_fanout.odb FLOW_THREADS=10`` ran the
+fanout stage again (735 s): the same split, 35 nets routed again, 0
+violations, no antenna, every driven net extracted whole, +0.161 ns of
+setup at the slow corner and +0.085 ns of hold at the fast one. The finish
+wrote the GDS at 07:29, and ``make check-build`` read 28 steps finished,
+0 cut short. ``runs/r28_revd_layout.png`` is this final database with
+its 49 spare groups ringed (``make picture``).
