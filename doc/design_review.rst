@@ -21,7 +21,8 @@ from a check of revision C's RTL against the specification and the
 interface document, which revision D repairs, and D12 from the same check
 of revision D's RTL after release 1.4. D1 to D11's bench cases pass in
 revision D's record and release runs of run R27 (17 of 17 bench items);
-D12's cases fail on release 1.4's RTL and pass on the RTL of run R28.
+D12's first two cases fail on release 1.4's RTL, and its five pass in run
+R28's record run.
 The table gives each failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification (Maltase-RECT specification).
@@ -772,8 +773,11 @@ specification (Maltase-RECT specification).
      - serious
      - Once the stopped frame is ended, only the slots that the output can
        still read are protected (section 6.4).
-     - Bench cases ``overrun_ended_while_issued`` and
-       ``overrun_ended_while_waiting`` (run ``overrun``).
+     - Bench cases ``overrun_ended_while_issued``,
+       ``overrun_ended_while_waiting`` and ``overrun_ended_on_read_slot``
+       (run ``overrun``), ``overrun_ended_right_window`` and
+       ``overrun_ended_pixel_held`` (run ``frames``); 17 of 17 bench items
+       and 24 of 24 gate-level items in the record run of run R28.
 
 2 Budgets found sound
 =====================

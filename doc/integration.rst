@@ -125,7 +125,7 @@ static and may change only while all three resets are asserted.
 The ``clk`` tree's root buffer stands at the ``clk`` pin, and its insertion
 delay and skew, measured as the specification defines them over every
 register and macro clock pin, are given below for the database handed on,
-revision D's final database (run R27, ``scripts/check_clock_tree.tcl`` with
+revision D's final database (run R28, ``scripts/check_clock_tree.tcl`` with
 sign-off's wire capacitance of each corner, 1.12 slow and 0.88 fast). The
 ``ring_clk`` and ``tck`` trees' insertion delays are in the timing models
 (section 7.2). Section 4.2 counts the tree's cells by master and level.
@@ -139,13 +139,13 @@ sign-off's wire capacitance of each corner, 1.12 slow and 0.88 fast). The
      - Insertion delay (ns)
      - Skew (ns)
    * - Slow (1.08 V, 125 C)
-     - 2.080
-     - 2.636
-     - 0.431
+     - 2.089
+     - 2.665
+     - 0.449
    * - Fast (1.32 V, -40 C)
-     - 0.887
-     - 1.118
-     - 0.178
+     - 0.876
+     - 1.127
+     - 0.198
 
 After ``rst_n`` or ``ring_rst_n`` the grids count as lost. Software must write
 both grids and clear STATUS.grid_lost before frames start (interface document,
@@ -204,7 +204,7 @@ analysis feeds the grid only at these points.
      - East end
 
 Each tap carries the current below at the virus load (revision D's
-record run of run R27, on the database handed on, summed by
+record run of run R28, on the database handed on, summed by
 ``scripts/ir_taps.py`` over the grid segments that leave each tap's pin).
 The largest is 28.2 mA (VSS, south middle). The chip's trunk to each tap
 must carry 1.25 times that, 35.3 mA. TopMetal2 allows 16 mA per um of
@@ -220,14 +220,14 @@ wide as the 8 um straps, with 4 x 4 cuts at each point, are recommended.
      - VDD (mA)
      - VSS (mA)
    * - West, y = 390
-     - 15.5
-     - 16.5
+     - 15.3
+     - 16.2
    * - West, y = 1170
      - 12.2
-     - 10.6
+     - 10.7
    * - West, y = 1951
-     - 14.6
-     - 15.0
+     - 14.5
+     - 14.8
    * - South, west end
      - 18.8
      - 17.2
@@ -235,31 +235,32 @@ wide as the 8 um straps, with 4 x 4 cuts at each point, are recommended.
      - 25.9
      - 28.2
    * - South, east end
-     - 21.5
+     - 21.6
      - 21.2
    * - Total
-     - 108.6
-     - 108.6
+     - 108.3
+     - 108.3
 
 The block holds its static drop from the taps to every cell and SRAM pin
 within 2% (24 mV) at 1.25 times its power-virus load. The chip's drop from
 its pads to the taps adds to this and must be budgeted at chip level. At
-the virus run's power the worst drop of the database handed on is 7.49 mV
-(0.624%) on VSS at (1124, 1500) um and 6.49 mV (0.541%) on VDD at (1170,
-1588) um, both in the west leg north-west of the inside corner (run R27,
+the virus run's power the worst drop of the database handed on is 7.36 mV
+(0.614%) on VSS at (1355.5, 1591.4) um and 6.46 mV (0.539%) on VDD at
+(230.4, 1587.6) um, both in the west leg's logic band between its two
+pairs of SRAMs, at its east and its west end (run R28,
 ``scripts/ir_rails.py`` on the record run's IR folder). The IR maps,
-red at 11.59 mV as in earlier releases, are ``runs/r27_ir_vss.png`` and
-``runs/r27_ir_vdd.png``.
+red at 11.59 mV as in earlier releases, are ``runs/r28_ir_vss.png`` and
+``runs/r28_ir_vdd.png``.
 
 4.1 Power breakdown
 -------------------
 
 The virus run's power is split below by cell group, with the clock buffers of
 each tree and the load of the buffers that drive register clock pins. The
-figures come from revision D's record run of run R27 on the database handed
+figures come from revision D's record run of run R28 on the database handed
 on, and are written by ``scripts/power_breakdown.py`` (``make
 power-breakdown``) from that sign-off's per-instance power. The clock
-network without the register clock pins draws 8.940 mW, within the
+network without the register clock pins draws 8.963 mW, within the
 specification's 11.0 mW.
 
 .. include:: power_breakdown.rst
@@ -313,7 +314,7 @@ mode ``scan_out`` is 0.
 The Makefile builds every view from revision D's final database
 (``build/maltase_rect_revd``) with the installed tools and the PDK (``make
 views``; ``VIEW_BUILD`` names another build). The views of the database
-handed on (run R27) passed ``make views-check`` in all three modes and at
+handed on (run R28) passed ``make views-check`` in all three modes and at
 all three corners (section 7.4). The
 netlist holds the spare groups with their tie cells, all free, and the
 decap cells, which have no ports. Each timing model and each mode's
@@ -472,8 +473,8 @@ any error or warning while reading and on the misses below.
        placement stage's group report is present. A cell on a list of used
        spares, where one is given (``SPARES_USED``), is wired exactly as the
        list gives, and every other one has each input on its own group's
-       tie nets. The database handed on uses none: 714 spare cells in 51
-       groups, all free (run R27).
+       tie nets. The database handed on uses none: 686 spare cells in 49
+       groups, all free (run R28).
    * - SPEF
      - Each corner's capacitance unit equals that of the same corner's SPEF
        in the sign-off run of the database. Every net with a driver is
@@ -500,7 +501,7 @@ on a 225 um lattice after global placement and repair, and locks them; the
 decap stage places decap before routing, beside the clock buffers and in the
 hot areas of the IR maps of earlier releases, at least 70.6 pF. The content
 of a group, the lattice and the decap rules are given in the
-specification's section on spare cells and decap. ``runs/r27_revd_layout.png``
+specification's section on spare cells and decap. ``runs/r28_revd_layout.png``
 rings the groups.
 
 Every spare input is tied to its group's own tie cells

@@ -371,12 +371,12 @@ or global-route estimate). Run R04 is the first judged by the sign-off command.
      - 52.79% at placement, 53.8% final
      - r27_revision_d_chain.rst
    * - R28
-     - 5187aee, moved to 809b747 (the balance stage's fix) and 25e4b76 (the fanout stage), clean clone
-     - revision D with the ended-overrun repair to GDS at 10 threads; record run failed electrical (one clock buffer at fanout 16 of 8), fanout stage added and the final database rebuilt; sign-off not yet run on it
-     - +0.160 (flow extraction, final database)
+     - 5187aee, moved to 809b747 (the balance stage's fix), 25e4b76 and 25a1086 (the fanout stage) and 45607e5, clean clone
+     - release 1.5: revision D with the ended-overrun repair at 10 threads; a first record run failed electrical (one clock buffer at fanout 16 of 8), a second on the first fanout stage's database failed parasitics, routing and LVS (10 clk trunk nets open); after the fanout stage's fix, record run SIGNOFF PASS (30 checks, lock compared), every own check and the views pass, release run SIGNOFF PASS (31 checks, record 26 of 26 equal)
+     - +0.161
      - 0
-     - +0.085 (same)
+     - +0.0854
      - 0
-     - power and IR trial on ``6_4_names``: 129.95 mW, VSS 7.36 mV, VDD 6.46 mV
+     - DRC with extra rules and LVS clean; IR 7.36 mV VSS, 6.46 mV VDD; 129.95 mW; clock network 8.963 mW
      - 52.72% at placement, 53.7% final
      - r28_revision_d_relayout.rst

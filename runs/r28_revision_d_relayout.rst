@@ -249,3 +249,108 @@ setup at the slow corner and +0.085 ns of hold at the fast one. The finish
 wrote the GDS at 07:29, and ``make check-build`` read 28 steps finished,
 0 cut short. ``runs/r28_revd_layout.png`` is this final database with
 its 49 spare groups ringed (``make picture``).
+
+6 Sign-off of the final database
+================================
+
+``make -j3 signoff THREADS=8 FLOW_THREADS=10`` ran in the clone at commit
+45607e5 from 07:34, with ``make views THREADS=4 FLOW_THREADS=10`` beside
+it (done by 07:42); no stage ran again. The record run (``--record``) gave
+SIGNOFF PASS with 30 checks, lock compared (2 of 2 items): parasitics 3 of
+3, electrical 28 of 28 (worst fanout 6 of 8, worst capacitance 54.88 fF of
+64 at an SRAM ``B_DOUT``, worst slew 0.518 ns of 0.595 at an SRAM
+``A_DIN``), routing 6 of 6, LVS (236,978 instances, 47,244 nets, 90
+ports, 0 opens), DRC with the kit's extra rules (862 rules, no marker;
+4,733 s, most of the run), bench 17 of 17, gate-level simulation 24 of 24,
+coverage 98.1% of lines and 96.2% of branches, mutants 29 of 30 and 19 of
+20 control (the survivors of release 1.4), goals 9 of 9, and 24 figures
+written to ``runs/signoff.csv``. Every own check passed, and
+``check-worktree`` found no untracked file.
+
+.. list-table:: Sign-off of revision D's final database (R28)
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Figure
+     - Limit or goal
+     - R28
+   * - Setup, worst of every mode and corner (func, slow)
+     - +0.10 ns
+     - +0.161 ns
+   * - Hold, worst of every mode and corner (fast)
+     - +0.04 ns
+     - +0.0854 ns
+   * - Power at the virus load
+     - 131.0 mW
+     - 129.95 mW
+   * - Clock network without register clock pins
+     - 11.0 mW
+     - 8.963 mW
+   * - Static IR drop, VSS and VDD
+     - 8.37 mV
+     - 7.36 mV at (1355.5, 1591.4) um, 6.46 mV at (230.4, 1587.6) um
+   * - Line-buffer banks read in the virus window
+     - 99.5%
+     - 100%
+   * - clk skew, insertion at the slow corner (final database)
+     - 0.6 ns, 3.0 ns
+     - 0.449, 2.665 ns
+   * - clk skew, insertion at the fast corner (final database)
+     - 0.6 ns, 3.0 ns
+     - 0.198, 1.127 ns
+   * - clk skew, insertion at the tree stage (``4_6_decap``), slow and fast
+     - 0.6 ns, 3.0 ns
+     - 0.288, 2.737 ns; 0.180, 1.188 ns
+   * - Clock-pin slew, typical
+     - 150 ps
+     - 97.5 ps
+   * - Port register skew, ``clk`` at the slow corner
+     - 0.5 ns
+     - 0.135 ns
+   * - Synthesized cells (sign-off's count, without the ten SRAMs)
+     - about 31,000
+     - 34,264
+   * - Utilization over the L, placement and final
+     - 53%
+     - 52.72%, 53.7%
+   * - Spare cells, decap
+     - 2%, 70.6 pF
+     - 686 in 49 groups (2.00%), 2,364 cells, 74.0 pF
+   * - Footprint against revision C's floorplan (``[frozen]``)
+     - kept
+     - ports, pins, pin order, outline: 0 changes
+
+The own checks: scan shift 8 of 8 chains; BIST 10 of 10 macros done and
+passing on the patched copy's bench (IDCODE 32'h4B5EC0C3, ID 0x4D520400),
+``STATUS`` 32'h00000201; four-state and latency (7 cycles, 7,680 pairs) on
+the patched copy and on ``rtl/``; floorplan (88 ports, 8 chains); IR
+rails as above; clk tree at both corners, on the final and the tree
+stage's database; path excerpts (``runs/r28_paths``) equal to sign-off's
+nine worst slacks to 0.000 ps; views in three modes, and at each corner
+the SPEF's capacitance unit (1.12, 1.0, 0.88 PF) equal to sign-off's and
+the model equal to one written from that SPEF (largest difference
+0.00000). The views' netlist holds 686 spare cells in 49 groups, all free
+on their own tie nets.
+
+The worst setup path runs, as in R27, from ``u_mbist.compare_expected[64]_reg``
+to a byte-mismatch register of the second line-buffer compare. The worst
+hold path runs from ``right_wr_addr[5]_reg`` to ``A_ADDR[5]`` of the right
+eye's bank 0 SRAM at the fast corner. The tap currents (largest 28.2 mA,
+VSS south middle, as in R27) and the power breakdown are in the
+integration notes, sections 4 and 4.1; the IR maps are
+``runs/r28_ir_vss.png`` and ``runs/r28_ir_vdd.png``.
+
+7 Release 1.5
+=============
+
+``make release THREADS=8 FLOW_THREADS=10`` ran from 09:22 to 09:50, beside
+the documents' generators (``make power-breakdown``, ``spare-table
+RUN=R28``, ``clock-gating``, ``ir-maps``, ``picture``, which read the
+record run and the final database). The release run (``--release``) gave
+SIGNOFF PASS with 31 checks: the 30 of the record run with the same
+figures, and the record compared (26 of 26 items equal to
+``runs/signoff.csv``). Its DRC took 1,679 s. The manifest
+(``runs/r28_manifest.txt``, ``scripts/manifest.py``) holds the SHA-256 of
+the synthesized netlist, the final DEF, the final netlist and the GDS with
+its time stamps cleared; the synthesized netlist hashes as the chain's
+(3ac692db...).

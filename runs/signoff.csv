@@ -129,20 +129,20 @@ maltase_rect_revd,bench_ready_falls,958
 maltase_rect_revd,bench_single_row_frame_cycles,2607
 maltase_rect_revd,bench_virus_end_ns,288191
 maltase_rect_revd,bench_virus_start_ns,155360
-maltase_rect_revd,cell_area_um2,829602
+maltase_rect_revd,cell_area_um2,826405
 maltase_rect_revd,core_area_um2,8.88133e+06
 maltase_rect_revd,die_area_um2,8.9345e+06
-maltase_rect_revd,excepted_endpoints,4312
+maltase_rect_revd,excepted_endpoints,4306
 maltase_rect_revd,exceptions,20
 maltase_rect_revd,fill_cycles,7695
-maltase_rect_revd,hold_slack_ns,0.080666
+maltase_rect_revd,hold_slack_ns,0.085372
 maltase_rect_revd,max_delays_ns,9.4
 maltase_rect_revd,period_ns,9.434
-maltase_rect_revd,power_mw,130.311
-maltase_rect_revd,setup_slack_ns,0.410592
-maltase_rect_revd,synth_cells,35324
-maltase_rect_revd,timed_endpoints,45670
-maltase_rect_revd,wire_length_um,2.88039e+06
+maltase_rect_revd,power_mw,129.952
+maltase_rect_revd,setup_slack_ns,0.160817
+maltase_rect_revd,synth_cells,34264
+maltase_rect_revd,timed_endpoints,45739
+maltase_rect_revd,wire_length_um,2.82897e+06
 maltase_rect_spare,bench_bank_read_pct,91.7
 maltase_rect_spare,bench_bist_end_us,553
 maltase_rect_spare,bench_frame_cycles,23057

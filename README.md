@@ -9,14 +9,14 @@ matcher, one pair a cycle at 106 MHz. It is one flat hardened level,
 single-port SRAMs, an L-shaped outline, a byte-wide register ring, memory BIST
 and a test access port whose controller follows IEEE 1149.1.
 
-![Revision D, spare groups ringed in yellow](runs/r27_revd_layout.png)
+![Revision D, spare groups ringed in yellow](runs/r28_revd_layout.png)
 
-The picture is revision D, the database that release 1.4 hands on (run
-R27; cells and macros, wires hidden, fill in grey, drawn by `make
-picture`), with its 51 spare groups ringed in yellow: the left eye's banks
+The picture is revision D, the database that release 1.5 hands on (run
+R28; cells and macros, wires hidden, fill in grey, drawn by `make
+picture`), with its 49 spare groups ringed in yellow: the left eye's banks
 in the west leg, the right eye's along the south edge, the grid stores and
 the logic in the corner square, and the notch (dark red) left to the D-PHY
-receivers. `runs/r27_ir_vss.png` and `runs/r27_ir_vdd.png` are its static
+receivers. `runs/r28_ir_vss.png` and `runs/r28_ir_vdd.png` are its static
 drop at the virus load.
 
 ## Revision D
@@ -27,22 +27,13 @@ ring, IDCODE 32'h4B5EC0C3 through the TAP), laid out anew on every layer
 by revision C's flow with revision C's outline, ports, pins, pin order,
 supply taps and targets, so that the chip takes it in revision C's place.
 
-Release 1.4 hands on revision D as laid out and signed off by run R27,
-whose chain began at commit fc39e98 in a clean clone with an empty build
-folder and finished at 38d7bd7 (section Targets and results,
-`runs/r27_revision_d_chain.rst`). That RTL lacks the last repair of the
-table below, the protection after an overrun frame is ended short. Run R28
-lays out this RTL, with the repair, in a clean clone begun at commit
-5187aee and moved to 809b747, which legalizes the balance stage's split
-clock buffers (`runs/r28_revision_d_relayout.rst`). Its chain reached GDS
-(flow figures +0.160 ns setup and +0.085 ns hold, 53.7% over the L, 49
-spare groups; `runs/r28_revd_layout.png`). Its record run failed the
-electrical check on one clock buffer that drives 16 buffers against a
-fanout limit of 8 (`signoff/pending`). A stage on the routed database,
-`6_10_fanout`, now splits such nets, and R28's final database has been
-rebuilt through it (0 routing violations, flow figures unchanged); its
-sign-off has not run yet, so revision D with the repair is not yet signed
-off, and the figures below are still R27's.
+Release 1.5 hands on revision D as laid out and signed off by run R28,
+whose chain began at commit 5187aee in a clean clone with an empty build
+folder and was signed off at 45607e5, with every stage input as at that
+commit (section Targets and results, `runs/r28_revision_d_relayout.rst`).
+Release 1.4 (run R27) handed on revision D without the last repair of the
+table below, the protection after an overrun frame is ended short; its
+figures stay beside R28's for comparison.
 
 The repairs, each stated as the rule that the block now keeps
 (specification sections 6 and 8, interface sections 3, 5, 6 and 8), with
@@ -87,12 +78,12 @@ release 1.3's (`runs/r25_manifest.txt`).
 |---|---|
 | Synthesis (`flow/maltase_rect_revd/synth.tcl`) | revision A's, with the three `f_valid` registers of `u_issue` and both spline units kept apart, and Han-Carlson carries for the four `delta1 + delta2` adders of the horizontal spline units |
 | Grid (`pdn.tcl`) | TopMetal1 and Metal5 twin straps at the hot areas of revision B's IR maps, built in at the floorplan as special wiring |
-| Placement (`place.tcl`) | tie cells shared by up to 8 pins within 20 um, and spare groups on a 225 um lattice after global placement and repair, locked, at 2% of the synthesized instances in whole groups (51 groups in R27) |
+| Placement (`place.tcl`) | tie cells shared by up to 8 pins within 20 um, and spare groups on a 225 um lattice after global placement and repair, locked, at 2% of the synthesized instances in whole groups (49 groups in R28) |
 | Tree (`clock.tcl`, `balance.tcl`) | `sg13g2_buf_4` leaves and `sg13g2_buf_8` branches below the taps, leaves sized to 0.18 ns at the slow corner and no dummy loads, with a balance stage that never rounds a group above its target |
 | Repair (`clock_repair.tcl`, `hold.tcl`, `route.tcl`, `eco.tcl`) | setup margins 0.25 ns after the tree and at global route and 0.15 ns on the routed database, hold 0.08 ns, a transition limit of 1.0 ns for repair alone (`repair_limits.sdc`), and wire capacitance scaled by corner as sign-off scales it, 1.12 slow and 0.88 fast (`lib/parasitics.tcl`) |
 | Decap (`decap.tcl`) | placed before routing beside the clock buffers and in the hot areas of revision B's IR maps, at least 70.6 pF |
 | Loads (`loads.tcl`) | a buffer at each driver that the routed database leaves over its Liberty slew or load limit, judged with 10% of margin |
-| Fanout (`fanout.tcl`) | each clock net over the fanout limit of 8 split on the routed database behind buffers of equal depth |
+| Fanout (`fanout.tcl`) | each clock net over the fanout limit of 8 split on the routed database behind buffers of equal depth, the clk trunk's nets routed again whole, and a failure on any driven net that is only partly extracted |
 
 The clk pin stands on the south edge at x = 953 um, with the test clock mux
 and the root buffer fixed at it. A trunk of `sg13g2_buf_16` repeaters runs
@@ -104,43 +95,50 @@ clock gates. The specification's clock tree section defines the measures
 
 ## Targets and results
 
-Revision D's figures come from run R27 at commit 38d7bd7 (chain begun at
-fc39e98, stage inputs equal): its record run (`make signoff`, `signoff run
+Revision D's figures come from run R28 at commit 45607e5 (chain begun at
+5187aee, stage inputs equal): its record run (`make signoff`, `signoff run
 signoff/maltase_rect_revd.toml --record`, which runs the benches,
 coverage, mutants, gate-level simulation and equivalence on revision D's
 patched copy), the own checks of the same make run and the clk tree check,
-as listed in `runs/r27_revision_d_chain.rst`. The bench cases of the
-repairs on revision C's RTL were run at commit fb98b2d. Revision C's
-figures come from release 1.3's run R25 (commit c9eb5f1): its record run
-and the own checks of the same make run (`runs/r25_release.rst`), with the
-clk tree check at 1.12 at both corners. Recorded sign-off figures are in
-`runs/signoff.csv`, the run table in `runs/index.rst`.
+as listed in `runs/r28_revision_d_relayout.rst`. Release 1.4's figures
+come from run R27 at commit 38d7bd7 (`runs/r27_revision_d_chain.rst`). The
+bench cases of the repairs were run on revision C's RTL at commit fb98b2d
+and, for the last row of the repair table, on release 1.4's RTL at 0c8e742.
+Recorded sign-off figures are in `runs/signoff.csv`, the run table in
+`runs/index.rst`, and the worst paths of R28 in `runs/r28_paths`.
 
-| Target (specification) | Limit or goal | Revision D, release 1.4 (R27) | Revision C, release 1.3 (R25) |
+| Target (specification) | Limit or goal | Revision D, release 1.5 (R28) | Revision D, release 1.4 (R27) |
 |---|---|---|---|
-| Function, all bench runs | pass | 12 of 12 runs pass (17 of 17 items), with revision D's IDCODE and ID on its copy; gate-level simulation 24 of 24 items | 11 of 11 |
-| Bench cases of the repairs on revision C's RTL | fail | every case of the repair table fails on revision C's RTL | n/a |
-| Coverage, lines and branches | 90% | 97.9%, 95.9% | 97.5%, 95.5% |
+| Function, all bench runs | pass | 12 of 12 runs pass (17 of 17 items), with revision D's IDCODE and ID on its copy; gate-level simulation 24 of 24 items | 12 of 12 (17 of 17 items); 24 of 24 |
+| Bench cases of the repairs on the RTL before them | fail | every case of the repair table fails on revision C's RTL, and the last row's on release 1.4's | every case but the last row's fails on revision C's RTL |
+| Coverage, lines and branches | 90% | 98.1%, 96.2% | 97.9%, 95.9% |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control (the two survivors below) | 29 of 30, 19 of 20 control |
-| Fill of a frame pair (cycles) | 12,800 | 7,695 (H = 20, virus window on interior rows) | 7,697 (H = 12) |
-| Line-buffer banks read in the virus window (`bench_bank_read_pct`) | 99.5% | 100% (output rows 4 to 14 of a 20-row frame) | 91.7% (all pixels of two 12-row frames) |
+| Fill of a frame pair (cycles) | 12,800 | 7,695 (H = 20, virus window on interior rows) | 7,695 |
+| Line-buffer banks read in the virus window (`bench_bank_read_pct`) | 99.5% | 100% (output rows 4 to 14 of a 20-row frame) | 100% |
 | Latency, edge 0 to port (cycles) | 7 | 7 (`scripts/check_latency.sh`) | 7 |
 | Pairs after a fall of `match_ready` | 8 | 8 | 8 |
-| Skew and matcher stall together without a lost row (cycles) | 1,280 | 1,280 (bench cases at 1,279 and 1,000 + 279) | 1,276 at zero skew |
-| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 35,324 (sign-off's count without the ten SRAMs) | 34,857 |
-| Utilization over the L, placement and final | 53% | 52.79%, 53.8% | 52.67%, 53.7% |
-| Setup, every mode and corner, 5% OCV | +0.10 ns (goal) | +0.411 ns (func, slow) | +0.391 ns |
-| Hold, every mode and corner | +0.04 ns (goal) | +0.0807 ns (fast) | +0.0789 ns |
-| clk skew and insertion, slow and fast | 0.6 ns, 3.0 ns | 0.431, 0.178 ns; 2.636, 1.118 ns | 0.364, 0.157 ns; 2.555, 1.116 ns |
-| Clock-pin slew, typical | 150 ps | 91.6 ps | 104 ps |
-| Static IR drop at the virus run's power, each rail | 8.37 mV (goal; limit 1.6%) | VSS 7.49 mV, VDD 6.49 mV (bank reads 100%) | VSS 7.34 mV, VDD 6.48 mV (bank reads 91.7%) |
-| Power at the virus load | 131.0 mW (goal) | 130.31 mW | 128.27 mW |
-| Clock network without register clock pins | 11.0 mW | 8.940 mW | 8.765 mW |
-| Spare cells, decap | 2%, 70.6 pF | 714 in 51 groups (2.02%), 75.7 pF | 700 (2.01%), 75.6 pF |
-| DRC with the kit's extra rules, LVS, antennas, routing | clean | clean (862 rules) | clean |
-| Scan shift, BIST with IDCODE and ID, views read back | pass | pass (8 chains, 10 macros, 3 modes and 3 corners) | pass (8 chains, 10 macros, 3 modes) |
-| Footprint against the start database (`[frozen]`) | kept | revision C's floorplan: ports, pins, pin order, outline kept | revision B's: ports, pins, pin order, outline kept |
-| Sign-off | SIGNOFF PASS with `--record` and `--release` | both (R27): `--record` 30 checks, `--release` 31 checks with the record 26 of 26 equal | both |
+| Skew and matcher stall together without a lost row (cycles) | 1,280 | 1,280 (bench cases at 1,279 and 1,000 + 279) | 1,280 |
+| Instances after synthesis, WEIGHT_BITS = 5 | about 31,000 | 34,264 (sign-off's count without the ten SRAMs) | 35,324 |
+| Utilization over the L, placement and final | 53% | 52.72%, 53.7% | 52.79%, 53.8% |
+| Setup, every mode and corner, 5% OCV | +0.10 ns (goal) | +0.161 ns (func, slow) | +0.411 ns |
+| Hold, every mode and corner | +0.04 ns (goal) | +0.0854 ns (fast) | +0.0807 ns |
+| clk skew and insertion, slow and fast | 0.6 ns, 3.0 ns | 0.449, 0.198 ns; 2.665, 1.127 ns | 0.431, 0.178 ns; 2.636, 1.118 ns |
+| Clock-pin slew, typical | 150 ps | 97.5 ps | 91.6 ps |
+| Static IR drop at the virus run's power, each rail | 8.37 mV (goal; limit 1.6%) | VSS 7.36 mV, VDD 6.46 mV (bank reads 100%) | VSS 7.49 mV, VDD 6.49 mV |
+| Power at the virus load | 131.0 mW (goal) | 129.95 mW | 130.31 mW |
+| Clock network without register clock pins | 11.0 mW | 8.963 mW | 8.940 mW |
+| Spare cells, decap | 2%, 70.6 pF | 686 in 49 groups (2.00%), 74.0 pF | 714 in 51 groups (2.02%), 75.7 pF |
+| DRC with the kit's extra rules, LVS, antennas, routing | clean | clean (862 rules) | clean (862 rules) |
+| Scan shift, BIST with IDCODE and ID, views read back | pass | pass (8 chains, 10 macros, 3 modes and 3 corners) | pass (8 chains, 10 macros, 3 modes and 3 corners) |
+| Footprint against the start database (`[frozen]`) | kept | revision C's floorplan: ports, pins, pin order, outline kept | revision C's floorplan: kept |
+| Sign-off | SIGNOFF PASS with `--record` and `--release` | both (R28): `--record` 30 checks, `--release` 31 checks with the record 26 of 26 equal | both (R27): `--record` 30 checks, `--release` 31 checks with the record 26 of 26 equal |
+
+The worst setup path of R28, as of R27, runs from
+`u_mbist.compare_expected[64]_reg` to a byte-mismatch register of the
+second line-buffer compare; the worst hold path runs from
+`right_wr_addr[5]_reg` to an address pin of the right eye's bank 0 SRAM at
+the fast corner (`runs/r28_paths`, equal to sign-off's nine worst slacks to
+0.000 ps).
 
 ## Releases
 
@@ -155,6 +153,7 @@ it.
 | 1.2 | revision B (`build/maltase_rect_revb`) | 4b9b488 (revision A's chain begun at b7a04ef) | 4c4f04c | R20 | `runs/r20_release.rst` |
 | 1.3 | revision C (`build/maltase_rect_revc`) | c9eb5f1 (both chains begun at f3d36df) | b03445d | R25 | `runs/r25_release.rst` |
 | 1.4 | revision D (`build/maltase_rect_revd`) | 38d7bd7 (chain begun at fc39e98) | 2aee489 | R27 | `runs/r27_revision_d_chain.rst` |
+| 1.5 | revision D with the ended-overrun repair (`build/maltase_rect_revd`) | 45607e5 (chain begun at 5187aee) | DOC_COMMIT | R28 | `runs/r28_revision_d_relayout.rst` |
 
 Each release is rebuilt from its commit in a clean clone with an empty build
 folder. Release 1.0: `git checkout 5da2513`, then `make -j2 signoff
@@ -169,7 +168,13 @@ two clk tree checks of revision C can collide under `make -j2 signoff`, so
 run `make check-clock-tree-revc` again alone if it reports no result.
 Release 1.4: `git checkout 38d7bd7`, then `make finish FLOW_THREADS=7`,
 `make -j3 signoff THREADS=8` (which builds the footprint reference first)
-and `make release THREADS=8`; its manifest is `runs/r27_manifest.txt`. No
+and `make release THREADS=8`; its manifest is `runs/r27_manifest.txt`.
+Release 1.5: `git checkout 45607e5`, then `make finish FLOW_THREADS=10`,
+`make -j3 signoff THREADS=8 FLOW_THREADS=10` (which builds the footprint
+reference first) and `make release THREADS=8 FLOW_THREADS=10`; its
+manifest is `runs/r28_manifest.txt`. The thread count of the chain is part
+of every stage's stamp, so every make of that build must give
+`FLOW_THREADS=10`. No
 more than two sign-off runs may go side by side: three with their DRC did
 not fit in 47 GB (run R20).
 
@@ -193,16 +198,9 @@ for the function, coverage and mutant checks of `rtl/`),
 
 ## Open items and weaknesses
 
-The one miss is R28's: `clkbuf_0_u_spline_left.g_bank[0].gated_clk/X`
-drives 16 clock buffers in every mode and corner against the electrical
-limit of 8 (`signoff/pending`). The balance stage's fanout split
-(`split_clock_net` in `flow/lib/clocks.tcl`) found no pin of that net by
-name, since its instance names hold brackets, and reported a split that it
-had not made; the procedure does not check that it inserted a buffer. The
-fanout stage (`flow/maltase_rect_revd/fanout.tcl`) splits such nets on the
-routed database, and its result is not yet signed off. None of the items
-below is a miss against a measured target; each is written down with its
-reason.
+`signoff/pending` is empty: no check of release 1.5's sign-off is open.
+None of the items below is a miss against a measured target; each is
+written down with its reason.
 
 - One of thirty mutants and one of twenty control mutants survive the
   bench, above the bars, and no test is written for them, since neither
@@ -218,18 +216,21 @@ reason.
   repaired frame control (a frame-done term and the right eye's window
   format flag) were caught by added bench cases (`short_frame_at_row_end`
   in the pairing run and the right eye's `row_before_pair`).
-- The repaired RTL keeps revision D's identification values (ID
-  0x4D520400, IDCODE 32'h4B5EC0C3), so once its layout is handed on, the
-  identification registers will not tell it from release 1.4's netlist;
-  the interface names the one case in which release 1.4's netlist departs.
-- Power at the virus load is 130.31 mW against the goal of 131.0 mW, a
-  margin of 0.5%. The virus window on interior rows, where every bank is
+- Release 1.5's netlist keeps revision D's identification values (ID
+  0x4D520400, IDCODE 32'h4B5EC0C3), so the identification registers do
+  not tell it from release 1.4's netlist; the interface names the one case
+  in which release 1.4's netlist departs.
+- Power at the virus load is 129.95 mW against the goal of 131.0 mW, a
+  margin of 0.8%. The virus window on interior rows, where every bank is
   read in every cycle, added about 1.5 mW on revision C's database (a
-  power and IR run on R26's database: 129.82 mW against 128.27 mW), and
-  revision D's repairs add 467 cells. The clock gating estimate (`make
-  clock-gating`, `doc/clock_gating.rst`: an estimated 4.739 mW with 57
-  gates on 1,471 registers of R27's database) is the next step if the
-  goal must hold with more margin.
+  power and IR run on R26's database: 129.82 mW against 128.27 mW). The
+  clock gating estimate (`make clock-gating`, `doc/clock_gating.rst`: an
+  estimated 4.723 mW with 58 gates on 1,462 registers of R28's database)
+  is the next step if the goal must hold with more margin.
+- Setup at sign-off is +0.161 ns against the goal of +0.10 ns (R27:
+  +0.411 ns), on the same MBIST compare path; the flow's figure after its
+  last ECO round was +0.206 ns and +0.160 ns after the load stage (R28
+  record, section 3), and no further round was run for margin.
 - FRAME_COUNT follows a frame once its last pair has left the issue stage,
   which under a stall at the matcher can be before the clk edge that
   drives that pair onto the port (interface section 5.2). In the same way,
@@ -281,17 +282,28 @@ reason.
   in its chain. Revision A's stages have left the build, so these can now
   be merged, which changes every stage input of revision D and is left
   until its layout is signed off.
-- The fanout stage (`fanout.tcl`) repeats the grouping of
-  `split_clock_net` (`flow/lib/clocks.tcl`) with load pins named without
-  escapes and a check that every net ends under the limit. The fix belongs
-  in `split_clock_net` itself, which would make the balance stage split
-  that net before balancing and the fanout stage unneeded; the procedure is
-  an input of every stage, so that change rebuilds revision D's whole
-  chain, and R28 was finished through the stage instead. In the same way,
-  `sensor_input` computes a slot's distance from the oldest protected slot
-  inline, as `slot_in_window` and `slot_span` in `issue_control` do; one
-  function in `rect_pkg` would serve all three, a change to the synthesis
-  input.
+- The balance stage's fanout split (`split_clock_net` in
+  `flow/lib/clocks.tcl`) finds load pins by name, found none on a net whose
+  instance names hold brackets, and reports a split without checking that
+  it inserted a buffer (design review R51). The fanout stage (`fanout.tcl`)
+  repeats its grouping with load pins named without escapes and a check
+  that every net ends under the limit, and split the one such net of R28
+  on the routed database. The fix belongs in `split_clock_net` itself,
+  which would make the balance stage split that net before balancing and
+  the fanout stage unneeded; the procedure is an input of every stage, so
+  that change rebuilds revision D's whole chain, and R28 was finished
+  through the stage instead.
+- Revision D's ECO and load stages route only the nets that they touch
+  and have no check for an open net; the router left 10 clk trunk nets
+  open in R28's first fanout stage with no violation in its own report
+  (design review R52). The fanout stage now routes the trunk again and
+  fails on a partly extracted net; in the other stages only sign-off's
+  parasitics, routing and LVS checks would find such an open (none did in
+  R27 or R28).
+- `sensor_input` computes a slot's distance from the oldest protected
+  slot inline, as `slot_in_window` and `slot_span` in `issue_control` do;
+  one function in `rect_pkg` would serve all three, a change to the
+  synthesis input.
 - Revision A's slew, sinks and finish scripts, which revision D's chain
   runs, source revision A's `extract_routed` and so extract at 1.12 at both
   corners; only revision D's own stages scale the fast corner by 0.88. Their
@@ -351,8 +363,9 @@ release bars in a run of its own (the command refuses `--record` and
 
 Each stage and sign-off run stamps the hash of its inputs and settings, and
 reruns only when that content changes. `FLOW_THREADS` pins the layout's
-thread count (default 7) and `THREADS` the sign-off's and the checks'
-(default 8); both are part of the stamps, so runs repeat exactly, and a
+thread count (default 7; release 1.5's chain ran at 10, so its rebuild
+gives `FLOW_THREADS=10` to every make) and `THREADS` the sign-off's and the
+checks' (default 8); both are part of the stamps, so runs repeat exactly, and a
 make run at another count rebuilds what it reaches. A sign-off run that
 passed writes a marker stamped on its inputs, so a later make does not run
 it again. After a stop, `make check-build` removes the output of a session
