@@ -153,7 +153,7 @@ it.
 | 1.2 | revision B (`build/maltase_rect_revb`) | 4b9b488 (revision A's chain begun at b7a04ef) | 4c4f04c | R20 | `runs/r20_release.rst` |
 | 1.3 | revision C (`build/maltase_rect_revc`) | c9eb5f1 (both chains begun at f3d36df) | b03445d | R25 | `runs/r25_release.rst` |
 | 1.4 | revision D (`build/maltase_rect_revd`) | 38d7bd7 (chain begun at fc39e98) | 2aee489 | R27 | `runs/r27_revision_d_chain.rst` |
-| 1.5 | revision D with the ended-overrun repair (`build/maltase_rect_revd`) | 45607e5 (chain begun at 5187aee) | DOC_COMMIT | R28 | `runs/r28_revision_d_relayout.rst` |
+| 1.5 | revision D with the ended-overrun repair (`build/maltase_rect_revd`) | 45607e5 (chain begun at 5187aee) | 9723da0 | R28 | `runs/r28_revision_d_relayout.rst` |
 
 Each release is rebuilt from its commit in a clean clone with an empty build
 folder. Release 1.0: `git checkout 5da2513`, then `make -j2 signoff
