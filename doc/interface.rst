@@ -370,7 +370,8 @@ follows.
    * - 3
      - ``overrun``
      - RW1C
-     - An input row was dropped because its slot was in the read window
+     - An input row was dropped because its slot was protected, or a pair
+       was ignored because four frames were held (section 8.2 gives when)
    * - 4
      - ``short_frame``
      - RW1C
@@ -682,15 +683,18 @@ a testbench must accept either.
      - Ignored, without a flag. The windows' rows are never read.
    * - Input row whose slot is protected (the specification, section 6.4)
        two cycles after its first pixel
-     - Dropped, ``overrun`` set. The frame writes no more rows in either eye,
-       but its rows still count as complete at their ``eol``, so the output
-       frame runs to its end with all its rows, ``sof`` and ``eol``. Its rows
-       are still checked for format errors. Pixel values of the rows that
-       start after the overrun are undefined. Pairs that form before that
+     - Dropped, ``overrun`` set. A row dropped while its eye's window is
+       open sets ``overrun`` when the window's frame starts, and nothing
+       if the window closes unpaired or its pair is ignored. The frame
+       writes no more rows in either eye, but its rows still count as
+       complete at their ``eol``, so the output frame runs to its end
+       with all its rows, ``sof`` and ``eol``. Its rows are still
+       checked for format errors. Pixel values of the rows that start
+       after the overrun are undefined. Pairs that form before that
        output frame ends are ignored, and the first pair after it starts
-       normally. The frame ends for this rule when its last pixel but one
-       leaves the issue stage, which under a stall can precede its last
-       pair on the port.
+       normally. The frame ends for this rule when its last pixel but
+       one leaves the issue stage, which under a stall can precede its
+       last pair on the port.
    * - Input row first pixel and the move of the read window within 8 cycles
        of each other
      - The row is written or dropped (order free). If dropped, the overrun
