@@ -279,6 +279,11 @@ module maltase_rect_tb;
 
   function automatic frame_model new_frame(int height, bit with_model = 1'b1);
     frame_model frame;
+    if (height > MAX_ROWS) begin
+      $display("BENCH FAIL %s: a frame of %0d rows is taller than the model holds (%0d)",
+               test_name, height, MAX_ROWS);
+      $fatal(1, "frame taller than the model");
+    end
     frame = new(WEIGHT_BITS, height);
     frame_counter++;
     frame.number = frame_counter;
@@ -1812,6 +1817,7 @@ module maltase_rect_tb;
     frame_model third;
     frame_model blocked;
     frame_model last;
+    frame_model tall;
     frame_model frames [$];
     frame_model singles [$];
     real        cycles;
@@ -1887,6 +1893,21 @@ module maltase_rect_tb;
       fail($sformatf("one-row frame took %0.0f cycles, fill beyond 12800", worst));
     status_expect(32'h0, ALL_BITS, "status after the one-row frames");
     ring_expect(ADDRESS_COUNT, 32'(3 + SINGLE_FRAMES), "FRAME_COUNT after the one-row frames");
+
+    // A frame of 70 rows, whose rows take every row fraction of the first
+    // row of grid cells and go on into the second, which reads the fifth
+    // row of grid points
+    ring_write(ADDRESS_HEIGHT, 32'd70);
+    grid_random(6 * 64, 80);
+    write_grids(5 * GRID_COLUMNS);
+    ring_write(ADDRESS_STATUS, STICKY_BITS);
+    status_expect(32'h0, STATUS_BITS, "status before the 70-row frame");
+    tall = new_frame(70);
+    expect_frame(tall);
+    drive_pair(tall, 90, 0);
+    wait_frames();
+    status_expect(32'h0, ALL_BITS, "status after the 70-row frame");
+    ring_expect(ADDRESS_COUNT, 32'(4 + SINGLE_FRAMES), "FRAME_COUNT after the 70-row frame");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2312,6 +2333,7 @@ module maltase_rect_tb;
     status_expect(32'h0, ALL_BITS, "status after the last frame");
     ring_expect(ADDRESS_COUNT, 32'd1, "FRAME_COUNT after the last frame");
     ring_access_in_clk_reset();
+    grid_write_on_sixth_edge();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2377,6 +2399,59 @@ module maltase_rect_tb;
     status_expect(32'h0, ALL_BITS, "status after the frame of the height written in rst_n");
     ring_expect(ADDRESS_COUNT, 32'd1,
                 "FRAME_COUNT after the frame of the height written in rst_n");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Grid write at the sixth ring_clk edge after rst_n rises
+  // --------------------------------------------------------------------------
+
+  // A grid write whose byte 7 comes at the sixth ring_clk edge after rst_n
+  // rises is performed (interface, section 8.1). Here it follows a write
+  // whose byte 7 was sampled just after rst_n fell, which the clk side
+  // acknowledges only once it is out of reset, so the later write must pass
+  // the clk crossing while the earlier one still holds its place there. The
+  // word is read back, which needs the read to pass after both writes.
+  task automatic grid_write_on_sixth_edge();
+    logic [31:0] value;
+
+    for (int eye = 0; eye < 2; eye++) begin
+      value = rand_data() | 32'h1;
+      wait (!ring_busy);
+      @(negedge ring_clk);
+      // Counting ring_clk edges from this falling edge: the first write's
+      // byte 7 is driven at falling edge 8 and sampled at rising edge 9,
+      // rst_n falls 1 ns after falling edge 8 and rises between rising
+      // edges 17 and 18, and the second write's byte 7 is sampled at rising
+      // edge 23, the sixth after rst_n rises.
+      fork
+        begin
+          ring_write(grid_address(eye, 230), ~value);
+          ring_wait(5);
+          ring_write(grid_address(eye, 231), value);
+        end
+        begin
+          ring_wait(8);
+          #1.0;
+          drivers.drive_rst_n(1'b0);
+          repeat (9) @(posedge ring_clk);
+          #1.0;
+          drivers.release_clk_reset(1);
+          repeat (6) @(posedge ring_clk);
+          if (ring_in_frame !== 1'b1 || ring_in_data !== value[7:0])
+            fail("bench timing: the write's byte 7 is not at the sixth ring_clk edge after rst_n rises");
+          @(posedge ring_clk);
+          if (ring_in_frame !== 1'b0)
+            fail("bench timing: the write runs past byte 7");
+        end
+      join
+      ring_expect(grid_address(eye, 231), value,
+                  $sformatf("%s grid word written at the sixth ring_clk edge after rst_n rises",
+                            eye == 0 ? "left" : "right"));
+      ring_write(grid_address(eye, 232), ~value);
+      ring_expect(grid_address(eye, 232), ~value,
+                  $sformatf("%s grid word written after the one at the sixth ring_clk edge",
+                            eye == 0 ? "left" : "right"));
+    end
   endtask
 
   // --------------------------------------------------------------------------

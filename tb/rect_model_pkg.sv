@@ -7,7 +7,8 @@ package rect_model_pkg;
   localparam int IMAGE_WIDTH  = 1280;
   localparam int GRID_COLUMNS = 23;
   localparam int GRID_WORDS   = 512;
-  localparam int MAX_ROWS     = 20;
+  // The tallest frame that a bench may drive, checked where frames are made
+  localparam int MAX_ROWS     = 70;
 
   // --------------------------------------------------------------------------
   // Catmull-Rom weights, scaled by 2^19

@@ -56,6 +56,21 @@ revision D's (the last row's cases fail on release 1.4's RTL):
 | A grid read after a cut read returns its word (interface 5.1) | the read request crosses as a toggle and no longer waits for the cut read's handshake | `grid_read_after_cut` (ring) |
 | The first pair after an overrunning frame's output ends starts a frame normally, also when that frame is ended short (specification 6.4, 6.5) | once the stopped frame is ended, only the slots that the output can still read are protected, not every slot until the output runs empty | `overrun_ended_while_issued`, `overrun_ended_while_waiting` (overrun) |
 
+Three one-line faults of the RTL are shown only by the cases below; each
+fault, applied to a copy of `rtl/`, fails its case, and the cases pass on
+`rtl/` (each case run with Verilator on `rtl/` and on the faulty copy;
+the whole bench runs in CI):
+
+| Fault in a copy of `rtl/` | What the other cases do not reach | Bench case (run) |
+|---|---|---|
+| `ring_node`: the second grid write slot is never granted (`grant_write1` held low) | with `clk` at 106 MHz and `ring_clk` at 50 MHz a write's slot is free again before the next write's byte 7, so back-to-back writes take only the first slot | `grid_write_on_sixth_edge` (resets): a write whose byte 7 comes at the sixth `ring_clk` edge after `rst_n` rises, which interface section 8.1 requires to be performed, while a write sampled just after `rst_n` fell still holds the first slot; the word and a later one are read back |
+| `ring_node`: the second slot's acknowledge never set (`write_ack[1]` loaded with 0) | as above | as above; the write is performed but no grid read passes after it |
+| `spline_vertical`: `level1_sum_high` takes `partial[3] \| partial[4] ^ partial[5]` | the other frames have at most 20 rows, so no row fraction sets bits 3 and 4 together | a frame of 70 rows at the end of run `height`, every row fraction of the first row of grid cells and rows of the second; the bench's model holds 70 rows, and a taller frame stops the run |
+
+The write case checks its own timing (byte 7 at the sixth edge and no byte
+after it), seen to fail with the second write moved one ring cycle earlier
+or later, and a frame of 71 rows was seen to stop the run.
+
 The identification values are the patches `eco/revision_d_rtl.patch` and
 `eco/revision_d_bench.patch`, which `make source` applies to a copy of
 `rtl/`, `tb/` and `model/` with its own design JSON in
@@ -255,6 +270,13 @@ written down with its reason.
 - OpenROAD's repair writes congestion files with binary names into the
   working folder; the Makefile moves them into each stage's log folder, and
   `make signoff` ends with `make check-worktree`.
+- `ring_send_raw` in the top-level testbench lowers `ring_in_frame` in the
+  same step as it drives a packet's last byte, so a write sent through it
+  is a cut packet of 7 bytes and is never performed (seen with a probe
+  write of FRAME_HEIGHT, which read back 800). The ring-reset cases of run
+  `resets` that send a grid write or a FRAME_HEIGHT write through it
+  therefore test a cut write, not a reset in a whole one; their reads lose
+  only byte 15, which carries no request.
 - The testbenches share one file of clock, reset and TAP drivers, but each
   still carries its own port map of the block.
 - The frame cases added to the top-level testbench repeat one skeleton
