@@ -1810,14 +1810,29 @@ module maltase_rect_tb;
   // Run 7: frame height changes, ring reset in mid-frame, one-row frames
   // --------------------------------------------------------------------------
 
+  // One frame of the given height on a new random grid, of which the given
+  // number of words is written, with the status checked before and after
+  task automatic frame_on_new_grid(int height, int words, int right_delay,
+                                   string before, string after);
+    frame_model frame;
+    ring_write(ADDRESS_HEIGHT, 32'(height));
+    grid_random(6 * 64, 80);
+    write_grids(words);
+    ring_write(ADDRESS_STATUS, STICKY_BITS);
+    status_expect(32'h0, STATUS_BITS, before);
+    frame = new_frame(height);
+    expect_frame(frame);
+    drive_pair(frame, right_delay, 0);
+    wait_frames();
+    status_expect(32'h0, ALL_BITS, after);
+  endtask
+
   task automatic test_height();
     localparam int SINGLE_FRAMES = 24;
     frame_model first;
     frame_model second;
     frame_model third;
     frame_model blocked;
-    frame_model last;
-    frame_model tall;
     frame_model frames [$];
     frame_model singles [$];
     real        cycles;
@@ -1852,16 +1867,8 @@ module maltase_rect_tb;
     join
     wait_frames();
 
-    ring_write(ADDRESS_HEIGHT, 32'd7);
-    grid_random(6 * 64, 80);
-    write_grids();
-    ring_write(ADDRESS_STATUS, STICKY_BITS);
-    status_expect(32'h0, STATUS_BITS, "status before the last frame");
-    last = new_frame(7);
-    expect_frame(last);
-    drive_pair(last, 50, 0);
-    wait_frames();
-    status_expect(32'h0, ALL_BITS, "status after the height frames");
+    frame_on_new_grid(7, GRID_USED, 50, "status before the last frame",
+                      "status after the height frames");
     // The ring reset clears the count while the second and third frames are
     // still on the link, so those two and the last one count
     ring_expect(ADDRESS_COUNT, 32'd3, "FRAME_COUNT after the ring reset");
@@ -1897,16 +1904,8 @@ module maltase_rect_tb;
     // A frame of 70 rows, whose rows take every row fraction of the first
     // row of grid cells and go on into the second, which reads the fifth
     // row of grid points
-    ring_write(ADDRESS_HEIGHT, 32'd70);
-    grid_random(6 * 64, 80);
-    write_grids(5 * GRID_COLUMNS);
-    ring_write(ADDRESS_STATUS, STICKY_BITS);
-    status_expect(32'h0, STATUS_BITS, "status before the 70-row frame");
-    tall = new_frame(70);
-    expect_frame(tall);
-    drive_pair(tall, 90, 0);
-    wait_frames();
-    status_expect(32'h0, ALL_BITS, "status after the 70-row frame");
+    frame_on_new_grid(70, 5 * GRID_COLUMNS, 90, "status before the 70-row frame",
+                      "status after the 70-row frame");
     ring_expect(ADDRESS_COUNT, 32'(4 + SINGLE_FRAMES), "FRAME_COUNT after the 70-row frame");
   endtask
 
