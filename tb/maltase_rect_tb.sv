@@ -1813,18 +1813,18 @@ module maltase_rect_tb;
   // One frame of the given height on a new random grid, of which the given
   // number of words is written, with the status checked before and after
   task automatic frame_on_new_grid(int height, int words, int right_delay,
-                                   string before, string after);
+                                   string first_check, string last_check);
     frame_model frame;
     ring_write(ADDRESS_HEIGHT, 32'(height));
     grid_random(6 * 64, 80);
     write_grids(words);
     ring_write(ADDRESS_STATUS, STICKY_BITS);
-    status_expect(32'h0, STATUS_BITS, before);
+    status_expect(32'h0, STATUS_BITS, first_check);
     frame = new_frame(height);
     expect_frame(frame);
     drive_pair(frame, right_delay, 0);
     wait_frames();
-    status_expect(32'h0, ALL_BITS, after);
+    status_expect(32'h0, ALL_BITS, last_check);
   endtask
 
   task automatic test_height();
